@@ -1,0 +1,294 @@
+// Write data buffer of 128 line slots with byte masks and a queue of complete lines.
+module ddrc_write_buffer
+  import ddrc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               wd_open,
+  input  logic               wd_valid,
+  output logic               wd_ready,
+  input  logic [127:0]       wd_data,
+  input  logic [15:0]        wd_strb,
+  input  logic               wd_last,
+  output logic               wb_line_valid,
+  output logic [WSLOT_W-1:0] wb_line_slot,
+  input  logic               wb_line_take,
+  input  logic               wr_burst,
+  input  logic [WSLOT_W-1:0] wr_burst_slot,
+  input  logic               wr_burst_beat,
+  output logic               wb_out_valid,
+  output logic [127:0]       wb_out_data,
+  output logic [15:0]        wb_out_mask,
+  output logic               wb_idle
+);
+
+  // SLOT ALLOCATION
+  logic [WSLOTS-1:0]  free_q;
+  logic [WSLOT_W-1:0] next_slot_q;         // reserved for the next line
+  logic               next_slot_valid_q;
+  logic [WSLOT_W-1:0] line_slot_q;         // slot of the line being received
+  logic               beat_q;              // beat index of the next accepted beat
+  logic               wd_ready_q;
+  logic               release_q;
+  logic [WSLOT_W-1:0] release_slot_q;
+  logic [WSLOT_W-1:0] first_free;
+  logic               any_free;
+  logic               accept;
+  logic               line_start;
+  logic               line_end;
+  logic               refill;
+  logic [WSLOT_W-1:0] write_slot;
+  logic [WSLOTS-1:0]  free_d;
+  logic               next_slot_valid_d;
+  logic               beat_d;
+
+  always_comb begin
+    first_free = '0;
+    for (int slot = WSLOTS - 1; slot >= 0; slot--) begin
+      if (free_q[slot]) begin
+        first_free = WSLOT_W'(slot);
+      end
+    end
+  end
+
+  assign any_free = |free_q;
+  assign accept = wd_valid & wd_ready_q;
+  assign line_start = accept & ~beat_q;
+  assign line_end = accept & (beat_q | wd_last);
+  assign refill = ~next_slot_valid_q & any_free;
+  assign write_slot = beat_q ? line_slot_q : next_slot_q;
+
+  always_comb begin
+    free_d = free_q;
+    if (refill) begin
+      free_d[first_free] = 1'b0;
+    end
+    if (release_q) begin
+      free_d[release_slot_q] = 1'b1;
+    end
+  end
+
+  assign next_slot_valid_d = refill | (next_slot_valid_q & ~line_start);
+  assign beat_d = accept ? ~line_end : beat_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_q <= '1;
+      next_slot_q <= '0;
+      next_slot_valid_q <= 1'b0;
+      line_slot_q <= '0;
+      beat_q <= 1'b0;
+      wd_ready_q <= 1'b0;
+    end else begin
+      free_q <= free_d;
+      if (refill) begin
+        next_slot_q <= first_free;
+      end
+      next_slot_valid_q <= next_slot_valid_d;
+      if (line_start) begin
+        line_slot_q <= next_slot_q;
+      end
+      beat_q <= beat_d;
+      wd_ready_q <= wd_open & (beat_d | next_slot_valid_d);
+    end
+  end
+
+  assign wd_ready = wd_ready_q;
+
+  // INPUT STAGE
+  // These registers sit between the north pins and din0 of the write row.
+  logic               input_valid_q;
+  logic               input_end_q;
+  logic [WSLOT_W-1:0] input_slot_q;
+  logic [127:0]       input_data_q;
+  logic [15:0]        input_strb_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid_q <= 1'b0;
+      input_end_q <= 1'b0;
+      input_slot_q <= '0;
+    end else begin
+      input_valid_q <= accept;
+      input_end_q <= line_end;
+      input_slot_q <= write_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data_q <= wd_data;
+    input_strb_q <= wd_strb;
+  end
+
+  // MASK ARRAY
+  // A row holds both beats of a slot (bit 1 = byte not written) and is
+  // written once, when the line is complete.
+  logic                     line_done;
+  logic [15:0]              first_mask_q;
+  logic [31:0]              row_mask;
+  logic [WSLOTS-1:0]        row_enable;
+  logic [WSLOTS-1:0][31:0]  mask_rows;
+
+  assign line_done = input_valid_q & input_end_q;
+  assign row_mask = {~input_strb_q, first_mask_q};
+  assign row_enable = line_done ? (WSLOTS'(1) << input_slot_q) : '0;
+
+  always_ff @(posedge clk) begin
+    if (input_valid_q && !input_end_q) begin
+      first_mask_q <= ~input_strb_q;
+    end
+  end
+
+  for (genvar row = 0; row < WSLOTS; row++) begin : g_mask_row
+    logic        row_clk;
+    logic [31:0] row_bits;
+
+    ddrc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_enable[row]),
+      .test_enable (scan_en),
+      .gclk        (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_bits <= row_mask;
+    end
+
+    assign mask_rows[row] = row_bits;
+  end
+
+  // COMPLETE LINES
+  // Slots in the order their lines were completed. The n-th entry belongs
+  // to the n-th accepted write request.
+  logic [WSLOT_W:0]                queue_write_ptr_q;
+  logic [WSLOT_W:0]                queue_read_ptr_q;
+  logic [WSLOT_W:0]                queue_count;
+  logic [WSLOTS-1:0]               entry_enable;
+  logic [WSLOTS-1:0][WSLOT_W-1:0]  queue_entries;
+
+  assign queue_count = queue_write_ptr_q - queue_read_ptr_q;
+  assign entry_enable = line_done ? (WSLOTS'(1) << queue_write_ptr_q[WSLOT_W-1:0]) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_ptr_q <= '0;
+      queue_read_ptr_q <= '0;
+    end else begin
+      if (line_done) begin
+        queue_write_ptr_q <= queue_write_ptr_q + 1'b1;
+      end
+      if (wb_line_take) begin
+        queue_read_ptr_q <= queue_read_ptr_q + 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < WSLOTS; entry++) begin : g_queue_entry
+    logic               entry_clk;
+    logic [WSLOT_W-1:0] entry_slot;
+
+    ddrc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_slot <= input_slot_q;
+    end
+
+    assign queue_entries[entry] = entry_slot;
+  end
+
+  assign wb_line_valid = queue_count != '0;
+  assign wb_line_slot = queue_entries[queue_read_ptr_q[WSLOT_W-1:0]];
+
+  // READ PIPELINE
+  // A burst strobed in cycle c is presented in cycle c+3. The slot of a
+  // beat 1 burst is freed at the edge that ends cycle c+1, where the SRAMs
+  // sample its address. New data reaches the slot three edges later at the
+  // earliest.
+  logic [2:0]         read_pipe_q;
+  logic [WSLOT_W-1:0] mask_slot_q;
+  logic               mask_beat_q;
+  logic [15:0]        mask_read_q;
+  logic [15:0]        mask_out_q;
+  logic [31:0]        read_row;
+
+  assign read_row = mask_rows[mask_slot_q];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pipe_q <= '0;
+      release_q <= 1'b0;
+      mask_read_q <= '0;
+      mask_out_q <= '0;
+    end else begin
+      read_pipe_q <= {read_pipe_q[1:0], wr_burst};
+      release_q <= wr_burst & wr_burst_beat;
+      if (read_pipe_q[0]) begin
+        mask_read_q <= mask_beat_q ? read_row[31:16] : read_row[15:0];
+      end
+      if (read_pipe_q[1]) begin
+        mask_out_q <= mask_read_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_burst) begin
+      mask_slot_q <= wr_burst_slot;
+      mask_beat_q <= wr_burst_beat;
+      release_slot_q <= wr_burst_slot;
+    end
+  end
+
+  assign wb_out_valid = read_pipe_q[2];
+  assign wb_out_mask = mask_out_q;
+  assign wb_idle = read_pipe_q == '0;
+
+  // SRAM SLICES
+  // Slice N holds bits 32N+31:32N of word slot*2+beat.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    ddrc_sram_256x32 u_sram (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .write_address ({write_slot, beat_q}),
+      .write_enable  (input_valid_q),
+      .write_data    (input_data_q[32*slice +: 32]),
+      .read_enable   (wr_burst),
+      .read_address  ({wr_burst_slot, wr_burst_beat}),
+      .read_data     (wb_out_data[32*slice +: 32])
+    );
+  end
+
+  // CHECKS
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  line_of_two_beats: assert property (@(posedge clk) disable iff (!checking)
+    !accept || wd_last == beat_q);
+
+  queue_not_full: assert property (@(posedge clk) disable iff (!checking)
+    !line_done || queue_count != (WSLOT_W + 1)'(WSLOTS));
+
+  queue_not_empty: assert property (@(posedge clk) disable iff (!checking)
+    !wb_line_take || wb_line_valid);
+
+  burst_of_held_slot: assert property (@(posedge clk) disable iff (!checking)
+    !wr_burst || !free_q[wr_burst_slot]);
+
+  release_of_held_slot: assert property (@(posedge clk) disable iff (!checking)
+    !release_q || !free_q[release_slot_q]);
+
+endmodule

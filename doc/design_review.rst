@@ -1,0 +1,180 @@
+============================
+Greenling-DDRC design review
+============================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases through
+it and reported the faults that they could show. The plan was then fixed, and
+*Greenling-DDRC specification* carries the result.
+
+Testbench runs are named by their plusargs. The names below are the planned
+runs of the testbench.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With CL 6, an RD at tCK 5 put read data at tCK 11, which is phase 3 of
+       cycle 2. Bytes 0 to 3 arrived on ``dfi_rddata_p3`` under column 3, while
+       slice 0 sits in column 0. Write data started on phase 1.
+     - serious
+     - ACT on phase 0, RD and RDA on phase 2, WR and WRA on phase 3, PRE, REF,
+       MRS and ZQCL on phase 1. CAS phases follow from RL and WL, and the
+       specification lists the allowed ring values. The PHY returns bursts
+       from phase 0. The round stays 20 cycles.
+     - ``test=workload`` and ``test=cl5_cwl6``, with the DRAM and PHY model
+       checking the first beat's phase and each byte's slice
+   * - 2
+     - Two reads to rank 0, bank 0, one row (lines 0x0000000 and 0x0000010).
+       Slot 0 took the first. The ready vector registered one cycle later
+       still came from the old tracker state, so slot 1 took the second and
+       sent an ACT to an open bank 8 tCK later, against tRC of 17.
+     - serious
+     - The bank in the decision register is masked out of the ready vector
+       (one-hot bypass).
+     - ``test=stale_pair`` with the DRAM model's tRC and open-bank checks,
+       and the slot-pipeline model (``make model``)
+   * - 3
+     - A slot table with the write bundle one cycle early put rank 1 write
+       data at tCK 41, over rank 0 read data up to tCK 43. The commands used
+       different phases and rank 1's timers were idle, so no check fired.
+     - serious
+     - The overlap check also holds the data-bus spacing across ranks (RD to
+       WR, WR to RD on the other rank, RD to RD on the other rank). A break
+       delays the head and sets ``overlap_error``.
+     - ``test=bad_table``, checking the delay, the sticky bit and no bus
+       collision in the DRAM model
+   * - 4
+     - After a full ring load the handshake was idle. A ctl reset alone put
+       the working copy back to the defaults with enable 0, nothing asked for
+       a reload, and a request accepted just after release was never served.
+     - serious
+     - After a ctl reset the ctl side asks for a reload and the ring answers
+       with a fresh transfer. ``req_ready`` and ``wd_ready`` stay low until it
+       is applied, and initialisation reruns if enable is set.
+     - ``test=reset_ctl``, in mid-traffic, at the minimum length, in each
+       cycle of a transfer, with an access in the first cycle after release
+   * - 5
+     - CL was reloaded from 6 to 7 in mid-bundle. MR0 in the DRAM still held
+       CL 6, so later bursts reached the pins 1 tCK earlier than the
+       controller expected. A slot-table load in mid-frame mixed two tables
+       in one round.
+     - serious
+     - Loads apply at a frame boundary with nothing in flight. Mode fields
+       change only while enable is 0, and initialisation reruns on enable.
+       Other loads of them set ``load_error``.
+     - ``test=reload_traffic``, which reprograms the slot table and timers
+       under traffic and tries a CL change while enabled
+   * - 6
+     - A clkbuf_8 leaf with 40 flops (0.092 pF) gives 0.26 ns at ss, inside
+       the 0.40 ns limit, but 0.17 ns at tt, over the 150 ps that sign-off
+       allows at register clock pins.
+     - serious
+     - Leaves are built to about 0.22 ns at ss (about 60 fF each). Insertion
+       delay was rechecked with the extra level, about 3.3 ns against 3.8 ns.
+     - clock tree report at every corner and mode, and the sign-off clock
+       checks, on the first routed run
+   * - 7
+     - About 200 leaf buffers under four taps need branch levels from the
+       tree builder. Those nets are above the leaf buffers, and without the
+       double-width rule the trunk report would show exceptions.
+     - serious
+     - Every clock net above the leaf buffers, builder levels included, gets
+       the double-width rule and met3 or met4.
+     - the clock routing report on the first routed run, zero exceptions
+   * - 8
+     - A write to a rank 1 line just missed its write slot and waited 34
+       cycles. A read to the same line then waited for the next rank 1 read
+       bundle, and its first beat came 66 cycles after acceptance.
+     - serious
+     - None in the design. The read is in contention with the older write,
+       which the 64-cycle requirement excludes. The specification gives a
+       bound of 70 cycles for this case.
+     - ``test=same_line``, a write then a read to one line from one
+       requester, against 70 cycles
+   * - 9
+     - At depth 4 with 3 entries, a request accepted in cycle t sat in the
+       input register while ``req_ready`` for t + 1 had been computed without
+       it, so a fifth request entered.
+     - minor
+     - ``req_ready`` counts requests on their way into the queue.
+     - ``test=queue_full``, back-to-back requests to one requester at depth 2
+   * - 10
+     - The latency table left out the line's second burst. The response reads
+       the line after both beats are written, one cycle later than counted.
+     - minor
+     - Table corrected to 57 cycles.
+     - ``test=latency`` (figure ``read_latency_max``)
+   * - 11
+     - With write ACTs and WRs both on phase 0, slot 1's ACT met slot 0's WR.
+       The text also put an ACT at tCK 76 in cycle 19.
+     - minor
+     - Command phase table added.
+     - the DRAM model's command bus check in every run
+   * - 12
+     - The SRAM pin sides were wrong. addr0, csb0 and web0 are on the left
+       edge, addr1 and csb1 on the right, with some address bits on the top
+       and bottom.
+     - minor
+     - Text corrected. Each macro gets routing room on both sides and drivers
+       next to its address pins.
+     - placement run with the floorplan check
+   * - 13
+     - The bands added up to 45 + 416.5 + 310 + 397.5 + 45 = 1,214 um against
+       a 1,211 um core.
+     - minor
+     - The centre band takes the height that is left (about 306 um). The
+       outline is fixed from the first synthesis.
+     - floorplan check in CI
+   * - 14
+     - With ring_clk at 50 ns in shift, a 50 ns external delay on the ring
+       ports left nothing for the path.
+     - minor
+     - The 50 ns ring budget applies in func only. In shift every port is
+       budgeted at 40% of the period.
+     - early sign-off run of the shift constraints
+   * - 15
+     - One round-robin pointer was shared by all bundles. Under ordinary
+       streaming traffic, grants in the other bundles kept moving it past one
+       requester whenever that requester's read could go, so the read was
+       never granted.
+     - serious
+     - One pointer per rank and direction, and aging priority with bank
+       reservation for an entry that has waited the aging limit.
+     - ``test=starve``
+   * - 16
+     - A ring load waited for an idle frame boundary, which sustained traffic
+       never gave, so the load was never applied.
+     - serious
+     - A pending load holds ``req_ready`` low, and accepted writes still take
+       their data. The queued work drains and the load then applies.
+     - ``test=reload_traffic``
+   * - 17
+     - A ring reset alone during a transfer cleared the payload while the ctl
+       side still saw the request, so the running controller could load the
+       cleared values.
+     - serious
+     - The payload flops have no reset and change only while request and
+       acknowledge are both low.
+     - ``test=reset_ring``, in each cycle of a transfer
+
+Sound on review
+===============
+
+The reviewers recomputed these and found them sound: DDR3L-800 timing at
+3.125 ns, the 20-cycle round and 80% of the pin rate, tRRD and tFAW at 8 tCK
+ACT spacing, refresh windows, the SRAM sizes and 1.90 mm2 of macros, the
+4,240 by 1,210 um core, the pin counts (398 south, 327 north, 29 west),
+half-cycle SRAM reads (dout1 0.34 to 0.53 ns after the falling edge, typical
+only), the four-edge path from the DFI pins to the return SRAM, the instance
+estimate, write-data pairing against deadlock, return-line reservation, and a
+static IR estimate of about 10 mV with met5 straps fed at both ends.

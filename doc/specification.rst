@@ -1,0 +1,947 @@
+============================
+Greenling-DDRC specification
+============================
+
+Design
+======
+
+Greenling-DDRC is the DDR3L memory controller of the industrial PLC processor,
+built for the 20-year mission-profile grade on sky130hd at 80 MHz. Eight
+requesters (control cores and fieldbus DMA) share it through one request
+channel. It drives an external x16 DDR3L with two ranks through a DFI 1:4 PHY.
+Each 12.5 ns controller cycle carries four DRAM clocks (tCK 3.125 ns, 640 MT/s)
+and at most 16 bytes on the pins.
+
+The controller is one flat level, ``ddrc``, with eight SRAM macros and about
+37,000 placed instances. Its ports, handshakes and ring registers are given in
+*Greenling-DDRC interface*.
+
+We use a fixed schedule so that read latency is predictable. Ranks alternate
+in fixed read and write bundles, and each read-to-write turnaround is also a
+rank switch, so the rank-to-rank gap hides the turnaround.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Module
+     - Contents
+   * - Request intake
+     - ``ddrc_intake``
+     - request channel, eight per-requester queues of ``QUEUE_DEPTH`` entries,
+       same-line hazard match, pairing of write requests with data lines,
+       entry aging
+   * - Bank trackers
+     - ``ddrc_bank_tracker`` (16), ``ddrc_rank_timer`` (2)
+     - open state and row of each bank with tRCD, tRAS, tRP, tRC, tWR and
+       tRTP timers, and per rank tRRD, tFAW, tWTR, refresh interval,
+       owed refreshes and tRFC
+   * - Bundle sequencer
+     - ``ddrc_sequencer``
+     - slot table, slot selection, commands on the four DFI phases, overlap
+       check, refresh and initialisation
+   * - Data-path retimer
+     - ``ddrc_retimer``
+     - DFI output registers, write data and masks onto the phases, read data
+       capture and per-rank alignment
+   * - Buffers
+     - ``ddrc_write_buffer``, ``ddrc_return_buffer``
+     - the eight SRAMs, write-buffer free list and mask flops, return FIFO
+       with line reservation, response output
+   * - Register ring
+     - ``ddrc_ring``
+     - ring_clk chain and shadow, ctl_clk working copy, four-phase transfer
+
+SRAMs, clock gates and synchronisers sit behind the wrappers
+``ddrc_sram_512x32``, ``ddrc_sram_256x32``, ``ddrc_clock_gate``, ``ddrc_sync``
+and ``ddrc_reset_sync``.
+
+``QUEUE_DEPTH`` is 4 by default and may be set from 2 to 6. It moves the size
+by about 2,200 instances a step and does not change the round throughput.
+
+Schedule
+========
+
+Lines, bundles and rounds
+-------------------------
+
+A line is 32 bytes, which is two BL8 bursts to one row. Every line is an ACT,
+a CAS and a CAS with auto-precharge (closed page). Burst 0 carries bytes 0 to
+15 of the line and burst 1 bytes 16 to 31.
+
+* A bundle is four line slots (eight BL8 bursts) in one direction to one rank.
+* A round is a read bundle on one rank followed by a write bundle on the
+  other rank. It is 20 controller cycles long and never shrinks. Empty slots
+  stay empty.
+* A frame is two rounds (40 cycles by default): read rank 0, write rank 1,
+  read rank 1, write rank 0.
+
+All cycle numbers below are cycles at the DFI pins, counted from the start of
+the frame. Phase p of cycle c is tCK 4c + p.
+
+Slot timing
+-----------
+
+Slot k (0 to 3) of a bundle that starts in cycle S has its ACT in cycle
+S + 2k on phase 0. The sequencer decides the slot in cycle S + 2k - 2 and holds
+the decision in its grant register during cycle S + 2k - 1. The table gives
+the defaults (CL 6, CWL 5, AL 0, tRCD 5) for the first round, with tCK counted
+from the read bundle's first ACT.
+
+.. list-table:: Bundle timing at the defaults
+   :header-rows: 1
+
+   * - Bundle, line k = 0..3
+     - ACT
+     - RD or WR
+     - RDA or WRA
+     - Data at the DRAM
+   * - read rank 0, S = 0
+     - tCK 8k, cycle 2k, phase 0
+     - tCK 8k + 6, cycle 2k + 1, phase 2
+     - tCK 8k + 10, cycle 2k + 2, phase 2
+     - tCK 8k + 12 to 8k + 20, cycles 2k + 3 and 2k + 4
+   * - write rank 1, S = 9
+     - tCK 36 + 8k, cycle 9 + 2k, phase 0
+     - tCK 43 + 8k, cycle 10 + 2k, phase 3
+     - tCK 47 + 8k, cycle 11 + 2k, phase 3
+     - tCK 48 + 8k to 56 + 8k, cycles 12 + 2k and 13 + 2k
+
+The second round (read rank 1 at S = 20, write rank 0 at S = 29) repeats the
+table 80 tCK later with the ranks exchanged.
+
+.. list-table:: Round at the defaults
+   :header-rows: 1
+
+   * - Item
+     - tCK
+     - Cycles
+   * - read data, rank 0
+     - 12 to 44
+     - 3 to 10
+   * - rank-switch gap
+     - 44 to 48
+     - 11
+   * - write data, rank 1
+     - 48 to 80
+     - 12 to 19
+   * - next read bundle's first ACT (rank 1)
+     - 80
+     - 20
+   * - next read bundle's first RD
+     - 86
+     - 21
+   * - data cycles in one round
+     - 64 of 80
+     - 16 of 20 (80% of the pin rate)
+
+The next read bundle is on the rank that was just written. Its first RD must
+come at least tWTR after the end of the write data (tCK 80 + 4 = 84). With the
+ACT in cycle 20 the RD falls at tCK 86. An ACT in cycle 19 would put it at tCK
+82, so the round cannot be shorter than 20 cycles at the defaults.
+
+At the defaults the four ACTs of one rank are 8 tCK apart, which meets tRRD
+(4) and tFAW (16). A bundle's last CAS (RDA in cycle 8) shares a cycle with the
+next bundle's first ACT only on other phases.
+
+Command phases
+--------------
+
+Every burst starts on DFI phase 0, so 32-bit slice N of the data is DFI phase
+N in both directions. The PHY must return each read burst starting on phase 0.
+
+.. list-table:: Command phases
+   :header-rows: 1
+
+   * - Command
+     - Phase
+     - At the defaults
+   * - ACT
+     - 0
+     - 0
+   * - RD, RDA
+     - (-RL) mod 4
+     - 2
+   * - WR, WRA
+     - (-WL) mod 4
+     - 3
+   * - PRE, REF, MRS, ZQCL
+     - 1
+     - 1
+
+RL is CL + AL and WL is CWL + AL. The sequencer places the CAS of a line at
+``tRCD + ((-(tRCD + RL)) mod 4)`` tCK after its ACT for reads, and likewise with
+WL for writes. The CAS with auto-precharge follows tCCD (4 tCK) later on the
+same phase. Burst data then starts at the DRAM on phase 0.
+
+Allowed timing settings
+-----------------------
+
+Phases 0 and 1 are taken by ACT and by PRE, REF, MRS and ZQCL, so the CAS phase
+must be 2 or 3. This requires RL mod 4 to be 1 or 2 and WL mod 4 to be 1 or 2.
+The DFI latencies must put the enables on phase 0, which holds with
+``trddata_en = RL - 4`` and ``tphy_wrlat = WL - 4``.
+
+The default slot table keeps its 20-cycle round only while both directions
+place their data 12 tCK after the ACT. That holds when tRCD + RL and tRCD + WL
+are both between 9 and 12. The settings that meet both rules at tCK 3.125 ns
+are these.
+
+.. list-table:: Allowed settings with the default slot table
+   :header-rows: 1
+
+   * - CL
+     - CWL
+     - AL
+     - tRCD
+     - RD phase
+     - WR phase
+     - trddata_en
+     - tphy_wrlat
+   * - 6
+     - 5
+     - 0
+     - 4 to 6
+     - 2
+     - 3
+     - 2
+     - 1
+   * - 5
+     - 5
+     - 0
+     - 4 to 7
+     - 3
+     - 3
+     - 1
+     - 1
+   * - 5
+     - 6
+     - 0
+     - 4 to 6
+     - 3
+     - 2
+     - 1
+     - 2
+   * - 6
+     - 6
+     - 0
+     - 4 to 6
+     - 2
+     - 2
+     - 2
+     - 2
+
+The first row is the default. The testbench's second setting is CL 5 and
+CWL 6 (run ``test=cl5_cwl6``), which moves both CAS phases. Note that CWL 6 is
+a JEDEC setting for faster clocks only. A device at tCK 3.125 ns runs at CWL 5,
+and the second setting is meant for the testbench's DRAM model.
+
+.. open: check against RTL
+
+AL other than 0 is not supported. Some values keep the phase rule (CL 5 with
+AL 4, CL 6 with AL 4), but they move the data to 16 tCK after the ACT and add
+a cycle of read latency.
+
+Other values of CL and CWL that meet the phase rule (CL 9 or 10) move the data
+later and need a slot table of their own. The overlap check below keeps such a
+table safe, but only the settings in the table are tested.
+
+Bundle overlap check
+--------------------
+
+Before a bundle's first ACT the sequencer checks it against the bundle before
+it. The check covers the rank's own timers and the shared data bus across
+ranks:
+
+* RD to WR at least RL + 4 + 2 - WL tCK,
+* WR to RD on the other rank at least WL + 4 + 2 - RL tCK,
+* RD to RD on the other rank at least 6 tCK,
+* WR to RD on the same rank at least CWL + 4 + tWTR tCK.
+
+If a programmed table breaks one of these, the bundle's head is delayed by
+whole cycles until the spacing holds, and the sticky ``overlap_error`` status
+bit is set. The delayed bundle keeps its 2-cycle slot spacing.
+
+.. open: check against RTL
+
+A delay of one bundle also delays any later bundle of the frame that it would
+now overlap, and the frame length stays ``frame_cycles``.
+
+Address map
+===========
+
+A request carries a line address ``req_addr[24:0]``. The byte address is
+``{req_addr, 5'b00000}``, which covers 1 GB (two ranks of 4 Gb).
+
+.. list-table:: Line address fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - DRAM use
+   * - 2:0
+     - bank
+     - BA[2:0]
+   * - 3
+     - rank
+     - chip select
+   * - 9:4
+     - column
+     - line within the 2 KB row
+   * - 24:10
+     - row
+     - A[14:0] of the ACT
+
+Consecutive lines rotate over the eight banks and then the two ranks. Burst b
+of a line uses column ``{column[5:0], b, 3'b000}`` (a 10-bit column address).
+
+Slot table
+==========
+
+The slot table is part of the register ring. It holds ``frame_cycles`` and
+four bundle entries, which are used in index order within the frame.
+
+.. list-table:: Bundle entry (``bundle_t``)
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - enable
+     - 1
+     - 1 = the bundle has slots, 0 = it is skipped
+   * - write
+     - 1
+     - 1 = write bundle, 0 = read bundle
+   * - rank
+     - 1
+     - rank of the bundle
+   * - start
+     - 6
+     - pin cycle of the first ACT within the frame
+
+.. list-table:: Default slot table
+   :header-rows: 1
+
+   * - Entry
+     - enable
+     - write
+     - rank
+     - start
+   * - bundle[0]
+     - 1
+     - 0
+     - 0
+     - 0
+   * - bundle[1]
+     - 1
+     - 1
+     - 1
+     - 9
+   * - bundle[2]
+     - 1
+     - 0
+     - 1
+     - 20
+   * - bundle[3]
+     - 1
+     - 1
+     - 0
+     - 29
+
+``frame_cycles`` is 40 by default.
+
+.. open: check against RTL
+
+The start values of enabled bundles must rise with the index, and the last
+slot's ACT (start + 6) must lie inside the frame. A table that breaks this is
+not supported and is not checked by the controller.
+
+Slot selection and ordering
+===========================
+
+Selection
+---------
+
+The intake keeps each queued entry with registered flags for its rank,
+direction, hazard wait and paired data. An entry is ready when it has no
+pending same-line hazard and, for a write, its data line is complete. Each
+cycle the trackers register a 16-bit vector of the banks that may take an ACT
+at the next slot's time.
+
+For each slot the sequencer picks, among ready entries of the bundle's rank
+and direction whose bank is ready:
+
+* an urgent entry ahead of any other,
+* by round-robin over the eight requesters,
+* oldest first within a requester.
+
+The bank held in the decision register is masked out of the next ready vector
+(a one-hot bypass), because that vector was computed from the tracker state
+before the decision. A bank taken in a bundle is ready again for a later slot
+only if its timers say so. A read slot is decided only while the return buffer
+can reserve a line.
+
+Fairness and aging
+------------------
+
+There is one round-robin pointer for each combination of rank and direction
+(four pointers). A pointer moves only on a grant of its own kind, so grants
+in other bundles cannot keep skipping one requester.
+
+An entry turns urgent when it has seen A frame starts in the queue (the aging
+limit). An urgent entry wins over entries that are not urgent, and its bank is
+reserved for it: other entries for that bank are masked until it is granted.
+
+A is 2, so an entry turns urgent after between one and two frames in the
+queue.
+
+.. open: check against RTL
+
+The reserved bank is idle by slot 2 of the next bundle of the entry's rank and
+direction at the latest. The bundles of one rank start at least 11 cycles
+apart, and at the defaults a bank is busy for at most 8 cycles after its ACT
+(a write line's ACT, WRA, write recovery and tRP take 30 tCK). Each such bundle
+therefore grants at least one urgent entry while one is ready. The resulting
+bounds for a ready entry are these:
+
+* When it competes only with entries that are not urgent, it is granted within
+  A + 1 frames of being queued (120 cycles).
+* In any case it is granted within A + ENTRIES frames (ENTRIES is
+  8 x ``QUEUE_DEPTH``, 32 at the default), because at most ENTRIES - 1 urgent
+  entries can be granted ahead of it.
+
+The run ``test=starve`` checks that a read competing with streaming traffic
+to its bank is granted within A + 1 frames.
+
+Same-line hazards
+-----------------
+
+Hazards are resolved in acceptance order across all requesters. One request
+is accepted per cycle at most, so the acceptance order is total.
+
+* A read waits until an older write to its line has been granted.
+* A write waits until an older read or write to its line has been granted.
+* Two reads to one line are free in order.
+
+Once granted, DRAM order follows the bank's own serialisation (same bank,
+closed page), so the CAS order on a line is the grant order. Requests to
+different lines are free in order, also within one requester.
+
+Read responses return in the order of their RD commands. One requester's
+responses can therefore return out of its request order. Each response carries
+the request's ID and tag. Writes are posted and have no response.
+
+Read latency
+============
+
+Read latency is counted from the cycle in which the request is transferred
+(``req_valid`` and ``req_ready[req_id]`` high) to the cycle in which the first
+beat of its response is presented (``rsp_valid`` high with ``rsp_last`` low).
+Outside refresh of the read's rank and without contention, no read waits more
+than 64 cycles. Contention means an older same-line write, a queue or return
+buffer that is full, or other entries competing for the read's slot.
+
+.. list-table:: Read latency budget
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - acceptance to a queued, hazard-checked entry
+     - 2
+   * - wait for a slot of the rank's next read bundle (one every 40 cycles)
+     - 34
+   * - slot decision to ACT on DFI
+     - 1
+   * - ACT to first data at the DRAM (tRCD, CL and phase offsets)
+     - 4
+   * - PHY read latency, at most
+     - 8
+   * - DFI pins to return SRAM write
+     - 4
+   * - second burst of the line, SRAM write, read and half-cycle capture
+     - 3
+   * - response output register
+     - 1
+   * - total, against 64
+     - 57
+
+The PHY's latency runs from the read enable, which is two cycles after the
+ACT and one cycle before the data reaches the DRAM. The ACT and PHY rows
+together therefore overstate the path by two cycles.
+The run ``test=latency`` reports ``read_latency_max``, which the
+specification's limits hold to 64.
+
+Read behind a same-line write
+-----------------------------
+
+A read that waits for an older write to its line is in contention with that
+write, so the 64-cycle bound does not cover it. Its bound follows from the
+write's slot wait and the next read bundle of the rank.
+
+* The write is accepted in cycle a - 1 and just misses slot 3 of its rank's
+  write bundle (decided in S + 4). It is granted in slot 0 of the next write
+  bundle of that rank, decided in cycle S + 38.
+* The read is accepted in cycle a = S + 4 and is ready two cycles after the
+  write's grant.
+* The rank's next read bundle starts 11 cycles after its write bundle, at
+  S + 51. The write's bank is free again 8 cycles after its ACT (S + 40), so the
+  read takes slot 0 with its ACT in cycle S + 51.
+* ACT to first beat is 20 cycles by the budget above.
+
+The first beat then comes S + 71 - (S + 4) = 67 cycles after acceptance. We set
+the bound for this case at 70 cycles, with the write's data complete by the
+time the write is queued and no other contention. The run ``test=same_line``
+checks a write followed by a read to one line from one requester against it.
+
+Buffers
+=======
+
+The write buffer holds 128 lines in four 256x32 SRAMs (slice N holds bits
+32N + 31 to 32N). Data lines are accepted while a slot is free, before or
+after their request. The n-th complete data line belongs to the n-th accepted
+write request, counted across all requesters. The 32 mask bits of each line
+slot are kept in flops beside the SRAMs. A slot is freed after its data has
+left on DFI.
+
+The return buffer holds 256 lines in four 512x32 SRAMs as a FIFO in RD order.
+A read slot is decided only with a line reserved, so a stalled response
+channel leaves read bundles empty and never overflows the buffer. A line is
+read out one cycle after its last beat is written, never in the same cycle.
+
+Read data path
+==============
+
+Read data enters at the pins, is registered, is aligned per rank by
+``rd_align0`` or ``rd_align1`` whole cycles (0 to 2) and is written to the
+return SRAMs at the fourth edge. This path cannot be pipelined further.
+
+The PHY's read latency (``tphy_rdlat``, from the read enable to the valid
+data) may differ per rank and is at most 8 cycles. The ring values are set so
+that both ranks see one latency, ``rd_align_r = max(tphy_rdlat) -
+tphy_rdlat_r``. PHYs whose rank latencies differ by more than two cycles are
+not supported.
+
+Both SRAM types give read data after the falling edge, so their output
+registers sit next to dout1 and have half a cycle.
+
+Refresh
+=======
+
+Refresh is per rank. Each rank's interval counter runs at ``trefi_cycles``
+(312 cycles, tREFI 3.9 us for operation above 85 C) and adds one owed
+refresh when it expires. While a refresh is owed:
+
+* the rank's next bundle is left empty,
+* REF goes out on phase 1 to that rank once every bank of the rank is
+  precharged (tRP met),
+* tRFC (``trfc``, 84 tCK or 21 cycles) then blocks the rank's ACTs, and any of
+  its slots whose ACT would fall inside tRFC stays empty.
+
+The other rank's bundles go on. At most 8 refreshes are owed, as JEDEC allows.
+
+.. open: check against RTL
+
+Both interval counters start when initialisation ends, and a refresh is owed
+only after the first full interval.
+
+Initialisation
+==============
+
+Initialisation runs each time the working ``enable`` changes from 0 to 1,
+including after a ctl reset whose reload carries enable 1. All wait counts
+come from the ring, so the testbench can shorten them. MRS and ZQCL go to
+both ranks together.
+
+.. list-table:: Initialisation sequence
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Wait (ring field, default)
+   * - 1
+     - ``dfi_init_start`` high until ``dfi_init_complete`` is seen high
+     - set by the PHY
+   * - 2
+     - ``dfi_reset_n`` low, CKE low
+     - ``reset_wait_cycles``, 16,000 (200 us)
+   * - 3
+     - ``dfi_reset_n`` high, CKE low
+     - ``cke_wait_cycles``, 40,000 (500 us)
+   * - 4
+     - CKE high
+     - ``txpr_cycles``, 22 (tXPR)
+   * - 5
+     - MRS to MR2, MR3, MR1 and MR0 with the ring's ``mr2``, ``mr3``, ``mr1``
+       and ``mr0``
+     - ``tmrd_cycles``, 1, between MRS, and ``tmod_cycles``, 3, after MR0
+   * - 6
+     - ZQCL
+     - ``tzqinit_cycles``, 128 (512 tCK)
+   * - 7
+     - ``init_done`` set, requests accepted
+     -
+
+.. open: check against RTL
+
+Each wait lasts at least its programmed count and at most two cycles more.
+Clearing ``enable`` stops accepting requests once queued work has drained,
+clears ``init_done`` and issues no further commands, including refresh.
+
+Register ring loads
+===================
+
+The ring's chain, shadow and transfer are given in *Greenling-DDRC interface*,
+section Register ring. A load reaches the controller as follows:
+
+#. ``ring_update`` copies the chain into the shadow and starts a transfer.
+#. The ctl side sees the request and marks the load pending. While it is
+   pending, ``req_ready`` is low for all requesters.
+#. Writes already accepted still take their data on ``wd_``, and all queued
+   work is served.
+#. The load is applied at the next frame boundary with the queues empty and no
+   command or data in flight. While the working ``enable`` is 0, it is applied
+   as soon as nothing is in flight.
+#. The new values take effect from that frame boundary, and ``req_ready``
+   returns if ``enable`` and ``init_done`` allow it.
+
+Note that a pending load waits for the data of all queued writes and for
+return-buffer space for all queued reads. A requester that never sends the
+data of an accepted write therefore holds the load back.
+
+The mode fields are the values that the DRAM's mode registers or the PHY also
+hold: ``cl``, ``cwl``, ``al``, ``twr``, ``trddata_en``, ``tphy_wrlat``,
+``rd_align0``, ``rd_align1`` and ``mr0`` to ``mr3``. They change only while the
+working ``enable`` is 0 before the load. A load that would change one while
+enabled keeps the old mode fields, applies the other fields, and sets the
+sticky ``load_error`` bit. A load that repeats the current mode values while
+enabled is accepted without an error. A change of mode fields therefore takes
+two loads, the first with ``enable`` 0 and the second with the new values and
+``enable`` 1, which reruns initialisation.
+
+Sticky bits (``overlap_error`` and ``load_error``) clear when a load with
+``clear_status`` 1 is applied. If that load itself is rejected, ``load_error``
+stays set.
+
+Resets
+======
+
+``ctl_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Assertion
+passes straight through and release is synchronised by two flops in the
+domain's own clock (``ddrc_reset_sync``). ``scan_mode`` bypasses the
+synchronisers. Both clocks must run during their resets, and the lengths below
+count cycles of a running clock. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table:: Reset behaviour
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Behaviour
+   * - ctl alone
+     - Every ctl_clk flop clears. Queued requests, buffered write data and
+       responses not yet delivered are lost. ``req_ready``, ``wd_ready`` and
+       ``rsp_valid`` are low, and DFI holds the DRAM in reset with CKE low.
+       The working copy returns to the defaults with ``enable`` 0. After
+       release the ctl side asks the ring for a reload, and the ring side
+       answers with a fresh transfer of its shadow. ``req_ready`` and
+       ``wd_ready`` stay low until that load is applied. If it carries
+       ``enable`` 1, initialisation runs and ``req_ready`` rises when it ends.
+   * - ring alone
+     - The chain and the shadow return to the defaults, and the status bits
+       read through the chain are 0 until the next capture. The working copy
+       and all traffic are untouched. A transfer in progress ends with the
+       controller holding either its previous working copy or the whole
+       transferred load, never a mix, because the payload flops have no reset
+       and change only while request and acknowledge are both low.
+   * - both
+     - Each side clears as above. The reload request is answered once the ring
+       side is out of reset, so the controller ends with the default values
+       and ``enable`` 0. The two resets may be released in either order.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``ctl_rst_n``
+     - 4 ctl_clk cycles (50 ns)
+     - The flops clear at once, but the SRAM macros' input registers have no
+       reset. Four edges with reset asserted give each macro at least two
+       edges with its chip selects inactive, and cover the two release stages
+       of the reset synchroniser.
+   * - ``ring_rst_n``
+     - 4 ring_clk cycles (400 ns)
+     - The ring side's acknowledge, reload and status synchronisers have no
+       reset and are flushed by the two release edges. The ctl side sees a
+       fallen request within three ctl_clk cycles and leaves a pending load
+       long before the ring side can start a new transfer.
+
+After a ring reset the ring ignores ``ring_shift``, ``ring_capture`` and
+``ring_update`` at the first two rising edges of ring_clk after
+``ring_rst_n`` rises, and acts on them from the third. After a ctl reset a
+request or data beat in the first cycle after release is not accepted, since
+``req_ready`` and ``wd_ready`` are still low.
+
+The runs ``test=reset_ctl`` and ``test=reset_ring`` apply each reset alone in
+mid-traffic, at its minimum length, in each cycle of a ring-to-ctl transfer,
+and together from a random start state, with an access in the first cycle
+after release.
+
+Models
+======
+
+The protocol is covered by two Murphi models, run by ``make model``. One
+models the same-line hazard ordering across requesters. The other models the
+slot pipeline cycle by cycle, with its tables, the one-hot bypass and the
+stalls stated here. They check ownership of each line, the data returned, the
+order and deadlock. They have not been run yet, and their findings will be
+added to this section.
+
+Size and outline
+================
+
+The plan is about 37,000 placed instances. We estimate intake 9,000, trackers
+3,000, sequencer 6,000, retimer 3,000, buffers 9,000 (4,096 mask flops), ring
+2,500, and tree, scan and repair 4,500.
+
+The core is sized from the first synthesis for 45% utilisation at an aspect
+ratio of 3.5:1. With A_cells the measured standard-cell area including taps,
+and A_sram the macro area,
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{sram}}{0.45}, \qquad
+   W = \sqrt{3.5 \, A_{core}}, \qquad H = \frac{W}{3.5}
+
+.. list-table:: SRAM area
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.5
+     - 4
+     - 1.138
+   * - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.8 x 397.5
+     - 4
+     - 0.763
+   * - total
+     -
+     - 8
+     - 1.90
+
+Until the first synthesis is measured we use A_cells of about 0.41 mm2. This
+gives A_core = 2.31 / 0.45 = 5.13 mm2, W = 4,240 um and H = 1,210 um, which is
+445 rows of 2.72 um. The outline is fixed from the measured area at the first
+synthesis and joins the specification's limits at RTL freeze.
+
+Floorplan
+=========
+
+The block sits between the DDR PHY to the south and the core cluster's fabric
+to the north, which sets the long, narrow outline. It is read as four columns,
+one per DFI phase, so each 32-bit slice runs straight from one edge to the
+other.
+
+.. list-table:: Bands, south to north
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - south pin band
+     - 45
+     - DFI pins, read input and alignment registers under each return slice,
+       DFI output registers
+   * - return row
+     - 416.5
+     - return slices 0 to 3, orientation R0, din0 facing the DFI pins, dout1
+       facing the centre
+   * - centre band
+     - H - 904, 306 at H = 1,210
+     - SRAM output registers, return FIFO, intake queues, trackers and
+       sequencer at mid-length, write-path retimer
+   * - write row
+     - 397.5
+     - write slices 0 to 3, orientation MX, din0 facing the north pins, dout1
+       facing the centre
+   * - north pin band
+     - 45
+     - fabric pins, ``wd_`` input registers, ``rsp_`` output registers
+
+The centre band takes whatever height the outline leaves, so the bands always
+add up to the core height (45 + 416.5 + 306 + 397.5 + 45 = 1,210 um).
+
+Column N holds return slice N and write slice N one above the other. The west
+end (250 um) holds the clock entry, the ring, the scan ports and the reset synchronisers,
+and a margin of 60 um is kept at the east end. The remaining 3,930 um carry
+four return macros (2,732.4 um) and three gaps between columns (1,197.6 um).
+The gaps carry DFI command and write data to the south pins and response data
+to the north pins, so each gap is at least 150 um and the one at mid-length
+is wider.
+
+.. open: check against flow
+
+We plan 350 um between columns 0 and 1 and between columns 2 and 3, and
+497.6 um between columns 1 and 2.
+
+Each macro has address and control pins on both side edges (addr0, csb0 and
+web0 on the left, addr1 and csb1 on the right, a few address bits on the top
+and bottom). Each side therefore needs routing room and drivers next to the
+address pins, because the SRAM Liberty limits their transition to 0.04 ns.
+
+DFI pins are on the south edge in the PHY's order, request and DFI command
+pins at mid-length, and ring, scan and clock pins on the west end. Signals
+route on met1 to met4 and power on met4 and met5.
+
+Clocking
+========
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Domain
+   * - ``ctl_clk``
+     - 12.5 ns (80 MHz)
+     - 50 ns
+     - everything but the ring's serial side, SRAMs included
+   * - ``ring_clk``
+     - 100 ns (10 MHz)
+     - 50 ns
+     - ring chain, shadow and payload, asynchronous to ctl_clk
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 50 ns from
+their own ports, and ``scan_en`` and ``scan_mode`` are 1. There are nine scan
+chains, eight on ctl_clk and one on ring_clk, so no chain crosses clocks.
+Chains are stitched by placement.
+
+Timing is closed at ss, 1.60 V, 100 C, with 0.38 ns of setup uncertainty and
+50 ps of hold uncertainty, 5% OCV and a 4% late aging derate on cells (late
+cell derate 1.092). The aging derate applies to data and clock paths in setup
+and to the capture clock in hold, at both corners. Placed slack at that
+corner, with scan flops and clock gates in, must be within about 0.6 ns of
+closing before routing starts.
+
+Clock tree
+----------
+
+ctl_clk enters at the west end at centre-band height. A feeder on met3 runs
+east to mid-length, and a two-level H-tree on met3 and met4 reaches four taps
+at the column centres. This is about 3.7 mm of trunk at twice the minimum
+width, with placed repeaters. The tree builder grows only the levels below
+the taps. Every clock net above the leaf buffers, builder levels included, is
+routed on met3 or met4 at twice the minimum width. ring_clk has a small tree
+of its own at the west end, built the same way.
+
+The leaves are sized from the typical corner. Register clock pins are held to
+150 ps at tt, which is about 0.22 ns at ss, because sky130hd clock buffers are
+about 1.5 times slower at ss. A clkbuf_8 leaf with 40 flops (0.092 pF) gives
+0.26 ns at ss but 0.17 ns at tt, so leaves drive about 60 fF each instead.
+This costs one more tree level than the 0.40 ns limit at ss alone would give.
+
+.. list-table:: Clock budgets at ss with the aging derate
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Limit
+   * - feeder from the clock pin to mid-length
+     - 1.1 ns
+     -
+   * - H-tree to the four taps
+     - 0.7 ns
+     -
+   * - builder levels below the taps
+     - 1.1 ns
+     -
+   * - leaf buffers to register clock pins
+     - 0.4 ns
+     -
+   * - insertion delay
+     - 3.3 ns
+     - 3.8 ns
+   * - skew, tap to tap (H-tree balance)
+     - 0.15 ns
+     -
+   * - skew, below the taps
+     - 0.3 ns
+     -
+   * - skew, total
+     - 0.45 ns
+     - 0.7 ns
+   * - slew, trunk and builder levels
+     - 0.30 ns
+     - 0.40 ns
+   * - slew, register clock pins
+     - 0.22 ns (150 ps at tt)
+     - 0.40 ns
+
+These are budgets. The figures come from the clock tree report of the first
+routed run at every corner and mode.
+
+Port budgets
+------------
+
+In func the external delay is 4.4 ns for DFI, 5.6 ns for the fabric channels
+and 50 ns of ring_clk for the ring, so each such port has a flop next to its
+pin. In shift every port is budgeted at 40% of the 50 ns period (20 ns),
+because a 50 ns external delay would leave nothing for the path.
+
+Power
+=====
+
+Power uses met1 rails, met4 straps between the macros and met5 straps across
+the whole block. The met5 straps connect to the macros' met4 rings. The block
+is fed at the west and east ends of its met5 straps, where the chip's straps
+continue, so the power sources for IR analysis are placed there.
+
+Static IR estimate
+------------------
+
+The limit is 3% per rail, 54 mV at 1.80 V. We estimate the drop on met5,
+where the current runs the length of the block.
+
+.. open: check against flow
+
+The met5 straps are taken as 1.6 um wide at a pitch of 27.2 um for each net.
+
+.. list-table:: Static IR estimate
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SRAM power, 8 macros at 5 mW (an estimate)
+     - 40 mW
+   * - standard-cell power at 80 MHz (an estimate until the workload's activity)
+     - 30 mW
+   * - current per rail at 1.80 V
+     - 39 mA
+   * - met5 strap, 1.6 um wide and 4,240 um long at 0.0285 ohm/sq
+     - 75.5 ohm
+   * - straps per rail at a 27.2 um pitch over 1,210 um
+     - 44
+   * - end-to-end resistance per rail
+     - 1.72 ohm
+   * - drop at mid-length, fed at both ends (I R / 8)
+     - 8.4 mV
+   * - met4, vias and met1 rails, allowance
+     - 2 mV
+   * - total per rail, against 54 mV
+     - about 10 mV
+
+The block's drop adds to the chip grid's drop up to the block's feed points,
+so the 3% is shared between the two levels. Fed from one end only, the met5
+drop would be I R / 2, about 34 mV, which leaves too little for the chip.
+The figure is checked by the sign-off IR analysis on the routed block.

@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ctl_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "ctl_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "ctl_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "ctl_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ddrc_tb",
-    "files": ["tb/ddrc_tb.sv"],
+    "files": [
+      "tb/ddrc_tb_pkg.sv",
+      "tb/ddrc_dfi_dram.sv",
+      "tb/ddrc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=same_line",
+      "+test=stale_pair",
+      "+test=queue_full",
+      "+test=starve",
+      "+test=bad_table",
+      "+test=reload_traffic",
+      "+test=cl5_cwl6",
+      "+test=reset_ctl",
+      "+test=reset_ring"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ddrc_ref.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/ddrc_func.sdc"]},
-  "goal": {"figure": "bench_round_cycles", "claimed": 20},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/ddrc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_round_cycles",
+    "claimed": 20
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

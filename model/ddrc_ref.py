@@ -334,8 +334,12 @@ def build_configs():
     add("reload_table", *with_phy(replace(base, frame_cycles=42, bundles=reload_table, trefi_cycles=300), 6, 8))
     bad_table = (Bundle(1, 0, 0, 0), Bundle(1, 1, 1, 8), Bundle(1, 0, 1, 20), Bundle(1, 1, 0, 29))
     add("bad_table", *with_phy(replace(base, bundles=bad_table), 6, 8))
-    add("cl_change", *with_phy(replace(base, cl=5, trddata_en=1, mr0=0x0310), 6, 8))
+    swapped_table = (Bundle(1, 0, 1, 0), Bundle(1, 1, 0, 9), Bundle(1, 0, 0, 20), Bundle(1, 1, 1, 29))
+    add("cl_change", *with_phy(replace(base, bundles=swapped_table, cl=5, trddata_en=1, mr0=0x0310), 6, 8))
     add("reset_waits", *with_phy(replace(base, reset_wait_cycles=14, cke_wait_cycles=9), 6, 8))
+    add("slow_timers", *with_phy(replace(base, trcd=6, trp=6, trc=26, trrd=5, twtr=5, trtp=5), 6, 8))
+    interleaved_table = (Bundle(1, 0, 0, 0), Bundle(1, 0, 1, 9), Bundle(1, 1, 0, 20), Bundle(1, 1, 1, 29))
+    add("interleaved", *with_phy(replace(base, bundles=interleaved_table), 6, 8))
     return configs
 
 

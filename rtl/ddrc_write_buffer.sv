@@ -43,16 +43,40 @@ module ddrc_write_buffer
   logic               next_slot_valid_d;
   logic               beat_d;
 
-  always_comb begin
-    first_free = '0;
-    for (int slot = WSLOTS - 1; slot >= 0; slot--) begin
-      if (free_q[slot]) begin
-        first_free = WSLOT_W'(slot);
-      end
+  // Lowest free slot as a tree of pairwise choices, seven mux levels deep.
+  // A loop written as a priority chain stays a 128-deep ripple after mapping.
+  logic [WSLOT_W:0][WSLOTS-1:0]                level_valid;
+  logic [WSLOT_W:0][WSLOTS-1:0][WSLOT_W-1:0]   level_index;
+
+  assign level_valid[0] = free_q;
+
+  for (genvar slot = 0; slot < WSLOTS; slot++) begin : g_leaf
+    assign level_index[0][slot] = '0;
+  end
+
+  for (genvar level = 1; level <= WSLOT_W; level++) begin : g_level
+    for (genvar node = 0; node < (WSLOTS >> level); node++) begin : g_node
+      logic low_valid;
+      logic high_valid;
+      logic [WSLOT_W-1:0] low_index;
+      logic [WSLOT_W-1:0] high_index;
+
+      assign low_valid = level_valid[level-1][2*node];
+      assign high_valid = level_valid[level-1][2*node+1];
+      assign low_index = level_index[level-1][2*node];
+      assign high_index = level_index[level-1][2*node+1] | WSLOT_W'(1 << (level - 1));
+      assign level_valid[level][node] = low_valid | high_valid;
+      assign level_index[level][node] = low_valid ? low_index : high_index;
+    end
+
+    for (genvar node = (WSLOTS >> level); node < WSLOTS; node++) begin : g_unused
+      assign level_valid[level][node] = 1'b0;
+      assign level_index[level][node] = '0;
     end
   end
 
-  assign any_free = |free_q;
+  assign first_free = level_index[WSLOT_W][0];
+  assign any_free = level_valid[WSLOT_W][0];
   assign accept = wd_valid & wd_ready_q;
   assign line_start = accept & ~beat_q;
   assign line_end = accept & (beat_q | wd_last);

@@ -1,0 +1,85 @@
+# DESIGN
+DDRC_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DDRC_ROOT := $(abspath $(DDRC_FLOW)/..)
+DDRC_RUN := $(WORK_HOME)/run/$(FLOW_VARIANT)
+DDRC_KIT := $(WORK_HOME)/kit
+
+export DESIGN_NAME = ddrc
+export PLATFORM = sky130hd
+export VERILOG_FILES ?= $(DDRC_ROOT)/rtl/ddrc_pkg.sv \
+  $(filter-out $(DDRC_ROOT)/rtl/ddrc_pkg.sv,$(sort $(wildcard $(DDRC_ROOT)/rtl/*.sv)))
+
+# The flow reads the functional constraints with scan_en and scan_mode left
+# free, so that shift paths are timed and repaired as well. DDRC_SDC keeps
+# the path for hooks that source the constraints again after the tree.
+export SDC_FILE = $(DDRC_FLOW)/sdc/ddrc_func.sdc
+export DDRC_SDC = $(SDC_FILE)
+export DDRC_SDC_MODE = flow
+
+# KIT VIEWS
+# The SRAM Liberty and LEF are run-time copies made by flow.mk: the Liberty
+# without the 0.04 ns pin transition limit, which stops repair at the slow
+# corner, and the LEF with gate areas on the inputs for antenna repair.
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(DDRC_KIT)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(DDRC_KIT)/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
+
+# Synthesis maps at the slow corner. The platform sets LIB_FILES after this
+# file is read, so the assignment needs override.
+override export LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# FLOORPLAN
+# The core is sized from the synthesized cell area (flow/scripts/core_size.py).
+-include $(DDRC_RUN)/core_area.mk
+
+export DDRC_WEST_END = 250
+export DDRC_EAST_END = 60
+export DDRC_CHANNEL_MIN = 150
+export DDRC_PIN_BAND = 45
+export DDRC_MACRO_HALO_X = 10
+export DDRC_MACRO_HALO_Y = 5
+export DDRC_DFI_ORDER = $(DDRC_FLOW)/ddrc_dfi_order.csv
+
+# The floorplan's setup repair cannot help the unbuffered reset and scan
+# nets and spent minutes on them, so ABC's buffers are only removed there.
+export REMOVE_ABC_BUFFERS = 1
+
+export FOOTPRINT_TCL = $(DDRC_FLOW)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(DDRC_FLOW)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(DDRC_FLOW)/scripts/macros.tcl
+export TAPCELL_TCL = $(DDRC_FLOW)/scripts/tapcell.tcl
+export PDN_TCL = $(DDRC_FLOW)/scripts/pdn.tcl
+export FASTROUTE_TCL = $(DDRC_FLOW)/scripts/fastroute.tcl
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export DDRC_SCAN_CHAINS = 9
+export POST_GLOBAL_PLACE_TCL = $(DDRC_FLOW)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(DDRC_FLOW)/scripts/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(DDRC_FLOW)/scripts/report_place.tcl
+
+# CLOCK TREE AND ROUTING
+export HOLD_SLACK_MARGIN = 0.05
+export PRE_CTS_TCL = $(DDRC_FLOW)/scripts/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DDRC_FLOW)/scripts/global_route_setup.tcl

@@ -1,0 +1,89 @@
+# CLOCKS
+# In scan shift both clocks run at 20 MHz from their own pins.
+create_clock -name ctl_clk -period 50.0 [get_ports ctl_clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.38 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# scan_en is high for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+# scan_mode is high in scan test, so the reset pins reach the registers past the synchronisers
+set_case_analysis 1 [get_ports scan_mode]
+
+# DERATES
+# The late cell derate is the 5% OCV times the 4% aging (1.05 x 1.04). As a
+# late derate it acts on data and launch clock in setup and on the capture
+# clock in hold.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.092 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take 10% each way, with the
+# aging on top of the late side (1.10 x 1.04).
+set sram_cells [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.144 -cell_delay $sram_cells
+
+# LIMITS
+set_max_transition 0.75 [current_design]
+set_max_transition 0.40 -clock_path [all_clocks]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# PORT BUDGETS
+# Delays count from the mean clock arrival at the registers once the tree is
+# built, and from the clock source before it.
+source /opt/signoff/sdc.tcl
+set ctl_reference [at_mean_arrival ctl_clk]
+set ring_reference [at_mean_arrival ring_clk]
+
+proc ddrc_port_budget {reference inputs outputs budget} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$reference -max $budget $inputs
+    set_input_delay {*}$reference -min 0.0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$reference -max $budget $outputs
+    set_output_delay {*}$reference -min 0.0 $outputs
+  }
+}
+
+# ALL PORTS, 40% OF THE 50 NS PERIOD
+# Chain 8 and the ring pins are on ring_clk, everything else on ctl_clk.
+set ring_ports [get_ports {ring_in ring_shift ring_capture ring_update scan_in[8]}]
+set ctl_inputs [get_ports -filter "direction == input" {dfi_* req_* wd_* rsp_* scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set ctl_outputs [get_ports -filter "direction == output" {dfi_* req_* wd_* rsp_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+ddrc_port_budget $ctl_reference $ctl_inputs $ctl_outputs 20.0
+ddrc_port_budget $ring_reference $ring_ports [get_ports {ring_out scan_out[8]}] 20.0
+
+# RESETS
+# ctl_rst_n and ring_rst_n are asynchronous and stay inactive through the
+# shift. With scan_mode high they reach the registers past the synchronisers.
+# They keep the functional bound of 12.5 ns on their wire delay and need no
+# hold check.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports {ctl_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {ctl_rst_n ring_rst_n}]
+
+# RING CROSSING
+# request, acknowledge, the reload request and the status bits each enter
+# the other clock through a two-flop synchroniser. The functional ctl_clk
+# period of 12.5 ns bounds the delay into the first stage. The synchroniser
+# settles them, so there is no hold check.
+set ring_to_ctl_sync [get_pins u_ring/u_request_sync/meta*/D]
+set ctl_to_ring_sync [get_pins {u_ring/u_acknowledge_sync/meta*/D u_ring/u_reload_sync/meta*/D u_ring/u_status_sync/meta*/D}]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_ctl_sync
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ctl_clk] -to $ctl_to_ring_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_ctl_sync
+set_false_path -hold -from [get_clocks ctl_clk] -to $ctl_to_ring_sync
+
+# The payload loads only while request and acknowledge are both low, and the
+# ctl side copies it after the synchronised request, so it has been stable
+# for at least two ctl_clk cycles when it is sampled. 12.5 ns bounds its
+# delay and the skew between its bits, and there is no hold check.
+set ring_payload [get_cells u_ring/payload*]
+set_max_delay 12.5 -ignore_clock_latency -from $ring_payload -to [get_clocks ctl_clk]
+set_false_path -hold -from $ring_payload -to [get_clocks ctl_clk]

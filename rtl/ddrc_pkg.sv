@@ -71,45 +71,45 @@ package ddrc_pkg;
   } status_t;
 
   // DDR3L-800 at tCK 3.125 ns, CL 6, CWL 5, 4 Gb x16, tREFI 3.9 us
-  localparam cfg_t CFG_RESET = '{
-    frame_cycles:      6'd40,
-    bundle:            '{
-                         '{enable: 1'b1, write: 1'b1, rank: 1'b0, start: 6'd29},
-                         '{enable: 1'b1, write: 1'b0, rank: 1'b1, start: 6'd20},
-                         '{enable: 1'b1, write: 1'b1, rank: 1'b1, start: 6'd9},
-                         '{enable: 1'b1, write: 1'b0, rank: 1'b0, start: 6'd0}
-                       },
-    mr3:               15'h0000,
-    mr2:               15'h0080,
-    mr1:               15'h0004,
-    mr0:               15'h0320,
-    tzqinit_cycles:    8'd128,
-    tmod_cycles:       4'd3,
-    tmrd_cycles:       4'd1,
-    txpr_cycles:       8'd22,
-    cke_wait_cycles:   16'd40000,
-    reset_wait_cycles: 16'd16000,
-    rd_align1:         2'd0,
-    rd_align0:         2'd0,
-    trddata_en:        5'd2,
-    tphy_wrlat:        5'd1,
-    trefi_cycles:      12'd312,
-    trfc:              8'd84,
-    tccd:              4'd4,
-    trtp:              4'd4,
-    twtr:              4'd4,
-    tfaw:              6'd16,
-    trrd:              4'd4,
-    trc:               6'd17,
-    tras:              5'd12,
-    trp:               4'd5,
-    trcd:              4'd5,
-    twr:               4'd5,
-    al:                4'd0,
-    cwl:               4'd5,
-    cl:                4'd6,
-    clear_status:      1'b0,
-    enable:            1'b0
+  // Written as a plain concatenation in field order, because some simulators
+  // do not take nested assignment patterns in a package.
+  localparam cfg_t CFG_RESET = {
+    6'd40,                      // frame_cycles
+    {1'b1, 1'b1, 1'b0, 6'd29},  // bundle 3: write rank 0
+    {1'b1, 1'b0, 1'b1, 6'd20},  // bundle 2: read rank 1
+    {1'b1, 1'b1, 1'b1, 6'd9},   // bundle 1: write rank 1
+    {1'b1, 1'b0, 1'b0, 6'd0},   // bundle 0: read rank 0
+    15'h0000,                   // mr3
+    15'h0080,                   // mr2
+    15'h0004,                   // mr1
+    15'h0320,                   // mr0
+    8'd128,                     // tzqinit_cycles
+    4'd3,                       // tmod_cycles
+    4'd1,                       // tmrd_cycles
+    8'd22,                      // txpr_cycles
+    16'd40000,                  // cke_wait_cycles
+    16'd16000,                  // reset_wait_cycles
+    2'd0,                       // rd_align1
+    2'd0,                       // rd_align0
+    5'd2,                       // trddata_en
+    5'd1,                       // tphy_wrlat
+    12'd312,                    // trefi_cycles
+    8'd84,                      // trfc
+    4'd4,                       // tccd
+    4'd4,                       // trtp
+    4'd4,                       // twtr
+    6'd16,                      // tfaw
+    4'd4,                       // trrd
+    6'd17,                      // trc
+    5'd12,                      // tras
+    4'd5,                       // trp
+    4'd5,                       // trcd
+    4'd5,                       // twr
+    4'd0,                       // al
+    4'd5,                       // cwl
+    4'd6,                       // cl
+    1'b0,                       // clear_status
+    1'b0                        // enable
   };
 
 endpackage

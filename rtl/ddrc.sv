@@ -2,7 +2,7 @@
 module ddrc
   import ddrc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   // CLOCK, RESET, SCAN
   input  logic         ctl_clk,

@@ -12,6 +12,7 @@ export PROJECT BUILD
 all: bench
 
 include tb/bench.mk
+-include tb/checks.mk
 include model/model.mk
 include flow/flow.mk
 
@@ -19,10 +20,23 @@ include flow/flow.mk
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function
 
-signoff-early: place-check
+signoff-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out $(BUILD)/signoff/early
 
-ci: signoff-function place-check signoff-early floorplan-check floorplan-check-fault
+# Every step runs, and the closing line counts them.
+CI_STEPS := signoff-function place-check signoff-early floorplan-check floorplan-check-fault
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step JOBS=$(JOBS); then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # SIGNOFF, WHOLE RUN
 signoff: route

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at ss_100C_1v60 with
+the aging derate, OCV and 0.38 ns uncertainty (hold at ff_n40C_1v95), from the
+flow's own reports with ideal clocks before the clock tree. Cells exclude tap
+cells. Overflow and DRC count are blank until a run reaches global or detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit (RTL)
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um)
+   * - base, depth 4
+     - 3f5ea1c
+     - detailed placement
+     - -5.091
+     - -636.1
+     - 0.067
+     -
+     -
+     - 67,882
+     - 4,529 x 1,295
+   * - qd2, depth 2
+     - 06cdac9
+     - detailed placement
+     - -0.279
+     - -13.1
+     - 0.102
+     -
+     -
+     - 54,904
+     - 4,441 x 1,270
+   * - qd4abc, depth 4, ABC mapping
+     - 06cdac9
+     - detailed placement
+     - -0.606
+     - -22.8
+     - 0.101
+     -
+     -
+     - 63,727
+     - 4,512 x 1,289
+
+Records:
+
+* :doc:`first_placement` (base, qd2 and qd4abc)

@@ -7,11 +7,12 @@ and saw only the requirements and the plan. They worked concrete cases through
 it and reported the faults that they could show. The plan was then fixed, and
 *Greenling-DDRC specification* carries the result.
 
-Testbench runs are named by their plusargs. The names below are the planned
-runs of the testbench.
+Bench runs are named by their ``test`` plusarg, and ``make bench`` runs all
+of them. Model runs are ``make model`` with the model's name, and the flow
+checks run on the placement run.
 
-Findings
-========
+Review of the plan
+==================
 
 .. list-table::
    :header-rows: 1
@@ -42,14 +43,14 @@ Findings
      - The bank in the decision register is masked out of the ready vector
        (one-hot bypass).
      - ``test=stale_pair`` with the DRAM model's tRC and open-bank checks,
-       and the slot-pipeline model (``make model``)
+       and ``make model`` (slot_pipeline)
    * - 3
      - A slot table with the write bundle one cycle early put rank 1 write
        data at tCK 41, over rank 0 read data up to tCK 43. The commands used
        different phases and rank 1's timers were idle, so no check fired.
      - serious
      - The overlap check also holds the data-bus spacing across ranks (RD to
-       WR, WR to RD on the other rank, RD to RD on the other rank). A break
+       WR, and WR to RD, RD to RD and WR to WR on the other rank). A break
        delays the head and sets ``overlap_error``.
      - ``test=bad_table``, checking the delay, the sticky bit and no bus
        collision in the DRAM model
@@ -81,8 +82,7 @@ Findings
      - serious
      - Leaves are built to about 0.22 ns at ss (about 60 fF each). Insertion
        delay was rechecked with the extra level, about 3.3 ns against 3.8 ns.
-     - clock tree report at every corner and mode, and the sign-off clock
-       checks, on the first routed run
+     - planned: clock reports on the first routed run
    * - 7
      - About 200 leaf buffers under four taps need branch levels from the
        tree builder. Those nets are above the leaf buffers, and without the
@@ -90,7 +90,7 @@ Findings
      - serious
      - Every clock net above the leaf buffers, builder levels included, gets
        the double-width rule and met3 or met4.
-     - the clock routing report on the first routed run, zero exceptions
+     - planned: clock reports on the first routed run
    * - 8
      - A write to a rank 1 line just missed its write slot and waited 34
        cycles. A read to the same line then waited for the next rank 1 read
@@ -100,26 +100,28 @@ Findings
        which the 64-cycle requirement excludes. The specification gives a
        bound of 70 cycles for this case.
      - ``test=same_line``, a write then a read to one line from one
-       requester, against 70 cycles
+       requester, against 70 cycles (longest 63)
    * - 9
      - At depth 4 with 3 entries, a request accepted in cycle t sat in the
        input register while ``req_ready`` for t + 1 had been computed without
        it, so a fifth request entered.
      - minor
      - ``req_ready`` counts requests on their way into the queue.
-     - ``test=queue_full``, back-to-back requests to one requester at depth 2
+     - ``test=queue_full``, back-to-back requests to one requester at the
+       built ``QUEUE_DEPTH``, and ``make model`` (same_line) at depth 2
    * - 10
      - The latency table left out the line's second burst. The response reads
        the line after both beats are written, one cycle later than counted.
      - minor
      - Table corrected to 57 cycles.
-     - ``test=latency`` (figure ``read_latency_max``)
+     - ``test=latency`` (``read_latency_max`` 53)
    * - 11
      - With write ACTs and WRs both on phase 0, slot 1's ACT met slot 0's WR.
        The text also put an ACT at tCK 76 in cycle 19.
      - minor
      - Command phase table added.
-     - the DRAM model's command bus check in every run
+     - ``test=workload``, and the DRAM model's command bus check in every
+       other bench run
    * - 12
      - The SRAM pin sides were wrong. addr0, csb0 and web0 are on the left
        edge, addr1 and csb1 on the right, with some address bits on the top
@@ -127,21 +129,40 @@ Findings
      - minor
      - Text corrected. Each macro gets routing room on both sides and drivers
        next to its address pins.
-     - placement run with the floorplan check
+     - ``make floorplan-check`` on the placement run (column gaps and
+       channel blockages)
    * - 13
      - The bands added up to 45 + 416.5 + 310 + 397.5 + 45 = 1,214 um against
        a 1,211 um core.
      - minor
      - The centre band takes the height that is left (about 306 um). The
        outline is fixed from the first synthesis.
-     - floorplan check in CI
+     - ``make floorplan-check`` on the placement run
    * - 14
      - With ring_clk at 50 ns in shift, a 50 ns external delay on the ring
        ports left nothing for the path.
      - minor
      - The 50 ns ring budget applies in func only. In shift every port is
        budgeted at 40% of the period.
-     - early sign-off run of the shift constraints
+     - ``make place-check`` on the placement run, which reads the shift
+       constraints. Planned: early sign-off in shift
+
+Review of the changes
+=====================
+
+A second review, of the architecture as it changed during design, was made in
+the same way and found three more faults. Each is fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 8 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
    * - 15
      - One round-robin pointer was shared by all bundles. Under ordinary
        streaming traffic, grants in the other bundles kept moving it past one
@@ -150,6 +171,7 @@ Findings
      - serious
      - One pointer per rank and direction, and aging priority with bank
        reservation for an entry that has waited the aging limit.
+     - fixed
      - ``test=starve``
    * - 16
      - A ring load waited for an idle frame boundary, which sustained traffic
@@ -157,6 +179,7 @@ Findings
      - serious
      - A pending load holds ``req_ready`` low, and accepted writes still take
        their data. The queued work drains and the load then applies.
+     - fixed
      - ``test=reload_traffic``
    * - 17
      - A ring reset alone during a transfer cleared the payload while the ctl
@@ -165,6 +188,7 @@ Findings
      - serious
      - The payload flops have no reset and change only while request and
        acknowledge are both low.
+     - fixed
      - ``test=reset_ring``, in each cycle of a transfer
 
 Sound on review

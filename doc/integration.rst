@@ -3,8 +3,9 @@ Greenling-DDRC integration notes
 ================================
 
 The block is one flat hard macro, ``ddrc``, placed between the DDR PHY to the
-south and the core cluster's fabric to the north. Its outline is about 4,240
-by 1,210 um until the first synthesis fixes it. These notes cover what the
+south and the core cluster's fabric to the north. Its outline follows from
+the synthesized size at ``QUEUE_DEPTH`` 2: a core of 4,441 by 1,270 um in a
+die of 4,462 by 1,292 um. These notes cover what the
 chip's top level needs from it. The ports and their timing are given in
 *Greenling-DDRC interface*.
 
@@ -51,7 +52,7 @@ Clocks
      - ``ctl_clk``, west end, centre-band height
      - 12.5 ns
      - 50 ns
-     - insertion delay about 3.3 ns, within 3.8 ns
+     - insertion delay budget 3.3 ns, limit 3.8 ns
    * - ring_clk
      - ``ring_clk``, west end
      - 100 ns
@@ -110,12 +111,11 @@ one DFI phase straight to its own pins.
 Power
 =====
 
-.. open: check against flow
-
-The supply nets are ``VDD`` and ``VSS``.
+The supply nets are ``VDD`` and ``VSS``. The SRAM supply pins (``vccd1`` and
+``vssd1``) are connected to them inside the block.
 
 The block has met1 rails, met4 straps between the macros and met5 straps
-across its whole length. The met5 straps are the power pins of the abstract.
+across its whole length (1.6 um wide at a pitch of 27.2 um for each net). The met5 straps are the power pins of the abstract.
 They are fed at the west and east ends, where the chip's met5 straps continue,
 and the block's IR analysis puts its sources there. Signals use met1 to
 met4.

@@ -243,7 +243,7 @@ Response (north)
      - out
      - 128
      - ctl_clk
-     - not defined
+     - 0
      - 16 bytes of the line, byte k in bits 8k + 7 to 8k
    * - ``rsp_id[2:0]``
      - out
@@ -264,8 +264,8 @@ Response (north)
      - 0
      - second beat of the line
 
-``rsp_id``, ``rsp_tag`` and ``rsp_last`` are 0 in reset. ``rsp_data`` is not
-defined while ``rsp_valid`` is low.
+While ``rsp_valid`` is low, ``rsp_data``, ``rsp_id``, ``rsp_tag`` and
+``rsp_last`` hold the values of the last beat (0 after reset).
 
 DFI command (south)
 -------------------
@@ -371,7 +371,8 @@ DFI write, read and status (south)
      - PHY initialisation has finished
 
 ``dfi_address_pN``, ``dfi_bank_pN``, ``dfi_wrdata_pN`` and
-``dfi_wrdata_mask_pN`` are 0 in reset.
+``dfi_wrdata_mask_pN`` are 0 in reset. Between bursts ``dfi_wrdata_pN`` and
+``dfi_wrdata_mask_pN`` hold the last burst.
 
 Fabric channels
 ===============
@@ -403,7 +404,8 @@ Write data channel
 
 A beat is transferred at a rising edge with ``wd_valid`` and ``wd_ready`` both
 high. A line is two beats, bytes 0 to 15 first, with ``wd_last`` high on the
-second beat only. ``wd_ready`` is high while a line slot is free and no reload
+second beat only. The buffer ends a line at its second beat and does not use
+``wd_last``, which is only checked by an assertion. ``wd_ready`` is high while a line slot is free and no reload
 after a ctl reset is in progress. It does not depend on ``enable``, so data can
 be sent before initialisation. It may be low before either beat of a line.
 
@@ -423,6 +425,10 @@ Each read gets two beats, bytes 0 to 15 with ``rsp_last`` low, then bytes 16 to
 31 with ``rsp_last`` high, with no other response between them. Both beats
 carry the request's ``req_id`` and ``req_tag``. Responses come in the order of
 their RD commands, which can differ from the request order of one requester.
+
+Beats follow at full rate while ``rsp_ready`` is high. A beat that is refused
+is read again from the return SRAMs, so after a stall up to 4 idle cycles can
+follow the next transfer.
 
 DFI conventions
 ===============
@@ -470,19 +476,17 @@ command are given in *Greenling-DDRC specification*, section Command phases.
      - A10 = 1
      - 0
 
-.. open: check against RTL
-
-Address bits not named in the table are 0. PRE is not issued in normal
-operation, because every line closes with auto-precharge. ``dfi_address_pN``
-and ``dfi_bank_pN`` are 0 on idle phases.
+Address bits not named in the table are 0, A12 included, so RD and WR run at
+the burst length that ``mr0`` fixes. PRE is never issued, because every line
+closes with auto-precharge. ``dfi_address_pN`` and ``dfi_bank_pN`` are 0 on
+idle phases.
 
 ``dfi_cke_pN``, ``dfi_reset_n_pN`` and, outside writes, ``dfi_odt_pN`` carry
 the same value on all four phases.
 
-.. open: check against RTL
-
 For each WR or WRA to rank r, ``dfi_odt_pN[r]`` is high from the phase of the
-command for 6 tCK (ODTH8). ODT is low during reads.
+command for 6 tCK (ODTH8). The two windows of a line merge, so ODT is high
+for 10 tCK per line. ODT is never raised for reads.
 
 Write bursts
 ------------
@@ -510,7 +514,8 @@ one cycle, ``tphy_rdlat`` cycles after the enable, with slice N on phase N.
 ``tphy_rdlat`` may differ per rank, is at most 8, and the two ranks may differ
 by at most 2. ``rd_align0`` and ``rd_align1`` are set to equalise them.
 Bursts return in the order of their enables. The valid bits are 0 in every
-other cycle.
+other cycle. The controller ORs the four valid bits, and an assertion checks
+that they are equal.
 
 Initialisation handshake
 ------------------------
@@ -579,6 +584,10 @@ a whole load or none. The ctl side copies the payload into its working copy
 only when the load may be applied, then raises the acknowledge. The rule for
 applying a load is given in *Greenling-DDRC specification*, section Register
 ring loads.
+
+The whole-load-or-none rule needs two ring_clk periods to be longer than
+three ctl_clk periods (200 ns against 37.5 ns in func), so it holds in func
+only.
 
 An update during a transfer is kept and sent when the handshake has returned
 to idle, with the shadow as it is at that moment. Several updates during one
@@ -713,14 +722,14 @@ register values. Mode fields (M) change only while the working ``enable`` is
      - cycles
      - 0
      - M
-     - extra read delay of rank 1, 0 to 2
+     - extra read delay of rank 1, 0 to 2 (3 acts as 2)
    * - ``rd_align0``
      - 98:97
      - 2
      - cycles
      - 0
      - M
-     - extra read delay of rank 0, 0 to 2
+     - extra read delay of rank 0, 0 to 2 (3 acts as 2)
    * - ``trddata_en``
      - 96:92
      - 5

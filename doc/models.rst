@@ -100,17 +100,23 @@ Decisions in the models
 -----------------------
 
 Some rules were open when the models were written. The models fix them as
-follows, and the specification must state them in the same way.
+follows. The specification states the rules as built, and the RTL differs
+from the slot pipeline model in the first two.
 
 - The overlap check compares a bundle head with the last slot of the
   previous enabled bundle as programmed and as already delayed, whether or
   not that slot carried a line. The whole bundle moves by the delay, not
   its head alone, because a delayed head would otherwise collide with its
-  own second line.
+  own second line. The RTL also moves the whole bundle, but it checks the
+  bus rules only against lines already decided, and it keeps the 8-cycle
+  head spacing whether or not slots carried lines.
 - The first bundle of a frame is checked against the last bundle of the
   frame before, so a late last bundle delays the next frame's head. A bundle
   that no longer fits before the end of the frame is left empty for that
-  frame and the sticky bit is set.
+  frame and the sticky bit is set. The RTL has no such cut. A bundle may run
+  past the end of the frame and then delays the next frame's first head,
+  and a head is skipped only when it arrives while an earlier head is still
+  delayed. The model does not cover that rule.
 - The spacing rule keeps slot decisions at least two cycles apart, which is
   what the one-hot bypass needs. A bypass over one cycle is not enough for
   decisions in consecutive cycles.
@@ -123,7 +129,7 @@ follows, and the specification must state them in the same way.
 - A slot table that disables every bundle of one rank and direction leaves
   those requests queued for ever. A variant of the slot pipeline model with
   the rank 0 write bundle disabled fails its completion check. Such a table
-  is a programming error, and the specification must say so.
+  is a programming error, and the specification says so.
 
 Results
 -------
@@ -150,8 +156,8 @@ threads.
      - 3 s
      - no error, all cover points reached
 
-Each fault variant stops with its error. Every counterexample is a
-testbench case.
+``make model-faults`` builds each fault variant, and each stops with its
+error. Every counterexample is a case in a bench run.
 
 .. list-table::
    :header-rows: 1
@@ -165,30 +171,31 @@ testbench case.
        first and its WR issues before the read's RD, so the read would
        return the new data. Case: read then write to one line from one
        requester, with the write slot due first. The read must return the
-       old data.
+       old data (``test=same_line``).
    * - bank granted while a line is in flight
      - one write in flight per line
      - Requester 1 writes a line and requester 0 then writes the same line.
        Once the first write is granted, the second has no hazard left and is
        granted before the first WR. Case: back-to-back writes to one line
        from two requesters. The DRAM must see the WRs in acceptance order
-       and keep the second write's data.
+       and keep the second write's data (``test=same_line``).
    * - ``req_ready`` ignores the input register
      - request enters a full queue
      - One requester sends three requests in consecutive cycles at depth 2,
        and the third is accepted while the second is still in the input
-       register. Case: back-to-back requests to one requester at depth 2.
+       register. Case: back-to-back requests to one requester
+       (``test=queue_full``, at the built ``QUEUE_DEPTH``).
    * - one-hot bypass removed
      - ACT to a bank that is not ready
      - Two writes to bank 0 of rank 0 take both slots of the rank 0 write
        bundle. The ready vector for the second slot was computed before the
        first ACT reached the tracker. Case: two lines to one bank of one
        rank in consecutive slots (lines 0x0000000 and 0x0000010), with the
-       DRAM model's tRC and open-bank checks.
+       DRAM model's tRC and open-bank checks (``test=stale_pair``).
    * - overlap check removed
      - data-bus overlap or missing turnaround gap
      - The rank 1 write bundle is programmed one cycle early, and a rank 0
        read in the last slot of the read bundle is followed by rank 1 write
        data without the rank-switch gap. Case: the same mis-programmed table
        in the testbench, checking the head delay, the sticky bit and the
-       DRAM model's bus checks.
+       DRAM model's bus checks (``test=bad_table``).

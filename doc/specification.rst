@@ -13,7 +13,7 @@ Each 12.5 ns controller cycle carries four DRAM clocks (tCK 3.125 ns, 640 MT/s)
 and at most 16 bytes on the pins.
 
 The controller is one flat level, ``ddrc``, with eight SRAM macros and about
-37,000 placed instances. Its ports, handshakes and ring registers are given in
+55,000 placed cells. Its ports, handshakes and ring registers are given in
 *Greenling-DDRC interface*.
 
 We use a fixed schedule so that read latency is predictable. Ranks alternate
@@ -34,9 +34,9 @@ rank switch, so the rank-to-rank gap hides the turnaround.
        entry aging
    * - Bank trackers
      - ``ddrc_bank_tracker`` (16), ``ddrc_rank_timer`` (2)
-     - open state and row of each bank with tRCD, tRAS, tRP, tRC, tWR and
-       tRTP timers, and per rank tRRD, tFAW, tWTR, refresh interval,
-       owed refreshes and tRFC
+     - open state of each bank with tRCD, tRAS, tRP, tRC, tWR and tRTP
+       timers, and per rank tRRD, tFAW, tWTR, refresh interval, owed
+       refreshes and tRFC
    * - Bundle sequencer
      - ``ddrc_sequencer``
      - slot table, slot selection, commands on the four DFI phases, overlap
@@ -57,8 +57,12 @@ SRAMs, clock gates and synchronisers sit behind the wrappers
 ``ddrc_sram_512x32``, ``ddrc_sram_256x32``, ``ddrc_clock_gate``, ``ddrc_sync``
 and ``ddrc_reset_sync``.
 
-``QUEUE_DEPTH`` is 4 by default and may be set from 2 to 6. It moves the size
-by about 2,200 instances a step and does not change the round throughput.
+The bank trackers keep no row. Every line closes with auto-precharge, so a
+stored row would never be read. The plan's unit table lists a row for each
+bank, and this is a deviation from it.
+
+``QUEUE_DEPTH`` may be set from 2 to 6 and does not change the round
+throughput. Its effect on the size is given in section Size and outline.
 
 Schedule
 ========
@@ -180,8 +184,16 @@ Allowed timing settings
 
 Phases 0 and 1 are taken by ACT and by PRE, REF, MRS and ZQCL, so the CAS phase
 must be 2 or 3. This requires RL mod 4 to be 1 or 2 and WL mod 4 to be 1 or 2.
-The DFI latencies must put the enables on phase 0, which holds with
-``trddata_en = RL - 4`` and ``tphy_wrlat = WL - 4``.
+The sequencer supports a setting only when it also meets these rules:
+
+* tRCD is at least 4 tCK,
+* the CAS phase plus the DFI latency (``trddata_en`` for reads,
+  ``tphy_wrlat`` for writes) is a multiple of 4, so the enables fall on
+  phase 0. ``trddata_en = RL - 4`` and ``tphy_wrlat = WL - 4`` meet it,
+* the WR offset from the ACT plus ``tphy_wrlat`` is at least 8 tCK.
+
+The command pipeline reaches 7 cycles after the slot decision. Settings that
+would need a later CAS or enable are clamped to it and are not supported.
 
 The default slot table keeps its 20-cycle round only while both directions
 place their data 12 tCK after the ACT. That holds when tRCD + RL and tRCD + WL
@@ -237,11 +249,10 @@ CWL 6 (run ``test=cl5_cwl6``), which moves both CAS phases. Note that CWL 6 is
 a JEDEC setting for faster clocks only. A device at tCK 3.125 ns runs at CWL 5,
 and the second setting is meant for the testbench's DRAM model.
 
-.. open: check against RTL
-
-AL other than 0 is not supported. Some values keep the phase rule (CL 5 with
-AL 4, CL 6 with AL 4), but they move the data to 16 tCK after the ACT and add
-a cycle of read latency.
+The sequencer adds AL into RL and WL, so an AL that keeps the phase rule
+(CL 5 or CL 6 with AL 4) is placed by the same formulas. Such a setting moves
+the data to 16 tCK after the ACT, adds a cycle of read latency and needs a
+slot table of its own. It is not tested.
 
 Other values of CL and CWL that meet the phase rule (CL 9 or 10) move the data
 later and need a slot table of their own. The overlap check below keeps such a
@@ -250,23 +261,68 @@ table safe, but only the settings in the table are tested.
 Bundle overlap check
 --------------------
 
-Before a bundle's first ACT the sequencer checks it against the bundle before
-it. The check covers the rank's own timers and the shared data bus across
-ranks:
+A bundle decides its four slots 0, 2, 4 and 6 cycles after its head, and the
+sequencer takes no new head until 8 cycles after the previous one, whether or
+not the previous bundle carried lines. Bundle starts must therefore be at
+least 8 cycles apart.
 
-* RD to WR at least RL + 4 + 2 - WL tCK,
-* WR to RD on the other rank at least WL + 4 + 2 - RL tCK,
-* RD to RD on the other rank at least 6 tCK,
-* WR to RD on the same rank at least CWL + 4 + tWTR tCK.
+The bus rules below are checked when a head is decided, against every line
+already decided. They fire only when traffic meets the conflict, so a wrong
+table that carries no lines at the conflict does not set the error. The
+spacing runs from the second CAS of an earlier line to the first CAS of the
+head.
 
-If a programmed table breaks one of these, the bundle's head is delayed by
-whole cycles until the spacing holds, and the sticky ``overlap_error`` status
-bit is set. The delayed bundle keeps its 2-cycle slot spacing.
+.. list-table:: Head spacing rules
+   :header-rows: 1
 
-.. open: check against RTL
+   * - Earlier line
+     - Head
+     - Minimum spacing (tCK)
+     - At the defaults
+   * - RD, any rank
+     - WR
+     - RL + 6 - WL
+     - 7
+   * - WR, other rank
+     - RD
+     - WL + 6 - RL
+     - 5
+   * - RD, other rank
+     - RD
+     - 6
+     - 6
+   * - WR, other rank
+     - WR
+     - 6
+     - 6
+   * - RD, same rank
+     - RD
+     - tCCD
+     - 4
+   * - WR, same rank
+     - WR
+     - tCCD
+     - 4
+   * - WR, same rank
+     - RD
+     - WL + 4 + tWTR
+     - 13
 
-A delay of one bundle also delays any later bundle of the frame that it would
-now overlap, and the frame length stays ``frame_cycles``.
+The head's ACT must also meet tRRD and tFAW of its rank. The plan lists the
+first three bus rules. The WR to WR rule on the other rank is added, so that
+a rank switch between writes leaves the same 2 tCK gap on the data bus as one
+between reads.
+The two CASes of one line are always 4 tCK apart, so tCCD is used only
+between bundles.
+
+If a rule fails, the head is delayed one cycle at a time until it holds, and
+the sticky ``overlap_error`` status bit is set. The whole bundle moves with
+its head and keeps its 2-cycle slot spacing. A head that arrives while an
+earlier head is still delayed is skipped, so that bundle is empty for this
+frame, and the error bit is also set. The frame length stays
+``frame_cycles``, and a bundle that runs past the end of the frame delays the
+next frame's first head. A bundle that is left empty for a refresh is not
+checked.
 
 Address map
 ===========
@@ -300,7 +356,8 @@ Slot table
 ==========
 
 The slot table is part of the register ring. It holds ``frame_cycles`` and
-four bundle entries, which are used in index order within the frame.
+four bundle entries. A bundle starts when the frame counter reaches its
+``start``, so the index order of the entries does not matter.
 
 .. list-table:: Bundle entry (``bundle_t``)
    :header-rows: 1
@@ -352,11 +409,19 @@ four bundle entries, which are used in index order within the frame.
 
 ``frame_cycles`` is 40 by default.
 
-.. open: check against RTL
+A table must meet these rules:
 
-The start values of enabled bundles must rise with the index, and the last
-slot's ACT (start + 6) must lie inside the frame. A table that breaks this is
-not supported and is not checked by the controller.
+* ``start`` of every enabled bundle is below ``frame_cycles``, or the bundle
+  never starts,
+* enabled bundles have different ``start`` values. If two are equal, only
+  the one with the lower index runs, and no error is set,
+* enabled bundles start at least 8 cycles apart, also across the end of the
+  frame. A closer bundle is delayed or skipped by the overlap check,
+* every rank and direction has an enabled bundle. Otherwise requests of the
+  missing kind stay queued for ever.
+
+Only the third rule is checked by the controller. A table that breaks another
+is a programming error.
 
 Slot selection and ordering
 ===========================
@@ -377,43 +442,73 @@ and direction whose bank is ready:
 * by round-robin over the eight requesters,
 * oldest first within a requester.
 
+When any requester has an urgent candidate, the round-robin choice is made
+among those requesters only. Its oldest candidate is then urgent too, because
+the entries of one requester are kept in age order.
+
 The bank held in the decision register is masked out of the next ready vector
 (a one-hot bypass), because that vector was computed from the tracker state
 before the decision. A bank taken in a bundle is ready again for a later slot
 only if its timers say so. A read slot is decided only while the return buffer
-can reserve a line.
+can reserve a line. That flag (``ret_space``) is registered and needs at least
+two free lines, because one reservation can still be on its way when a slot
+is decided.
 
 Fairness and aging
 ------------------
 
 There is one round-robin pointer for each combination of rank and direction
 (four pointers). A pointer moves only on a grant of its own kind, so grants
-in other bundles cannot keep skipping one requester.
+in other bundles cannot keep skipping one requester. Urgent and plain entries
+share the pointer.
 
-An entry turns urgent when it has seen A frame starts in the queue (the aging
-limit). An urgent entry wins over entries that are not urgent, and its bank is
-reserved for it: other entries for that bank are masked until it is granted.
+An entry turns urgent when it has seen A frame starts in the queue, with A = 2
+(``AGE_LIMIT`` in the intake). At the default frame this is 40 to 80 cycles
+after it was queued. With A = 1 an entry queued just before a frame start
+would turn urgent almost at once, and the bank reservations would cut the
+throughput. Urgency depends on age only, not on readiness.
 
-A is 2, so an entry turns urgent after between one and two frames in the
-queue.
+A ready urgent entry wins over entries that are not urgent, and its bank is
+reserved for it. Entries that are not urgent are masked from that bank until
+it is granted. The reservation uses the entry flags of the cycle before.
 
-.. open: check against RTL
+Each bundle of the entry's rank and direction therefore grants a ready
+urgent entry, as long as its bank becomes ready. At the defaults a bank is
+busy for at most 8 cycles after its ACT (a write line's ACT, WRA, write
+recovery and tRP take 30 tCK), and the bundles of one rank start at least 11
+cycles apart. This gives two bounds, counted from the cycle in which the entry
+is queued (two cycles after acceptance) to its slot decision (two cycles
+before its ACT at the pins):
 
-The reserved bank is idle by slot 2 of the next bundle of the entry's rank and
-direction at the latest. The bundles of one rank start at least 11 cycles
-apart, and at the defaults a bank is busy for at most 8 cycles after its ACT
-(a write line's ACT, WRA, write recovery and tRP take 30 tCK). Each such bundle
-therefore grants at least one urgent entry while one is ready. The resulting
-bounds for a ready entry are these:
+* A ready entry that competes only with entries that are not urgent is
+  granted within A + 1 frames (120 cycles at the defaults). This bound does
+  not hold when competing entries are urgent too.
+* A ready entry is granted within A + ENTRIES frames in any case, where
+  ENTRIES is 8 x ``QUEUE_DEPTH``, because at most ENTRIES - 1 urgent entries
+  can be granted ahead of it.
 
-* When it competes only with entries that are not urgent, it is granted within
-  A + 1 frames of being queued (120 cycles).
-* In any case it is granted within A + ENTRIES frames (ENTRIES is
-  8 x ``QUEUE_DEPTH``, 32 at the default), because at most ENTRIES - 1 urgent
-  entries can be granted ahead of it.
+The bench run ``test=starve`` reads from bank 0 of rank 0 while other
+requesters stream reads and writes to both ranks, and checks both bounds.
 
-The run ``test=starve`` checks that a read competing with streaming traffic
-to its bank is granted within A + 1 frames.
+.. list-table:: Starvation bounds in ``test=starve``
+   :header-rows: 1
+
+   * - Traffic
+     - Bound checked
+     - Longest wait, depth 4
+     - Longest wait, depth 2
+   * - paced reads, competing entries not urgent
+     - A + 1 frames, 120 cycles
+     - 101 cycles
+     - 107 cycles
+   * - saturating reads, competing entries urgent too
+     - A + ENTRIES frames, 1,360 cycles
+     - 225 cycles
+     - 127 cycles
+
+The figures come from the bench run ``test=starve`` at each ``QUEUE_DEPTH``.
+The bench holds the second bound at 1,360 cycles, which is A + ENTRIES frames
+at depth 4. At depth 2 the bound of this section is 720 cycles.
 
 Same-line hazards
 -----------------
@@ -425,9 +520,16 @@ is accepted per cycle at most, so the acceptance order is total.
 * A write waits until an older read or write to its line has been granted.
 * Two reads to one line are free in order.
 
-Once granted, DRAM order follows the bank's own serialisation (same bank,
-closed page), so the CAS order on a line is the grant order. Requests to
-different lines are free in order, also within one requester.
+Same line means that all 25 address bits are equal. A request is checked
+against every queued entry when it enters the queue, two cycles after
+acceptance, and one requester's own entries are ordered the same way.
+
+Once granted, DRAM order follows the bank's own serialisation. A bank takes no
+new ACT until the previous line's CAS with auto-precharge has issued, so the
+CAS order on a line is the grant order. The plan holds a read until the older
+write's WR has issued. As built, the hazard is held in the intake only and
+the bank keeps the order from the grant on, which gives the same DRAM order.
+Requests to different lines are free in order, also within one requester.
 
 Read responses return in the order of their RD commands. One requester's
 responses can therefore return out of its request order. Each response carries
@@ -470,8 +572,10 @@ buffer that is full, or other entries competing for the read's slot.
 The PHY's latency runs from the read enable, which is two cycles after the
 ACT and one cycle before the data reaches the DRAM. The ACT and PHY rows
 together therefore overstate the path by two cycles.
-The run ``test=latency`` reports ``read_latency_max``, which the
-specification's limits hold to 64.
+The bench run ``test=latency`` reports ``read_latency_max``, which the
+specification's limits hold to 64. It measured 53 cycles at ``QUEUE_DEPTH`` 4
+and 2. The bench leaves out reads whose rank had a REF within 30 cycles
+before their acceptance.
 
 Read behind a same-line write
 -----------------------------
@@ -492,8 +596,10 @@ write's slot wait and the next read bundle of the rank.
 
 The first beat then comes S + 71 - (S + 4) = 67 cycles after acceptance. We set
 the bound for this case at 70 cycles, with the write's data complete by the
-time the write is queued and no other contention. The run ``test=same_line``
-checks a write followed by a read to one line from one requester against it.
+time the write is queued and no other contention. The bench run
+``test=same_line`` checks a write followed by a read to one line from one
+requester against it. The longest such read took 63 cycles at
+``QUEUE_DEPTH`` 4 and 2.
 
 Buffers
 =======
@@ -526,25 +632,95 @@ not supported.
 Both SRAM types give read data after the falling edge, so their output
 registers sit next to dout1 and have half a cycle.
 
+Pipeline timing
+===============
+
+The table gives every strobe between the units and every fixed latency of
+the data path, in ctl_clk cycles. A slot is decided in cycle d, and edge n is
+the rising edge that starts cycle n. The offsets marked "defaults" follow
+from the CAS offsets and DFI latencies and move with them.
+
+.. list-table:: Strobes and latencies
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Event
+     - Timing
+   * - request accepted on ``req_`` in cycle a
+     - entry visible to the sequencer and hazard-checked in cycle a + 2
+   * - ``accept_open`` falls (load pending, reload, enable or init)
+     - ``req_ready`` low from the next cycle
+   * - ``wb_line_valid`` high with an unpaired write
+     - ``wb_line_take`` in the same cycle
+   * - ``frame_start``
+     - in the cycle whose decision has its ACT at pin cycle 0, two cycles
+       ahead of it
+   * - slot decided in cycle d
+     - ``grant_valid``, ``grant`` and the ACT in the command register in
+       d + 1, ACT at the pins in d + 2
+   * - read slot decided in cycle d
+     - ``rd_reserve`` with ID and tag in d + 2
+   * - RD or RDA in the command register
+     - ``rd_burst`` and ``rd_burst_rank`` in the same cycle (d + 2 and d + 3
+       at the defaults)
+   * - write burst b with its WR at the pins at tCK(WR_b)
+     - ``wr_burst`` in cycle (tCK(WR_b) + ``tphy_wrlat``) / 4 - 3 (d + 1 and
+       d + 2 at the defaults)
+   * - ``wr_burst`` in cycle c
+     - write buffer output in c + 3, ``dfi_wrdata_en`` at the pins in c + 3,
+       data and mask at the pins in c + 4
+   * - ``wr_burst`` of beat 1 in cycle c
+     - its write slot is free from edge c + 2
+   * - command register in cycle c
+     - DFI pins in c + 1
+   * - ``wd_`` beat accepted in cycle a
+     - write SRAM written at edge a + 2. For the second beat, the mask row and
+       the complete-line FIFO are written at edge a + 2 and
+       ``wb_line_valid`` is high from cycle a + 2
+   * - read burst at the DFI pins in cycle p, alignment r cycles
+     - ``ret_wr`` in p + 1 + r, return SRAM written at edge p + 2 + r (the
+       fourth edge after the pins at r = 2)
+   * - second burst of a line written at edge n
+     - first read of the line at edge n + 1
+   * - first burst of a line at the DFI pins in cycle p
+     - first ``rsp_valid`` beat in p + 6 + r, second beat in the next cycle
+       while ``rsp_ready`` is high
+   * - ``ret_space`` in cycle t
+     - high when at most 254 lines were reserved in t - 1
+   * - ``dfi_init_complete``
+     - seen by the sequencer one cycle later
+   * - ``cfg_load_pending`` high for two cycles and the apply rule met
+     - ``cfg_apply_ok`` in the next cycle, the load applied at the edge that
+       ends it, and a settle cycle after it
+   * - ``ring_update`` sampled
+     - working copy and ``cfg_applied`` after 1 ring_clk cycle and 4 ctl_clk
+       cycles (5 with a metastable synchroniser), plus any wait for
+       ``cfg_apply_ok``. Handshake idle again after 9 ring_clk cycles
+   * - ctl reset released
+     - reload applied after about 4 ring_clk cycles and 5 ctl_clk cycles
+
 Refresh
 =======
 
-Refresh is per rank. Each rank's interval counter runs at ``trefi_cycles``
-(312 cycles, tREFI 3.9 us for operation above 85 C) and adds one owed
-refresh when it expires. While a refresh is owed:
+Refresh is per rank. Each rank's interval counter starts when initialisation
+ends and adds one owed refresh every ``trefi_cycles`` (312 cycles, tREFI
+3.9 us for operation above 85 C), so the first refresh is owed after one full
+interval. While the controller is not running (``enable`` 0 or
+initialisation not finished), the counters are held and nothing is owed.
 
-* the rank's next bundle is left empty,
-* REF goes out on phase 1 to that rank once every bank of the rank is
-  precharged (tRP met),
-* tRFC (``trfc``, 84 tCK or 21 cycles) then blocks the rank's ACTs, and any of
-  its slots whose ACT would fall inside tRFC stays empty.
+* A rank's next bundle head after a refresh is owed claims it, and that bundle
+  stays empty. When 8 are owed, the claim is made at once without waiting for
+  a head.
+* REF goes out on phase 1 to that rank once the claim is 2 cycles old, all 8
+  banks of the rank are closed with tRP and tRC met, and tRFC since the last
+  REF has passed.
+* tRFC (``trfc``, 84 tCK or 21 cycles) then blocks the rank's ACTs, and any
+  of its slots whose ACT would fall inside tRFC stays empty.
+* Further owed refreshes go out back to back, each tRFC after the last. The
+  claim ends when none is owed.
 
-The other rank's bundles go on. At most 8 refreshes are owed, as JEDEC allows.
-
-.. open: check against RTL
-
-Both interval counters start when initialisation ends, and a refresh is owed
-only after the first full interval.
+The other rank's bundles go on. When both ranks have a REF ready in the same
+cycle, rank 0 goes first. At most 8 refreshes are owed, as JEDEC allows.
 
 Initialisation
 ==============
@@ -561,7 +737,8 @@ both ranks together.
      - Action
      - Wait (ring field, default)
    * - 1
-     - ``dfi_init_start`` high until ``dfi_init_complete`` is seen high
+     - ``dfi_init_start`` high until ``dfi_init_complete`` is seen high,
+       ``dfi_reset_n`` low, CKE low
      - set by the PHY
    * - 2
      - ``dfi_reset_n`` low, CKE low
@@ -575,7 +752,8 @@ both ranks together.
    * - 5
      - MRS to MR2, MR3, MR1 and MR0 with the ring's ``mr2``, ``mr3``, ``mr1``
        and ``mr0``
-     - ``tmrd_cycles``, 1, between MRS, and ``tmod_cycles``, 3, after MR0
+     - ``tmrd_cycles``, 1, after each of the first three, and
+       ``tmod_cycles``, 3, after MR0
    * - 6
      - ZQCL
      - ``tzqinit_cycles``, 128 (512 tCK)
@@ -583,11 +761,18 @@ both ranks together.
      - ``init_done`` set, requests accepted
      -
 
-.. open: check against RTL
+Each wait lasts exactly its programmed count of cycles, and a count of 0 acts
+as 1. ``dfi_init_complete`` is registered, so the sequencer sees it one cycle
+late.
 
-Each wait lasts at least its programmed count and at most two cycles more.
-Clearing ``enable`` stops accepting requests once queued work has drained,
-clears ``init_done`` and issues no further commands, including refresh.
+RD and WR commands carry A12 = 0, so ``mr0`` must select a fixed burst
+length of 8, as the default does. With the burst length chosen on the fly
+the DRAM would run BC4.
+
+While the working ``enable`` is 0, the controller holds ``dfi_reset_n`` and
+CKE low and issues no commands, refresh included. Clearing ``enable``
+therefore loses the DRAM contents. A load that clears it is applied like any
+other load while running, so queued work drains first.
 
 Register ring loads
 ===================
@@ -596,15 +781,43 @@ The ring's chain, shadow and transfer are given in *Greenling-DDRC interface*,
 section Register ring. A load reaches the controller as follows:
 
 #. ``ring_update`` copies the chain into the shadow and starts a transfer.
-#. The ctl side sees the request and marks the load pending. While it is
-   pending, ``req_ready`` is low for all requesters.
+#. The ctl side sees the request and marks the load pending
+   (``cfg_load_pending``). From the next cycle ``req_ready`` is low for all
+   requesters. A request accepted in the cycle in which the load became
+   pending is queued and served.
 #. Writes already accepted still take their data on ``wd_``, and all queued
    work is served.
-#. The load is applied at the next frame boundary with the queues empty and no
-   command or data in flight. While the working ``enable`` is 0, it is applied
-   as soon as nothing is in flight.
-#. The new values take effect from that frame boundary, and ``req_ready``
-   returns if ``enable`` and ``init_done`` allow it.
+#. Once the load has been pending for two cycles, the sequencer raises
+   ``cfg_apply_ok`` (registered) for one cycle when the apply rule below
+   holds, and the ring copies the payload into the working copy at the end of
+   that cycle.
+#. The next cycle is a settle cycle. The frame counter stays at 0 and no
+   bundle starts, so the timing derived from the new values is in place
+   before the first slot. The new frame starts one cycle later, and
+   ``req_ready`` returns if ``enable`` and ``init_done`` allow it.
+
+.. list-table:: Apply rule
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State
+     - ``cfg_apply_ok`` is given
+   * - running (``enable`` 1, initialisation done)
+     - only in the last cycle of a frame, with the queues empty and nothing in
+       flight
+   * - ``enable`` 0
+     - as soon as nothing is in flight
+   * - initialising
+     - in any cycle, so that a PHY that never completes its handshake can be
+       disabled
+
+The queues count as empty when no entry is valid, the input register is
+empty and every ``req_ready`` bit is low, because a request can still arrive
+while one is high. Nothing is in flight when no decided line is left in the
+command pipeline, all 16 banks are closed with tRP and tRC met, no
+refresh is claimed or inside tRFC, every reserved return line has received
+its data and no write burst is on its way. Responses that wait for
+``rsp_ready`` do not hold a load back.
 
 Note that a pending load waits for the data of all queued writes and for
 return-buffer space for all queued reads. A requester that never sends the
@@ -622,7 +835,7 @@ two loads, the first with ``enable`` 0 and the second with the new values and
 
 Sticky bits (``overlap_error`` and ``load_error``) clear when a load with
 ``clear_status`` 1 is applied. If that load itself is rejected, ``load_error``
-stays set.
+stays set, and an overlap error in the cycle of the clear also wins.
 
 Resets
 ======
@@ -695,28 +908,63 @@ after release.
 Models
 ======
 
-The protocol is covered by two Murphi models, run by ``make model``. One
-models the same-line hazard ordering across requesters. The other models the
-slot pipeline cycle by cycle, with its tables, the one-hot bypass and the
-stalls stated here. They check ownership of each line, the data returned, the
-order and deadlock. They have not been run yet, and their findings will be
-added to this section.
+The same-line ordering and the slot pipeline are covered by two Murphi models,
+run by ``make model`` and described in *Protocol models*. Both
+ran without error (same_line 174,504 states, slot_pipeline 31,022 states),
+and each of the five fault variants of ``make model-faults`` stopped with its
+expected error. The rules that the models fixed are stated in this
+specification. Where the RTL differs from the slot pipeline model, the models
+document says so.
 
 Size and outline
 ================
 
-The plan is about 37,000 placed instances. We estimate intake 9,000, trackers
-3,000, sequencer 6,000, retimer 3,000, buffers 9,000 (4,096 mask flops), ring
-2,500, and tree, scan and repair 4,500.
+The planned size is about 55,000 placed cells (tap cells not counted), with
+``QUEUE_DEPTH`` 2. The first plan of 37,000 rested on estimates that the first
+synthesis did not bear out, so we corrected it to the measured count rather
+than cut function.
 
-The core is sized from the first synthesis for 45% utilisation at an aspect
-ratio of 3.5:1. With A_cells the measured standard-cell area including taps,
+.. list-table:: Cells at the first synthesis (flow settings, run records qd2 and base)
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Synthesized cells
+     - Placed cells
+     - Tap cells
+   * - 4
+     - 60,280
+     - 67,882
+     - 51,749
+   * - 2
+     - 49,109
+     - 54,904
+     - 48,544
+
+``QUEUE_DEPTH`` moves the intake most. Synthesized alone, the intake has
+4,062, 11,823 and 22,160 cells at depths 2, 4 and 6. The hazard masks grow
+with the square of the entry count, so a depth step costs about 6,500 placed
+cells rather than the plan's 2,200. Depth 2 is the legal depth nearest the
+first plan and is the default. Round throughput does not depend on it, and the
+workload still gives 20-cycle rounds at depth 2.
+
+The standard-cell area at depth 2 is 0.42 mm2 of logic and 0.07 mm2 for the
+scan flops, against the plan's 0.41 mm2. The buffers are larger than
+estimated because the write buffer keeps 4,096 mask flops and a 128-entry
+line FIFO, and the return buffer a 256-line tag store.
+
+The flow sizes the core from the synthesized netlist for 45% utilisation at an
+aspect ratio of 3.5:1. Taps count in the utilisation. One tap (0.46 um) every
+14 um of row fills a share t = 3.3% of the rows outside the macros. With
+A_cells the synthesized cell area, A_scan the extra area of the scan flops
 and A_sram the macro area,
 
 .. math::
 
-   A_{core} = \frac{A_{cells} + A_{sram}}{0.45}, \qquad
-   W = \sqrt{3.5 \, A_{core}}, \qquad H = \frac{W}{3.5}
+   A_{core} = \frac{1.05 \, A_{cells} + A_{scan} + (1 - t) \, A_{sram}}{0.45 - t},
+   \qquad W = \sqrt{3.5 \, A_{core}}, \qquad H = \frac{W}{3.5}
+
+where 1.05 is the flow's growth allowance on the cells. W is rounded to the
+0.46 um site and H to the 2.72 um row.
 
 .. list-table:: SRAM area
    :header-rows: 1
@@ -738,10 +986,11 @@ and A_sram the macro area,
      - 8
      - 1.90
 
-Until the first synthesis is measured we use A_cells of about 0.41 mm2. This
-gives A_core = 2.31 / 0.45 = 5.13 mm2, W = 4,240 um and H = 1,210 um, which is
-445 rows of 2.72 um. The outline is fixed from the measured area at the first
-synthesis and joins the specification's limits at RTL freeze.
+The plan used A_cells of about 0.41 mm2 without scan, growth or taps, which
+gave A_core = 2.31 / 0.45 = 5.13 mm2, W = 4,240 um and H = 1,210 um. At
+``QUEUE_DEPTH`` 2 the synthesized netlist has 0.42 mm2 of cells and 0.07 mm2
+of scan, which gives a core of 4,441 by 1,270 um (die 4,462 by 1,292 um). The outline joins the
+specification's limits at RTL freeze.
 
 Floorplan
 =========
@@ -779,7 +1028,10 @@ other.
      - fabric pins, ``wd_`` input registers, ``rsp_`` output registers
 
 The centre band takes whatever height the outline leaves, so the bands always
-add up to the core height (45 + 416.5 + 306 + 397.5 + 45 = 1,210 um).
+add up to the core height (45 + 416.5 + 306 + 397.5 + 45 = 1,210 um). The
+flow puts the top edge of each macro row on a 6.9 um grid (0.8 um above a
+multiple), which can take up to 13.8 um from the centre band, and stops if
+the band is under 100 um.
 
 Column N holds return slice N and write slice N one above the other. The west
 end (250 um) holds the clock entry, the ring, the scan ports and the reset synchronisers,
@@ -789,10 +1041,11 @@ The gaps carry DFI command and write data to the south pins and response data
 to the north pins, so each gap is at least 150 um and the one at mid-length
 is wider.
 
-.. open: check against flow
-
-We plan 350 um between columns 0 and 1 and between columns 2 and 3, and
-497.6 um between columns 1 and 2.
+The flow shares the width that is left between the three gaps in the ratio
+1 : 1.5 : 1, with the widest at mid-length, and stops if a gap is under
+150 um. At W = 4,240 um this gives 342 um, 513 um and 342 um. The placement
+run at ``QUEUE_DEPTH`` 4 (W = 4,530 um) has return-row gaps of 425 um, 638 um
+and 425 um. Each write slice is centred over its return slice.
 
 Each macro has address and control pins on both side edges (addr0, csb0 and
 web0 on the left, addr1 and csb1 on the right, a few address bits on the top
@@ -913,9 +1166,9 @@ Static IR estimate
 The limit is 3% per rail, 54 mV at 1.80 V. We estimate the drop on met5,
 where the current runs the length of the block.
 
-.. open: check against flow
-
-The met5 straps are taken as 1.6 um wide at a pitch of 27.2 um for each net.
+The flow places met5 straps 1.6 um wide at a pitch of 27.2 um for each net.
+The end-to-end resistance of a rail depends only on the aspect ratio, so the
+estimate holds for any outline at 3.5:1.
 
 .. list-table:: Static IR estimate
    :header-rows: 1

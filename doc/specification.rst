@@ -1043,9 +1043,9 @@ is wider.
 
 The flow shares the width that is left between the three gaps in the ratio
 1 : 1.5 : 1, with the widest at mid-length, and stops if a gap is under
-150 um. At W = 4,240 um this gives 342 um, 513 um and 342 um. The placement
-run at ``QUEUE_DEPTH`` 4 (W = 4,530 um) has return-row gaps of 425 um, 638 um
-and 425 um. Each write slice is centred over its return slice.
+150 um. At W = 4,240 um this gives 342 um, 513 um and 342 um. At the
+placed core width of 4,441 um (``QUEUE_DEPTH`` 2) the same rule gives gaps of
+about 400 um, 600 um and 400 um. Each write slice is centred over its return slice.
 
 Each macro has address and control pins on both side edges (addr0, csb0 and
 web0 on the left, addr1 and csb1 on the right, a few address bits on the top

@@ -548,9 +548,11 @@ module ddrc_sequencer
     for (int b = 0; b < 16; b++) begin
       vector_next[b] = tracker_ready[b] && rank_act_ready[b / 8] && !activate_onehot[b];
     end
+    // A read reserves its bank only while a return line can be reserved for it.
+    // Otherwise a full return buffer would hold writes off the same banks.
     reserved_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_ready[e] && entry_urgent[e] && !grant_q[e]) begin
+      if (entry_ready[e] && entry_urgent[e] && !grant_q[e] && (entry_write[e] || ret_space)) begin
         reserved_next = reserved_next | (16'd1 << {entry_rank[e], entry_bank[e]});
       end
     end

@@ -150,8 +150,8 @@ Review of the plan
 Review of the changes
 =====================
 
-A second review, of the architecture as it changed during design, was made in
-the same way and found three more faults. Each is fixed in the RTL.
+Three further cases were found later by reading the plan and the
+requirements. Each held for the plan and is fixed in the RTL.
 
 .. list-table::
    :header-rows: 1

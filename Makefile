@@ -12,7 +12,7 @@ export PROJECT BUILD
 all: bench
 
 include tb/bench.mk
--include tb/checks.mk
+include tb/checks.mk
 include model/model.mk
 include flow/flow.mk
 

@@ -64,7 +64,7 @@
       "+test=bad_table",
       "+test=reload_traffic",
       "+test=cl5_cwl6",
-      "+test=reset_ctl",
+      "+test=reset_ctl +verilator+rand+reset+2",
       "+test=reset_ring"
     ]
   },

@@ -27,7 +27,7 @@ at the real clock. Clock tree, routing and the GDS are the next work.
 | read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, 7d1a212 |
 | read behind a same-line write | at most 70 cycles | 63 cycles | bench test=same_line, 7d1a212 |
 | line coverage / branch coverage | 90% / 90% | 99.8% / 95.5% | signoff coverage, 210b0d7 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | signoff mutants, 210b0d7 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 at depth 4; five survivors at depth 2, each argued equivalent below | signoff mutants, 210b0d7 and 6c892e4 |
 | ctl_clk setup at ss_100C_1v60, placed | within 0.6 ns of closing | +0.68 ns functional; -0.28 ns on scan_en paths of the flow's constraints | run base, 7d1a212 |
 | hold at ff_n40C_1v95, placed | 0 ns | +0.10 ns | run base, 7d1a212 |
 | utilisation, aspect ratio | 45%, 3.5:1 | 45%, 3.5:1 (core 4,441 x 1,270 um) | run base, 7d1a212 |
@@ -35,6 +35,34 @@ at the real clock. Clock tree, routing and the GDS are the next work.
 | clock skew, insertion delay, clock slew | 0.7 ns, 3.8 ns, 0.40 ns | not yet measured (no clock tree) | |
 | static IR drop | 3% per rail | not yet measured | |
 | clock routing report | zero exceptions | not yet run | |
+
+Our own checks, outside the sign-off command:
+
+| check | result | run |
+|---|---|---|
+| `make fourstate`: no control output unknown after reset (Icarus) | pass on RTL, on the synthesized netlist and on the placed netlist of run base | 6c892e4 |
+| `make scan-sim`: a pattern through all nine chains | pass on the placed netlist of run base: chains 0 to 7 hold 1,519 or 1,520 flops, chain 8 776 | 6c892e4 |
+| `make floorplan-check` | pass on the placed database of run base | 7d1a212 |
+
+## Known weaknesses
+
+- A slot table whose last bundle starts at `frame_cycles` - 9 or later keeps
+  the bundle engine busy at the frame's end, so `cfg_apply_ok` never comes and
+  every later ring load waits for ever. The default table is not affected.
+  This is an open design fault, shown by a directed case outside the
+  committed runs. The specification's table rules do not exclude such a
+  table yet.
+- The overlap check judges decided lines only, so a mis-programmed table with
+  no traffic at the conflict sets no error bit.
+- Two enabled bundles with the same start value drop one silently.
+- The mutant survivors at depth 2 (a return-buffer tag row clocked on the
+  wrong edge, three registers left without reset that the reset synchroniser
+  flushes, and one slot-table bit that every reload rewrites) change no
+  output under any input that the specification allows. This rests on
+  reasoning, not on a proof.
+- The kit's SRAM models print every access, because the wrappers cannot set
+  the model's VERBOSE parameter (the flow's netlist reader takes no
+  parameters on macro instances).
 
 The run table and the record of each run are in [runs/](runs/runs.rst).
 Open sign-off items are listed in `signoff/pending` once a whole sign-off run
@@ -70,5 +98,6 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 | `make bench` | the testbench's eleven runs |
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
+| `make fourstate`, `make scan-sim NETLIST=...` | four-state simulation after reset; scan shift through every chain |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.

@@ -39,8 +39,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGNOFF, WHOLE RUN
-signoff: route
+# The command judges the routed design; our own scripts cover the rest.
+
+signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/ddrc
+	$(MAKE) --no-print-directory fourstate NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory flow-checks
 
 clean:
 	rm -rf $(BUILD)/*

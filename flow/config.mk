@@ -79,7 +79,33 @@ export POST_GLOBAL_PLACE_TCL = $(DDRC_FLOW)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DDRC_FLOW)/scripts/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(DDRC_FLOW)/scripts/report_place.tcl
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# clock_trunk.tcl places the ctl_clk trunk and the ring_clk entry, then adds
+# -clk_nets to CTS_ARGS. The builder grows the leaves below the taps and
+# below every gate with more than DDRC_GATE_SINKS registers or a half
+# perimeter over DDRC_GATE_SPAN um, at about 16 sinks (60 fF) to a clkbuf_8
+# leaf for near 0.22 ns at the clock pins at ss. Gates and SRAM clock pins
+# are clustered the same way, since the default groups them over 1.4 mm.
+# The builder's own non-default rules are left off because repair_timing
+# stops on them (ODB-0445), and clock_post_tree.tcl applies the rule after
+# repair.
+export DDRC_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export DDRC_TRUNK_STEP = 1100
+export DDRC_GATE_SINKS = 32
+export DDRC_GATE_SPAN = 200
+export DDRC_CLOCK_NDR = clock_double
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -repair_clock_nets -apply_ndr none
+export PRE_CTS_TCL = $(DDRC_FLOW)/scripts/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DDRC_FLOW)/scripts/clock_post_tree.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export PRE_CTS_TCL = $(DDRC_FLOW)/scripts/tie_padding.tcl
+
+# ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(DDRC_FLOW)/scripts/global_route_setup.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DDRC_FLOW)/scripts/global_route_repair.tcl

@@ -33,7 +33,8 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-kit synth floorplan place-global place place-check floorplan-check floorplan-check-fault
+.PHONY: flow-kit synth floorplan place-global place place-check floorplan-check floorplan-check-fault \
+  cts global-route route finish
 
 # KIT VIEWS
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -92,6 +93,39 @@ place: place-global
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,\
 	  $(FLOW_RESULTS)/3_place.odb)
 
+# CLOCK TREE
+CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_trunk.tcl clock_common.tcl clock_post_tree.tcl \
+  scan_common.tcl floorplan_geometry.tcl tie_padding.tcl)
+
+cts: place
+	$(call flow_stage,cts,--config $(FLOW_CONFIG) "CLOCK TREE" $(FLOW_RUN)/place.sha256 $(CTS_SCRIPTS) \
+	  $(PROJECT)/flow/sdc/ddrc_func.sdc,\
+	  $(ORFS) do-cts,\
+	  $(FLOW_RESULTS)/4_cts.odb)
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow: the
+# router stops with an error on overflow, which ends the stage there.
+ROUTE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,global_route_setup.tcl global_route_repair.tcl \
+  clock_common.tcl scan_common.tcl tie_padding.tcl)
+
+global-route: cts
+	$(call flow_stage,global-route,--config $(FLOW_CONFIG) ROUTING $(FLOW_RUN)/cts.sha256 $(ROUTE_SCRIPTS),\
+	  $(ORFS) do-5_1_grt,\
+	  $(FLOW_RESULTS)/5_1_grt.odb)
+	@grep -E "^Total " $(FLOW_WORK)/logs/sky130hd/ddrc/$(FLOW_VARIANT)/5_1_grt.log | tail -1
+
+route: global-route
+	$(call flow_stage,route,--text detailed $(FLOW_RUN)/global-route.sha256,\
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	  $(FLOW_RESULTS)/5_route.odb)
+
+finish: route
+	$(call flow_stage,finish,--text final $(FLOW_RUN)/route.sha256,\
+	  $(ORFS) do-finish do-gds,\
+	  $(FLOW_RESULTS)/6_final.gds)
+	@test -s $(FLOW_RESULTS)/6_final.odb && test -s $(FLOW_RESULTS)/6_final.v
+
 # CHECKS
 # place-check reads the flow's constraints and each mode's committed SDC on
 # the globally placed database, and fails on any message in CHECK_FAILURES.
@@ -145,3 +179,137 @@ place-image: place
 	  openroad -gui -no_splash $(FLOW_SCRIPTS)/layout_image.tcl < /dev/null
 	convert $(FLOW_RUN)/placed_full.png -resize 1200x -colors 32 $(PROJECT)/runs/placed.png
 	@test -s $(PROJECT)/runs/placed.png
+
+# CLOCK, OUTLINE AND PIN CHECKS
+# They read the final database by default. CHECK_ODB and CHECK_SPEF can
+# name an earlier one, with CHECK_SPEF empty for parasitics estimated from
+# placement.
+.PHONY: clock-report clock-route-report outline-check sdc-check pin-order-check flow-checks \
+  clock-report-fault clock-route-report-fault outline-check-fault sdc-check-fault pin-order-check-fault \
+  flow-checks-fault
+
+CHECKS := $(PROJECT)/flow/checks
+CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_DIR = $(FLOW_RUN)/checks
+CHECK_OPENROAD = openroad -no_init -exit
+CHECK_ENV = CHECK_ODB=$(CHECK_ODB) DDRC_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
+  DDRC_MACRO_LIBS="$(foreach macro,$(SRAM_MACROS),$(FLOW_KIT)/$(macro)_TT_1p8V_25C.lib)" \
+  DDRC_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+DDRC_MODES = func shift
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# The specification's clock limits, at every corner and mode with the
+# derates of the mode's SDC.
+CLOCK_LIMITS = CLOCK_SKEW_MAX=0.7 CLOCK_INSERTION_MAX=3.8 CLOCK_SLEW_MAX=0.40
+
+# $(1) fault script or empty, $(2) modes, $(3) corners, $(4) log prefix
+define clock_report
+	mkdir -p $(CHECK_DIR); status=0; \
+	for mode in $(2); do for corner in $(3); do \
+	  log=$(4)_$${mode}_$${corner}.log; \
+	  $(CHECK_ENV) $(CLOCK_LIMITS) CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner \
+	    CLOCK_REPORT_SDC=$(PROJECT)/flow/sdc/ddrc_$$mode.sdc CLOCK_REPORT_ODB=$(CHECK_ODB) \
+	    CLOCK_REPORT_SPEF=$(CHECK_SPEF) CHECK_FAULT_TCL=$(1) \
+	    $(CHECK_OPENROAD) $(CHECKS)/clock_report.tcl > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || ! grep -q "CLOCK REPORT PASS" $$log; then status=1; fi; \
+	  grep -E "^(func|shift) |^FAIL|^      |^CLOCK REPORT|Error" $$log; \
+	done; done; exit $$status
+endef
+
+clock-report: finish
+	@$(call clock_report,,$(DDRC_MODES),$(CLOCK_CORNERS),$(CHECK_DIR)/clock_report)
+
+clock-report-fault: finish
+	@if ($(call clock_report,$(PROJECT)/tests/cases/clock_report_fault.tcl,func,ss_100C_1v60,$(CHECK_DIR)/clock_report_fault)) \
+	  > $(CHECK_DIR)/clock_report_fault.txt 2>&1; then \
+	  echo "clock-report-fault: the report passed a weak tap buffer"; exit 1; fi; \
+	grep -q "ns  ctl_clk_tap_buffer_0/X" $(CHECK_DIR)/clock_report_fault.txt && \
+	echo "clock-report-fault: the report failed on the weak tap buffer, as it must"
+
+# $(1) fault script or empty, $(2) log
+define clock_route_report
+	mkdir -p $(CHECK_DIR); \
+	$(CHECK_ENV) CLOCK_ROUTE_LAYERS="met3 met4" CLOCK_ROUTE_TABLE=$(CHECK_DIR)/clock_route.txt CHECK_FAULT_TCL=$(1) \
+	  $(CHECK_OPENROAD) $(CHECKS)/clock_route_report.tcl > $(2) 2>&1; \
+	status=$$?; grep -E "clock nets above|^  |^CLOCK ROUTE|Error" $(2); \
+	[ $$status -eq 0 ] && grep -q "CLOCK ROUTE REPORT PASS" $(2)
+endef
+
+clock-route-report: finish
+	@$(call clock_route_report,,$(CHECK_DIR)/clock_route_report.log)
+
+clock-route-report-fault: finish
+	@if ($(call clock_route_report,$(PROJECT)/tests/cases/clock_route_fault.tcl,$(CHECK_DIR)/clock_route_fault.log)) \
+	  > /dev/null; then echo "clock-route-report-fault: the report passed a met2 trunk"; exit 1; fi; \
+	grep -q "ctl_clk_root .*segment on met2" $(CHECK_DIR)/clock_route_fault.log && \
+	echo "clock-route-report-fault: the report failed on the met2 trunk, as it must"
+
+# $(1) fault script or empty, $(2) log
+define outline_check
+	mkdir -p $(CHECK_DIR); \
+	$(CHECK_ENV) OUTLINE_UTILIZATION=45 OUTLINE_UTILIZATION_TOLERANCE=2 OUTLINE_ASPECT_RATIO=3.5 CHECK_FAULT_TCL=$(1) \
+	  $(CHECK_OPENROAD) $(CHECKS)/outline_check.tcl > $(2) 2>&1; \
+	status=$$?; grep -E "^core|^FAIL|^OUTLINE|Error" $(2); \
+	[ $$status -eq 0 ] && grep -q "OUTLINE CHECK PASS" $(2)
+endef
+
+outline-check: finish
+	@$(call outline_check,,$(CHECK_DIR)/outline_check.log)
+
+outline-check-fault: finish
+	@if ($(call outline_check,$(PROJECT)/tests/cases/outline_fault.tcl,$(CHECK_DIR)/outline_fault.log)) \
+	  > /dev/null; then echo "outline-check-fault: the check passed half a core"; exit 1; fi; \
+	grep -q "FAIL  aspect ratio" $(CHECK_DIR)/outline_fault.log && \
+	echo "outline-check-fault: the check failed on half a core, as it must"
+
+# $(1) SDC files, $(2) log prefix
+define sdc_check
+	mkdir -p $(CHECK_DIR); status=0; \
+	for sdc in $(1); do \
+	  log=$(2)_$$(basename $$sdc .sdc).log; \
+	  $(CHECK_ENV) SDC_CHECK_FILE=$$sdc SDC_CHECK_DIR=$(CHECK_DIR) \
+	    $(CHECK_OPENROAD) $(CHECKS)/sdc_check.tcl > $$log 2>&1; \
+	  if [ $$? -ne 0 ] || ! grep -q "SDC CHECK PASS" $$log; then status=1; fi; \
+	  grep -E "^FAIL|^SDC CHECK|Error" $$log; \
+	done; exit $$status
+endef
+
+sdc-check: finish
+	@$(call sdc_check,$(foreach mode,$(DDRC_MODES),$(PROJECT)/flow/sdc/ddrc_$(mode).sdc),$(CHECK_DIR)/sdc_check)
+
+# The fault is the functional SDC with the late cell derate at the OCV
+# alone, without the aging.
+sdc-check-fault: finish
+	@mkdir -p $(CHECK_DIR)
+	@sed 's/-late 1.092 -cell_delay/-late 1.05 -cell_delay/' $(PROJECT)/flow/sdc/ddrc_func.sdc > $(CHECK_DIR)/ddrc_func_no_aging.sdc
+	@! grep -q -- "-late 1.092 -cell_delay" $(CHECK_DIR)/ddrc_func_no_aging.sdc
+	@if ($(call sdc_check,$(CHECK_DIR)/ddrc_func_no_aging.sdc,$(CHECK_DIR)/sdc_fault)) > /dev/null; then \
+	  echo "sdc-check-fault: the check passed an SDC without the aging derate"; exit 1; fi; \
+	grep -q "FAIL .*late cell_delay derate .* 1.05," $(CHECK_DIR)/sdc_fault_ddrc_func_no_aging.log && \
+	echo "sdc-check-fault: the check failed on the missing aging derate, as it must"
+
+# $(1) pin order file, $(2) log
+define pin_order_check
+	mkdir -p $(CHECK_DIR); \
+	$(CHECK_ENV) PIN_ORDER_CSV=$(1) $(CHECK_OPENROAD) $(CHECKS)/pin_order_check.tcl > $(2) 2>&1; \
+	status=$$?; grep -E "DFI pins|^FAIL|^PIN ORDER|Error" $(2); \
+	[ $$status -eq 0 ] && grep -q "PIN ORDER CHECK PASS" $(2)
+endef
+
+pin-order-check: finish
+	@$(call pin_order_check,$(PROJECT)/flow/ddrc_dfi_order.csv,$(CHECK_DIR)/pin_order_check.log)
+
+# The fault is the PHY order with its first two pins swapped.
+pin-order-check-fault: finish
+	@mkdir -p $(CHECK_DIR)
+	@awk -F, 'NR == FNR { if ($$1 == "0") first = $$2; if ($$1 == "1") second = $$2; next } \
+	  $$1 == "0" { $$2 = second } $$1 == "1" { $$2 = first } { print }' OFS=, \
+	  $(PROJECT)/flow/ddrc_dfi_order.csv $(PROJECT)/flow/ddrc_dfi_order.csv > $(CHECK_DIR)/dfi_order_swapped.csv
+	@if ($(call pin_order_check,$(CHECK_DIR)/dfi_order_swapped.csv,$(CHECK_DIR)/pin_order_fault.log)) > /dev/null; then \
+	  echo "pin-order-check-fault: the check passed a swapped order"; exit 1; fi; \
+	grep -q "FAIL  position 0 " $(CHECK_DIR)/pin_order_fault.log && \
+	echo "pin-order-check-fault: the check failed on the swapped order, as it must"
+
+flow-checks: clock-report clock-route-report outline-check sdc-check pin-order-check
+flow-checks-fault: clock-report-fault clock-route-report-fault outline-check-fault sdc-check-fault pin-order-check-fault

@@ -51,6 +51,18 @@ routing.
      - 63,727
      - 4,512 x 1,289
 
+   * - trial, depth 4, clock tree
+     - 3f5ea1c
+     - global route, stopped
+     - -5.17
+     -
+     -
+     - about 13,500
+     -
+     - 67,882 + tree
+     - 4,529 x 1,295
+
 Records:
 
 * :doc:`first_placement` (base, qd2 and qd4abc)
+* :doc:`trial_clock_tree` (trial)

@@ -1,0 +1,120 @@
+source [file join [file dirname [info script]] scan_common.tcl]
+
+# Clock nets from a port down through buffers, inverters and clock gates.
+# The result maps each net to its parent net, "" for the port net.
+proc ddrc_clock_nets {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set found [dict create [$bterm getNet] ""]
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } elseif {[ddrc_is_buffer $inst]} {
+        foreach candidate [$inst getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set output $candidate
+          }
+        }
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set child [$output getNet]
+      if {![dict exists $found $child]} {
+        dict set found $child $net
+        lappend pending $child
+      }
+    }
+  }
+  return $found
+}
+
+# A clock net that drives a clock buffer or inverter lies above the leaf
+# buffers. Nets that drive only registers, gates and macros are leaves.
+proc ddrc_above_leaves {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [ddrc_is_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ddrc_trunk_nets {} {
+  set nets {}
+  foreach port {ctl_clk ring_clk} {
+    dict for {net parent} [ddrc_clock_nets $port] {
+      if {[ddrc_above_leaves $net]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Twice the minimum width and spacing on met3 and met4, the only layers
+# that these nets may use.
+proc ddrc_apply_clock_ndr {} {
+  set block [ord::get_db_block]
+  set name $::env(DDRC_CLOCK_NDR)
+  if {[$block findNonDefaultRule $name] eq "NULL"} {
+    create_ndr -name $name -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+  }
+  set rule [$block findNonDefaultRule $name]
+  set nets [ddrc_trunk_nets]
+  foreach net $nets {
+    $net setNonDefaultRule $rule
+  }
+  utl::info FLW 960 "Rule $name on [llength $nets] clock nets above the leaf buffers."
+  return $nets
+}
+
+# The tree builder sizes its buffers without the clock slew limit, and some
+# of its upper levels reached 0.8 ns at ss. Every clock driver whose loads
+# see more than the target is sized up one step, a few rounds over.
+proc ddrc_repair_clock_slew {target rounds} {
+  set db [ord::get_db]
+  set larger [dict create]
+  foreach {from to} {clkbuf_1 clkbuf_2 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16 \
+      sdlclkp_1 sdlclkp_2 sdlclkp_2 sdlclkp_4} {
+    dict set larger sky130_fd_sc_hd__$from [$db findMaster sky130_fd_sc_hd__$to]
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    set stuck 0
+    foreach port {ctl_clk ring_clk} {
+      dict for {net parent} [ddrc_clock_nets $port] {
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+          set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst <= $target} continue
+        set driver [ddrc_output_iterm $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $larger $master]} {
+          $inst swapMaster [dict get $larger $master]
+          incr resized
+        } else {
+          incr stuck
+        }
+      }
+    }
+    utl::info FLW 961 "Clock slew round $round: $resized drivers sized up, $stuck at their largest size still over $target ns."
+    if {!$resized} {
+      break
+    }
+  }
+}

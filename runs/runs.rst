@@ -64,5 +64,5 @@ routing.
 
 Records:
 
-* :doc:`first_placement` (base, qd2 and qd4abc)
-* :doc:`trial_clock_tree` (trial)
+* *First placement and the queue depth* (base, qd2 and qd4abc)
+* *Trial clock tree and global route* (trial)

@@ -19,7 +19,10 @@ band.
 
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutants in the sign-off command, and the design is placed on its floorplan
-at the real clock. Clock tree, routing and the GDS are the next work.
+at the real clock. A first clock tree on an older placement missed every
+clock target and global routing did not clear its overflow (run trial), so
+there is no routed GDS and no whole sign-off run yet. The clock tree,
+congestion and routing are the next work.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -32,7 +35,7 @@ at the real clock. Clock tree, routing and the GDS are the next work.
 | hold at ff_n40C_1v95, placed | 0 ns | +0.10 ns | run base, 7d1a212 |
 | utilisation, aspect ratio | 45%, 3.5:1 | 45%, 3.5:1 (core 4,441 x 1,270 um) | run base, 7d1a212 |
 | placed cells (taps not counted) | about 55,000 (corrected from 37,000) | 54,904 at `QUEUE_DEPTH` 2 | run base, 7d1a212 |
-| clock skew, insertion delay, clock slew | 0.7 ns, 3.8 ns, 0.40 ns | not yet measured (no clock tree) | |
+| clock skew, insertion delay, clock slew at ss | 0.7 ns, 3.8 ns, 0.40 ns | 2.73 ns, 6.96 ns, 1.10 ns (placement parasitics) | run trial, 3f5ea1c |
 | static IR drop | 3% per rail | not yet measured | |
 | clock routing report | zero exceptions | not yet run | |
 

@@ -29,8 +29,8 @@ congestion and routing are the next work.
 | round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, 7d1a212 |
 | read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, 7d1a212 |
 | read behind a same-line write | at most 70 cycles | 63 cycles | bench test=same_line, 7d1a212 |
-| line coverage / branch coverage | 90% / 90% | 99.8% / 95.5% | signoff coverage, 210b0d7 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 at depth 4; five survivors at depth 2, each argued equivalent below | signoff mutants, 210b0d7 and 6c892e4 |
+| line coverage / branch coverage | 90% / 90% | 99.8% / 95.1% | signoff coverage, 6c892e4 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20; the survivors are argued equivalent below | signoff mutants, 6c892e4 |
 | ctl_clk setup at ss_100C_1v60, placed | within 0.6 ns of closing | +0.68 ns functional; -0.28 ns on scan_en paths of the flow's constraints | run base, 7d1a212 |
 | hold at ff_n40C_1v95, placed | 0 ns | +0.10 ns | run base, 7d1a212 |
 | utilisation, aspect ratio | 45%, 3.5:1 | 45%, 3.5:1 (core 4,441 x 1,270 um) | run base, 7d1a212 |

@@ -1008,7 +1008,7 @@ other.
      - Height (um)
      - Contents
    * - south pin band
-     - 45
+     - 58
      - DFI pins, read input and alignment registers under each return slice,
        DFI output registers
    * - return row
@@ -1016,7 +1016,7 @@ other.
      - return slices 0 to 3, orientation R0, din0 facing the DFI pins, dout1
        facing the centre
    * - centre band
-     - H - 904, 306 at H = 1,210
+     - H - 930, 341 at H = 1,271
      - SRAM output registers, return FIFO, intake queues, trackers and
        sequencer at mid-length, write-path retimer
    * - write row
@@ -1024,11 +1024,17 @@ other.
      - write slices 0 to 3, orientation MX, din0 facing the north pins, dout1
        facing the centre
    * - north pin band
-     - 45
+     - 58
      - fabric pins, ``wd_`` input registers, ``rsp_`` output registers
 
 The centre band takes whatever height the outline leaves, so the bands always
-add up to the core height (45 + 416.5 + 306 + 397.5 + 45 = 1,210 um). The
+add up to the core height (58 + 416.5 + 341 + 397.5 + 58 = 1,271 um at the
+core of the first synthesis). The pin bands were 45 um in the plan. At that
+height the south band under return slice 1 carried the write data of phase 1
+from the channel mouth to its pins, and a trial global route (ten rounds,
+clock rule off) left 1,214 overflow, most of it there or on nets sent
+straight across the return SRAMs. At 58 um the new placement left 308 in the
+same trial (runs/first_full_pass.rst). The
 flow puts the top edge of each macro row on a 6.9 um grid (0.8 um above a
 multiple), which can take up to 13.8 um from the centre band, and stops if
 the band is under 100 um.

@@ -50,7 +50,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 export DDRC_WEST_END = 250
 export DDRC_EAST_END = 60
 export DDRC_CHANNEL_MIN = 150
-export DDRC_PIN_BAND = 45
+export DDRC_PIN_BAND = 58
 export DDRC_MACRO_HALO_X = 10
 export DDRC_MACRO_HALO_Y = 5
 export DDRC_DFI_ORDER = $(DDRC_FLOW)/ddrc_dfi_order.csv
@@ -80,19 +80,23 @@ export PRE_DETAIL_PLACE_TCL = $(DDRC_FLOW)/scripts/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(DDRC_FLOW)/scripts/report_place.tcl
 
 # CLOCK TREE
-# clock_trunk.tcl places the ctl_clk trunk and the ring_clk entry, then adds
-# -clk_nets to CTS_ARGS. The builder grows the leaves below the taps and
-# below every gate with more than DDRC_GATE_SINKS registers or a half
-# perimeter over DDRC_GATE_SPAN um, at about 16 sinks (60 fF) to a clkbuf_8
-# leaf for near 0.22 ns at the clock pins at ss. Gates and SRAM clock pins
-# are clustered the same way, since the default groups them over 1.4 mm.
-# The builder's own non-default rules are left off because repair_timing
-# stops on them (ODB-0445), and clock_post_tree.tcl applies the rule after
-# repair.
+# clock_trunk.tcl builds the ctl_clk trunk of clkinv_16 to region buffers
+# at each column centre and the ring_clk entry, all fixed in place. The
+# builder grows the levels below the regions and below every gate with
+# more than DDRC_GATE_SINKS registers or a half perimeter over
+# DDRC_GATE_SPAN um, at about 16 sinks (60 fF) to a clkbuf_8 leaf for near
+# 0.22 ns at the clock pins at ss. clock_post_tree.tcl then delays early
+# regions by DDRC_DELAY_BUFFER stages until each region's mean arrival is
+# within DDRC_BALANCE_STEP ns of the latest. The builder's own non-default
+# rules are left off because repair_timing stops on them (ODB-0445), and
+# clock_post_tree.tcl applies the rule after repair.
 export DDRC_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export DDRC_TRUNK_STEP = 1100
-export DDRC_GATE_SINKS = 32
-export DDRC_GATE_SPAN = 200
+export DDRC_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
+export DDRC_GATE_SINKS = 12
+export DDRC_GATE_SPAN = 120
+export DDRC_FAR_SPAN = 300
+export DDRC_BALANCE_STEP = 0.2
+export DDRC_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export DDRC_CLOCK_NDR = clock_double
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 16 -macro_clustering_max_diameter 60 \

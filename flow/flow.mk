@@ -223,9 +223,9 @@ clock-report: finish
 clock-report-fault: finish
 	@if ($(call clock_report,$(PROJECT)/tests/cases/clock_report_fault.tcl,func,ss_100C_1v60,$(CHECK_DIR)/clock_report_fault)) \
 	  > $(CHECK_DIR)/clock_report_fault.txt 2>&1; then \
-	  echo "clock-report-fault: the report passed a weak tap buffer"; exit 1; fi; \
-	grep -q "ns  ctl_clk_tap_buffer_0/X" $(CHECK_DIR)/clock_report_fault.txt && \
-	echo "clock-report-fault: the report failed on the weak tap buffer, as it must"
+	  echo "clock-report-fault: the report passed a weak region buffer"; exit 1; fi; \
+	grep -q "ns  ctl_clk_band_0_0/X" $(CHECK_DIR)/clock_report_fault.txt && \
+	echo "clock-report-fault: the report failed on the weak region buffer, as it must"
 
 # $(1) fault script or empty, $(2) log
 define clock_route_report

@@ -39,10 +39,13 @@ proc ddrc_clock_nets {port} {
 }
 
 # A clock net that drives a clock buffer or inverter lies above the leaf
-# buffers. Nets that drive only registers, gates and macros are leaves.
+# buffers. Nets that drive only registers, gates, macros and the builder's
+# dummy loads (inverters with no output net) are leaves.
 proc ddrc_above_leaves {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [ddrc_is_buffer [$iterm getInst]]} {
+    if {![$iterm isInputSignal] || ![ddrc_is_buffer [$iterm getInst]]} continue
+    set output [ddrc_output_iterm_of [$iterm getInst]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       return 1
     }
   }
@@ -117,4 +120,91 @@ proc ddrc_repair_clock_slew {target rounds} {
       break
     }
   }
+}
+
+# Mean arrival at the register and macro clock pins below a net, through
+# buffers and clock gates, with the number of pins.
+proc ddrc_mean_arrival {net} {
+  set total 0.0
+  set count 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[ddrc_is_buffer $inst]} {
+        set output [[ddrc_output_iterm_of $inst] getNet]
+      } else {
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return [list [expr {$count ? $total / $count : 0.0}] $count]
+}
+
+proc ddrc_output_iterm_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Buffers in front of the region buffers whose registers are reached early,
+# one round at a time, until each region's mean arrival is within
+# DDRC_BALANCE_STEP of the latest region mean of its clock.
+proc ddrc_balance_regions {rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(DDRC_DELAY_BUFFER)]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set means [dict create]
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![regexp {^(ctl_clk)_(band|gates|direct|south|north|macros|far)_[0-9]+(_[0-9]+)?$|^(ring_clk)_(registers|gates|direct|macros|far)$} $name -> ctl kind1 part ring]} continue
+      lassign [ddrc_mean_arrival $net] mean count
+      if {!$count} continue
+      dict set means [expr {$ctl ne "" ? $ctl : $ring}] $name $mean
+    }
+    set inserted 0
+    dict for {clock regions} $means {
+      set target [tcl::mathfunc::max {*}[dict values $regions]]
+      dict for {name mean} $regions {
+        if {$target - $mean < $::env(DDRC_BALANCE_STEP)} continue
+        set region [$block findInst $name]
+        set input [$region findITerm A]
+        set upstream [$input getNet]
+        set delay_name ${name}_delay_[incr ::ddrc_balance_count]
+        set buffer [odb::dbInst_create $block $master $delay_name]
+        set net [odb::dbNet_create $block $delay_name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        set box [$region getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr inserted
+      }
+    }
+    utl::info FLW 962 "Clock balance round $round: $inserted buffers in front of early regions."
+    incr added $inserted
+    if {!$inserted} {
+      break
+    }
+  }
+  return $added
 }

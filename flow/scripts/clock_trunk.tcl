@@ -2,33 +2,87 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 source [file join [file dirname [info script]] floorplan_geometry.tcl]
 source [file join [file dirname [info script]] clock_common.tcl]
 
-proc ddrc_clock_buffer {name x y input output_name} {
+proc ddrc_clock_cell {name master_name x y input output_name} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(DDRC_TRUNK_BUFFER)]
+  set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block $output_name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  set x0 [expr {[ddrc_dbu $x] - [$master getWidth] / 2}]
-  set y0 [expr {[ddrc_dbu $y] - [$master getHeight] / 2}]
-  $inst setLocation $x0 $y0
-  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  ddrc_place_firm $inst [expr {[ddrc_dbu $x] - [$master getWidth] / 2}] [ddrc_dbu $y]
   lappend ::ddrc_trunk_buffers $inst
   return $output
 }
 
-# A segment starts with a buffer at its node and has repeaters at equal
-# steps, so every branch of the H has a driver of its own.
-proc ddrc_clock_segment {name input x_from x_to y output_name} {
-  set count [expr {max(1, int(ceil(abs($x_to - $x_from) / $::env(DDRC_TRUNK_STEP) - 1e-6)))}]
-  set net $input
-  for {set index 0} {$index < $count} {incr index} {
-    set x [expr {$x_from + ($x_to - $x_from) * $index / double($count)}]
-    set net_name [expr {$index == $count - 1 ? $output_name : "${name}_${index}_out"}]
-    set net [ddrc_clock_buffer ${name}_$index $x $y $net $net_name]
+# Trunk cells are fixed on legal sites, since the builder moves the driver
+# of each net it is given to the root of its tree. A cell keeps two sites
+# from fixed cells (taps, other trunk cells) and moves along its row, then
+# to the rows above and below, until it is free. The detailed placer then
+# moves the logic out of its way.
+proc ddrc_fixed_sites {} {
+  set sites [dict create]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend sites [$box yMin] [list [$box xMin] [$box xMax]]
   }
-  return $net
+  return $sites
+}
+
+proc ddrc_place_firm {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      lappend rows [list [expr {abs([$box yMin] + [$box yMax] - 2 * $y)}] $row]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set margin [expr {2 * $site}]
+    set used [expr {[dict exists $::ddrc_trunk_sites [$box yMin]] ? [dict get $::ddrc_trunk_sites [$box yMin]] : {}}]
+    set start [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 15 -15 20 -20 25 -25 30 -30} {
+      set left [expr {$start + $step * $site}]
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+      set free 1
+      foreach interval $used {
+        lassign $interval from to
+        if {$left < $to + $margin && $left + $width + $margin > $from} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      dict lappend ::ddrc_trunk_sites [$box yMin] [list $left [expr {$left + $width}]]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  utl::error FLW 953 "No row for trunk cell [$inst getName]."
+}
+
+proc ddrc_clock_buffer {name x y input output_name} {
+  return [ddrc_clock_cell $name $::env(DDRC_TRUNK_BUFFER) $x $y $input $output_name]
+}
+
+# An inverter of the ctl_clk trunk sits at the start of the wire that it
+# drives, so every branch has a driver of its own.
+proc ddrc_clock_inverter {name x y input output_name} {
+  return [ddrc_clock_cell $name $::env(DDRC_TRUNK_INVERTER) $x $y $input $output_name]
 }
 
 proc ddrc_sinks {net} {
@@ -47,6 +101,7 @@ proc ddrc_centre {inst} {
 }
 
 set ::ddrc_trunk_buffers {}
+set ::ddrc_trunk_sites [ddrc_fixed_sites]
 
 # COLUMNS AND CENTRE BAND
 set block [ord::get_db_block]
@@ -59,11 +114,11 @@ foreach inst $return_slices {
 set band_y [expr {([ddrc_um [[[lindex $return_slices 0] getBBox] yMax]] + [ddrc_um [[[lindex $write_slices 0] getBBox] yMin]]) / 2.0}]
 set core_x0 [ddrc_um [[$block getCoreArea] xMin]]
 
-proc ddrc_nearest_column {x} {
+proc ddrc_nearest_quarter {x} {
   set nearest 0
-  for {set column 1} {$column < [llength $::ddrc_column_x]} {incr column} {
-    if {abs($x - [lindex $::ddrc_column_x $column]) < abs($x - [lindex $::ddrc_column_x $nearest])} {
-      set nearest $column
+  for {set quarter 1} {$quarter < [llength $::ddrc_quarter_x]} {incr quarter} {
+    if {abs($x - [lindex $::ddrc_quarter_x $quarter]) < abs($x - [lindex $::ddrc_quarter_x $nearest])} {
+      set nearest $quarter
     }
   }
   return $nearest
@@ -72,10 +127,15 @@ proc ddrc_nearest_column {x} {
 # CLOCK GATE CLONES
 # A few gates (the ring's copies, some intake fields) clock registers along
 # half the block, and a tree grown from one gate there arrived 3.5 ns after
-# the ungated registers. Such a gate is cloned once for each further column
-# that its registers reach. A clone shares the enable, test enable and
-# clock of the original and is placed at the middle of its registers.
-set ::ddrc_column_x $column_x
+# the ungated registers. Such a gate is cloned once for each further
+# column quarter that its registers reach, so that no gated net is wider
+# than a region. A clone shares the enable, test enable and clock of the
+# original and is placed at the middle of its registers.
+set quarter [expr {([lindex $column_x 1] - [lindex $column_x 0]) / 4.0}]
+set ::ddrc_quarter_x {}
+foreach x $column_x {
+  lappend ::ddrc_quarter_x [expr {$x - $quarter}] [expr {$x + $quarter}]
+}
 set clones 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -83,21 +143,21 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   set groups [dict create]
   foreach iterm [ddrc_sinks $gated] {
-    dict lappend groups [ddrc_nearest_column [lindex [ddrc_centre [$iterm getInst]] 0]] $iterm
+    dict lappend groups [ddrc_nearest_quarter [lindex [ddrc_centre [$iterm getInst]] 0]] $iterm
   }
   if {[dict size $groups] < 2} continue
 
-  set own [ddrc_nearest_column [lindex [ddrc_centre $inst] 0]]
+  set own [ddrc_nearest_quarter [lindex [ddrc_centre $inst] 0]]
   if {![dict exists $groups $own]} {
     set own [lindex [dict keys $groups] 0]
   }
-  dict for {column iterms} $groups {
-    if {$column == $own} continue
-    set clone [odb::dbInst_create $block $master "[$inst getName]_column$column"]
+  dict for {part iterms} $groups {
+    if {$part == $own} continue
+    set clone [odb::dbInst_create $block $master "[$inst getName]_quarter$part"]
     foreach pin {CLK GATE SCE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block "[$gated getName]_column$column"]
+    set net [odb::dbNet_create $block "[$gated getName]_quarter$part"]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
     set sum_x 0.0
@@ -114,81 +174,18 @@ foreach inst [$block getInsts] {
     incr clones
   }
 }
-utl::info FLW 952 "Clock gates: $clones clones for registers in other columns."
+utl::info FLW 952 "Clock gates: $clones clones for registers in other column quarters."
 
-# CTL_CLK TRUNK
-# The pin sits at centre-band height. The feeder starts at the east edge of
-# the west end, which leaves two spans of under 1,100 um to mid-length. The
-# port's drive sees 250 um of wire, about 60 fF.
-set ctl_port [$block findBTerm ctl_clk]
-set ctl_net [$ctl_port getNet]
-set ctl_sinks [ddrc_sinks $ctl_net]
-set entry_x [expr {$core_x0 + $::env(DDRC_WEST_END)}]
-set middle_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
-set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}]
-set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]
-set root [ddrc_clock_segment ctl_clk_feeder $ctl_net $entry_x $middle_x $band_y ctl_clk_root]
-
-# Two levels of the H, from mid-length to the half centres and on to the
-# column centres, where the tap buffers are placed.
-set west [ddrc_clock_segment ctl_clk_west $root $middle_x $west_x $band_y ctl_clk_west]
-set east [ddrc_clock_segment ctl_clk_east $root $middle_x $east_x $band_y ctl_clk_east]
-set taps {}
-foreach column {0 1 2 3} half [list $west $west $east $east] from [list $west_x $west_x $east_x $east_x] {
-  set x [lindex $column_x $column]
-  set branch [ddrc_clock_segment ctl_clk_column$column $half $from $x $band_y ctl_clk_column${column}_out]
-  lappend taps [ddrc_clock_buffer ctl_clk_tap_buffer_$column $x $band_y $branch ctl_clk_tap_$column]
-}
-
-# Each sink goes to the tap of the nearest column.
-set moved {0 0 0 0}
-foreach iterm $ctl_sinks {
-  set nearest [ddrc_nearest_column [lindex [ddrc_centre [$iterm getInst]] 0]]
-  $iterm disconnect
-  $iterm connect [lindex $taps $nearest]
-  lset moved $nearest [expr {[lindex $moved $nearest] + 1}]
-}
-utl::info FLW 950 "ctl_clk trunk: [llength $::ddrc_trunk_buffers] buffers, sinks per column $moved."
-
-# RING_CLK
-# The ring's ungated registers sit in the west end. One entry buffer at the
-# pin and a tap at the middle of those registers, grown below like a column.
-set ring_port [$block findBTerm ring_clk]
-set ring_net [$ring_port getNet]
-set ring_sinks [ddrc_sinks $ring_net]
-set sum_x 0.0
-set sum_y 0.0
-set registers 0
-foreach iterm $ring_sinks {
-  if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
-  lassign [ddrc_centre [$iterm getInst]] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr registers
-}
-set ring_y [ddrc_um [expr {([[$ring_port getBBox] yMin] + [[$ring_port getBBox] yMax]) / 2}]]
-set ring_entry [ddrc_clock_buffer ring_clk_entry [expr {$core_x0 + 5.0}] $ring_y $ring_net ring_clk_entry_out]
-set ring_tap [ddrc_clock_buffer ring_clk_tap_buffer [expr {$sum_x / $registers}] \
-  [expr {$sum_y / $registers}] $ring_entry ring_clk_tap]
-foreach iterm $ring_sinks {
-  $iterm disconnect
-  $iterm connect $ring_tap
-}
-lappend taps $ring_tap
-
-# TREE BUILDER NETS
-# The builder grows a tree only on the nets it is given: the taps, and the
-# gated nets that are large or spread out. A small gated net is driven by
-# its gate alone, sized up to drive 4 and moved to the middle of its
-# registers. Trees under all the gates gave no better skew and twice as
-# many nets under the double-width rule.
-set clock_nets {}
-foreach net $taps {
-  lappend clock_nets [$net getName]
-}
+# SMALL AND FAR GATES
+# A gate with at most DDRC_GATE_SINKS registers within DDRC_GATE_SPAN um
+# drives them alone, sized up to drive 4 and moved to their middle. Such
+# gates get regions of their own, since their registers are reached one
+# level earlier than those below a grown gate. So do gates whose registers
+# span more than DDRC_FAR_SPAN um, which need the most levels below them.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gated 0
-set direct 0
+set ::ddrc_direct_gates [dict create]
+set ::ddrc_far_gates [dict create]
+set grown_nets {}
 foreach port {ctl_clk ring_clk} {
   dict for {net parent} [ddrc_clock_nets $port] {
     set driver [ddrc_output_iterm $net]
@@ -207,14 +204,171 @@ foreach port {ctl_clk ring_clk} {
       set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
       set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
       $gate setLocation [ddrc_dbu $x] [ddrc_dbu $y]
-      incr direct
+      dict set ::ddrc_direct_gates [$gate getName] 1
     } else {
-      lappend clock_nets [$net getName]
-      incr gated
+      lappend grown_nets [$net getName]
+      if {$span > $::env(DDRC_FAR_SPAN)} {
+        dict set ::ddrc_far_gates [[$driver getInst] getName] 1
+      }
     }
   }
 }
-utl::info FLW 951 "Tree builder: [llength $taps] taps and $gated gated nets, $direct gates drive their registers alone."
+
+# The kind of region that a clock sink belongs to.
+proc ddrc_sink_kind {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return macros
+  }
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    return registers
+  }
+  if {[dict exists $::ddrc_direct_gates [$inst getName]]} {
+    return direct
+  }
+  if {[dict exists $::ddrc_far_gates [$inst getName]]} {
+    return far
+  }
+  return gates
+}
+
+# CTL_CLK TRUNK
+# Four inverter levels: two feeder spans from the east edge of the west end
+# to mid-length, the two halves of the H and the four columns. clkinv_16
+# gives about 0.4 ns a level at ss against 0.55 to 0.65 ns for clkbuf_16
+# on the same 1,000 um of wire. The port drives 250 um of wire to the first
+# inverter. Regions are driven by buffers, since the flow clones any clock
+# inverter that drives registers.
+set ctl_port [$block findBTerm ctl_clk]
+set ctl_net [$ctl_port getNet]
+set ctl_sinks [ddrc_sinks $ctl_net]
+set entry_x [expr {$core_x0 + $::env(DDRC_WEST_END)}]
+set middle_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
+set half_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}] \
+  [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]]
+set core_y0 [ddrc_um [[$block getCoreArea] yMin]]
+set core_y1 [ddrc_um [[$block getCoreArea] yMax]]
+set south_y [expr {($core_y0 + [ddrc_um [[[lindex $return_slices 0] getBBox] yMin]]) / 2.0}]
+set north_y [expr {($core_y1 + [ddrc_um [[[lindex $write_slices 0] getBBox] yMax]]) / 2.0}]
+
+set feeder [ddrc_clock_inverter ctl_clk_feeder_0 $entry_x $band_y $ctl_net ctl_clk_feeder_0]
+set root [ddrc_clock_inverter ctl_clk_feeder_1 [expr {($entry_x + $middle_x) / 2.0}] $band_y $feeder ctl_clk_root]
+
+# REGIONS
+# Each column drives the two quarters of its band, the two halves of its
+# south pin band and its north pin band. A band quarter has separate region
+# buffers for registers, grown gates and small gates, and each column one
+# for its SRAM clock pins and one for gates whose registers are far apart,
+# so that each kind can be delayed on its own after the tree is built. The
+# region buffers sit at the column centre, which keeps the column's own
+# net short.
+set regions {}
+foreach side {0 1} {
+  set half [ddrc_clock_inverter ctl_clk_half_$side $middle_x $band_y $root ctl_clk_half_$side]
+  foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+    set x [lindex $column_x $column]
+    set trunk [ddrc_clock_inverter ctl_clk_column_$column [lindex $half_x $side] $band_y $half ctl_clk_column_$column]
+    foreach part {0 1} offset [list -$quarter $quarter] {
+      set region_x [expr {$x + $offset}]
+      foreach kind {registers gates direct} name {band gates direct} {
+        lappend regions [list [ddrc_clock_buffer ctl_clk_${name}_${column}_$part $x $band_y \
+          $trunk ctl_clk_${name}_${column}_$part] $region_x $band_y $kind]
+      }
+      set south_net [ddrc_clock_buffer ctl_clk_south_feed_${column}_$part $x $band_y $trunk ctl_clk_south_feed_${column}_$part]
+      lappend regions [list [ddrc_clock_buffer ctl_clk_south_${column}_$part $region_x $south_y \
+        $south_net ctl_clk_south_${column}_$part] $region_x $south_y registers]
+    }
+    foreach kind {macros far} {
+      lappend regions [list [ddrc_clock_buffer ctl_clk_${kind}_$column $x $band_y $trunk ctl_clk_${kind}_$column] \
+        $x $band_y $kind]
+    }
+    set north_net [ddrc_clock_buffer ctl_clk_north_feed_$column $x $band_y $trunk ctl_clk_north_feed_$column]
+    lappend regions [list [ddrc_clock_buffer ctl_clk_north_$column $x $north_y \
+      $north_net ctl_clk_north_$column] $x $north_y registers]
+  }
+}
+
+# Each sink goes to the nearest region of its kind by its pin position.
+# Clock gates sit in the band only.
+set moved [dict create]
+foreach iterm $ctl_sinks {
+  set box [$iterm getBBox]
+  set x [ddrc_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ddrc_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set sink_kind [ddrc_sink_kind $iterm]
+  set best ""
+  set best_distance 1e12
+  foreach region $regions {
+    lassign $region net region_x region_y kind
+    if {$kind ne $sink_kind} continue
+    set distance [expr {abs($x - $region_x) + abs($y - $region_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr moved [$best getName]
+}
+set taps {}
+foreach region $regions {
+  set net [lindex $region 0]
+  if {[dict exists $moved [$net getName]]} {
+    lappend taps $net
+  }
+}
+
+# The flow clones every clock inverter next to each of its loads before the
+# tree is built, which would put a copy of each trunk inverter at its
+# load. The trunk cells are kept as placed.
+foreach inst $::ddrc_trunk_buffers {
+  set_dont_touch [sta::find_instance [$inst getName]]
+}
+utl::info FLW 950 "ctl_clk trunk: [llength $::ddrc_trunk_buffers] cells, [llength $taps] regions with sinks: $moved."
+
+# RING_CLK
+# The ring's registers sit in the west end. One entry buffer at the pin
+# drives a region buffer for each kind of sink at the middle of the ring's
+# registers.
+set ring_port [$block findBTerm ring_clk]
+set ring_net [$ring_port getNet]
+set ring_sinks [ddrc_sinks $ring_net]
+set sum_x 0.0
+set sum_y 0.0
+set registers 0
+foreach iterm $ring_sinks {
+  if {[ddrc_sink_kind $iterm] ne "registers"} continue
+  lassign [ddrc_centre [$iterm getInst]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr registers
+}
+set ring_x [expr {$sum_x / $registers}]
+set ring_y [expr {$sum_y / $registers}]
+set port_y [ddrc_um [expr {([[$ring_port getBBox] yMin] + [[$ring_port getBBox] yMax]) / 2}]]
+set ring_entry [ddrc_clock_buffer ring_clk_entry [expr {$core_x0 + 5.0}] $port_y $ring_net ring_clk_entry_out]
+set ring_regions [dict create]
+foreach iterm $ring_sinks {
+  set kind [ddrc_sink_kind $iterm]
+  if {![dict exists $ring_regions $kind]} {
+    dict set ring_regions $kind [ddrc_clock_buffer ring_clk_$kind $ring_x $ring_y $ring_entry ring_clk_$kind]
+  }
+  $iterm disconnect
+  $iterm connect [dict get $ring_regions $kind]
+}
+dict for {kind net} $ring_regions {
+  lappend taps $net
+}
+
+# TREE BUILDER NETS
+# The builder grows a tree on every region net and below every grown gate.
+set clock_nets {}
+foreach net $taps {
+  lappend clock_nets [$net getName]
+}
+set clock_nets [concat $clock_nets $grown_nets]
+utl::info FLW 951 "Tree builder: [llength $clock_nets] nets, [dict size $::ddrc_direct_gates] gates drive their registers alone."
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
 
 global_connect

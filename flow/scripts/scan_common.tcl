@@ -1,5 +1,5 @@
 proc ddrc_is_buffer {inst} {
-  return [regexp {__(clk)?buf_[0-9]+$|__(clk)?inv_[0-9]+$|__clkinvlp_[0-9]+$|__(dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {__(clk)?buf_[0-9]+$|__(clk)?inv_[0-9]+$|__clkinvlp_[0-9]+$|__bufinv_[0-9]+$|__(dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 proc ddrc_output_iterm {net} {

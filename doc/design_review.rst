@@ -191,6 +191,80 @@ requirements. Each held for the plan and is fixed in the RTL.
      - fixed
      - ``test=reset_ring``, in each cycle of a transfer
 
+Review of the layout changes
+============================
+
+The first full pass changed the floorplan's pin bands and the clock tree.
+Both changes were reviewed the same way, by reading the scripts, the
+specification and the kit's views, and these faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 8 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 18
+     - Pin bands of 45 um left the write data of phase 1 to run from the
+       channel mouth along a 49.5 um band to its pins under return slice 1.
+       A trial global route left 1,214 overflow and sent DFI nets straight
+       across the return SRAMs.
+     - serious
+     - Pin bands of 58 um, and router adjustments of 0.25 on met1 and met2.
+     - fixed
+     - global route of the first full pass, no overflow
+   * - 19
+     - The buffered H to four taps with builder levels below reached 6.96 ns
+       of insertion delay and 2.73 ns of skew at ss, against 3.8 and 0.7.
+     - serious
+     - Inverter trunk, region buffers by kind of sink, gates cloned per
+       column quarter, and a balance step after the tree. Insertion delay and
+       skew still miss their limits.
+     - open
+     - clock report of the first full pass
+   * - 20
+     - Nets that feed clock gates were counted as leaves, so the rule and the
+       clock routing report both left out the nets from the builder's last
+       level to grown gates, and the nets to small gates.
+     - serious
+     - A net above the leaf buffers is any net that drives a buffer, an
+       inverter or a clock gate.
+     - fixed
+     - clock routing report of the first full pass
+   * - 21
+     - The balance judged a region by its mean, so a stage in front of a
+       region that holds the latest register widened the skew, and it
+       stopped without a word when rounds ran out.
+     - minor
+     - A stage is added only while the region's latest register stays
+       within the clock's latest, and a warning is given if regions are still
+       early after the last round.
+     - fixed
+     - clock report of the first full pass
+   * - 22
+     - A region without sinks kept its buffer (and an empty south region its
+       feed and 1,050 um of double-width wire), and no ungated ring register
+       would stop the script.
+     - minor
+     - Buffers without sinks are removed, and the ring regions fall back to
+       the middle of the west end.
+     - fixed
+     - clock tree stage of the first full pass
+   * - 23
+     - The half spans of the H (1,183 um) and the pin-band feeds (about
+       1,050 to 1,100 um around the SRAMs) give 0.37 to 0.39 ns of slew at
+       ss on the placement estimate, close to the 0.40 ns limit, and no larger
+       cell exists.
+     - minor
+     - None yet. A repeater halfway along the half spans, and feeds placed at
+       the SRAM corners, would give margin.
+     - open
+     - clock report of the first full pass
+
 Sound on review
 ===============
 

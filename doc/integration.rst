@@ -52,7 +52,7 @@ Clocks
      - ``ctl_clk``, west end, centre-band height
      - 12.5 ns
      - 50 ns
-     - insertion delay budget 3.3 ns, limit 3.8 ns
+     - insertion delay about 5.7 ns at ss on the first routed run, against a limit of 3.8 ns (open)
    * - ring_clk
      - ``ring_clk``, west end
      - 100 ns

@@ -1096,59 +1096,51 @@ closing before routing starts.
 Clock tree
 ----------
 
-ctl_clk enters at the west end at centre-band height. A feeder on met3 runs
-east to mid-length, and a two-level H-tree on met3 and met4 reaches four taps
-at the column centres. This is about 3.7 mm of trunk at twice the minimum
-width, with placed repeaters. The tree builder grows only the levels below
-the taps. Every clock net above the leaf buffers, builder levels included, is
-routed on met3 or met4 at twice the minimum width. ring_clk has a small tree
-of its own at the west end, built the same way.
+ctl_clk enters at the west end at centre-band height. The trunk is four
+levels of clkinv_16: two feeder spans from the east edge of the west end to
+mid-length, the two halves of the H, and one inverter for each column. An
+inverter level costs about 0.4 ns at ss on 1,000 um of wire, where a
+clkbuf_16 costs 0.55 to 0.65 ns. Each column ends in region buffers
+(clkbuf_16) at the column centre, one for each kind of sink:
+
+* registers in each band quarter, and in each half of the south pin band
+  and in the north pin band (the pin bands through a feed buffer);
+* clock gates whose registers the tree builder grows a tree for, in each
+  band quarter;
+* small gates that drive their registers alone (at most 12 registers within
+  120 um), in each band quarter;
+* the SRAM clock pins of the column, and gates whose registers span more
+  than 300 um.
+
+All trunk cells are fixed in place, because the tree builder moves the
+driver of every net it is given to the root of its tree. Clock gates whose
+registers reach another column quarter are cloned there. The tree builder
+grows the levels below the region nets and below every other gate, at about
+16 sinks (60 fF) to a clkbuf_8 leaf. After the tree, regions whose registers
+arrive early are delayed by clkbuf_4 stages in front of their region buffer
+until each region's mean arrival is within 0.2 ns of the latest, as long as
+no region's latest register passes the latest of the clock. ring_clk has an
+entry buffer at its pin and region buffers of the same kinds at the middle
+of the ring's registers. Every clock net above the leaf buffers (every net
+that drives a buffer, an inverter or a clock gate) gets the double-width
+rule on met3 and met4.
 
 The leaves are sized from the typical corner. Register clock pins are held to
 150 ps at tt, which is about 0.22 ns at ss, because sky130hd clock buffers are
 about 1.5 times slower at ss. A clkbuf_8 leaf with 40 flops (0.092 pF) gives
 0.26 ns at ss but 0.17 ns at tt, so leaves drive about 60 fF each instead.
-This costs one more tree level than the 0.40 ns limit at ss alone would give.
 
-.. list-table:: Clock budgets at ss with the aging derate
-   :header-rows: 1
-
-   * - Item
-     - Budget
-     - Limit
-   * - feeder from the clock pin to mid-length
-     - 1.1 ns
-     -
-   * - H-tree to the four taps
-     - 0.7 ns
-     -
-   * - builder levels below the taps
-     - 1.1 ns
-     -
-   * - leaf buffers to register clock pins
-     - 0.4 ns
-     -
-   * - insertion delay
-     - 3.3 ns
-     - 3.8 ns
-   * - skew, tap to tap (H-tree balance)
-     - 0.15 ns
-     -
-   * - skew, below the taps
-     - 0.3 ns
-     -
-   * - skew, total
-     - 0.45 ns
-     - 0.7 ns
-   * - slew, trunk and builder levels
-     - 0.30 ns
-     - 0.40 ns
-   * - slew, register clock pins
-     - 0.22 ns (150 ps at tt)
-     - 0.40 ns
-
-These are budgets. The figures come from the clock tree report of the first
-routed run at every corner and mode.
+The plan's tree (buffered H to four taps, builder levels below) was budgeted
+at 3.3 ns of insertion delay. Its trial reached 6.96 ns, with 2.73 ns of
+skew, because the builder grew up to six levels below a tap and did not
+balance gated branches. The tree above reaches about 5.7 ns at ss with about
+1.1 ns of skew on run base. The registers behind a clock gate, which are
+three quarters of all registers, need the trunk (about 2.1 ns derated),
+a region buffer, one or two builder levels to the gate, the gate (about
+0.45 ns) and one to three builder levels below it, so 3.8 ns is out of reach
+with this many gates spread over the band. The limits of 3.8 ns insertion
+delay and 0.7 ns skew are therefore open, and the clock report of the run
+gives the figures at every corner and mode.
 
 Port budgets
 ------------

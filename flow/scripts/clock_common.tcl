@@ -38,13 +38,19 @@ proc ddrc_clock_nets {port} {
   return $found
 }
 
-# A clock net that drives a clock buffer or inverter lies above the leaf
-# buffers. Nets that drive only registers, gates, macros and the builder's
-# dummy loads (inverters with no output net) are leaves.
+# A clock net that drives a clock buffer, inverter or gate lies above the
+# leaf buffers, since a gate drives registers or leaves of its own. Nets
+# that drive only registers, macros and the builder's dummy loads
+# (inverters with no output net) are leaves.
 proc ddrc_above_leaves {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![ddrc_is_buffer [$iterm getInst]]} continue
-    set output [ddrc_output_iterm_of [$iterm getInst]]
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+    if {![ddrc_is_buffer $inst]} continue
+    set output [ddrc_output_iterm_of $inst]
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       return 1
     }
@@ -123,10 +129,11 @@ proc ddrc_repair_clock_slew {target rounds} {
 }
 
 # Mean arrival at the register and macro clock pins below a net, through
-# buffers and clock gates, with the number of pins.
+# buffers and clock gates, with the number of pins and the latest arrival.
 proc ddrc_mean_arrival {net} {
   set total 0.0
   set count 0
+  set latest 0.0
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -140,7 +147,9 @@ proc ddrc_mean_arrival {net} {
         set output [[ddrc_output_iterm_of $inst] getNet]
       } else {
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set arrival [get_property $pin arrival_max_rise]
+        set total [expr {$total + $arrival}]
+        set latest [expr {max($latest, $arrival)}]
         incr count
         continue
       }
@@ -149,7 +158,7 @@ proc ddrc_mean_arrival {net} {
       }
     }
   }
-  return [list [expr {$count ? $total / $count : 0.0}] $count]
+  return [list [expr {$count ? $total / $count : 0.0}] $count $latest]
 }
 
 proc ddrc_output_iterm_of {inst} {
@@ -174,15 +183,20 @@ proc ddrc_balance_regions {rounds} {
     foreach net [$block getNets] {
       set name [$net getName]
       if {![regexp {^(ctl_clk)_(band|gates|direct|south|north|macros|far)_[0-9]+(_[0-9]+)?$|^(ring_clk)_(registers|gates|direct|macros|far)$} $name -> ctl kind1 part ring]} continue
-      lassign [ddrc_mean_arrival $net] mean count
+      lassign [ddrc_mean_arrival $net] mean count latest
       if {!$count} continue
-      dict set means [expr {$ctl ne "" ? $ctl : $ring}] $name $mean
+      dict set means [expr {$ctl ne "" ? $ctl : $ring}] $name [list $mean $latest]
     }
     set inserted 0
     dict for {clock regions} $means {
-      set target [tcl::mathfunc::max {*}[dict values $regions]]
-      dict for {name mean} $regions {
+      set target [tcl::mathfunc::max {*}[lmap entry [dict values $regions] {lindex $entry 0}]]
+      set latest [tcl::mathfunc::max {*}[lmap entry [dict values $regions] {lindex $entry 1}]]
+      dict for {name entry} $regions {
+        lassign $entry mean region_latest
+        # A stage must not push the region's latest register past the
+        # latest of the clock, which would widen the skew.
         if {$target - $mean < $::env(DDRC_BALANCE_STEP)} continue
+        if {$region_latest + $::env(DDRC_BALANCE_STEP) > $latest} continue
         set region [$block findInst $name]
         set input [$region findITerm A]
         set upstream [$input getNet]
@@ -203,8 +217,9 @@ proc ddrc_balance_regions {rounds} {
     utl::info FLW 962 "Clock balance round $round: $inserted buffers in front of early regions."
     incr added $inserted
     if {!$inserted} {
-      break
+      return $added
     }
   }
+  utl::warn FLW 963 "Clock balance stopped after $rounds rounds with regions still early."
   return $added
 }

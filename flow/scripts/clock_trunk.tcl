@@ -319,6 +319,24 @@ foreach region $regions {
   }
 }
 
+# Region buffers left without sinks are removed, with any feed that then
+# drives nothing.
+set removed 1
+while {$removed} {
+  set removed 0
+  set kept {}
+  foreach inst $::ddrc_trunk_buffers {
+    set output [[ddrc_output_iterm_of $inst] getNet]
+    if {[llength [ddrc_sinks $output]]} {
+      lappend kept $inst
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set removed 1
+  }
+  set ::ddrc_trunk_buffers $kept
+}
 # The flow clones every clock inverter next to each of its loads before the
 # tree is built, which would put a copy of each trunk inverter at its
 # load. The trunk cells are kept as placed.
@@ -344,8 +362,14 @@ foreach iterm $ring_sinks {
   set sum_y [expr {$sum_y + $y}]
   incr registers
 }
-set ring_x [expr {$sum_x / $registers}]
-set ring_y [expr {$sum_y / $registers}]
+# With no ungated ring register the regions sit at the middle of the west end.
+if {$registers} {
+  set ring_x [expr {$sum_x / $registers}]
+  set ring_y [expr {$sum_y / $registers}]
+} else {
+  set ring_x [expr {$core_x0 + $::env(DDRC_WEST_END) / 2.0}]
+  set ring_y $band_y
+}
 set port_y [ddrc_um [expr {([[$ring_port getBBox] yMin] + [[$ring_port getBBox] yMax]) / 2}]]
 set ring_entry [ddrc_clock_buffer ring_clk_entry [expr {$core_x0 + 5.0}] $port_y $ring_net ring_clk_entry_out]
 set ring_regions [dict create]

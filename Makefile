@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/ddrc.toml
 
 export PROJECT BUILD
 
-.PHONY: all ci signoff-function signoff-early signoff signoff-own views clean
+.PHONY: all ci signoff-function signoff-early signoff signoff-run clean
 
 all: bench
 
@@ -41,11 +41,26 @@ ci:
 # SIGNOFF, WHOLE RUN
 # The command judges the routed design; our own scripts cover the rest.
 
+# Every step runs, and the closing line counts them: the command, the four-
+# state and scan simulations on the final netlist, the flow's own checks,
+# and each own check once on a bad input.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+SIGNOFF_STEPS := signoff-run fourstate scan-sim flow-checks fourstate-fault scan-sim-fault flow-checks-fault
+
 signoff: finish
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST) JOBS=$(JOBS); then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/ddrc
-	$(MAKE) --no-print-directory fourstate NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory flow-checks
 
 clean:
 	rm -rf $(BUILD)/*

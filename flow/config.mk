@@ -102,7 +102,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_cluster
   -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
   -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none -obstruction_aware
 export PRE_CTS_TCL = $(DDRC_FLOW)/scripts/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DDRC_FLOW)/scripts/clock_post_tree.tcl

@@ -260,30 +260,35 @@ set root [ddrc_clock_inverter ctl_clk_feeder_1 [expr {($entry_x + $middle_x) / 2
 # buffers for registers, grown gates and small gates, and each column one
 # for its SRAM clock pins and one for gates whose registers are far apart,
 # so that each kind can be delayed on its own after the tree is built. The
-# region buffers sit at the column centre, which keeps the column's own
-# net short.
+# band's region buffers sit at the column centre, which keeps the column's
+# own net short. The pin bands are fed straight down and up the channel
+# where the column inverter sits (the middle of each half), because the
+# router does not detour a net under the clock rule around an SRAM and
+# sent such feeds straight across the macros.
 set regions {}
 foreach side {0 1} {
   set half [ddrc_clock_inverter ctl_clk_half_$side $middle_x $band_y $root ctl_clk_half_$side]
   foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
     set x [lindex $column_x $column]
-    set trunk [ddrc_clock_inverter ctl_clk_column_$column [lindex $half_x $side] $band_y $half ctl_clk_column_$column]
+    set channel_x [lindex $half_x $side]
+    set trunk [ddrc_clock_inverter ctl_clk_column_$column $channel_x $band_y $half ctl_clk_column_$column]
     foreach part {0 1} offset [list -$quarter $quarter] {
       set region_x [expr {$x + $offset}]
       foreach kind {registers gates direct} name {band gates direct} {
         lappend regions [list [ddrc_clock_buffer ctl_clk_${name}_${column}_$part $x $band_y \
           $trunk ctl_clk_${name}_${column}_$part] $region_x $band_y $kind]
       }
-      set south_net [ddrc_clock_buffer ctl_clk_south_feed_${column}_$part $x $band_y $trunk ctl_clk_south_feed_${column}_$part]
-      lappend regions [list [ddrc_clock_buffer ctl_clk_south_${column}_$part $region_x $south_y \
+      set south_net [ddrc_clock_buffer ctl_clk_south_feed_${column}_$part $channel_x $band_y $trunk \
+        ctl_clk_south_feed_${column}_$part]
+      lappend regions [list [ddrc_clock_buffer ctl_clk_south_${column}_$part $channel_x $south_y \
         $south_net ctl_clk_south_${column}_$part] $region_x $south_y registers]
     }
     foreach kind {macros far} {
       lappend regions [list [ddrc_clock_buffer ctl_clk_${kind}_$column $x $band_y $trunk ctl_clk_${kind}_$column] \
         $x $band_y $kind]
     }
-    set north_net [ddrc_clock_buffer ctl_clk_north_feed_$column $x $band_y $trunk ctl_clk_north_feed_$column]
-    lappend regions [list [ddrc_clock_buffer ctl_clk_north_$column $x $north_y \
+    set north_net [ddrc_clock_buffer ctl_clk_north_feed_$column $channel_x $band_y $trunk ctl_clk_north_feed_$column]
+    lappend regions [list [ddrc_clock_buffer ctl_clk_north_$column $channel_x $north_y \
       $north_net ctl_clk_north_$column] $x $north_y registers]
   }
 }

@@ -64,6 +64,10 @@ bank, and this is a deviation from it.
 ``QUEUE_DEPTH`` may be set from 2 to 6 and does not change the round
 throughput. Its effect on the size is given in section Size and outline.
 
+The RTL is frozen at commit e815a71, the last change to ``rtl/``, which the
+first full pass took to a routed layout. A later RTL change needs a reason
+from a report, a review or a failing test, and is listed in the review table.
+
 Schedule
 ========
 

@@ -173,7 +173,24 @@ floorplan-check-fault: place-global
 # The GUI draws offscreen at twice the final width, because cells narrower
 # than about two pixels are left out. ImageMagick then scales it down to
 # keep the file small.
-.PHONY: place-image
+.PHONY: place-image final-image congestion-image
+# Pictures of the routed layout and of the global-route congestion. The
+# congestion map comes from a global route of the tree's database with the
+# clock rule off and ten rounds, which shows the logic's own demand.
+final-image: finish
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_IMAGE=$(FLOW_RUN)/final_full.png \
+	  openroad -gui -no_splash $(FLOW_SCRIPTS)/layout_image.tcl < /dev/null
+	convert $(FLOW_RUN)/final_full.png -resize 1200x -colors 32 $(PROJECT)/runs/layout.png
+	@test -s $(PROJECT)/runs/layout.png
+
+congestion-image: cts
+	QT_QPA_PLATFORM=offscreen CONGESTION_IMAGE_ODB=$(FLOW_RESULTS)/4_cts.odb CONGESTION_IMAGE=$(FLOW_RUN)/congestion_full.png \
+	  NUM_CORES=$(FLOW_THREADS) MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	  FASTROUTE_TCL=$(FLOW_SCRIPTS)/fastroute.tcl PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/global_route_setup.tcl \
+	  openroad -gui -no_splash $(FLOW_SCRIPTS)/congestion_image.tcl < /dev/null
+	convert $(FLOW_RUN)/congestion_full.png -resize 1200x -colors 32 $(PROJECT)/runs/congestion.png
+	@test -s $(PROJECT)/runs/congestion.png
+
 place-image: place
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_IMAGE=$(FLOW_RUN)/placed_full.png \
 	  openroad -gui -no_splash $(FLOW_SCRIPTS)/layout_image.tcl < /dev/null

@@ -14,7 +14,8 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_iterations 10 -allow_congestion
 
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/Blocks" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 

@@ -126,6 +126,17 @@ finish: route
 	  $(FLOW_RESULTS)/6_final.gds)
 	@test -s $(FLOW_RESULTS)/6_final.odb && test -s $(FLOW_RESULTS)/6_final.v
 
+# The first full pass named trunk nets after their drivers. This renames
+# them on the routed database in place (no shape changes) and writes the
+# netlist, DEF and parasitics again.
+rename-clock-nets:
+	RENAME_ODB=$(FLOW_RESULTS)/6_final.odb RENAME_VERILOG=$(FLOW_RESULTS)/6_final.v \
+	  RENAME_DEF=$(FLOW_RESULTS)/6_final.def RENAME_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  RENAME_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(foreach macro,$(SRAM_MACROS),$(FLOW_KIT)/$(macro)_TT_1p8V_25C.lib)" \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init $(FLOW_SCRIPTS)/rename_clock_nets.tcl > $(FLOW_RUN)/rename_clock_nets.log 2>&1 \
+	  || { tail -n 20 $(FLOW_RUN)/rename_clock_nets.log; exit 1; }
+	@grep "FLW-0970" $(FLOW_RUN)/rename_clock_nets.log
+
 # CHECKS
 # place-check reads the flow's constraints and each mode's committed SDC on
 # the globally placed database, and fails on any message in CHECK_FAILURES.

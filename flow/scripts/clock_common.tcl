@@ -182,7 +182,7 @@ proc ddrc_balance_regions {rounds} {
     set means [dict create]
     foreach net [$block getNets] {
       set name [$net getName]
-      if {![regexp {^(ctl_clk)_(band|gates|direct|south|north|macros|far)_[0-9]+(_[0-9]+)?$|^(ring_clk)_(registers|gates|direct|macros|far)$} $name -> ctl kind1 part ring]} continue
+      if {![regexp {^(ctl_clk)_(band|gates|direct|south|north|macros|far)_[0-9]+(_[0-9]+)?_out$|^(ring_clk)_(registers|gates|direct|macros|far)_out$} $name -> ctl kind1 part ring]} continue
       lassign [ddrc_mean_arrival $net] mean count latest
       if {!$count} continue
       dict set means [expr {$ctl ne "" ? $ctl : $ring}] $name [list $mean $latest]
@@ -197,12 +197,12 @@ proc ddrc_balance_regions {rounds} {
         # latest of the clock, which would widen the skew.
         if {$target - $mean < $::env(DDRC_BALANCE_STEP)} continue
         if {$region_latest + $::env(DDRC_BALANCE_STEP) > $latest} continue
-        set region [$block findInst $name]
+        set region [$block findInst [string range $name 0 end-4]]
         set input [$region findITerm A]
         set upstream [$input getNet]
         set delay_name ${name}_delay_[incr ::ddrc_balance_count]
         set buffer [odb::dbInst_create $block $master $delay_name]
-        set net [odb::dbNet_create $block $delay_name]
+        set net [odb::dbNet_create $block ${delay_name}_out]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $upstream
         [$buffer findITerm X] connect $net

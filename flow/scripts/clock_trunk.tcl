@@ -2,7 +2,12 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 source [file join [file dirname [info script]] floorplan_geometry.tcl]
 source [file join [file dirname [info script]] clock_common.tcl]
 
+# A net never takes its driver's name, since a netlist reader cannot hold a
+# wire and a cell of one name.
 proc ddrc_clock_cell {name master_name x y input output_name} {
+  if {$output_name eq $name} {
+    set output_name ${name}_out
+  }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]

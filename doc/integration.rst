@@ -52,7 +52,7 @@ Clocks
      - ``ctl_clk``, west end, centre-band height
      - 12.5 ns
      - 50 ns
-     - insertion delay about 5.7 ns at ss on the first routed run, against a limit of 3.8 ns (open)
+     - insertion delay 5.34 ns at ss on the first routed run (tt 3.21 ns, ff 2.31 ns), against a limit of 3.8 ns (open)
    * - ring_clk
      - ``ring_clk``, west end
      - 100 ns

@@ -1137,8 +1137,8 @@ about 1.5 times slower at ss. A clkbuf_8 leaf with 40 flops (0.092 pF) gives
 The plan's tree (buffered H to four taps, builder levels below) was budgeted
 at 3.3 ns of insertion delay. Its trial reached 6.96 ns, with 2.73 ns of
 skew, because the builder grew up to six levels below a tap and did not
-balance gated branches. The tree above reaches about 5.7 ns at ss with about
-1.1 ns of skew on run base. The registers behind a clock gate, which are
+balance gated branches. The tree above reaches 5.34 ns at ss with 1.15 ns of
+skew on the routed database of run base. The registers behind a clock gate, which are
 three quarters of all registers, need the trunk (about 2.1 ns derated),
 a region buffer, one or two builder levels to the gate, the gate (about
 0.45 ns) and one to three builder levels below it, so 3.8 ns is out of reach

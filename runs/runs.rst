@@ -62,7 +62,19 @@ routing.
      - 67,882 + tree
      - 4,529 x 1,295
 
+   * - base, first full pass
+     - e815a71 (scripts dd78a0f)
+     - routed, GDS
+     - -0.008 (routed, sign-off)
+     - -0.008
+     - -0.196 (ss), -0.072 (ff)
+     - 0
+     - 0
+     - 65,721
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
 * *Trial clock tree and global route* (trial)
+* *First full pass* (base, routed)

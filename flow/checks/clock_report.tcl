@@ -76,7 +76,9 @@ foreach port {ctl_clk ring_clk} {
       lappend slews [list [ddrc_worst_slew $pin] [get_full_name $pin]]
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      # Antenna diodes on clock nets are loads, not sinks.
       if {[ddrc_is_buffer $inst] || [string match *dlclkp* [[$inst getMaster] getName]]} continue
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
       lappend late [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
       lappend early [get_property $pin arrival_min_rise]
     }

@@ -9,43 +9,49 @@ read latency is predictable. It is one flat block, `ddrc`, with eight SRAM
 macros: four sky130_sram_2kbyte_1rw1r_32x512_8 for the return buffer and four
 sky130_sram_1kbyte_1rw1r_32x256_8 for the write buffer.
 
-![Placed layout, run base](runs/placed.png)
+![Routed layout, run base](runs/layout.png)
 
-The picture shows the placed design of run base (commit 7d1a212): the write
-row to the north, the return row to the south and the logic in the centre
-band.
+The picture shows the routed design of run base: the write row to the north,
+the return row to the south and the logic in the centre band.
 
 ## Status
 
-The design is **not signed off**. The RTL passes its testbench, coverage and
-mutants in the sign-off command, and the design is placed on its floorplan
-at the real clock. A first clock tree on an older placement missed every
-clock target and global routing did not clear its overflow (run trial), so
-there is no routed GDS and no whole sign-off run yet. The clock tree,
-congestion and routing are the next work.
+The design is **not signed off**. The first full pass (run base) took the
+RTL, frozen at e815a71, to a routed GDS with the scripts of dd78a0f; the
+trunk nets were then renamed on the routed database (7c6a095). The whole
+sign-off run on it is recorded in runs/first_full_pass.rst, and every miss
+stands in `signoff/pending` with its figure. The clock tree misses its
+insertion and skew limits, and the routed database still needs an ECO for
+data slew, SRAM output load and hold at the SRAM inputs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, 7d1a212 |
 | read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, 7d1a212 |
 | read behind a same-line write | at most 70 cycles | 63 cycles | bench test=same_line, 7d1a212 |
-| line coverage / branch coverage | 90% / 90% | 99.8% / 95.1% | signoff coverage, 6c892e4 |
+| line coverage / branch coverage | 90% / 90% | 99.8% / 95.1% | signoff coverage, 6c892e4; in CI |
 | mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20; the survivors are argued equivalent below | signoff mutants, 6c892e4 |
-| ctl_clk setup at ss_100C_1v60, placed | within 0.6 ns of closing | +0.68 ns functional; -0.28 ns on scan_en paths of the flow's constraints | run base, 7d1a212 |
-| hold at ff_n40C_1v95, placed | 0 ns | +0.10 ns | run base, 7d1a212 |
-| utilisation, aspect ratio | 45%, 3.5:1 | 45%, 3.5:1 (core 4,441 x 1,270 um) | run base, 7d1a212 |
-| placed cells (taps not counted) | about 55,000 (corrected from 37,000) | 54,904 at `QUEUE_DEPTH` 2 | run base, 7d1a212 |
-| clock skew, insertion delay, clock slew at ss | 0.7 ns, 3.8 ns, 0.40 ns | 2.73 ns, 6.96 ns, 1.10 ns (placement parasitics) | run trial, 3f5ea1c |
-| static IR drop | 3% per rail | not yet measured | |
-| clock routing report | zero exceptions | not yet run | |
+| ctl_clk setup at ss_100C_1v60, routed | 0 ns | -0.008 ns, one endpoint (`rsp_ready` to a clock gate's GATE pin) | signoff slack, run base |
+| hold, routed | 0 ns | -0.196 ns at ss, -0.072 ns at ff; 16 to 19 endpoints, write-buffer inputs to SRAM din0 (typical-only SRAM view) | signoff slack, run base |
+| utilisation, aspect ratio | 45%, 3.5:1 | 46.1% with taps, 3.496:1 (core 4,441 x 1,270 um) | outline check, run base |
+| placed cells (taps not counted) | about 55,000 (corrected from 37,000) | 54,660 after placement, 65,721 after the tree and repairs | run base |
+| clock insertion delay at ss | 3.8 ns | 5.34 ns (tt 3.21, ff 2.31) | clock report, run base |
+| clock skew at ss | 0.7 ns | 1.15 ns (tt 0.73, ff 0.54) | clock report, run base |
+| clock slew at ss | 0.40 ns | 0.55 ns at one SRAM clock pin, 19 pins over | clock report, run base |
+| clock routing report | zero exceptions | 1,016 of 1,016 nets have met1 or met2 segments (35.6 mm of 151.6 mm); every met3 and met4 segment is at double width | clock routing report, run base |
+| data slew, capacitance | 0.75 ns, Liberty's | 2,546 pins over 0.75 ns at ss (worst 1.40 ns); 7 SRAM dout1 pins over 27.6 fF | signoff electrical, run base |
+| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run base |
 
-Our own checks, outside the sign-off command:
+Our own checks, outside the sign-off command, all run by `make signoff`:
 
 | check | result | run |
 |---|---|---|
-| `make fourstate`: no control output unknown after reset (Icarus) | pass on RTL, on the synthesized netlist and on the placed netlist of run base | 6c892e4 |
-| `make scan-sim`: a pattern through all nine chains | pass on the placed netlist of run base: chains 0 to 7 hold 1,519 or 1,520 flops, chain 8 776 | 6c892e4 |
-| `make floorplan-check` | pass on the placed database of run base | 7d1a212 |
+| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run base (2,622 cycles through one ring load); the fault case fails as it must | run base |
+| `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run base; the fault case fails as it must | run base |
+| `make clock-report`: insertion, skew and slew at every corner and mode | fail at ss and tt (figures above), pass at ff; the fault case fails as it must | run base |
+| `make clock-route-report` | fail, see above; the fault case fails as it must | run base |
+| `make outline-check`, `make sdc-check`, `make pin-order-check` | pass; each fault case fails as it must | run base |
+| `make floorplan-check` | pass, in CI | run base |
 
 ## Known weaknesses
 
@@ -63,13 +69,22 @@ Our own checks, outside the sign-off command:
   flushes, and one slot-table bit that every reload rewrites) change no
   output under any input that the specification allows. This rests on
   reasoning, not on a proof.
+- The clock tree cannot meet 3.8 ns of insertion delay at ss with this many
+  clock gates spread over the band (specification, section Clock tree).
+- The detailed router put 35.6 mm of the 151.6 mm of trunk wiring on met1
+  and met2. Global routing runs with the double-width rule off because the
+  router gave such nets up to 200 tracks of demand on a gcell edge.
+- Two finish runs of the first pass overlapped on one results folder by
+  mistake. Both had the same inputs and thread count, and the results are
+  those of one complete chain, but the stage records were lost and
+  `make signoff` was not run end to end in this pass. Its steps were run one
+  by one on the finished database.
 - The kit's SRAM models print every access, because the wrappers cannot set
   the model's VERBOSE parameter (the flow's netlist reader takes no
   parameters on macro instances).
 
 The run table and the record of each run are in [runs/](runs/runs.rst).
-Open sign-off items are listed in `signoff/pending` once a whole sign-off run
-has been made.
+Open sign-off items are listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -101,6 +116,10 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 | `make bench` | the testbench's eleven runs |
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
+| `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes |
+| `make signoff` | `make finish`, then the whole sign-off run, the four-state and scan simulations on the final netlist, the flow checks and every fault case, with a closing count |
+| `make flow-checks`, `make flow-checks-fault` | clock report, clock routing report, outline, SDC and pin-order checks, and each on a bad input |
+| `make final-image`, `make congestion-image` | the layout picture and the congestion map in runs/ |
 | `make fourstate`, `make scan-sim NETLIST=...` | four-state simulation after reset; scan shift through every chain |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.

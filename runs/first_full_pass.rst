@@ -173,7 +173,52 @@ and the channel mouths carry most of the demand.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/ddrc.toml`` was run whole on the routed database, in
+both modes, with the configuration of commit f61a4f0 (the crossings were
+listed afterwards).
+
+.. list-table:: Whole sign-off run, run base
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, size, structure, equiv, bench, antenna, placement,
+       coverage, grid, parasitics, corners, gatesim, power, macros, sdc,
+       constrained, exceptions, routing, ir, rtl, mutants, lvs
+   * - fail, listed in signoff/pending
+     - slack (setup -0.008 ns on one endpoint at ss; hold -0.196 ns at ss
+       to -0.072 ns at ff on 16 to 19 paths into SRAM din0), electrical
+       (data slew up to 1.40 ns at ss, 2,546 pins over 0.75 ns; SRAM dout1
+       loads up to 78.6 fF), clocks (124 register clock pins over 150 ps at
+       tt, worst 202.7 ps)
+   * - fail, then fixed in the configuration
+     - crossings: the ring's handshake synchronisers and its held payload
+       had no entry. With the entries (commit 38df101) a run of the check
+       alone passes 5 of 5 items.
+   * - not finished when this record was written
+     - drc
+
+The worst hold paths run from the write buffer's input registers to the
+SRAM din0 pins, whose view is typical only:
+
+.. code-block:: text
+
+   fail hold/func/ss_100C_1v60: -0.1961 ns (at least 0),
+     u_write_buffer/input_data_q[67]$_DFF_P_/Q to u_write_buffer/g_slice[2].u_sram/u_macro/din0[3];
+     16 of 24002 endpoints miss, by 1.261 ns in all
+   fail setup/func/ss_100C_1v60: -0.008109 ns (at least 0),
+     rsp_ready to u_return_buffer/g_response_slice[0].u_gate/u_gate_quarter0/GATE
+
+The data slews come from the antenna diodes added after routing and from
+skipping repair on the global routes. Both slews and the SRAM output loads
+are for an ECO on the routed database, with hold buffers at the SRAM inputs.
+
+Our own scripts on the same database: the four-state simulation passes on
+the final netlist (2,622 cycles through one ring load), the scan shift
+passes through all nine chains, the outline, SDC and pin-order checks pass,
+and every fault case fails as it must. The clock report fails at ss and tt
+and the clock routing report fails, as above.
 
 What was not done
 -----------------

@@ -173,7 +173,8 @@ and the channel mouths carry most of the demand.
 Sign-off
 --------
 
-``signoff run signoff/ddrc.toml`` was run whole on the routed database, in
+``signoff run signoff/ddrc.toml`` was run whole on the routed database (35
+minutes at 8 jobs, verdict SIGNOFF FAIL), in
 both modes, with the configuration of commit f61a4f0 (the crossings were
 listed afterwards).
 
@@ -185,7 +186,8 @@ listed afterwards).
    * - pass
      - lock, design, size, structure, equiv, bench, antenna, placement,
        coverage, grid, parasitics, corners, gatesim, power, macros, sdc,
-       constrained, exceptions, routing, ir, rtl, mutants, lvs
+       constrained, exceptions, routing, ir, rtl, mutants, lvs, drc (SRAM
+       insides not checked, density not checked), goals
    * - fail, listed in signoff/pending
      - slack (setup -0.008 ns on one endpoint at ss; hold -0.196 ns at ss
        to -0.072 ns at ff on 16 to 19 paths into SRAM din0), electrical
@@ -196,8 +198,10 @@ listed afterwards).
      - crossings: the ring's handshake synchronisers and its held payload
        had no entry. With the entries (commit 38df101) a run of the check
        alone passes 5 of 5 items.
-   * - not finished when this record was written
-     - drc
+   * - error, listed in signoff/pending
+     - record: runs/signoff.csv has no row yet
+   * - not applicable
+     - frozen, rebuilt, levels, faults
 
 The worst hold paths run from the write buffer's input registers to the
 SRAM din0 pins, whose view is typical only:

@@ -41,6 +41,7 @@ data slew, SRAM output load and hold at the SRAM inputs.
 | clock routing report | zero exceptions | 1,016 of 1,016 nets have met1 or met2 segments (35.6 mm of 151.6 mm); every met3 and met4 segment is at double width | clock routing report, run base |
 | data slew, capacitance | 0.75 ns, Liberty's | 2,546 pins over 0.75 ns at ss (worst 1.40 ns); 7 SRAM dout1 pins over 27.6 fF | signoff electrical, run base |
 | detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run base |
+| DRC, LVS, static IR drop | clean, clean, 3% per rail | pass, pass, 0.56% (10.1 mV at 107 mW on the workload) | signoff drc, lvs, ir, run base |
 
 Our own checks, outside the sign-off command, all run by `make signoff`:
 

@@ -61,11 +61,12 @@
       "+test=stale_pair",
       "+test=queue_full",
       "+test=starve",
-      "+test=bad_table",
+      "+test=bad_table,table_refused,late_bundle",
       "+test=reload_traffic",
       "+test=cl5_cwl6",
-      "+test=reset_ctl +verilator+rand+reset+2",
-      "+test=reset_ring"
+      "+test=reset_ctl,reset_write +verilator+rand+reset+2",
+      "+test=reset_ring",
+      "+test=zqcs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,8 +51,11 @@ Review of the plan
      - serious
      - The overlap check also holds the data-bus spacing across ranks (RD to
        WR, and WR to RD, RD to RD and WR to WR on the other rank). A break
-       delays the head and sets ``overlap_error``.
-     - ``test=bad_table``, checking the delay, the sticky bit and no bus
+       delays the head and sets ``overlap_error``. Since row 30 the same
+       spacing refuses such a table at load, and the run-time check is a
+       guard.
+     - ``test=bad_table``: the two mis-programmed tables are refused at load
+       with ``load_error`` set, and the default table runs without a bus
        collision in the DRAM model
    * - 4
      - After a full ring load the handshake was idle. A ctl reset alone put
@@ -264,6 +267,141 @@ specification and the kit's views, and these faults were shown.
        the SRAM corners, would give margin.
      - open
      - clock report of the first full pass
+
+Review of the changes after freeze
+==================================
+
+These cases came from reading the frozen RTL and the first full pass
+against the specification. Each changed the RTL after freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 8 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 24
+     - A lone ctl reset fell between a write's data line and its request, or
+       between the two beats of a line. The fabric still held the other half
+       and sent it after release, so every later line paired with the wrong
+       request. A stray second beat was taken as a first beat and shifted
+       every later line by one beat.
+     - serious
+     - The fabric's port logic follows ``ctl_rst_n`` and drops every write
+       that was not transferred whole. The write buffer checks ``wd_last``,
+       drops a stray second beat and sets the sticky bit ``wd_error``.
+     - fixed in RTL
+     - ``test=reset_write``: 4-cycle ctl resets between a line and its
+       request, between the beats, and with a stray second beat first after
+       release, each followed by writes read back. The ``wd_last`` cases
+       failed on the frozen RTL
+   * - 25
+     - The one setup miss of the routed run (-0.008 ns at ss) ran from
+       ``rsp_ready``, with 5.6 ns of input delay, through the response load
+       enable into the GATE pin of a response slice's clock gate. The gate
+       enable also loses a leaf stage of clock arrival to its registers.
+     - serious
+     - ``rsp_ready`` goes only to the three control flops of a two-entry
+       output stage next to its pin. The SRAM reads, the line release and
+       every gate enable come from flops. The ports behave as before and no
+       cycle is added.
+     - fixed in RTL
+     - bench runs with random ``rsp_ready`` stalls (``test=same_line``) and
+       a full return buffer (``test=queue_full``). Setup at ss on the next
+       routed run
+   * - 26
+     - The first routed run had 416 clock gates that serve 7 to 15 registers
+       each: 256 tag rows of the return buffer, 128 entries of the
+       complete-line queue, and the slot and wait-mask registers of the 16
+       intake entries. Each gate needs a clock-tree branch of its own, and
+       the clock report missed 3.8 ns of insertion delay (5.34 ns) and 0.7 ns
+       of skew (1.15 ns) at ss.
+     - serious
+     - Those registers are enable flops (sky130_fd_sc_hd__edfxtp, scan twin
+       sedfxtp). Gates remain only for groups of 30 to 32 registers: the
+       response slices and the SRAM read captures. The intake fields (30
+       registers) and the write buffer's mask rows (32) are enable flops as
+       well, because the placer spreads each over about 470 um, further than
+       a gate at its group can drive.
+     - fixed in RTL
+     - bench and coverage on the RTL. Clock report of the next routed run
+   * - 27
+     - Only the ZQCL of initialisation calibrated the DRAM. Over months of
+       operation the output drive and the termination drift with temperature
+       and voltage, and nothing recalibrated them.
+     - serious
+     - Each rank counts its REF commands and sends a ZQCS after
+       ``zqcs_refreshes`` of them, once tRFC has passed. Both ranks' bundles
+       stay empty from that REF until ``tzqcs_cycles`` after the ZQCS. A
+       load with ``zqcs_refreshes`` 0 is refused.
+     - fixed in RTL
+     - ``test=zqcs``: every second REF of a rank is followed by a ZQCS under
+       traffic, and the DRAM model checks its encoding, closed banks, tRFC,
+       the quiet window and the interval. A load with ``zqcs_refreshes`` 0
+       sets ``load_error`` and keeps the old interval
+   * - 28
+     - A slot table whose last bundle started at ``frame_cycles`` - 9 or
+       later kept the bundle engine busy in the frame's second-last cycle,
+       the only cycle in which a running load could be granted. The grant
+       never came, and every later ring load waited for ever.
+     - serious
+     - A load whose queues have drained takes no new bundle head, so the
+       engine ends its bundle. The load applies in the first quiet cycle and
+       the frame restarts after the settle cycle. The specification gives
+       the bound.
+     - fixed in RTL
+     - ``test=late_bundle``: tables whose last bundle starts at
+       ``frame_cycles`` - 9, with five loads under traffic, each applied
+       within the bound (7 to 14 cycles after the queues drained). It failed
+       on the frozen RTL
+   * - 29
+     - Two enabled bundles with the same start dropped the one with the
+       higher index, and no error was set.
+     - minor
+     - The table is judged at load. Equal starts, starts closer than 8
+       cycles, a start not below ``frame_cycles`` and a missing kind refuse
+       the table, which keeps the old one and sets ``load_error``.
+     - fixed in RTL
+     - ``test=table_refused``: one load for each refusal rule, with no
+       traffic at the conflict, each setting ``load_error`` and keeping the
+       old table, then ``clear_status``
+   * - 30
+     - The overlap check judged decided lines only, so a table that broke
+       the bus spacing between two bundles set no error until traffic met
+       the conflict.
+     - minor
+     - The load judge applies the head spacing rules to consecutive bundles
+       taken as full, so such a table is refused before it runs.
+     - fixed in RTL
+     - ``test=bad_table`` with the refusal in place of the delay
+   * - 31
+     - The working copy of the ring values (272 registers) sat behind one
+       clock gate, but its registers lie beside their users across about
+       2,000 um. The gate could not drive the group within the clock slew
+       limit, and its branches were the deepest of the tree (up to 5.65 ns).
+     - serious
+     - The working copy uses enable flops. The ring_clk gates stay, because
+       the chain, shadow and payload are large groups at the west end.
+     - fixed in RTL
+     - bench on the RTL. Clock report of the next routed run
+   * - 32
+     - The load judge passed a read bundle of the rank with the longer PHY
+       read latency followed 9 cycles later by a read bundle of the other
+       rank. With ``tphy_rdlat`` 8 and 6 (``rd_align`` 0 and 2) the PHY
+       returned two bursts in one cycle and the retimer's rank queue
+       overflowed. Found by the testbench.
+     - serious
+     - The read then read distance to the other rank is at least 8 plus the
+       later rank's ``rd_align`` minus the earlier rank's, and never under
+       9. The judge takes ``rd_align`` from the values the load leaves.
+     - fixed in RTL
+     - ``test=table_refused``: the table is refused at latencies 8 and 6 and
+       runs at distance 10 with the data in order. The run fails with the
+       term removed
 
 Sound on review
 ===============

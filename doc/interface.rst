@@ -404,14 +404,37 @@ Write data channel
 
 A beat is transferred at a rising edge with ``wd_valid`` and ``wd_ready`` both
 high. A line is two beats, bytes 0 to 15 first, with ``wd_last`` high on the
-second beat only. The buffer ends a line at its second beat and does not use
-``wd_last``, which is only checked by an assertion. ``wd_ready`` is high while a line slot is free and no reload
+second beat only. ``wd_ready`` is high while a line slot is free and no reload
 after a ctl reset is in progress. It does not depend on ``enable``, so data can
 be sent before initialisation. It may be low before either beat of a line.
+
+The buffer counts beats to find the end of a line and checks ``wd_last``
+against the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Beat
+     - Outcome
+   * - first beat, ``wd_last`` low
+     - taken as the first beat of a line
+   * - second beat, ``wd_last`` high
+     - taken, the line is complete
+   * - first beat, ``wd_last`` high
+     - transferred and dropped, ``wd_error`` set. The next beat is again a
+       first beat.
+   * - second beat, ``wd_last`` low
+     - taken, the line is complete, ``wd_error`` set
 
 The n-th complete data line belongs to the n-th accepted write request,
 counted across all requesters in acceptance order. Data may come before or
 after its request. A write is not granted before its line is complete.
+
+Both counts start again at a ctl reset, so the fabric's port logic must be
+reset with ``ctl_rst_n``. It drops every write whose request and whole data
+line were not both transferred before the reset, and sends the first beat
+after the reset as the first beat of a line.
 
 Response channel
 ----------------
@@ -419,16 +442,18 @@ Response channel
 A beat is transferred at a rising edge with ``rsp_valid`` and ``rsp_ready``
 both high. Once ``rsp_valid`` is high, ``rsp_valid``, ``rsp_data``,
 ``rsp_id``, ``rsp_tag`` and ``rsp_last`` stay stable until the beat is taken.
-``rsp_ready`` may change in any cycle.
+``rsp_ready`` may change in any cycle. It is sampled only by flops next to
+its pin, and ``rsp_data`` reaches the pins through a 2:1 multiplexer after
+the output stage's two entries.
 
 Each read gets two beats, bytes 0 to 15 with ``rsp_last`` low, then bytes 16 to
 31 with ``rsp_last`` high, with no other response between them. Both beats
 carry the request's ``req_id`` and ``req_tag``. Responses come in the order of
 their RD commands, which can differ from the request order of one requester.
 
-Beats follow at full rate while ``rsp_ready`` is high. A beat that is refused
-is read again from the return SRAMs, so after a stall up to 4 idle cycles can
-follow the next transfer.
+Beats follow at full rate while ``rsp_ready`` is high. The output stage holds
+two beats. A beat that finds both entries full is read again from the return
+SRAMs, so after a stall up to 4 idle cycles can follow the held beats.
 
 DFI conventions
 ===============
@@ -440,7 +465,7 @@ Commands
 --------
 
 A command on phase N drives ``dfi_cs_n_pN`` low for its rank (both bits low
-for MRS and ZQCL) together with RAS#, CAS# and WE# on that phase. An idle
+for MRS and ZQCL, the calibrated rank's bit alone for ZQCS) together with RAS#, CAS# and WE# on that phase. An idle
 phase has ``dfi_cs_n_pN`` = 11 and RAS#, CAS# and WE# high. The phases of each
 command are given in *Greenling-DDRC specification*, section Command phases.
 
@@ -474,6 +499,10 @@ command are given in *Greenling-DDRC specification*, section Command phases.
    * - ZQCL
      - 1 1 0
      - A10 = 1
+     - 0
+   * - ZQCS
+     - 1 1 0
+     - A10 = 0
      - 0
 
 Address bits not named in the table are 0, A12 included, so RD and WR run at
@@ -534,9 +563,9 @@ Register ring
 Chain
 -----
 
-The chain is a shift register of 259 bits, ``{cfg_t, status_t}`` from
-``ddrc_pkg``. ``CFG_W`` = ``$bits(cfg_t)`` = 251 and ``STATUS_W`` = 8. Bit 0 is
-the status LSB and is the flop that drives ``ring_out``. Bit 258 is the MSB of
+The chain is a shift register of 280 bits, ``{cfg_t, status_t}`` from
+``ddrc_pkg``. ``CFG_W`` = ``$bits(cfg_t)`` = 272 and ``STATUS_W`` = 8. Bit 0 is
+the status LSB and is the flop that drives ``ring_out``. Bit 279 is the MSB of
 ``frame_cycles`` and takes ``ring_in``.
 
 All controls are sampled at the rising edge of ring_clk.
@@ -548,11 +577,11 @@ All controls are sampled at the rising edge of ring_clk.
    * - Control
      - Action at the edge
    * - ``ring_shift``
-     - chain <= {``ring_in``, chain[258:1]}
+     - chain <= {``ring_in``, chain[279:1]}
    * - ``ring_capture``
      - chain <= {shadow, status}
    * - ``ring_update``
-     - shadow <= chain[258:8], and a transfer to the ctl side starts
+     - shadow <= chain[279:8], and a transfer to the ctl side starts
    * - none
      - chain and shadow hold
 
@@ -562,15 +591,16 @@ precedence over shift, and update copies the chain as it was before the edge.
 Writing and reading
 -------------------
 
-To write, shift 259 bits in, starting with chain bit 0 (the status bits,
-whose values are ignored) and ending with bit 258, then pulse ``ring_update``
+To write, shift 280 bits in, starting with chain bit 0 (the status bits,
+whose values are ignored) and ending with bit 279, then pulse ``ring_update``
 for one cycle. To read, pulse ``ring_capture``. ``ring_out`` then shows bit 0,
 and after i shifts it shows bit i. A read and a write can share one pass of
-259 shifts.
+280 shifts.
 
 A capture returns the shadow, which is the last value written, not the working
-copy. After a rejected mode-field load the shadow and the working copy differ
-until the next accepted load. The status bits are passed through a register on
+copy. After a load with a rejected mode field, slot table or
+``zqcs_refreshes`` the shadow and the working copy differ until the next
+accepted load. The status bits are passed through a register on
 ctl_clk and a two-flop synchroniser on ring_clk, so a capture shows the status
 of about three ring_clk cycles earlier.
 
@@ -612,75 +642,89 @@ register values. Mode fields (M) change only while the working ``enable`` is
      - M
      - Meaning
    * - ``frame_cycles``
-     - 258:253
+     - 279:274
      - 6
      - cycles
      - 40
      -
      - frame length
    * - ``bundle[3]``
-     - 252:244
+     - 273:265
      - 9
      -
      - 1, 1, 0, 29
      -
      - bundle entry (enable, write, rank, start)
    * - ``bundle[2]``
-     - 243:235
+     - 264:256
      - 9
      -
      - 1, 0, 1, 20
      -
      - bundle entry
    * - ``bundle[1]``
-     - 234:226
+     - 255:247
      - 9
      -
      - 1, 1, 1, 9
      -
      - bundle entry
    * - ``bundle[0]``
-     - 225:217
+     - 246:238
      - 9
      -
      - 1, 0, 0, 0
      -
      - bundle entry
    * - ``mr3``
-     - 216:202
+     - 237:223
      - 15
      - raw
      - 0x0000
      - M
      - MR3 value
    * - ``mr2``
-     - 201:187
+     - 222:208
      - 15
      - raw
      - 0x0080
      - M
      - MR2 value (CWL 5, extended temperature self-refresh)
    * - ``mr1``
-     - 186:172
+     - 207:193
      - 15
      - raw
      - 0x0004
      - M
      - MR1 value (DLL on, AL 0, Rtt_Nom RZQ/4)
    * - ``mr0``
-     - 171:157
+     - 192:178
      - 15
      - raw
      - 0x0320
      - M
      - MR0 value (BL8, CL 6, DLL reset, WR 5)
    * - ``tzqinit_cycles``
-     - 156:149
+     - 177:170
      - 8
      - cycles
      - 128
      -
      - wait after ZQCL
+   * - ``zqcs_refreshes``
+     - 169:154
+     - 16
+     - refreshes
+     - 32,768
+     -
+     - REF commands to one rank between two ZQCS, 0 is refused
+   * - ``tzqcs_cycles``
+     - 153:149
+     - 5
+     - cycles
+     - 16
+     -
+     - quiet window after a ZQCS (tZQCS), 0 acts as 1
    * - ``tmod_cycles``
      - 148:145
      - 4
@@ -866,7 +910,7 @@ register values. Mode fields (M) change only while the working ``enable`` is
 
 Each bundle entry (``bundle_t``, 9 bits) holds, from its MSB, ``enable`` (1
 bit), ``write`` (1 bit), ``rank`` (1 bit) and ``start`` (6 bits, cycles).
-For ``bundle[i]`` with base bit B = 217 + 9i, ``start`` is bits B + 5 to B,
+For ``bundle[i]`` with base bit B = 238 + 9i, ``start`` is bits B + 5 to B,
 ``rank`` is B + 6, ``write`` is B + 7 and ``enable`` is B + 8.
 
 .. list-table:: Status fields (``status_t``, read only)
@@ -879,15 +923,21 @@ For ``bundle[i]`` with base bit B = 217 + 9i, ``start`` is bits B + 5 to B,
      - Reset
      - Meaning
    * - ``reserved``
-     - 7:3
-     - 5
+     - 7:4
+     - 4
      - 0
      - read as 0
+   * - ``wd_error``
+     - 3
+     - 1
+     - 0
+     - sticky, a write data beat disagreed with ``wd_last``
    * - ``load_error``
      - 2
      - 1
      - 0
-     - sticky, a mode field load was rejected while enabled
+     - sticky, a load kept old values (a mode field while enabled, a refused
+       slot table or ``zqcs_refreshes`` 0)
    * - ``overlap_error``
      - 1
      - 1
@@ -951,10 +1001,14 @@ cycle at most.
        outside the 64-cycle bound.
    * - ring load against traffic
      - ``req_ready`` goes low, accepted writes still take data, queued work
-       drains, and the load applies at the next frame boundary with nothing
-       in flight. Traffic then resumes with the new values.
+       drains, no new bundle starts, and the load applies once nothing is in
+       flight. A new frame then starts, and traffic resumes with the new
+       values.
    * - mode field load while enabled
      - Changed mode fields keep their old values, the other fields apply, and
+       ``load_error`` is set.
+   * - load with a refused slot table or ``zqcs_refreshes`` 0
+     - The old table or value stays, the other fields apply, and
        ``load_error`` is set.
    * - ring update during a transfer
      - The latest shadow is sent once the handshake is idle.
@@ -964,6 +1018,11 @@ cycle at most.
    * - ctl reset with requests outstanding
      - Queued requests, write data and undelivered responses are lost. No
        response is given for requests accepted before the reset.
+   * - ctl reset between a write's request and its data, or between the two
+       beats of a line
+     - The write is lost in the controller and the fabric, whose port logic
+       follows ``ctl_rst_n``, drops it as well. Later lines pair with later
+       requests, and the first beat after the reset starts a line.
 
 PHY-edge pin order
 ==================

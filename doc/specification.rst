@@ -174,7 +174,7 @@ N in both directions. The PHY must return each read burst starting on phase 0.
    * - WR, WRA
      - (-WL) mod 4
      - 3
-   * - PRE, REF, MRS, ZQCL
+   * - PRE, REF, MRS, ZQCL, ZQCS
      - 1
      - 1
 
@@ -271,10 +271,11 @@ not the previous bundle carried lines. Bundle starts must therefore be at
 least 8 cycles apart.
 
 The bus rules below are checked when a head is decided, against every line
-already decided. They fire only when traffic meets the conflict, so a wrong
-table that carries no lines at the conflict does not set the error. The
-spacing runs from the second CAS of an earlier line to the first CAS of the
-head.
+already decided. The spacing runs from the second CAS of an earlier line to
+the first CAS of the head. A table is also judged against the same rules when
+it is loaded (section Slot table), with every bundle taken as full, so a
+table that breaks them between consecutive bundles is refused before it runs,
+whether or not traffic meets the conflict.
 
 .. list-table:: Head spacing rules
    :header-rows: 1
@@ -319,14 +320,17 @@ between reads.
 The two CASes of one line are always 4 tCK apart, so tCCD is used only
 between bundles.
 
-If a rule fails, the head is delayed one cycle at a time until it holds, and
-the sticky ``overlap_error`` status bit is set. The whole bundle moves with
+With a table that passes the load rules and the settings of section Allowed
+timing settings, no rule fails at run time, because a bundle two places
+earlier is at least 16 cycles away. The check stays in as a guard. If a rule
+fails, the head is delayed one cycle at a time until it holds, and the sticky
+``overlap_error`` status bit is set. The whole bundle moves with
 its head and keeps its 2-cycle slot spacing. A head that arrives while an
 earlier head is still delayed is skipped, so that bundle is empty for this
 frame, and the error bit is also set. The frame length stays
 ``frame_cycles``, and a bundle that runs past the end of the frame delays the
-next frame's first head. A bundle that is left empty for a refresh is not
-checked.
+next frame's first head. A bundle that is left empty for a refresh or a ZQCS
+is not checked.
 
 Address map
 ===========
@@ -413,19 +417,89 @@ four bundle entries. A bundle starts when the frame counter reaches its
 
 ``frame_cycles`` is 40 by default.
 
-A table must meet these rules:
+The table of a load is judged when the load is applied. It is refused when
+any of these holds:
 
-* ``start`` of every enabled bundle is below ``frame_cycles``, or the bundle
-  never starts,
-* enabled bundles have different ``start`` values. If two are equal, only
-  the one with the lower index runs, and no error is set,
-* enabled bundles start at least 8 cycles apart, also across the end of the
-  frame. A closer bundle is delayed or skipped by the overlap check,
-* every rank and direction has an enabled bundle. Otherwise requests of the
-  missing kind stay queued for ever.
+* the ``start`` of an enabled bundle is not below ``frame_cycles``,
+* two enabled bundles have the same ``start``,
+* two enabled bundles start less than 8 cycles apart, counted circularly
+  across the end of the frame,
+* two bundles that follow each other in start order (circularly) are closer
+  than the distance N given below, with both taken as full bundles,
+* one of the four kinds (rank 0 or 1, read or write) has no enabled bundle.
 
-Only the third rule is checked by the controller. A table that breaks another
-is a programming error.
+The last rule means that a table passes only with all four entries enabled,
+one of each kind. A refused table leaves ``frame_cycles`` and all four
+bundle entries as they were, the other fields of the load are applied as
+usual, and the sticky ``load_error`` bit is set. The table is judged with the
+timing fields that the same load leaves in the working copy, so a rejected
+mode-field change is judged at the old CL, CWL, AL, ``rd_align0`` and
+``rd_align1``. After a ctl reset the reload is judged in the same way,
+against the default table.
+
+For bundle i followed by bundle j at a distance of D cycles (``start`` of j
+minus ``start`` of i, plus ``frame_cycles`` if that is negative), the rule
+is D >= N, with N from the table below. X is (RDC + RL) - (WDC + WL), where
+RDC and WDC are the RD and WR offsets from the ACT (tRCD plus the phase pad
+of section Command phases), and c(v) is v/4 rounded up, or 0 for v <= 0.
+Ri and Rj are the ``rd_align`` values of the ranks of bundle i and bundle j.
+
+.. list-table:: Minimum distance N between consecutive bundles (cycles)
+   :header-rows: 1
+
+   * - Earlier bundle
+     - Next bundle
+     - N
+     - At the defaults
+   * - read
+     - read, other rank
+     - the larger of 9 and 8 + Rj - Ri
+     - 9
+   * - write
+     - write, other rank
+     - 9
+     - 9
+   * - read
+     - write, other rank
+     - 8 + c(X + 2)
+     - 9
+   * - read
+     - write, same rank
+     - the larger of 8 + c(X + 2) and A
+     - 9
+   * - write
+     - read, other rank
+     - 8 + c(2 - X)
+     - 9
+   * - write
+     - read, same rank
+     - the larger of 8 + c(RL + tWTR - X) and A
+     - 11
+
+A is the larger of 8 + c(tRRD - 8) and c(tFAW), from the ACT spacing of the
+rank.
+
+The read to read rule also covers the return path. A read bundle's eight
+enables fall in eight consecutive cycles, and the PHY returns each burst
+``tphy_rdlat`` of its rank later. The PHY must return every burst in a cycle
+of its own and in enable order, because the retimer takes each burst's rank
+from the order of the RD commands. With the ranks' latencies set through ``rd_align_r =
+max(tphy_rdlat) - tphy_rdlat_r``, bundle j returns Rj - Ri cycles sooner
+relative to its enables than bundle i, so it must start at least 8 + Rj - Ri
+cycles after bundle i. For example, at ``rd_align`` 0 for the earlier rank
+and 2 for the later rank, N is 10. At a distance of 9 both ranks' bursts
+would reach the pins in one cycle.
+
+No other pair has a term of this kind. Read and write data use separate DFI
+buses, and ``trddata_en`` and ``tphy_wrlat`` are the same for both ranks, so
+they cancel between two bundles of one direction. The overlap check at run
+time has no ``rd_align`` term, so only the load judge keeps the read returns
+of consecutive read bundles apart.
+
+The default table (distances 9, 11, 9 and 11) passes at any ``rd_align``
+values, because no read bundle follows another. Every table that
+passes runs without a head delay from the bundle before it, so the overlap
+check of section Bundle overlap check acts only as a guard.
 
 Slot selection and ordering
 ===========================
@@ -615,10 +689,32 @@ write request, counted across all requesters. The 32 mask bits of each line
 slot are kept in flops beside the SRAMs. A slot is freed after its data has
 left on DFI.
 
+The write buffer finds line boundaries by counting beats and checks
+``wd_last`` against the count:
+
+* A beat that arrives as the first beat of a line with ``wd_last`` high is a
+  stray second beat. It is transferred and dropped, and the count stays at
+  the first beat.
+* A second beat with ``wd_last`` low ends the line as usual.
+
+Both cases set the sticky status bit ``wd_error``, which clears like the
+other sticky bits when a load with ``clear_status`` 1 is applied.
+
 The return buffer holds 256 lines in four 512x32 SRAMs as a FIFO in RD order.
 A read slot is decided only with a line reserved, so a stalled response
 channel leaves read bundles empty and never overflows the buffer. A line is
 read out one cycle after its last beat is written, never in the same cycle.
+
+Beats leave the return buffer through an output stage of two entries beside
+the north pins. A beat read from the SRAMs is written into a free entry, and
+the pins show the older entry through a 2:1 multiplexer. ``rsp_ready`` ends
+at the stage's three control flops next to its pin (the entry shown, its
+valid bit and the valid bit of the other entry), so no clock gate enable or
+SRAM control depends on a fabric input. While ``rsp_ready`` stays high, one
+entry is taken in the same cycle as the other is written, which keeps full
+rate. A beat that finds both entries full is dropped with every read behind
+it and read again from the SRAMs. A line is released when its second beat
+enters the output stage.
 
 Read data path
 ==============
@@ -681,6 +777,9 @@ from the CAS offsets and DFI latencies and move with them.
      - write SRAM written at edge a + 2. For the second beat, the mask row and
        the complete-line FIFO are written at edge a + 2 and
        ``wb_line_valid`` is high from cycle a + 2
+   * - ``wd_`` beat in cycle a that disagrees with ``wd_last``
+     - ``wd_error`` set at edge a + 1, in the ring's status after its
+       synchroniser
    * - read burst at the DFI pins in cycle p, alignment r cycles
      - ``ret_wr`` in p + 1 + r, return SRAM written at edge p + 2 + r (the
        fourth edge after the pins at r = 2)
@@ -689,8 +788,11 @@ from the CAS offsets and DFI latencies and move with them.
    * - first burst of a line at the DFI pins in cycle p
      - first ``rsp_valid`` beat in p + 6 + r, second beat in the next cycle
        while ``rsp_ready`` is high
+   * - second beat of a line written into the response output stage at
+       edge n
+     - its return line is free from cycle n
    * - ``ret_space`` in cycle t
-     - high when at most 254 lines were reserved in t - 1
+     - high when at most 254 lines were reserved and not free in t - 1
    * - ``dfi_init_complete``
      - seen by the sequencer one cycle later
    * - ``cfg_load_pending`` high for two cycles and the apply rule met
@@ -725,6 +827,42 @@ initialisation not finished), the counters are held and nothing is owed.
 
 The other rank's bundles go on. When both ranks have a REF ready in the same
 cycle, rank 0 goes first. At most 8 refreshes are owed, as JEDEC allows.
+A REF that is followed by a ZQCS (section ZQ calibration) holds back the
+rank's further REFs until the ZQCS window has ended.
+
+ZQ calibration
+==============
+
+The ZQCL of initialisation calibrates both ranks once. Drive and termination
+then drift with temperature and voltage, so each rank is recalibrated with a
+ZQCS after a programmed number of its own refreshes.
+
+* Each rank counts the REF commands sent to it since its last ZQCS, or since
+  the ZQCL of initialisation. The count is cleared while the controller is
+  not running.
+* The REF that brings the count to ``zqcs_refreshes`` (or past it, after a
+  load that lowered the field) makes a ZQCS due for that rank. From that REF
+  until the ZQCS window ends, every bundle head of either rank is left
+  empty.
+* The ZQCS goes out on phase 1 to that rank alone (CS# low for the rank,
+  RAS# high, CAS# high, WE# low, A10 low, bank 0 and the other address bits
+  0) once tRFC after the REF has passed, all banks of the rank are closed
+  and no line of either rank is in flight, with every read burst returned
+  and every write burst sent. The count of the rank then restarts at 0.
+* In the ``tzqcs_cycles`` pin cycles after the cycle of the ZQCS (a value of
+  0 acts as 1) no command goes to either rank and no data burst is on the
+  bus. A REF of the other rank may go out before the ZQCS, never inside the
+  window.
+
+Only one rank calibrates at a time. If the other rank's count reaches its
+limit while a ZQCS is due or its window runs, its own ZQCS follows once the
+window has ended, with rank 0 first when both are due together.
+
+At the defaults (``zqcs_refreshes`` 32,768 and tREFI 3.9 us) each rank is
+calibrated about every 128 ms, and ``tzqcs_cycles`` 16 gives 64 tCK of tZQCS.
+Reads that wait for a ZQCS window count as delayed by refresh, so the read
+latency bound of section Read latency does not cover them. A load with
+``zqcs_refreshes`` 0 keeps the old value and sets ``load_error``.
 
 Initialisation
 ==============
@@ -762,7 +900,7 @@ both ranks together.
      - ZQCL
      - ``tzqinit_cycles``, 128 (512 tCK)
    * - 7
-     - ``init_done`` set, requests accepted
+     - ``init_done`` set, requests accepted, refresh and ZQCS counts start
      -
 
 Each wait lasts exactly its programmed count of cycles, and a count of 0 acts
@@ -791,11 +929,14 @@ section Register ring. A load reaches the controller as follows:
    pending is queued and served.
 #. Writes already accepted still take their data on ``wd_``, and all queued
    work is served.
+#. Once the queues have drained, the sequencer takes no new bundle head, so
+   the bundle in progress ends and nothing new starts.
 #. Once the load has been pending for two cycles, the sequencer raises
    ``cfg_apply_ok`` (registered) for one cycle when the apply rule below
    holds, and the ring copies the payload into the working copy at the end of
-   that cycle.
-#. The next cycle is a settle cycle. The frame counter stays at 0 and no
+   that cycle. The slot table and ``zqcs_refreshes`` are judged at that
+   point.
+#. The next cycle is a settle cycle. The frame counter is set to 0 and no
    bundle starts, so the timing derived from the new values is in place
    before the first slot. The new frame starts one cycle later, and
    ``req_ready`` returns if ``enable`` and ``init_done`` allow it.
@@ -807,21 +948,29 @@ section Register ring. A load reaches the controller as follows:
    * - State
      - ``cfg_apply_ok`` is given
    * - running (``enable`` 1, initialisation done)
-     - only in the last cycle of a frame, with the queues empty and nothing in
-       flight
+     - in any cycle of the frame, with the queues empty, no bundle in
+       progress and nothing in flight. The frame is cut there and restarts
+       after the settle cycle.
    * - ``enable`` 0
      - as soon as nothing is in flight
    * - initialising
      - in any cycle, so that a PHY that never completes its handshake can be
        disabled
 
-The queues count as empty when no entry is valid, the input register is
-empty and every ``req_ready`` bit is low, because a request can still arrive
-while one is high. Nothing is in flight when no decided line is left in the
-command pipeline, all 16 banks are closed with tRP and tRC met, no
-refresh is claimed or inside tRFC, every reserved return line has received
-its data and no write burst is on its way. Responses that wait for
-``rsp_ready`` do not hold a load back.
+The queues count as empty (drained) when no entry is valid, the input
+register is empty and every ``req_ready`` bit is low, because a request can
+still arrive while one is high. Nothing is in flight when no decided line is
+left in the command pipeline, all 16 banks are closed with tRP and tRC met, no
+refresh is claimed or inside tRFC, no ZQCS is due or inside its window, every
+reserved return line has received its data and no write burst is on its way.
+Responses that wait for ``rsp_ready`` do not hold a load back.
+
+While running, a load is applied at most 32 cycles after the queues have
+drained, plus ``trfc``/4 + 3 cycles (rounded up) for each REF that a refresh
+claim active at that time still sends, plus ``tzqcs_cycles`` + 2 cycles when
+a ZQCS is due. Held heads make no new refresh claim, except when 8 refreshes
+are owed. The bound holds for every table that passes the load rules, at any
+position of its bundles in the frame.
 
 Note that a pending load waits for the data of all queued writes and for
 return-buffer space for all queued reads. A requester that never sends the
@@ -833,12 +982,14 @@ hold: ``cl``, ``cwl``, ``al``, ``twr``, ``trddata_en``, ``tphy_wrlat``,
 working ``enable`` is 0 before the load. A load that would change one while
 enabled keeps the old mode fields, applies the other fields, and sets the
 sticky ``load_error`` bit. A load that repeats the current mode values while
-enabled is accepted without an error. A change of mode fields therefore takes
+enabled is accepted without an error. A load whose slot table is refused
+(section Slot table), or whose ``zqcs_refreshes`` is 0, keeps the old table or
+the old ``zqcs_refreshes`` in the same way and also sets ``load_error``. A change of mode fields therefore takes
 two loads, the first with ``enable`` 0 and the second with the new values and
 ``enable`` 1, which reruns initialisation.
 
-Sticky bits (``overlap_error`` and ``load_error``) clear when a load with
-``clear_status`` 1 is applied. If that load itself is rejected, ``load_error``
+Sticky bits (``overlap_error``, ``load_error`` and ``wd_error``) clear when a
+load with ``clear_status`` 1 is applied. If that load itself is rejected, ``load_error``
 stays set, and an overlap error in the cycle of the clear also wins.
 
 Resets
@@ -866,6 +1017,9 @@ behind it is in reset.
        answers with a fresh transfer of its shadow. ``req_ready`` and
        ``wd_ready`` stay low until that load is applied. If it carries
        ``enable`` 1, initialisation runs and ``req_ready`` rises when it ends.
+       The fabric's port logic is reset with ``ctl_rst_n`` and drops every
+       write whose request and whole data line were not both transferred.
+       Both write channels start again at a line boundary.
    * - ring alone
      - The chain and the shadow return to the defaults, and the status bits
        read through the chain are 0 until the next capture. The working copy
@@ -903,6 +1057,15 @@ After a ring reset the ring ignores ``ring_shift``, ``ring_capture`` and
 ``ring_rst_n`` rises, and acts on them from the third. After a ctl reset a
 request or data beat in the first cycle after release is not accepted, since
 ``req_ready`` and ``wd_ready`` are still low.
+
+The write buffer pairs the n-th complete data line with the n-th write
+request counted from reset, so a lone ctl reset must not leave half a write
+in the fabric. A write whose request went through before the reset and whose
+data did not, or the reverse, or a line cut between its two beats, is lost in
+the controller. The fabric must drop it too, which it does when its port
+logic follows ``ctl_rst_n``. Otherwise every later line pairs with the wrong
+request. The first beat after a ctl reset is taken as the first beat of a
+line.
 
 The runs ``test=reset_ctl`` and ``test=reset_ring`` apply each reset alone in
 mid-traffic, at its minimum length, in each cycle of a ring-to-ctl transfer,

@@ -20,16 +20,18 @@ CASES = ROOT / "tests" / "cases"
 
 # RING REGISTERS, chain bit positions of the writable part (interface, Register map)
 CFG_FIELDS = [
-    ("frame_cycles", 253, 6),
-    ("bundle3", 244, 9),
-    ("bundle2", 235, 9),
-    ("bundle1", 226, 9),
-    ("bundle0", 217, 9),
-    ("mr3", 202, 15),
-    ("mr2", 187, 15),
-    ("mr1", 172, 15),
-    ("mr0", 157, 15),
-    ("tzqinit_cycles", 149, 8),
+    ("frame_cycles", 274, 6),
+    ("bundle3", 265, 9),
+    ("bundle2", 256, 9),
+    ("bundle1", 247, 9),
+    ("bundle0", 238, 9),
+    ("mr3", 223, 15),
+    ("mr2", 208, 15),
+    ("mr1", 193, 15),
+    ("mr0", 178, 15),
+    ("tzqinit_cycles", 170, 8),
+    ("zqcs_refreshes", 154, 16),
+    ("tzqcs_cycles", 149, 5),
     ("tmod_cycles", 145, 4),
     ("tmrd_cycles", 141, 4),
     ("txpr_cycles", 133, 8),
@@ -58,7 +60,7 @@ CFG_FIELDS = [
     ("enable", 8, 1),
 ]
 STATUS_W = 8
-CFG_W = 251
+CFG_W = 272
 
 
 @dataclass(frozen=True)
@@ -84,6 +86,8 @@ class Config:
     mr1: int = 0x0004
     mr0: int = 0x0320
     tzqinit_cycles: int = 128
+    zqcs_refreshes: int = 32768
+    tzqcs_cycles: int = 16
     tmod_cycles: int = 3
     tmrd_cycles: int = 1
     txpr_cycles: int = 22
@@ -120,7 +124,7 @@ class Config:
         return self.cwl + self.al
 
     def encode(self):
-        """Writable part of the chain, bits 258:8, as an integer of CFG_W bits."""
+        """Writable part of the chain, bits 279:8, as an integer of CFG_W bits."""
         value = 0
         for name, low, width in CFG_FIELDS:
             if name.startswith("bundle"):
@@ -206,27 +210,99 @@ def burst_start(cfg, command):
 
 
 def overlap_ok(cfg, earlier, later):
-    """The overlap check of the specification between the CAS commands of two bundles."""
+    """The head spacing rules of the overlap check between the CAS commands of two bundles."""
     for first in earlier.commands:
         for second in later.commands:
             if first.kind == "ACT" or second.kind == "ACT":
                 continue
             gap = second.tck - first.tck
             other_rank = first.rank != second.rank
-            if first.kind == "RD" and second.kind == "WR" and gap < cfg.rl + 4 + 2 - cfg.wl:
+            if first.kind == "RD" and second.kind == "WR":
+                need = cfg.rl + 6 - cfg.wl
+            elif first.kind == "WR" and second.kind == "RD":
+                need = cfg.wl + 6 - cfg.rl if other_rank else cfg.wl + 4 + cfg.twtr
+            else:
+                need = 6 if other_rank else cfg.tccd
+            if gap < need:
                 return False
-            if first.kind == "WR" and second.kind == "RD" and other_rank and gap < cfg.wl + 4 + 2 - cfg.rl:
-                return False
-            if first.kind == "RD" and second.kind == "RD" and other_rank and gap < 6:
-                return False
-            if first.kind == "WR" and second.kind == "RD" and not other_rank and gap < cfg.cwl + 4 + cfg.twtr:
-                return False
+    return True
+
+
+def ceil_cycles(tck):
+    return max(0, -(-tck // 4))
+
+
+def bus_distance(cfg, earlier, later):
+    """Shortest start distance in cycles from one full bundle to the next by the data-bus rules."""
+    skew = (cas_offset(cfg, cfg.rl) + cfg.rl) - (cas_offset(cfg, cfg.wl) + cfg.wl)
+    if earlier.write == later.write:
+        return 9 if earlier.rank != later.rank else 8
+    if not earlier.write:
+        return 8 + ceil_cycles(skew + 2)
+    if earlier.rank != later.rank:
+        return 8 + ceil_cycles(2 - skew)
+    return 8 + ceil_cycles(cfg.rl + cfg.twtr - skew)
+
+
+def min_distance(cfg, earlier, later):
+    """N of the Slot table section, with the ACT spacing of the rank for bundles of one rank."""
+    need = bus_distance(cfg, earlier, later)
+    if earlier.rank == later.rank:
+        need = max(need, 8 + ceil_cycles(cfg.trrd - 8), ceil_cycles(cfg.tfaw))
+    return need
+
+
+def rd_align(cfg, rank):
+    return cfg.rd_align1 if rank else cfg.rd_align0
+
+
+def return_distance(cfg, earlier, later):
+    """Read to read term of N: the later rank's bursts come back rd_align(later) - rd_align(earlier)
+    cycles sooner, and the PHY must still return them after the earlier bundle's. 0 for other pairs."""
+    if earlier.write or later.write or earlier.rank == later.rank:
+        return 0
+    return 8 + rd_align(cfg, later.rank) - rd_align(cfg, earlier.rank)
+
+
+def table_faults(cfg):
+    """Load rules of the slot table: the rules that a table breaks, empty if it passes."""
+    enabled = sorted((b for b in cfg.bundles if b.enable), key=lambda b: b.start)
+    faults = set()
+    if any(b.start >= cfg.frame_cycles for b in enabled):
+        faults.add("start")
+    starts = [b.start for b in enabled]
+    if len(set(starts)) != len(starts):
+        faults.add("equal")
+    if {(b.rank, b.write) for b in enabled} != {(0, 0), (0, 1), (1, 0), (1, 1)}:
+        faults.add("kind")
+    for i, earlier in enumerate(enabled):
+        later = enabled[(i + 1) % len(enabled)]
+        distance = later.start - earlier.start
+        if i == len(enabled) - 1:
+            distance += cfg.frame_cycles
+        if distance < 8:
+            faults.add("spacing")
+        if distance < min_distance(cfg, earlier, later):
+            faults.add("overlap")
+        if distance < return_distance(cfg, earlier, later):
+            faults.add("return")
+    return faults
+
+
+def distances_agree(cfg):
+    """The distance formula against the command spacing, for every pair of kinds and distance."""
+    for earlier in (Bundle(1, w, r, 0) for w in (0, 1) for r in (0, 1)):
+        for later in (Bundle(1, w, r, 0) for w in (0, 1) for r in (0, 1)):
+            for distance in range(8, 20):
+                spaced = overlap_ok(cfg, bundle_commands(cfg, earlier, 0), bundle_commands(cfg, later, distance))
+                if spaced != (distance >= bus_distance(cfg, earlier, later)):
+                    return False
     return True
 
 
 def frame_schedule(cfg, frames=3):
     """Bundles of several frames with the heads that the overlap check gives, and whether it fired."""
-    enabled = [b for b in cfg.bundles if b.enable]
+    enabled = sorted((b for b in cfg.bundles if b.enable), key=lambda b: b.start)
     placed = []
     delayed = False
     for frame in range(frames):
@@ -257,6 +333,26 @@ def bus_conflicts(cfg, placed):
             if other_start < start + 4 + gap:
                 faults.append(("bus", start, other_start, rank, other_rank))
     return faults
+
+
+def return_distances_agree(cfg, phy):
+    """The read to read term against the PHY returns of two full read bundles of different ranks."""
+    for earlier in (Bundle(1, 0, r, 0) for r in (0, 1)):
+        later = Bundle(1, 0, 1 - earlier.rank, 0)
+        for distance in range(8, 20):
+            placed = [bundle_commands(cfg, earlier, 0), bundle_commands(cfg, later, distance)]
+            if returns_in_order(cfg, placed, phy) != (distance >= return_distance(cfg, earlier, later)):
+                return False
+    return True
+
+
+def returns_in_order(cfg, placed, phy):
+    """The PHY returns every read burst in a cycle of its own, in the order of the enables."""
+    returns = sorted((command.tck + cfg.trddata_en) // 4 + phy[command.rank]
+                     for item in placed for command in item.commands if command.kind == "RD")
+    by_enable = [(command.tck + cfg.trddata_en) // 4 + phy[command.rank]
+                 for item in placed for command in item.commands if command.kind == "RD"]
+    return by_enable == returns and len(set(returns)) == len(returns)
 
 
 def round_cycles(placed):
@@ -320,26 +416,67 @@ def build_configs():
     base = Config(reset_wait_cycles=10, cke_wait_cycles=12, enable=1)
     configs = []
 
-    def add(name, cfg, phy):
+    def add(name, cfg, phy, faults=()):
         check_setting(cfg)
-        placed, delayed = frame_schedule(cfg)
-        if not name.startswith("bad"):
+        assert distances_agree(cfg), name
+        assert return_distances_agree(cfg, phy), name
+        assert set(faults) <= table_faults(cfg) and bool(faults) == bool(table_faults(cfg)), (name, table_faults(cfg))
+        if not faults:
+            placed, delayed = frame_schedule(cfg)
             assert not delayed and not bus_conflicts(cfg, placed), name
-        configs.append((name, cfg, phy))
+            assert returns_in_order(cfg, placed, phy), name
+        configs.append((name, cfg, phy, bool(faults)))
 
     add("base", *with_phy(base, 6, 8))
     add("latency", *with_phy(base, 8, 8))
     add("cl5_cwl6", *with_phy(replace(base, cl=5, cwl=6, trddata_en=1, tphy_wrlat=2, mr0=0x0310, mr2=0x0088), 5, 6))
     reload_table = (Bundle(1, 0, 0, 0), Bundle(1, 1, 1, 10), Bundle(1, 0, 1, 21), Bundle(1, 1, 0, 31))
     add("reload_table", *with_phy(replace(base, frame_cycles=42, bundles=reload_table, trefi_cycles=300), 6, 8))
+
+    # Write bundle one cycle early: only a line in slot 3 of the read bundle meets it.
     bad_table = (Bundle(1, 0, 0, 0), Bundle(1, 1, 1, 8), Bundle(1, 0, 1, 20), Bundle(1, 1, 0, 29))
-    add("bad_table", *with_phy(replace(base, bundles=bad_table), 6, 8))
+    add("bad_table", *with_phy(replace(base, bundles=bad_table), 6, 8), faults={"overlap"})
     swapped_table = (Bundle(1, 0, 1, 0), Bundle(1, 1, 0, 9), Bundle(1, 0, 0, 20), Bundle(1, 1, 1, 29))
     add("cl_change", *with_phy(replace(base, bundles=swapped_table, cl=5, trddata_en=1, mr0=0x0310), 6, 8))
     add("reset_waits", *with_phy(replace(base, reset_wait_cycles=14, cke_wait_cycles=9), 6, 8))
     add("slow_timers", *with_phy(replace(base, trcd=6, trp=6, trc=26, trrd=5, twtr=5, trtp=5), 6, 8))
     interleaved_table = (Bundle(1, 0, 0, 0), Bundle(1, 0, 1, 9), Bundle(1, 1, 0, 20), Bundle(1, 1, 1, 29))
     add("interleaved", *with_phy(replace(base, bundles=interleaved_table), 6, 8))
+
+    # Read bundles 8 cycles behind a write bundle of the other rank
+    behind_table = (Bundle(1, 1, 1, 0), Bundle(1, 0, 0, 8), Bundle(1, 1, 0, 20), Bundle(1, 0, 1, 28))
+    add("bad_reads_behind_writes", *with_phy(replace(base, bundles=behind_table), 6, 8), faults={"overlap"})
+
+    # Last bundle at frame_cycles - 9, the latest start that a legal table allows
+    # The read bundle of rank 0, whose PHY latency is the shorter, comes last, so that the
+    # read bursts of the next frame's first bundle still return after it.
+    late_table = (Bundle(1, 0, 1, 0), Bundle(1, 1, 0, 9), Bundle(1, 1, 1, 18), Bundle(1, 0, 0, 27))
+    add("late_table", *with_phy(replace(base, frame_cycles=36, bundles=late_table), 6, 8))
+    late_table_40 = (Bundle(1, 0, 1, 0), Bundle(1, 1, 0, 11), Bundle(1, 1, 1, 20), Bundle(1, 0, 0, 31))
+    add("late_table_40", *with_phy(replace(base, bundles=late_table_40, trefi_cycles=280), 6, 8))
+
+    # ZQCS after every second refresh of a rank, with a short tREFI and a longer window than the default
+    add("zqcs", *with_phy(replace(base, trefi_cycles=100, zqcs_refreshes=2, tzqcs_cycles=20), 6, 8))
+
+    # One broken table rule each, on the default table
+    def default_with(index, bundle):
+        table = list(DEFAULT_TABLE)
+        table[index] = bundle
+        return replace(base, bundles=tuple(table))
+
+    add("bad_start_beyond_frame", *with_phy(default_with(3, Bundle(1, 1, 0, 45)), 6, 8), faults={"start"})
+    add("bad_equal_starts", *with_phy(default_with(3, Bundle(1, 1, 0, 20)), 6, 8), faults={"equal", "spacing"})
+    add("bad_across_frame_end", *with_phy(default_with(3, Bundle(1, 1, 0, 35)), 6, 8), faults={"spacing"})
+    add("bad_overlap_slot_3", *with_phy(default_with(3, Bundle(1, 1, 0, 28)), 6, 8), faults={"overlap"})
+    add("bad_missing_kind", *with_phy(default_with(3, Bundle(1, 1, 1, 29)), 6, 8), faults={"kind"})
+    add("bad_disabled_bundle", *with_phy(default_with(1, Bundle(0, 1, 1, 9)), 6, 8), faults={"kind"})
+
+    # PHY latencies 8 and 6, so the read bundle of rank 1 returns 2 cycles sooner than that of rank 0.
+    # The interleaved table, legal at the base latencies, is then refused by the return term alone,
+    # and the same table with the rank 1 reads one cycle later passes.
+    add("bad_read_returns", *with_phy(replace(base, bundles=interleaved_table), 8, 6), faults={"return"})
+    returns_table = (Bundle(1, 0, 0, 0), Bundle(1, 0, 1, 10), Bundle(1, 1, 0, 21), Bundle(1, 1, 1, 30))
+    add("read_returns_apart", *with_phy(replace(base, bundles=returns_table), 8, 6))
     return configs
 
 
@@ -400,21 +537,52 @@ HEADER = "// Generated by model/ddrc_ref.py, do not edit. Regenerate with: pytho
 
 
 def configs_text(configs):
-    lines = [HEADER, "// One entry per line: {phy_rdlat1[7:0], phy_rdlat0[7:0], cfg_t}"]
-    for index, (name, cfg, phy) in enumerate(configs):
-        value = (phy[1] << (CFG_W + 8)) | (phy[0] << CFG_W) | cfg.encode()
-        lines.append(f"{value:068x} // {index} {name}")
+    lines = [HEADER,
+             "// One entry per line: {flags[7:0], phy_rdlat1[7:0], phy_rdlat0[7:0], cfg_t},",
+             "// where flags bit 0 = 1 means that the load rules refuse the table"]
+    for index, (name, cfg, phy, refused) in enumerate(configs):
+        value = (int(refused) << (CFG_W + 16)) | (phy[1] << (CFG_W + 8)) | (phy[0] << CFG_W) | cfg.encode()
+        lines.append(f"{value:074x} // {index} {name}")
     return "\n".join(lines) + "\n"
 
 
+def write_read_gap(placed):
+    """Cycles from each write bundle's head to the read bundle of the other rank that follows it."""
+    gaps = [second.head - first.head for first, second in zip(placed, placed[1:])
+            if first.bundle.write and not second.bundle.write and first.bundle.rank != second.bundle.rank]
+    return min(gaps), max(gaps)
+
+
+def read_read_gap(placed):
+    """Cycles from each read bundle's head to the read bundle of the other rank that follows it."""
+    gaps = [second.head - first.head for first, second in zip(placed, placed[1:])
+            if not first.bundle.write and not second.bundle.write and first.bundle.rank != second.bundle.rank]
+    return min(gaps), max(gaps)
+
+
+# A running load applies within this many cycles once the queues have drained, without a
+# refresh claim or a ZQCS due (specification, Register ring loads).
+APPLY_BOUND = 32
+
+
 def bounds(configs):
-    named = {name: cfg for name, cfg, _ in configs}
+    named = {name: cfg for name, cfg, _, _ in configs}
     base_placed, _ = frame_schedule(named["base"])
     reload_placed, _ = frame_schedule(named["reload_table"])
-    bad_placed, bad_delayed = frame_schedule(named["bad_table"])
-    assert bad_delayed and not bus_conflicts(named["bad_table"], bad_placed)
+    late_placed, _ = frame_schedule(named["late_table"])
+    returns_placed, _ = frame_schedule(named["read_returns_apart"])
     undelayed = [bundle_commands(named["bad_table"], b, b.start) for b in named["bad_table"].bundles]
-    assert bus_conflicts(named["bad_table"], undelayed), "the bad table must collide without the check"
+    assert bus_conflicts(named["bad_table"], undelayed), "the bad table must collide if it ran"
+    # The overlap check has no rd_align term, so the refused table would run undelayed.
+    meeting = named["bad_read_returns"]
+    phy = {name: latencies for name, _, latencies, _ in configs}["bad_read_returns"]
+    assert table_faults(meeting) == {"return"} and not table_faults(named["interleaved"])
+    assert not returns_in_order(meeting, frame_schedule(meeting)[0], phy), "the returns must meet if it ran"
+    late = named["late_table"]
+    assert max(b.start for b in late.bundles) >= late.frame_cycles - 9
+    assert read_write_gap(base_placed)[0] == read_write_gap(base_placed)[1]
+    assert write_read_gap(late_placed)[0] == write_read_gap(late_placed)[1]
+    assert read_read_gap(returns_placed)[0] == read_read_gap(returns_placed)[1]
     items = [
         ("round cycles, default table", round_cycles(base_placed)),
         ("round cycles, reload table", round_cycles(reload_placed)),
@@ -423,10 +591,11 @@ def bounds(configs):
         ("read latency bound behind a same-line write", SAME_LINE_BOUND),
         ("cycles from queued to grant, against entries that are not urgent", starvation_grant_bound(named["base"], 0)),
         ("read to write bundle head gap, default table", read_write_gap(base_placed)[0]),
-        ("read to write bundle head gap, bad table after the check", read_write_gap(bad_placed)[0]),
+        ("write to read bundle head gap, other rank, late table", write_read_gap(late_placed)[0]),
+        ("cycles from queued to grant, any competition", starvation_grant_bound(named["base"], ENTRIES - 1)),
+        ("cycles from drained queues to an applied load", APPLY_BOUND),
+        ("read to read bundle head gap, other rank, returns table", read_read_gap(returns_placed)[0]),
     ]
-    items.append(("cycles from queued to grant, any competition", starvation_grant_bound(named["base"], ENTRIES - 1)))
-    assert read_write_gap(bad_placed)[0] == read_write_gap(bad_placed)[1]
     return items
 
 

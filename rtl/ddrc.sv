@@ -146,6 +146,7 @@ module ddrc
   logic cfg_applied;
   logic init_done;
   logic overlap_error;
+  logic wd_error;
 
   ddrc_ring u_ring (
     .ring_clk          (ring_clk),
@@ -164,7 +165,8 @@ module ddrc
     .cfg_apply_ok      (cfg_apply_ok),
     .cfg_applied       (cfg_applied),
     .init_done         (init_done),
-    .overlap_error     (overlap_error)
+    .overlap_error     (overlap_error),
+    .wd_error          (wd_error)
   );
 
   // REQUEST INTAKE
@@ -196,7 +198,6 @@ module ddrc
   ) u_intake (
     .clk           (ctl_clk),
     .rst_n         (ctl_reset_n),
-    .scan_en       (scan_en),
     .accept_open   (accept_open),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -303,6 +304,9 @@ module ddrc
   logic         wb_out_valid;
   logic [127:0] wb_out_data;
   logic [15:0]  wb_out_mask;
+  logic         status_clear;
+
+  assign status_clear = cfg_applied & cfg.clear_status;
 
   ddrc_write_buffer u_write_buffer (
     .clk           (ctl_clk),
@@ -314,6 +318,8 @@ module ddrc
     .wd_data       (wd_data),
     .wd_strb       (wd_strb),
     .wd_last       (wd_last),
+    .status_clear  (status_clear),
+    .wd_error      (wd_error),
     .wb_line_valid (wb_line_valid),
     .wb_line_slot  (wb_line_slot),
     .wb_line_take  (wb_line_take),

@@ -7,7 +7,6 @@ module ddrc_intake
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            scan_en,
   input  logic                            accept_open,
 
   // REQUEST
@@ -177,9 +176,7 @@ module ddrc_intake
     logic               slot_load;
     request_t           field_source;
     logic [WSLOT_W-1:0] slot_source;
-    logic               field_clock;
-    logic               mask_clock;
-    logic               slot_clock;
+    logic               mask_load;
     request_t           request_q;
     logic [LINE_ADDR_W-1:0] line_q;
     logic [ENTRIES-1:0] wait_mask_q;
@@ -222,38 +219,27 @@ module ddrc_intake
     assign age_next = shift[e] ? placed_age_above : placed_age[e];
     assign urgent_next[e] = valid_next[e] & (age_next == AGE_W'(AGE_LIMIT));
 
-    // Fields, wait masks and write slots sit on gated clocks, so they need no hold multiplexers.
-    ddrc_clock_gate u_field_gate (
-      .clk         (clk),
-      .enable      (field_load),
-      .test_enable (scan_en),
-      .gclk        (field_clock)
-    );
+    assign mask_load = insert[e] | (grant_valid & entry_valid[e]);
 
-    ddrc_clock_gate u_mask_gate (
-      .clk         (clk),
-      .enable      (insert[e] | (grant_valid & entry_valid[e])),
-      .test_enable (scan_en),
-      .gclk        (mask_clock)
-    );
-
-    ddrc_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (slot_load),
-      .test_enable (scan_en),
-      .gclk        (slot_clock)
-    );
-
-    always_ff @(posedge field_clock) begin
-      request_q <= field_source;
+    // The fields, the wait mask and the write slot are enable flops. A gate
+    // cannot drive the fields, which the placer spreads over about 470 um,
+    // and the mask and slot are too small for a clock branch of their own.
+    always_ff @(posedge clk) begin
+      if (field_load) begin
+        request_q <= field_source;
+      end
     end
 
-    always_ff @(posedge mask_clock) begin
-      wait_mask_q <= mask_next;
+    always_ff @(posedge clk) begin
+      if (mask_load) begin
+        wait_mask_q <= mask_next;
+      end
     end
 
-    always_ff @(posedge slot_clock) begin
-      slot_q <= slot_source;
+    always_ff @(posedge clk) begin
+      if (slot_load) begin
+        slot_q <= slot_source;
+      end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

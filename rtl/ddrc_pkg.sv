@@ -32,6 +32,8 @@ package ddrc_pkg;
     logic [14:0]    mr1;
     logic [14:0]    mr0;
     logic [7:0]     tzqinit_cycles;
+    logic [15:0]    zqcs_refreshes;    // refreshes of a rank between two ZQCS
+    logic [4:0]     tzqcs_cycles;
     logic [3:0]     tmod_cycles;
     logic [3:0]     tmrd_cycles;
     logic [7:0]     txpr_cycles;
@@ -64,7 +66,8 @@ package ddrc_pkg;
 
   // STATUS, read back through the ring below the writable fields
   typedef struct packed {
-    logic [4:0] reserved;
+    logic [3:0] reserved;
+    logic       wd_error;
     logic       load_error;
     logic       overlap_error;
     logic       init_done;
@@ -84,6 +87,8 @@ package ddrc_pkg;
     15'h0004,                   // mr1
     15'h0320,                   // mr0
     8'd128,                     // tzqinit_cycles
+    16'd32768,                  // zqcs_refreshes, about 128 ms at tREFI 3.9 us
+    5'd16,                      // tzqcs_cycles, 64 tCK
     4'd3,                       // tmod_cycles
     4'd1,                       // tmrd_cycles
     8'd22,                      // txpr_cycles

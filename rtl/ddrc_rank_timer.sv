@@ -1,4 +1,4 @@
-// Activate spacing, write-to-read turnaround and refresh of one DRAM rank.
+// Activate spacing, write-to-read turnaround, refresh and ZQCS count of one DRAM rank.
 module ddrc_rank_timer (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,6 +9,7 @@ module ddrc_rank_timer (
   input  logic [5:0]  tfaw,
   input  logic [7:0]  trfc,
   input  logic [11:0] trefi_cycles,
+  input  logic [15:0] zqcs_refreshes,
   input  logic [6:0]  write_to_read,    // WR CAS offset + WL + 4 + tWTR
   input  logic [6:0]  read_head_time,   // first RD of a bundle head, 4 + RD CAS offset
 
@@ -18,6 +19,7 @@ module ddrc_rank_timer (
   input  logic        head_launch,      // bundle of this rank starts its first slot
   input  logic        banks_idle,
   input  logic        refresh_issue,    // REF composed for the next command register
+  input  logic        zqcs_issue,       // ZQCS composed for the next command register
 
   // STATUS
   output logic        act_ready,
@@ -25,6 +27,8 @@ module ddrc_rank_timer (
   output logic        read_ok,
   output logic        refresh_due,
   output logic        refresh_request,
+  output logic        refresh_done,     // tRFC since the last REF has passed
+  output logic        zqcs_due,
   output logic        busy
 );
 
@@ -70,7 +74,7 @@ module ddrc_rank_timer (
     end else begin
       act_ready = (rrd_left <= 4'd8) && (faw_left[3] <= 6'd8);
     end
-    act_ready = act_ready && !claim && (rfc_left <= 9'd8);
+    act_ready = act_ready && !claim && !zqcs_due && (rfc_left <= 9'd8);
   end
 
   assign act_ok = (rrd_left <= 4'd4) && (faw_left[3] <= 6'd4);
@@ -134,8 +138,34 @@ module ddrc_rank_timer (
   // The age covers a slot decided just before the claim, whose ACT reaches the bank
   // trackers two cycles later.
   assign refresh_due = claim || (owed != '0);
-  assign refresh_request = claim && (claim_age == 2'd2) && banks_idle && (rfc_left <= 9'd5);
-  assign busy = claim || (rfc_left != '0);
+  assign refresh_done = rfc_left <= 9'd5;
+  assign refresh_request = claim && (claim_age == 2'd2) && banks_idle && refresh_done;
+  assign busy = claim || (rfc_left != '0) || zqcs_due;
+
+  // ZQCS COUNT
+  // A load can lower the limit below the count, so the count saturates and the next
+  // REF of the rank is then due at once.
+  logic [15:0] refresh_count;
+  logic [16:0] refresh_count_next;
+
+  assign refresh_count_next = {1'b0, refresh_count} + 17'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_count <= '0;
+      zqcs_due <= 1'b0;
+    end else if (!run || zqcs_issue) begin
+      refresh_count <= '0;
+      zqcs_due <= 1'b0;
+    end else if (refresh_issue) begin
+      if (!refresh_count_next[16]) begin
+        refresh_count <= refresh_count_next[15:0];
+      end
+      if (refresh_count_next >= {1'b0, zqcs_refreshes}) begin
+        zqcs_due <= 1'b1;
+      end
+    end
+  end
 
   // CHECKS
   // Checks start one cycle after reset, so four-state simulation does not report the
@@ -154,6 +184,8 @@ module ddrc_rank_timer (
     if (checking) begin
       assert (!(activate && (rrd_left != '0 || faw_left[3] != '0 || rfc_left != '0)));
       assert (!(refresh_issue && !refresh_request));
+      assert (!(refresh_issue && zqcs_due));
+      assert (!(zqcs_issue && (!zqcs_due || !refresh_done || !banks_idle)));
     end
   end
 

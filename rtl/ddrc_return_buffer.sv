@@ -85,19 +85,15 @@ module ddrc_return_buffer
 
   assign store_enable = store_write_q ? (RLINES'(1) << store_line_q) : '0;
 
+  // Seven bits a row are too few to pay for a clock gate and its own tree
+  // branch, so the rows are enable flops.
   for (genvar row = 0; row < RLINES; row++) begin : g_store_row
-    logic               row_clk;
     logic [ENTRY_W-1:0] row_value;
 
-    ddrc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (store_enable[row]),
-      .test_enable (scan_en),
-      .gclk        (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_value <= store_value_q;
+    always_ff @(posedge clk) begin
+      if (store_enable[row]) begin
+        row_value <= store_value_q;
+      end
     end
 
     assign store_rows[row] = row_value;
@@ -105,27 +101,26 @@ module ddrc_return_buffer
 
   // READ ISSUE
   // The SRAMs sample a line's first read one edge after the write of its
-  // second beat. Reads run ahead of the response register. A beat that finds
-  // the register full is dropped with every read behind it, and reading
-  // starts again from that beat. This replaces a skid buffer.
+  // second beat. Reads run ahead of the output stage. A beat that finds both
+  // entries full is dropped with every read behind it, and reading starts
+  // again from that beat.
   logic [WORD_W:0] send_ptr_q;          // next word to read
-  logic [WORD_W:0] deliver_ptr_q;       // next word for the response register
+  logic [WORD_W:0] deliver_ptr_q;       // next word for the output stage
   logic            line_ready;
   logic            issue;
   logic            stage_a_q;           // address in the SRAM pin registers
   logic            stage_b_q;           // SRAM read cycle
   logic            stage_c_q;           // word in the SRAM capture registers
   logic            replay_q;
-  logic            stalled_q;
-  logic            advance;
+  logic            output_full;
   logic            load;
   logic            miss;
 
   assign line_ready = (send_ptr_q[WORD_W:1] != write_ptr_q[WORD_W:1]) | (ret_wr & write_ptr_q[0]);
-  assign issue = line_ready & ~replay_q & ~stalled_q;
-  assign advance = ~rsp_valid | rsp_ready;
-  assign load = stage_c_q & ~replay_q & advance;
-  assign miss = stage_c_q & ~replay_q & ~advance;
+  assign issue = line_ready & ~replay_q & ~output_full;
+  assign load = stage_c_q & ~replay_q & ~output_full;
+  assign miss = stage_c_q & ~replay_q & output_full;
+  assign response_done = load & deliver_ptr_q[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,7 +130,6 @@ module ddrc_return_buffer
       stage_b_q <= 1'b0;
       stage_c_q <= 1'b0;
       replay_q <= 1'b0;
-      stalled_q <= 1'b0;
     end else begin
       if (replay_q) begin
         send_ptr_q <= deliver_ptr_q;
@@ -149,7 +143,6 @@ module ddrc_return_buffer
       stage_b_q <= stage_a_q & ~replay_q;
       stage_c_q <= stage_b_q & ~replay_q;
       replay_q <= miss;
-      stalled_q <= rsp_valid & ~rsp_ready;
     end
   end
 
@@ -170,61 +163,101 @@ module ddrc_return_buffer
     );
   end
 
-  // RESPONSE REGISTER
-  // The last stage before the north pins. Data is clock gated per slice
-  // and held while rsp_valid is high and rsp_ready low.
-  logic                rsp_valid_q;
-  logic                rsp_last_q;
-  logic [ID_W-1:0]     rsp_id_q;
-  logic [TAG_W-1:0]    rsp_tag_q;
+  // OUTPUT STAGE
+  // Two entries beside the north pins, with the older one shown. rsp_ready
+  // reaches only head_q, shown_full_q and other_full_q, which are placed
+  // next to its pin. Entry writes, SRAM reads and the line release use flops
+  // alone. When the shown beat is taken and nothing follows, head_q stays,
+  // so the pins keep the last beat while rsp_valid is low.
+  logic                head_q;              // entry on the pins
+  logic                shown_full_q;        // entry on the pins holds a beat
+  logic                other_full_q;        // the other entry holds a beat
+  logic                taken;
+  logic                load_entry;          // entry that a load writes
+  logic [1:0]          entry_load;
+  logic [1:0]          entry_last;
+  logic [1:0][ID_W-1:0]  entry_id;
+  logic [1:0][TAG_W-1:0] entry_tag;
   logic [ENTRY_W-1:0]  deliver_entry;
 
+  assign output_full = shown_full_q & other_full_q;
+  assign taken = shown_full_q & rsp_ready;
+  assign load_entry = head_q ^ shown_full_q;
+  assign entry_load[0] = load & ~load_entry;
+  assign entry_load[1] = load & load_entry;
   assign deliver_entry = store_rows[deliver_ptr_q[WORD_W-1:1]];
-  assign response_done = rsp_valid_q & rsp_ready & rsp_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rsp_valid_q <= 1'b0;
-      rsp_last_q <= 1'b0;
-      rsp_id_q <= '0;
-      rsp_tag_q <= '0;
+      head_q <= 1'b0;
+      shown_full_q <= 1'b0;
+      other_full_q <= 1'b0;
     end else begin
-      rsp_valid_q <= load | (rsp_valid_q & ~rsp_ready);
-      if (load) begin
-        rsp_last_q <= deliver_ptr_q[0];
-        rsp_id_q <= deliver_entry[ENTRY_W-1:TAG_W];
-        rsp_tag_q <= deliver_entry[TAG_W-1:0];
+      if (taken) begin
+        head_q <= head_q ^ (other_full_q | load);
+        shown_full_q <= other_full_q | load;
+        other_full_q <= 1'b0;
+      end else begin
+        shown_full_q <= shown_full_q | load;
+        other_full_q <= other_full_q | (shown_full_q & load);
       end
     end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic             last_q;
+    logic [ID_W-1:0]  id_q;
+    logic [TAG_W-1:0] tag_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_q <= 1'b0;
+        id_q <= '0;
+        tag_q <= '0;
+      end else if (entry_load[entry]) begin
+        last_q <= deliver_ptr_q[0];
+        id_q <= deliver_entry[ENTRY_W-1:TAG_W];
+        tag_q <= deliver_entry[TAG_W-1:0];
+      end
+    end
+
+    assign entry_last[entry] = last_q;
+    assign entry_id[entry] = id_q;
+    assign entry_tag[entry] = tag_q;
   end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_response_slice
-    logic slice_clk;
+    logic [1:0][31:0] slice_data;
 
-    ddrc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gclk        (slice_clk)
-    );
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic        entry_clk;
+      logic [31:0] entry_data;
 
-    logic [31:0] slice_data;
+      ddrc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_load[entry]),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
 
-    always_ff @(posedge slice_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        slice_data <= '0;
-      end else begin
-        slice_data <= read_data[32*slice +: 32];
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_data <= '0;
+        end else begin
+          entry_data <= read_data[32*slice +: 32];
+        end
       end
+
+      assign slice_data[entry] = entry_data;
     end
 
-    assign rsp_data[32*slice +: 32] = slice_data;
+    assign rsp_data[32*slice +: 32] = slice_data[head_q];
   end
 
-  assign rsp_valid = rsp_valid_q;
-  assign rsp_last = rsp_last_q;
-  assign rsp_id = rsp_id_q;
-  assign rsp_tag = rsp_tag_q;
+  assign rsp_valid = shown_full_q;
+  assign rsp_last = entry_last[head_q];
+  assign rsp_id = entry_id[head_q];
+  assign rsp_tag = entry_tag[head_q];
 
   // CHECKS
   logic             checking;

@@ -1,4 +1,4 @@
-// Bundle sequencer: slot table, slot selection, DFI commands, refresh and initialisation.
+// Bundle sequencer: slot table, slot selection, DFI commands, refresh, ZQCS and initialisation.
 module ddrc_sequencer
   import ddrc_pkg::*;
 #(
@@ -383,14 +383,20 @@ module ddrc_sequencer
   logic       slot_rank_next;
   logic       slot_write_next;
   logic [1:0] refresh_due;
+  logic       load_hold;
+  logic       zqcs_hold;
 
-  assign head_valid = running && !settle && (head_pending || arrival);
+  // A drained load takes no new head, so the bundle in progress ends and the load can
+  // apply wherever the table puts its last bundle.
+  assign load_hold = cfg_load_pending && queues_empty && !(|entry_valid);
+
+  assign head_valid = running && !settle && !load_hold && (head_pending || arrival);
   assign head_rank = head_pending ? head_pending_rank : arrival_rank;
   assign head_write = head_pending ? head_pending_write : arrival_write;
-  assign head_empty = refresh_due[head_rank];
+  assign head_empty = refresh_due[head_rank] || zqcs_hold;
   assign launch = head_valid && !engine_busy && (head_empty || head_ok);
   assign head_delay = head_valid && !launch;
-  assign head_drop = running && !settle && head_pending && arrival;
+  assign head_drop = running && !settle && !load_hold && head_pending && arrival;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,7 +481,14 @@ module ddrc_sequencer
   logic [1:0]   rank_act_ok;
   logic [1:0]   rank_read_ok;
   logic [1:0]   refresh_request;
+  logic [1:0]   refresh_allowed;
   logic [1:0]   refresh_issue;
+  logic [1:0]   refresh_done;
+  logic [1:0]   zqcs_due;
+  logic [1:0]   zqcs_send;
+  logic         zqcs_issue;
+  logic         zqcs_rank;
+  logic         zqcs_window;
   logic [1:0]   rank_busy;
   logic [1:0]   rank_head_launch;
 
@@ -515,6 +528,7 @@ module ddrc_sequencer
       .tfaw            (cfg.tfaw),
       .trfc            (cfg.trfc),
       .trefi_cycles    (cfg.trefi_cycles),
+      .zqcs_refreshes  (cfg.zqcs_refreshes),
       .write_to_read   (write_to_read),
       .read_head_time  (read_head_time),
       .activate        (decision_valid && (decision_rank == 1'(r))),
@@ -522,17 +536,26 @@ module ddrc_sequencer
       .head_launch     (rank_head_launch[r]),
       .banks_idle      (&tracker_idle[r*8 +: 8]),
       .refresh_issue   (refresh_issue[r]),
+      .zqcs_issue      (zqcs_send[r]),
       .act_ready       (rank_act_ready[r]),
       .act_ok          (rank_act_ok[r]),
       .read_ok         (rank_read_ok[r]),
       .refresh_due     (refresh_due[r]),
       .refresh_request (refresh_request[r]),
+      .refresh_done    (refresh_done[r]),
+      .zqcs_due        (zqcs_due[r]),
       .busy            (rank_busy[r])
     );
   end
 
-  assign refresh_issue[0] = refresh_request[0] && !initialising;
-  assign refresh_issue[1] = refresh_request[1] && !refresh_request[0] && !initialising;
+  // A rank with a ZQCS due sends no further REF before it, and no REF goes out with the
+  // ZQCS or inside its window.
+  for (genvar r = 0; r < 2; r++) begin : g_refresh_allowed
+    assign refresh_allowed[r] = refresh_request[r] && !zqcs_due[r] && !zqcs_issue && !zqcs_window;
+  end
+
+  assign refresh_issue[0] = refresh_allowed[0] && !initialising;
+  assign refresh_issue[1] = refresh_allowed[1] && !refresh_allowed[0] && !initialising;
 
   // BANK-READY VECTOR
   // The bank in the decision register has its ACT in the command register now, which
@@ -867,7 +890,7 @@ module ddrc_sequencer
   end
 
   // COMMAND GENERATION
-  // Phase 0 carries ACT, phase 1 MRS, ZQCL and REF, phases 2 and 3 the CAS commands.
+  // Phase 0 carries ACT, phase 1 MRS, ZQCL, ZQCS and REF, phases 2 and 3 the CAS commands.
 
   logic [3:0][14:0] next_address;
   logic [3:0][2:0]  next_bank;
@@ -908,6 +931,9 @@ module ddrc_sequencer
       next_cs_n[1] = 2'b00;
       next_we_n[1] = 1'b0;
       next_address[1] = mode_value;
+    end else if (zqcs_issue) begin
+      next_cs_n[1] = zqcs_rank ? 2'b01 : 2'b10;
+      next_we_n[1] = 1'b0;
     end else if (|refresh_issue) begin
       next_cs_n[1] = refresh_issue[0] ? 2'b10 : 2'b01;
       next_ras_n[1] = 1'b0;
@@ -1026,26 +1052,65 @@ module ddrc_sequencer
     end
   end
 
-  // STATUS AND LOAD WINDOW
+  // LINES IN FLIGHT
 
-  logic load_pending_q;
   logic lines_busy;
-  logic quiet;
-  logic apply_next;
 
   always_comb begin
     lines_busy = decision_valid || rd_burst || wr_burst || cas_event || (|cmd_rddata_en) || (|odt_pending);
     for (int k = 2; k < 8; k++) begin
       lines_busy = lines_busy || line_q[k].valid;
     end
-    quiet = !lines_busy && !engine_busy && !head_pending && (&tracker_idle) && !(|rank_busy) && ret_idle && wb_idle;
+  end
+
+  // ZQ CALIBRATION
+  // Heads of both ranks stay empty from the REF that makes a ZQCS due, so the channel
+  // drains while the rank runs out its tRFC. Rank 0 goes first when both are due.
+
+  logic [4:0] zqcs_left;
+  logic       channel_idle;
+  logic [7:0] zqcs_rank_idle;
+
+  assign zqcs_rank = !zqcs_due[0];
+  assign zqcs_rank_idle = zqcs_rank ? tracker_idle[15:8] : tracker_idle[7:0];
+  assign zqcs_window = zqcs_left != '0;
+  assign zqcs_hold = (|zqcs_due) || zqcs_window;
+  assign channel_idle = !lines_busy && !(engine_busy && !engine_empty) && ret_idle && wb_idle;
+  assign zqcs_issue = running && (|zqcs_due) && !zqcs_window && refresh_done[zqcs_rank] && (&zqcs_rank_idle) && channel_idle;
+
+  for (genvar r = 0; r < 2; r++) begin : g_zqcs_send
+    assign zqcs_send[r] = zqcs_issue && (zqcs_rank == 1'(r));
+  end
+
+  // The window counts composed cycles, so the last blocked command reaches the pins
+  // tzqcs_cycles cycles after the ZQCS.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zqcs_left <= '0;
+    end else if (!running) begin
+      zqcs_left <= '0;
+    end else if (zqcs_issue) begin
+      zqcs_left <= (cfg.tzqcs_cycles == '0) ? 5'd1 : cfg.tzqcs_cycles;
+    end else if (zqcs_window) begin
+      zqcs_left <= zqcs_left - 5'd1;
+    end
+  end
+
+  // STATUS AND LOAD WINDOW
+
+  logic load_pending_q;
+  logic quiet;
+  logic apply_next;
+
+  always_comb begin
+    quiet = !lines_busy && !engine_busy && !head_pending && (&tracker_idle) && !(|rank_busy) && !zqcs_window && ret_idle && wb_idle;
     apply_next = cfg_load_pending && load_pending_q;
     if (initialising) begin
       apply_next = apply_next && cfg.enable;
     end else if (!cfg.enable) begin
       apply_next = apply_next && quiet;
     end else begin
-      apply_next = apply_next && running && quiet && queues_empty && !(|entry_valid) && (frame_count == cfg.frame_cycles - 6'd2);
+      apply_next = apply_next && running && quiet && load_hold;
     end
   end
 
@@ -1092,6 +1157,9 @@ module ddrc_sequencer
       assert (!(write_cas_valid && write_phase < 2'd2));
       assert (!((mode_issue || zq_issue) && (|refresh_issue)));
       assert (!((mode_issue || zq_issue) && decide));
+      assert (!((mode_issue || zq_issue || (|refresh_issue)) && zqcs_issue));
+      assert (!((zqcs_issue || zqcs_window) && decide));
+      assert (!(zqcs_window && (|refresh_issue)));
       assert (!(decide && !running));
       assert (!(slot_go && slot_rank != (engine_busy ? engine_rank : head_rank)));
       assert (!(slot_go && slot_write != (engine_busy ? engine_write : head_write)));

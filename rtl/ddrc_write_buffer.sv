@@ -11,6 +11,8 @@ module ddrc_write_buffer
   input  logic [127:0]       wd_data,
   input  logic [15:0]        wd_strb,
   input  logic               wd_last,
+  input  logic               status_clear,
+  output logic               wd_error,
   output logic               wb_line_valid,
   output logic [WSLOT_W-1:0] wb_line_slot,
   input  logic               wb_line_take,
@@ -35,6 +37,8 @@ module ddrc_write_buffer
   logic [WSLOT_W-1:0] first_free;
   logic               any_free;
   logic               accept;
+  logic               stray;
+  logic               take;
   logic               line_start;
   logic               line_end;
   logic               refill;
@@ -78,8 +82,10 @@ module ddrc_write_buffer
   assign first_free = level_index[WSLOT_W][0];
   assign any_free = level_valid[WSLOT_W][0];
   assign accept = wd_valid & wd_ready_q;
-  assign line_start = accept & ~beat_q;
-  assign line_end = accept & (beat_q | wd_last);
+  assign stray = accept & ~beat_q & wd_last;
+  assign take = accept & ~stray;
+  assign line_start = take & ~beat_q;
+  assign line_end = take & beat_q;
   assign refill = ~next_slot_valid_q & any_free;
   assign write_slot = beat_q ? line_slot_q : next_slot_q;
 
@@ -94,7 +100,7 @@ module ddrc_write_buffer
   end
 
   assign next_slot_valid_d = refill | (next_slot_valid_q & ~line_start);
-  assign beat_d = accept ? ~line_end : beat_q;
+  assign beat_d = beat_q ^ take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,6 +126,21 @@ module ddrc_write_buffer
 
   assign wd_ready = wd_ready_q;
 
+  // WD_LAST CHECK
+  // A stray second beat is transferred and dropped. A second beat without
+  // wd_last still ends its line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wd_error <= 1'b0;
+    end else begin
+      if (accept && wd_last != beat_q) begin
+        wd_error <= 1'b1;
+      end else if (status_clear) begin
+        wd_error <= 1'b0;
+      end
+    end
+  end
+
   // INPUT STAGE
   // These registers sit between the north pins and din0 of the write row.
   logic               input_valid_q;
@@ -134,7 +155,7 @@ module ddrc_write_buffer
       input_end_q <= 1'b0;
       input_slot_q <= '0;
     end else begin
-      input_valid_q <= accept;
+      input_valid_q <= take;
       input_end_q <= line_end;
       input_slot_q <= write_slot;
     end
@@ -164,19 +185,15 @@ module ddrc_write_buffer
     end
   end
 
+  // Enable flops, because the placer spreads a row's bits over about 470 um
+  // towards the four slices, further than a clock gate can drive.
   for (genvar row = 0; row < WSLOTS; row++) begin : g_mask_row
-    logic        row_clk;
     logic [31:0] row_bits;
 
-    ddrc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (row_enable[row]),
-      .test_enable (scan_en),
-      .gclk        (row_clk)
-    );
-
-    always_ff @(posedge row_clk) begin
-      row_bits <= row_mask;
+    always_ff @(posedge clk) begin
+      if (row_enable[row]) begin
+        row_bits <= row_mask;
+      end
     end
 
     assign mask_rows[row] = row_bits;
@@ -208,19 +225,15 @@ module ddrc_write_buffer
     end
   end
 
+  // Seven bits are too few to pay for a clock gate and its own tree branch,
+  // so the entries are enable flops.
   for (genvar entry = 0; entry < WSLOTS; entry++) begin : g_queue_entry
-    logic               entry_clk;
     logic [WSLOT_W-1:0] entry_slot;
 
-    ddrc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_enable[entry]),
-      .test_enable (scan_en),
-      .gclk        (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_slot <= input_slot_q;
+    always_ff @(posedge clk) begin
+      if (entry_enable[entry]) begin
+        entry_slot <= input_slot_q;
+      end
     end
 
     assign queue_entries[entry] = entry_slot;
@@ -299,9 +312,6 @@ module ddrc_write_buffer
       checking <= 1'b1;
     end
   end
-
-  line_of_two_beats: assert property (@(posedge clk) disable iff (!checking)
-    !accept || wd_last == beat_q);
 
   queue_not_full: assert property (@(posedge clk) disable iff (!checking)
     !line_done || queue_count != (WSLOT_W + 1)'(WSLOTS));

@@ -81,7 +81,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_ctl_sync
 set_false_path -hold -from [get_clocks ctl_clk] -to $ctl_to_ring_sync
 
 # The payload loads only while request and acknowledge are both low, and the
-# ctl side copies it after the synchronised request, so it has been stable
+# ctl side reads it (the slot-table judge and the copy into the working copy)
+# only after the synchronised request, so it has been stable
 # for at least two ctl_clk cycles when it is sampled. 12.5 ns bounds its
 # delay and the skew between its bits, and there is no hold check.
 set ring_payload [get_cells u_ring/payload*]

@@ -56,15 +56,9 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
 
 ## Known weaknesses
 
-- A slot table whose last bundle starts at `frame_cycles` - 9 or later keeps
-  the bundle engine busy at the frame's end, so `cfg_apply_ok` never comes and
-  every later ring load waits for ever. The default table is not affected.
-  This is an open design fault, shown by a directed case outside the
-  committed runs. The specification's table rules do not exclude such a
-  table yet.
-- The overlap check judges decided lines only, so a mis-programmed table with
-  no traffic at the conflict sets no error bit.
-- Two enabled bundles with the same start value drop one silently.
+- The slot table is now judged when it is loaded, so no table that passes
+  can reach the run-time overlap check at the allowed timing settings. The
+  check stays as a guard, and its head delay is covered by no bench run.
 - The mutant survivors at depth 2 (a return-buffer tag row clocked on the
   wrong edge, three registers left without reset that the reset synchroniser
   flushes, and one slot-table bit that every reload rewrites) change no
@@ -114,7 +108,7 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 |---|---|
 | `bash .ci/run` | the test command: CI's steps below, with a closing count |
 | `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; early sign-off of the placed database; the floorplan check and its fault case |
-| `make bench` | the testbench's eleven runs |
+| `make bench` | the testbench's twelve runs |
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
 | `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes |

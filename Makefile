@@ -15,6 +15,8 @@ include tb/bench.mk
 include tb/checks.mk
 include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
+include flow/views.mk
 
 # SIGNOFF, CI SUBSET
 signoff-function:
@@ -39,18 +41,25 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGNOFF, WHOLE RUN
-# The command judges the routed design; our own scripts cover the rest.
+# The command judges the routed design after the ECO stage; our own scripts
+# cover the rest. FLOW_VARIANT names the run, and its ECO run is judged.
 
 # Every step runs, and the closing line counts them: the command, the four-
 # state and scan simulations on the final netlist, the flow's own checks,
-# and each own check once on a bad input.
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-SIGNOFF_STEPS := signoff-run fourstate scan-sim flow-checks fourstate-fault scan-sim-fault flow-checks-fault
+# the hand-off views and their checks, and each own check once on a bad
+# input. The steps read the ECO run's database through CHECK_ODB, so that
+# no step starts a flow of its own on the ECO run.
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FINAL_CHECKS = NETLIST=$(FINAL_NETLIST) CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef
+SIGNOFF_STEPS := signoff-run fourstate scan-sim flow-checks fourstate-fault scan-sim-fault flow-checks-fault \
+  views views-check views-check-fault
 
-signoff: finish
+signoff: eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step NETLIST=$(FINAL_NETLIST) JOBS=$(JOBS); then \
+	  if [ $${step#views} != $$step ]; then vars="FLOW_VARIANT=$(ECO_VARIANT)"; else vars="$(FINAL_CHECKS)"; fi; \
+	  if $(MAKE) --no-print-directory $$step $$vars JOBS=$(JOBS); then \
 	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
@@ -59,8 +68,9 @@ signoff: finish
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The whole run writes the record of runs/signoff.csv.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/ddrc
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(JOBS) --record --out $(BUILD)/signoff/ddrc
 
 clean:
 	rm -rf $(BUILD)/*

@@ -12,30 +12,98 @@ chip's top level needs from it. The ports and their timing are given in
 Hand-off views
 ==============
 
+``make views`` writes the hand-off into ``build/views/<FLOW_VARIANT>/``
+(run ``base`` by default). It reads the routed results of that run and a
+sign-off run on the same database, and runs no flow stage itself, so
+``make finish`` and ``make signoff-run`` come first. A view is written again
+only when the content of its inputs changes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 32 68
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block, with the SRAM macros referenced from the PDK
-   * - LEF
-     - abstract with the signal pins, the power pins and the obstructions
-   * - Liberty
-     - timing model of the block at the sign-off corners
-   * - netlist
-     - Verilog of the routed block, scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints per mode (func and shift), with the 4% aging derate, the
-       uncertainties and the transition limits
-   * - pin order
-     - the DFI pin order on the south edge, as a CSV table
+   * - ``ddrc.gds``
+     - the flow's GDS, top cell ``ddrc`` with the eight SRAM layouts merged,
+       in the kit's layer map. The DEF reader also writes the placement
+       blockages on layer 14/0, which is no mask layer, so the view leaves
+       them out.
+   * - ``ddrc.lef``
+     - abstract with the outline, the 754 signal pins on met2 (south and
+       north) and met3 (west) with the antenna areas of the cell pins on
+       each net, obstructions over the whole outline from li1 to met4, and
+       the met5 straps as ``VDD`` (46) and ``VSS`` (47) pins from the west
+       edge to the east edge. Nothing else is on met5.
+   * - ``ddrc.v``, ``ddrc_pg.v``
+     - final netlist without and with supply pins. Taps and fill are left
+       out. The antenna diodes stay, because the parasitics name their pins.
+   * - ``ddrc_<corner>.spef``
+     - sign-off's own extraction (OpenRCX) at ss_100C_1v60 with max RC,
+       tt_025C_1v80 with nominal RC and ff_n40C_1v95 with min RC
+   * - ``ddrc_<corner>_max.lib``, ``ddrc_<corner>_min.lib``
+     - timing model of the functional mode for late and early paths, with
+       the aging and OCV derates. The top reads the pair with
+       ``read_liberty -max`` and ``read_liberty -min``.
+   * - ``ddrc_func.sdc``, ``ddrc_shift.sdc``
+     - constraints by mode that stand alone
+   * - ``ddrc_dfi_pins.csv``
+     - the DFI pins in PHY order (pin, edge, order, offset from the west
+       edge in um)
 
-The views are built by the Makefile from a clean checkout and are not
-committed.
+The SDC is made by evaluating ``flow/sdc/ddrc_<mode>.sdc``, so it holds
+plain commands with the budgets as numbers, and each exception keeps its
+reason. The budgets count from one named register clock pin
+(``-reference_pin``), the one nearest the mean register arrival at all
+three corners (within 1.5 ps for ctl_clk and 4 ps for ring_clk on run base).
+
+``write_timing_model`` leaves the derates off the clock network and gives
+one clock-to-output table for early and late paths (0.42 ns short of the
+late and 0.38 ns over the early arrival of ``dfi_address_p0[0]`` at ss). We
+therefore write the model without derates and then set each arc from the
+block's own derated timing: setup and hold from the slack at each input,
+clock-to-output from the late arrival (max file) and the early arrival (min
+file) at the specified 20 fF, with the load slope scaled by the cell
+derate, and the clock tree path from the earliest and latest register. No
+port driver is counted in the model. The reset pins keep their underated
+arcs, because their 12.5 ns bound without clock latency cannot be carried
+by a model, so the chip must bound its reset nets itself.
+
+``make views-check`` runs four checks, and ``make views-check-fault`` feeds
+each of them a bad input that it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Check
+     - What it compares, and its fault
+     - Run base
+   * - ``views-lef-check``
+     - OpenROAD reads the LEF. Every port has a pin on its planned edge and
+       layer, the south pins run in PHY order, the CSV table agrees, the
+       straps reach both ends and met1 to met4 are obstructed. Fault: the
+       first two PHY pins swapped and ``wd_valid`` on the south edge.
+     - pass
+   * - ``views-timing-check``
+     - netlist, SPEF and SDC read into a fresh OpenSTA session for each
+       mode at ss and ff, against sign-off's worst setup and hold slack
+       within 5 ps, because the fixed reference register sits up to 4 ps
+       off a corner's mean. Fault: no aging in the late cell derate.
+     - pass, func setup at ss -0.0099 ns against -0.0081 ns, the other
+       seven equal
+   * - ``views-model-check``
+     - the model pair read through a wrapper against the block's own slack
+       at every data port by edge, within 2 ps at 20 fF and 20 ps at 80 fF.
+       Fault: the late model read for early paths too.
+     - pass, under 0.1 ps at 20 fF, 13 ps at 80 fF (``rsp_valid``, ss)
+   * - ``views-gds-check``
+     - one top cell with the LEF's outline, four instances of each SRAM
+       holding layout, no empty cell, only the kit's layers, wiring and cuts
+       on every layer. Fault: one SRAM cell emptied.
+     - pass
+
+The views are not committed.
 
 Clocks
 ======

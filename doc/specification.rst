@@ -1263,51 +1263,80 @@ closing before routing starts.
 Clock tree
 ----------
 
-ctl_clk enters at the west end at centre-band height. The trunk is four
-levels of clkinv_16: two feeder spans from the east edge of the west end to
-mid-length, the two halves of the H, and one inverter for each column. An
-inverter level costs about 0.4 ns at ss on 1,000 um of wire, where a
-clkbuf_16 costs 0.55 to 0.65 ns. Each column ends in region buffers
-(clkbuf_16) at the column centre, one for each kind of sink:
+Both trees are built by our own script (flow/scripts/clock_trunk.tcl), stage
+by stage, so that every branch has the same stages below its trunk. The
+flow's tree builder is not run.
 
-* registers in each band quarter, and in each half of the south pin band
-  and in the north pin band (the pin bands through a feed buffer);
-* clock gates whose registers the tree builder grows a tree for, in each
-  band quarter;
-* small gates that drive their registers alone (at most 12 registers within
-  120 um), in each band quarter;
-* the SRAM clock pins of the column, and gates whose registers span more
-  than 300 um.
+.. list-table:: ctl_clk stages, from the pin
+   :header-rows: 1
+   :widths: 18 22 60
 
-All trunk cells are fixed in place, because the tree builder moves the
-driver of every net it is given to the root of its tree. Clock gates whose
-registers reach another column quarter are cloned there. The tree builder
-grows the levels below the region nets and below every other gate, at about
-16 sinks (60 fF) to a clkbuf_8 leaf. After the tree, regions whose registers
-arrive early are delayed by clkbuf_4 stages in front of their region buffer
-until each region's mean arrival is within 0.2 ns of the latest, as long as
-no region's latest register passes the latest of the clock. ring_clk has an
-entry buffer at its pin and region buffers of the same kinds at the middle
-of the ring's registers. Every clock net above the leaf buffers (every net
-that drives a buffer, an inverter or a clock gate) gets the double-width
-rule on met3 and met4.
+   * - Stage
+     - Cells
+     - Place and load
+   * - pin
+     - 2 clkinv_16
+     - at the west pin, each driving 1.1 mm of trunk to the feeder pair
+   * - feeder, repeater
+     - 2, then 4 clkinv_16
+     - half way to mid-length, each repeater driving 1.2 mm to one middle
+       inverter
+   * - middle
+     - 4 clkinv_16
+     - at mid-length, two for each half of the H
+   * - half
+     - 4 clkinv_16 on each side
+     - in the channel between the two columns of the half
+   * - column
+     - 4 clkinv_16 for the centre band, 2 for each pin band
+     - at the column centre, and at the band's edge in the half's channel
+       for the pin bands, whose feeds run down the channel
+   * - group
+     - clkbuf_16, fixed
+     - at the middle of up to 10 middle stages within 250 um
+   * - middle stage
+     - sdlclkp_4, clkbuf_16 level buffer, or clkbuf_16 SRAM stage
+     - at its group: a gate copy with up to 4 leaves within 100 um, a level
+       buffer with up to 12 leaves within 200 um, or the stage in front of an
+       SRAM clock pin
+   * - leaf
+     - clkbuf_8
+     - up to 16 registers within 80 um (about 60 fF), or one SRAM clock pin
 
-The leaves are sized from the typical corner. Register clock pins are held to
-150 ps at tt, which is about 0.22 ns at ss, because sky130hd clock buffers are
-about 1.5 times slower at ss. A clkbuf_8 leaf with 40 flops (0.092 pF) gives
-0.26 ns at ss but 0.17 ns at tt, so leaves drive about 60 fF each instead.
+The trunk has six inverting stages, so the clock arrives upright. One
+clkinv_16 drives about 1.1 mm of double-width trunk and a few inputs within
+the 0.40 ns slew limit at ss (about 0.35 pF, 0.37 ns from the ss Liberty), so
+the 2.3 mm from the pin to mid-length needs the repeater pair. The inverters
+of a stage share their input, and each drives its own share of the next
+stage's loads on a net of its own. No net has parallel drivers, because
+OpenSTA gave the loads of such a net the slew of a single driver (0.97 ns at
+ss where the four drivers showed 0.24 ns).
 
-The plan's tree (buffered H to four taps, builder levels below) was budgeted
-at 3.3 ns of insertion delay. Its trial reached 6.96 ns, with 2.73 ns of
-skew, because the builder grew up to six levels below a tap and did not
-balance gated branches. The tree above reaches 5.34 ns at ss with 1.15 ns of
-skew on the routed database of run base. The registers behind a clock gate, which are
-three quarters of all registers, need the trunk (about 2.1 ns derated),
-a region buffer, one or two builder levels to the gate, the gate (about
-0.45 ns) and one to three builder levels below it, so 3.8 ns is out of reach
-with this many gates spread over the band. The limits of 3.8 ns insertion
-delay and 0.7 ns skew are therefore open, and the clock report of the run
-gives the figures at every corner and mode.
+A gate whose registers lie far apart is copied once for each group of its
+leaves, and each copy sits at its group with the shared enable, test enable
+and clock. Gates serve only compact groups of about 16 registers or more.
+Smaller or widely spread groups use enable flops (the working copy, the
+intake fields and slots, the tag rows, the complete-line queue and the mask
+rows), as the design review table gives.
+
+After the tree, the balance step puts a delay cell (clkbuf_2,
+clkdlybuf4s15, clkdlybuf4s25 or clkdlybuf4s50, 0.25 to 0.93 ns at ss) in
+front of the middle stage of each branch whose latest register is reached
+early, the longest that fits the gap to the latest branch, over up to six
+rounds. ring_clk has the same branches below a four-stage trunk from its
+west pin (two at the pin, a repeater pair half way, eight at the middle of
+its group buffers), because the placer puts the ring's registers along the
+centre band from about 900 to 2,800 um, next to the working copy that their
+payload loads.
+
+Every clock net above the leaf buffers (every net that drives a buffer, an
+inverter or a clock gate) gets the double-width rule on met3 and met4.
+
+The leaves are sized from the typical corner. Register clock pins are held
+to 150 ps at tt, which is about 0.22 ns at ss, because sky130hd clock
+buffers are about 1.5 times slower at ss. A clkbuf_8 leaf with 40 flops
+(0.092 pF) gives 0.26 ns at ss but 0.17 ns at tt, so leaves drive about
+60 fF each instead.
 
 Port budgets
 ------------

@@ -44,8 +44,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # FLOORPLAN
-# The core is sized from the synthesized cell area (flow/scripts/core_size.py).
--include $(DDRC_RUN)/core_area.mk
+# The outline is the one fixed at RTL freeze.
+include $(DDRC_FLOW)/outline.mk
 
 export DDRC_WEST_END = 250
 export DDRC_EAST_END = 60
@@ -80,29 +80,31 @@ export PRE_DETAIL_PLACE_TCL = $(DDRC_FLOW)/scripts/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(DDRC_FLOW)/scripts/report_place.tcl
 
 # CLOCK TREE
-# clock_trunk.tcl builds the ctl_clk trunk of clkinv_16 to region buffers
-# at each column centre and the ring_clk entry, all fixed in place. The
-# builder grows the levels below the regions and below every gate with
-# more than DDRC_GATE_SINKS registers or a half perimeter over
-# DDRC_GATE_SPAN um, at about 16 sinks (60 fF) to a clkbuf_8 leaf for near
-# 0.22 ns at the clock pins at ss. clock_post_tree.tcl then delays early
-# regions by DDRC_DELAY_BUFFER stages until each region's mean arrival is
-# within DDRC_BALANCE_STEP ns of the latest. The builder's own non-default
-# rules are left off because repair_timing stops on them (ODB-0445), and
-# clock_post_tree.tcl applies the rule after repair.
-export DDRC_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# clock_trunk.tcl builds both trees whole, with the same stages on every
+# branch: a trunk of clkinv_16 stages to the column nets, a fixed group
+# buffer from the column net to each group, a middle stage at the group (the
+# clock gate, a level buffer, or an SRAM pin's matching stage) and leaf
+# buffers of about 16 registers (60 fF) for near 0.22 ns at the clock pins
+# at ss. clock_post_tree.tcl then puts delay cells in front of the middle
+# stages of early branches.
 export DDRC_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
-export DDRC_GATE_SINKS = 12
-export DDRC_GATE_SPAN = 120
-export DDRC_FAR_SPAN = 300
-export DDRC_BALANCE_STEP = 0.2
-export DDRC_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export DDRC_GROUP_CELL = sky130_fd_sc_hd__clkinv_4
+export DDRC_STAGE_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export DDRC_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
+export DDRC_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export DDRC_LEAF_SINKS = 16
+export DDRC_LEAF_DIAMETER = 80
+export DDRC_GATE_LEAVES = 4
+export DDRC_GATE_DIAMETER = 100
+export DDRC_LEVEL_LEAVES = 12
+export DDRC_LEVEL_DIAMETER = 200
+export DDRC_GROUP_MEMBERS = 10
+export DDRC_GROUP_DIAMETER = 250
+# Delay cells and their ss delays in ns with a small load, shortest first.
+export DDRC_DELAY_CELLS = clkbuf_2 0.25 clkdlybuf4s15_1 0.46 clkdlybuf4s25_1 0.60 clkdlybuf4s50_1 0.93
+export DDRC_BALANCE_ROUNDS = 6
+export DDRC_BALANCE_STEP = 0.1
 export DDRC_CLOCK_NDR = clock_double
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
-  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -repair_clock_nets -apply_ndr none -obstruction_aware
 export PRE_CTS_TCL = $(DDRC_FLOW)/scripts/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DDRC_FLOW)/scripts/clock_post_tree.tcl

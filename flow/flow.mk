@@ -20,10 +20,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 STAGE_HASH = python3 $(FLOW_SCRIPTS)/stage_hash.py
 
 # A stage runs again only when the hash of its inputs' content changes:
-# $(1) stage, $(2) hash arguments, $(3) command, $(4) its result.
+# $(1) stage, $(2) hash arguments, $(3) command, $(4) its result. A stage
+# holds the results folder's lock while it runs, so a second run on the
+# same FLOW_VARIANT stops at once instead of writing over the first.
 define flow_stage
 	@mkdir -p $(FLOW_RUN)
-	@hash=$$($(STAGE_HASH) $(2)) && \
+	@exec 9>$(FLOW_RUN)/flow.lock; \
+	flock -n 9 || { echo "flow $(1): results of $(FLOW_VARIANT) are in use by another run"; exit 1; }; \
+	hash=$$($(STAGE_HASH) $(2)) && \
 	if [ -f $(4) ] && [ "$$(cat $(FLOW_RUN)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow $(1): inputs unchanged, $(notdir $(4)) kept"; \
 	else \
@@ -63,18 +67,20 @@ synth: flow-kit
 	@grep -E "Number of cells|Chip area" $(FLOW_WORK)/reports/sky130hd/ddrc/$(FLOW_VARIANT)/synth_stat.txt | tail -2
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(FLOW_RUN)/synth.sha256 $(PROJECT)/flow/ddrc_dfi_order.csv \
-  $(addprefix $(FLOW_SCRIPTS)/,core_size.py floorplan_geometry.tcl pins.tcl scan_replace.tcl \
+FLOORPLAN_INPUTS = $(FLOW_RUN)/synth.sha256 $(PROJECT)/flow/ddrc_dfi_order.csv $(PROJECT)/flow/outline.mk \
+  $(addprefix $(FLOW_SCRIPTS)/,floorplan_geometry.tcl pins.tcl scan_replace.tcl \
     macros.tcl tapcell.tcl pdn.tcl fastroute.tcl)
 
-# The core is sized for 45% utilization at 3.5:1.
+# The outline is the one fixed at RTL freeze (flow/outline.mk). For the
+# record, core_size.py also writes the outline that this synthesis alone
+# would give at 45% and 3.5:1.
 CORE_TARGET = --utilization 45 --aspect-ratio 3.5
 
 floorplan: synth
-	$(call flow_stage,floorplan,--config $(FLOW_CONFIG) FLOORPLAN --text "$(CORE_TARGET)" $(FLOORPLAN_INPUTS),\
+	$(call flow_stage,floorplan,--config $(FLOW_CONFIG) FLOORPLAN $(FLOORPLAN_INPUTS),\
 	  python3 $(FLOW_SCRIPTS)/core_size.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
 	    --liberty $(SLOW_CELL_LIB) --lef $(foreach macro,$(SRAM_MACROS),$(FLOW_KIT)/$(macro).lef) \
-	    $(CORE_TARGET) > $(FLOW_RUN)/core_area.mk && \
+	    $(CORE_TARGET) > $(FLOW_RUN)/core_area_of_synthesis.mk && \
 	  $(ORFS) do-floorplan,\
 	  $(FLOW_RESULTS)/2_floorplan.odb)
 

@@ -104,6 +104,68 @@ foreach port {ctl_clk ring_clk} {
     $mode $corner $port [llength $late] $buffers $gates $insertion [lindex $late end 1] $skew \
     [lindex $slews end 0] [lindex $slews end 1] [llength $slews]]
 
+  # BRANCH FIGURES
+  # Arrival by kind of sink (behind a gate, ungated, SRAM clock pin), the
+  # worst slew at the gate outputs, and the worst input slew of each trunk
+  # stage, so that the tree's equal depth can be read from the report.
+  set behind_gate [dict create]
+  dict for {net parent} $nets {
+    set gated 0
+    set walk $net
+    while {$walk ne ""} {
+      set driver [ddrc_output_iterm $walk]
+      if {$driver ne "NULL" && [string match *dlclkp* [[[$driver getInst] getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      set walk [dict get $nets $walk]
+    }
+    dict set behind_gate $net $gated
+  }
+  set kinds [dict create]
+  set gate_slew {0.0 none}
+  set stage_slew [dict create]
+  dict for {net parent} $nets {
+    set driver [ddrc_output_iterm $net]
+    set gate_output [expr {$driver ne "NULL" && [string match *dlclkp* [[[$driver getInst] getMaster] getName]]}]
+    foreach iterm [$net getITerms] {
+      set pin [ddrc_pin $iterm]
+      if {$pin eq "NULL"} continue
+      set inst [$iterm getInst]
+      set slew [ddrc_worst_slew $pin]
+      if {$gate_output && $slew > [lindex $gate_slew 0]} {
+        set gate_slew [list $slew [get_full_name $pin]]
+      }
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(ctl_clk|ring_clk)_(pin|feeder|repeater|middle|half_[01]|centre|column_[0-9](_south|_north)?(_west|_east)?)_[0-9]+$} [$inst getName] -> clock stage]} {
+        regsub {^(column|half)_[0-9]} $stage {\1} stage
+        if {![dict exists $stage_slew $stage] || $slew > [dict get $stage_slew $stage]} {
+          dict set stage_slew $stage $slew
+        }
+      }
+      if {[ddrc_is_buffer $inst] || [string match *dlclkp* [[$inst getMaster] getName]]} continue
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      if {[[$inst getMaster] isBlock]} {
+        set kind sram
+      } elseif {[dict get $behind_gate $net]} {
+        set kind gated
+      } else {
+        set kind ungated
+      }
+      dict lappend kinds $kind [get_property $pin arrival_max_rise]
+    }
+  }
+  dict for {kind arrivals} $kinds {
+    set arrivals [lsort -real $arrivals]
+    puts [format "       %-8s %-8s %5d sinks, latest arrival from %.3f to %.3f ns" $port $kind [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+  }
+  puts [format "       %-8s gate outputs: worst slew %.3f ns (%s)" $port {*}$gate_slew]
+  set stages [list "port [format %.3f [ddrc_worst_slew $port_pin]]"]
+  dict for {stage slew} $stage_slew {
+    lappend stages "$stage [format %.3f $slew]"
+  }
+  puts "       $port input slew by trunk stage: [join $stages {, }]"
+
   if {$insertion > $insertion_limit} {
     puts "FAIL  $mode $corner $port: insertion delay [format %.3f $insertion] ns over $insertion_limit ns"
     incr failures

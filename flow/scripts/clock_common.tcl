@@ -94,7 +94,7 @@ proc ddrc_repair_clock_slew {target rounds} {
   set db [ord::get_db]
   set larger [dict create]
   foreach {from to} {clkbuf_1 clkbuf_2 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16 \
-      sdlclkp_1 sdlclkp_2 sdlclkp_2 sdlclkp_4} {
+      clkinv_2 clkinv_4 clkinv_4 clkinv_8 clkinv_8 clkinv_16 sdlclkp_1 sdlclkp_2 sdlclkp_2 sdlclkp_4} {
     dict set larger sky130_fd_sc_hd__$from [$db findMaster sky130_fd_sc_hd__$to]
   }
   for {set round 0} {$round < $rounds} {incr round} {
@@ -114,7 +114,17 @@ proc ddrc_repair_clock_slew {target rounds} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[dict exists $larger $master]} {
+          set sta_inst [sta::find_instance [$inst getName]]
+          set kept [$inst isDoNotTouch]
+          unset_dont_touch $sta_inst
           $inst swapMaster [dict get $larger $master]
+          if {$kept} {
+            set_dont_touch $sta_inst
+          }
+          # A fixed cell that grows is legalised again with the logic.
+          if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+          }
           incr resized
         } else {
           incr stuck
@@ -128,12 +138,12 @@ proc ddrc_repair_clock_slew {target rounds} {
   }
 }
 
-# Mean arrival at the register and macro clock pins below a net, through
-# buffers and clock gates, with the number of pins and the latest arrival.
-proc ddrc_mean_arrival {net} {
-  set total 0.0
+# Latest and earliest arrival at the register and macro clock pins below a
+# net, through buffers and clock gates, with the number of pins.
+proc ddrc_branch_arrival {net} {
   set count 0
   set latest 0.0
+  set earliest 1e9
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -146,10 +156,10 @@ proc ddrc_mean_arrival {net} {
       } elseif {[ddrc_is_buffer $inst]} {
         set output [[ddrc_output_iterm_of $inst] getNet]
       } else {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set arrival [get_property $pin arrival_max_rise]
-        set total [expr {$total + $arrival}]
-        set latest [expr {max($latest, $arrival)}]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
         incr count
         continue
       }
@@ -158,7 +168,7 @@ proc ddrc_mean_arrival {net} {
       }
     }
   }
-  return [list [expr {$count ? $total / $count : 0.0}] $count $latest]
+  return [list $latest $earliest $count]
 }
 
 proc ddrc_output_iterm_of {inst} {
@@ -170,56 +180,79 @@ proc ddrc_output_iterm_of {inst} {
   return NULL
 }
 
-# Buffers in front of the region buffers whose registers are reached early,
-# one round at a time, until each region's mean arrival is within
-# DDRC_BALANCE_STEP of the latest region mean of its clock.
-proc ddrc_balance_regions {rounds} {
+# The middle stage of each ctl_clk branch is a load of a group buffer's
+# net: a clock gate, a level buffer or an SRAM pin's matching stage. A
+# branch whose latest register is reached early gets a delay cell in front
+# of its middle stage, the longest whose delay fits the gap to the latest
+# branch, one round at a time. The cells' delays are their ss table values
+# with a small load, and each round measures again.
+proc ddrc_balance_branches {rounds} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(DDRC_DELAY_BUFFER)]
+  set cells {}
+  foreach {name delay} $::env(DDRC_DELAY_CELLS) {
+    lappend cells [list [[ord::get_db] findMaster sky130_fd_sc_hd__$name] $delay]
+  }
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set means [dict create]
+    set branches [dict create]
     foreach net [$block getNets] {
-      set name [$net getName]
-      if {![regexp {^(ctl_clk)_(band|gates|direct|south|north|macros|far)_[0-9]+(_[0-9]+)?_out$|^(ring_clk)_(registers|gates|direct|macros|far)_out$} $name -> ctl kind1 part ring]} continue
-      lassign [ddrc_mean_arrival $net] mean count latest
-      if {!$count} continue
-      dict set means [expr {$ctl ne "" ? $ctl : $ring}] $name [list $mean $latest]
+      if {![regexp {^(ctl_clk|ring_clk)_group_.*_out$} [$net getName] -> clock]} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [[ddrc_output_iterm_of $inst] getNet]
+        if {$output eq "NULL"} continue
+        lassign [ddrc_branch_arrival $output] latest earliest count
+        if {$count} {
+          dict lappend branches $clock [list $iterm $latest $earliest]
+        }
+      }
     }
     set inserted 0
-    dict for {clock regions} $means {
-      set target [tcl::mathfunc::max {*}[lmap entry [dict values $regions] {lindex $entry 0}]]
-      set latest [tcl::mathfunc::max {*}[lmap entry [dict values $regions] {lindex $entry 1}]]
-      dict for {name entry} $regions {
-        lassign $entry mean region_latest
-        # A stage must not push the region's latest register past the
-        # latest of the clock, which would widen the skew.
-        if {$target - $mean < $::env(DDRC_BALANCE_STEP)} continue
-        if {$region_latest + $::env(DDRC_BALANCE_STEP) > $latest} continue
-        set region [$block findInst [string range $name 0 end-4]]
-        set input [$region findITerm A]
-        set upstream [$input getNet]
-        set delay_name ${name}_delay_[incr ::ddrc_balance_count]
-        set buffer [odb::dbInst_create $block $master $delay_name]
-        set net [odb::dbNet_create $block ${delay_name}_out]
+    dict for {clock list} $branches {
+      set target [tcl::mathfunc::max {*}[lmap branch $list {lindex $branch 1}]]
+      set first [tcl::mathfunc::min {*}[lmap branch $list {lindex $branch 2}]]
+      utl::info FLW 964 "Clock balance round $round: $clock [llength $list] branches, registers from [format %.3f $first] to [format %.3f $target] ns."
+      foreach branch $list {
+        lassign $branch input latest earliest
+        set gap [expr {$target - $latest}]
+        set choice ""
+        foreach cell $cells {
+          lassign $cell master delay
+          if {$delay <= $gap - $::env(DDRC_BALANCE_STEP) / 2.0 && ($choice eq "" || $delay > [lindex $choice 1])} {
+            set choice $cell
+          }
+        }
+        if {$choice eq ""} continue
+        set inst [$input getInst]
+        set name "[$inst getName]_delay[incr ::ddrc_balance_count]"
+        set delay_cell [odb::dbInst_create $block [lindex $choice 0] $name]
+        set net [odb::dbNet_create $block ${name}_out]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $upstream
-        [$buffer findITerm X] connect $net
+        [$delay_cell findITerm A] connect [$input getNet]
+        [$delay_cell findITerm X] connect $net
+        set sta_inst [sta::find_instance [$inst getName]]
+        set kept [$inst isDoNotTouch]
+        unset_dont_touch $sta_inst
         $input disconnect
         $input connect $net
-        set box [$region getBBox]
-        $buffer setLocation [$box xMin] [$box yMin]
-        $buffer setPlacementStatus PLACED
+        if {$kept} {
+          set_dont_touch $sta_inst
+        }
+        set box [$inst getBBox]
+        $delay_cell setLocation [$box xMin] [$box yMin]
+        $delay_cell setPlacementStatus PLACED
+        set_dont_touch [sta::find_instance $name]
         incr inserted
       }
     }
-    utl::info FLW 962 "Clock balance round $round: $inserted buffers in front of early regions."
     incr added $inserted
     if {!$inserted} {
       return $added
     }
+    detailed_placement
   }
-  utl::warn FLW 963 "Clock balance stopped after $rounds rounds with regions still early."
+  utl::warn FLW 963 "Clock balance stopped after $rounds rounds with branches still early."
   return $added
 }

@@ -12,20 +12,17 @@ set_propagated_clock [all_clocks]
 # The target leaves 0.04 ns of the 0.40 ns limit for routing.
 ddrc_repair_clock_slew 0.36 4
 
-# The trunk cells were kept from the flow's inverter cloning. The balance
-# below edits their inputs, and no later repair touches clock nets.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(ctl|ring)_clk_} [$inst getName]]} {
-    unset_dont_touch [sta::find_instance [$inst getName]]
-  }
-}
-
 # CLOCK BALANCE
-# Ungated registers and those below small gates are reached two or three
-# levels before those below grown gates. Their regions are delayed by
-# whole buffers in front of the region buffer.
 set ::ddrc_balance_count 0
-ddrc_balance_regions 10
+ddrc_balance_branches $::env(DDRC_BALANCE_ROUNDS)
+detailed_placement
+estimate_parasitics -placement
+
+# ENABLE NETS
+# The enable and test enable of each gate now reach its copies at their
+# groups, up to 2 mm apart, so those nets are buffered before the timing
+# repair.
+repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,68 @@
+# ECO ON THE ROUTED DATABASE
+# The ECO reads the routed database of run $(FLOW_VARIANT) and writes run
+# $(FLOW_VARIANT)_eco, which ORFS then finishes. ECO_INPUT can name the
+# results folder of a run built elsewhere.
+.PHONY: eco-parasitics eco-route eco
+
+ECO_INPUT ?= $(FLOW_RESULTS)
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ddrc/$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_LOG = $(FLOW_WORK)/logs/sky130hd/ddrc/$(ECO_VARIANT)/eco_route.log
+
+define eco_input_check
+	@test -s $(ECO_INPUT)/6_final.odb || { echo "eco: $(ECO_INPUT) has no 6_final.odb, so there is no routed database to change"; exit 1; }
+endef
+
+# Sign-off's per-corner parasitics are used only when its report lists the
+# hash of this very database, so that a stale extraction is never read.
+# Every sign-off run empties its folder, so the files are copied first.
+# Without them the ECO extracts with the platform's rules.
+ECO_SIGNOFF ?= $(BUILD)/signoff/ddrc
+ECO_PARASITICS = $(FLOW_RUN)/eco_parasitics
+ECO_SPEF_DIR = $(if $(wildcard $(ECO_PARASITICS)/odb.sha256),$(ECO_PARASITICS))
+ECO_SPEF_FILES = $(if $(ECO_SPEF_DIR),$(foreach corner,$(CLOCK_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef))
+
+eco-parasitics:
+	$(eco_input_check)
+	@mkdir -p $(ECO_PARASITICS)
+	@hash=$$(sha256sum $(ECO_INPUT)/6_final.odb | cut -d' ' -f1); \
+	if [ "$$(cat $(ECO_PARASITICS)/odb.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "eco: sign-off's parasitics of this database kept"; \
+	elif grep -qs "\"$$hash\"" $(ECO_SIGNOFF)/report.json; then \
+	  for corner in $(CLOCK_CORNERS); do cp $(ECO_SIGNOFF)/parasitics/$$corner.spef $(ECO_PARASITICS)/ || exit 1; done; \
+	  echo "$$hash" > $(ECO_PARASITICS)/odb.sha256; \
+	  echo "eco: sign-off's parasitics copied from $(ECO_SIGNOFF)"; \
+	else \
+	  rm -f $(ECO_PARASITICS)/*; \
+	  echo "eco: sign-off has not extracted this database, so the platform's rules are used"; \
+	fi
+
+# A buf_4 at the pin drives each long dout1 wire. Hold cells at the SRAM
+# inputs are the smallest delay gate, added one a round until the pin has
+# the margin. Paths that keep their extracted wires get a smaller one.
+ECO_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02
+ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl scan_common.tcl global_route_setup.tcl tie_padding.tcl)
+
+# The ECO changes no constraint, so the input's final SDC serves the ECO
+# run too.
+eco-route: flow-kit eco-parasitics
+	$(eco_input_check)
+	$(call flow_stage,eco-route,--config $(FLOW_CONFIG) ROUTING --text "$(ECO_SETTINGS)" \
+	  $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_SPEF_FILES) $(ECO_SCRIPTS) $(PROJECT)/flow/sdc/ddrc_func.sdc,\
+	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  $(ECO_SETTINGS) ECO_INPUT_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null && \
+	  grep -q "FLW-0989" $(ECO_LOG) && test -s $(ECO_RESULTS)/6_1_fill.odb && \
+	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  cp $(ECO_INPUT)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v,\
+	  $(ECO_RESULTS)/6_1_fill.odb)
+	@grep -E "FLW-098[0-9]" $(ECO_LOG)
+
+eco: eco-route
+	$(eco_input_check)
+	$(call flow_stage,eco,--text final $(FLOW_RUN)/eco-route.sha256,\
+	  $(ECO_ORFS) do-6_report do-gds,\
+	  $(ECO_RESULTS)/6_final.gds)
+	@test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.v && test -s $(ECO_RESULTS)/6_final.spef

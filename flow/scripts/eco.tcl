@@ -1,0 +1,316 @@
+source [file join [file dirname [info script]] clock_common.tcl]
+
+set_thread_count $::env(NUM_CORES)
+set block_start [clock seconds]
+
+proc eco_step {name} {
+  set now [clock seconds]
+  if {[info exists ::eco_step_name]} {
+    utl::info FLW 980 [format "ECO step %s took %d s." $::eco_step_name [expr {$now - $::eco_step_start}]]
+  }
+  set ::eco_step_name $name
+  set ::eco_step_start $now
+}
+
+# LIBRARIES BY CORNER
+# The SRAM views are typical only and are read at every corner, where the
+# SDC's instance derates cover them.
+eco_step load
+set cell_lib $::env(PLATFORM_DIR)/lib
+set pdk_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $pdk_lib/sky130_fd_sc_hd__${corner}.lib
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(ECO_INPUT_ODB)
+set block [ord::get_db_block]
+
+# The tree builder escapes the slashes in the names it makes under a kept
+# module, and sign-off's parasitics name them plain. Both forms are one
+# name to the netlist, so they are written plain here to keep every net
+# annotated.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+    incr renamed
+  }
+}
+utl::info FLW 981 "Renamed $renamed objects with escaped slashes."
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CONSTRAINTS
+# The functional constraints as the flow reads them (DDRC_SDC_MODE=flow),
+# with scan_en and scan_mode left free, so that hold repair covers the
+# shift paths too. Setup then also sees the scan_en paths to the clock
+# gates' SCE pins, which sign-off's functional mode holds low.
+set ::clock_tree_built 1
+source $::env(DDRC_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Sign-off's extraction of this very database, one file per corner, when
+# its report lists the input's hash. Otherwise the platform's rules give
+# one extraction for all corners.
+if {$::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner $corners {
+    set spef $::env(ECO_SPEF_DIR)/$corner.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+  utl::info FLW 982 "Parasitics from $::env(ECO_SPEF_DIR)."
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(REPORTS_DIR)/eco_input.spef
+  foreach corner $corners {
+    read_spef -corner $corner $::env(REPORTS_DIR)/eco_input.spef
+  }
+  utl::info FLW 982 "Parasitics from the platform's extraction rules."
+}
+
+proc eco_report {label} {
+  utl::info FLW 983 [format "%s: %d slew and %d capacitance violations, setup %.3f ns, hold %.3f ns." $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  foreach corner $::corners {
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+  }
+}
+eco_report "Input"
+
+# Every unchanged cell keeps its place. The new and resized ones are
+# legalised around the others, which are LOCKED meanwhile and get their own
+# status back after.
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+proc eco_unchanged {inst} {
+  set name [$inst getName]
+  if {![dict exists $::original $name]} {
+    return 0
+  }
+  lassign [dict get $::original $name] master location orient status
+  expr {$master eq [$inst getMaster] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]}
+}
+
+proc eco_legalise {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[eco_unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+remove_fillers
+est::set_parasitics_src placement
+
+# SRAM READ PORT LOADS
+# The dout1 wires run from the macros' top edge to the output registers,
+# and the longest load the pins up to three times over the Liberty's
+# limit. Each pin over its limit less the margin gets a buffer at the pin.
+eco_step dout1
+set cap_margin 0.2
+set dout_buffer $::env(ECO_DOUT_BUFFER)
+set dout_count 0
+foreach pin [get_pins */u_macro/dout1*] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -net $net -digits 5
+  set check [sta::redirect_string_end]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $check -> limit load]} continue
+  if {$load < $limit * (1.0 - $cap_margin)} continue
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set loads [lmap other [get_pins -of_objects $net -filter "direction == input"] {get_full_name $other}]
+  insert_buffer -buffer_cell $dout_buffer -net [get_full_name $net] -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_dout_[incr dout_count] -net_name eco_dout_net_$dout_count
+}
+utl::info FLW 984 "Buffered $dout_count SRAM dout1 pins."
+
+# SLEW AND CAPACITANCE
+# The checks read the extracted parasitics, while the resizer's own
+# estimate follows the placement. A net that routing sent round an SRAM
+# row looks short to that estimate and keeps its slew, so such nets lose
+# their wires and are routed afresh. The resizer's global-route estimate
+# is not used, because it replaces the extracted parasitics of every net.
+eco_step repair_design
+set slew_margin 15
+repair_design -slew_margin $slew_margin -cap_margin [expr {int($cap_margin * 100)}]
+eco_report "After repair_design"
+
+set slew_target [expr {0.75 * (100 - $slew_margin) / 100.0}]
+set detoured 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[get_property [sta::find_pin [$iterm getName]] slew_max] > $slew_target} {
+      odb::dbWire_destroy [$net getWire]
+      incr detoured
+      break
+    }
+  }
+}
+utl::info FLW 985 "$detoured nets over $slew_target ns lose their wires and are routed again."
+
+# HOLD AT THE SRAM INPUTS
+# The SRAM clock pins are reached up to 0.4 ns after the write-buffer
+# registers and their view is typical only, so some input pins miss hold
+# at every corner. A delay cell goes in at each such pin, one a round,
+# until the pin meets the margin. Their setup slack is many nanoseconds.
+eco_step hold
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set delay_cell $::env(ECO_HOLD_CELL)
+set delay_count 0
+set sram_inputs [get_pins -quiet {*/u_macro/din0* */u_macro/addr0* */u_macro/addr1* */u_macro/wmask0* \
+  */u_macro/csb0 */u_macro/csb1 */u_macro/web0}]
+for {set round 0} {$round < 4} {incr round} {
+  set inserted 0
+  foreach pin $sram_inputs {
+    if {[get_property $pin slack_min] >= $hold_margin} continue
+    if {[get_property $pin slack_max] < 2.0} {
+      utl::warn FLW 986 "[get_full_name $pin] misses hold with under 2 ns of setup slack and is left."
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_full_name $pin] -location [list $x $y] \
+      -buffer_name eco_hold_[incr delay_count] -net_name eco_hold_net_$delay_count
+    incr inserted
+  }
+  utl::info FLW 987 "Hold round $round: $inserted delay cells at SRAM input pins."
+  if {!$inserted} break
+}
+
+# Misses elsewhere (scan inputs at ff) go to the resizer, with a smaller
+# margin, because those paths keep their extracted wires.
+repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -skip_buffer_removal
+eco_report "After hold repair"
+
+# SETUP
+eco_step setup
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
+  eco_report "After setup repair"
+}
+
+# LEGALISATION
+eco_step legalise
+eco_legalise
+check_placement -verbose
+
+set added 0
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $original [$inst getName]]} {
+    incr added
+  }
+  if {[eco_unchanged $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed $net 1
+    }
+  }
+}
+utl::info FLW 988 "$added cells added, [dict size $changed] nets to route again."
+eco_report "Before routing"
+
+# ROUTING
+# Only nets without wires are routed globally, so the changed nets lose
+# theirs first. The trunk rule is off for the global route, as in the
+# flow, and on again for detailed routing.
+eco_step global_route
+foreach net [dict keys $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source [file join [file dirname [info script]] global_route_setup.tcl]
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+ddrc_apply_clock_ndr
+
+# The router stops with DRT-1231 on a pin that pin access left without an
+# access point (four in the first full pass) when the net still has its old
+# wires, although it routed the same pins from scratch. Those nets lose
+# their wires, are routed globally, and the router starts again. The
+# message names the pins only in the log.
+proc eco_detailed_route {arguments} {
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set stranded {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend stranded [$iterm getNet]
+      }
+    }
+    if {![llength $stranded]} {
+      error $message
+    }
+    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point lose their wires."
+    foreach net $stranded {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -allow_congestion
+  }
+  error "detailed routing stopped three times on pins without access points"
+}
+
+eco_step detailed_route
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+eco_detailed_route $route_args
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again, so repair and
+# route again a few times, as the flow does after its own routing.
+eco_step antennas
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas -iterations 1]} break
+  eco_detailed_route $route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL AND SUPPLIES
+eco_step fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+eco_report "After routing, estimated"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_step done
+utl::info FLW 989 [format "ECO finished in %d s." [expr {[clock seconds] - $block_start}]]

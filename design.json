@@ -64,7 +64,7 @@
       "+test=bad_table,table_refused,late_bundle",
       "+test=reload_traffic",
       "+test=cl5_cwl6",
-      "+test=reset_ctl,reset_write +verilator+rand+reset+2",
+      "+test=reset_ctl,reset_write,reset_table +verilator+rand+reset+2",
       "+test=reset_ring",
       "+test=zqcs"
     ]

@@ -59,11 +59,17 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
 - The slot table is now judged when it is loaded, so no table that passes
   can reach the run-time overlap check at the allowed timing settings. The
   check stays as a guard, and its head delay is covered by no bench run.
-- The mutant survivors at depth 2 (a return-buffer tag row clocked on the
-  wrong edge, three registers left without reset that the reset synchroniser
-  flushes, and one slot-table bit that every reload rewrites) change no
-  output under any input that the specification allows. This rests on
-  reasoning, not on a proof.
+- Three mutants of the sign-off command's mutant check survive (29 of 30
+  caught, 18 of 20 in control logic): an inverted bit of the run-time read
+  guard's step, which never acts at the allowed settings because every
+  accepted table meets the same spacing at load; one bit of the working
+  copy (bundle 1's enable) without reset, which every accepted load sets to
+  its reset value of 1; and the phase-1 chip selects of the command
+  register without reset, whose next value in reset is all ones and whose
+  pins come from a retimer register that keeps its reset. This rests on
+  reasoning and on hand-made copies of each mutant that pass every bench
+  run, not on a proof. The bench run `reset_table` checks that the table
+  itself returns to its defaults after a ctl reset.
 - The clock tree cannot meet 3.8 ns of insertion delay at ss with this many
   clock gates spread over the band (specification, section Clock tree).
 - The detailed router put 35.6 mm of the 151.6 mm of trunk wiring on met1

@@ -1277,10 +1277,9 @@ flow's tree builder is not run.
    * - pin
      - 2 clkinv_16
      - at the west pin, each driving 1.1 mm of trunk to the feeder pair
-   * - feeder, repeater
-     - 2, then 4 clkinv_16
-     - half way to mid-length, each repeater driving 1.2 mm to one middle
-       inverter
+   * - feeder
+     - 2 clkinv_16
+     - half way to mid-length, each driving 1.2 mm to two middle inverters
    * - middle
      - 4 clkinv_16
      - at mid-length, two for each half of the H
@@ -1292,7 +1291,7 @@ flow's tree builder is not run.
      - at the column centre, and at the band's edge in the half's channel
        for the pin bands, whose feeds run down the channel
    * - group
-     - clkbuf_16, fixed
+     - clkinv_4, fixed
      - at the middle of up to 10 middle stages within 250 um
    * - middle stage
      - sdlclkp_4, clkbuf_16 level buffer, or clkbuf_16 SRAM stage
@@ -1303,10 +1302,13 @@ flow's tree builder is not run.
      - clkbuf_8
      - up to 16 registers within 80 um (about 60 fF), or one SRAM clock pin
 
-The trunk has six inverting stages, so the clock arrives upright. One
-clkinv_16 drives about 1.1 mm of double-width trunk and a few inputs within
-the 0.40 ns slew limit at ss (about 0.35 pF, 0.37 ns from the ss Liberty), so
-the 2.3 mm from the pin to mid-length needs the repeater pair. The inverters
+The trunk has five inverting stages and the group stage a sixth, so the
+clock arrives upright at the middle stages. One clkinv_16 drives about
+1.1 mm of double-width trunk and a few inputs within the 0.40 ns slew limit
+at ss (about 0.35 pF, 0.37 ns from the ss Liberty), so the 2.3 mm from the
+pin to mid-length needs the feeder half way. An inverting group stage costs
+less than a clkbuf_16 (about 0.3 against 0.4 ns at 0.06 pF) and saves the
+repeater that a non-inverting one would need for the clock's sense. The inverters
 of a stage share their input, and each drives its own share of the next
 stage's loads on a net of its own. No net has parallel drivers, because
 OpenSTA gave the loads of such a net the slew of a single driver (0.97 ns at
@@ -1332,11 +1334,144 @@ payload loads.
 Every clock net above the leaf buffers (every net that drives a buffer, an
 inverter or a clock gate) gets the double-width rule on met3 and met4.
 
+.. list-table:: Routed clock figures, run closing (our clock report, flow's extraction)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Worst slew (ns)
+   * - ctl_clk, ss_100C_1v60
+     - 3.464
+     - 0.453
+     - 0.368
+   * - ctl_clk, tt_025C_1v80
+     - 2.084
+     - 0.261
+     - 0.244
+   * - ctl_clk, ff_n40C_1v95
+     - 1.517
+     - 0.194
+     - 0.200
+   * - ring_clk, ss_100C_1v60
+     - 3.154
+     - 0.609
+     - 0.521
+   * - ring_clk, tt_025C_1v80
+     - 1.818
+     - 0.289
+     - 0.405
+   * - ring_clk, ff_n40C_1v95
+     - 1.272
+     - 0.167
+     - 0.365
+
+The ring_clk slews over 0.40 ns are at the input of one group stage, the
+group of the ring's reset synchroniser at the west pin. The placer put the
+ring's other registers at 900 to 2,800 um, so the ring's middle stage sits
+there and drives this group over about 2.4 mm. That group should hang on a
+local pair of inverters off the pin stage, balanced by delay cells.
+
 The leaves are sized from the typical corner. Register clock pins are held
 to 150 ps at tt, which is about 0.22 ns at ss, because sky130hd clock
 buffers are about 1.5 times slower at ss. A clkbuf_8 leaf with 40 flops
 (0.092 pF) gives 0.26 ns at ss but 0.17 ns at tt, so leaves drive about
 60 fF each instead.
+
+Clock routing
+-------------
+
+Every clock net above the leaf buffers carries the rule ``clock_double``,
+0.6 um wide with 0.6 um spacing on met3 and met4, which is twice the minimum
+width and spacing of both layers. These nets are routed on met3 and met4
+only (``set_routing_layers -clock met3-met4``), and the rule stays on them
+from global routing to the end, through every incremental reroute, so that
+their guides leave room for the wide wire.
+
+The global router charges a rule net (w/2 + s + w_min/2) / pitch tracks on
+each gcell edge, rounded up. That is 1.05 um over 0.68 um on met3 and over
+0.92 um on met4, so two tracks on each layer. A 6.9 um gcell edge has about
+ten met3 tracks and seven or eight met4 tracks, so it takes at most five
+rule nets on met3 and three on met4, with nothing left for signals.
+
+The router applies the clock layer range only to nets that it takes for
+clock nets above the leaves. A net whose signal type is not CLOCK, or that
+drives a register clock pin, is a leaf to the router and is routed on met1
+to met4. A rule net on met1 to met4 has two layers in each direction at
+different costs (one track on met1 and met2, which the rule leaves at their
+defaults, two on met3 and met4), and the router's demand for such nets
+drifts upwards over its rounds. With the rule also on the 1,527 leaf nets of
+run base, single gcell edges reached a demand of 411 tracks against a
+capacity of 15, and overflow stayed until the router had taken the rule off
+eight nets (GRT-0273). Therefore:
+
+* the port nets ``ctl_clk`` and ``ring_clk`` have signal type CLOCK;
+* no net above the leaves also drives a register clock pin;
+* no leaf net carries the rule.
+
+Run base broke the first two rules on six nets, the two port nets and four
+builder nets that drove registers as well as a buffer.
+
+The column centres of run base drove 50 to 74 rule nets each within 60 um.
+In a global route with the rule on every net above the leaves, the busiest
+edges near the centres carried five rule nets on met3 and three or four on
+met4, which is the whole capacity of those layers, so the nets fit only by
+spreading over the centre band. They must also keep clear of the return
+SRAMs' top edge. Its gcell row holds 0.8 um of the macro, so the dout1 and
+clk1 pins there can leave it upwards only on the odd met4 track that the
+router gives that row. With rule nets ending within 34 um of the top edge,
+run base kept five to ten overflows on those pins in every setting tried.
+With the rule off the 43 nets that ended there the overflow was zero, while
+a clearance of 20 um was not enough. No cell on a rule net is therefore
+placed within 34.5 um (five gcell rows) of a return SRAM's top edge.
+
+Pin-access stubs
+~~~~~~~~~~~~~~~~
+
+On met1 and met2 a clock net above the leaves has only the via stack and a
+short stub at each pin. Its pins are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Cell
+     - Input
+     - Output
+   * - clkbuf_4, clkbuf_8, clkbuf_16
+     - A on li1
+     - X on li1
+   * - clkinv_16
+     - A on met1, 8.6 um long
+     - Y on li1
+   * - sdlclkp_4
+     - CLK on met1, 1.2 um long
+     - GCLK on li1
+   * - clkdlybuf4s15, 18, 25, 50
+     - A on li1
+     - X on li1
+   * - SRAM clk0, clk1
+     - met3 (2 KB macro, clk0) or met4
+     -
+
+The site is 0.46 x 2.72 um. met2 tracks run at the site pitch, so the via
+from a li1 or met1 pin lands on met2 inside the pin's own site and met1
+needs no run of its own. met3 has four tracks over each cell row, but a
+rule wire with its spacing takes two of them and the free pair can be
+anywhere over the pin's row. The met2 stub from the via at the pin to the
+via up to met3 is therefore at most one row (2.72 um) plus the 0.07 um end
+extension of a 0.14 um wire at each end, **2.86 um** in all. An SRAM clock
+pin is on met3 or met4 and needs no stub. Pins of one net that share a
+gcell (a delay cell beside its stage, the inverters of one stage) are joined
+on met3 above them, not on met1 or met2.
+
+The clock routing report (flow/checks/clock_route_report.tcl) accepts on
+met1 and met2 only vias and segments of at most 2.86 um that lie within
+2.86 um of a pin of the net. Any other met1 or met2 segment is an
+exception, as is a segment on another layer, a met3 or met4 segment under
+0.6 um wide and a net without the rule. On the routed database of run base,
+5,605 of the 10,122 met1 and met2 segments (7.0 mm) are stubs by this rule,
+and 4,517 (28.6 mm, the longest 500 um) are not, on 833 of the 1,016 nets.
 
 Port budgets
 ------------

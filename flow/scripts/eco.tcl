@@ -16,7 +16,6 @@ proc eco_step {name} {
 # The SRAM views are typical only and are read at every corner, where the
 # SDC's instance derates cover them.
 eco_step load
-set cell_lib $::env(PLATFORM_DIR)/lib
 set pdk_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 define_corners {*}$corners
@@ -95,6 +94,19 @@ foreach inst [$block getInsts] {
   dict set original [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
+# The pins of every routed net, so that a net that a repair split, merged or
+# extended loses its wires even where all its cells kept their places. A
+# removed buffer's nets are merged, and the kept wire then runs to the
+# removed pin, which the router read as non-orthogonal wires (DRT-1010).
+proc eco_net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+set original_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set original_pins [$net getName] [eco_net_pins $net]
+}
+
 proc eco_unchanged {inst} {
   set name [$inst getName]
   if {![dict exists $::original $name]} {
@@ -123,8 +135,9 @@ est::set_parasitics_src placement
 
 # SRAM READ PORT LOADS
 # The dout1 wires run from the macros' top edge to the output registers,
-# and the longest load the pins up to three times over the Liberty's
-# limit. Each pin over its limit less the margin gets a buffer at the pin.
+# and the longest of them load their pins at up to three times the
+# Liberty's limit. Each pin over its limit less the margin gets a buffer
+# at the pin.
 eco_step dout1
 set cap_margin 0.2
 set dout_buffer $::env(ECO_DOUT_BUFFER)
@@ -234,13 +247,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $net]} continue
+  set name [$net getName]
+  if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne [eco_net_pins $net]} {
+    dict set changed $net 1
+  }
+}
 utl::info FLW 988 "$added cells added, [dict size $changed] nets to route again."
 eco_report "Before routing"
 
 # ROUTING
 # Only nets without wires are routed globally, so the changed nets lose
-# theirs first. The trunk rule is off for the global route, as in the
-# flow, and on again for detailed routing.
+# theirs first. The router settings are the flow's own, and the trunk
+# rule is on for detailed routing.
 eco_step global_route
 foreach net [dict keys $changed] {
   if {[$net getWire] ne "NULL"} {
@@ -294,12 +314,24 @@ eco_step detailed_route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 eco_detailed_route $route_args
 
+# The routed state is kept, so that a failure further on can be read
+# without routing again.
+write_db $::env(RESULTS_DIR)/eco_routed.odb
+
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so repair and
-# route again a few times, as the flow does after its own routing.
+# route again a few times, as the flow does after its own routing. The
+# repair's incremental global route stopped with GRT-0183 while the trunk
+# nets carried their rule, so the rule is off for the repair and on again
+# for detailed routing.
 eco_step antennas
 for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas -iterations 1]} break
+  foreach net [ddrc_trunk_nets] {
+    $net setNonDefaultRule NULL
+  }
+  set repaired [repair_antennas -iterations 1]
+  ddrc_apply_clock_ndr
+  if {!$repaired} break
   eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -1395,9 +1395,8 @@ ten met3 tracks and seven or eight met4 tracks, so it takes at most five
 rule nets on met3 and three on met4, with nothing left for signals.
 
 The router applies the clock layer range only to nets that it takes for
-clock nets above the leaves. A net whose signal type is not CLOCK, or that
-drives a register clock pin, is a leaf to the router and is routed on met1
-to met4. A rule net on met1 to met4 has two layers in each direction at
+clock nets above the leaves. A clock net that drives a register clock pin
+is a leaf to the router and is routed on met1 to met4. A rule net on met1 to met4 has two layers in each direction at
 different costs (one track on met1 and met2, which the rule leaves at their
 defaults, two on met3 and met4), and the router's demand for such nets
 drifts upwards over its rounds. With the rule also on the 1,527 leaf nets of
@@ -1405,25 +1404,25 @@ run base, single gcell edges reached a demand of 411 tracks against a
 capacity of 15, and overflow stayed until the router had taken the rule off
 eight nets (GRT-0273). Therefore:
 
-* the port nets ``ctl_clk`` and ``ring_clk`` have signal type CLOCK;
 * no net above the leaves also drives a register clock pin;
 * no leaf net carries the rule.
 
-Run base broke the first two rules on six nets, the two port nets and four
-builder nets that drove registers as well as a buffer.
+Run base had four builder nets that drove registers as well as a buffer.
+Run closing has none.
 
 The column centres of run base drove 50 to 74 rule nets each within 60 um.
 In a global route with the rule on every net above the leaves, the busiest
 edges near the centres carried five rule nets on met3 and three or four on
 met4, which is the whole capacity of those layers, so the nets fit only by
-spreading over the centre band. They must also keep clear of the return
-SRAMs' top edge. Its gcell row holds 0.8 um of the macro, so the dout1 and
-clk1 pins there can leave it upwards only on the odd met4 track that the
-router gives that row. With rule nets ending within 34 um of the top edge,
-run base kept five to ten overflows on those pins in every setting tried.
-With the rule off the 43 nets that ended there the overflow was zero, while
-a clearance of 20 um was not enough. No cell on a rule net is therefore
-placed within 34.5 um (five gcell rows) of a return SRAM's top edge.
+spreading over the centre band. The first overflow then appears at the
+return SRAMs' top edge. Its gcell row holds 0.8 um of the macro, so the
+dout1 and clk1 pins there can leave it upwards only on the odd met4 track
+that the router gives that row. Run base kept five to ten overflows on those
+pins in every router setting tried, and none once the rule was taken off the
+43 nets that ended within 34 um of that edge (20 um was not enough). Run
+closing has 89 rule nets ending there and routed globally with no overflow,
+so the clearance depends on the tree and is checked by the global route of
+each run.
 
 Pin-access stubs
 ~~~~~~~~~~~~~~~~
@@ -1461,9 +1460,7 @@ rule wire with its spacing takes two of them and the free pair can be
 anywhere over the pin's row. The met2 stub from the via at the pin to the
 via up to met3 is therefore at most one row (2.72 um) plus the 0.07 um end
 extension of a 0.14 um wire at each end, **2.86 um** in all. An SRAM clock
-pin is on met3 or met4 and needs no stub. Pins of one net that share a
-gcell (a delay cell beside its stage, the inverters of one stage) are joined
-on met3 above them, not on met1 or met2.
+pin is on met3 or met4 and needs no stub.
 
 The clock routing report (flow/checks/clock_route_report.tcl) accepts on
 met1 and met2 only vias and segments of at most 2.86 um that lie within

@@ -62,7 +62,9 @@ eco-route: flow-kit eco-parasitics
 
 eco: eco-route
 	$(eco_input_check)
-	$(call flow_stage,eco,--text final $(FLOW_RUN)/eco-route.sha256,\
+	$(call flow_stage,eco,--text final $(FLOW_RUN)/eco-route.sha256 $(FLOW_SCRIPTS)/eco_supplies.tcl,\
+	  ECO_SUPPLY_ODB=$(ECO_RESULTS)/6_1_fill.odb openroad -no_init -exit $(FLOW_SCRIPTS)/eco_supplies.tcl \
+	    > $(FLOW_RUN)/eco_supplies.log 2>&1 && grep FLW-0993 $(FLOW_RUN)/eco_supplies.log && \
 	  $(ECO_ORFS) do-6_report do-gds,\
 	  $(ECO_RESULTS)/6_final.gds)
 	@test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.v && test -s $(ECO_RESULTS)/6_final.spef

@@ -95,9 +95,7 @@ foreach inst [$block getInsts] {
 }
 
 # The pins of every routed net, so that a net that a repair split, merged or
-# extended loses its wires even where all its cells kept their places. A
-# removed buffer's nets are merged, and the kept wire then runs to the
-# removed pin, which the router read as non-orthogonal wires (DRT-1010).
+# extended loses its wires even where all its cells kept their places.
 proc eco_net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
@@ -279,11 +277,11 @@ ddrc_apply_clock_ndr
 proc eco_detailed_route {arguments} {
   set block [ord::get_db_block]
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
       return
     }
-    if {![string match *DRT-1231* $message]} {
+    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
       error $message
     }
     set file [open $log]
@@ -298,16 +296,63 @@ proc eco_detailed_route {arguments} {
         lappend stranded [$iterm getNet]
       }
     }
+    # The repair's buffering leaves some kept wires with non-orthogonal
+    # pieces, which the router refuses (DRT-1010). Those nets are routed
+    # again from scratch.
+    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend stranded $net
+      }
+    }
+    set stranded [lsort -unique $stranded]
     if {![llength $stranded]} {
       error $message
     }
-    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point lose their wires."
+    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
     foreach net $stranded {
       odb::dbWire_destroy [$net getWire]
     }
     global_route -allow_congestion
   }
-  error "detailed routing stopped three times on pins without access points"
+  error "detailed routing stopped twenty times on pins without access points or on non-orthogonal wires"
+}
+
+# Some kept wires come out of the repair with a piece that is not
+# orthogonal, which the router refuses (DRT-1010). They are found by
+# decoding every wire, and those nets are routed again from scratch.
+proc eco_bent_nets {} {
+  set bent {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} break
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+        set last {}
+      } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [$decoder getPoint]
+        if {[llength $last] && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
+          lappend bent $net
+          break
+        }
+        set last $point
+      }
+    }
+  }
+  return $bent
+}
+set bent [eco_bent_nets]
+utl::info FLW 991 "[llength $bent] nets with non-orthogonal wires lose their wires."
+if {[llength $bent]} {
+  foreach net $bent {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -allow_congestion
 }
 
 eco_step detailed_route

@@ -1,20 +1,22 @@
-# The trunk's root net is rerouted as a single met2 wire of minimum width,
-# which breaks both the layer and the width rule.
+# The trunk's root net gets an extra met2 segment of 10 um that starts on
+# one of its pins, so it touches the pin but is longer than a stub.
 set block [ord::get_db_block]
 set net [$block findNet ctl_clk_root]
-set wire [$net getWire]
-if {$wire ne "NULL"} {
-  odb::dbWire_destroy $wire
-}
-set points {}
-foreach iterm [$net getITerms] {
-  set box [[$iterm getInst] getBBox]
-  lappend points [$box xMin] [$box yMin]
-}
-set wire [odb::dbWire_create $net]
+set box [[lindex [$net getITerms] 0] getBBox]
+set x [expr {([$box xMin] + [$box xMax]) / 2}]
+set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+set scratch [odb::dbNet_create $block ctl_clk_root_fault]
+set wire [odb::dbWire_create $scratch]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
 $encoder newPath [[[ord::get_db] getTech] findLayer met2] ROUTED
-$encoder addPoint [lindex $points 0] [lindex $points 1]
-$encoder addPoint [lindex $points 2] [lindex $points 1]
+$encoder addPoint $x $y
+$encoder addPoint $x [expr {$y + [ord::microns_to_dbu 10]}]
 $encoder end
+
+if {[$net getWire] eq "NULL"} {
+  odb::dbWire_create $net
+}
+[$net getWire] append $wire
+odb::dbNet_destroy $scratch

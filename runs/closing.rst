@@ -1,10 +1,9 @@
 Run closing
 ===========
 
-Run closing takes the RTL after freeze (c2d5007 and the bench case of
-29e860f, which changes no RTL) through the revised clock tree, global
-routing with the clock rule on, detailed routing and the ECO stage, with the
-flow scripts of 86a8fdb and after. Every stage ran at 8 threads in its own
+Run closing takes the RTL after freeze (c2d5007) through the revised clock
+tree (scripts of f698686), global routing with the clock rule on (a8af7e9),
+detailed routing and the ECO stage (ef52ec9). Every stage ran at 8 threads in its own
 results folder (build/flow/results/sky130hd/ddrc/closing, and closing_eco
 for the ECO). The outline is the one fixed at freeze.
 

@@ -73,8 +73,21 @@ routing.
      - 65,721
      - 4,441 x 1,270
 
+   * - closing, revised tree
+     - c2d5007 (scripts a8af7e9)
+     - routed, GDS, before the ECO
+     - -0.477 (routed, sign-off)
+     - -1.012
+     - +0.012 (sign-off, all corners)
+     - 0
+     - 0
+     - 66,810
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
 * *Trial clock tree and global route* (trial)
 * *First full pass* (base, routed)
+* *Revised clock tree* (the tree attempts on the placement of base and closing)
+* *Run closing* (closing, routed)

@@ -9,50 +9,54 @@ read latency is predictable. It is one flat block, `ddrc`, with eight SRAM
 macros: four sky130_sram_2kbyte_1rw1r_32x512_8 for the return buffer and four
 sky130_sram_1kbyte_1rw1r_32x256_8 for the write buffer.
 
-![Routed layout, run base](runs/layout.png)
+![Routed layout, run closing](runs/layout.png)
 
-The picture shows the routed design of run base: the write row to the north,
-the return row to the south and the logic in the centre band.
+The picture shows the routed design of run closing: the write row to the
+north, the return row to the south, the logic in the centre band, and the
+routing on met1 to met4.
 
 ## Status
 
-The design is **not signed off**. The first full pass (run base) took the
-RTL, frozen at e815a71, to a routed GDS with the scripts of dd78a0f; the
-trunk nets were then renamed on the routed database (7c6a095). The whole
-sign-off run on it is recorded in runs/first_full_pass.rst, and every miss
-stands in `signoff/pending` with its figure. The clock tree misses its
-insertion and skew limits, and the routed database still needs an ECO for
-data slew, SRAM output load and hold at the SRAM inputs.
+The design is **not signed off**. The RTL changed after freeze (c2d5007,
+reasons in doc/design_review.rst) and the clock tree was rebuilt; run closing
+took them to a routed GDS with no router or antenna violation
+(runs/closing.rst). Its ctl_clk tree meets every clock limit, and hold now
+passes at every corner. The ECO stage on the routed database, for data slew,
+the SRAM output loads and the remaining setup misses, is written and proved
+only in part; its figures are in runs/closing.rst when it has run. Every
+open item stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, 7d1a212 |
-| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, 7d1a212 |
-| read behind a same-line write | at most 70 cycles | 63 cycles | bench test=same_line, 7d1a212 |
-| line coverage / branch coverage | 90% / 90% | 99.8% / 95.1% | signoff coverage, 6c892e4; in CI |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20; the survivors are argued equivalent below | signoff mutants, 6c892e4 |
-| ctl_clk setup at ss_100C_1v60, routed | 0 ns | -0.008 ns, one endpoint (`rsp_ready` to a clock gate's GATE pin) | signoff slack, run base |
-| hold, routed | 0 ns | -0.196 ns at ss, -0.072 ns at ff; 16 to 19 endpoints, write-buffer inputs to SRAM din0 (typical-only SRAM view) | signoff slack, run base |
-| utilisation, aspect ratio | 45%, 3.5:1 | 46.1% with taps, 3.496:1 (core 4,441 x 1,270 um) | outline check, run base |
-| placed cells (taps not counted) | about 55,000 (corrected from 37,000) | 54,660 after placement, 65,721 after the tree and repairs | run base |
-| clock insertion delay at ss | 3.8 ns | 5.34 ns (tt 3.21, ff 2.31) | clock report, run base |
-| clock skew at ss | 0.7 ns | 1.15 ns (tt 0.73, ff 0.54) | clock report, run base |
-| clock slew at ss | 0.40 ns | 0.55 ns at one SRAM clock pin, 19 pins over | clock report, run base |
-| clock routing report | zero exceptions | 1,016 of 1,016 nets have met1 or met2 segments (35.6 mm of 151.6 mm); every met3 and met4 segment is at double width | clock routing report, run base |
-| data slew, capacitance | 0.75 ns, Liberty's | 2,546 pins over 0.75 ns at ss (worst 1.40 ns); 7 SRAM dout1 pins over 27.6 fF | signoff electrical, run base |
-| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run base |
-| DRC, LVS, static IR drop | clean, clean, 3% per rail | pass, pass, 0.56% (10.1 mV at 107 mW on the workload) | signoff drc, lvs, ir, run base |
+| round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, 29e860f |
+| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, 29e860f |
+| line coverage / branch coverage | 90% / 90% | 99.7% / 94.2% | signoff coverage, 29e860f; in CI |
+| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20; the survivors are argued below | signoff mutants, 29e860f |
+| ctl_clk insertion delay at ss | 3.8 ns | 3.464 ns (tt 2.084, ff 1.517) | our clock report, run closing |
+| ctl_clk skew at ss | 0.7 ns | 0.453 ns (tt 0.261, ff 0.194) | our clock report, run closing |
+| clock slew at ss | 0.40 ns | ctl_clk 0.368 ns; ring_clk 0.521 ns at one group stage, 5 pins over (0.405 ns at tt) | our clock report, run closing |
+| register clock pins at tt | 150 ps | pass | signoff clocks, run closing |
+| clock routing report | zero exceptions | 626 of 950 nets have met1 or met2 pieces longer than the 2.86 um pin stub (10.4 mm of 127.7 mm, longest 46.6 um) | our clock routing report, run closing |
+| setup at ss_100C_1v60 | 0 ns | -0.477 ns, 5 endpoints (intake line to the sequencer's command address); rsp_data outputs -0.262 ns, 25 endpoints | signoff slack, run closing before the ECO |
+| hold, all corners | 0 ns | pass (+0.012 ns worst) | signoff slack, run closing |
+| data slew, capacitance | 0.75 ns, Liberty's | 2,015 pins over 0.75 ns at ss (worst 1.186 ns, at antenna diodes); 11 SRAM dout1 pins over 27.6 fF | signoff electrical, run closing before the ECO |
+| utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 47.4% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run closing |
+| placed cells (taps not counted) | about 55,000 | 66,810 after the tree, repairs and antenna diodes | signoff, run closing |
+| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run closing |
+| DRC, LVS | clean | pass, pass | signoff drc, lvs, run closing |
+| static IR drop | 3% per rail | 0.56% in run base; not judged on run closing before the ECO, since 1,280 supply pins of clock delay cells were on no net | signoff ir, run base |
 
 Our own checks, outside the sign-off command, all run by `make signoff`:
 
 | check | result | run |
 |---|---|---|
-| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run base (2,622 cycles through one ring load); the fault case fails as it must | run base |
-| `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run base; the fault case fails as it must | run base |
-| `make clock-report`: insertion, skew and slew at every corner and mode | fail at ss and tt (figures above), pass at ff; the fault case fails as it must | run base |
-| `make clock-route-report` | fail, see above; the fault case fails as it must | run base |
-| `make outline-check`, `make sdc-check`, `make pin-order-check` | pass; each fault case fails as it must | run base |
-| `make floorplan-check` | pass, in CI | run base |
+| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run closing (2,790 cycles through one ring load); the fault case fails as it must | run closing |
+| `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run closing (2,812 shift cycles); the fault case fails as it must | run closing |
+| `make clock-report` | ctl_clk passes at every corner; ring_clk fails on slew at ss and tt | run closing |
+| `make clock-route-report` | fail, see above; the fault case fails as it must | run closing |
+| `make outline-check`, `make sdc-check`, `make pin-order-check` | pass on run base; not yet run on run closing | run base |
+| `make floorplan-check` | pass, in CI | CI |
+| `make views-check` | the LEF pin order, timing from the views, the Liberty model at the top and the GDS cells pass on run base; each fault case fails as it must | run base |
 
 ## Known weaknesses
 
@@ -70,16 +74,28 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
   reasoning and on hand-made copies of each mutant that pass every bench
   run, not on a proof. The bench run `reset_table` checks that the table
   itself returns to its defaults after a ctl reset.
-- The clock tree cannot meet 3.8 ns of insertion delay at ss with this many
-  clock gates spread over the band (specification, section Clock tree).
-- The detailed router put 35.6 mm of the 151.6 mm of trunk wiring on met1
-  and met2. Global routing runs with the double-width rule off because the
-  router gave such nets up to 200 tracks of demand on a gcell edge.
-- Two finish runs of the first pass overlapped on one results folder by
-  mistake. Both had the same inputs and thread count, and the results are
-  those of one complete chain, but the stage records were lost and
-  `make signoff` was not run end to end in this pass. Its steps were run one
-  by one on the finished database.
+- ring_clk's group stage for the ring's reset synchroniser, at the west
+  pin, is driven over about 2.4 mm from the ring's middle stage, which the
+  placer put at 1,770 um with the ring's other registers (specification,
+  Clock tree). Its input slew is 0.521 ns at ss.
+- The detailed router has no layer range per net, so it joins pins of one
+  clock net inside a gcell on met1 or met2, and 626 nets keep pieces longer
+  than the pin stub. Trimming the global router's guides below met3 to the
+  stub cut this to 712 of 1,016 nets on a clock-only route of run base's
+  tree, not to zero.
+- The ECO stage's detailed router stops on a few nets that it reads as
+  non-orthogonal (DRT-1010) after the repair; the stage routes those nets
+  again and retries, which took seven rounds on run closing.
+- The tree stage put its delay cells under dont_touch before connecting
+  their supplies, so their supply pins were on no net in run closing; the
+  ECO stage's finishing step connects them.
+- The output stage's 2:1 select (`head_q`) drives 136 `rsp_data` pins and
+  misses the 5.6 ns output budget by up to 0.262 ns before the ECO.
+- `make signoff` has not yet run end to end from a clean checkout; run
+  closing's stages were run one by one with the same make targets.
+- The bench case bad_table depends on mixed random traffic filling whole
+  bundles, and fails from one seed that the gate-level simulation does not
+  use.
 - The kit's SRAM models print every access, because the wrappers cannot set
   the model's VERBOSE parameter (the flow's netlist reader takes no
   parameters on macro instances).
@@ -118,7 +134,9 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
 | `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes |
-| `make signoff` | `make finish`, then the whole sign-off run, the four-state and scan simulations on the final netlist, the flow checks and every fault case, with a closing count |
+| `make eco` | the ECO stage on the routed database: SRAM output buffers, slew, hold and setup repair, incremental routing, supplies and GDS, into the run `FLOW_VARIANT`_eco |
+| `make signoff` | `make eco`, then the whole sign-off run with `--record`, the four-state and scan simulations on the final netlist, the flow checks, the hand-off views and their checks, and every fault case, with a closing count |
+| `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input |
 | `make flow-checks`, `make flow-checks-fault` | clock report, clock routing report, outline, SDC and pin-order checks, and each on a bad input |
 | `make final-image`, `make congestion-image` | the layout picture and the congestion map in runs/ |
 | `make fourstate`, `make scan-sim NETLIST=...` | four-state simulation after reset; scan shift through every chain |

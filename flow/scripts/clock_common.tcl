@@ -84,7 +84,65 @@ proc ddrc_apply_clock_ndr {} {
     $net setNonDefaultRule $rule
   }
   utl::info FLW 960 "Rule $name on [llength $nets] clock nets above the leaf buffers."
+
+  # The global router routes a clock net that drives a register clock pin
+  # on met1 to met4 as a leaf, and its demand for such a net under the rule
+  # drifts by hundreds of tracks over its rounds.
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && [get_property $pin is_register_clock]} {
+        utl::warn FLW 964 "Clock net [$net getName] above the leaves also drives register clock pin [get_full_name $pin]."
+        break
+      }
+    }
+  }
   return $nets
+}
+
+# The global router gives every pin's gcell guides on li1, met1 and met2,
+# and the detailed router joins pins of one net in that gcell on met1 or
+# met2. Below met3 these one-gcell guides of the rule nets are cut to the
+# stub length around each pin. A longer guide is a route of the global
+# router's own and stays. The detailed router still leaves its guides where
+# that is cheaper, so this shortens its met1 and met2 runs on these nets
+# without removing them.
+proc ddrc_trim_clock_guides {nets reach} {
+  set trimmed 0
+  foreach net $nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getBBox]
+    }
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getName] ni {li1 met1 met2}} continue
+      set box [$guide getBox]
+      if {[$box dx] != [$box dy]} continue
+      set via_layer [$guide getViaLayer]
+      set congested [$guide isCongested]
+      set pieces {}
+      foreach pin $pins {
+        set x0 [expr {max([$box xMin], [$pin xMin] - $reach)}]
+        set y0 [expr {max([$box yMin], [$pin yMin] - $reach)}]
+        set x1 [expr {min([$box xMax], [$pin xMax] + $reach)}]
+        set y1 [expr {min([$box yMax], [$pin yMax] + $reach)}]
+        if {$x0 < $x1 && $y0 < $y1} {
+          lappend pieces [list $x0 $y0 $x1 $y1]
+        }
+      }
+      odb::dbGuide_destroy $guide
+      foreach piece [lsort -unique $pieces] {
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$piece] $congested
+      }
+      incr trimmed
+    }
+  }
+  utl::info FLW 965 "[llength $nets] clock nets: $trimmed guides below met3 cut to the pins."
 }
 
 # The tree builder sizes its buffers without the clock slew limit, and some

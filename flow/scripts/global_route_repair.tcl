@@ -1,31 +1,34 @@
 source [file join [file dirname [info script]] clock_common.tcl]
 
 # REPAIR ON GLOBAL ROUTES
-# Rerouting a clock net that carries a non-default rule stops the router
-# with GRT-0183, so the rule is taken off the trunk nets for the repair and
-# put back after it.
-set trunk [ddrc_trunk_nets]
-foreach net $trunk {
-  $net setNonDefaultRule NULL
-}
-
+# The resizer reroutes the nets that it changes on its own incremental
+# global route. An incremental session of ours around it ripped the routes
+# of its rebuffer nets up twice, and the router stopped on a negative edge
+# usage (GRT-0228), so only the legalisation after each repair runs in a
+# session of ours. The clock rule stays on throughout.
+#
+# Slew is repaired to 30% inside the limit, because the antenna diodes
+# added below and after detailed routing, and the extracted parasitics,
+# are not seen here. A repair after the diodes would reroute nets and break
+# the antenna repair again.
 estimate_parasitics -global_routing
+repair_design -slew_margin 30 -verbose
 global_route -start_incremental
-repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# No timing repair here. After global routing the only setup misses were
-# scan_en paths to the clock gates' SCE pins (-0.42 ns), which the flow's
-# constraints leave free and sign-off holds by case analysis, and the
-# incremental reroute after repair_timing stopped with GRT-0228.
-
-ddrc_apply_clock_ndr
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+ddrc_trim_clock_guides [ddrc_trunk_nets] [ord::microns_to_dbu 2.86]
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -102,3 +102,58 @@ report fails.
   950 clock nets above the leaf buffers, 127701 um routed, 626 with exceptions
     met1/met2: 4471 stubs (5295.0 um), 2188 other segments (10392.0 um, longest 46.55 um)
   CLOCK ROUTE REPORT FAIL (626)
+
+Sign-off
+--------
+
+The whole sign-off run on run closing (``signoff run signoff/ddrc.toml -D
+variant=closing --record``, 34 minutes at 8 jobs) wrote runs/signoff.csv:
+
+::
+
+  SIGNOFF FAIL ddrc (not signed off): 24 passed; failed: crossings; open: grid, ir, slack, electrical
+
+.. list-table:: Against run base
+   :header-rows: 1
+
+   * - Check
+     - Run base
+     - Run closing
+   * - setup at ss
+     - -0.008 ns, 1 endpoint
+     - -0.477 ns, 5 endpoints; outputs -0.262 ns, 25
+   * - hold
+     - -0.196 ns (ss) to -0.072 ns (ff)
+     - pass at every corner (+0.012 ns)
+   * - clocks (register clock pins at tt)
+     - 124 pins over 150 ps
+     - pass
+   * - data slew over 0.75 ns at ss
+     - 2,546 pins, worst 1.40 ns
+     - 2,015 pins, worst 1.186 ns
+   * - gate-level simulation
+     - pass
+     - pass (24 of 24, after the testbench's traffic fix of 2960e7f)
+   * - DRC, LVS
+     - pass
+     - pass
+
+Crossings failed on the slot-table judge, whose stage registers sample the
+held payload in every cycle with no enable; they are listed as scheme other
+with the reason, and the check alone then passes. Grid and IR fail on the
+1,280 supply pins of the tree's delay cells, which the tree stage put under
+dont_touch before connecting supplies; the ECO's finishing step connects
+them but did not run.
+
+The ECO stage ran its repairs (25 SRAM output buffers, 742 cells resized,
+2 delay cells at SRAM inputs, setup +0.004 ns and hold +0.022 ns on the
+platform's extraction), but its detailed router refused 89, then 46, 23, 9,
+6, 3, 2, 1 and 1 nets as non-orthogonal (DRT-1010), and then 57. The run was
+stopped, so no figure of it is signed.
+
+After the sign-off run, a make of the flow checks on run closing started the
+global route stage again, because its scripts had changed (3686aff). That
+global route passed (no overflow, setup +0.02 ns and hold +0.05 ns on the
+global routes, 9,236 clock guides below met3 cut to the pins) and replaced
+run closing's 5_1_grt.odb; it was stopped in detailed routing, before any
+routed result changed.

@@ -75,7 +75,7 @@ routing.
 
    * - closing, revised tree
      - c2d5007 (scripts a8af7e9)
-     - routed, GDS, before the ECO
+     - routed, GDS, sign-off
      - -0.477 (routed, sign-off)
      - -1.012
      - +0.012 (sign-off, all corners)

@@ -20,11 +20,16 @@ routing on met1 to met4.
 The design is **not signed off**. The RTL changed after freeze (c2d5007,
 reasons in doc/design_review.rst) and the clock tree was rebuilt; run closing
 took them to a routed GDS with no router or antenna violation
-(runs/closing.rst). Its ctl_clk tree meets every clock limit, and hold now
-passes at every corner. The ECO stage on the routed database, for data slew,
-the SRAM output loads and the remaining setup misses, is written and proved
-only in part; its figures are in runs/closing.rst when it has run. Every
-open item stands in `signoff/pending` with its figure.
+(runs/closing.rst). Its ctl_clk tree meets every clock limit, and hold
+passes at every corner. The whole sign-off run on it (`signoff run
+signoff/ddrc.toml -D variant=closing --record`, recorded in
+runs/signoff.csv) gave SIGNOFF FAIL with 24 checks passed: crossings failed
+for the slot-table judge's reads of the held payload, which are now listed
+(a run of that check alone passes), and grid, IR, slack and electrical are
+open in `signoff/pending`. The ECO stage, which should take the setup,
+slew and SRAM output-load misses, did not finish on run closing: its
+detailed router kept refusing a few nets as non-orthogonal (DRT-1010) after
+the repair, round after round, and the run was stopped.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -37,14 +42,15 @@ open item stands in `signoff/pending` with its figure.
 | clock slew at ss | 0.40 ns | ctl_clk 0.368 ns; ring_clk 0.521 ns at one group stage, 5 pins over (0.405 ns at tt) | our clock report, run closing |
 | register clock pins at tt | 150 ps | pass | signoff clocks, run closing |
 | clock routing report | zero exceptions | 626 of 950 nets have met1 or met2 pieces longer than the 2.86 um pin stub (10.4 mm of 127.7 mm, longest 46.6 um) | our clock routing report, run closing |
-| setup at ss_100C_1v60 | 0 ns | -0.477 ns, 5 endpoints (intake line to the sequencer's command address); rsp_data outputs -0.262 ns, 25 endpoints | signoff slack, run closing before the ECO |
+| setup at ss_100C_1v60 | 0 ns | -0.477 ns, 5 endpoints (intake line to the sequencer's command address); rsp_data outputs -0.262 ns, 25 endpoints | signoff slack, run closing |
 | hold, all corners | 0 ns | pass (+0.012 ns worst) | signoff slack, run closing |
-| data slew, capacitance | 0.75 ns, Liberty's | 2,015 pins over 0.75 ns at ss (worst 1.186 ns, at antenna diodes); 11 SRAM dout1 pins over 27.6 fF | signoff electrical, run closing before the ECO |
+| data slew, capacitance | 0.75 ns, Liberty's | 2,015 pins over 0.75 ns at ss (worst 1.186 ns, at antenna diodes); 11 SRAM dout1 pins over 27.6 fF | signoff electrical, run closing |
 | utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 47.4% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run closing |
 | placed cells (taps not counted) | about 55,000 | 66,810 after the tree, repairs and antenna diodes | signoff, run closing |
 | detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run closing |
 | DRC, LVS | clean | pass, pass | signoff drc, lvs, run closing |
-| static IR drop | 3% per rail | 0.56% in run base; not judged on run closing before the ECO, since 1,280 supply pins of clock delay cells were on no net | signoff ir, run base |
+| static IR drop | 3% per rail | 0.56% in run base; not judged on run closing, since 1,280 supply pins of clock delay cells are on no net | signoff ir, run base |
+| gate-level simulation, equivalence, structure, power | pass | pass; 147.5 mW on the workload | signoff, run closing |
 
 Our own checks, outside the sign-off command, all run by `make signoff`:
 
@@ -54,7 +60,7 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
 | `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run closing (2,812 shift cycles); the fault case fails as it must | run closing |
 | `make clock-report` | ctl_clk passes at every corner; ring_clk fails on slew at ss and tt | run closing |
 | `make clock-route-report` | fail, see above; the fault case fails as it must | run closing |
-| `make outline-check`, `make sdc-check`, `make pin-order-check` | pass on run base; not yet run on run closing | run base |
+| `make outline-check`, `make sdc-check`, `make pin-order-check` | pass on run base; not run on run closing | run base |
 | `make floorplan-check` | pass, in CI | CI |
 | `make views-check` | the LEF pin order, timing from the views, the Liberty model at the top and the GDS cells pass on run base; each fault case fails as it must | run base |
 
@@ -83,9 +89,17 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
   than the pin stub. Trimming the global router's guides below met3 to the
   stub cut this to 712 of 1,016 nets on a clock-only route of run base's
   tree, not to zero.
-- The ECO stage's detailed router stops on a few nets that it reads as
-  non-orthogonal (DRT-1010) after the repair; the stage routes those nets
-  again and retries, which took seven rounds on run closing.
+- The ECO stage's detailed router stops on nets that it reads as
+  non-orthogonal (DRT-1010) after the repair. The wires in the routed
+  database are orthogonal when decoded; the router reads two paths on one
+  layer that meet at a corner as one segment. The stage routes the named
+  nets again and retries, which went from 89 nets to 1 over eight rounds
+  and then rose again to 57, so the ECO on run closing was stopped.
+- A global route of run closing's tree with the reordered repair (3686aff)
+  passed with no overflow, setup +0.02 ns and hold +0.05 ns on the global
+  routes, and replaced run closing's 5_1_grt.odb; it was stopped in
+  detailed routing, so the routed results of run closing are those of
+  a8af7e9.
 - The tree stage put its delay cells under dont_touch before connecting
   their supplies, so their supply pins were on no net in run closing; the
   ECO stage's finishing step connects them.

@@ -7,9 +7,10 @@ south and the core cluster's fabric to the north. Its outline follows from
 the synthesized size at ``QUEUE_DEPTH`` 2: a core of 4,441 by 1,270 um in a
 die of 4,462 by 1,292 um. Its ports, handshakes and ring registers are
 given in *Greenling-DDRC interface*, and the rules behind them in
-*Greenling-DDRC specification*. The block is not signed off yet, so the
-figures below are those of run base, the first full pass, wherever the
-closing run will give its own.
+*Greenling-DDRC specification*. The block is not signed off yet. The
+figures below are those of run closing, the routed database of the RTL
+after freeze, where it gives them, and of run base, the first full pass,
+elsewhere.
 
 Hand-off views
 ==============
@@ -138,7 +139,7 @@ against the block's insertion delay at each corner. The Liberty pair
 carries the same delay as its clock tree path. The figures include the
 derates of the constraints (5% OCV and the 4% late aging derate).
 
-.. list-table:: Clock tree on the routed database, run base (func, shift gives the same)
+.. list-table:: Clock tree on the routed database, run closing (func; our clock report with the flow's extraction)
    :header-rows: 1
 
    * - Corner
@@ -147,24 +148,22 @@ derates of the constraints (5% OCV and the 4% late aging derate).
      - ring_clk insertion (ns)
      - ring_clk skew (ns)
    * - ss_100C_1v60
-     - 5.34
-     - 1.15
-     - 3.44
-     - 0.50
+     - 3.464
+     - 0.453
+     - 3.154
+     - 0.609
    * - tt_025C_1v80
-     - 3.21
-     - 0.73
-     - 1.96
-     - 0.26
+     - 2.084
+     - 0.261
+     - 1.818
+     - 0.289
    * - ff_n40C_1v95
-     - 2.31
-     - 0.54
-     - 1.37
-     - 0.18
+     - 1.517
+     - 0.194
+     - 1.272
+     - 0.167
 
-The tree has been rebuilt since run base (*Greenling-DDRC specification*,
-section Clock tree), and the figures of the closing run's routed database
-replace these. The limits are 3.8 ns of insertion delay and 0.7 ns of skew
+The limits are 3.8 ns of insertion delay and 0.7 ns of skew
 at ss. The block's clock figures assume a buf_4 driver at each clock pin,
 as for every input.
 
@@ -465,7 +464,7 @@ and every flop of the block is in a chain. The stitch step sorts the ctl_clk
 flops by height, gives each of chains 0 to 7 an equal share in a band from
 south to north, and puts every ring_clk flop in chain 8.
 
-.. list-table:: Chains, run base
+.. list-table:: Chains, run closing
    :header-rows: 1
 
    * - Chain
@@ -473,18 +472,16 @@ south to north, and puts every ring_clk flop in chain 8.
      - Flops
    * - 0, 1, 2, 4, 5, 6
      - ctl_clk
-     - 1,330
+     - 1,373
    * - 3, 7
      - ctl_clk
-     - 1,331
+     - 1,374
    * - 8
      - ring_clk
-     - 776
+     - 841
 
-The RTL has gained flops since run base, so the lengths that apply are
-those of the closing run's netlist. The stitch step prints each chain's
-length in the placement log. At the shift clock of 50 ns the longest chain
-of run base takes 66.6 us to load.
+The stitch step prints each chain's length in the placement log. At the
+shift clock of 50 ns the longest chain takes 68.7 us to load.
 
 .. list-table:: Scan controls by mode
    :header-rows: 1
@@ -539,16 +536,17 @@ Known weaknesses
 
 These open items reach the pins or the chip's own analysis:
 
-* The ctl_clk tree of run base misses its limits at ss (5.34 ns of
-  insertion delay and 1.15 ns of skew). The chip must balance against the
-  delivered figures, which will be those of the closing run.
+* The ctl_clk tree of run closing meets its limits at ss (3.464 ns of
+  insertion delay, 0.453 ns of skew). One ring_clk group stage input
+  reaches 0.521 ns of slew at ss, over the 0.40 ns limit.
 * A chip that times the block flat from the netlist and SPEF reads the
   kit's typical-only SRAM Liberty. The hand-off SDC applies the SRAM derates
   above, and the figures through the macros stay estimates.
-* In run base ``rsp_ready`` missed setup by 0.008 ns at ss into a clock
-  gate, and 16 to 19 paths into SRAM din0 missed hold (up to 0.196 ns at
-  ss). ``rsp_ready`` now ends at flops next to its pin, and the hold misses
-  are the ECO's work. The closing run shows both.
+* ``rsp_ready`` now ends at flops next to its pin (4.09 ns of slack at ss
+  in run closing), and hold passes at every corner. The ``rsp_data``
+  outputs miss their 5.6 ns budget by up to 0.262 ns at ss in run closing,
+  and 2,015 data pins are over the 0.75 ns slew limit, both waiting for the
+  ECO stage.
 * The run-time overlap check is a guard only. Every slot table that the
   load judge accepts runs without a head delay, and no bench run covers the
   delay. Timing settings outside the allowed table (*Greenling-DDRC

@@ -140,7 +140,12 @@ variant=closing --record``, 34 minutes at 8 jobs) wrote runs/signoff.csv:
 
 Crossings failed on the slot-table judge, whose stage registers sample the
 held payload in every cycle with no enable; they are listed as scheme other
-with the reason, and the check alone then passes. Grid and IR fail on the
+with the reason (a38d7f3). The whole run again with --record then gave:
+
+::
+
+  SIGNOFF OPEN ddrc (not signed off): 25 passed; open: grid, ir, slack, electrical
+ Grid and IR fail on the
 1,280 supply pins of the tree's delay cells, which the tree stage put under
 dont_touch before connecting supplies; the ECO's finishing step connects
 them but did not run.

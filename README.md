@@ -23,10 +23,10 @@ took them to a routed GDS with no router or antenna violation
 (runs/closing.rst). Its ctl_clk tree meets every clock limit, and hold
 passes at every corner. The whole sign-off run on it (`signoff run
 signoff/ddrc.toml -D variant=closing --record`, recorded in
-runs/signoff.csv) gave SIGNOFF FAIL with 24 checks passed: crossings failed
-for the slot-table judge's reads of the held payload, which are now listed
-(a run of that check alone passes), and grid, IR, slack and electrical are
-open in `signoff/pending`. The ECO stage, which should take the setup,
+runs/signoff.csv) gives **SIGNOFF OPEN**: 25 checks pass, and grid, IR,
+slack and electrical are open on the rows of `signoff/pending`. These rows
+are misses still to be worked, not targets missed three times, so the
+block is not signed off. The ECO stage, which should take the setup,
 slew and SRAM output-load misses, did not finish on run closing: its
 detailed router kept refusing a few nets as non-orthogonal (DRT-1010) after
 the repair, round after round, and the run was stopped.
@@ -62,7 +62,7 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
 | `make clock-route-report` | fail, see above; the fault case fails as it must | run closing |
 | `make outline-check`, `make sdc-check`, `make pin-order-check` | pass on run base; not run on run closing | run base |
 | `make floorplan-check` | pass, in CI | CI |
-| `make views-check` | the LEF pin order, timing from the views, the Liberty model at the top and the GDS cells pass on run base; each fault case fails as it must | run base |
+| `make views-check` | run closing: the LEF pin order and edges, timing from the views (within 5 ps of sign-off) and the GDS cells pass; the Liberty model at the top passes at 20 fF and fails at 80 fF on two DFI outputs (up to 64 ps against 20 ps). On run base all four pass and each fault case fails as it must | run closing, run base |
 
 ## Known weaknesses
 

@@ -13,7 +13,7 @@ Each 12.5 ns controller cycle carries four DRAM clocks (tCK 3.125 ns, 640 MT/s)
 and at most 16 bytes on the pins.
 
 The controller is one flat level, ``ddrc``, with eight SRAM macros and about
-55,000 placed cells. Its ports, handshakes and ring registers are given in
+67,000 placed cells. Its ports, handshakes and ring registers are given in
 *Greenling-DDRC interface*.
 
 We use a fixed schedule so that read latency is predictable. Ranks alternate
@@ -1086,10 +1086,13 @@ document says so.
 Size and outline
 ================
 
-The planned size is about 55,000 placed cells (tap cells not counted), with
+The planned size is about 67,000 placed cells (tap cells not counted), with
 ``QUEUE_DEPTH`` 2. The first plan of 37,000 rested on estimates that the first
 synthesis did not bear out, so we corrected it to the measured count rather
-than cut function.
+than cut function: 55,000 at RTL freeze, and 66,810 in run closing after the
+changes after freeze (enable flops in place of small clock gates, ZQCS and
+the slot-table judge, 51,781 synthesized cells) and the rebuilt clock tree.
+The outline stays the one fixed at freeze, at 47.4% utilisation with taps.
 
 .. list-table:: Cells at the first synthesis (flow settings, run records qd2 and base)
    :header-rows: 1

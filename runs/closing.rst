@@ -162,3 +162,30 @@ global route passed (no overflow, setup +0.02 ns and hold +0.05 ns on the
 global routes, 9,236 clock guides below met3 cut to the pins) and replaced
 run closing's 5_1_grt.odb; it was stopped in detailed routing, before any
 routed result changed.
+
+Worst paths
+-----------
+
+From the sign-off run's timing reports (build/signoff/ddrc/timing), worst
+path of each mode, corner and check. The 25 ``rsp_data`` outputs miss their
+5.6 ns budget by up to 0.262 ns at ss in func (output setup).
+
+::
+
+  func  ss_100C_1v60  setup -0.477 ns  u_intake/g_entry[3].line_q[0]$_DFFE_PP_ -> u_sequencer/cmd_address[1]$_DFF_PN0_
+  func  ss_100C_1v60  hold  +0.094 ns  u_write_buffer/g_slice[3].u_sram/read_address_q[7]$_DFF_P_ -> u_write_buffer/g_slice[3].u_sram/u_macro
+  func  ff_n40C_1v95  setup +4.084 ns  u_return_buffer/g_slice[1].u_sram/u_macro -> u_return_buffer/g_slice[1].u_sram/read_data[18]$_DFF_PN0_
+  func  ff_n40C_1v95  hold  +0.012 ns  u_write_buffer/g_slice[3].u_sram/read_address_q[7]$_DFF_P_ -> u_write_buffer/g_slice[3].u_sram/u_macro
+  shift ss_100C_1v60  setup +3.579 ns  u_ring/payload[14]$_DFF_P_ -> u_ring/load_error$_DFFE_PN0P_
+  shift ss_100C_1v60  hold  +0.094 ns  u_write_buffer/g_slice[3].u_sram/read_address_q[7]$_DFF_P_ -> u_write_buffer/g_slice[3].u_sram/u_macro
+  shift ff_n40C_1v95  setup +9.719 ns  u_ring/payload[14]$_DFF_P_ -> u_ring/load_error$_DFFE_PN0P_
+  shift ff_n40C_1v95  hold  +0.012 ns  u_write_buffer/g_slice[3].u_sram/read_address_q[7]$_DFF_P_ -> u_write_buffer/g_slice[3].u_sram/u_macro
+
+Clock report at tt and ff (routed, flow's extraction):
+
+::
+
+  func   tt_025C_1v80  ctl_clk  insertion 2.084 ns  skew 0.261 ns  slew 0.244 ns
+  func   tt_025C_1v80  ring_clk insertion 1.818 ns  skew 0.289 ns  slew 0.405 ns (ring_clk_group_0_band_18/A)
+  func   ff_n40C_1v95  ctl_clk  insertion 1.517 ns  skew 0.194 ns  slew 0.200 ns
+  func   ff_n40C_1v95  ring_clk insertion 1.272 ns  skew 0.167 ns  slew 0.365 ns

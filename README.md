@@ -46,7 +46,7 @@ the repair, round after round, and the run was stopped.
 | hold, all corners | 0 ns | pass (+0.012 ns worst) | signoff slack, run closing |
 | data slew, capacitance | 0.75 ns, Liberty's | 2,015 pins over 0.75 ns at ss (worst 1.186 ns, at antenna diodes); 11 SRAM dout1 pins over 27.6 fF | signoff electrical, run closing |
 | utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 47.4% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run closing |
-| placed cells (taps not counted) | about 55,000 | 66,810 after the tree, repairs and antenna diodes | signoff, run closing |
+| placed cells (taps not counted) | about 67,000 (corrected from 55,000 at freeze and 37,000 in the first plan) | 66,810 after the tree, repairs and antenna diodes | signoff, run closing |
 | detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run closing |
 | DRC, LVS | clean | pass, pass | signoff drc, lvs, run closing |
 | static IR drop | 3% per rail | 0.56% in run base; not judged on run closing, since 1,280 supply pins of clock delay cells are on no net | signoff ir, run base |

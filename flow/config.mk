@@ -109,6 +109,11 @@ export PRE_CTS_TCL = $(DDRC_FLOW)/scripts/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DDRC_FLOW)/scripts/clock_post_tree.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired to 0.1 ns inside the period, for the gap between the
+# flow's estimates and sign-off's extraction (run closing: +0.04 ns on the
+# tree stage's estimate against -0.477 ns at sign-off).
+export SETUP_SLACK_MARGIN = 0.1
+export DDRC_DOUT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(DDRC_FLOW)/scripts/global_route_setup.tcl

@@ -164,37 +164,45 @@ module ddrc_return_buffer
   end
 
   // OUTPUT STAGE
-  // Two entries beside the north pins, with the older one shown. rsp_ready
-  // reaches only head_q, shown_full_q and other_full_q, which are placed
-  // next to its pin. Entry writes, SRAM reads and the line release use flops
-  // alone. When the shown beat is taken and nothing follows, head_q stays,
-  // so the pins keep the last beat while rsp_valid is low.
-  logic                head_q;              // entry on the pins
-  logic                shown_full_q;        // entry on the pins holds a beat
+  // Two entries beside the north pins: the shown entry drives the pins
+  // straight from its flops, and the other entry holds a beat that arrives
+  // while the shown one waits. rsp_ready reaches only the flops of the
+  // output stage, which are placed next to its pin: shown_full_q,
+  // other_full_q and the enables of the shown entry's enable flops. The
+  // other entry is written through clock gates whose enables hold no
+  // rsp_ready term. Entry writes, SRAM reads and the line release use flops
+  // alone. When the shown beat is taken and nothing follows, the shown
+  // entry keeps its beat, so the pins keep the last beat while rsp_valid is
+  // low.
+  logic                shown_full_q;        // shown entry holds a beat
   logic                other_full_q;        // the other entry holds a beat
   logic                taken;
-  logic                load_entry;          // entry that a load writes
-  logic [1:0]          entry_load;
-  logic [1:0]          entry_last;
-  logic [1:0][ID_W-1:0]  entry_id;
-  logic [1:0][TAG_W-1:0] entry_tag;
+  logic                shown_load;          // shown entry is written
+  logic                other_load;          // other entry is written
+  logic                shown_last_q;
+  logic [ID_W-1:0]     shown_id_q;
+  logic [TAG_W-1:0]    shown_tag_q;
+  logic                other_last_q;
+  logic [ID_W-1:0]     other_id_q;
+  logic [TAG_W-1:0]    other_tag_q;
   logic [ENTRY_W-1:0]  deliver_entry;
 
   assign output_full = shown_full_q & other_full_q;
   assign taken = shown_full_q & rsp_ready;
-  assign load_entry = head_q ^ shown_full_q;
-  assign entry_load[0] = load & ~load_entry;
-  assign entry_load[1] = load & load_entry;
+  // A load goes to the shown entry when it is empty or being emptied with
+  // nothing waiting, and to the other entry otherwise. The other entry is
+  // written on every load into a full shown entry, and such a beat counts
+  // only when the shown one stays.
+  assign shown_load = (taken & (other_full_q | load)) | (~shown_full_q & load);
+  assign other_load = shown_full_q & load;
   assign deliver_entry = store_rows[deliver_ptr_q[WORD_W-1:1]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_q <= 1'b0;
       shown_full_q <= 1'b0;
       other_full_q <= 1'b0;
     end else begin
       if (taken) begin
-        head_q <= head_q ^ (other_full_q | load);
         shown_full_q <= other_full_q | load;
         other_full_q <= 1'b0;
       end else begin
@@ -204,60 +212,72 @@ module ddrc_return_buffer
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic             last_q;
-    logic [ID_W-1:0]  id_q;
-    logic [TAG_W-1:0] tag_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        last_q <= 1'b0;
-        id_q <= '0;
-        tag_q <= '0;
-      end else if (entry_load[entry]) begin
-        last_q <= deliver_ptr_q[0];
-        id_q <= deliver_entry[ENTRY_W-1:TAG_W];
-        tag_q <= deliver_entry[TAG_W-1:0];
+  // Shown entry: a waiting beat moves up, otherwise the load is written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_last_q <= 1'b0;
+      shown_id_q <= '0;
+      shown_tag_q <= '0;
+    end else if (shown_load) begin
+      if (other_full_q) begin
+        shown_last_q <= other_last_q;
+        shown_id_q <= other_id_q;
+        shown_tag_q <= other_tag_q;
+      end else begin
+        shown_last_q <= deliver_ptr_q[0];
+        shown_id_q <= deliver_entry[ENTRY_W-1:TAG_W];
+        shown_tag_q <= deliver_entry[TAG_W-1:0];
       end
     end
+  end
 
-    assign entry_last[entry] = last_q;
-    assign entry_id[entry] = id_q;
-    assign entry_tag[entry] = tag_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      other_last_q <= 1'b0;
+      other_id_q <= '0;
+      other_tag_q <= '0;
+    end else if (other_load) begin
+      other_last_q <= deliver_ptr_q[0];
+      other_id_q <= deliver_entry[ENTRY_W-1:TAG_W];
+      other_tag_q <= deliver_entry[TAG_W-1:0];
+    end
   end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_response_slice
-    logic [1:0][31:0] slice_data;
+    logic        other_clk;
+    logic [31:0] other_data;
+    logic [31:0] shown_data;
 
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-      logic        entry_clk;
-      logic [31:0] entry_data;
+    ddrc_clock_gate u_other_gate (
+      .clk         (clk),
+      .enable      (other_load),
+      .test_enable (scan_en),
+      .gclk        (other_clk)
+    );
 
-      ddrc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (entry_load[entry]),
-        .test_enable (scan_en),
-        .gclk        (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          entry_data <= '0;
-        end else begin
-          entry_data <= read_data[32*slice +: 32];
-        end
+    always_ff @(posedge other_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        other_data <= '0;
+      end else begin
+        other_data <= read_data[32*slice +: 32];
       end
-
-      assign slice_data[entry] = entry_data;
     end
 
-    assign rsp_data[32*slice +: 32] = slice_data[head_q];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shown_data <= '0;
+      end else if (shown_load) begin
+        shown_data <= other_full_q ? other_data : read_data[32*slice +: 32];
+      end
+    end
+
+    assign rsp_data[32*slice +: 32] = shown_data;
   end
 
   assign rsp_valid = shown_full_q;
-  assign rsp_last = entry_last[head_q];
-  assign rsp_id = entry_id[head_q];
-  assign rsp_tag = entry_tag[head_q];
+  assign rsp_last = shown_last_q;
+  assign rsp_id = shown_id_q;
+  assign rsp_tag = shown_tag_q;
 
   // CHECKS
   logic             checking;

@@ -314,3 +314,33 @@ proc ddrc_balance_branches {rounds} {
   utl::warn FLW 963 "Clock balance stopped after $rounds rounds with branches still early."
   return $added
 }
+
+# SUPPLY PINS OF KEPT CELLS
+# Global connection skips cells under dont_touch, and the tree's cells are
+# put under it as they are made. Each kept cell is freed for the
+# connection and kept again, and a supply pin left on no net stops the run.
+proc ddrc_connect_supplies {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 992 "$open supply pins are still on no net."
+  }
+  utl::info FLW 993 "Supplies connected, [llength $kept] cells kept under dont_touch."
+}

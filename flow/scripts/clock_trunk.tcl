@@ -503,15 +503,47 @@ set ring_port_y [ddrc_um [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]]
 foreach iterm [$ring_net getITerms] {
   $iterm disconnect
 }
-set pin_stage [ddrc_trunk_stage ring_clk_pin 2 [expr {$core_x0 + 3.0}] $ring_port_y $ring_net]
+set pin_x [expr {$core_x0 + 3.0}]
+set pin_stage [ddrc_trunk_stage ring_clk_pin 2 $pin_x $ring_port_y $ring_net]
+
+# LOCAL FEED
+# A group buffer nearer the pin than the centre (the ring reset
+# synchroniser's, next to the west pin) is fed by a pair of inverters at
+# the group off the pin stage, so that it has the same number of
+# inversions as the others without the 2.4 mm run back from the centre
+# stage (0.521 ns of slew at its input at ss in run closing). Its branch
+# is then early, and the balance step delays it.
+set centre_loads {}
+set local_loads {}
+foreach load $ring_loads {
+  lassign $load input x y
+  if {abs($x - $pin_x) + abs($y - $ring_port_y) < abs($x - $ring_x) + abs($y - $ring_y)} {
+    lappend local_loads $load
+  } else {
+    lappend centre_loads $load
+  }
+}
+set pin_loads {}
+if {[llength $local_loads]} {
+  lassign [ddrc_middle $local_loads] local_x local_y
+  set pending [ddrc_new_clock_net ring_clk_local_in]
+  set local_first [ddrc_trunk_stage ring_clk_local_first 1 $local_x $local_y $pending]
+  set pending [ddrc_new_clock_net ring_clk_local_second_in]
+  set local_second [ddrc_trunk_stage ring_clk_local_second 1 $local_x $local_y $pending]
+  ddrc_drive $local_first [ddrc_inputs $local_second] ring_clk_local_net
+  ddrc_drive $local_second $local_loads ring_clk_local_second_net
+  set pin_loads [ddrc_inputs $local_first]
+}
+utl::info FLW 958 "ring_clk: [llength $local_loads] group buffers on the local feed, [llength $centre_loads] on the centre stage."
+
 set feeder_x [expr {($core_x0 + $ring_x) / 2.0}]
 set pending [ddrc_new_clock_net ring_clk_feeder_in]
 set feeder_stage [ddrc_trunk_stage ring_clk_feeder 2 $feeder_x $ring_y $pending]
-ddrc_drive $pin_stage [ddrc_inputs $feeder_stage] ring_clk_pin_net
+ddrc_drive $pin_stage [concat $pin_loads [ddrc_inputs $feeder_stage]] ring_clk_pin_net
 set pending [ddrc_new_clock_net ring_clk_centre_in]
 set centre_stage [ddrc_trunk_stage ring_clk_centre 8 $ring_x $ring_y $pending]
 ddrc_drive $feeder_stage [ddrc_inputs $centre_stage] ring_clk_feeder_net
-ddrc_drive $centre_stage $ring_loads ring_clk_centre_net
+ddrc_drive $centre_stage $centre_loads ring_clk_centre_net
 utl::info FLW 957 "ring_clk tree: group buffers around ([format %.0f $ring_x], [format %.0f $ring_y]) um."
 
 # Supplies first, since global connection skips cells under dont_touch.

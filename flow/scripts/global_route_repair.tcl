@@ -7,12 +7,14 @@ source [file join [file dirname [info script]] clock_common.tcl]
 # usage (GRT-0228), so only the legalisation after each repair runs in a
 # session of ours. The clock rule stays on throughout.
 #
-# Slew is repaired to 30% inside the limit, because the antenna diodes
-# added below and after detailed routing, and the extracted parasitics,
-# are not seen here. A repair after the diodes would reroute nets and break
-# the antenna repair again.
+# Slew is repaired to half the limit, because the antenna diodes added
+# below and after detailed routing, and the extracted parasitics, are not
+# seen here. A repair after the diodes would reroute nets and break the
+# antenna repair again. Run closing, repaired on the tree stage's
+# placement estimate alone, had 2,015 pins over 0.75 ns at sign-off, most
+# of them at diodes.
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -verbose
+repair_design -slew_margin 50 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt

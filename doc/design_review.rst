@@ -477,6 +477,23 @@ against the specification. Each changed the RTL after freeze.
      - ``test=table_refused``: the table is refused at latencies 8 and 6 and
        runs at distance 10 with the data in order. The run fails with the
        term removed
+   * - 33
+     - Sign-off of run closing found 25 ``rsp_data`` outputs 0.262 ns late at
+       ss. The pins were driven through the output stage's 2:1 select after
+       its two entries: the select flop ``head_q`` fanned out to 136 pins
+       through about 3 ns of buffers, and the output budget leaves 6.5 ns
+       after the clock.
+     - serious
+     - The shown entry drives ``rsp_data``, ``rsp_id``, ``rsp_tag`` and
+       ``rsp_last`` straight from its flops (enable flops, whose enable holds
+       ``rsp_ready``). The other entry holds a beat that arrives while the
+       shown one waits, behind clock gates whose enables hold no fabric
+       input, and moves up when the shown beat is taken. The ports behave as
+       before and no cycle is added.
+     - fixed in RTL
+     - bench 12 of 12 on the RTL, with random ``rsp_ready`` stalls
+       (``test=same_line``) and a full return buffer (``test=queue_full``).
+       Setup at ss on the next routed run
 
 Sound on review
 ===============

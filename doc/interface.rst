@@ -443,8 +443,8 @@ A beat is transferred at a rising edge with ``rsp_valid`` and ``rsp_ready``
 both high. Once ``rsp_valid`` is high, ``rsp_valid``, ``rsp_data``,
 ``rsp_id``, ``rsp_tag`` and ``rsp_last`` stay stable until the beat is taken.
 ``rsp_ready`` may change in any cycle. It is sampled only by flops next to
-its pin, and ``rsp_data`` reaches the pins through a 2:1 multiplexer after
-the output stage's two entries.
+its pin, and ``rsp_valid``, ``rsp_data``, ``rsp_id``, ``rsp_tag`` and
+``rsp_last`` come straight from the output stage's flops.
 
 Each read gets two beats, bytes 0 to 15 with ``rsp_last`` low, then bytes 16 to
 31 with ``rsp_last`` high, with no other response between them. Both beats

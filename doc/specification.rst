@@ -706,13 +706,15 @@ channel leaves read bundles empty and never overflows the buffer. A line is
 read out one cycle after its last beat is written, never in the same cycle.
 
 Beats leave the return buffer through an output stage of two entries beside
-the north pins. A beat read from the SRAMs is written into a free entry, and
-the pins show the older entry through a 2:1 multiplexer. ``rsp_ready`` ends
-at the stage's three control flops next to its pin (the entry shown, its
-valid bit and the valid bit of the other entry), so no clock gate enable or
-SRAM control depends on a fabric input. While ``rsp_ready`` stays high, one
-entry is taken in the same cycle as the other is written, which keeps full
-rate. A beat that finds both entries full is dropped with every read behind
+the north pins. The shown entry drives ``rsp_data``, ``rsp_id``, ``rsp_tag``
+and ``rsp_last`` straight from its flops. A beat read from the SRAMs is
+written into the shown entry when it is empty or being taken, and into the
+other entry otherwise; when the shown beat is taken, a waiting beat moves
+up from the other entry. ``rsp_ready`` ends at the stage's flops next to its
+pin (the two valid bits and the enables of the shown entry's enable flops),
+so no clock gate enable or SRAM control depends on a fabric input. While
+``rsp_ready`` stays high, a beat is taken in the same cycle as the next is
+written, which keeps full rate. A beat that finds both entries full is dropped with every read behind
 it and read again from the SRAMs. A line is released when its second beat
 enters the output stage.
 

@@ -86,6 +86,16 @@ proc eco_report {label} {
 }
 eco_report "Input"
 
+# A database with nothing to repair passes through unchanged, fill and all.
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+    [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  utl::info FLW 994 "Nothing to repair: the routed database is kept as it is."
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  eco_step done
+  utl::info FLW 989 [format "ECO finished in %d s." [expr {[clock seconds] - $block_start}]]
+  exit
+}
+
 # Every unchanged cell keeps its place. The new and resized ones are
 # legalised around the others, which are LOCKED meanwhile and get their own
 # status back after.
@@ -130,6 +140,7 @@ proc eco_legalise {} {
 
 remove_fillers
 est::set_parasitics_src placement
+
 
 # SRAM READ PORT LOADS
 # The dout1 wires run from the macros' top edge to the output registers,
@@ -256,103 +267,33 @@ utl::info FLW 988 "$added cells added, [dict size $changed] nets to route again.
 eco_report "Before routing"
 
 # ROUTING
-# Only nets without wires are routed globally, so the changed nets lose
-# theirs first. The router settings are the flow's own, and the trunk
-# rule is on for detailed routing.
+# The repaired database is routed afresh as the flow routes it: global
+# route with the flow's settings and the clock rule, antenna repair and
+# the clock guides cut to the pin stubs, then detailed routing of every net
+# on its guides. An incremental global route around the repairs stopped
+# with GRT-0228 (a negative edge usage), as it did in the flow, and the
+# detailed router, given the kept wires of a routed database, refused some
+# as non-orthogonal (DRT-1010) round after round (run closing).
 eco_step global_route
-foreach net [dict keys $changed] {
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
 }
+utl::info FLW 995 "$unrouted nets lose their wires and are routed again."
 source [file join [file dirname [info script]] global_route_setup.tcl]
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-ddrc_apply_clock_ndr
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+ddrc_trim_clock_guides [ddrc_trunk_nets] [ord::microns_to_dbu 2.86]
+estimate_parasitics -global_routing
+eco_report "After global routing"
 
-# The router stops with DRT-1231 on a pin that pin access left without an
-# access point (four in the first full pass) when the net still has its old
-# wires, although it routed the same pins from scratch. Those nets lose
-# their wires, are routed globally, and the router starts again. The
-# message names the pins only in the log.
 proc eco_detailed_route {arguments} {
-  set block [ord::get_db_block]
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 0} {$attempt < 20} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
-      error $message
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set stranded {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [file tail $pin]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        lappend stranded [$iterm getNet]
-      }
-    }
-    # The repair's buffering leaves some kept wires with non-orthogonal
-    # pieces, which the router refuses (DRT-1010). Those nets are routed
-    # again from scratch.
-    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend stranded $net
-      }
-    }
-    set stranded [lsort -unique $stranded]
-    if {![llength $stranded]} {
-      error $message
-    }
-    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
-    foreach net $stranded {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -allow_congestion
-  }
-  error "detailed routing stopped twenty times on pins without access points or on non-orthogonal wires"
-}
-
-# Some kept wires come out of the repair with a piece that is not
-# orthogonal, which the router refuses (DRT-1010). They are found by
-# decoding every wire, and those nets are routed again from scratch.
-proc eco_bent_nets {} {
-  set bent {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set last {}
-    while {1} {
-      set op [$decoder next]
-      if {$op == $::odb::dbWireDecoder_END_DECODE} break
-      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-        set last {}
-      } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-        set point [$decoder getPoint]
-        if {[llength $last] && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
-          lappend bent $net
-          break
-        }
-        set last $point
-      }
-    }
-  }
-  return $bent
-}
-set bent [eco_bent_nets]
-utl::info FLW 991 "[llength $bent] nets with non-orthogonal wires lose their wires."
-if {[llength $bent]} {
-  foreach net $bent {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -allow_congestion
+  detailed_route {*}$arguments
 }
 
 eco_step detailed_route

@@ -497,7 +497,11 @@ dict for {part inputs} [ddrc_branches ring_clk ring_clk] {
     lappend ring_loads [concat [list $input] [ddrc_centre_xy [$input getInst]]]
   }
 }
+# The centre stage sits at the mean x of the group buffers, in the centre
+# band: at their mean y (run final's first tree, 334 um) it landed on the
+# return row's top edge, where the SRAM pins leave no vertical tracks.
 lassign [ddrc_middle $ring_loads] ring_x ring_y
+set ring_y $band_y
 set ring_box [$ring_port getBBox]
 set ring_port_y [ddrc_um [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]]
 foreach iterm [$ring_net getITerms] {

@@ -26,7 +26,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 30
+# The repair's own incremental route left 58 gcells over capacity by one to
+# three tracks on the return row's top edge, where the SRAM pins leave
+# almost no vertical tracks (run final's first global route, GRT-0232). The
+# repair therefore may leave congestion, and a whole global route with the
+# router's congestion rounds follows; it stops the stage if any overflow
+# remains.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

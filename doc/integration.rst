@@ -8,9 +8,9 @@ the synthesized size at ``QUEUE_DEPTH`` 2: a core of 4,441 by 1,270 um in a
 die of 4,462 by 1,292 um. Its ports, handshakes and ring registers are
 given in *Greenling-DDRC interface*, and the rules behind them in
 *Greenling-DDRC specification*. The block is not signed off yet. The
-figures below are those of run closing, the routed database of the RTL
-after freeze, where it gives them, and of run base, the first full pass,
-elsewhere.
+figures below are those of run final, the routed database of the RTL of
+941a50c, where it gives them, and of runs closing and base, the earlier
+full passes, elsewhere.
 
 Hand-off views
 ==============
@@ -139,7 +139,7 @@ against the block's insertion delay at each corner. The Liberty pair
 carries the same delay as its clock tree path. The figures include the
 derates of the constraints (5% OCV and the 4% late aging derate).
 
-.. list-table:: Clock tree on the routed database, run closing (func; our clock report with the flow's extraction)
+.. list-table:: Clock tree on the routed database, run final (func; our clock report with the flow's extraction)
    :header-rows: 1
 
    * - Corner
@@ -148,20 +148,20 @@ derates of the constraints (5% OCV and the 4% late aging derate).
      - ring_clk insertion (ns)
      - ring_clk skew (ns)
    * - ss_100C_1v60
-     - 3.464
-     - 0.453
-     - 3.154
-     - 0.609
+     - 3.529
+     - 0.410
+     - 3.043
+     - 0.531
    * - tt_025C_1v80
-     - 2.084
-     - 0.261
-     - 1.818
-     - 0.289
+     - 2.127
+     - 0.231
+     - 1.775
+     - 0.293
    * - ff_n40C_1v95
-     - 1.517
-     - 0.194
-     - 1.272
+     - 1.544
      - 0.167
+     - 1.260
+     - 0.237
 
 The limits are 3.8 ns of insertion delay and 0.7 ns of skew
 at ss. The block's clock figures assume a buf_4 driver at each clock pin,
@@ -445,15 +445,15 @@ grid and the block together, because their drops add.
    * - Level
      - Drop
      - Source
-   * - block, 107 mW on the workload
-     - 0.56% (10.1 mV)
-     - sign-off IR analysis, run base
+   * - block, 148.7 mW on the workload
+     - 0.72% (12.95 mV)
+     - sign-off IR analysis, run final
    * - chip grid up to the block's feed points
-     - the rest of the 3%, 2.44% (43.9 mV) against run base
+     - the rest of the 3%, 2.28% (41.0 mV) against run final
      - chip
 
-The block's share will be that of the closing run, which replaces the
-figure of run base. It counts each SRAM at 5 mW, which is an estimate.
+The block's figure counts each SRAM at the power of its typical Liberty,
+which is an estimate.
 
 Scan
 ====
@@ -464,16 +464,16 @@ and every flop of the block is in a chain. The stitch step sorts the ctl_clk
 flops by height, gives each of chains 0 to 7 an equal share in a band from
 south to north, and puts every ring_clk flop in chain 8.
 
-.. list-table:: Chains, run closing
+.. list-table:: Chains, run final
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0, 1, 2, 4, 5, 6
+   * - 0 to 6
      - ctl_clk
      - 1,373
-   * - 3, 7
+   * - 7
      - ctl_clk
      - 1,374
    * - 8
@@ -526,9 +526,10 @@ The SRAM Liberty is typical only. These figures rest on it and are estimates:
 * transitions at the SRAM address pins. The Liberty limits them to 0.04 ns,
   which no sky130hd driver meets at ss, so sign-off holds them to the
   0.75 ns of the constraints and drivers are placed next to the pins,
-* the SRAM power of 5 mW per macro used for IR drop.
+* the SRAM power, taken from their typical Liberty (70.1 mW for the eight
+  macros in run final), used for power and IR drop.
 
-The standard-cell power in the IR figure of run base comes from the
+The standard-cell power in the IR figure of run final comes from the
 testbench's workload run.
 
 Known weaknesses
@@ -536,17 +537,18 @@ Known weaknesses
 
 These open items reach the pins or the chip's own analysis:
 
-* The ctl_clk tree of run closing meets its limits at ss (3.464 ns of
-  insertion delay, 0.453 ns of skew). One ring_clk group stage input
-  reaches 0.521 ns of slew at ss, over the 0.40 ns limit.
+* Both clock trees of run final meet their limits in both modes at every
+  corner (ctl_clk 3.529 ns of insertion delay, 0.410 ns of skew and
+  0.369 ns of slew at ss; ring_clk 3.043 ns, 0.531 ns and 0.380 ns).
 * A chip that times the block flat from the netlist and SPEF reads the
   kit's typical-only SRAM Liberty. The hand-off SDC applies the SRAM derates
   above, and the figures through the macros stay estimates.
-* ``rsp_ready`` now ends at flops next to its pin (4.09 ns of slack at ss
-  in run closing), and hold passes at every corner. The ``rsp_data``
-  outputs miss their 5.6 ns budget by up to 0.262 ns at ss in run closing,
-  and 2,015 data pins are over the 0.75 ns slew limit, both waiting for the
-  ECO stage.
+* ``rsp_ready`` ends at flops next to its pin, and the response outputs
+  come straight from the output stage's flops. Setup passes at every corner
+  in run final (+0.479 ns at ss) and hold too (+0.005 ns at ff). 23 data
+  pins are over the 0.75 ns slew limit at ss in run final, one of them the
+  output ``dfi_wrdata_p3[29]`` (0.809 ns), whose buffer sits far from its
+  pin; the ECO stage is to take them.
 * The run-time overlap check is a guard only. Every slot table that the
   load judge accepts runs without a head delay, and no bench run covers the
   delay. Timing settings outside the allowed table (*Greenling-DDRC

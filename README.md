@@ -9,60 +9,64 @@ read latency is predictable. It is one flat block, `ddrc`, with eight SRAM
 macros: four sky130_sram_2kbyte_1rw1r_32x512_8 for the return buffer and four
 sky130_sram_1kbyte_1rw1r_32x256_8 for the write buffer.
 
-![Routed layout, run closing](runs/layout.png)
+![Routed layout, run final](runs/layout.png)
 
-The picture shows the routed design of run closing: the write row to the
+The picture shows the routed design of run final: the write row to the
 north, the return row to the south, the logic in the centre band, and the
 routing on met1 to met4.
 
 ## Status
 
-The design is **not signed off**. The RTL changed after freeze (c2d5007,
-reasons in doc/design_review.rst) and the clock tree was rebuilt; run closing
-took them to a routed GDS with no router or antenna violation
-(runs/closing.rst). Its ctl_clk tree meets every clock limit, and hold
-passes at every corner. The whole sign-off run on it (`signoff run
-signoff/ddrc.toml -D variant=closing --record`, recorded in
-runs/signoff.csv) gives **SIGNOFF OPEN**: 25 checks pass, and grid, IR,
-slack and electrical are open on the rows of `signoff/pending`. These rows
-are misses still to be worked, not targets missed three times, so the
-block is not signed off. The ECO stage, which should take the setup,
-slew and SRAM output-load misses, did not finish on run closing: its
-detailed router kept refusing a few nets as non-orthogonal (DRT-1010) after
-the repair, round after round, and the run was stopped.
+The design is **not signed off**. Run final (runs/final.rst) took the RTL
+of 941a50c from a fresh clone to a routed GDS with no router, antenna, DRC
+or LVS violation. The sign-off command on its routed database passes
+setup and hold in both modes at every corner, the clocks, grid, IR drop,
+power, gate-level simulation and equivalence; it leaves **electrical**
+open: 23 pins over the 0.75 ns data slew limit at ss (22 antenna diodes on
+one scan net, worst 0.836 ns, and one output pin at 0.809 ns) and one SRAM
+dout1 pin at 28.97 fF against 27.56 fF. Our clock report passes in both
+modes at every corner; our clock routing report fails (493 of 857 nets
+have met1 or met2 pieces longer than the pin stub). The ECO stage that
+should take the last electrical misses has not yet finished on run final,
+and `make signoff` has not run end to end from a clean checkout; there is
+no release.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, 29e860f |
-| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, 29e860f |
-| line coverage / branch coverage | 90% / 90% | 99.7% / 94.2% | signoff coverage, 29e860f; in CI |
-| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20; the survivors are argued below | signoff mutants, 29e860f |
-| ctl_clk insertion delay at ss | 3.8 ns | 3.464 ns (tt 2.084, ff 1.517) | our clock report, run closing |
-| ctl_clk skew at ss | 0.7 ns | 0.453 ns (tt 0.261, ff 0.194) | our clock report, run closing |
-| clock slew at ss | 0.40 ns | ctl_clk 0.368 ns; ring_clk 0.521 ns at one group stage, 5 pins over (0.405 ns at tt) | our clock report, run closing |
-| register clock pins at tt | 150 ps | pass | signoff clocks, run closing |
-| clock routing report | zero exceptions | 626 of 950 nets have met1 or met2 pieces longer than the 2.86 um pin stub (10.4 mm of 127.7 mm, longest 46.6 um) | our clock routing report, run closing |
-| setup at ss_100C_1v60 | 0 ns | -0.477 ns, 5 endpoints (intake line to the sequencer's command address); rsp_data outputs -0.262 ns, 25 endpoints | signoff slack, run closing |
-| hold, all corners | 0 ns | pass (+0.012 ns worst) | signoff slack, run closing |
-| data slew, capacitance | 0.75 ns, Liberty's | 2,015 pins over 0.75 ns at ss (worst 1.186 ns, at antenna diodes); 11 SRAM dout1 pins over 27.6 fF | signoff electrical, run closing |
-| utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 47.4% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run closing |
-| placed cells (taps not counted) | about 67,000 (corrected from 55,000 at freeze and 37,000 in the first plan) | 66,810 after the tree, repairs and antenna diodes | signoff, run closing |
-| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run closing |
-| DRC, LVS | clean | pass, pass | signoff drc, lvs, run closing |
-| static IR drop | 3% per rail | 0.56% in run base; not judged on run closing, since 1,280 supply pins of clock delay cells are on no net | signoff ir, run base |
-| gate-level simulation, equivalence, structure, power | pass | pass; 147.5 mW on the workload | signoff, run closing |
+| round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, 941a50c |
+| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, 941a50c |
+| line coverage / branch coverage | 90% / 90% | 99.68% / 94.28% | signoff coverage, 941a50c |
+| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20; the survivors are argued below | signoff mutants, 941a50c |
+| ctl_clk insertion delay at ss | 3.8 ns | 3.529 ns (tt 2.127, ff 1.544) | our clock report, run final |
+| ctl_clk skew at ss | 0.7 ns | 0.410 ns (tt 0.231, ff 0.167) | our clock report, run final |
+| ring_clk insertion, skew at ss | 3.8 ns, 0.7 ns | 3.043 ns, 0.531 ns | our clock report, run final |
+| clock slew at ss | 0.40 ns | ctl_clk 0.369 ns, ring_clk 0.380 ns | our clock report, run final |
+| register clock pins at tt | 150 ps | pass | signoff clocks, run final |
+| clock routing report | zero exceptions | 493 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (7.3 mm of 127.9 mm, longest 40.6 um); missed in three attempts, in `signoff/pending` | our clock routing report, run final |
+| setup at ss_100C_1v60 | 0 ns | +0.479 ns (func), +3.963 ns (shift) | signoff slack, run final |
+| hold, all corners | 0 ns | +0.005 ns at ff (+0.073 tt, +0.204 ss) | signoff slack, run final |
+| data slew, capacitance | 0.75 ns, Liberty's | 23 pins over 0.75 ns at ss (worst 0.836 ns); 1 SRAM dout1 pin at 28.97 fF against 27.56 fF | signoff electrical, run final |
+| utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 48.2% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run final |
+| placed cells (taps not counted) | about 67,000 (corrected from 55,000 at freeze and 37,000 in the first plan) | 66,957, of them 4,404 antenna diodes | signoff, run final |
+| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run final |
+| DRC, LVS | clean | pass, pass | signoff drc, lvs, run final |
+| static IR drop | 3% per rail | 0.72% (12.95 mV) | signoff ir, run final |
+| gate-level simulation, equivalence, structure, power | pass | pass; 148.7 mW on the workload | signoff, run final |
+
+Run final's commits: 941a50c for synthesis to placement, 69b0d7b for the
+clock tree to the GDS (its scripts for the earlier stages are unchanged).
 
 Our own checks, outside the sign-off command, all run by `make signoff`:
 
 | check | result | run |
 |---|---|---|
-| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run closing (2,790 cycles through one ring load); the fault case fails as it must | run closing |
-| `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run closing (2,812 shift cycles); the fault case fails as it must | run closing |
-| `make clock-report` | ctl_clk passes at every corner; ring_clk fails on slew at ss and tt | run closing |
-| `make clock-route-report` | fail, see above; the fault case fails as it must | run closing |
-| `make outline-check`, `make sdc-check`, `make pin-order-check` | pass on run base; not run on run closing | run base |
+| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run closing (2,790 cycles through one ring load); the fault case fails as it must; not run on run final | run closing |
+| `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run closing (2,812 shift cycles); the fault case fails as it must; not run on run final | run closing |
+| `make clock-report` | pass in both modes at every corner, both clocks | run final |
+| `make clock-route-report` | fail, see above; the fault case fails as it must | run final |
+| `make outline-check`, `make sdc-check`, `make pin-order-check` | pass on run base; not run on runs closing and final | run base |
 | `make floorplan-check` | pass, in CI | CI |
-| `make views-check` | run closing: the LEF pin order and edges, timing from the views (within 5 ps of sign-off) and the GDS cells pass; the Liberty model at the top passes at 20 fF and fails at 80 fF on two DFI outputs (up to 64 ps against 20 ps). On run base all four pass and each fault case fails as it must | run closing, run base |
+| `make views-check` | run closing: the LEF pin order and edges, timing from the views (within 5 ps of sign-off) and the GDS cells pass; the Liberty model at the top passes at 20 fF and fails at 80 fF on two DFI outputs (up to 64 ps against 20 ps). On run base all four pass and each fault case fails as it must. Not run on run final | run closing, run base |
 
 ## Known weaknesses
 
@@ -80,33 +84,27 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
   reasoning and on hand-made copies of each mutant that pass every bench
   run, not on a proof. The bench run `reset_table` checks that the table
   itself returns to its defaults after a ctl reset.
-- ring_clk's group stage for the ring's reset synchroniser, at the west
-  pin, is driven over about 2.4 mm from the ring's middle stage, which the
-  placer put at 1,770 um with the ring's other registers (specification,
-  Clock tree). Its input slew is 0.521 ns at ss.
+- The antenna rounds after detailed routing add diodes to the same long
+  nets round after round (22 on one scan net in run final), which breaks
+  the slew limit there. The global route stage repairs slew to half the
+  limit before its antenna repair, but the whole global route after that
+  repair changes the routes, so the detailed-route stage still found 332
+  antenna violations.
+- Output buffers can end up far from their pins (778 um for
+  `dfi_wrdata_p3[22]` in run closing, 0.809 ns of slew at
+  `dfi_wrdata_p3[29]` in run final). Such pins fail the slew limit and make
+  the Liberty model's load slope differ from the block's own timing.
 - The detailed router has no layer range per net, so it joins pins of one
-  clock net inside a gcell on met1 or met2, and 626 nets keep pieces longer
-  than the pin stub. Trimming the global router's guides below met3 to the
-  stub cut this to 712 of 1,016 nets on a clock-only route of run base's
-  tree, not to zero.
-- The ECO stage's detailed router stops on nets that it reads as
-  non-orthogonal (DRT-1010) after the repair. The wires in the routed
-  database are orthogonal when decoded; the router reads two paths on one
-  layer that meet at a corner as one segment. The stage routes the named
-  nets again and retries, which went from 89 nets to 1 over eight rounds
-  and then rose again to 57, so the ECO on run closing was stopped.
-- A global route of run closing's tree with the reordered repair (3686aff)
-  passed with no overflow, setup +0.02 ns and hold +0.05 ns on the global
-  routes, and replaced run closing's 5_1_grt.odb; it was stopped in
-  detailed routing, so the routed results of run closing are those of
-  a8af7e9.
-- The tree stage put its delay cells under dont_touch before connecting
-  their supplies, so their supply pins were on no net in run closing; the
-  ECO stage's finishing step connects them.
-- The output stage's 2:1 select (`head_q`) drives 136 `rsp_data` pins and
-  misses the 5.6 ns output budget by up to 0.262 ns before the ECO.
-- `make signoff` has not yet run end to end from a clean checkout; run
-  closing's stages were run one by one with the same make targets.
+  clock net inside a gcell on met1 or met2: 493 nets keep pieces longer
+  than the pin stub in run final.
+- The ECO stage has repaired and routed only a test copy so far. Earlier
+  versions failed: its detailed router refused kept wires as
+  non-orthogonal (DRT-1010) after a whole new global route of run
+  closing, and an incremental global route with the resizer at work inside
+  it stopped with GRT-0228. A whole new route of every net passed on run
+  closing but throws away the routes that the repairs were judged on.
+- `make signoff` has not yet run end to end from a clean checkout: on run
+  final it was stopped in its ECO stage.
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
   use.

@@ -84,6 +84,17 @@ routing.
      - 66,810
      - 4,441 x 1,270
 
+   * - final, fresh clone
+     - 941a50c (scripts 69b0d7b)
+     - routed, GDS, sign-off
+     - +0.479 (routed, sign-off)
+     - 0
+     - +0.005 (sign-off, ff)
+     - 0
+     - 0
+     - 66,957
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
@@ -91,3 +102,4 @@ Records:
 * *First full pass* (base, routed)
 * *Revised clock tree* (the tree attempts on the placement of base and closing)
 * *Run closing* (closing, routed)
+* *Run final* (final, routed, from a fresh clone)

@@ -182,9 +182,33 @@ stub (2.9 to 4 um). The detailed router has no layer range per net.
 ECO stage
 ---------
 
-Not part of these figures. ``make signoff`` on run final started the ECO
-stage, whose repairs on the platform's extraction saw no slew miss (the
-sign-off extraction shows 23), so its whole new route was stopped. The ECO
-stage now keeps every unchanged net's wires and guides, routes only the
-changed nets after an incremental global route, and buffers each net whose
-extracted slew misses at its loads.
+Not part of these figures, and not finished. ``make signoff`` on run final
+started the ECO stage of ed96c2b, whose repairs on the platform's
+extraction saw no slew miss (the sign-off extraction shows 23) and whose
+whole new route would have thrown away the routes they were judged on; it
+was stopped.
+
+The ECO stage now (this commit) reads sign-off's parasitics, buffers each
+net whose extracted slew misses at its loads and each output pin over
+100 um from its driver at the pin, routes only the changed nets after an
+incremental global route started once the repairs are done, and stops if
+detailed routing leaves a violation. A test copy on run final's database
+with sign-off's parasitics (variant ecotest2, outside make):
+
+::
+
+  Input: 23 slew and 1 capacitance violations, setup -0.274 ns, hold 0.005 ns   (flow constraints, scan free)
+  2 nets over the slew limit on their extracted wires get a buffer at their loads.
+  104 output pins over 100 um from their drivers get a buffer at the pin.
+  112 cells added, 225 nets to route again.
+  Before routing: 0 slew and 0 capacitance violations, setup 0.060 ns, hold 0.022 ns.
+  (detailed routing: three restarts on reset pins without an access point, then)
+  Number of violations = 5808: met3 spacing 4,483, shorts 486 met1, 315 met2, 380 met3, 55 met4
+
+The incremental global route passed (GRT-0228 is gone), but the detailed
+router could not clear the kept wires: most violations are met3 spacing
+around the clock nets' double-width wires, held to the rule's spacing
+again, and the shorts run along one net at a 48.3 um pitch. The stage now
+stops on such a result (FLW-0998, seen to fail on this report). The next
+step is to take the clock rule off the kept clock nets before the ECO's
+detailed routing and to find the shorted net's cause.

@@ -179,6 +179,100 @@ set slew_margin 15
 repair_design -slew_margin $slew_margin -cap_margin [expr {int($cap_margin * 100)}]
 eco_report "After repair_design"
 
+# SLEW ON THE EXTRACTED WIRES
+# repair_design judges a net on its own placement estimate, so a net whose
+# extracted slew misses can look clean to it: on run final, 22 antenna
+# diodes on one long scan net (0.836 ns at ss) and an output pin 0.8 ns
+# behind a buffer far from it. Each net with a pin over the limit gets a
+# buffer at the middle of its loads (at the pin for a port), which drives
+# every load, so that the long wire is the buffer's input alone.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    } else {
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        dict set nets [[$bterm getNet] getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+set slew_count 0
+foreach name [eco_slew_violators] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set ys [list [expr {([$box yMin] + [$box yMax]) / 2}]]
+    break
+  }
+  if {![llength $xs]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} continue
+  set unit [$block getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $unit}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $unit}]
+  insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net $name -location [list $x $y] \
+    -buffer_name eco_slew_[incr slew_count] -net_name eco_slew_net_$slew_count
+}
+utl::info FLW 996 "$slew_count nets over the slew limit on their extracted wires get a buffer at their loads."
+
+# OUTPUT PINS FAR FROM THEIR DRIVERS
+# The placer and the repairs moved some output buffers far into the core
+# (778 um from dfi_wrdata_p3[22] in run closing). The wire's resistance
+# between driver and pin then adds a delay that grows with the chip's load,
+# which the block's Liberty model leaves out, and its slew can miss. An
+# output whose only load is its pin and whose driver sits over 100 um away
+# gets a buffer at the pin.
+set port_count 0
+set unit [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {[llength $drivers] != 1 || $loads || [llength [$net getBTerms]] != 1} continue
+  set pin [$bterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set driver [[lindex $drivers 0] getBBox]
+  set distance [expr {(abs(([$driver xMin] + [$driver xMax]) / 2 - $px) + abs(([$driver yMin] + [$driver yMax]) / 2 - $py)) / double($unit)}]
+  if {$distance <= 100.0} continue
+  insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net [$net getName] \
+    -location [list [expr {$px / double($unit)}] [expr {$py / double($unit)}]] \
+    -buffer_name eco_port_[incr port_count] -net_name eco_port_net_$port_count
+}
+utl::info FLW 997 "$port_count output pins over 100 um from their drivers get a buffer at the pin."
+eco_report "After slew buffers"
+
 set slew_target [expr {0.75 * (100 - $slew_margin) / 100.0}]
 set detoured 0
 foreach net [$block getNets] {
@@ -239,6 +333,11 @@ if {[sta::worst_slack_cmd max] < 0} {
 
 # LEGALISATION
 eco_step legalise
+# The global router starts from the routed database's guides once the
+# repairs are done: with the resizer at work inside such a session, the
+# router stopped on a negative edge usage (GRT-0228).
+source [file join [file dirname [info script]] global_route_setup.tcl]
+global_route -start_incremental
 eco_legalise
 check_placement -verbose
 
@@ -267,33 +366,88 @@ utl::info FLW 988 "$added cells added, [dict size $changed] nets to route again.
 eco_report "Before routing"
 
 # ROUTING
-# The repaired database is routed afresh as the flow routes it: global
-# route with the flow's settings and the clock rule, antenna repair and
-# the clock guides cut to the pin stubs, then detailed routing of every net
-# on its guides. An incremental global route around the repairs stopped
-# with GRT-0228 (a negative edge usage), as it did in the flow, and the
-# detailed router, given the kept wires of a routed database, refused some
-# as non-orthogonal (DRT-1010) round after round (run closing).
+# Only the changed nets are routed again. Each loses its wires, and a
+# disconnect and connect of one of its pins marks it for the incremental
+# global route, which gives it new guides; every other net keeps its wires
+# and guides. A whole new route would throw away the routes that the
+# repairs were judged on.
 eco_step global_route
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+foreach net [dict keys $changed] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
-utl::info FLW 995 "$unrouted nets lose their wires and are routed again."
-source [file join [file dirname [info script]] global_route_setup.tcl]
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-ddrc_trim_clock_guides [ddrc_trunk_nets] [ord::microns_to_dbu 2.86]
-estimate_parasitics -global_routing
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+ddrc_apply_clock_ndr
 eco_report "After global routing"
 
+# The detailed router stops with DRT-1231 on a pin that pin access left
+# without an access point while its net keeps old wires (four pins in the
+# first full pass, two in run final's ECO), and refused kept wires of a few
+# nets as non-orthogonal (DRT-1010) in earlier ECOs. Such nets lose their
+# wires, keep their guides, and the router starts again. The messages name
+# the pins and nets only in the log.
+# A route that ends with violations stops the stage.
+proc eco_route_violations {} {
+  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$count} {
+    utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
+  }
+}
+
 proc eco_detailed_route {arguments} {
-  detailed_route {*}$arguments
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      eco_route_violations
+      return
+    }
+    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
+      error $message
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set stranded {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      # The database keeps the escapes of the names' brackets.
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname [string map {\\ ""} $pin]]]
+      }
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend stranded [$iterm getNet]
+      }
+    }
+    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend stranded $net
+      }
+    }
+    set stranded [lsort -unique $stranded]
+    if {![llength $stranded]} {
+      error $message
+    }
+    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
+    foreach net $stranded {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
 }
 
 eco_step detailed_route

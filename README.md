@@ -97,12 +97,16 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
 - The detailed router has no layer range per net, so it joins pins of one
   clock net inside a gcell on met1 or met2: 493 nets keep pieces longer
   than the pin stub in run final.
-- The ECO stage has repaired and routed only a test copy so far. Earlier
-  versions failed: its detailed router refused kept wires as
-  non-orthogonal (DRT-1010) after a whole new global route of run
-  closing, and an incremental global route with the resizer at work inside
-  it stopped with GRT-0228. A whole new route of every net passed on run
-  closing but throws away the routes that the repairs were judged on.
+- The ECO stage does not yet finish clean. Its repairs work on sign-off's
+  parasitics (23 slew and 1 load miss to none on a test copy of run
+  final), and its incremental global route passes, but the detailed router
+  left 5,808 violations on the kept wires (met3 spacing around the clock
+  rule's wires, and shorts along one net), and the stage now stops there.
+  Earlier versions failed otherwise: the router refused kept wires as
+  non-orthogonal (DRT-1010) after a whole new global route of run closing,
+  an incremental global route with the resizer at work inside it stopped
+  with GRT-0228, and a whole new route of every net throws away the routes
+  that the repairs were judged on (runs/final.rst).
 - `make signoff` has not yet run end to end from a clean checkout: on run
   final it was stopped in its ECO stage.
 - The bench case bad_table depends on mixed random traffic filling whole

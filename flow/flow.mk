@@ -257,9 +257,9 @@ clock-report: finish
 clock-report-fault: finish
 	@if ($(call clock_report,$(PROJECT)/tests/cases/clock_report_fault.tcl,func,ss_100C_1v60,$(CHECK_DIR)/clock_report_fault)) \
 	  > $(CHECK_DIR)/clock_report_fault.txt 2>&1; then \
-	  echo "clock-report-fault: the report passed a weak region buffer"; exit 1; fi; \
-	grep -q "ns  ctl_clk_band_0_0/X" $(CHECK_DIR)/clock_report_fault.txt && \
-	echo "clock-report-fault: the report failed on the weak region buffer, as it must"
+	  echo "clock-report-fault: the report passed a weak column stage"; exit 1; fi; \
+	grep -q "^FAIL  func ss_100C_1v60 ctl_clk:" $(CHECK_DIR)/clock_report_fault.txt && \
+	echo "clock-report-fault: the report failed on the weak column stage, as it must"
 
 # $(1) fault script or empty, $(2) log
 define clock_route_report
@@ -276,7 +276,7 @@ clock-route-report: finish
 clock-route-report-fault: finish
 	@if ($(call clock_route_report,$(PROJECT)/tests/cases/clock_route_fault.tcl,$(CHECK_DIR)/clock_route_fault.log)) \
 	  > /dev/null; then echo "clock-route-report-fault: the report passed a met2 trunk"; exit 1; fi; \
-	grep -q "ctl_clk_root .*segment on met2" $(CHECK_DIR)/clock_route_fault.log && \
+	grep -q "ctl_clk_root_0 .*segment on met2" $(CHECK_DIR)/clock_route_fault.log && \
 	echo "clock-route-report-fault: the report failed on the met2 trunk, as it must"
 
 # $(1) fault script or empty, $(2) log

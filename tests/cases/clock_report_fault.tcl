@@ -1,4 +1,8 @@
-# The buffer of the band quarter 0_0 becomes a clkbuf_1, far too weak for
-# the tree below it, so its output slew and the insertion delay there rise.
-set tap [[ord::get_db_block] findInst ctl_clk_band_0_0]
-$tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+# The first column-stage inverter of the ctl_clk trunk becomes a clkinv_1,
+# far too weak for the group buffers that it drives, so the slew at their
+# inputs and the insertion delay below them rise.
+set stage [[ord::get_db_block] findInst ctl_clk_column_0_0]
+if {$stage eq "NULL"} {
+  error "clock report fault: no ctl_clk_column_0_0 in the database"
+}
+$stage swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_1]

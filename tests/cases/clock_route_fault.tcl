@@ -1,7 +1,11 @@
-# The trunk's root net gets an extra met2 segment of 10 um that starts on
-# one of its pins, so it touches the pin but is longer than a stub.
+# A net of the trunk's root stage gets an extra met2 segment of 10 um that
+# starts on one of its pins, so it touches the pin but is longer than a
+# stub.
 set block [ord::get_db_block]
-set net [$block findNet ctl_clk_root]
+set net [$block findNet ctl_clk_root_0]
+if {$net eq "NULL"} {
+  error "clock route fault: no ctl_clk_root_0 in the database"
+}
 set box [[lindex [$net getITerms] 0] getBBox]
 set x [expr {([$box xMin] + [$box xMax]) / 2}]
 set y [expr {([$box yMin] + [$box yMax]) / 2}]

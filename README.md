@@ -60,13 +60,13 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
 
 | check | result | run |
 |---|---|---|
-| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run closing (2,790 cycles through one ring load); the fault case fails as it must; not run on run final | run closing |
-| `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run closing (2,812 shift cycles); the fault case fails as it must; not run on run final | run closing |
+| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run final (2,790 cycles through one ring load); the fault case fails as it must (run closing) | run final |
+| `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run final (2,812 shift cycles, chains of 1,373, 1,374 and 841 flops); the fault case fails as it must (run closing) | run final |
 | `make clock-report` | pass in both modes at every corner, both clocks | run final |
 | `make clock-route-report` | fail, see above; the fault case fails as it must | run final |
 | `make outline-check`, `make sdc-check`, `make pin-order-check` | pass on run base; not run on runs closing and final | run base |
 | `make floorplan-check` | pass, in CI | CI |
-| `make views-check` | run closing: the LEF pin order and edges, timing from the views (within 5 ps of sign-off) and the GDS cells pass; the Liberty model at the top passes at 20 fF and fails at 80 fF on two DFI outputs (up to 64 ps against 20 ps). On run base all four pass and each fault case fails as it must. Not run on run final | run closing, run base |
+| `make views-check` | run final: the LEF pin order and edges, timing from the views and the GDS cells pass; the Liberty model at the top matches at the specified 20 fF and fails at 80 fF on 20 outputs (up to 75 ps against 20 ps; cause in `signoff/pending`). On run base all four pass, and each fault case fails as it must | run final, run base |
 
 ## Known weaknesses
 

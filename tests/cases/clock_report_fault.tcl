@@ -5,4 +5,6 @@ set stage [[ord::get_db_block] findInst ctl_clk_column_0_0]
 if {$stage eq "NULL"} {
   error "clock report fault: no ctl_clk_column_0_0 in the database"
 }
+# The tree keeps its cells under dont_touch, which a swap refuses.
+$stage setDoNotTouch 0
 $stage swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_1]

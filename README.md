@@ -62,9 +62,10 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
 |---|---|---|
 | `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run final (2,790 cycles through one ring load); the fault case fails as it must (run closing) | run final |
 | `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run final (2,812 shift cycles, chains of 1,373, 1,374 and 841 flops); the fault case fails as it must (run closing) | run final |
-| `make clock-report` | pass in both modes at every corner, both clocks | run final |
+| `make clock-report` | pass in both modes at every corner, both clocks; the fault case (a weak column stage) fails as it must | run final |
 | `make clock-route-report` | fail, see above; the fault case fails as it must | run final |
-| `make outline-check`, `make sdc-check`, `make pin-order-check` | pass on run base; not run on runs closing and final | run base |
+| `make outline-check` | fail on run final: 48.2% placed utilisation against 45 +- 2% (repair buffers and antenna diodes; row in `signoff/pending`); the fault case fails as it must | run final |
+| `make sdc-check`, `make pin-order-check` | pass; each fault case fails as it must | run final |
 | `make floorplan-check` | pass, in CI | CI |
 | `make views-check` | run final: the LEF pin order and edges, timing from the views and the GDS cells pass; the Liberty model at the top matches at the specified 20 fF and fails at 80 fF on 20 outputs (up to 75 ps against 20 ps; cause in `signoff/pending`). On run base all four pass, and each fault case fails as it must | run final, run base |
 

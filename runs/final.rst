@@ -188,7 +188,8 @@ extraction saw no slew miss (the sign-off extraction shows 23) and whose
 whole new route would have thrown away the routes they were judged on; it
 was stopped.
 
-The ECO stage now (this commit) reads sign-off's parasitics, buffers each
+The ECO stage now (7fee546) reads sign-off's parasitics where a sign-off
+run of the same database has written them, buffers each
 net whose extracted slew misses at its loads and each output pin over
 100 um from its driver at the pin, routes only the changed nets after an
 incremental global route started once the repairs are done, and stops if
@@ -209,6 +210,7 @@ The incremental global route passed (GRT-0228 is gone), but the detailed
 router could not clear the kept wires: most violations are met3 spacing
 around the clock nets' double-width wires, held to the rule's spacing
 again, and the shorts run along one net at a 48.3 um pitch. The stage now
-stops on such a result (FLW-0998, seen to fail on this report). The next
-step is to take the clock rule off the kept clock nets before the ECO's
-detailed routing and to find the shorted net's cause.
+stops on such a result (FLW-0998, seen to fail on this report). A second test copy with the clock rule taken off the kept clock nets
+before the ECO's detailed routing (the stage as committed after this
+record) left 1,494 violations, and the stage stopped there (FLW-0998). The
+ECO stage has not yet produced a clean routed database.

@@ -383,7 +383,14 @@ foreach net [dict keys $changed] {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-ddrc_apply_clock_ndr
+
+# The clock nets keep their double-width wires, but not the rule: with the
+# rule on, the detailed router held the kept wires to its spacing again and
+# left 4,483 met3 spacing violations on a test copy of run final. Sign-off
+# holds these nets to the LEF's spacing.
+foreach net [ddrc_trunk_nets] {
+  $net setNonDefaultRule NULL
+}
 eco_report "After global routing"
 
 # The detailed router stops with DRT-1231 on a pin that pin access left
@@ -461,16 +468,10 @@ write_db $::env(RESULTS_DIR)/eco_routed.odb
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so repair and
 # route again a few times, as the flow does after its own routing. The
-# repair's incremental global route stopped with GRT-0183 while the trunk
-# nets carried their rule, so the rule is off for the repair and on again
-# for detailed routing.
+# clock rule stays off (see above).
 eco_step antennas
 for {set round 0} {$round < 3} {incr round} {
-  foreach net [ddrc_trunk_nets] {
-    $net setNonDefaultRule NULL
-  }
   set repaired [repair_antennas -iterations 1]
-  ddrc_apply_clock_ndr
   if {!$repaired} break
   eco_detailed_route $route_args
 }

@@ -73,22 +73,33 @@ global route, which then had no overflow.
 Sign-off
 --------
 
+The first sign-off run (pending file of run closing):
+
 ::
 
   SIGNOFF FAIL ddrc (not signed off): 25 passed; failed: grid, ir, slack, record; open: electrical
 
-Grid, IR and slack fail only because their pending rows of run closing
+Grid, IR and slack failed only because their pending rows of run closing
 had nothing left to cover ("nothing fails under the pending row: remove
 the row"); those rows are removed. The record failed because
-runs/signoff.csv held run closing's figures. Electrical is open:
+runs/signoff.csv held run closing's figures. The whole run again with the
+pending file brought up to date and ``--record`` (317c2e3, 8 jobs, 35
+minutes) wrote runs/signoff.csv:
+
+::
+
+  SIGNOFF OPEN ddrc (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Electrical is open:
 
 ::
 
   fail slew/func/ss_100C_1v60: 23 pins over; worst ANTENNA_1313/DIODE 0.8359 ns (at most 0.75)
   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_return_buffer/g_slice[1].u_sram/u_macro/dout1[6] 28.97 fF (at most 27.56)
 
-22 of the 23 pins are on one scan net into ``u_ring/cfg[144]`` that the
-antenna rounds gave 22 diodes; the 23rd is the output pin
+22 of the 23 pins are on one scan net into ``u_ring/cfg[144]``
+(net19661), to which the five antenna rounds of the global route stage
+gave 22 diodes after that stage's slew repair; the 23rd is the output pin
 ``dfi_wrdata_p3[29]`` (0.809 ns), whose buffer sits far from the pin.
 
 .. list-table:: Against run closing

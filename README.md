@@ -19,7 +19,10 @@ routing on met1 to met4.
 
 The design is **not signed off**. Run final (runs/final.rst) took the RTL
 of 941a50c from a fresh clone to a routed GDS with no router, antenna, DRC
-or LVS violation. The sign-off command on its routed database passes
+or LVS violation. The whole sign-off run on it (`signoff run
+signoff/ddrc.toml -D variant=final --record`, recorded in runs/signoff.csv)
+gives **SIGNOFF OPEN**: 28 checks pass and electrical is open on its row of
+`signoff/pending`. The sign-off command on its routed database passes
 setup and hold in both modes at every corner, the clocks, grid, IR drop,
 power, gate-level simulation and equivalence; it leaves **electrical**
 open: 23 pins over the 0.75 ns data slew limit at ss (22 antenna diodes on
@@ -85,12 +88,11 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
   reasoning and on hand-made copies of each mutant that pass every bench
   run, not on a proof. The bench run `reset_table` checks that the table
   itself returns to its defaults after a ctl reset.
-- The antenna rounds after detailed routing add diodes to the same long
-  nets round after round (22 on one scan net in run final), which breaks
-  the slew limit there. The global route stage repairs slew to half the
-  limit before its antenna repair, but the whole global route after that
-  repair changes the routes, so the detailed-route stage still found 332
-  antenna violations.
+- Antenna repair adds diodes to the same long net round after round (22
+  on one scan net in the global route stage of run final), after the slew
+  repair, which breaks the slew limit there. The whole global route after
+  that repair also changes the routes, so the detailed-route stage found
+  332 antenna violations more.
 - Output buffers can end up far from their pins (778 um for
   `dfi_wrdata_p3[22]` in run closing, 0.809 ns of slew at
   `dfi_wrdata_p3[29]` in run final). Such pins fail the slew limit and make

@@ -44,8 +44,9 @@ utl::info FLW 965 "Buffered $dout_count SRAM dout1 pins."
 # the Liberty model of the block missed by up to 75 ps at 80 fF, since the
 # wire's delay grows with the chip's load). An output whose only load is
 # its pin and whose driver sits over 100 um away gets a buffer at the pin.
-# The buffer is kept under dont_touch, so that the timing repair, which
-# removes buffers on critical paths, leaves it in place.
+# The buffer is not kept under dont_touch: the repair at global route then
+# stopped on its input net (RSZ-3006), which it could not buffer before a
+# dont_touch load.
 set port_count 0
 set unit [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
@@ -74,12 +75,6 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 966 "$port_count output pins over 100 um from their drivers get a buffer at the pin."
 detailed_placement
-# insert_buffer appends a number to the name that it is given.
-foreach inst [$block getInsts] {
-  if {[string match ddrc_port_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 estimate_parasitics -placement
 
 # ENABLE NETS

@@ -76,10 +76,30 @@ if {$::env(ECO_SPEF_DIR) ne ""} {
   utl::info FLW 982 "Parasitics from the platform's extraction rules."
 }
 
+# Setup is judged and repaired in the functional mode, with scan_en and
+# scan_mode held low as sign-off's functional mode holds them: with them
+# free, the scan_en paths to the clock gates' SCE pins missed by 0.274 ns
+# on run final, which passed sign-off's setup in both modes. Hold is
+# judged with them free, so that the shift paths keep their repair.
+proc eco_functional {on} {
+  set ports [get_ports {scan_en scan_mode}]
+  if {$on} {
+    set_case_analysis 0 $ports
+  } else {
+    unset_case_analysis $ports
+  }
+}
+proc eco_setup_slack {} {
+  eco_functional 1
+  set slack [sta::worst_slack_cmd max]
+  eco_functional 0
+  return $slack
+}
+
 proc eco_report {label} {
-  utl::info FLW 983 [format "%s: %d slew and %d capacitance violations, setup %.3f ns, hold %.3f ns." $label \
+  utl::info FLW 983 [format "%s: %d slew and %d capacitance violations, functional setup %.3f ns, hold %.3f ns." $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    [expr {[eco_setup_slack] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
   foreach corner $::corners {
     report_checks -path_delay min -scenes $corner -format end -group_path_count 3
   }
@@ -88,7 +108,7 @@ eco_report "Input"
 
 # A database with nothing to repair passes through unchanged, fill and all.
 if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
-    [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    [eco_setup_slack] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   utl::info FLW 994 "Nothing to repair: the routed database is kept as it is."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   eco_step done
@@ -326,8 +346,10 @@ eco_report "After hold repair"
 
 # SETUP
 eco_step setup
-if {[sta::worst_slack_cmd max] < 0} {
+if {[eco_setup_slack] < 0} {
+  eco_functional 1
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
+  eco_functional 0
   eco_report "After setup repair"
 }
 
@@ -366,11 +388,16 @@ utl::info FLW 988 "$added cells added, [dict size $changed] nets to route again.
 eco_report "Before routing"
 
 # ROUTING
-# Only the changed nets are routed again. Each loses its wires, and a
-# disconnect and connect of one of its pins marks it for the incremental
-# global route, which gives it new guides; every other net keeps its wires
-# and guides. A whole new route would throw away the routes that the
-# repairs were judged on.
+# The changed nets get new guides from the incremental global route: each
+# loses its wires, and a disconnect and connect of one of its pins marks it
+# for that route. Every other net keeps its guides.
+#
+# The detailed route is then whole, from the guides, as in the flow's own
+# routing stage. Routing only the changed nets around the kept wires did
+# not converge on a test copy of run final: 5,808 violations after 64
+# rounds with the clock rule on the kept clock nets (4,483 of them met3
+# spacing), and 1,494 shorts with the rule off, along the new output pin
+# buffers at the south edge and two long scan nets routed again.
 eco_step global_route
 foreach net [dict keys $changed] {
   if {[$net getWire] ne "NULL"} {
@@ -383,15 +410,15 @@ foreach net [dict keys $changed] {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# The clock nets keep their double-width wires, but not the rule: with the
-# rule on, the detailed router held the kept wires to its spacing again and
-# left 4,483 met3 spacing violations on a test copy of run final. Sign-off
-# holds these nets to the LEF's spacing.
-foreach net [ddrc_trunk_nets] {
-  $net setNonDefaultRule NULL
-}
 eco_report "After global routing"
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
+}
+utl::info FLW 979 "$unrouted nets lose their wires for the whole detailed route."
 
 # The detailed router stops with DRT-1231 on a pin that pin access left
 # without an access point while its net keeps old wires (four pins in the
@@ -467,8 +494,7 @@ write_db $::env(RESULTS_DIR)/eco_routed.odb
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so repair and
-# route again a few times, as the flow does after its own routing. The
-# clock rule stays off (see above).
+# route again a few times, as the flow does after its own routing.
 eco_step antennas
 for {set round 0} {$round < 3} {incr round} {
   set repaired [repair_antennas -iterations 1]

@@ -55,6 +55,8 @@ source $::env(DDRC_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+set slew_limit 0.75
+set slew_judged $slew_limit
 # Sign-off's extraction of this very database, one file per corner, when
 # its report lists the input's hash. Otherwise the platform's rules give
 # one extraction for all corners.
@@ -74,6 +76,19 @@ if {$::env(ECO_SPEF_DIR) ne ""} {
     read_spef -corner $corner $::env(REPORTS_DIR)/eco_input.spef
   }
   utl::info FLW 982 "Parasitics from the platform's extraction rules."
+
+  # The platform's rules are nominal, while sign-off extracts at max RC at
+  # ss. On run final's database the antenna diodes that sign-off put at
+  # 0.836 ns read 0.731 ns with them, so data slew misses are judged 20%
+  # inside the limit.
+  set slew_judged 0.60
+}
+
+proc eco_slew_misses {} {
+  set_max_transition $::slew_judged [current_design]
+  set count [sta::max_slew_violation_count]
+  set_max_transition $::slew_limit [current_design]
+  return $count
 }
 
 # Setup is judged and repaired in the functional mode, with scan_en and
@@ -97,8 +112,8 @@ proc eco_setup_slack {} {
 }
 
 proc eco_report {label} {
-  utl::info FLW 983 [format "%s: %d slew and %d capacitance violations, functional setup %.3f ns, hold %.3f ns." $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  utl::info FLW 983 [format "%s: %d slew misses over %.2f ns and %d capacitance violations, functional setup %.3f ns, hold %.3f ns." $label \
+    [eco_slew_misses] $::slew_judged [sta::max_capacitance_violation_count] \
     [expr {[eco_setup_slack] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
   foreach corner $::corners {
     report_checks -path_delay min -scenes $corner -format end -group_path_count 3
@@ -107,7 +122,7 @@ proc eco_report {label} {
 eco_report "Input"
 
 # A database with nothing to repair passes through unchanged, fill and all.
-if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+if {[eco_slew_misses] == 0 && [sta::max_capacitance_violation_count] == 0 &&
     [eco_setup_slack] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   utl::info FLW 994 "Nothing to repair: the routed database is kept as it is."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -207,9 +222,11 @@ eco_report "After repair_design"
 # buffer at the middle of its loads (at the pin for a port), which drives
 # every load, so that the long wire is the buffer's input alone.
 proc eco_slew_violators {} {
+  set_max_transition $::slew_judged [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 4
   set text [sta::redirect_string_end]
+  set_max_transition $::slew_limit [current_design]
   set nets {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue

@@ -114,7 +114,6 @@ export HOLD_SLACK_MARGIN = 0.05
 # tree stage's estimate against -0.477 ns at sign-off).
 export SETUP_SLACK_MARGIN = 0.1
 export DDRC_DOUT_BUFFER = sky130_fd_sc_hd__buf_4
-export DDRC_PORT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(DDRC_FLOW)/scripts/global_route_setup.tcl

@@ -37,43 +37,6 @@ foreach pin [get_pins */u_macro/dout1*] {
     -location [list $x $y] -buffer_name ddrc_dout_[incr dout_count] -net_name ddrc_dout_net_$dout_count
 }
 utl::info FLW 965 "Buffered $dout_count SRAM dout1 pins."
-
-# OUTPUT PINS FAR FROM THEIR DRIVERS
-# In run final 104 output pins were driven from over 100 um away (700 um
-# for dfi_wrdata_p3[29], whose pin slew was 0.81 ns at ss once routed, and
-# the Liberty model of the block missed by up to 75 ps at 80 fF, since the
-# wire's delay grows with the chip's load). An output whose only load is
-# its pin and whose driver sits over 100 um away gets a buffer at the pin.
-# The buffer is not kept under dont_touch: the repair at global route then
-# stopped on its input net (RSZ-3006), which it could not buffer before a
-# dont_touch load.
-set port_count 0
-set unit [$block getDbUnitsPerMicron]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set drivers {}
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    } else {
-      incr loads
-    }
-  }
-  if {[llength $drivers] != 1 || $loads || [llength [$net getBTerms]] != 1} continue
-  set pin [$bterm getBBox]
-  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set driver [[lindex $drivers 0] getBBox]
-  set distance [expr {(abs(([$driver xMin] + [$driver xMax]) / 2 - $px) + abs(([$driver yMin] + [$driver yMax]) / 2 - $py)) / double($unit)}]
-  if {$distance <= 100.0} continue
-  insert_buffer -buffer_cell $::env(DDRC_PORT_BUFFER) -net [$net getName] \
-    -location [list [expr {$px / double($unit)}] [expr {$py / double($unit)}]] \
-    -buffer_name ddrc_port_[incr port_count] -net_name ddrc_port_net_$port_count
-}
-utl::info FLW 966 "$port_count output pins over 100 um from their drivers get a buffer at the pin."
 detailed_placement
 estimate_parasitics -placement
 

@@ -372,11 +372,6 @@ if {[eco_setup_slack] < 0} {
 
 # LEGALISATION
 eco_step legalise
-# The global router starts from the routed database's guides once the
-# repairs are done: with the resizer at work inside such a session, the
-# router stopped on a negative edge usage (GRT-0228).
-source [file join [file dirname [info script]] global_route_setup.tcl]
-global_route -start_incremental
 eco_legalise
 check_placement -verbose
 
@@ -401,41 +396,31 @@ foreach net [$block getNets] {
     dict set changed $net 1
   }
 }
-utl::info FLW 988 "$added cells added, [dict size $changed] nets to route again."
+utl::info FLW 988 "$added cells added, [dict size $changed] nets changed."
 eco_report "Before routing"
 
 # ROUTING
-# The changed nets get new guides from the incremental global route: each
-# loses its wires, and a disconnect and connect of one of its pins marks it
-# for that route. Every other net keeps its guides.
-#
-# The detailed route is then whole, from the guides, as in the flow's own
-# routing stage. Routing only the changed nets around the kept wires did
-# not converge on a test copy of run final: 5,808 violations after 64
-# rounds with the clock rule on the kept clock nets (4,483 of them met3
-# spacing), and 1,494 shorts with the rule off, along the new output pin
-# buffers at the south edge and two long scan nets routed again.
+# Every net is routed again, globally and in detail, with the settings of
+# the flow's own routing stages. Test copies on run final's database
+# showed why. Detailed routing of the changed nets alone among the kept
+# wires did not converge: 5,808 violations after 64 rounds with the clock
+# rule on the kept clock nets (4,483 of them met3 spacing), 1,494 shorts
+# with the rule off. New guides for the changed nets alone, from an
+# incremental global route, before a whole detailed route left two new
+# hold buffer nets with no guide, and sign-off found them open.
 eco_step global_route
-foreach net [dict keys $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-eco_report "After global routing"
-
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr unrouted
 }
-utl::info FLW 979 "$unrouted nets lose their wires for the whole detailed route."
+utl::info FLW 979 "$unrouted nets lose their wires."
+source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] global_route_setup.tcl]
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+ddrc_trim_clock_guides [ddrc_trunk_nets] [ord::microns_to_dbu 2.86]
+eco_report "After global routing"
 
 # The detailed router stops with DRT-1231 on a pin that pin access left
 # without an access point while its net keeps old wires (four pins in the
@@ -519,6 +504,19 @@ for {set round 0} {$round < 3} {incr round} {
   eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# A net with two or more pins and no wire is open, and the detailed router
+# does not count it as a violation.
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  utl::error FLW 999 "[llength $open] nets have no wires: [lrange $open 0 9]"
+}
 
 # FILL AND SUPPLIES
 eco_step fill

@@ -36,13 +36,6 @@ repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-set port_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ddrc_port_* [$inst getName]]} {
-    incr port_buffers
-  }
-}
-utl::info FLW 978 "$port_buffers output pin buffers of the tree stage remain."
 
 ddrc_trim_clock_guides [ddrc_trunk_nets] [ord::microns_to_dbu 2.86]
 

@@ -418,7 +418,14 @@ foreach net [$block getNets] {
 utl::info FLW 979 "$unrouted nets lose their wires."
 source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] global_route_setup.tcl]
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# The return row's top edge, where the SRAM pins leave almost no vertical
+# tracks, kept seven gcells over capacity by one track after 30 rounds on
+# run final's ECO. More rounds are tried first. Any overflow that remains
+# is left to the detailed router, whose violations stop the stage below.
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt} message]} {
+  utl::warn FLW 978 "Global routing left congestion ($message); detailed routing must clear it."
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
 ddrc_trim_clock_guides [ddrc_trunk_nets] [ord::microns_to_dbu 2.86]
 eco_report "After global routing"
 

@@ -503,9 +503,10 @@ write_db $::env(RESULTS_DIR)/eco_routed.odb
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so repair and
-# route again a few times, as the flow does after its own routing.
+# route again up to five times. Three rounds left one violation on run
+# final's ECO (197, 16 and 1 nets), and the flow's own routing took four.
 eco_step antennas
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set repaired [repair_antennas -iterations 1]
   if {!$repaired} break
   eco_detailed_route $route_args
@@ -527,6 +528,10 @@ if {[llength $open]} {
 
 # FILL AND SUPPLIES
 eco_step fill
+# The tie cells' padding is a rule for legalisation. Fill goes into the free
+# sites beside them too, as in the flow's own fill stage, where the padding
+# is not set, and the placement check would count those as padding misses.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -58,7 +58,7 @@ SIGNOFF_STEPS := signoff-run fourstate scan-sim flow-checks fourstate-fault scan
 signoff: eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if [ $${step#views} != $$step ]; then vars="FLOW_VARIANT=$(ECO_VARIANT)"; else vars="$(FINAL_CHECKS)"; fi; \
+	  if [ "$${step#views}" != "$$step" ]; then vars="FLOW_VARIANT=$(ECO_VARIANT)"; else vars="$(FINAL_CHECKS)"; fi; \
 	  if $(MAKE) --no-print-directory $$step $$vars JOBS=$(JOBS); then \
 	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else \

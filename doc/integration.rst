@@ -8,9 +8,10 @@ the synthesized size at ``QUEUE_DEPTH`` 2: a core of 4,441 by 1,270 um in a
 die of 4,462 by 1,292 um. Its ports, handshakes and ring registers are
 given in *Greenling-DDRC interface*, and the rules behind them in
 *Greenling-DDRC specification*. The block is not signed off yet. The
-figures below are those of run final, the routed database of the RTL of
-941a50c, where it gives them, and of runs closing and base, the earlier
-full passes, elsewhere.
+figures below are those of run final_eco, the ECO stage on the routed
+database of run final (RTL of 941a50c), where it gives them, of run final
+where they come from its sign-off run, and of runs closing and base, the
+earlier full passes, elsewhere.
 
 Hand-off views
 ==============
@@ -139,7 +140,7 @@ against the block's insertion delay at each corner. The Liberty pair
 carries the same delay as its clock tree path. The figures include the
 derates of the constraints (5% OCV and the 4% late aging derate).
 
-.. list-table:: Clock tree on the routed database, run final (func; our clock report with the flow's extraction)
+.. list-table:: Clock tree on the routed database, run final_eco (func; our clock report with the flow's extraction)
    :header-rows: 1
 
    * - Corner
@@ -148,20 +149,20 @@ derates of the constraints (5% OCV and the 4% late aging derate).
      - ring_clk insertion (ns)
      - ring_clk skew (ns)
    * - ss_100C_1v60
-     - 3.529
-     - 0.410
-     - 3.043
-     - 0.531
+     - 3.533
+     - 0.418
+     - 2.997
+     - 0.504
    * - tt_025C_1v80
-     - 2.127
-     - 0.231
-     - 1.775
-     - 0.293
+     - 2.109
+     - 0.221
+     - 1.750
+     - 0.280
    * - ff_n40C_1v95
-     - 1.544
-     - 0.167
-     - 1.260
-     - 0.237
+     - 1.525
+     - 0.156
+     - 1.242
+     - 0.218
 
 The limits are 3.8 ns of insertion delay and 0.7 ns of skew
 at ss. The block's clock figures assume a buf_4 driver at each clock pin,
@@ -445,11 +446,11 @@ grid and the block together, because their drops add.
    * - Level
      - Drop
      - Source
-   * - block, 148.7 mW on the workload
-     - 0.72% (12.95 mV)
-     - sign-off IR analysis, run final
+   * - block, 148.8 mW on the workload
+     - 0.72% (12.96 mV)
+     - sign-off IR analysis, run final_eco
    * - chip grid up to the block's feed points
-     - the rest of the 3%, 2.28% (41.0 mV) against run final
+     - the rest of the 3%, 2.28% (41.0 mV) against run final_eco
      - chip
 
 The block's figure counts each SRAM at the power of its typical Liberty,
@@ -537,18 +538,19 @@ Known weaknesses
 
 These open items reach the pins or the chip's own analysis:
 
-* Both clock trees of run final meet their limits in both modes at every
-  corner (ctl_clk 3.529 ns of insertion delay, 0.410 ns of skew and
-  0.369 ns of slew at ss; ring_clk 3.043 ns, 0.531 ns and 0.380 ns).
+* Both clock trees of run final_eco meet their limits in both modes at
+  every corner (ctl_clk 3.533 ns of insertion delay, 0.418 ns of skew and
+  0.369 ns of slew at ss; ring_clk 2.997 ns, 0.504 ns and 0.388 ns).
 * A chip that times the block flat from the netlist and SPEF reads the
   kit's typical-only SRAM Liberty. The hand-off SDC applies the SRAM derates
   above, and the figures through the macros stay estimates.
 * ``rsp_ready`` ends at flops next to its pin, and the response outputs
   come straight from the output stage's flops. Setup passes at every corner
-  in run final (+0.479 ns at ss) and hold too (+0.005 ns at ff). 23 data
-  pins are over the 0.75 ns slew limit at ss in run final, one of them the
-  output ``dfi_wrdata_p3[29]`` (0.809 ns), whose buffer sits far from its
-  pin; the ECO stage is to take them.
+  in run final_eco (+0.409 ns at ss) and hold too (+0.046 ns at ff). Its
+  output pins pass the slew limit, since the ECO put a buffer at each of
+  the 104 output pins that were driven from over 100 um away. 75 pins
+  inside the block, on four long nets loaded with antenna diodes, are over
+  the 0.75 ns slew limit at ss (worst 1.164 ns).
 * The run-time overlap check is a guard only. Every slot table that the
   load judge accepts runs without a head delay, and no bench run covers the
   delay. Timing settings outside the allowed table (*Greenling-DDRC

@@ -40,18 +40,42 @@ settings.
    * - legalisation
      - 110 cells added, 222 nets changed, every unchanged cell locked
    * - global route
-     - every net, {{GRT}}
+     - every net, no overflow after up to 100 congestion rounds (3 minutes); 8,767 clock guides below met3 cut to the pins
    * - detailed route
-     - {{DRT}}
+     - 0 violations after 27 minutes (12 threads)
    * - antennas
-     - {{ANT}}
+     - four rounds (197, 16, 1 and 1 nets; 313, 25, 1 and 2 diodes), each followed by detailed routing with 0 violations; 0 antenna violations after them (22 minutes)
    * - fill, supplies, GDS
-     - {{FILL}}
+     - fill, supplies of the new cells (FLW-0993), GDS; 56 minutes for the stage
 
 Sign-off
 --------
 
-{{SIGNOFF}}
+The whole sign-off run of ``make signoff`` (``-D variant=final_eco --record``, 12
+jobs, 24 minutes) ran with the electrical row taken out of
+``signoff/pending``, because a test copy had passed that check:
+
+::
+
+  FAIL  electrical   15 of 19 items passed, 271 s
+          fail slew/func/ss_100C_1v60: 75 pins over; worst ANTENNA_4397/DIODE 1.164 ns (at most 0.75), ANTENNA_4395/DIODE 1.164 ns (at most 0.75)
+          fail slew/func/tt_025C_1v80: 22 pins over; worst ANTENNA_4397/DIODE 0.774 ns (at most 0.75), ANTENNA_4395/DIODE 0.774 ns (at most 0.75)
+  SIGNOFF FAIL ddrc (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The 75 pins lie on four nets that the ECO routed again: three long scan
+nets with 18 to 34 diodes each (net19445, net19468, net19837) and one with
+7 (net20116); 71 pins are diodes, 21 of them added by the ECO's own
+antenna rounds, and 4 are loads. In run final these nets passed. The ECO
+had judged slew on run final's routes and then replaced them, so it never
+saw these. The row went back into ``signoff/pending`` with these figures,
+and the recorded run, again whole, gave:
+
+::
+
+  SIGNOFF OPEN ddrc (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+That run (``signoff run signoff/ddrc.toml -D variant=final_eco -j 6
+--record``, pending file of 2bc027f, 28 minutes) wrote runs/signoff.csv.
 
 .. list-table:: Against run final, by class
    :header-rows: 1
@@ -62,26 +86,26 @@ Sign-off
    * - data slew over 0.75 ns at ss
      - 23 pins, worst 0.836 ns (22 antenna diodes on one scan net, and
        ``dfi_wrdata_p3[29]``)
-     - {{SLEW}}
+     - 75 pins (22 at tt), worst 1.164 ns, on four rerouted nets; ``dfi_wrdata_p3[29]`` and run final's scan net pass
    * - SRAM dout1 load over the Liberty limit
      - 1 pin, 28.97 fF against 27.56 fF
-     - {{CAP}}
+     - 0 pins, worst 9.35 fF at an SRAM dout1 pin
    * - setup at ss (func, shift)
      - +0.479 ns, +3.963 ns
-     - {{SETUP}}
+     - +0.409 ns, +3.977 ns
    * - hold, worst corner
      - +0.005 ns (ff)
-     - {{HOLD}}
+     - +0.046 ns (ff)
    * - clocks, antenna, routing, DRC, LVS, equivalence, gate-level
        simulation
      - pass
-     - {{REST}}
+     - pass
    * - power, static IR drop
      - 148.7 mW, 0.72% (12.95 mV)
-     - {{POWER}}
+     - 148.8 mW, 0.72% (13.0 mV)
    * - placed cells (taps and fill not counted)
      - 66,957, of them 4,404 antenna diodes
-     - {{CELLS}}
+     - 67,408 (110 cells added by the ECO, and its diodes)
 
 Worst paths
 -----------
@@ -91,12 +115,72 @@ corner and check:
 
 ::
 
-{{PATHS}}
+  func  ss_100C_1v60  setup +0.409 ns  u_ring/cfg[90]$_DFFE_PN0P_ -> u_return_buffer/g_slice[0].u_sram/write_address_q[8]$_DFF_P_
+  func  ss_100C_1v60  hold  +0.212 ns  u_write_buffer/input_data_q[63]$_DFF_P_ -> u_write_buffer/g_slice[1].u_sram/u_macro
+  func  ff_n40C_1v95  setup +4.437 ns  u_return_buffer/g_slice[1].u_sram/u_macro -> u_return_buffer/g_slice[1].u_sram/read_data[6]$_DFF_PN0_
+  func  ff_n40C_1v95  hold  +0.046 ns  u_ring/chain[108]$_DFF_PN1_ -> u_ring/shadow[100]$_DFF_PN1_
+  shift ss_100C_1v60  setup +3.977 ns  u_ring/payload[88]$_DFF_P_ -> u_ring/load_error$_DFFE_PN0P_
+  shift ss_100C_1v60  hold  +0.212 ns  u_write_buffer/input_data_q[63]$_DFF_P_ -> u_write_buffer/g_slice[1].u_sram/u_macro
+  shift ff_n40C_1v95  setup +9.758 ns  u_ring/payload[88]$_DFF_P_ -> u_ring/load_error$_DFFE_PN0P_
+  shift ff_n40C_1v95  hold  +0.046 ns  u_ring/chain[108]$_DFF_PN1_ -> u_ring/shadow[100]$_DFF_PN1_
 
 Clock report and clock routing report
 -------------------------------------
 
-{{CLOCKS}}
+Our clock report (``make clock-report`` inside ``make signoff``, on
+final_eco's database and the flow's extraction) passes in both modes at
+every corner; shift gives the same figures as func:
+
+::
+
+  func   ss_100C_1v60  ctl_clk  insertion 3.533 ns  skew 0.418 ns  slew 0.369 ns (ctl_clk_pin_1/A)
+  func   ss_100C_1v60  ring_clk insertion 2.997 ns  skew 0.504 ns  slew 0.388 ns (ring_clk_centre_6/A)
+  func   tt_025C_1v80  ctl_clk  insertion 2.109 ns  skew 0.221 ns  slew 0.242 ns
+  func   tt_025C_1v80  ring_clk insertion 1.750 ns  skew 0.280 ns  slew 0.277 ns
+  func   ff_n40C_1v95  ctl_clk  insertion 1.525 ns  skew 0.156 ns  slew 0.199 ns
+  func   ff_n40C_1v95  ring_clk insertion 1.242 ns  skew 0.218 ns  slew 0.229 ns
+  CLOCK REPORT PASS (each of func and shift at ss, tt and ff)
+
+The tree's cells are run final's; its wires were routed again by the
+ECO, which moved ctl_clk by under 10 ps and ring_clk by 46 ps at ss.
+
+The clock routing report still fails, a little better than on run final
+(493 nets, 7.3 mm):
+
+::
+
+  857 clock nets above the leaf buffers, 127717 um routed, 472 with exceptions
+    met1/met2: 4551 stubs (5595.2 um), 1201 other segments (6650.4 um, longest 38.22 um)
+  CLOCK ROUTE REPORT FAIL (472)
+
+``make flow-checks`` stopped there, so the outline, SDC and pin-order
+checks did not run inside ``make signoff``. They ran on their own afterwards, by
+their make targets with the same settings (839adb0): the outline check
+fails as on run final (48.2% against 45 +- 2%, its pending row), and the
+SDC and pin-order checks pass.
+
+``make signoff``
+----------------
+
+The closing count of ``make signoff`` was "6 passed, 4 failed": the
+sign-off run (electrical), the flow checks (above), and the view checks
+and their fault cases. The step that writes the views was handed run
+final instead of final_eco by an unquoted shell test (``[: !=: unary
+operator expected``), kept run final's views, and the checks then found
+no views of final_eco. With that fixed (839adb0), ``make views
+views-check views-check-fault FLOW_VARIANT=final_eco`` wrote the views
+and passed all four checks, each fault case failing as it must. The
+Liberty model check now passes at 80 fF as well (run final: up to 75 ps
+off on 20 outputs), since the ECO put buffers at the far output pins:
+
+::
+
+  tolerance 0.002 ns at the specified load, 0.02 ns at 0.080 pF
+  VIEWS MODEL CHECK PASS
+
+Four-state and scan shift simulations on the final netlist pass (2,790
+cycles; 2,812 shift cycles through all nine chains), and so does every
+fault case of the flow checks.
 
 The ECO's test copies
 ---------------------

@@ -95,6 +95,17 @@ routing.
      - 66,957
      - 4,441 x 1,270
 
+   * - final_eco, ECO on run final
+     - 9194abf (flow stages of run final)
+     - ECO, routed, GDS, sign-off
+     - +0.409 (routed, sign-off)
+     - 0
+     - +0.046 (sign-off, ff)
+     - 0
+     - 0
+     - 67,408
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
@@ -103,3 +114,5 @@ Records:
 * *Revised clock tree* (the tree attempts on the placement of base and closing)
 * *Run closing* (closing, routed)
 * *Run final* (final, routed, from a fresh clone)
+* *Run final_eco* (the ECO stage on run final, by make signoff; the stopped
+  run release and the ECO's test copies)

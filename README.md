@@ -9,68 +9,81 @@ read latency is predictable. It is one flat block, `ddrc`, with eight SRAM
 macros: four sky130_sram_2kbyte_1rw1r_32x512_8 for the return buffer and four
 sky130_sram_1kbyte_1rw1r_32x256_8 for the write buffer.
 
-![Routed layout, run final](runs/layout.png)
+![Routed layout, run final_eco](runs/layout.png)
 
-The picture shows the routed design of run final: the write row to the
+The picture shows the routed design of run final_eco: the write row to the
 north, the return row to the south, the logic in the centre band, and the
 routing on met1 to met4.
 
 ## Status
 
-The design is **not signed off**. Run final (runs/final.rst) took the RTL
-of 941a50c from a fresh clone to a routed GDS with no router, antenna, DRC
-or LVS violation. The whole sign-off run on it (`signoff run
-signoff/ddrc.toml -D variant=final --record`, recorded in runs/signoff.csv)
-gives **SIGNOFF OPEN**: 28 checks pass and electrical is open on its row of
-`signoff/pending`. The sign-off command on its routed database passes
-setup and hold in both modes at every corner, the clocks, grid, IR drop,
-power, gate-level simulation and equivalence; it leaves **electrical**
-open: 23 pins over the 0.75 ns data slew limit at ss (22 antenna diodes on
-one scan net, worst 0.836 ns, and one output pin at 0.809 ns) and one SRAM
-dout1 pin at 28.97 fF against 27.56 fF. Our clock report passes in both
-modes at every corner; our clock routing report fails (493 of 857 nets
-have met1 or met2 pieces longer than the pin stub). The ECO stage that
-should take the last electrical misses has not yet finished on run final,
-and `make signoff` has not run end to end from a clean checkout; there is
-no release.
+The design is **not signed off**, and there is no release. `make signoff`
+has run end to end in a fresh clone at 9194abf (run final_eco,
+runs/final_eco.rst). The flow stages of that commit hash equal to those of
+run final, so their results were kept and the ECO stage and every sign-off
+step ran on run final's routed database. The ECO stage repaired on
+sign-off's parasitics of run final, routed every net again with 0 router
+and 0 antenna violations, and the whole sign-off run then passed 28 checks
+and failed **electrical**: 75 pins over the 0.75 ns data slew limit at ss,
+on four nets that the ECO had routed again (71 antenna diodes, worst
+1.164 ns). With that row back in `signoff/pending`, the recorded run
+(`signoff run signoff/ddrc.toml -D variant=final_eco --record`, in
+runs/signoff.csv) gives **SIGNOFF OPEN**: 28 checks pass and electrical is open on its row. Run final, before the ECO, keeps the
+best electrical figure (23 pins, worst 0.836 ns, and one SRAM dout1 pin
+at 28.97 fF). Setup, hold, clocks, routing, antennas, DRC, LVS, IR drop,
+power, equivalence and gate-level simulation pass on run final_eco. Our
+clock report passes; our clock routing report fails (472 of 857 nets keep
+met1 or met2 pieces longer than the pin stub) and so does our outline
+check (48.2% placed utilisation against 45 +- 2%), both in
+`signoff/pending`. The hand-off views of run final_eco pass all their
+checks.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, 941a50c |
-| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, 941a50c |
-| line coverage / branch coverage | 90% / 90% | 99.68% / 94.28% | signoff coverage, 941a50c |
-| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20; the survivors are argued below | signoff mutants, 941a50c |
-| ctl_clk insertion delay at ss | 3.8 ns | 3.529 ns (tt 2.127, ff 1.544) | our clock report, run final |
-| ctl_clk skew at ss | 0.7 ns | 0.410 ns (tt 0.231, ff 0.167) | our clock report, run final |
-| ring_clk insertion, skew at ss | 3.8 ns, 0.7 ns | 3.043 ns, 0.531 ns | our clock report, run final |
-| clock slew at ss | 0.40 ns | ctl_clk 0.369 ns, ring_clk 0.380 ns | our clock report, run final |
-| register clock pins at tt | 150 ps | pass | signoff clocks, run final |
-| clock routing report | zero exceptions | 493 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (7.3 mm of 127.9 mm, longest 40.6 um); missed in three attempts, in `signoff/pending` | our clock routing report, run final |
-| setup at ss_100C_1v60 | 0 ns | +0.479 ns (func), +3.963 ns (shift) | signoff slack, run final |
-| hold, all corners | 0 ns | +0.005 ns at ff (+0.073 tt, +0.204 ss) | signoff slack, run final |
-| data slew, capacitance | 0.75 ns, Liberty's | 23 pins over 0.75 ns at ss (worst 0.836 ns); 1 SRAM dout1 pin at 28.97 fF against 27.56 fF | signoff electrical, run final |
-| utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 48.2% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run final |
-| placed cells (taps not counted) | about 67,000 (corrected from 55,000 at freeze and 37,000 in the first plan) | 66,957, of them 4,404 antenna diodes | signoff, run final |
-| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | run final |
-| DRC, LVS | clean | pass, pass | signoff drc, lvs, run final |
-| static IR drop | 3% per rail | 0.72% (12.95 mV) | signoff ir, run final |
-| gate-level simulation, equivalence, structure, power | pass | pass; 148.7 mW on the workload | signoff, run final |
+| round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, signoff goals, run final_eco at 9194abf |
+| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, run final_eco at 9194abf |
+| line coverage / branch coverage | 90% / 90% | 99.68% / 94.28% | signoff coverage, run final_eco at 9194abf |
+| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20; the survivors are argued below | signoff mutants, run final_eco at 9194abf |
+| ctl_clk insertion delay at ss | 3.8 ns | 3.533 ns (tt 2.109, ff 1.525) | our clock report, run final_eco |
+| ctl_clk skew at ss | 0.7 ns | 0.418 ns (tt 0.221, ff 0.156) | our clock report, run final_eco |
+| ring_clk insertion, skew at ss | 3.8 ns, 0.7 ns | 2.997 ns, 0.504 ns | our clock report, run final_eco |
+| clock slew at ss | 0.40 ns | ctl_clk 0.369 ns, ring_clk 0.388 ns | our clock report, run final_eco |
+| register clock pins at tt | 150 ps | pass | signoff clocks, run final_eco |
+| clock routing report | zero exceptions | 472 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.65 mm of 127.7 mm, longest 38.2 um; run final 493 nets); missed in three attempts, in `signoff/pending` | our clock routing report, run final_eco |
+| setup at ss_100C_1v60 | 0 ns | +0.409 ns (func), +3.977 ns (shift) | signoff slack, run final_eco |
+| hold, all corners | 0 ns | +0.046 ns at ff (+0.110 tt, +0.212 ss) | signoff slack, run final_eco |
+| data slew, capacitance | 0.75 ns, Liberty's | 75 pins over 0.75 ns at ss (worst 1.164 ns, 71 of them antenna diodes), capacitance passes; best run final: 23 pins (0.836 ns) and one SRAM dout1 pin at 28.97 fF against 27.56 fF | signoff electrical, runs final_eco and final |
+| utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 48.2% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run final_eco |
+| placed cells (taps not counted) | about 67,000 (corrected from 55,000 at freeze and 37,000 in the first plan) | 67,408 | signoff placement, run final_eco |
+| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | signoff routing and antenna, run final_eco |
+| DRC, LVS | clean | pass, pass | signoff drc, lvs, run final_eco |
+| static IR drop | 3% per rail | 0.72% (12.96 mV) | signoff ir, run final_eco |
+| gate-level simulation, equivalence, structure, power | pass | pass; 148.8 mW on the workload | signoff, run final_eco |
 
 Run final's commits: 941a50c for synthesis to placement, 69b0d7b for the
 clock tree to the GDS (its scripts for the earlier stages are unchanged).
+Run final_eco adds the ECO stage of 9194abf.
 
-Our own checks, outside the sign-off command, all run by `make signoff`:
+Our own checks, outside the sign-off command. `make signoff` on run
+final_eco ended with "6 passed, 4 failed": the sign-off run (electrical),
+the flow checks (the clock routing report, which stopped the outline, SDC
+and pin-order checks after it), and the view checks and their fault cases,
+which found no views of run final_eco because the step that writes them
+was handed the wrong run (fixed in 839adb0). The views, their checks and
+the three checks that did not run were then run on run final_eco by their
+make targets at 839adb0:
 
 | check | result | run |
 |---|---|---|
-| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist of run final (2,790 cycles through one ring load); the fault case fails as it must (run closing) | run final |
-| `make scan-sim`: a pattern through all nine chains | pass on the final netlist of run final (2,812 shift cycles, chains of 1,373, 1,374 and 841 flops); the fault case fails as it must (run closing) | run final |
-| `make clock-report` | pass in both modes at every corner, both clocks; the fault case (a weak column stage) fails as it must | run final |
-| `make clock-route-report` | fail, see above; the fault case fails as it must | run final |
-| `make outline-check` | fail on run final: 48.2% placed utilisation against 45 +- 2% (repair buffers and antenna diodes; row in `signoff/pending`); the fault case fails as it must | run final |
-| `make sdc-check`, `make pin-order-check` | pass; each fault case fails as it must | run final |
+| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist (2,790 cycles through one ring load); the fault case fails as it must | run final_eco |
+| `make scan-sim`: a pattern through all nine chains | pass on the final netlist (2,812 shift cycles, every length and bit as expected); the fault case fails as it must | run final_eco |
+| `make clock-report` | pass in both modes at every corner, both clocks; the fault case (a weak column stage) fails as it must | run final_eco |
+| `make clock-route-report` | fail, see above; the fault case fails as it must | run final_eco |
+| `make outline-check` | fail: 48.2% placed utilisation against 45 +- 2% (repair buffers and antenna diodes; row in `signoff/pending`); the fault case fails as it must | run final_eco |
+| `make sdc-check`, `make pin-order-check` | pass; each fault case fails as it must | run final_eco |
 | `make floorplan-check` | pass, in CI | CI |
-| `make views-check` | run final: the LEF pin order and edges, timing from the views and the GDS cells pass; the Liberty model at the top matches at the specified 20 fF and fails at 80 fF on 20 outputs (up to 75 ps against 20 ps; cause in `signoff/pending`). On run base all four pass, and each fault case fails as it must | run final, run base |
+| `make views-check` | pass: the LEF pin order and edges, timing from the views (setup and hold within 5 ps of sign-off), the Liberty model at the top (within 2 ps at the specified 20 fF and 20 ps at 80 fF; run final failed at 80 fF by up to 75 ps before the ECO's pin buffers) and the GDS cells; each fault case fails as it must | run final_eco |
+| ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
 
 ## Known weaknesses
 
@@ -88,30 +101,27 @@ Our own checks, outside the sign-off command, all run by `make signoff`:
   reasoning and on hand-made copies of each mutant that pass every bench
   run, not on a proof. The bench run `reset_table` checks that the table
   itself returns to its defaults after a ctl reset.
-- Antenna repair adds diodes to the same long net round after round (22
-  on one scan net in the global route stage of run final), after the slew
-  repair, which breaks the slew limit there. The whole global route after
-  that repair also changes the routes, so the detailed-route stage found
-  332 antenna violations more.
-- Output buffers can end up far from their pins (778 um for
-  `dfi_wrdata_p3[22]` in run closing, 0.809 ns of slew at
-  `dfi_wrdata_p3[29]` in run final). Such pins fail the slew limit and make
-  the Liberty model's load slope differ from the block's own timing.
+- Antenna repair adds diodes to the same long net round after round, and
+  each slew repair runs before them. In run final, 22 diodes that the
+  global route stage put on one scan net broke the slew limit (0.836 ns);
+  in run final_eco, the ECO's own antenna rounds after its new route left
+  four nets over it (71 diodes and 4 loads, worst 1.164 ns).
+- The ECO stage repairs on sign-off's parasitics and then routes every net
+  again, globally and in detail, so it is not judged on the routes that it
+  makes. Routing only the changed nets among the kept wires did not
+  converge on test copies of run final (5,808 and 1,494 violations), and
+  new guides for the changed nets alone left two nets without guides.
+  A second round of the ECO on its own output would meet the same problem.
+- The ECO puts a buffer at each output pin driven from over 100 um away
+  (104 pins on run final_eco). The tree stage does not, so the placer and
+  the repairs still leave output buffers far from their pins before the
+  ECO (700 um for `dfi_wrdata_p3[29]` in run final).
 - The detailed router has no layer range per net, so it joins pins of one
-  clock net inside a gcell on met1 or met2: 493 nets keep pieces longer
-  than the pin stub in run final.
-- The ECO stage does not yet finish clean. Its repairs work on sign-off's
-  parasitics (23 slew and 1 load miss to none on a test copy of run
-  final), and its incremental global route passes, but the detailed router
-  left 5,808 violations on the kept wires (met3 spacing around the clock
-  rule's wires, and shorts along one net), and the stage now stops there.
-  Earlier versions failed otherwise: the router refused kept wires as
-  non-orthogonal (DRT-1010) after a whole new global route of run closing,
-  an incremental global route with the resizer at work inside it stopped
-  with GRT-0228, and a whole new route of every net throws away the routes
-  that the repairs were judged on (runs/final.rst).
-- `make signoff` has not yet run end to end from a clean checkout: on run
-  final it was stopped in its ECO stage.
+  clock net inside a gcell on met1 or met2: 472 nets keep pieces longer
+  than the pin stub in run final_eco.
+- `make flow-checks` stops at the first check that fails, so in
+  `make signoff` on run final_eco the failing clock routing report hid
+  the outline, SDC and pin-order checks after it. They were run on their own afterwards (above).
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
   use.
@@ -153,7 +163,7 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
 | `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database: SRAM output buffers, slew, hold and setup repair, incremental routing, supplies and GDS, into the run `FLOW_VARIANT`_eco |
+| `make eco` | the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics where a sign-off run of that database exists, then a whole new global and detailed route, antenna rounds, supplies and GDS, into the run `FLOW_VARIANT`_eco |
 | `make signoff` | `make eco`, then the whole sign-off run with `--record`, the four-state and scan simulations on the final netlist, the flow checks, the hand-off views and their checks, and every fault case, with a closing count |
 | `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input |
 | `make flow-checks`, `make flow-checks-fault` | clock report, clock routing report, outline, SDC and pin-order checks, and each on a bad input |

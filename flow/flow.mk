@@ -345,5 +345,19 @@ pin-order-check-fault: finish
 	grep -q "FAIL  position 0 " $(CHECK_DIR)/pin_order_fault.log && \
 	echo "pin-order-check-fault: the check failed on the swapped order, as it must"
 
-flow-checks: clock-report clock-route-report outline-check sdc-check pin-order-check
-flow-checks-fault: clock-report-fault clock-route-report-fault outline-check-fault sdc-check-fault pin-order-check-fault
+# Every check runs, so that one that fails hides none after it.
+FLOW_CHECKS := clock-report clock-route-report outline-check sdc-check pin-order-check
+
+flow-checks:
+	@failed=0; \
+	for check in $(FLOW_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "flow-checks: $$check FAILED"; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+flow-checks-fault:
+	@failed=0; \
+	for check in $(FLOW_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check-fault || { failed=$$((failed + 1)); echo "flow-checks-fault: $$check-fault FAILED"; }; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -154,7 +154,8 @@ The clock routing report still fails, a little better than on run final
   CLOCK ROUTE REPORT FAIL (472)
 
 ``make flow-checks`` stopped there, so the outline, SDC and pin-order
-checks did not run inside ``make signoff``. They ran on their own afterwards, by
+checks did not run inside ``make signoff``; it now runs every check and
+counts the failures (163e0fb, seen on run final_eco: two of five fail). They ran on their own afterwards, by
 their make targets with the same settings (839adb0): the outline check
 fails as on run final (48.2% against 45 +- 2%, its pending row), and the
 SDC and pin-order checks pass.

@@ -71,7 +71,9 @@ and pin-order checks after it), and the view checks and their fault cases,
 which found no views of run final_eco because the step that writes them
 was handed the wrong run (fixed in 839adb0). The views, their checks and
 the three checks that did not run were then run on run final_eco by their
-make targets at 839adb0:
+make targets at 839adb0. `make flow-checks` now runs every check and
+counts the failures (163e0fb; on run final_eco: clock routing report and
+outline check fail, the other three pass):
 
 | check | result | run |
 |---|---|---|
@@ -119,9 +121,6 @@ make targets at 839adb0:
 - The detailed router has no layer range per net, so it joins pins of one
   clock net inside a gcell on met1 or met2: 472 nets keep pieces longer
   than the pin stub in run final_eco.
-- `make flow-checks` stops at the first check that fails, so in
-  `make signoff` on run final_eco the failing clock routing report hid
-  the outline, SDC and pin-order checks after it. They were run on their own afterwards (above).
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
   use.

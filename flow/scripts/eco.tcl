@@ -372,6 +372,13 @@ if {[eco_setup_slack] < 0} {
 
 # LEGALISATION
 eco_step legalise
+# The global router starts from the routed database's guides once the
+# repairs are done: with the resizer at work inside such a session, the
+# router stopped on a negative edge usage (GRT-0228). It reads the layer
+# ranges and adjustments of the flow's own global route stage.
+source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] global_route_setup.tcl]
+global_route -start_incremental
 eco_legalise
 check_placement -verbose
 
@@ -400,34 +407,93 @@ utl::info FLW 988 "$added cells added, [dict size $changed] nets changed."
 eco_report "Before routing"
 
 # ROUTING
-# Every net is routed again, globally and in detail, with the settings of
-# the flow's own routing stages. Test copies on run final's database
-# showed why. Detailed routing of the changed nets alone among the kept
-# wires did not converge: 5,808 violations after 64 rounds with the clock
-# rule on the kept clock nets (4,483 of them met3 spacing), 1,494 shorts
-# with the rule off. New guides for the changed nets alone, from an
-# incremental global route, before a whole detailed route left two new
-# hold buffer nets with no guide, and sign-off found them open.
+# The changed nets get new guides from an incremental global route: each
+# loses its wires, and a disconnect and connect of one of its pins marks it
+# for that route. Every other net keeps the guides of the input's own
+# global route, so that the detailed router meets the same plan as in the
+# run that made the input. On run final_eco, a whole new global route of
+# every net sent four long nets (three scan nets) over 1.1 mm of met1 and
+# met2 around the SRAMs, with up to 21 antenna diodes each, and sign-off
+# found 75 pins over the slew limit (worst 1.164 ns), against one net in
+# run final.
+#
+# The detailed route is whole, from the guides, as in the flow's own
+# routing stage. Routing only the changed nets around the kept wires did
+# not converge on a test copy of run final: 5,808 violations after 64
+# rounds with the clock rule on the kept clock nets (4,483 of them met3
+# spacing), and 1,494 shorts with the rule off.
 eco_step global_route
+foreach net [dict keys $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# The incremental route writes no guide for a new net whose pins all lie in
+# one gcell: on a test copy of run final two new hold buffer nets had none,
+# the detailed router left them unrouted, and sign-off found them open.
+# Such a net gets the guides that the whole global route gives a local net:
+# li1 and met1 over the gcells that its pins span, and met2 where they span
+# more than one.
+proc eco_gcell_floor {value} {
+  set pitch [ord::microns_to_dbu 6.9]
+  expr {($value / $pitch) * $pitch}
+}
+set tech [[ord::get_db] getTech]
+set guided 0
+foreach net [dict keys $changed] {
+  if {[llength [$net getGuides]]} continue
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] < 2} continue
+  set pitch [ord::microns_to_dbu 6.9]
+  set x0 [eco_gcell_floor [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]]
+  set y0 [eco_gcell_floor [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]]
+  set x1 [expr {[eco_gcell_floor [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] + $pitch}]
+  set y1 [expr {[eco_gcell_floor [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]] + $pitch}]
+  set li1 [$tech findLayer li1]
+  set met1 [$tech findLayer met1]
+  set met2 [$tech findLayer met2]
+  set guide [odb::dbGuide_create $net $li1 $met1 [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+  $guide setIsConnectedToTerm 1
+  odb::dbGuide_create $net $met1 $li1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  if {$x1 - $x0 > $pitch || $y1 - $y0 > $pitch} {
+    odb::dbGuide_create $net $met2 $met1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  incr guided
+}
+utl::info FLW 977 "$guided changed nets with no guide from the incremental global route get guides over their pins' gcells."
+eco_report "After global routing"
+
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 976 "[llength $unguided] nets have no guides: [lrange $unguided 0 9]"
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr unrouted
 }
-utl::info FLW 979 "$unrouted nets lose their wires."
-source [file join [file dirname [info script]] fastroute.tcl]
-source [file join [file dirname [info script]] global_route_setup.tcl]
-# The return row's top edge, where the SRAM pins leave almost no vertical
-# tracks, kept seven gcells over capacity by one track after 30 rounds on
-# run final's ECO. More rounds are tried first. Any overflow that remains
-# is left to the detailed router, whose violations stop the stage below.
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt} message]} {
-  utl::warn FLW 978 "Global routing left congestion ($message); detailed routing must clear it."
-  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-}
-ddrc_trim_clock_guides [ddrc_trunk_nets] [ord::microns_to_dbu 2.86]
-eco_report "After global routing"
+utl::info FLW 979 "$unrouted nets lose their wires for the whole detailed route."
 
 # The detailed router stops with DRT-1231 on a pin that pin access left
 # without an access point while its net keeps old wires (four pins in the
@@ -536,7 +602,23 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-eco_report "After routing, estimated"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The routed result is judged on its own wires with the platform's
+# extraction rules, 20% inside the slew limit, as for an input without
+# sign-off's parasitics. Sign-off judges it again; this line only shows the
+# result in the log before that.
+eco_step judge
+if {$::env(ECO_SPEF_DIR) ne ""} {
+  define_process_corner -ext_model_index 0 X
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(REPORTS_DIR)/eco_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(REPORTS_DIR)/eco_routed.spef
+}
+set slew_judged 0.60
+eco_report "After routing, extracted"
+report_check_types -max_slew -violators -digits 3
 eco_step done
 utl::info FLW 989 [format "ECO finished in %d s." [expr {[clock seconds] - $block_start}]]

@@ -274,10 +274,10 @@ Review of the revised clock tree
 The clock tree was rebuilt after the first full pass, and the revised plan
 was read against the clock budgets with the ss and tt Liberty tables and the
 wire values per layer. These faults were shown. The figures that close them
-come from the clock report of the routed database of run final at
-ss_100C_1v60 with the aging derate (our own clock report, with the flow's
-extraction). Run closing, the first routed run of this tree, has its
-figures in its own record.
+come from the clock report of the routed database of run final_eco, the
+closing run, at ss_100C_1v60 with the aging derate (our own clock report,
+with the flow's extraction). Runs closing and final have their figures in
+their own records.
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +297,8 @@ figures in its own record.
      - Each SRAM clock pin has its own leaf at the pin behind a middle stage
        and a group stage, the same stages as a register branch.
      - fixed
-     - clock report, run final: SRAM clock pins 3.243 to 3.529 ns, the
-       registers 3.120 to 3.516 ns
+     - clock report, run final_eco at ss: SRAM clock pins 3.233 to
+       3.510 ns, the registers 3.108 to 3.506 ns
    * - C2
      - A gate at the column centre could not drive its own subtree: 0.38 ns
        of slew at 300 um, 0.70 to 0.89 ns at 640 to 840 um.
@@ -307,7 +307,8 @@ figures in its own record.
        Each gate is copied for every group of up to four leaves within
        100 um and sits at that group.
      - fixed
-     - clock report, run final: worst slew at a gate output 0.190 ns
+     - clock report, run final_eco at ss: worst slew at a gate output
+       0.190 ns (ctl_clk) and 0.213 ns (ring_clk)
    * - C3
      - Equal depth was assumed, not built: gated groups, ungated groups and
        far gates came out 0.97, 1.9 and 2.4 ns below the trunk.
@@ -316,9 +317,9 @@ figures in its own record.
        buffer or SRAM stage) and a leaf, all built by our script. Delay
        cells in front of the middle stages balance the branches.
      - fixed
-     - clock report, run final: latest arrival 3.120 to 3.516 ns
-       (ungated), 3.263 to 3.507 ns (gated), 3.243 to 3.529 ns (SRAM); skew
-       0.410 ns
+     - clock report, run final_eco at ss: latest arrival 3.108 to
+       3.506 ns (ungated), 3.255 to 3.497 ns (gated), 3.233 to 3.510 ns
+       (SRAM); skew 0.402 ns
    * - C4
      - Enable paths would lose about 1.9 ns, with a gate clocked at the
        trunk end and its enable launched at register depth. ``rsp_ready``
@@ -327,8 +328,8 @@ figures in its own record.
      - The gate sits one leaf stage above its registers, and ``rsp_ready``
        ends at the output stage's flops next to its pin (row 25).
      - fixed
-     - sign-off of run final at ss: every setup endpoint passes, gate
-       enables included (worst +0.479 ns in func, +3.963 ns in shift). STA
+     - sign-off of run final_eco at ss: every setup endpoint passes, gate
+       enables included (worst +0.495 ns in func, +3.971 ns in shift). STA
        of run closing (routed, flow's extraction) at ss: worst slack at a
        gate enable 5.16 ns in func and 23.6 ns in shift; ``rsp_ready``
        4.09 ns
@@ -342,9 +343,10 @@ figures in its own record.
        next stage on a net of its own, at about 0.35 pF. The trunk has a
        repeater stage half way to mid-length (specification, Clock tree).
      - fixed
-     - clock report, run final: input slew 0.369 ns at the port, 0.298
-       at the repeaters, 0.330 at mid-length, 0.356 at the halves, 0.303
-       at the column stages and 0.247 at the pin-band column stages
+     - clock report, run final_eco at ss: input slew 0.369 ns at the
+       port, 0.296 at the repeaters, 0.331 at mid-length, 0.357 at the
+       halves, 0.304 at the column stages and 0.247 at the pin-band column
+       stages
 
 Review of the changes after freeze
 ==================================

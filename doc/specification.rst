@@ -1094,7 +1094,7 @@ synthesis did not bear out, so we corrected it to the measured count rather
 than cut function: 55,000 at RTL freeze, and 66,810 in run closing after the
 changes after freeze (enable flops in place of small clock gates, ZQCS and
 the slot-table judge, 51,781 synthesized cells) and the rebuilt clock tree.
-The outline stays the one fixed at freeze, at 47.4% utilisation with taps.
+The outline stays the one fixed at freeze, at 48.2% placed utilisation with taps in run final_eco.
 
 .. list-table:: Cells at the first synthesis (flow settings, run records qd2 and base)
    :header-rows: 1

@@ -1,8 +1,209 @@
 Run final_eco
 =============
 
-Run final_eco is the ECO stage on run final's routed database, and the
-closing run of the block. It was built by ``make signoff FLOW_VARIANT=final
+Run final_eco is the closing run of the block: the ECO stage on run
+final's routed database. It was built by ``make signoff FLOW_VARIANT=final
+JOBS=12 ECO_SIGNOFF=build/signoff-record`` in the fresh clone that had
+built run final, at 7239d8a. The flow stages of 7239d8a hash equal to
+those of run final (synthesis to placement at 941a50c, clock tree to GDS
+at 69b0d7b, 8 threads), so their results were kept, each checked against
+the content of its inputs, and the ECO stage and every step after it ran
+at 12 threads. ``ECO_SIGNOFF`` names run final's recorded sign-off run,
+whose report lists the hash of that very database, so the ECO read
+sign-off's parasitics of it. This is the ECO stage's second version; the
+first (9194abf) is described at the end.
+
+The second ECO
+--------------
+
+The first ECO repaired on run final's routes and then routed every net
+again, globally and in detail. The new global route sent four long nets
+over 1.1 mm of met1 and met2 around the SRAMs, nets that had passed in
+run final, and its antenna rounds hung up to 21 diodes on each. One of them, as sign-off extracted it:
+
+::
+
+  net19445  driver load_slew19449 (buf_12) at 1823, 65 um, one load u_ring/cfg_loaded[26] (SCD) at 1808, 696 um
+            1,120 um routed (met1 and met2 most of it), 3,243 ohm, 0.321 pF of wire, 21 diodes
+            slew at the far end 1.164 ns at ss against 0.75 ns
+
+The slew of such a wire grows with the square of its routed length,
+which the placement estimate that the repairs work on does not know. The second ECO keeps the plan that run
+final was judged on. Only the 222 changed nets get new guides from an
+incremental global route, and every other net keeps the guides of run
+final's own global route. The detailed route is then whole, from those
+guides, as in the flow's routing stage. The incremental route writes no
+guide for a new net whose pins all lie in one gcell. That had left two
+hold buffer nets open in a test copy (ecotest3, below). Such nets now get
+the guides that the whole route gives a local net, li1 and met1 over the
+gcells of their pins (FLW-0977). The stage stops on any net with pins and
+no guide (FLW-0976). That stop was seen to fail on run final's database
+with the guides of one net removed (``1 nets have no guides: _03_``), and
+it passes on the same database as it is. After fill, the routed result is
+extracted with the platform's rules and its slew judged 20% inside the
+limit, as a line in the log before sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Run final_eco, second ECO
+   * - input
+     - 23 slew misses over 0.75 ns, 1 SRAM dout1 load over its limit,
+       functional setup +0.479 ns, hold +0.005 ns (sign-off's parasitics)
+   * - repairs
+     - a buf_4 at one SRAM dout1 pin, buffers at the loads of 2 nets with
+       slew misses on their extracted wires, at 104 output pins driven
+       from over 100 um away, and 3 hold buffers (110 cells)
+   * - legalisation
+     - 222 nets changed, every unchanged cell locked
+   * - global route
+     - incremental, the 222 changed nets only (15 s); 2 new local nets
+       given guides by FLW-0977
+   * - detailed route
+     - whole, 0 violations (31 minutes, 12 threads)
+   * - antennas
+     - three rounds (126, 5 and 0 violations; 158 and 6 diodes), each
+       followed by detailed routing with 0 violations (21 minutes)
+   * - judged on its own wires
+     - platform extraction: 2 pins over 0.60 ns and none over 0.75 ns,
+       functional setup +0.667 ns, hold +0.024 ns
+   * - the whole stage
+     - 56 minutes, then supplies of the new cells (FLW-0993), reports and
+       GDS
+
+Sign-off
+--------
+
+The sign-off run inside ``make signoff`` (``-D variant=final_eco -j 12
+--record``, 28 minutes) passed every check but one item, and that item
+was the pending row itself:
+
+::
+
+  FAIL  electrical   19 of 20 items passed, 286 s
+          fail pending/*: nothing fails under the pending row ddrc:electrical:*: remove the row
+  SIGNOFF FAIL ddrc (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The row was removed (9c3d94c), and the recorded run on that commit
+(``signoff run signoff/ddrc.toml -D variant=final_eco -j 8 --record``)
+gave:
+
+::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF PASS ddrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote runs/signoff.csv (29 minutes).
+
+.. list-table:: By class, against run final and the first ECO
+   :header-rows: 1
+
+   * - Check
+     - Run final
+     - First ECO (9194abf)
+     - Run final_eco
+   * - data slew over 0.75 ns at ss
+     - 23 pins, worst 0.836 ns
+     - 75 pins, worst 1.164 ns
+     - 0 pins; worst 0.639 ns at an SRAM addr1 pin, every other pin lower
+   * - SRAM dout1 load over the Liberty limit
+     - 1 pin, 28.97 fF against 27.56 fF
+     - 0 pins
+     - 0 pins, worst 8.92 fF
+   * - setup at ss (func, shift)
+     - +0.479 ns, +3.963 ns
+     - +0.409 ns, +3.977 ns
+     - +0.495 ns, +3.971 ns
+   * - hold, worst corner
+     - +0.005 ns (ff)
+     - +0.046 ns (ff)
+     - +0.035 ns (ff); +0.089 ns tt, +0.233 ns ss
+   * - clocks, antenna, routing, DRC, LVS, equivalence, gate-level
+       simulation
+     - pass
+     - pass
+     - pass
+   * - power, static IR drop
+     - 148.7 mW, 0.72%
+     - 148.8 mW, 0.72%
+     - 148.8 mW, 0.72% (12.95 mV)
+   * - placed cells (taps and fill not counted)
+     - 66,957
+     - 67,408
+     - 67,231
+   * - utilisation, wire length
+     - 48.2%
+     - 48.2%
+     - 48.2%, 3.81 m (met1 1.42 m, met2 1.43 m, met3 0.84 m, met4 0.12 m)
+
+Worst paths
+-----------
+
+From the sign-off run's timing reports, the worst path of each mode,
+corner and check (the asynchronous group aside, whose worst is +0.296 ns
+of removal at ff):
+
+::
+
+  func  ss_100C_1v60  setup +0.495 ns  req_valid (input port) -> u_intake/req_ready[6]$_DFF_PN0_
+  func  ss_100C_1v60  hold  +0.233 ns  u_write_buffer/input_data_q[119]$_DFF_P_ -> u_write_buffer/g_slice[3].u_sram/u_macro
+  func  ff_n40C_1v95  setup +4.427 ns  u_return_buffer/g_slice[1].u_sram/u_macro -> u_return_buffer/g_slice[1].u_sram/read_data[6]$_DFF_PN0_
+  func  ff_n40C_1v95  hold  +0.035 ns  u_ring/chain[108]$_DFF_PN1_ -> u_ring/shadow[100]$_DFF_PN1_
+  shift ss_100C_1v60  setup +3.971 ns  u_ring/payload[88]$_DFF_P_ -> u_ring/load_error$_DFFE_PN0P_
+  shift ss_100C_1v60  hold  +0.233 ns  u_write_buffer/input_data_q[119]$_DFF_P_ -> u_write_buffer/g_slice[3].u_sram/u_macro
+  shift ff_n40C_1v95  setup +9.724 ns  u_ring/payload[7]$_DFF_P_ -> u_ring/load_error$_DFFE_PN0P_
+  shift ff_n40C_1v95  hold  +0.035 ns  u_ring/chain[108]$_DFF_PN1_ -> u_ring/shadow[100]$_DFF_PN1_
+
+Clock report and clock routing report
+-------------------------------------
+
+Our clock report (``make clock-report`` inside ``make signoff``, on
+final_eco's database and the flow's extraction) passes in both modes at
+every corner. Shift gives the same figures as func:
+
+::
+
+  func   ss_100C_1v60  ctl_clk  insertion 3.510 ns  skew 0.402 ns  slew 0.369 ns (ctl_clk_pin_1/A)
+         ctl_clk  gated      384 sinks, latest arrival from 3.255 to 3.497 ns
+         ctl_clk  ungated  10601 sinks, latest arrival from 3.108 to 3.506 ns
+         ctl_clk  sram        16 sinks, latest arrival from 3.233 to 3.510 ns
+         ctl_clk  gate outputs: worst slew 0.190 ns
+         ctl_clk input slew by trunk stage: port 0.369, pin 0.369, feeder 0.296, middle 0.331, half 0.357, column 0.304, column_north 0.247, column_south 0.247
+  func   ss_100C_1v60  ring_clk insertion 3.026 ns  skew 0.505 ns  slew 0.379 ns (ring_clk_centre_6/A)
+  func   tt_025C_1v80  ctl_clk  insertion 2.118 ns  skew 0.234 ns  slew 0.248 ns
+  func   tt_025C_1v80  ring_clk insertion 1.758 ns  skew 0.271 ns  slew 0.265 ns
+  func   ff_n40C_1v95  ctl_clk  insertion 1.534 ns  skew 0.168 ns  slew 0.205 ns
+  func   ff_n40C_1v95  ring_clk insertion 1.243 ns  skew 0.220 ns  slew 0.217 ns
+  CLOCK REPORT PASS (each of func and shift at ss, tt and ff)
+
+The clock routing report still fails, on 487 of 857 nets:
+
+::
+
+  857 clock nets above the leaf buffers, 127884 um routed, 487 with exceptions
+    met1/met2: 4526 stubs (5574.7 um), 1200 other segments (6803.3 um, longest 51.82 um)
+  CLOCK ROUTE REPORT FAIL (487)
+
+``make signoff``
+----------------
+
+The closing count of ``make signoff`` was "8 passed, 2 failed". The
+sign-off run failed on its stale pending row (above). The flow checks
+failed on the clock routing report and the outline check (48.2% placed
+utilisation against 45 +- 2%, its pending row), while the clock report,
+SDC and pin-order checks passed. The four-state and scan shift
+simulations on the final netlist, every fault case, ``make views`` and
+all four view checks passed, and each view check failed on its bad input
+as it must.
+
+The first ECO (9194abf)
+-----------------------
+
+The first version of the ECO stage ran as run final_eco too, built by ``make signoff FLOW_VARIANT=final
 JOBS=12 ECO_SIGNOFF=build/signoff-record`` in the fresh clone that had
 built run final, at 9194abf. The flow stages of 9194abf hash equal to those
 of run final (the stage records of synthesis to the GDS were kept, each
@@ -10,10 +211,11 @@ checked against the content of its inputs), so only the ECO stage and the
 steps after it ran. ``ECO_SIGNOFF`` names the folder of run final's
 recorded sign-off run, whose report lists the hash of that very database,
 so the ECO read sign-off's parasitics of it. The flow stages ran at 8
-threads, the ECO stage and the steps after it at 12.
+threads, the ECO stage and the steps after it at 12. In this section, run
+final_eco and the ECO mean that first version, and "now" means 9194abf.
 
 What the ECO does
------------------
+~~~~~~~~~~~~~~~~~
 
 The ECO reads the routed database and sign-off's parasitics at each
 corner, repairs on them, and then routes every net again with the flow's
@@ -49,7 +251,7 @@ settings.
      - fill, supplies of the new cells (FLW-0993), GDS; 56 minutes for the stage
 
 Sign-off
---------
+~~~~~~~~
 
 The whole sign-off run of ``make signoff`` (``-D variant=final_eco --record``, 12
 jobs, 24 minutes) ran with the electrical row taken out of
@@ -108,7 +310,7 @@ That run (``signoff run signoff/ddrc.toml -D variant=final_eco -j 6
      - 67,408 (110 cells added by the ECO, and its diodes)
 
 Worst paths
------------
+~~~~~~~~~~~
 
 From the sign-off run's timing reports, the worst path of each mode,
 corner and check:
@@ -125,7 +327,7 @@ corner and check:
   shift ff_n40C_1v95  hold  +0.046 ns  u_ring/chain[108]$_DFF_PN1_ -> u_ring/shadow[100]$_DFF_PN1_
 
 Clock report and clock routing report
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Our clock report (``make clock-report`` inside ``make signoff``, on
 final_eco's database and the flow's extraction) passes in both modes at
@@ -161,7 +363,7 @@ fails as on run final (48.2% against 45 +- 2%, its pending row), and the
 SDC and pin-order checks pass.
 
 ``make signoff``
-----------------
+~~~~~~~~~~~~~~~~
 
 The closing count of ``make signoff`` was "6 passed, 4 failed": the
 sign-off run (electrical), the flow checks (above), and the view checks
@@ -184,7 +386,7 @@ cycles; 2,812 shift cycles through all nine chains), and so does every
 fault case of the flow checks.
 
 The ECO's test copies
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Each version of the ECO ran on a copy of run final's database with
 sign-off's parasitics before it went into the stage (variants outside
@@ -214,7 +416,7 @@ stage now takes up to five rounds and fills without the padding, as the
 flow's own fill stage does.
 
 Repair on the final global routes (run release, stopped)
---------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before the ECO was settled, a run from run final's placement tried the
 fix at its cause in the flow: a buffer at each far output pin in the

@@ -95,7 +95,7 @@ routing.
      - 66,957
      - 4,441 x 1,270
 
-   * - final_eco, ECO on run final
+   * - final_eco, first ECO on run final
      - 9194abf (flow stages of run final)
      - ECO, routed, GDS, sign-off
      - +0.409 (routed, sign-off)
@@ -106,6 +106,17 @@ routing.
      - 67,408
      - 4,441 x 1,270
 
+   * - final_eco, second ECO on run final (closing run)
+     - 7239d8a (flow stages of run final)
+     - ECO, routed, GDS, sign-off
+     - +0.495 (routed, sign-off)
+     - 0
+     - +0.035 (sign-off, ff)
+     - 0
+     - 0
+     - 67,231
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
@@ -114,5 +125,6 @@ Records:
 * *Revised clock tree* (the tree attempts on the placement of base and closing)
 * *Run closing* (closing, routed)
 * *Run final* (final, routed, from a fresh clone)
-* *Run final_eco* (the ECO stage on run final, by make signoff; the stopped
-  run release and the ECO's test copies)
+* *Run final_eco* (the ECO stage on run final, by make signoff, in its
+  second and first versions; the stopped run release and the ECO's test
+  copies)

@@ -17,75 +17,70 @@ routing on met1 to met4.
 
 ## Status
 
-The design is **not signed off**, and there is no release. `make signoff`
-has run end to end in a fresh clone at 9194abf (run final_eco,
-runs/final_eco.rst). The flow stages of that commit hash equal to those of
-run final, so their results were kept and the ECO stage and every sign-off
-step ran on run final's routed database. The ECO stage repaired on
-sign-off's parasitics of run final, routed every net again with 0 router
-and 0 antenna violations, and the whole sign-off run then passed 28 checks
-and failed **electrical**: 75 pins over the 0.75 ns data slew limit at ss,
-on four nets that the ECO had routed again (71 antenna diodes, worst
-1.164 ns). With that row back in `signoff/pending`, the recorded run
-(`signoff run signoff/ddrc.toml -D variant=final_eco --record`, in
-runs/signoff.csv) gives **SIGNOFF OPEN**: 28 checks pass and electrical is open on its row. Run final, before the ECO, keeps the
-best electrical figure (23 pins, worst 0.836 ns, and one SRAM dout1 pin
-at 28.97 fF). Setup, hold, clocks, routing, antennas, DRC, LVS, IR drop,
-power, equivalence and gate-level simulation pass on run final_eco. Our
-clock report passes; our clock routing report fails (472 of 857 nets keep
-met1 or met2 pieces longer than the pin stub) and so does our outline
-check (48.2% placed utilisation against 45 +- 2%), both in
-`signoff/pending`. The hand-off views of run final_eco pass all their
-checks.
+The design is **signed off**. The whole sign-off run of run final_eco,
+recorded on 9c3d94c (`signoff run signoff/ddrc.toml -D variant=final_eco
+--record`, in runs/signoff.csv), gives **SIGNOFF PASS** with 29 checks
+passed. `make signoff` ran end to end in a fresh clone at 7239d8a (run
+final_eco, runs/final_eco.rst). That clone had built run final from an empty
+build folder, and the flow stages of 7239d8a hash equal to run final's, so
+their results were kept and the ECO stage and every sign-off step ran.
+Setup, hold, slew, capacitance, clocks, routing, antennas, DRC, LVS, IR
+drop, power, equivalence and gate-level simulation pass. Two of our own
+checks outside the sign-off command stay open, each with its row in
+`signoff/pending`: the clock routing report (487 of 857 nets keep met1 or
+met2 pieces longer than the pin stub, missed in three attempts) and the
+outline check (48.2% placed utilisation against 45 +- 2%, on the outline
+fixed at RTL freeze). Our clock report passes, and the hand-off views of run
+final_eco pass all their checks.
+
+Release 1.0 is the commit on which `signoff run signoff/ddrc.toml
+--release` judges this run; its verdict is in runs/release.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, signoff goals, run final_eco at 9194abf |
-| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, run final_eco at 9194abf |
-| line coverage / branch coverage | 90% / 90% | 99.68% / 94.28% | signoff coverage, run final_eco at 9194abf |
-| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20; the survivors are argued below | signoff mutants, run final_eco at 9194abf |
-| ctl_clk insertion delay at ss | 3.8 ns | 3.533 ns (tt 2.109, ff 1.525) | our clock report, run final_eco |
-| ctl_clk skew at ss | 0.7 ns | 0.418 ns (tt 0.221, ff 0.156) | our clock report, run final_eco |
-| ring_clk insertion, skew at ss | 3.8 ns, 0.7 ns | 2.997 ns, 0.504 ns | our clock report, run final_eco |
-| clock slew at ss | 0.40 ns | ctl_clk 0.369 ns, ring_clk 0.388 ns | our clock report, run final_eco |
-| register clock pins at tt | 150 ps | pass | signoff clocks, run final_eco |
-| clock routing report | zero exceptions | 472 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.65 mm of 127.7 mm, longest 38.2 um; run final 493 nets); missed in three attempts, in `signoff/pending` | our clock routing report, run final_eco |
-| setup at ss_100C_1v60 | 0 ns | +0.409 ns (func), +3.977 ns (shift) | signoff slack, run final_eco |
-| hold, all corners | 0 ns | +0.046 ns at ff (+0.110 tt, +0.212 ss) | signoff slack, run final_eco |
-| data slew, capacitance | 0.75 ns, Liberty's | 75 pins over 0.75 ns at ss (worst 1.164 ns, 71 of them antenna diodes), capacitance passes; best run final: 23 pins (0.836 ns) and one SRAM dout1 pin at 28.97 fF against 27.56 fF | signoff electrical, runs final_eco and final |
-| utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 48.2% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run final_eco |
-| placed cells (taps not counted) | about 67,000 (corrected from 55,000 at freeze and 37,000 in the first plan) | 67,408 | signoff placement, run final_eco |
-| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | signoff routing and antenna, run final_eco |
-| DRC, LVS | clean | pass, pass | signoff drc, lvs, run final_eco |
-| static IR drop | 3% per rail | 0.72% (12.96 mV) | signoff ir, run final_eco |
-| gate-level simulation, equivalence, structure, power | pass | pass; 148.8 mW on the workload | signoff, run final_eco |
+| round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, signoff goals, run final_eco at 7239d8a |
+| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, run final_eco at 7239d8a |
+| line coverage / branch coverage | 90% / 90% | 99.68% / 94.28% | signoff coverage, run final_eco at 7239d8a |
+| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20; the survivors are argued below | signoff mutants, run final_eco at 7239d8a |
+| ctl_clk insertion delay at ss | 3.8 ns | 3.510 ns (tt 2.118, ff 1.534) | our clock report, run final_eco at 7239d8a |
+| ctl_clk skew at ss | 0.7 ns | 0.402 ns (tt 0.234, ff 0.168) | our clock report, run final_eco at 7239d8a |
+| ring_clk insertion, skew at ss | 3.8 ns, 0.7 ns | 3.026 ns, 0.505 ns | our clock report, run final_eco at 7239d8a |
+| clock slew at ss | 0.40 ns | ctl_clk 0.369 ns, ring_clk 0.379 ns | our clock report, run final_eco at 7239d8a |
+| register clock pins at tt | 150 ps | pass | signoff clocks, run final_eco at 7239d8a |
+| clock routing report | zero exceptions | 487 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.80 mm of 127.9 mm, longest 51.8 um; run final 493 nets); missed in three attempts, in `signoff/pending` | our clock routing report, run final_eco at 7239d8a |
+| setup at ss_100C_1v60 | 0 ns | +0.495 ns (func), +3.971 ns (shift) | signoff slack, run final_eco at 7239d8a |
+| hold, all corners | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | signoff slack, run final_eco at 7239d8a |
+| data slew, capacitance | 0.75 ns, Liberty's | 0 pins over at any corner; worst 0.639 ns at ss (an SRAM addr1 pin); worst SRAM dout1 load 8.92 fF against 27.56 fF | signoff electrical, run final_eco at 7239d8a |
+| utilisation, aspect ratio, die area | 45%, 3.5:1, 5.77 mm2 | 48.2% placed with taps, 3.496:1, 5.764 mm2 (the outline of RTL freeze) | signoff goals, run final_eco at 7239d8a |
+| placed cells (taps not counted) | about 67,000 (corrected from 55,000 at freeze and 37,000 in the first plan) | 67,231 | signoff placement, run final_eco at 7239d8a |
+| detailed routing, antennas | no violation | 0 router violations, 0 antenna violations | signoff routing and antenna, run final_eco at 7239d8a |
+| DRC, LVS | clean | pass, pass | signoff drc, lvs, run final_eco at 7239d8a |
+| static IR drop | 3% per rail | 0.72% (12.95 mV) | signoff ir, run final_eco at 7239d8a |
+| gate-level simulation, equivalence, structure, power | pass | pass; 148.8 mW on the workload | signoff, run final_eco at 7239d8a |
 
 Run final's commits: 941a50c for synthesis to placement, 69b0d7b for the
 clock tree to the GDS (its scripts for the earlier stages are unchanged).
-Run final_eco adds the ECO stage of 9194abf.
+Run final_eco adds the ECO stage of 7239d8a.
 
 Our own checks, outside the sign-off command. `make signoff` on run
-final_eco ended with "6 passed, 4 failed": the sign-off run (electrical),
-the flow checks (the clock routing report, which stopped the outline, SDC
-and pin-order checks after it), and the view checks and their fault cases,
-which found no views of run final_eco because the step that writes them
-was handed the wrong run (fixed in 839adb0). The views, their checks and
-the three checks that did not run were then run on run final_eco by their
-make targets at 839adb0. `make flow-checks` now runs every check and
-counts the failures (163e0fb; on run final_eco: clock routing report and
-outline check fail, the other three pass):
+final_eco ended with "8 passed, 2 failed": the sign-off run, which failed
+only on the electrical row of `signoff/pending` that nothing failed under
+any more (removed in 9c3d94c, then recorded as above), and the flow
+checks, where the clock routing report and the outline check fail and the
+clock report, SDC and pin-order checks pass:
 
 | check | result | run |
 |---|---|---|
-| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist (2,790 cycles through one ring load); the fault case fails as it must | run final_eco |
-| `make scan-sim`: a pattern through all nine chains | pass on the final netlist (2,812 shift cycles, every length and bit as expected); the fault case fails as it must | run final_eco |
-| `make clock-report` | pass in both modes at every corner, both clocks; the fault case (a weak column stage) fails as it must | run final_eco |
-| `make clock-route-report` | fail, see above; the fault case fails as it must | run final_eco |
-| `make outline-check` | fail: 48.2% placed utilisation against 45 +- 2% (repair buffers and antenna diodes; row in `signoff/pending`); the fault case fails as it must | run final_eco |
-| `make sdc-check`, `make pin-order-check` | pass; each fault case fails as it must | run final_eco |
+| `make fourstate`: no control output unknown after reset (Icarus) | pass on the final netlist (2,790 cycles through one ring load); the fault case fails as it must | run final_eco at 7239d8a |
+| `make scan-sim`: a pattern through all nine chains | pass on the final netlist (2,812 shift cycles, every length and bit as expected); the fault case fails as it must | run final_eco at 7239d8a |
+| `make clock-report` | pass in both modes at every corner, both clocks; the fault case (a weak column stage) fails as it must | run final_eco at 7239d8a |
+| `make clock-route-report` | fail, see above; the fault case fails as it must | run final_eco at 7239d8a |
+| `make outline-check` | fail: 48.2% placed utilisation against 45 +- 2% (repair buffers and antenna diodes; row in `signoff/pending`); the fault case fails as it must | run final_eco at 7239d8a |
+| `make sdc-check`, `make pin-order-check` | pass; each fault case fails as it must | run final_eco at 7239d8a |
 | `make floorplan-check` | pass, in CI | CI |
-| `make views-check` | pass: the LEF pin order and edges, timing from the views (setup and hold within 5 ps of sign-off), the Liberty model at the top (within 2 ps at the specified 20 fF and 20 ps at 80 fF; run final failed at 80 fF by up to 75 ps before the ECO's pin buffers) and the GDS cells; each fault case fails as it must | run final_eco |
+| `make views-check` | pass: the LEF pin order and edges, timing from the views (setup and hold within 5 ps of sign-off), the Liberty model at the top (within 2 ps at the specified 20 fF and 20 ps at 80 fF; run final failed at 80 fF by up to 75 ps before the ECO's pin buffers) and the GDS cells; each fault case fails as it must | run final_eco at 7239d8a |
 | ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
+| ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |
 
 ## Known weaknesses
 
@@ -103,23 +98,24 @@ outline check fail, the other three pass):
   reasoning and on hand-made copies of each mutant that pass every bench
   run, not on a proof. The bench run `reset_table` checks that the table
   itself returns to its defaults after a ctl reset.
-- Antenna repair adds diodes to the same long net round after round, and
-  each slew repair runs before them. In run final, 22 diodes that the
-  global route stage put on one scan net broke the slew limit (0.836 ns);
-  in run final_eco, the ECO's own antenna rounds after its new route left
-  four nets over it (71 diodes and 4 loads, worst 1.164 ns).
-- The ECO stage repairs on sign-off's parasitics and then routes every net
-  again, globally and in detail, so it is not judged on the routes that it
-  makes. Routing only the changed nets among the kept wires did not
-  converge on test copies of run final (5,808 and 1,494 violations), and
-  new guides for the changed nets alone left two nets without guides.
-  A second round of the ECO on its own output would meet the same problem.
+- Slew is repaired on estimates, before the antenna diodes and the
+  detailed routes exist. A long net that the router sends round the SRAMs
+  on met1 and met2 can miss the limit: 22 diodes on one scan net in run
+  final (0.836 ns), and four nets (worst 1.164 ns) when the first version
+  of the ECO routed every net globally again. The ECO now keeps the input's
+  global route for every net it does not change, and run final_eco passes
+  with 0.111 ns to spare. Its own judgement after routing, on the
+  platform's extraction, is a line in its log, not a stop.
+- The ECO reroutes every net in detail from the kept guides, since routing
+  only the changed nets among the kept wires did not converge on test
+  copies of run final (5,808 and 1,494 violations). A second ECO round on
+  its own output has not been tried.
 - The ECO puts a buffer at each output pin driven from over 100 um away
   (104 pins on run final_eco). The tree stage does not, so the placer and
   the repairs still leave output buffers far from their pins before the
   ECO (700 um for `dfi_wrdata_p3[29]` in run final).
 - The detailed router has no layer range per net, so it joins pins of one
-  clock net inside a gcell on met1 or met2: 472 nets keep pieces longer
+  clock net inside a gcell on met1 or met2: 487 nets keep pieces longer
   than the pin stub in run final_eco.
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
@@ -162,7 +158,7 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
 | `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics where a sign-off run of that database exists, then a whole new global and detailed route, antenna rounds, supplies and GDS, into the run `FLOW_VARIANT`_eco |
+| `make eco` | the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics where a sign-off run of that database exists, then an incremental global route of the changed nets, a whole detailed route from the kept guides, antenna rounds, supplies and GDS, into the run `FLOW_VARIANT`_eco |
 | `make signoff` | `make eco`, then the whole sign-off run with `--record`, the four-state and scan simulations on the final netlist, the flow checks, the hand-off views and their checks, and every fault case, with a closing count |
 | `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input |
 | `make flow-checks`, `make flow-checks-fault` | clock report, clock routing report, outline, SDC and pin-order checks, and each on a bad input |

@@ -527,9 +527,9 @@ The SRAM Liberty is typical only. These figures rest on it and are estimates:
   which no sky130hd driver meets at ss, so sign-off holds them to the
   0.75 ns of the constraints and drivers are placed next to the pins,
 * the SRAM power, taken from their typical Liberty (70.1 mW for the eight
-  macros in run final), used for power and IR drop.
+  macros in run final_eco), used for power and IR drop.
 
-The standard-cell power in the IR figure of run final comes from the
+The standard-cell power in the IR figure of run final_eco comes from the
 testbench's workload run.
 
 Known weaknesses

@@ -1339,7 +1339,7 @@ payload loads.
 Every clock net above the leaf buffers (every net that drives a buffer, an
 inverter or a clock gate) gets the double-width rule on met3 and met4.
 
-.. list-table:: Routed clock figures, run closing (our clock report, flow's extraction)
+.. list-table:: Routed clock figures, run final_eco (our clock report, flow's extraction)
    :header-rows: 1
 
    * - Clock and corner
@@ -1347,35 +1347,36 @@ inverter or a clock gate) gets the double-width rule on met3 and met4.
      - Skew (ns)
      - Worst slew (ns)
    * - ctl_clk, ss_100C_1v60
-     - 3.464
-     - 0.453
-     - 0.368
+     - 3.510
+     - 0.402
+     - 0.369
    * - ctl_clk, tt_025C_1v80
-     - 2.084
-     - 0.261
-     - 0.244
+     - 2.118
+     - 0.234
+     - 0.248
    * - ctl_clk, ff_n40C_1v95
-     - 1.517
-     - 0.194
-     - 0.200
+     - 1.534
+     - 0.168
+     - 0.205
    * - ring_clk, ss_100C_1v60
-     - 3.154
-     - 0.609
-     - 0.521
+     - 3.026
+     - 0.505
+     - 0.379
    * - ring_clk, tt_025C_1v80
-     - 1.818
-     - 0.289
-     - 0.405
+     - 1.758
+     - 0.271
+     - 0.265
    * - ring_clk, ff_n40C_1v95
-     - 1.272
-     - 0.167
-     - 0.365
+     - 1.243
+     - 0.220
+     - 0.217
 
-The ring_clk slews over 0.40 ns are at the input of one group stage, the
-group of the ring's reset synchroniser at the west pin. The placer put the
-ring's other registers at 900 to 2,800 um, so the ring's middle stage sits
-there and drives this group over about 2.4 mm. That group should hang on a
-local pair of inverters off the pin stage, balanced by delay cells.
+In run closing, ring_clk's slew reached 0.521 ns at ss at the input of one
+group stage, the group of the ring's reset synchroniser at the west pin.
+The placer puts the ring's other registers at 900 to 2,800 um, so the
+ring's middle stage sits there, and it drove this group over about 2.4 mm.
+That group now hangs on a local pair of inverters off the pin stage,
+balanced by delay cells (from run final on).
 
 The leaves are sized from the typical corner. Register clock pins are held
 to 150 ps at tt, which is about 0.22 ns at ss, because sky130hd clock

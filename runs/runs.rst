@@ -128,3 +128,4 @@ Records:
 * *Run final_eco* (the ECO stage on run final, by make signoff, in its
   second and first versions; the stopped run release and the ECO's test
   copies)
+* *Release 1.0* (the release bars on run final_eco)

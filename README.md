@@ -33,8 +33,11 @@ outline check (48.2% placed utilisation against 45 +- 2%, on the outline
 fixed at RTL freeze). Our clock report passes, and the hand-off views of run
 final_eco pass all their checks.
 
-Release 1.0 is the commit on which `signoff run signoff/ddrc.toml
---release` judges this run; its verdict is in runs/release.rst.
+**Release 1.0 is commit 0c3d5d5.** `signoff run signoff/ddrc.toml -D
+variant=final_eco --release` on that commit, in the same clone, gives
+**SIGNOFF PASS** with 30 checks passed, the record check included
+(runs/release.rst). The two open items above are our own checks, and the
+release carries them as listed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -125,7 +128,7 @@ clock report, SDC and pin-order checks pass:
   parameters on macro instances).
 
 The run table and the record of each run are in [runs/](runs/runs.rst).
-Open sign-off items are listed in `signoff/pending`.
+Open items are listed in `signoff/pending`.
 
 ## Layout of the repository
 

@@ -188,6 +188,14 @@ The clock routing report still fails, on 487 of 857 nets:
     met1/met2: 4526 stubs (5574.7 um), 1200 other segments (6803.3 um, longest 51.82 um)
   CLOCK ROUTE REPORT FAIL (487)
 
+Two probes on copies of this database routed only the 857 clock nets
+again among the kept signal wires, outside the flow and not counted as
+attempts. With the routing layers set to met3 and met4 the detailed
+router stopped at once on pin access of kept nets (DRT-1231). With the
+clock rule widened to 1.2 um on met1 and met2 instead, it reached 37,725
+violations in its first round and 39,217 in its third, and was stopped. A
+clock route of its own, before the signal nets, has not been tried.
+
 ``make signoff``
 ----------------
 

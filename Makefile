@@ -26,7 +26,20 @@ signoff-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out $(BUILD)/signoff/early
 
 # Every step runs, and the closing line counts them.
-CI_STEPS := signoff-function place-check signoff-early floorplan-check floorplan-check-fault
+CI_STEPS := signoff-function place-check signoff-early floorplan-check floorplan-check-fault \
+  clock-windows-test clock-windows-test-fault
+
+# The geometry of the clock route under windows (flow/scripts/clock_windows.py)
+# on random inputs, and once with a bad result handed in on purpose, which
+# must fail.
+.PHONY: clock-windows-test clock-windows-test-fault
+clock-windows-test:
+	python3 tests/flow/clock_windows_test.py
+
+clock-windows-test-fault:
+	@if python3 tests/flow/clock_windows_test.py --fault; then \
+	  echo "clock-windows-test-fault: the test passed bad results"; exit 1; fi; \
+	echo "clock-windows-test-fault: the test failed on bad results, as it must"
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,636 @@
+# CLOCK NETS ROUTED FIRST, UNDER WINDOWS
+# The detailed router has no layer range per net and leaves its guides
+# where that is cheaper. On a copy of run final_eco's ECO with every wire
+# removed and only the 857 clock nets above the leaf buffers left to route,
+# it still put 790 segments (4.3 mm) of those nets on met1 and met2 beyond
+# the 2.86 um pin stub: 458 nets would have failed the clock routing
+# report with no signal net in the way. It joins nearby pins along a cell
+# row on met1 instead of climbing to the rule's met3 and met4.
+#
+# So these nets are routed before every other net, while met1 and met2 are
+# blocked everywhere except in windows: around each pin of the nets being
+# routed (ddrc_pin_window), and over every met1 or met2 shape, via or pin
+# that is already there, 0.2 um around it, so that no routed wire or pin
+# meets a blockage. A pin's window is cut into pieces no longer than
+# 2.80 um, and windows of one net's pins are parted where they meet
+# (clock_windows.py pieces), so that a wire inside them stays a stub. The
+# other nets lose their guides for that call of the detailed router, so
+# that it routes only these nets, and get them back afterwards; the
+# blockages are removed before the signal nets are routed around the kept
+# clock wires (see the halos below).
+#
+# A clock cell's output pin and input pin sit side by side, and their
+# windows overlap, so a net routed with its neighbour's windows open could
+# still join its pins through them. The nets are therefore routed in
+# rounds, and two nets whose pin windows overlap or touch never share one:
+# in each round only the windows of that round's nets and of what is
+# already routed are open.
+#
+# Probes on the copy above, first round of each: one round with every
+# window open (1.0 um around each pin) left 67 nets with exceptions (89
+# segments, 0.3 mm); rounds by the parity of the net's depth below the port
+# left 29; rounds by overlap left 4 (3.1 to 3.2 um along a clkbuf_16 output
+# or between a diode and the pin beside it); pieces of the whole pin
+# windows left none but 37 shorts at the access points' via pads beside the
+# cuts; windows at the access points left 11 met3 spacing violations to the
+# grid's pads, and with the pads' side opened, 1 net with exceptions and 15
+# violations. A net left in a violation is routed once more with its pins'
+# whole windows. A window of 0.4 um around the pins left 31 met3 spacing
+# violations at the grid's via stacks.
+
+namespace eval ddrc_clock_route {
+  variable window_um 1.0
+  variable access_um 1.2
+  variable shape_um 0.2
+  # A repair routes only a few nets and blocks only their surroundings.
+  variable region_um 20.0
+  variable whole_die_nets 50
+  variable script_dir [file dirname [file normalize [info script]]]
+}
+
+# The grid's met3 pads, which stand in every row under each met4 strap,
+# by 5 um bucket.
+proc ddrc_grid_pads {} {
+  set block [ord::get_db_block]
+  set bucket [ord::microns_to_dbu 5]
+  set pads [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met3"} continue
+        set key "[expr {([$sbox xMin] + [$sbox xMax]) / 2 / $bucket}] [expr {([$sbox yMin] + [$sbox yMax]) / 2 / $bucket}]"
+        dict lappend pads $key [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $pads
+}
+
+# A pin's window: the preferred access points that the last detailed
+# route stored, and 1.2 um around them, or the pin and 1.0 um around it
+# where none is stored. A window over a whole long pin let the router run
+# met1 along a clkbuf_16 output for 3.1 um to a free via site. Where a
+# grid pad on met3 lies within 2.0 um across and 1.5 um along the row, the
+# rule's spacing leaves no via site to met3 beside the access point, so the
+# window runs 2.4 um to the side away from the pad and 0.4 um towards it.
+proc ddrc_pin_window {iterm window access pads} {
+  set points [$iterm getPrefAccessPoints]
+  if {![llength $points]} {
+    return [ddrc_box_line [$iterm getBBox] $window]
+  }
+  set origin [[$iterm getInst] getBBox]
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lassign [$point getPoint] x y
+    lappend xs [expr {[$origin xMin] + $x}]
+    lappend ys [expr {[$origin yMin] + $y}]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set left [expr {$x0 - $access}]
+  set right [expr {$x1 + $access}]
+  set bucket [ord::microns_to_dbu 5]
+  set across [ord::microns_to_dbu 2.0]
+  set along [ord::microns_to_dbu 1.5]
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set nearest ""
+  for {set bx [expr {$x / $bucket - 1}]} {$bx <= $x / $bucket + 1} {incr bx} {
+    for {set by [expr {$y / $bucket - 1}]} {$by <= $y / $bucket + 1} {incr by} {
+      if {![dict exists $pads "$bx $by"]} continue
+      foreach pad [dict get $pads "$bx $by"] {
+        lassign $pad px0 py0 px1 py1
+        if {$px1 < $x0 - $across || $px0 > $x1 + $across || $py1 < $y0 - $along || $py0 > $y1 + $along} continue
+        set centre [expr {($px0 + $px1) / 2}]
+        if {$nearest eq "" || abs($centre - $x) < abs($nearest - $x)} {
+          set nearest $centre
+        }
+      }
+    }
+  }
+  if {$nearest ne ""} {
+    set near [ord::microns_to_dbu 0.4]
+    set far [ord::microns_to_dbu 2.4]
+    if {$nearest < $x} {
+      set left [expr {$x0 - $near}]
+      set right [expr {$x1 + $far}]
+    } else {
+      set left [expr {$x0 - $far}]
+      set right [expr {$x1 + $near}]
+    }
+  }
+  return "$left [expr {$y0 - $access}] $right [expr {$y1 + $access}]"
+}
+
+proc ddrc_box_line {box margin} {
+  return "[expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}]\
+    [expr {[$box yMax] + $margin}]"
+}
+
+# The rule of the clock routing report, for the flow's own use: a met1 or
+# met2 segment of a clock net above the leaf buffers must be at most the
+# stub length and lie within that distance of a pin of the net. Returns the
+# number of segments that break it.
+proc ddrc_clock_route_misses {net} {
+  set reach [ord::microns_to_dbu 2.86]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set misses 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {met1 met2}} continue
+      if {max([$box getDX], [$box getDY]) <= $reach} {
+        set near 0
+        foreach pin $pins {
+          if {[$box xMin] >= [$pin xMin] - $reach && [$box xMax] <= [$pin xMax] + $reach &&
+              [$box yMin] >= [$pin yMin] - $reach && [$box yMax] <= [$pin yMax] + $reach} {
+            set near 1
+            break
+          }
+        }
+        if {$near} continue
+      }
+      incr misses
+    }
+  }
+  return $misses
+}
+
+proc ddrc_in_regions {box margin regions} {
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    if {[$box xMax] + $margin > $x0 && [$box xMin] - $margin < $x1 &&
+        [$box yMax] + $margin > $y0 && [$box yMin] - $margin < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# met1 and met2 shapes and every via of the routed nets, and every signal
+# pin that lies on met1 or met2 (the flops' RESET_B, SET_B and SCE, the
+# clkinv_16 input, the clock gates' CLK and a few others), as windows on
+# their own layers, within the regions given (a list of {x0 y0 x1 y1}). A
+# routed net's shape or pin under a blockage is a short to the detailed
+# router. A via opens both layers. channels maps met1 and met2 to files.
+proc ddrc_routed_windows {channels regions margin} {
+  set block [ord::get_db_block]
+  set count 0
+  set lower_pins [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $lower_pins $master]} {
+      set pins {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in {met1 met2}} {
+              lappend layers [$layer getName]
+            }
+          }
+        }
+        if {[llength $layers]} {
+          lappend pins [list [$mterm getName] [lsort -unique $layers]]
+        }
+      }
+      dict set lower_pins $master $pins
+    }
+    foreach pin [dict get $lower_pins $master] {
+      lassign $pin name layers
+      set box [[$inst findITerm $name] getBBox]
+      if {[ddrc_in_regions $box $margin $regions]} {
+        foreach layer $layers {
+          puts [dict get $channels $layer] [ddrc_box_line $box $margin]
+        }
+        incr count
+      }
+    }
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set layers {met1 met2}
+        } else {
+          set layers [[$box getTechLayer] getName]
+          if {$layers ni {met1 met2}} continue
+        }
+        if {[ddrc_in_regions $box $margin $regions]} {
+          foreach layer $layers {
+            puts [dict get $channels $layer] [ddrc_box_line $box $margin]
+          }
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Routes the given clock nets, which have guides and no wires, under the
+# windows. Every other net keeps its wires, and its guides are set aside
+# for the calls of the detailed router.
+proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
+  variable ::ddrc_clock_route::window_um
+  variable ::ddrc_clock_route::access_um
+  variable ::ddrc_clock_route::shape_um
+  variable ::ddrc_clock_route::region_um
+  variable ::ddrc_clock_route::whole_die_nets
+  variable ::ddrc_clock_route::script_dir
+  if {![llength $nets]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set start [clock seconds]
+  set window [ord::microns_to_dbu $window_um]
+  set access [ord::microns_to_dbu $access_um]
+  set pads [ddrc_grid_pads]
+  set shape_margin [ord::microns_to_dbu $shape_um]
+  set work $::env(RESULTS_DIR)/clock_route_$tag
+  file mkdir $work
+
+  set targets [dict create]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 970 "Clock net [$net getName] is routed already and cannot be routed under windows."
+    }
+    if {![llength [$net getGuides]]} {
+      utl::error FLW 971 "Clock net [$net getName] has no guides."
+    }
+    dict set targets $net 1
+  }
+
+  # Every other net keeps its guides aside, routed or not.
+  set others {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $targets $net]} {
+      lappend others $net
+    }
+  }
+  set hidden [ddrc_hide_guides $others]
+
+  # Regions: the die for many nets, else each net's pins' extent.
+  set die [$block getDieArea]
+  if {[llength $nets] > $whole_die_nets} {
+    set regions [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+  } else {
+    set regions {}
+    set reach [ord::microns_to_dbu $region_um]
+    foreach net $nets {
+      set boxes {}
+      foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+      }
+      lappend regions [list \
+        [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $reach)}] \
+        [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $reach)}] \
+        [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $reach)}] \
+        [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $reach)}]]
+    }
+  }
+
+  # ROUNDS
+  # Two nets whose pin windows overlap or touch are routed in different
+  # rounds (clock_windows.py rounds).
+  # The pins' windows, as routed below.
+  set net_windows [dict create]
+  foreach net $nets {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      if {$relaxed} {
+        lappend boxes [ddrc_box_line [$iterm getBBox] $window]
+      } else {
+        lappend boxes [ddrc_pin_window $iterm $window $access $pads]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [ddrc_box_line [$bterm getBBox] $window]
+    }
+    dict set net_windows $net $boxes
+  }
+  set index 0
+  set by_index [dict create]
+  set conflict [ord::microns_to_dbu 0.1]
+  set channel [open $work/net_windows.txt w]
+  foreach net $nets {
+    dict set by_index $index $net
+    foreach box [dict get $net_windows $net] {
+      lassign $box x0 y0 x1 y1
+      puts $channel "$index [expr {$x0 - $conflict}] [expr {$y0 - $conflict}] [expr {$x1 + $conflict}] [expr {$y1 + $conflict}]"
+    }
+    incr index
+  }
+  close $channel
+  utl::info FLW 968 [exec python3 [file join $script_dir clock_windows.py] rounds $work/net_windows.txt $work/rounds.txt]
+  set rounds [dict create]
+  set channel [open $work/rounds.txt]
+  while {[gets $channel line] >= 0} {
+    lassign $line index round
+    dict lappend rounds $round [dict get $by_index $index]
+  }
+  close $channel
+
+  foreach round [lsort -integer [dict keys $rounds]] {
+    set members [dict get $rounds $round]
+    # The other rounds' nets wait with their guides aside too.
+    set later {}
+    dict for {other others} $rounds {
+      if {$other != $round} {
+        lappend later {*}$others
+      }
+    }
+    set waiting [ddrc_hide_guides $later]
+
+    # The pins' windows, cut into pieces no longer than the stub.
+    set channel [open $work/pins_$round.txt w]
+    set index 0
+    foreach net $members {
+      foreach box [dict get $net_windows $net] {
+        puts $channel "$index $box"
+      }
+      incr index
+    }
+    close $channel
+    exec python3 [file join $script_dir clock_windows.py] pieces $work/pins_$round.txt $work/pieces_$round.txt
+    set channel [open $work/pieces_$round.txt]
+    set pieces [split [string trim [read $channel]] \n]
+    close $channel
+
+    set channels [dict create]
+    foreach layer {met1 met2} {
+      dict set channels $layer [open $work/windows_${round}_$layer.txt w]
+      foreach piece $pieces {
+        puts [dict get $channels $layer] $piece
+      }
+    }
+    set shapes [ddrc_routed_windows $channels $regions $shape_margin]
+    dict for {layer channel} $channels {
+      close $channel
+    }
+
+    set obstructions {}
+    set index 0
+    foreach region $regions {
+      foreach layer {met1 met2} {
+        set cover $work/cover_${round}_${index}_$layer.txt
+        exec python3 [file join $script_dir clock_windows.py] cover {*}$region $work/windows_${round}_$layer.txt $cover
+        set channel [open $cover]
+        while {[gets $channel line] >= 0} {
+          lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$line]
+        }
+        close $channel
+      }
+      incr index
+    }
+    utl::info FLW 972 "Clock route $tag, round $round: [llength $members] nets, $shapes routed shapes and met1 or met2 pins kept open,\
+      [llength $obstructions] blockages on met1 and met2 in [llength $regions] regions."
+
+    # Twenty rounds of the router's repair: what it cannot mend by then
+    # stays for the second pass below.
+    set arguments [list -output_drc $work/route_drc_$round.rpt -droute_end_iter 20]
+    foreach {key value} $route_args {
+      if {$key ni {-output_drc -droute_end_iter}} {
+        lappend arguments $key $value
+      }
+    }
+    set failed [catch {detailed_route {*}$arguments} message options]
+
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    ddrc_restore_guides $waiting
+    if {$failed} {
+      ddrc_restore_guides $hidden
+      return -options $options $message
+    }
+    set unrouted 0
+    set misses 0
+    foreach net $members {
+      if {[$net getWire] eq "NULL"} {
+        incr unrouted
+      } elseif {[ddrc_clock_route_misses $net]} {
+        incr misses
+      }
+    }
+    utl::info FLW 973 "Clock route $tag, round $round: $unrouted nets unrouted, $misses nets with met1 or met2\
+      beyond a pin stub."
+    if {[info exists ::env(DDRC_CLOCK_ROUTE_DEBUG)]} {
+      write_db $work/round_$round.odb
+    }
+  }
+  ddrc_restore_guides $hidden
+
+  # A net that a round leaves in a violation loses its wires and is routed
+  # again with its pins' whole windows, once. On the copy above, windows at
+  # the access points alone left 11 met3 spacing violations to the grid's
+  # pads in the first round.
+  if {!$relaxed} {
+    set troubled [dict create]
+    foreach report [glob -nocomplain $work/route_drc_*.rpt] {
+      set channel [open $report]
+      foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net ne "NULL" && [dict exists $targets $net] && [$net getWire] ne "NULL"} {
+          dict set troubled $net 1
+        }
+      }
+      close $channel
+    }
+    if {[dict size $troubled]} {
+      utl::info FLW 966 "Clock route $tag: [dict size $troubled] nets in violations are routed again with whole pin windows."
+      foreach net [dict keys $troubled] {
+        odb::dbWire_destroy [$net getWire]
+      }
+      ddrc_route_clock_nets [dict keys $troubled] $route_args ${tag}_again 1
+    }
+  }
+  utl::info FLW 974 "Clock route $tag took [expr {[clock seconds] - $start}] s."
+}
+
+# Guides set aside: the detailed router routes every net that has guides
+# again, wires or not. On the copy above, a whole route of the signal nets
+# with the routed clock nets' guides left in place routed those nets again
+# as well, and 420 of them failed the clock routing report.
+proc ddrc_hide_guides {nets} {
+  set saved [dict create]
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set saved $net $guides
+      $net clearGuides
+    }
+  }
+  return $saved
+}
+
+proc ddrc_restore_guides {saved} {
+  dict for {net guides} $saved {
+    foreach item $guides {
+      lassign $item layer via_layer x0 y0 x1 y1 congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      if {$jumper} {
+        $guide setIsJumper 1
+      }
+      if {$term} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+  }
+}
+
+# HALOS FOR THE SIGNAL ROUTE
+# Around the routed clock nets' met3 and met4 shapes, blockages in a ring
+# from 0.30 to 0.35 um, so that signal wires, which the router routes
+# around the kept clock wires, keep the rule's 0.6 um spacing from them:
+# no wire fits inside the ring, and one outside it is at least 0.3 um
+# beyond it. Other nets' pins on those layers and 0.3 um around them stay
+# open. On the copy above, a route of the signal nets around the kept
+# clock wires with the rule on and no halos stopped converging at about
+# 3,400 violations, and one with the rule on and the halos began at
+# 158,643 violations, three times a whole route's first round: the router
+# holds the kept wires to the rule's spacing from the halos too. So the
+# rule is lifted from the kept clock nets for the signal route
+# (ddrc_lift_rules), the halos stand in for its spacing, and the rule is
+# put back at once after it. Returns the blockages.
+proc ddrc_clock_halos {nets tag} {
+  variable ::ddrc_clock_route::script_dir
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set work $::env(RESULTS_DIR)/clock_route_$tag
+  file mkdir $work
+  set layers {met3 met4}
+  set channels [dict create]
+  foreach layer $layers {
+    dict set channels $layer,shapes [open $work/halo_shapes_$layer.txt w]
+    dict set channels $layer,keep [open $work/halo_keep_$layer.txt w]
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set on [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set on [list [[$box getTechLayer] getName]]
+        }
+        foreach layer $on {
+          if {$layer in $layers} {
+            puts [dict get $channels $layer,shapes] [ddrc_box_line $box 0]
+          }
+        }
+      }
+    }
+  }
+  # Pins on met3 and met4: the SRAMs' and the ports'.
+  set upper_pins [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $upper_pins $master]} {
+      set pins {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in $layers} {
+              lappend pins [$mterm getName]
+            }
+          }
+        }
+      }
+      dict set upper_pins $master [lsort -unique $pins]
+    }
+    foreach name [dict get $upper_pins $master] {
+      set box [[$inst findITerm $name] getBBox]
+      foreach layer $layers {
+        puts [dict get $channels $layer,keep] [ddrc_box_line $box 0]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach layer $layers {
+      puts [dict get $channels $layer,keep] [ddrc_box_line [$bterm getBBox] 0]
+    }
+  }
+  dict for {key channel} $channels {
+    close $channel
+  }
+  set obstructions {}
+  foreach layer $layers {
+    exec python3 [file join $script_dir clock_windows.py] halo $work/halo_shapes_$layer.txt $work/halo_keep_$layer.txt \
+      [ord::microns_to_dbu 0.30] [ord::microns_to_dbu 0.35] $work/halo_$layer.txt
+    set channel [open $work/halo_$layer.txt]
+    while {[gets $channel line] >= 0} {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$line]
+    }
+    close $channel
+  }
+  utl::info FLW 967 "Route $tag: [llength $obstructions] halo blockages around [llength $nets] routed clock nets."
+  return $obstructions
+}
+
+proc ddrc_lift_rules {nets} {
+  set rules [dict create]
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  return $rules
+}
+
+proc ddrc_restore_rules {rules} {
+  dict for {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}

@@ -1476,6 +1476,50 @@ exception, as is a segment on another layer, a met3 or met4 segment under
 5,605 of the 10,122 met1 and met2 segments (7.0 mm) are stubs by this rule,
 and 4,517 (28.6 mm, the longest 500 um) are not, on 833 of the 1,016 nets.
 
+Clock route under windows (a probe)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router has no layer range per net and leaves its guides where
+that is cheaper. With every wire of run final_eco's ECO removed and only
+the 857 clock nets above the leaves left to route, it still put 790
+segments (4.3 mm) of them on met1 and met2 beyond the stub, on 458 nets: it
+joins nearby pins along a cell row instead of climbing to met3. Cutting the
+global router's guides below met3 to the stub (run final) did not change
+that, so the stub rule cannot be met by guides alone.
+
+A fourth attempt routed these nets first and alone
+(flow/scripts/clock_route.tcl, ``make clock-route-probe``), while met1 and
+met2 were blocked outside windows:
+
+* around each pin's preferred access points, 1.2 um each way, or around
+  the whole pin, 1.0 um each way, where no access point is stored; where a
+  grid pad on met3 stands beside the access point, the window runs 2.4 um
+  away from it and 0.4 um towards it, since the rule's spacing leaves no
+  via site to met3 next to the pad;
+* over every met1 or met2 shape, via and pin already there, 0.2 um around
+  it, so that no wire or pin meets a blockage.
+
+A window is cut into pieces of at most 2.80 um with a 0.1 um blockage
+between them, and windows of one net's pins are parted where they meet, so
+that any met1 or met2 wire inside them is a stub by the rule above. Nets
+whose windows overlap are routed in different rounds, so that no net joins
+its pins through another's window.
+
+The first round is nearly clean: 519 nets with 3 exceptions and 31
+violations on the ECO's input. But the detailed router does not hold wires
+that an earlier call routed. A net that keeps its guides is routed again
+from them: a route of the signal nets with the clock nets' guides in place
+left 420 clock nets failing the report. A net without guides keeps its
+wires, but the router then reports shorts at the new nets' via pads that it
+cannot mend (1,972, 5,588 and 9,581 violations after rounds two to four),
+and a route of the signal nets around such clock wires stalled at about
+3,400 violations with the rule on, and at about 570 with the rule lifted
+and blockages in a ring 0.30 to 0.35 um around the clock wires standing in
+for its spacing. The ECO therefore does not use this route, and the clock
+routing report stays open (``signoff/pending``). Holding the routed clock
+wires as special wiring while the other nets are routed, in a session read
+from DEF, has not been tried.
+
 Port budgets
 ------------
 

@@ -279,6 +279,25 @@ clock-route-report-fault: finish
 	grep -q "ctl_clk_root_0 .*segment on met2" $(CHECK_DIR)/clock_route_fault.log && \
 	echo "clock-route-report-fault: the report failed on the met2 trunk, as it must"
 
+# CLOCK ROUTE PROBE
+# Not part of the flow: it routes the clock nets above the leaf buffers
+# alone under met1/met2 windows on a copy of a routed database, and with
+# PROBE_SIGNALS=1 the other nets around them (flow/scripts/clock_route.tcl).
+# Its results stay in the probe's own folder.
+PROBE_ODB ?= $(CHECK_ODB)
+PROBE_SIGNALS ?= 0
+PROBE_SIGNAL_ITER ?= 20
+PROBE_DIR = $(FLOW_RUN)/clock_route_probe
+.PHONY: clock-route-probe
+clock-route-probe:
+	@test -s $(PROBE_ODB) || { echo "clock-route-probe: no database $(PROBE_ODB)"; exit 1; }
+	@mkdir -p $(PROBE_DIR)
+	RESULTS_DIR=$(PROBE_DIR) PROBE_ODB=$(PROBE_ODB) PROBE_SIGNALS=$(PROBE_SIGNALS) PROBE_SIGNAL_ITER=$(PROBE_SIGNAL_ITER) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/clock_route_probe.tcl \
+	  > $(PROBE_DIR)/probe.log 2>&1; \
+	  status=$$?; grep "PROBE\|FLW-09" $(PROBE_DIR)/probe.log; \
+	  grep -q "PROBE DONE" $(PROBE_DIR)/probe.log && [ $$status -eq 0 ]
+
 # $(1) fault script or empty, $(2) log
 define outline_check
 	mkdir -p $(CHECK_DIR); \

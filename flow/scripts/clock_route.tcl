@@ -1,4 +1,4 @@
-# CLOCK NETS ROUTED FIRST, UNDER WINDOWS
+# CLOCK NETS ROUTED FIRST, UNDER WINDOWS (a probe, not part of the flow)
 # The detailed router has no layer range per net and leaves its guides
 # where that is cheaper. On a copy of run final_eco's ECO with every wire
 # removed and only the 857 clock nets above the leaf buffers left to route,
@@ -7,44 +7,48 @@
 # report with no signal net in the way. It joins nearby pins along a cell
 # row on met1 instead of climbing to the rule's met3 and met4.
 #
-# So these nets are routed before every other net, while met1 and met2 are
-# blocked everywhere except in windows: around each pin of the nets being
-# routed (ddrc_pin_window), and over every met1 or met2 shape, via or pin
-# that is already there, 0.2 um around it, so that no routed wire or pin
-# meets a blockage. A pin's window is cut into pieces no longer than
-# 2.80 um, and windows of one net's pins are parted where they meet
-# (clock_windows.py pieces), so that a wire inside them stays a stub. The
-# other nets lose their guides for that call of the detailed router, so
-# that it routes only these nets, and get them back afterwards; the
-# blockages are removed before the signal nets are routed around the kept
-# clock wires (see the halos below).
+# These procedures route those nets alone, while met1 and met2 are blocked
+# everywhere except in windows: around each pin of the nets being routed
+# (ddrc_pin_window), and over every met1 or met2 shape, via or pin that is
+# already there, 0.2 um around it. A pin's window is cut into pieces no
+# longer than 2.80 um, and windows of one net's pins are parted where they
+# meet (clock_windows.py pieces), so that a wire inside them stays a stub.
+# Every other net loses its guides for the call of the detailed router, so
+# that it routes only these nets, and gets them back afterwards. Two nets
+# whose windows overlap are routed in different rounds, so that no net can
+# join its pins through another net's window.
 #
-# A clock cell's output pin and input pin sit side by side, and their
-# windows overlap, so a net routed with its neighbour's windows open could
-# still join its pins through them. The nets are therefore routed in
-# rounds, and two nets whose pin windows overlap or touch never share one:
-# in each round only the windows of that round's nets and of what is
-# already routed are open.
+# Results on the copy (flow/scripts/clock_route_probe.tcl and the record of
+# the clock route probe in runs/): the first round is nearly clean, but the
+# detailed router does not hold wires that an earlier call routed. A net
+# that keeps its guides is routed again from them (a signal route with the
+# clock nets' guides in place left 420 of them failing the report); a net
+# without guides keeps its wires, but the router then reports shorts at
+# the new nets' via pads and cannot mend them (1,972, 5,588 and 9,581
+# violations after rounds two to four), and a signal route around such
+# wires stalled at about 3,400 violations with the rule on and at about 570
+# with the rule lifted and the halos below. The ECO therefore does not use
+# this route. Holding the routed clock wires as special wiring during the
+# other routes, in a session read from DEF, has not been tried.
 #
-# Probes on the copy above, first round of each: one round with every
-# window open (1.0 um around each pin) left 67 nets with exceptions (89
-# segments, 0.3 mm); rounds by the parity of the net's depth below the port
-# left 29; rounds by overlap left 4 (3.1 to 3.2 um along a clkbuf_16 output
+# First-round figures on the copy: one round with every window open (1.0 um
+# around each pin) left 67 nets with exceptions (89 segments, 0.3 mm); two
+# rounds by the parity of the net's depth below the port left 29 in the
+# first; rounds by overlap left 4 (3.1 to 3.2 um along a clkbuf_16 output
 # or between a diode and the pin beside it); pieces of the whole pin
 # windows left none but 37 shorts at the access points' via pads beside the
 # cuts; windows at the access points left 11 met3 spacing violations to the
 # grid's pads, and with the pads' side opened, 1 net with exceptions and 15
-# violations. A net left in a violation is routed once more with its pins'
-# whole windows. A window of 0.4 um around the pins left 31 met3 spacing
+# violations (344 nets), and 3 nets and 31 violations (519 nets) on the
+# ECO's own input. A window of 0.4 um around the pins left 31 met3 spacing
 # violations at the grid's via stacks.
 
 namespace eval ddrc_clock_route {
   variable window_um 1.0
   variable access_um 1.2
   variable shape_um 0.2
-  # A repair routes only a few nets and blocks only their surroundings.
+  # A repair among routed signal nets blocks only the nets' surroundings.
   variable region_um 20.0
-  variable whole_die_nets 50
   variable script_dir [file dirname [file normalize [info script]]]
 }
 
@@ -174,15 +178,19 @@ proc ddrc_clock_route_misses {net} {
   return $misses
 }
 
+# Indices of the regions that a box, grown by margin, meets.
 proc ddrc_in_regions {box margin regions} {
+  set found {}
+  set index 0
   foreach region $regions {
     lassign $region x0 y0 x1 y1
     if {[$box xMax] + $margin > $x0 && [$box xMin] - $margin < $x1 &&
         [$box yMax] + $margin > $y0 && [$box yMin] - $margin < $y1} {
-      return 1
+      lappend found $index
     }
+    incr index
   }
-  return 0
+  return $found
 }
 
 # met1 and met2 shapes and every via of the routed nets, and every signal
@@ -190,7 +198,7 @@ proc ddrc_in_regions {box margin regions} {
 # clkinv_16 input, the clock gates' CLK and a few others), as windows on
 # their own layers, within the regions given (a list of {x0 y0 x1 y1}). A
 # routed net's shape or pin under a blockage is a short to the detailed
-# router. A via opens both layers. channels maps met1 and met2 to files.
+# router. A via opens both layers. channels maps "region,layer" to files.
 proc ddrc_routed_windows {channels regions margin} {
   set block [ord::get_db_block]
   set count 0
@@ -219,9 +227,9 @@ proc ddrc_routed_windows {channels regions margin} {
     foreach pin [dict get $lower_pins $master] {
       lassign $pin name layers
       set box [[$inst findITerm $name] getBBox]
-      if {[ddrc_in_regions $box $margin $regions]} {
+      foreach index [ddrc_in_regions $box $margin $regions] {
         foreach layer $layers {
-          puts [dict get $channels $layer] [ddrc_box_line $box $margin]
+          puts [dict get $channels $index,$layer] [ddrc_box_line $box $margin]
         }
         incr count
       }
@@ -243,9 +251,9 @@ proc ddrc_routed_windows {channels regions margin} {
           set layers [[$box getTechLayer] getName]
           if {$layers ni {met1 met2}} continue
         }
-        if {[ddrc_in_regions $box $margin $regions]} {
+        foreach index [ddrc_in_regions $box $margin $regions] {
           foreach layer $layers {
-            puts [dict get $channels $layer] [ddrc_box_line $box $margin]
+            puts [dict get $channels $index,$layer] [ddrc_box_line $box $margin]
           }
           incr count
         }
@@ -258,12 +266,11 @@ proc ddrc_routed_windows {channels regions margin} {
 # Routes the given clock nets, which have guides and no wires, under the
 # windows. Every other net keeps its wires, and its guides are set aside
 # for the calls of the detailed router.
-proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
+proc ddrc_route_clock_nets {nets route_args tag} {
   variable ::ddrc_clock_route::window_um
   variable ::ddrc_clock_route::access_um
   variable ::ddrc_clock_route::shape_um
   variable ::ddrc_clock_route::region_um
-  variable ::ddrc_clock_route::whole_die_nets
   variable ::ddrc_clock_route::script_dir
   if {![llength $nets]} {
     return
@@ -281,7 +288,7 @@ proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
   set targets [dict create]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
-      utl::error FLW 970 "Clock net [$net getName] is routed already and cannot be routed under windows."
+      utl::error FLW 966 "Clock net [$net getName] is routed already and cannot be routed under windows."
     }
     if {![llength [$net getGuides]]} {
       utl::error FLW 971 "Clock net [$net getName] has no guides."
@@ -298,9 +305,21 @@ proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
   }
   set hidden [ddrc_hide_guides $others]
 
-  # Regions: the die for many nets, else each net's pins' extent.
+  # Regions: the die while no other net but clock nets is routed, else
+  # each net's pins' extent and 20 um around it.
   set die [$block getDieArea]
-  if {[llength $nets] > $whole_die_nets} {
+  set trunk [dict create]
+  foreach net [ddrc_trunk_nets] {
+    dict set trunk $net 1
+  }
+  set signals_routed 0
+  foreach net $others {
+    if {[$net getWire] ne "NULL" && ![dict exists $trunk $net]} {
+      set signals_routed 1
+      break
+    }
+  }
+  if {!$signals_routed} {
     set regions [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
   } else {
     set regions {}
@@ -329,11 +348,7 @@ proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
   foreach net $nets {
     set boxes {}
     foreach iterm [$net getITerms] {
-      if {$relaxed} {
-        lappend boxes [ddrc_box_line [$iterm getBBox] $window]
-      } else {
-        lappend boxes [ddrc_pin_window $iterm $window $access $pads]
-      }
+      lappend boxes [ddrc_pin_window $iterm $window $access $pads]
     }
     foreach bterm [$net getBTerms] {
       lappend boxes [ddrc_box_line [$bterm getBBox] $window]
@@ -388,15 +403,23 @@ proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
     set pieces [split [string trim [read $channel]] \n]
     close $channel
 
+    # One file of windows for each region and layer.
     set channels [dict create]
-    foreach layer {met1 met2} {
-      dict set channels $layer [open $work/windows_${round}_$layer.txt w]
-      foreach piece $pieces {
-        puts [dict get $channels $layer] $piece
+    for {set index 0} {$index < [llength $regions]} {incr index} {
+      foreach layer {met1 met2} {
+        dict set channels $index,$layer [open $work/windows_${round}_${index}_$layer.txt w]
+      }
+    }
+    foreach piece $pieces {
+      set box [odb::new_Rect {*}$piece]
+      foreach index [ddrc_in_regions $box 0 $regions] {
+        foreach layer {met1 met2} {
+          puts [dict get $channels $index,$layer] $piece
+        }
       }
     }
     set shapes [ddrc_routed_windows $channels $regions $shape_margin]
-    dict for {layer channel} $channels {
+    dict for {key channel} $channels {
       close $channel
     }
 
@@ -405,7 +428,8 @@ proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
     foreach region $regions {
       foreach layer {met1 met2} {
         set cover $work/cover_${round}_${index}_$layer.txt
-        exec python3 [file join $script_dir clock_windows.py] cover {*}$region $work/windows_${round}_$layer.txt $cover
+        exec python3 [file join $script_dir clock_windows.py] cover {*}$region \
+          $work/windows_${round}_${index}_$layer.txt $cover
         set channel [open $cover]
         while {[gets $channel line] >= 0} {
           lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$line]
@@ -417,11 +441,9 @@ proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
     utl::info FLW 972 "Clock route $tag, round $round: [llength $members] nets, $shapes routed shapes and met1 or met2 pins kept open,\
       [llength $obstructions] blockages on met1 and met2 in [llength $regions] regions."
 
-    # Twenty rounds of the router's repair: what it cannot mend by then
-    # stays for the second pass below.
-    set arguments [list -output_drc $work/route_drc_$round.rpt -droute_end_iter 20]
+    set arguments [list -output_drc $work/route_drc_$round.rpt]
     foreach {key value} $route_args {
-      if {$key ni {-output_drc -droute_end_iter}} {
+      if {$key ne "-output_drc"} {
         lappend arguments $key $value
       }
     }
@@ -452,33 +474,6 @@ proc ddrc_route_clock_nets {nets route_args tag {relaxed 0}} {
   }
   ddrc_restore_guides $hidden
 
-  # A net that a round leaves in a violation loses its wires and is routed
-  # again with its pins' whole windows, once. On the copy above, windows at
-  # the access points alone left 11 met3 spacing violations to the grid's
-  # pads in the first round.
-  if {!$relaxed} {
-    set troubled [dict create]
-    foreach report [glob -nocomplain $work/route_drc_*.rpt] {
-      set channel [open $report]
-      foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if {$net ne "NULL" && [dict exists $targets $net] && [$net getWire] ne "NULL"} {
-          dict set troubled $net 1
-        }
-      }
-      close $channel
-    }
-    if {[dict size $troubled]} {
-      utl::info FLW 966 "Clock route $tag: [dict size $troubled] nets in violations are routed again with whole pin windows."
-      foreach net [dict keys $troubled] {
-        odb::dbWire_destroy [$net getWire]
-      }
-      ddrc_route_clock_nets [dict keys $troubled] $route_args ${tag}_again 1
-    }
-  }
   utl::info FLW 974 "Clock route $tag took [expr {[clock seconds] - $start}] s."
 }
 

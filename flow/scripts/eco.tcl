@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] clock_common.tcl]
-source [file join [file dirname [info script]] clock_route.tcl]
 
 set_thread_count $::env(NUM_CORES)
 set block_start [clock seconds]
@@ -418,9 +417,8 @@ eco_report "Before routing"
 # found 75 pins over the slew limit (worst 1.164 ns), against one net in
 # run final.
 #
-# The detailed route is whole, from the guides: first the clock nets above
-# the leaf buffers under the windows of clock_route.tcl, then every other
-# net around them. Routing only the changed nets around the kept wires did
+# The detailed route is whole, from the guides, as in the flow's own
+# routing stage. Routing only the changed nets around the kept wires did
 # not converge on a test copy of run final: 5,808 violations after 64
 # rounds with the clock rule on the kept clock nets (4,483 of them met3
 # spacing), and 1,494 shorts with the rule off.
@@ -513,29 +511,11 @@ proc eco_route_violations {} {
   }
 }
 
-proc eco_detailed_route_once {arguments} {
+proc eco_detailed_route {arguments} {
   set block [ord::get_db_block]
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   for {set attempt 0} {$attempt < 8} {incr attempt} {
-    # Routed clock nets above the leaf buffers keep their wires: their
-    # guides are set aside for the call, and halos in place of their rule
-    # keep the rule's spacing from them (clock_route.tcl).
-    set routed {}
-    foreach net [ddrc_trunk_nets] {
-      if {[$net getWire] ne "NULL"} {
-        lappend routed $net
-      }
-    }
-    set kept [ddrc_hide_guides $routed]
-    set halos [ddrc_clock_halos $routed signal_$attempt]
-    set rules [ddrc_lift_rules $routed]
-    set failed [catch {detailed_route {*}$arguments} message]
-    ddrc_restore_rules $rules
-    foreach halo $halos {
-      odb::dbObstruction_destroy $halo
-    }
-    ddrc_restore_guides $kept
-    if {!$failed} {
+    if {![catch {detailed_route {*}$arguments} message]} {
       eco_route_violations
       return
     }
@@ -579,41 +559,9 @@ proc eco_detailed_route_once {arguments} {
   error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
 }
 
-# The clock nets above the leaf buffers that have no wires are routed
-# first, under the windows of clock_route.tcl, and the rest of the design
-# around them. A clock net that the detailed router has since ripped up
-# and put on met1 or met2 beyond a pin stub loses its wires and is routed
-# under windows again, up to three times; what remains after that is left
-# to the clock routing report.
-proc eco_detailed_route {arguments tag} {
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set unrouted {}
-    foreach net [ddrc_trunk_nets] {
-      if {[$net getWire] eq "NULL"} {
-        lappend unrouted $net
-      }
-    }
-    ddrc_route_clock_nets $unrouted $arguments ${tag}_$pass
-    eco_detailed_route_once $arguments
-    set missed {}
-    foreach net [ddrc_trunk_nets] {
-      if {[ddrc_clock_route_misses $net]} {
-        lappend missed $net
-      }
-    }
-    utl::info FLW 975 "Route $tag, pass $pass: [llength $missed] clock nets with met1 or met2 beyond a pin stub."
-    if {![llength $missed] || $pass == 3} {
-      return
-    }
-    foreach net $missed {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
 eco_step detailed_route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-eco_detailed_route $route_args whole
+eco_detailed_route $route_args
 
 # The routed state is kept, so that a failure further on can be read
 # without routing again.
@@ -624,30 +572,10 @@ write_db $::env(RESULTS_DIR)/eco_routed.odb
 # route again up to five times. Three rounds left one violation on run
 # final's ECO (197, 16 and 1 nets), and the flow's own routing took four.
 eco_step antennas
-proc eco_pin_counts {nets} {
-  set counts [dict create]
-  foreach net $nets {
-    dict set counts $net [llength [$net getITerms]]
-  }
-  return $counts
-}
 for {set round 0} {$round < 5} {incr round} {
-  set trunk [ddrc_trunk_nets]
-  set before [eco_pin_counts $trunk]
   set repaired [repair_antennas -iterations 1]
   if {!$repaired} break
-  # A clock net above the leaf buffers that gets a diode is routed again
-  # whole, under the windows, since its guides are set aside while the
-  # rest is routed.
-  set diode_nets 0
-  dict for {net count} $before {
-    if {[llength [$net getITerms]] != $count && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr diode_nets
-    }
-  }
-  utl::info FLW 969 "Antenna round $round: $diode_nets clock nets above the leaf buffers got diodes."
-  eco_detailed_route $route_args antenna_$round
+  eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

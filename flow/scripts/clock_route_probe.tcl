@@ -1,6 +1,7 @@
 # CLOCK ROUTE PROBE
 # Reads a routed database, removes every wire, and routes the clock nets
-# above the leaf buffers alone under windows (clock_route.tcl), in rounds.
+# above the leaf buffers alone under windows (clock_route.tcl), in rounds
+# of twenty rounds of the router's repair each.
 # With PROBE_SIGNALS=1 it then routes every other net around the kept clock
 # wires, with their guides set aside, their rule lifted and halos in its
 # place, for PROBE_SIGNAL_ITER rounds of the router's repair. It prints the
@@ -41,7 +42,7 @@ proc probe_misses {label} {
 }
 
 set trunk [ddrc_trunk_nets]
-ddrc_route_clock_nets $trunk {-droute_end_iter 64 -verbose 1} probe
+ddrc_route_clock_nets $trunk {-droute_end_iter 20 -verbose 1} probe
 foreach report [lsort [glob $::env(RESULTS_DIR)/clock_route_probe/route_drc_*.rpt]] {
   puts "PROBE clock route, [file rootname [file tail $report]]: [probe_violations $report] violations"
 }

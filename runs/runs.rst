@@ -117,6 +117,17 @@ routing.
      - 67,231
      - 4,441 x 1,270
 
+   * - s7, ECO with the clock nets routed first under windows
+     - 075d954 (flow stages of run final)
+     - ECO, stopped in the clock route
+     -
+     -
+     -
+     -
+     - 9,581 after the clock route's fourth round
+     -
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
@@ -129,3 +140,5 @@ Records:
   second and first versions; the stopped run release and the ECO's test
   copies)
 * *Release 1.0* (the release bars on run final_eco)
+* *Clock route under windows* (the fourth attempt at the clock routing
+  report: scratch probes, run s7 stopped in the ECO, and the committed probe)

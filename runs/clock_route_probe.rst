@@ -1,0 +1,153 @@
+Clock route under windows (fourth attempt at the clock routing report)
+======================================================================
+
+The clock routing report allows a clock net above the leaf buffers only
+via stacks and pin stubs of at most 2.86 um on met1 and met2. Run
+final_eco fails it on 487 of 857 nets (6.80 mm, longest 51.8 um). Three
+attempts had missed it: the rule off in global routing (run base), the rule
+on with the clock layers met3 and met4 (run closing), and the global
+router's guides below met3 cut to the stub (run final). This record is the
+fourth: route those nets first and alone, with met1 and met2 blocked
+outside windows at their pins, then the other nets around them
+(specification, section "Clock route under windows (a probe)").
+
+Every probe below started from a copy of run final_eco's routed ECO state
+(``eco_routed.odb``) with every wire removed, so that the router met the
+same guides as the ECO. None of them changed a flow result. The scratch
+probes ran scripts of the working tree in between commits; their setup is
+given with each, and the figures are read from their logs. The committed
+probe is ``make clock-route-probe`` (flow/scripts/clock_route_probe.tcl).
+
+Clock nets alone
+----------------
+
+Figures after the route (or after the rounds shown), counted by the report's
+rule (``ddrc_clock_route_misses``, and the report itself where it says so).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Setup (threads)
+     - Nets with exceptions
+     - Router violations, remarks
+   * - plain detailed route, no blockages (12)
+     - 458 (report)
+     - 0; 790 segments beyond a stub, 4.3 mm, longest 39.7 um
+   * - one round, windows 1.0 um around each pin (12)
+     - 67 (report)
+     - 0; 89 segments, 0.3 mm, longest 12.1 um; 3 min
+   * - one round, windows 0.4 um around each pin (12)
+     - 32 (report)
+     - 31 after 64 rounds of repair (30 met3 spacing to the grid's via
+       stacks, 1 short); 18.5 min
+   * - rounds by the parity of the depth below the port, first round of 410 nets (5)
+     - 28, then 29 with met1 pins of other cells opened
+     - not read
+   * - rounds by overlapping windows (6 rounds), first round of 344 nets (5)
+     - 4
+     - not read; the segments were 3.1 to 3.2 um, along a clkbuf_16 output
+       or between a diode and the pin beside it
+   * - the same with windows cut into pieces of 2.80 um (6, then 5)
+     - 0
+     - 37 after 3 rounds of repair (34 shorts at access-point via pads
+       beside the cuts), still 37 at the 61st, when it was stopped
+   * - windows at the preferred access points, 1.2 um each way (7)
+     - 0
+     - 11 from the fourth round of repair on, met3 spacing to the grid's
+       pads; stopped
+   * - the same, with the window opened 2.4 um away from a grid pad (7)
+     - 1
+     - 15 (first round of 344 nets)
+
+Signal nets around the kept clock wires
+---------------------------------------
+
+On the result of the one-round probe with 1.0 um windows (67 nets with
+exceptions, 0 violations), the saved guides of every other net were put
+back and the detailed router run again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Setup (threads)
+     - Result
+   * - clock nets keep their guides, rule on (10)
+     - 0 violations after 13 rounds; but the router routed the clock nets
+       again from their guides: 420 nets fail the report (31.3 mm beyond a
+       stub, longest 87.1 um)
+   * - clock nets' guides set aside, rule on (10)
+     - 61,510 violations in the first round, 3,902 in the sixth and 3,411
+       in the eleventh (run final_eco's whole route had 569 in its sixth);
+       stopped
+   * - guides set aside, rule on, halos 0.30 to 0.35 um (5)
+     - 158,643 in the first round; stopped
+   * - guides set aside, rule lifted, halos 0.30 to 0.35 um (8)
+     - 57,152 in the first round and 2,267 in the sixth; 793, 734, 570 and
+       568 in the last four read; stopped
+
+Run s7: the route inside the ECO
+--------------------------------
+
+``make signoff FLOW_VARIANT=final JOBS=12 ECO_SIGNOFF=build/signoff-record``
+at 075d954, in the fresh clone of run final, with the ECO routing the clock
+nets first (access-point windows, rounds by overlap) and then the signal
+nets around them. It was stopped 50 minutes into the ECO stage, before the
+signal route, and the clone's run final_eco results were restored from a
+copy. The ECO log was overwritten by that restore; the figures below were
+read from it and from the round reports while it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets
+     - Nets with exceptions
+     - Router violations after 20 rounds of repair
+   * - 1
+     - 519
+     - 3
+     - 31
+   * - 2
+     - 282
+     - 5
+     - 1,972
+   * - 3
+     - 55
+     - 1
+     - 5,588
+   * - 4
+     - 1
+     - (not read)
+     - 9,581
+   * - second pass, first round
+     - 210 of the 461 nets named in the violations
+     - 1
+     - 10,531
+
+From the second round on, most violations were shorts at the new nets'
+access-point via pads (4,926 of the 10,531 name one net only, 2,577 name a
+net and a blockage), which the router did not mend. The kept clock nets had
+no guides in those calls. A kept net that keeps its guides is routed again
+instead (the first signal probe above). The router therefore holds no
+routed net fixed in either way, and the ECO went back to release 1.0's
+routing (5716195).
+
+Committed probe
+---------------
+
+``make clock-route-probe FLOW_VARIANT=final_eco JOBS=12
+PROBE_ODB=.../final_eco/eco_routed.odb`` (clock nets only, twenty rounds of
+repair per round):
+
+PROBE_RESULT_PLACEHOLDER
+
+What was not tried
+------------------
+
+Holding the routed clock wires as special wiring while the other nets are
+routed, in a session read from DEF, with the clock nets' wiring spliced
+back as regular wiring afterwards. It needs a DEF round trip of the whole
+block and a sign-off of the spliced result, and did not fit in this
+session.

@@ -28,7 +28,7 @@ Setup, hold, slew, capacitance, clocks, routing, antennas, DRC, LVS, IR
 drop, power, equivalence and gate-level simulation pass. Two of our own
 checks outside the sign-off command stay open, each with its row in
 `signoff/pending`: the clock routing report (487 of 857 nets keep met1 or
-met2 pieces longer than the pin stub, missed in three attempts) and the
+met2 pieces longer than the pin stub, missed in four attempts) and the
 outline check (48.2% placed utilisation against 45 +- 2%, on the outline
 fixed at RTL freeze). Our clock report passes, and the hand-off views of run
 final_eco pass all their checks.
@@ -50,7 +50,7 @@ release carries them as listed.
 | ring_clk insertion, skew at ss | 3.8 ns, 0.7 ns | 3.026 ns, 0.505 ns | our clock report, run final_eco at 7239d8a |
 | clock slew at ss | 0.40 ns | ctl_clk 0.369 ns, ring_clk 0.379 ns | our clock report, run final_eco at 7239d8a |
 | register clock pins at tt | 150 ps | pass | signoff clocks, run final_eco at 7239d8a |
-| clock routing report | zero exceptions | 487 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.80 mm of 127.9 mm, longest 51.8 um; run final 493 nets); missed in three attempts, in `signoff/pending` | our clock routing report, run final_eco at 7239d8a |
+| clock routing report | zero exceptions | 487 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.80 mm of 127.9 mm, longest 51.8 um; run final 493 nets); missed in four attempts, in `signoff/pending`; the fourth, clock nets routed first under met1/met2 windows, left 3 of 519 nets in its first round but could not hold the routed clock wires in later router calls (runs/clock_route_probe.rst) | our clock routing report, run final_eco at 7239d8a; run s7 at 075d954 |
 | setup at ss_100C_1v60 | 0 ns | +0.495 ns (func), +3.971 ns (shift) | signoff slack, run final_eco at 7239d8a |
 | hold, all corners | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | signoff slack, run final_eco at 7239d8a |
 | data slew, capacitance | 0.75 ns, Liberty's | 0 pins over at any corner; worst 0.639 ns at ss (an SRAM addr1 pin); worst SRAM dout1 load 8.92 fF against 27.56 fF | signoff electrical, run final_eco at 7239d8a |
@@ -84,6 +84,8 @@ clock report, SDC and pin-order checks pass:
 | `make views-check` | pass: the LEF pin order and edges, timing from the views (setup and hold within 5 ps of sign-off), the Liberty model at the top (within 2 ps at the specified 20 fF and 20 ps at 80 fF; run final failed at 80 fF by up to 75 ps before the ECO's pin buffers) and the GDS cells; each fault case fails as it must | run final_eco at 7239d8a |
 | ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
 | ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |
+| `make clock-windows-test`: the blockages, pieces, rounds and halos of the clock route probe on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; in CI | local run of the CI steps |
+| `make clock-route-probe`: the clock nets routed alone under windows on a copy of a routed database | a probe, not a check; see runs/clock_route_probe.rst | run final_eco's ECO state |
 
 ## Known weaknesses
 
@@ -119,7 +121,12 @@ clock report, SDC and pin-order checks pass:
   ECO (700 um for `dfi_wrdata_p3[29]` in run final).
 - The detailed router has no layer range per net, so it joins pins of one
   clock net inside a gcell on met1 or met2: 487 nets keep pieces longer
-  than the pin stub in run final_eco.
+  than the pin stub in run final_eco. Routed alone with met1 and met2
+  blocked outside windows at their pins, the clock nets nearly meet the
+  stub rule (3 of 519 nets in a first round), but the router holds no net
+  routed by an earlier call fixed: with its guides it routes the net again,
+  without them it leaves shorts it cannot mend (run s7, stopped in the
+  ECO). Holding the clock wires as special wiring from DEF is untried.
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
   use.
@@ -156,7 +163,7 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: CI's steps below, with a closing count |
-| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; early sign-off of the placed database; the floorplan check and its fault case |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; early sign-off of the placed database; the floorplan check and its fault case; the clock route probe's geometry test and its fault case |
 | `make bench` | the testbench's twelve runs |
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
@@ -165,6 +172,7 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 | `make signoff` | `make eco`, then the whole sign-off run with `--record`, the four-state and scan simulations on the final netlist, the flow checks, the hand-off views and their checks, and every fault case, with a closing count |
 | `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input |
 | `make flow-checks`, `make flow-checks-fault` | clock report, clock routing report, outline, SDC and pin-order checks, and each on a bad input |
+| `make clock-route-probe PROBE_ODB=...` | a probe outside the flow: the clock nets above the leaf buffers routed alone under met1/met2 windows on a copy of a routed database (`PROBE_SIGNALS=1` also routes the other nets around them); results in the run's own folder |
 | `make final-image`, `make congestion-image` | the layout picture and the congestion map in runs/ |
 | `make fourstate`, `make scan-sim NETLIST=...` | four-state simulation after reset; scan shift through every chain |
 

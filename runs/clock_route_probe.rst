@@ -141,7 +141,34 @@ Committed probe
 PROBE_ODB=.../final_eco/eco_routed.odb`` (clock nets only, twenty rounds of
 repair per round):
 
-PROBE_RESULT_PLACEHOLDER
+It ran in the fresh clone of run final at 499de02, in 30 minutes at 12
+threads, and repeated run s7's clock rounds exactly:
+
+::
+
+  [INFO FLW-0968] 857 nets in 4 rounds
+  [INFO FLW-0973] Clock route probe, round 0: 0 nets unrouted, 3 nets with met1 or met2 beyond a pin stub.
+  [INFO FLW-0973] Clock route probe, round 1: 0 nets unrouted, 5 nets with met1 or met2 beyond a pin stub.
+  [INFO FLW-0973] Clock route probe, round 2: 0 nets unrouted, 1 nets with met1 or met2 beyond a pin stub.
+  [INFO FLW-0973] Clock route probe, round 3: 0 nets unrouted, 0 nets with met1 or met2 beyond a pin stub.
+  PROBE clock route, route_drc_0: 31 violations
+  PROBE clock route, route_drc_1: 1972 violations
+  PROBE clock route, route_drc_2: 5588 violations
+  PROBE clock route, route_drc_3: 9581 violations
+  PROBE clock route: 11 clock nets with 39 met1 or met2 segments beyond a pin stub
+
+Our clock routing report on the probe's database (clock nets only, no
+signal net routed):
+
+::
+
+  857 clock nets above the leaf buffers, 132880 um routed, 11 with exceptions
+    met1/met2: 4260 stubs (2761.0 um), 39 other segments (55.5 um, longest 6.12 um)
+  CLOCK ROUTE REPORT FAIL (11)
+
+So the windows bring the exceptions from 487 nets (6.80 mm, longest
+51.8 um) to 11 nets (55.5 um, longest 6.12 um), but only with 9,581 router
+violations on the clock wires, and before any signal net is routed.
 
 What was not tried
 ------------------

@@ -170,11 +170,32 @@ So the windows bring the exceptions from 487 nets (6.80 mm, longest
 51.8 um) to 11 nets (55.5 um, longest 6.12 um), but only with 9,581 router
 violations on the clock wires, and before any signal net is routed.
 
-What was not tried
-------------------
+Clock wires held as special wiring (scratch probes)
+---------------------------------------------------
 
-Holding the routed clock wires as special wiring while the other nets are
-routed, in a session read from DEF, with the clock nets' wiring spliced
-back as regular wiring afterwards. It needs a DEF round trip of the whole
-block and a sign-off of the spliced result, and did not fit in this
-session.
+On the result of the one-round probe with 1.0 um windows, each of the 857
+clock nets got special wiring copied from its wire (16,493 rectangles and
+11,484 vias), lost its guides and rule, and was marked special; halos from
+0.30 to 0.35 um stood around its met3 and met4 shapes (30,360
+blockages), and the saved guides of every other net were put back.
+
+* With the regular wires removed (7 threads, 20 rounds of repair), the
+  signal route followed a whole route's course: 56,307, 32,557, 29,886,
+  6,312, 1,583, 588 violations in its first six rounds (run final_eco's
+  whole route: 56,843, 32,274, 29,295, 6,234, 1,682, 569), and 33 after
+  the twenty-first, all between a signal net and a clock net beside its
+  pin. The router then stopped while writing its result: DRT-0300,
+  "Preferred access point is not found".
+* With the regular wires kept as well (8 threads, 3 rounds), the counts
+  were the same round by round, so the router ignored the regular wires of
+  special nets, and it crashed while writing its result, in
+  ``dbITerm::setAccessPoint`` called from ``updateDbAccessPoints``.
+
+So special wiring holds the clock wires through a signal route, which kept
+wires could not do, but the router fails when it writes access points back
+for the pins of special nets. Two things stay untried: disconnecting the
+clock nets' pins for that route and connecting them again after it, and a
+session read from DEF with the clock nets in its special nets, whose
+wiring is spliced back as regular wiring afterwards. The signal pins beside
+the clock stubs would also need their access points kept clear during the
+clock route.

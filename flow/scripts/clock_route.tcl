@@ -28,8 +28,10 @@
 # violations after rounds two to four), and a signal route around such
 # wires stalled at about 3,400 violations with the rule on and at about 570
 # with the rule lifted and the halos below. The ECO therefore does not use
-# this route. Holding the routed clock wires as special wiring during the
-# other routes, in a session read from DEF, has not been tried.
+# this route. Clock wires held as special wiring stayed in place through a
+# signal route (33 violations after 21 rounds), but the router then failed
+# while writing access points for the special nets' pins (DRT-0300, or a
+# crash in dbITerm::setAccessPoint); see the record in runs/.
 #
 # First-round figures on the copy: one round with every window open (1.0 um
 # around each pin) left 67 nets with exceptions (89 segments, 0.3 mm); two

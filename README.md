@@ -126,7 +126,9 @@ clock report, SDC and pin-order checks pass:
   stub rule (3 of 519 nets in a first round), but the router holds no net
   routed by an earlier call fixed: with its guides it routes the net again,
   without them it leaves shorts it cannot mend (run s7, stopped in the
-  ECO). Holding the clock wires as special wiring from DEF is untried.
+  ECO). Held as special wiring, the clock wires stay in place through a
+  signal route, but the router then fails while writing access points for
+  the special nets' pins (runs/clock_route_probe.rst).
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
   use.

@@ -1518,8 +1518,8 @@ and blockages in a ring 0.30 to 0.35 um around the clock wires standing in
 for its spacing. The ECO therefore does not use this route, and the clock
 routing report stays open (``signoff/pending``). Held as special wiring
 instead, the clock wires stayed in place through a signal route that
-followed a whole route's course (33 violations after 21 rounds, at signal
-pins beside clock stubs), but the router then failed while writing access
+followed a whole route's course (33 violations after 21 rounds, each
+between a signal net and a clock net), but the router then failed while writing access
 points back for the pins of the special nets (DRT-0300, or a crash). The
 record of the clock route probe in runs/ gives the figures.
 

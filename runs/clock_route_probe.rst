@@ -183,8 +183,7 @@ blockages), and the saved guides of every other net were put back.
   signal route followed a whole route's course: 56,307, 32,557, 29,886,
   6,312, 1,583, 588 violations in its first six rounds (run final_eco's
   whole route: 56,843, 32,274, 29,295, 6,234, 1,682, 569), and 33 after
-  the twenty-first, all between a signal net and a clock net beside its
-  pin. The router then stopped while writing its result: DRT-0300,
+  the twenty-first, each between a signal net and a clock net. The router then stopped while writing its result: DRT-0300,
   "Preferred access point is not found".
 * With the regular wires kept as well (8 threads, 3 rounds), the counts
   were the same round by round, so the router ignored the regular wires of
@@ -196,6 +195,5 @@ wires could not do, but the router fails when it writes access points back
 for the pins of special nets. Two things stay untried: disconnecting the
 clock nets' pins for that route and connecting them again after it, and a
 session read from DEF with the clock nets in its special nets, whose
-wiring is spliced back as regular wiring afterwards. The signal pins beside
-the clock stubs would also need their access points kept clear during the
-clock route.
+wiring is spliced back as regular wiring afterwards. Where the 33 remaining
+violations lie was not read.

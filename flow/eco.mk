@@ -42,7 +42,7 @@ eco-parasitics:
 # inputs are the smallest delay gate, added one a round until the pin has
 # the margin. Paths that keep their extracted wires get a smaller one.
 ECO_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02
-ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl clock_route.tcl clock_windows.py scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
 
 # The ECO changes no constraint, so the input's final SDC serves the ECO
 # run too.

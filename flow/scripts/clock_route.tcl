@@ -1,4 +1,4 @@
-# CLOCK NETS ROUTED FIRST, UNDER WINDOWS (a probe, not part of the flow)
+# CLOCK NETS ROUTED FIRST, UNDER WINDOWS (the ECO's route, and a probe)
 # The detailed router has no layer range per net and leaves its guides
 # where that is cheaper. On a copy of run final_eco's ECO with every wire
 # removed and only the 857 clock nets above the leaf buffers left to route,
@@ -27,11 +27,15 @@
 # the new nets' via pads and cannot mend them (1,972, 5,588 and 9,581
 # violations after rounds two to four), and a signal route around such
 # wires stalled at about 3,400 violations with the rule on and at about 570
-# with the rule lifted and the halos below. The ECO therefore does not use
-# this route. Clock wires held as special wiring stayed in place through a
-# signal route (33 violations after 21 rounds), but the router then failed
-# while writing access points for the special nets' pins (DRT-0300, or a
-# crash in dbITerm::setAccessPoint); see the record in runs/.
+# with the rule lifted and the halos below. Clock wires held as special
+# wiring stayed in place through a signal route (33 violations after 21
+# rounds), but the router then failed while writing access points for the
+# special nets' pins (DRT-0300, or a crash in dbITerm::setAccessPoint); see
+# the record in runs/. With the held nets' pins disconnected for the call
+# and their database wires detached (ddrc_hold_clock_nets), the router
+# finishes; the ECO (eco.tcl) routes the clock nets this way, holds each
+# round's nets for the later rounds and the signal route, and routes again
+# the nets that a round left with exceptions (ddrc_mend_clock_nets).
 #
 # First-round figures on the copy: one round with every window open (1.0 um
 # around each pin) left 67 nets with exceptions (89 segments, 0.3 mm); two
@@ -242,22 +246,19 @@ proc ddrc_routed_windows {channels regions margin} {
   set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[$box isVia]} {
-          set layers {met1 met2}
-        } else {
-          set layers [[$box getTechLayer] getName]
-          if {$layers ni {met1 met2}} continue
+    if {$wire ne "NULL"} {
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+          incr count [ddrc_window_box [$shape cget -shape] $channels $regions $margin]
         }
-        foreach index [ddrc_in_regions $box $margin $regions] {
-          foreach layer $layers {
-            puts [dict get $channels $index,$layer] [ddrc_box_line $box $margin]
-          }
-          incr count
+      }
+    }
+    # Held clock nets (ddrc_hold_clock_nets) as special wiring.
+    if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          incr count [ddrc_window_box $box $channels $regions $margin]
         }
       }
     }
@@ -265,10 +266,31 @@ proc ddrc_routed_windows {channels regions margin} {
   return $count
 }
 
+proc ddrc_window_box {box channels regions margin} {
+  if {[$box isVia]} {
+    set layers {met1 met2}
+  } else {
+    set layers [[$box getTechLayer] getName]
+    if {$layers ni {met1 met2}} {
+      return 0
+    }
+  }
+  set count 0
+  foreach index [ddrc_in_regions $box $margin $regions] {
+    foreach layer $layers {
+      puts [dict get $channels $index,$layer] [ddrc_box_line $box $margin]
+    }
+    incr count
+  }
+  return $count
+}
+
 # Routes the given clock nets, which have guides and no wires, under the
 # windows. Every other net keeps its wires, and its guides are set aside
-# for the calls of the detailed router.
-proc ddrc_route_clock_nets {nets route_args tag} {
+# for the calls of the detailed router. With hold set, each round's nets
+# are held (ddrc_hold_clock_nets) before the next round, and the state of
+# all held nets is returned.
+proc ddrc_route_clock_nets {nets route_args tag {hold 0}} {
   variable ::ddrc_clock_route::window_um
   variable ::ddrc_clock_route::access_um
   variable ::ddrc_clock_route::shape_um
@@ -287,6 +309,7 @@ proc ddrc_route_clock_nets {nets route_args tag} {
   set work $::env(RESULTS_DIR)/clock_route_$tag
   file mkdir $work
 
+  set state [dict create nets [dict create] untouched {} misses {}]
   set targets [dict create]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -466,6 +489,7 @@ proc ddrc_route_clock_nets {nets route_args tag} {
         incr unrouted
       } elseif {[ddrc_clock_route_misses $net]} {
         incr misses
+        dict lappend state misses $net
       }
     }
     utl::info FLW 973 "Clock route $tag, round $round: $unrouted nets unrouted, $misses nets with met1 or met2\
@@ -473,10 +497,52 @@ proc ddrc_route_clock_nets {nets route_args tag} {
     if {[info exists ::env(DDRC_CLOCK_ROUTE_DEBUG)]} {
       write_db $work/round_$round.odb
     }
+    if {$hold} {
+      set state [ddrc_merge_held $state [ddrc_hold_clock_nets $members]]
+    }
   }
   ddrc_restore_guides $hidden
 
   utl::info FLW 974 "Clock route $tag took [expr {[clock seconds] - $start}] s."
+  return $state
+}
+
+proc ddrc_merge_held {state more} {
+  set misses {}
+  if {[dict exists $state misses]} {
+    set misses [dict get $state misses]
+  }
+  if {[dict exists $more misses]} {
+    lappend misses {*}[dict get $more misses]
+  }
+  dict create nets [dict merge [dict get $state nets] [dict get $more nets]] \
+    untouched [concat [dict get $state untouched] [dict get $more untouched]] misses $misses
+}
+
+# Routes again, under windows, the held nets that the rounds left with
+# met1 or met2 beyond a pin stub: they are put back and lose their wires,
+# and are routed in rounds of their own while every other clock net is
+# held, up to passes times. Returns the state of all held nets.
+proc ddrc_mend_clock_nets {state route_args tag passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set mend [lsort -unique [dict get $state misses]]
+    if {![llength $mend]} break
+    set nets [dict get $state nets]
+    set release [dict create]
+    foreach net $mend {
+      dict set release $net [dict get $nets $net]
+      dict unset nets $net
+    }
+    ddrc_release_clock_nets [dict create nets $release untouched {}]
+    foreach net $mend {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set state [dict create nets $nets untouched [dict get $state untouched] misses {}]
+    set again [ddrc_route_clock_nets $mend $route_args ${tag}_mend_$pass 1]
+    set state [ddrc_merge_held $state $again]
+    utl::info FLW 959 "Clock route $tag, pass $pass: [llength $mend] nets routed again, [llength [lsort -unique [dict get $state misses]]] left with met1 or met2 beyond a pin stub."
+  }
+  return $state
 }
 
 # Guides set aside: the detailed router routes every net that has guides
@@ -546,21 +612,19 @@ proc ddrc_clock_halos {nets tag} {
   set shape [odb::dbWirePathShape]
   foreach net $nets {
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          set on [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        } else {
-          set on [list [[$box getTechLayer] getName]]
+    if {$wire ne "NULL"} {
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+          ddrc_halo_box [$shape cget -shape] $channels $layers
         }
-        foreach layer $on {
-          if {$layer in $layers} {
-            puts [dict get $channels $layer,shapes] [ddrc_box_line $box 0]
-          }
+      }
+    }
+    # A held net's wires are its special wiring.
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          ddrc_halo_box $box $channels $layers
         }
       }
     }
@@ -614,6 +678,20 @@ proc ddrc_clock_halos {nets tag} {
   return $obstructions
 }
 
+proc ddrc_halo_box {box channels layers} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    set on [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  } else {
+    set on [list [[$box getTechLayer] getName]]
+  }
+  foreach layer $on {
+    if {$layer in $layers} {
+      puts [dict get $channels $layer,shapes] [ddrc_box_line $box 0]
+    }
+  }
+}
+
 proc ddrc_lift_rules {nets} {
   set rules [dict create]
   foreach net $nets {
@@ -629,5 +707,117 @@ proc ddrc_lift_rules {nets} {
 proc ddrc_restore_rules {rules} {
   dict for {net rule} $rules {
     $net setNonDefaultRule $rule
+  }
+}
+
+# HOLDING ROUTED CLOCK NETS
+# The detailed router routes again every net that has guides, and around a
+# routed net without guides it leaves shorts at via pads that it cannot
+# mend (see above). It reads a special net's wiring as fixed shapes and
+# never routes such a net. So the routed clock nets are held as special
+# nets for each later call of the router: their wires are copied into
+# special wiring, the database wires are set aside, the guides are set
+# aside and the rule is lifted (the halos stand in for its spacing). Their
+# pins are disconnected for the call, because the router fails at the end
+# of its run while writing access points for a special net's pins (DRT-0300
+# when the database wires were removed, a crash in dbITerm::setAccessPoint
+# when they were kept). A disconnected pin is a shape of no net to the
+# router, so no other net can touch it. The instances' dont_touch is
+# cleared for the call and set again after it.
+# Returns what ddrc_release_clock_nets needs to put the nets back.
+proc ddrc_hold_clock_nets {nets} {
+  set held [dict create]
+  set untouched [dict create]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      # Left to the next route, with its guides and rule.
+      utl::warn FLW 969 "Clock net [$net getName] has no wires to hold."
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes 0
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set point [$shape cget -point]
+          odb::dbSBox_create $swire [$box getTechVia] [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    set iterms [$net getITerms]
+    set record [dict create shapes $shapes rule [$net getNonDefaultRule] wire $wire \
+      guides [ddrc_hide_guides [list $net]] iterms $iterms dont_touch [$net isDoNotTouch]]
+    # The router rewrites the wires of every net it reads, special ones
+    # too, and left the held nets with none; the database wires are
+    # detached for the call and attached again afterwards.
+    $wire detach
+    $net setNonDefaultRule NULL
+    $net setDoNotTouch 0
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        dict set untouched $inst 1
+        $inst setDoNotTouch 0
+      }
+      $iterm disconnect
+    }
+    $net setSpecial
+    dict set held $net $record
+  }
+  return [dict create nets $held untouched [dict keys $untouched]]
+}
+
+# Puts held nets back: pins connected, special wiring removed, rule and
+# guides restored. A held net whose database wires changed stops the run.
+proc ddrc_release_clock_nets {state} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set changed {}
+  dict for {net record} [dict get $state nets] {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm [dict get $record iterms] {
+      $iterm connect $net
+    }
+    $net setDoNotTouch [dict get $record dont_touch]
+    if {[dict get $record rule] ne "NULL"} {
+      $net setNonDefaultRule [dict get $record rule]
+    }
+    ddrc_restore_guides [dict get $record guides]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [dict get $record wire]
+    $wire attach $net
+    set shapes 0
+    if {$wire ne "NULL"} {
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+          incr shapes
+        }
+      }
+    }
+    if {$shapes != [dict get $record shapes]} {
+      lappend changed [$net getName]
+    }
+  }
+  foreach inst [dict get $state untouched] {
+    $inst setDoNotTouch 1
+  }
+  if {[llength $changed]} {
+    utl::error FLW 975 "[llength $changed] held clock nets changed their wires: [lrange $changed 0 9]"
   }
 }

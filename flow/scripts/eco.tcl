@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_common.tcl]
+source [file join [file dirname [info script]] clock_route.tcl]
 
 set_thread_count $::env(NUM_CORES)
 set block_start [clock seconds]
@@ -502,22 +503,23 @@ utl::info FLW 979 "$unrouted nets lose their wires for the whole detailed route.
 # wires, keep their guides, and the router starts again. The messages name
 # the pins and nets only in the log.
 # A route that ends with violations stops the stage.
-proc eco_route_violations {} {
+proc eco_route_violations {{judge 1}} {
   set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
   set count [regexp -all -line {^violation type:} [read $file]]
   close $file
-  if {$count} {
+  if {$count && $judge} {
     utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
   }
+  return $count
 }
 
-proc eco_detailed_route {arguments} {
+# With judge 0 the route's violations are returned, not a stop.
+proc eco_detailed_route {arguments {judge 1}} {
   set block [ord::get_db_block]
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   for {set attempt 0} {$attempt < 8} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
-      eco_route_violations
-      return
+      return [eco_route_violations $judge]
     }
     if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
       error $message
@@ -559,9 +561,45 @@ proc eco_detailed_route {arguments} {
   error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
 }
 
+# CLOCK NETS FIRST
+# The clock nets above the leaf buffers are routed first and alone, in
+# rounds under met1/met2 windows at their pins (clock_route.tcl), so that
+# met1 and met2 carry only their pin stubs, as the clock routing report
+# asks. Each round's nets are held as special nets for every later call
+# of the detailed router, and halos around their met3 and met4 wires keep
+# the signal wires at the rule's spacing. The clock rounds' reports count
+# shorts against the windows' own blockages, which are removed after each
+# round, so only the misses are reported here.
+eco_step clock_route
+set trunk [ddrc_trunk_nets]
+set held [ddrc_route_clock_nets $trunk {-droute_end_iter 20 -verbose 1} eco 1]
+set held [ddrc_mend_clock_nets $held {-droute_end_iter 20 -verbose 1} eco 2]
+
 eco_step detailed_route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-eco_detailed_route $route_args
+set halos [ddrc_clock_halos $trunk eco_signals]
+set left [eco_detailed_route $route_args 0]
+foreach halo $halos {
+  odb::dbObstruction_destroy $halo
+}
+ddrc_release_clock_nets $held
+# Violations left between signal wires and the held clock wires are
+# mended by one more route in which the clock nets take part again, with
+# their guides and rule, from the wires that they have.
+if {$left} {
+  utl::warn FLW 978 "The signal route left $left violations around the held clock nets; the clock nets take part in one more route."
+  eco_detailed_route $route_args
+}
+proc eco_clock_misses {label} {
+  set misses {}
+  foreach net $::trunk {
+    if {[ddrc_clock_route_misses $net]} {
+      lappend misses [$net getName]
+    }
+  }
+  utl::info FLW 978 "$label: [llength $misses] of [llength $::trunk] clock nets with met1 or met2 beyond a pin stub: [lrange $misses 0 9]"
+}
+eco_clock_misses "Clock route"
 
 # The routed state is kept, so that a failure further on can be read
 # without routing again.
@@ -572,11 +610,35 @@ write_db $::env(RESULTS_DIR)/eco_routed.odb
 # route again up to five times. Three rounds left one violation on run
 # final's ECO (197, 16 and 1 nets), and the flow's own routing took four.
 eco_step antennas
+# The clock nets are held again for each route, except a net that gained
+# a diode, which the router joins to it; the halos stand only around the
+# held nets.
 for {set round 0} {$round < 5} {incr round} {
+  set pins [dict create]
+  foreach net $trunk {
+    dict set pins $net [llength [$net getITerms]]
+  }
   set repaired [repair_antennas -iterations 1]
   if {!$repaired} break
+  set keep {}
+  set diodes 0
+  foreach net $trunk {
+    if {[llength [$net getITerms]] == [dict get $pins $net]} {
+      lappend keep $net
+    } else {
+      incr diodes
+    }
+  }
+  utl::info FLW 978 "Antenna round $round: $diodes clock nets gained diodes and are routed with the signal nets."
+  set halos [ddrc_clock_halos $keep eco_antennas_$round]
+  set held [ddrc_hold_clock_nets $keep]
   eco_detailed_route $route_args
+  foreach halo $halos {
+    odb::dbObstruction_destroy $halo
+  }
+  ddrc_release_clock_nets $held
 }
+eco_clock_misses "After the antenna rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # A net with two or more pins and no wire is open, and the detailed router

@@ -503,15 +503,46 @@ utl::info FLW 979 "$unrouted nets lose their wires for the whole detailed route.
 # wires, keep their guides, and the router starts again. The messages name
 # the pins and nets only in the log.
 # A route that ends with violations stops the stage.
+# A held clock net's via or stub on its own pin, which is disconnected for
+# the call, is a short, spacing or area marker with that net as its only
+# net, and the pin as its only other source if any. Such markers are
+# counted apart, since the pin is the net's own once it is connected again.
 proc eco_route_violations {{judge 1}} {
   set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set count [regexp -all -line {^violation type:} [read $file]]
+  set text [read $file]
   close $file
+  set count 0
+  set own 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set nets {}
+    set others 0
+    foreach item [regexp -all -inline {\S+} $sources] {
+      set name [string map {\\ ""} [string range $item [expr {[string first : $item] + 1}] end]]
+      if {[string match net:* $item]} {
+        lappend nets $name
+      } elseif {![string match iterm:* $item] || ![dict exists $::eco_held_pins $name]} {
+        incr others
+      }
+    }
+    if {[llength $nets] == 1 && !$others && [dict exists $::eco_held_names [lindex $nets 0]]} {
+      incr own
+    } else {
+      incr count
+    }
+  }
+  if {$count + $own != [regexp -all -line {^violation type:} $text]} {
+    utl::error FLW 995 "eco_route_drc.rpt has violations without sources."
+  }
+  if {$own} {
+    utl::info FLW 995 "$own violations between held clock nets and their own pins are left aside."
+  }
   if {$count && $judge} {
     utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
   }
   return $count
 }
+set eco_held_names [dict create]
+set eco_held_pins [dict create]
 
 # With judge 0 the route's violations are returned, not a stop.
 proc eco_detailed_route {arguments {judge 1}} {
@@ -572,22 +603,43 @@ proc eco_detailed_route {arguments {judge 1}} {
 # round, so only the misses are reported here.
 eco_step clock_route
 set trunk [ddrc_trunk_nets]
-set held [ddrc_route_clock_nets $trunk {-droute_end_iter 20 -verbose 1} eco 1]
-set held [ddrc_mend_clock_nets $held {-droute_end_iter 20 -verbose 1} eco 2]
+set held [ddrc_route_clock_nets $trunk {-droute_end_iter 12 -verbose 1} eco 1]
+set held [ddrc_mend_clock_nets $held {-droute_end_iter 12 -verbose 1} eco 1]
 
 eco_step detailed_route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 set halos [ddrc_clock_halos $trunk eco_signals]
-set left [eco_detailed_route $route_args 0]
+dict for {net record} [dict get $held nets] {
+  dict set eco_held_names [string map {\\ ""} [$net getName]] 1
+  foreach iterm [dict get $record iterms] {
+    dict set eco_held_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+  }
+}
+# The markers at the held nets' own pins never clear, so the router runs
+# to its last round here.
+set held_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
+set left [eco_detailed_route $held_args 0]
+set eco_held_names [dict create]
+set eco_held_pins [dict create]
 foreach halo $halos {
   odb::dbObstruction_destroy $halo
 }
 ddrc_release_clock_nets $held
-# Violations left between signal wires and the held clock wires are
-# mended by one more route in which the clock nets take part again, with
-# their guides and rule, from the wires that they have.
+
+# One more route, in which the clock nets take part again with their
+# guides and rule from the wires that they have, judges the whole result
+# with every pin connected and mends what is left. Should it leave
+# violations, every wire is removed and the whole route of the release's
+# ECO is run instead.
+utl::info FLW 978 "The signal route left $left violations besides those at the held nets' own pins; every net takes part in one more route."
+set left [eco_detailed_route $route_args 0]
 if {$left} {
-  utl::warn FLW 978 "The signal route left $left violations around the held clock nets; the clock nets take part in one more route."
+  utl::warn FLW 978 "That route left $left violations; every net is routed again from its guides."
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   eco_detailed_route $route_args
 }
 proc eco_clock_misses {label} {
@@ -610,33 +662,14 @@ write_db $::env(RESULTS_DIR)/eco_routed.odb
 # route again up to five times. Three rounds left one violation on run
 # final's ECO (197, 16 and 1 nets), and the flow's own routing took four.
 eco_step antennas
-# The clock nets are held again for each route, except a net that gained
-# a diode, which the router joins to it; the halos stand only around the
-# held nets.
+# These routes start from a routed database and change it only where a
+# diode was added, so the clock nets take part with their guides and rule.
+# Held, their markers at their own pins would keep the router going to its
+# last round each time.
 for {set round 0} {$round < 5} {incr round} {
-  set pins [dict create]
-  foreach net $trunk {
-    dict set pins $net [llength [$net getITerms]]
-  }
   set repaired [repair_antennas -iterations 1]
   if {!$repaired} break
-  set keep {}
-  set diodes 0
-  foreach net $trunk {
-    if {[llength [$net getITerms]] == [dict get $pins $net]} {
-      lappend keep $net
-    } else {
-      incr diodes
-    }
-  }
-  utl::info FLW 978 "Antenna round $round: $diodes clock nets gained diodes and are routed with the signal nets."
-  set halos [ddrc_clock_halos $keep eco_antennas_$round]
-  set held [ddrc_hold_clock_nets $keep]
   eco_detailed_route $route_args
-  foreach halo $halos {
-    odb::dbObstruction_destroy $halo
-  }
-  ddrc_release_clock_nets $held
 }
 eco_clock_misses "After the antenna rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -1094,7 +1094,13 @@ synthesis did not bear out, so we corrected it to the measured count rather
 than cut function: 55,000 at RTL freeze, and 66,810 in run closing after the
 changes after freeze (enable flops in place of small clock gates, ZQCS and
 the slot-table judge, 51,781 synthesized cells) and the rebuilt clock tree.
-The outline stays the one fixed at freeze, at 48.2% placed utilisation with taps in run final_eco.
+The outline stays the one fixed at freeze, at 48.2% placed utilisation with
+taps in run final_eco. The changes after freeze grew the synthesized cells
+from 0.42 to 0.51 mm2 (run final). Sized for 45%, that netlist would need a
+die of 5.99 mm2, over the specification's goal of 5.77 mm2, so the outline
+does not follow it, and the outline check (45 +- 2%) stays open. In run
+final the flow reports 43% at floorplan, 45% with the taps, 46% after
+placement, 47% after the clock tree and 48% after routing.
 
 .. list-table:: Cells at the first synthesis (flow settings, run records qd2 and base)
    :header-rows: 1

@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] clock_route.tcl]
 set_thread_count $::env(NUM_CORES)
 set block_start [clock seconds]
 
+# The ECO runs in two sessions. The first repairs, routes globally and
+# routes the clock nets; the second, with ECO_RESUME set, reads the first
+# one's database and routes the rest. A signal route in the first session,
+# after the clock route's calls of the router, began with their 32,615
+# markers and took 15 minutes for a tenth of its first round.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+
 proc eco_step {name} {
   set now [clock seconds]
   if {[info exists ::eco_step_name]} {
@@ -61,7 +68,9 @@ set slew_judged $slew_limit
 # Sign-off's extraction of this very database, one file per corner, when
 # its report lists the input's hash. Otherwise the platform's rules give
 # one extraction for all corners.
-if {$::env(ECO_SPEF_DIR) ne ""} {
+if {$resume} {
+  # The second session judges its own extraction at the end.
+} elseif {$::env(ECO_SPEF_DIR) ne ""} {
   foreach corner $corners {
     set spef $::env(ECO_SPEF_DIR)/$corner.spef
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -120,6 +129,103 @@ proc eco_report {label} {
     report_checks -path_delay min -scenes $corner -format end -group_path_count 3
   }
 }
+# The detailed router stops with DRT-1231 on a pin that pin access left
+# without an access point while its net keeps old wires (four pins in the
+# first full pass, two in run final's ECO), and refused kept wires of a few
+# nets as non-orthogonal (DRT-1010) in earlier ECOs. Such nets lose their
+# wires, keep their guides, and the router starts again. The messages name
+# the pins and nets only in the log.
+# A route that ends with violations stops the stage.
+# A held clock net's via or stub on its own pin, which is disconnected for
+# the call, is a short, spacing or area marker with that net as its only
+# net, and the pin as its only other source if any. Such markers are
+# counted apart, since the pin is the net's own once it is connected again.
+proc eco_route_violations {{judge 1}} {
+  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set text [read $file]
+  close $file
+  set count 0
+  set own 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set nets {}
+    set others 0
+    foreach item [regexp -all -inline {\S+} $sources] {
+      set name [string map {\\ ""} [string range $item [expr {[string first : $item] + 1}] end]]
+      if {[string match net:* $item]} {
+        lappend nets $name
+      } elseif {![string match iterm:* $item] || ![dict exists $::eco_held_pins $name]} {
+        incr others
+      }
+    }
+    if {[llength $nets] == 1 && !$others && [dict exists $::eco_held_names [lindex $nets 0]]} {
+      incr own
+    } else {
+      incr count
+    }
+  }
+  if {$count + $own != [regexp -all -line {^violation type:} $text]} {
+    utl::error FLW 995 "eco_route_drc.rpt has violations without sources."
+  }
+  if {$own} {
+    utl::info FLW 995 "$own violations between held clock nets and their own pins are left aside."
+  }
+  if {$count && $judge} {
+    utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
+  }
+  return $count
+}
+
+# With judge 0 the route's violations are returned, not a stop.
+proc eco_detailed_route {arguments {judge 1}} {
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return [eco_route_violations $judge]
+    }
+    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
+      error $message
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set stranded {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      # The database keeps the escapes of the names' brackets.
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname [string map {\\ ""} $pin]]]
+      }
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend stranded [$iterm getNet]
+      }
+    }
+    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend stranded $net
+      }
+    }
+    set stranded [lsort -unique $stranded]
+    if {![llength $stranded]} {
+      error $message
+    }
+    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
+    foreach net $stranded {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
+}
+set eco_held_names [dict create]
+set eco_held_pins [dict create]
+
+if {!$resume} {
 eco_report "Input"
 
 # A database with nothing to repair passes through unchanged, fill and all.
@@ -496,101 +602,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 979 "$unrouted nets lose their wires for the whole detailed route."
 
-# The detailed router stops with DRT-1231 on a pin that pin access left
-# without an access point while its net keeps old wires (four pins in the
-# first full pass, two in run final's ECO), and refused kept wires of a few
-# nets as non-orthogonal (DRT-1010) in earlier ECOs. Such nets lose their
-# wires, keep their guides, and the router starts again. The messages name
-# the pins and nets only in the log.
-# A route that ends with violations stops the stage.
-# A held clock net's via or stub on its own pin, which is disconnected for
-# the call, is a short, spacing or area marker with that net as its only
-# net, and the pin as its only other source if any. Such markers are
-# counted apart, since the pin is the net's own once it is connected again.
-proc eco_route_violations {{judge 1}} {
-  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set text [read $file]
-  close $file
-  set count 0
-  set own 0
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    set nets {}
-    set others 0
-    foreach item [regexp -all -inline {\S+} $sources] {
-      set name [string map {\\ ""} [string range $item [expr {[string first : $item] + 1}] end]]
-      if {[string match net:* $item]} {
-        lappend nets $name
-      } elseif {![string match iterm:* $item] || ![dict exists $::eco_held_pins $name]} {
-        incr others
-      }
-    }
-    if {[llength $nets] == 1 && !$others && [dict exists $::eco_held_names [lindex $nets 0]]} {
-      incr own
-    } else {
-      incr count
-    }
-  }
-  if {$count + $own != [regexp -all -line {^violation type:} $text]} {
-    utl::error FLW 995 "eco_route_drc.rpt has violations without sources."
-  }
-  if {$own} {
-    utl::info FLW 995 "$own violations between held clock nets and their own pins are left aside."
-  }
-  if {$count && $judge} {
-    utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
-  }
-  return $count
-}
-set eco_held_names [dict create]
-set eco_held_pins [dict create]
-
-# With judge 0 the route's violations are returned, not a stop.
-proc eco_detailed_route {arguments {judge 1}} {
-  set block [ord::get_db_block]
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 0} {$attempt < 8} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      return [eco_route_violations $judge]
-    }
-    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
-      error $message
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set stranded {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      # The database keeps the escapes of the names' brackets.
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [file dirname [string map {\\ ""} $pin]]]
-      }
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [file tail $pin]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        lappend stranded [$iterm getNet]
-      }
-    }
-    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend stranded $net
-      }
-    }
-    set stranded [lsort -unique $stranded]
-    if {![llength $stranded]} {
-      error $message
-    }
-    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
-    foreach net $stranded {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
-}
 
 # CLOCK NETS FIRST
 # The clock nets above the leaf buffers are routed first and alone, in
@@ -605,6 +616,15 @@ eco_step clock_route
 set trunk [ddrc_trunk_nets]
 set held [ddrc_route_clock_nets $trunk {-droute_end_iter 12 -verbose 1} eco 1]
 set held [ddrc_mend_clock_nets $held {-droute_end_iter 12 -verbose 1} eco 1]
+ddrc_release_clock_nets $held
+write_db $::env(RESULTS_DIR)/eco_clock_routed.odb
+eco_step done
+utl::info FLW 989 [format "ECO first session finished in %d s." [expr {[clock seconds] - $block_start}]]
+exit
+}
+
+set trunk [ddrc_trunk_nets]
+set held [ddrc_hold_clock_nets $trunk]
 
 eco_step detailed_route
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -704,7 +724,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # sign-off's parasitics. Sign-off judges it again; this line only shows the
 # result in the log before that.
 eco_step judge
-if {$::env(ECO_SPEF_DIR) ne ""} {
+if {$::env(ECO_SPEF_DIR) ne "" || $resume} {
   define_process_corner -ext_model_index 0 X
 }
 extract_parasitics -ext_model_file $::env(RCX_RULES)

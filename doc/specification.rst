@@ -1482,8 +1482,8 @@ exception, as is a segment on another layer, a met3 or met4 segment under
 5,605 of the 10,122 met1 and met2 segments (7.0 mm) are stubs by this rule,
 and 4,517 (28.6 mm, the longest 500 um) are not, on 833 of the 1,016 nets.
 
-Clock route under windows (a probe)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock route under windows
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The detailed router has no layer range per net and leaves its guides where
 that is cheaper. With every wire of run final_eco's ECO removed and only
@@ -1493,15 +1493,15 @@ joins nearby pins along a cell row instead of climbing to met3. Cutting the
 global router's guides below met3 to the stub (run final) did not change
 that, so the stub rule cannot be met by guides alone.
 
-A fourth attempt routed these nets first and alone
-(flow/scripts/clock_route.tcl, ``make clock-route-probe``), while met1 and
-met2 were blocked outside windows:
+The ECO therefore routes these nets first and alone
+(flow/scripts/clock_route.tcl), while met1 and met2 are blocked outside
+windows:
 
 * around each pin's preferred access points, 1.2 um each way, or around
-  the whole pin, 1.0 um each way, where no access point is stored; where a
+  the whole pin, 1.0 um each way, where no access point is stored. Where a
   grid pad on met3 stands beside the access point, the window runs 2.4 um
   away from it and 0.4 um towards it, since the rule's spacing leaves no
-  via site to met3 next to the pad;
+  via site to met3 next to the pad.
 * over every met1 or met2 shape, via and pin already there, 0.2 um around
   it, so that no wire or pin meets a blockage.
 
@@ -1509,25 +1509,26 @@ A window is cut into pieces of at most 2.80 um with a 0.1 um blockage
 between them, and windows of one net's pins are parted where they meet, so
 that any met1 or met2 wire inside them is a stub by the rule above. Nets
 whose windows overlap are routed in different rounds, so that no net joins
-its pins through another's window.
+its pins through another's window. Nets that a round leaves with a longer
+piece are routed once more, alone.
 
-The first round is nearly clean: 519 nets with 3 exceptions and 31
-violations on the ECO's input. But the detailed router does not hold wires
-that an earlier call routed. A net that keeps its guides is routed again
-from them: a route of the signal nets with the clock nets' guides in place
-left 420 clock nets failing the report. A net without guides keeps its
-wires, but the router then reports shorts at the new nets' via pads that it
-cannot mend (1,972, 5,588 and 9,581 violations after rounds two to four),
-and a route of the signal nets around such clock wires stalled at about
-3,400 violations with the rule on, and at about 570 with the rule lifted
-and blockages in a ring 0.30 to 0.35 um around the clock wires standing in
-for its spacing. The ECO therefore does not use this route, and the clock
-routing report stays open (``signoff/pending``). Held as special wiring
-instead, the clock wires stayed in place through a signal route that
-followed a whole route's course (33 violations after 21 rounds, each
-between a signal net and a clock net), but the router then failed while writing access
-points back for the pins of the special nets (DRT-0300, or a crash). The
-record of the clock route probe in runs/ gives the figures.
+The detailed router routes again every net that has guides, and around a
+routed net without guides it leaves shorts at via pads that it cannot mend.
+It never routes a special net, and reads its wiring as fixed shapes. So
+each round's nets are held as special nets for every later call of the
+router: their wires are copied into special wiring, the rule is lifted, the
+guides and the database wires are set aside, and their pins are
+disconnected, because the router otherwise fails at the end of its run
+while writing access points for a special net's pins (DRT-0300, or a crash
+in dbITerm::setAccessPoint). A held net's via on its own pin is then a
+marker that the router cannot clear, so the route of the signal nets runs
+to its last round, and a route with every net connected follows it and
+judges the result. Blockages in a ring 0.30 to 0.35 um around the held
+wires on met3 and met4 stand in for the rule's spacing, since no wire fits
+inside the ring. The signal route runs in a session of its own, because
+one that followed the clock route's calls in the same session started from
+their markers and was far slower. The records of the clock route probe and
+of run s8 in runs/ give the figures.
 
 Port budgets
 ------------

@@ -9,7 +9,7 @@ on with the clock layers met3 and met4 (run closing), and the global
 router's guides below met3 cut to the stub (run final). This record is the
 fourth: route those nets first and alone, with met1 and met2 blocked
 outside windows at their pins, then the other nets around them
-(specification, section "Clock route under windows (a probe)").
+(specification, section "Clock route under windows").
 
 Every probe below started from a copy of run final_eco's routed ECO state
 (``eco_routed.odb``) with every wire removed, so that the router met the

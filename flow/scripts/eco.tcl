@@ -4,12 +4,15 @@ source [file join [file dirname [info script]] clock_route.tcl]
 set_thread_count $::env(NUM_CORES)
 set block_start [clock seconds]
 
-# The ECO runs in two sessions. The first repairs, routes globally and
-# routes the clock nets; the second, with ECO_RESUME set, reads the first
-# one's database and routes the rest. A signal route in the first session,
-# after the clock route's calls of the router, began with their 32,615
-# markers and took 15 minutes for a tenth of its first round.
-set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+# The ECO runs in three sessions, so that each route of the detailed
+# router that follows a different kind of call starts a session. The first
+# repairs, routes globally and routes the clock nets. The second
+# (ECO_RESUME 1) routes the signal nets around the held clock nets, and the
+# third (ECO_RESUME 2) routes every net once more, repairs antennas and
+# fills. A signal route in the first session, after the clock route's
+# calls, began with their 32,615 markers and took 15 minutes for a tenth of
+# its first round.
+set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : 0}]
 
 proc eco_step {name} {
   set now [clock seconds]
@@ -624,10 +627,11 @@ exit
 }
 
 set trunk [ddrc_trunk_nets]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+if {$resume == 1} {
 set held [ddrc_hold_clock_nets $trunk]
 
 eco_step detailed_route
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 set halos [ddrc_clock_halos $trunk eco_signals]
 dict for {net record} [dict get $held nets] {
   dict set eco_held_names [string map {\\ ""} [$net getName]] 1
@@ -645,13 +649,19 @@ foreach halo $halos {
   odb::dbObstruction_destroy $halo
 }
 ddrc_release_clock_nets $held
+utl::info FLW 978 "The signal route left $left violations besides those at the held nets' own pins."
+write_db $::env(RESULTS_DIR)/eco_signal_routed.odb
+eco_step done
+utl::info FLW 989 [format "ECO second session finished in %d s." [expr {[clock seconds] - $block_start}]]
+exit
+}
 
 # One more route, in which the clock nets take part again with their
 # guides and rule from the wires that they have, judges the whole result
 # with every pin connected and mends what is left. Should it leave
 # violations, every wire is removed and the whole route of the release's
 # ECO is run instead.
-utl::info FLW 978 "The signal route left $left violations besides those at the held nets' own pins; every net takes part in one more route."
+eco_step detailed_route
 set left [eco_detailed_route $route_args 0]
 if {$left} {
   utl::warn FLW 978 "That route left $left violations; every net is routed again from its guides."

@@ -1493,9 +1493,9 @@ joins nearby pins along a cell row instead of climbing to met3. Cutting the
 global router's guides below met3 to the stub (run final) did not change
 that, so the stub rule cannot be met by guides alone.
 
-The ECO therefore routes these nets first and alone
-(flow/scripts/clock_route.tcl), while met1 and met2 are blocked outside
-windows:
+Two attempts routed these nets first and alone (flow/scripts/clock_route.tcl;
+the fourth is ``make clock-route-probe``), while met1 and met2 were blocked
+outside windows:
 
 * around each pin's preferred access points, 1.2 um each way, or around
   the whole pin, 1.0 um each way, where no access point is stored. Where a
@@ -1509,26 +1509,33 @@ A window is cut into pieces of at most 2.80 um with a 0.1 um blockage
 between them, and windows of one net's pins are parted where they meet, so
 that any met1 or met2 wire inside them is a stub by the rule above. Nets
 whose windows overlap are routed in different rounds, so that no net joins
-its pins through another's window. Nets that a round leaves with a longer
-piece are routed once more, alone.
+its pins through another's window. The first round is nearly clean: 519
+nets, 3 of them with exceptions, on the ECO's input.
 
 The detailed router routes again every net that has guides, and around a
 routed net without guides it leaves shorts at via pads that it cannot mend.
-It never routes a special net, and reads its wiring as fixed shapes. So
-each round's nets are held as special nets for every later call of the
-router: their wires are copied into special wiring, the rule is lifted, the
-guides and the database wires are set aside, and their pins are
-disconnected, because the router otherwise fails at the end of its run
-while writing access points for a special net's pins (DRT-0300, or a crash
-in dbITerm::setAccessPoint). A held net's via on its own pin is then a
-marker that the router cannot clear, so the route of the signal nets runs
-to its last round, and a route with every net connected follows it and
-judges the result. Blockages in a ring 0.30 to 0.35 um around the held
-wires on met3 and met4 stand in for the rule's spacing, since no wire fits
-inside the ring. The signal route runs in a session of its own, because
-one that followed the clock route's calls in the same session started from
-their markers and was far slower. The records of the clock route probe and
-of run s8 in runs/ give the figures.
+So the fourth attempt could not keep the first round's wires through the
+later rounds and the signal route (runs/clock_route_probe.rst).
+
+The fifth attempt held each round's nets as special nets for every later
+call of the router, which reads a special net's wiring as fixed shapes and
+never routes it. Their wires were copied into special wiring, the rule was
+lifted, the guides and the database wires were set aside, and their pins
+were disconnected, because the router otherwise fails at the end of its
+run while writing access points for a special net's pins (DRT-0300, or a
+crash in dbITerm::setAccessPoint). Blockages in a ring 0.30 to 0.35 um
+around the held wires on met3 and met4 stood in for the rule's spacing to
+the signal wires. After four rounds and a second route of the nets with
+exceptions, 5 of the 857 nets had exceptions. The signal route around the
+held nets, in a session of its own, converged to 39 violations, each
+between a signal net and a clock net. But between a net of one round and
+the held nets of earlier rounds the router kept neither the rule's spacing
+nor, in places, the minimum spacing: its check of the clock route alone
+found 568 violations (249 between two clock nets and 113 to the grid). The route of
+every net with the rule back on then stayed at 4,470 violations (4,147 of
+them met3 spacing) from its second round to its last, and the ECO fell
+back to its whole route. The record of the held clock route in runs/ gives
+the figures, and the clock routing report stays open (``signoff/pending``).
 
 Port budgets
 ------------

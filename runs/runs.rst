@@ -128,6 +128,17 @@ routing.
      -
      - 4,441 x 1,270
 
+   * - s8, ECO with the clock nets held as special nets, in three sessions
+     - 89f5e81 (flow stages of run final)
+     - ECO, stopped in its fallback route
+     -
+     -
+     -
+     -
+     - 39 after the signal route, 4,470 after the route of every net
+     -
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
@@ -142,3 +153,5 @@ Records:
 * *Release 1.0* (the release bars on run final_eco)
 * *Clock route under windows* (the fourth attempt at the clock routing
   report: scratch probes, run s7 stopped in the ECO, and the committed probe)
+* *Clock nets held as special nets* (the fifth attempt: scratch probes,
+  runs s8a and s8b stopped in the ECO, and run s8)

@@ -1,4 +1,4 @@
-# CLOCK NETS ROUTED FIRST, UNDER WINDOWS (the ECO's route, and a probe)
+# CLOCK NETS ROUTED FIRST, UNDER WINDOWS (a probe, not part of the flow)
 # The detailed router has no layer range per net and leaves its guides
 # where that is cheaper. On a copy of run final_eco's ECO with every wire
 # removed and only the 857 clock nets above the leaf buffers left to route,
@@ -33,9 +33,12 @@
 # special nets' pins (DRT-0300, or a crash in dbITerm::setAccessPoint); see
 # the record in runs/. With the held nets' pins disconnected for the call
 # and their database wires detached (ddrc_hold_clock_nets), the router
-# finishes; the ECO (eco.tcl) routes the clock nets this way, holds each
-# round's nets for the later rounds and the signal route, and routes again
-# the nets that a round left with exceptions (ddrc_mend_clock_nets).
+# finishes, and a signal route around the held clock nets converged to 39
+# violations. But the rounds left clock nets of different rounds in
+# conflict (568 violations on the clock route alone), and a route of every
+# net with the rule back on stayed at 4,470 violations (run s8, ECO of
+# 89f5e81; record of the held clock route in runs/). The ECO does not use
+# these procedures.
 #
 # First-round figures on the copy: one round with every window open (1.0 um
 # around each pin) left 67 nets with exceptions (89 segments, 0.3 mm); two

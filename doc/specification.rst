@@ -1534,8 +1534,12 @@ nor, in places, the minimum spacing: its check of the clock route alone
 found 568 violations (249 between two clock nets and 113 to the grid). The route of
 every net with the rule back on then stayed at 4,470 violations (4,147 of
 them met3 spacing) from its second round to its last, and the ECO fell
-back to its whole route. The record of the held clock route in runs/ gives
-the figures, and the clock routing report stays open (``signoff/pending``).
+back to its whole route. Routed once more together, in one call under the
+windows of every net, the clock nets came to 2 violations by the router's
+check, but to 48 nets with exceptions, where the windows of neighbouring
+nets let a wire run past the stub. The record of the held clock route in
+runs/ gives the figures, and the clock routing report stays open
+(``signoff/pending``).
 
 Port budgets
 ------------

@@ -164,15 +164,27 @@ only source). With the rule back on every clock net, its spacing between
 nets of different rounds is broken in thousands of places, and the router
 does not mend them.
 
-Next steps, not tried:
+Clock nets routed once more together
+------------------------------------
 
-* route every clock net in one call of the router under the windows of
-  all rounds, and hold them only for the signal route, so that the rule's
-  spacing among clock nets is the router's own;
-* or, after the rounds, route the clock nets once more together, with
-  the rule on, their guides back, every window in place and the signal
-  nets without guides, so that the router mends the conflicts between
-  rounds before the signal route.
+A scratch probe took the first session's database (clock nets routed in
+rounds and put back, with their rule and guides) and routed the 857 clock
+nets once more in one call of the router, with the windows of every net in
+place, the signal nets' guides set aside and 30 rounds of repair at most
+(a copy of ``ddrc_route_clock_nets`` with one round and the wires kept;
+12 threads). The router mended the conflicts between rounds: 4,416
+violations after its first round, 69 after the fourth, 0 after the eighth,
+in 225 s. Its check then finds 2 violations on the clock route, against
+568 before. But the nets with exceptions rose from 5 to 48, with 74 met1
+or met2 pieces beyond the stub (56 on met2, 18 on met1; median 3.03 um,
+longest 14.86 um). Most are trunk and column nets, which drive or reach
+the 8.6 um met1 inputs of the clkinv_16 stages, and pieces of 3.0 to 3.7
+um on met2 beside a pin, where the windows of neighbouring nets, open in
+the same call, let the wire run past the stub.
+
+Next steps, not tried: part the windows of different nets as well as those
+of one net when all are routed in one call; give guides in that call only
+to the nets in conflict.
 
 Summary:
 

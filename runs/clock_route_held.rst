@@ -182,9 +182,21 @@ the 8.6 um met1 inputs of the clkinv_16 stages, and pieces of 3.0 to 3.7
 um on met2 beside a pin, where the windows of neighbouring nets, open in
 the same call, let the wire run past the stub.
 
+Two more scratch probes went on from that result, in fresh sessions at 12
+threads. Holding the 857 clock nets, the signal route converged as in run
+s8 (60,695 violations after its first round, 207 after the ninth, 56 after
+the 30th), and the held wires came back unchanged (48 nets with
+exceptions). The route of every net that followed, with the clock nets
+connected and their rule on, had 2,449 to 2,453 violations in its first
+three rounds and then stopped in the router's post-processing with
+DRT-0206 (checkConnectivity error): 179 messages of pins not visited, on
+clock nets, whose cause was not read.
+
 Next steps, not tried: part the windows of different nets as well as those
 of one net when all are routed in one call; give guides in that call only
-to the nets in conflict.
+to the nets in conflict; read why the route of every net leaves the signal
+wires in conflict with the clock wires (4,470 and about 2,450 violations)
+where the held route left 39 and 56.
 
 Summary:
 

@@ -1,4 +1,4 @@
-# CLOCK NETS ROUTED FIRST, UNDER WINDOWS (a probe, not part of the flow)
+# CLOCK NETS ROUTED FIRST, UNDER WINDOWS
 # The detailed router has no layer range per net and leaves its guides
 # where that is cheaper. On a copy of run final_eco's ECO with every wire
 # removed and only the 857 clock nets above the leaf buffers left to route,
@@ -37,8 +37,11 @@
 # violations. But the rounds left clock nets of different rounds in
 # conflict (568 violations on the clock route alone), and a route of every
 # net with the rule back on stayed at 4,470 violations (run s8, ECO of
-# 89f5e81; record of the held clock route in runs/). The ECO does not use
-# these procedures.
+# 89f5e81; record of the held clock route in runs/). The ECO now routes
+# all these nets in one call (mode "together"), with the windows of all
+# nets parted where they meet and met1 blocked over other nets' li1 pins in
+# the windows, holds them for the signal route and keeps that route when it
+# is clean (eco.tcl).
 #
 # First-round figures on the copy: one round with every window open (1.0 um
 # around each pin) left 67 nets with exceptions (89 segments, 0.3 mm); two
@@ -293,7 +296,12 @@ proc ddrc_window_box {box channels regions margin} {
 # for the calls of the detailed router. With hold set, each round's nets
 # are held (ddrc_hold_clock_nets) before the next round, and the state of
 # all held nets is returned.
-proc ddrc_route_clock_nets {nets route_args tag {hold 0}} {
+# mode "rounds": nets whose windows overlap go to different rounds, and
+# the windows of one net are parted where they meet. Mode "together": every
+# net in one call, the windows of all nets parted where they meet, and met1
+# blocked over the other nets' li1 pins in the windows
+# (ddrc_protect_pins).
+proc ddrc_route_clock_nets {nets route_args tag {hold 0} {mode rounds}} {
   variable ::ddrc_clock_route::window_um
   variable ::ddrc_clock_route::access_um
   variable ::ddrc_clock_route::shape_um
@@ -396,14 +404,19 @@ proc ddrc_route_clock_nets {nets route_args tag {hold 0}} {
     incr index
   }
   close $channel
-  utl::info FLW 968 [exec python3 [file join $script_dir clock_windows.py] rounds $work/net_windows.txt $work/rounds.txt]
-  set rounds [dict create]
-  set channel [open $work/rounds.txt]
-  while {[gets $channel line] >= 0} {
-    lassign $line index round
-    dict lappend rounds $round [dict get $by_index $index]
+  if {$mode eq "together"} {
+    set rounds [dict create 0 $nets]
+    utl::info FLW 968 "[llength $nets] nets in 1 round, with the windows of all nets parted"
+  } else {
+    utl::info FLW 968 [exec python3 [file join $script_dir clock_windows.py] rounds $work/net_windows.txt $work/rounds.txt]
+    set rounds [dict create]
+    set channel [open $work/rounds.txt]
+    while {[gets $channel line] >= 0} {
+      lassign $line index round
+      dict lappend rounds $round [dict get $by_index $index]
+    }
+    close $channel
   }
-  close $channel
 
   foreach round [lsort -integer [dict keys $rounds]] {
     set members [dict get $rounds $round]
@@ -416,12 +429,14 @@ proc ddrc_route_clock_nets {nets route_args tag {hold 0}} {
     }
     set waiting [ddrc_hide_guides $later]
 
-    # The pins' windows, cut into pieces no longer than the stub.
+    # The pins' windows, cut into pieces no longer than the stub. Together,
+    # all windows count as one net's, so that clock_windows.py parts the
+    # windows of different nets too.
     set channel [open $work/pins_$round.txt w]
     set index 0
     foreach net $members {
       foreach box [dict get $net_windows $net] {
-        puts $channel "$index $box"
+        puts $channel "[expr {$mode eq "together" ? 0 : $index}] $box"
       }
       incr index
     }
@@ -466,6 +481,11 @@ proc ddrc_route_clock_nets {nets route_args tag {hold 0}} {
       }
       incr index
     }
+    if {$mode eq "together"} {
+      set protected [ddrc_protect_pins $pieces $targets]
+      utl::info FLW 955 "Clock route $tag: [llength $protected] met1 blockages over other nets' li1 pins in the windows."
+      lappend obstructions {*}$protected
+    }
     utl::info FLW 972 "Clock route $tag, round $round: [llength $members] nets, $shapes routed shapes and met1 or met2 pins kept open,\
       [llength $obstructions] blockages on met1 and met2 in [llength $regions] regions."
 
@@ -508,6 +528,120 @@ proc ddrc_route_clock_nets {nets route_args tag {hold 0}} {
 
   utl::info FLW 974 "Clock route $tag took [expr {[clock seconds] - $start}] s."
   return $state
+}
+
+# PINS OF OTHER NETS
+# A clock wire on met1 in a window can lie over a neighbouring cell's li1
+# pin, whose net then finds no room for its via pad (the signal route
+# around the held clock nets of run s8 ended with 37 such shorts and
+# spacing violations). In mode "together" met1 is blocked over every li1
+# pin of another net that meets a window, grown by the via pad's overhang
+# and the met1 spacing (0.2 um), or not grown where that would meet a pin
+# of the nets being routed, and left open where even the pin itself is
+# within 0.1 um of one.
+namespace eval ddrc_clock_route {
+  variable protect_um 0.2
+}
+
+proc ddrc_bucket_add {grid_name box tag} {
+  upvar $grid_name grid
+  lassign $box x0 y0 x1 y1
+  for {set gx [expr {$x0 / 10000}]} {$gx <= $x1 / 10000} {incr gx} {
+    for {set gy [expr {$y0 / 10000}]} {$gy <= $y1 / 10000} {incr gy} {
+      dict lappend grid $gx,$gy [list {*}$box $tag]
+    }
+  }
+}
+
+proc ddrc_bucket_hits {grid box margin} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  for {set gx [expr {($x0 - $margin) / 10000}]} {$gx <= ($x1 + $margin) / 10000} {incr gx} {
+    for {set gy [expr {($y0 - $margin) / 10000}]} {$gy <= ($y1 + $margin) / 10000} {incr gy} {
+      if {![dict exists $grid $gx,$gy]} continue
+      foreach item [dict get $grid $gx,$gy] {
+        lassign $item a0 b0 a1 b1
+        if {$a0 < $x1 + $margin && $x0 - $margin < $a1 && $b0 < $y1 + $margin && $y0 - $margin < $b1} {
+          lappend found $item
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A pin's li1 shapes in the block's coordinates.
+proc ddrc_li1_pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  set origin [$inst getBBox]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "li1"} continue
+      set x0 [$geometry xMin]
+      set x1 [$geometry xMax]
+      set y0 [$geometry yMin]
+      set y1 [$geometry yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      if {$orient ni {R0 MX MY R180}} {
+        utl::error FLW 946 "Cell [$inst getName] has orientation $orient."
+      }
+      lappend boxes [list [expr {$x0 + [$origin xMin]}] [expr {$y0 + [$origin yMin]}] \
+        [expr {$x1 + [$origin xMin]}] [expr {$y1 + [$origin yMin]}]]
+    }
+  }
+  return $boxes
+}
+
+proc ddrc_protect_pins {pieces targets} {
+  variable ::ddrc_clock_route::protect_um
+  set block [ord::get_db_block]
+  set met1 [[[ord::get_db] getTech] findLayer met1]
+  set margin [ord::microns_to_dbu $protect_um]
+  set near [ord::microns_to_dbu 0.1]
+  set windows [dict create]
+  foreach piece $pieces {
+    ddrc_bucket_add windows $piece piece
+  }
+  set own [dict create]
+  dict for {net _} $targets {
+    foreach iterm [$net getITerms] {
+      foreach box [ddrc_li1_pin_boxes $iterm] {
+        ddrc_bucket_add own $box own
+      }
+    }
+  }
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set bbox [$inst getBBox]
+    if {![llength [ddrc_bucket_hits $windows [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] 0]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $targets $net] || [$iterm getSigType] in {POWER GROUND}} continue
+      foreach box [ddrc_li1_pin_boxes $iterm] {
+        if {![llength [ddrc_bucket_hits $windows $box $margin]]} continue
+        lassign $box x0 y0 x1 y1
+        set grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        if {[llength [ddrc_bucket_hits $own $grown $near]]} {
+          set grown $box
+          if {[llength [ddrc_bucket_hits $own $grown $near]]} continue
+        }
+        lappend obstructions [odb::dbObstruction_create $block $met1 {*}$grown]
+      }
+    }
+  }
+  return $obstructions
 }
 
 proc ddrc_merge_held {state more} {

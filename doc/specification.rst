@@ -1538,8 +1538,21 @@ back to its whole route. Routed once more together, in one call under the
 windows of every net, the clock nets came to 2 violations by the router's
 check, but to 48 nets with exceptions, where the windows of neighbouring
 nets let a wire run past the stub. The record of the held clock route in
-runs/ gives the figures, and the clock routing report stays open
-(``signoff/pending``).
+runs/ gives the figures.
+
+The sixth attempt (run s9) routed all 857 nets in one call, with the
+windows of all nets parted where they meet and met1 blocked over the other
+nets' li1 pins in the windows, grown by 0.2 um, then held them for the
+signal route and its antenna rounds. The signal route converged to no
+violation for the first time, and 2 nets had exceptions. But the one call
+left 17 conflicts between two nets and 14 within one net, at clock gates
+and buffers whose input and output pins stand side by side, which no later
+call mends while the clock nets are held; sign-off failed its routing, DRC
+and LVS checks on them, and its antenna check on 4 clock nets that the
+signal route's antenna rounds do not see. Routing those nets again with
+the others held left conflicts with the held nets too. The record of the
+clock nets routed in one call in runs/ gives the figures. The clock
+routing report stays open (``signoff/pending``).
 
 Port budgets
 ------------

@@ -9,8 +9,6 @@ ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ddrc/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_LOG = $(FLOW_WORK)/logs/sky130hd/ddrc/$(ECO_VARIANT)/eco_route.log
-ECO_SIGNALS_LOG = $(FLOW_WORK)/logs/sky130hd/ddrc/$(ECO_VARIANT)/eco_signals.log
-ECO_FINISH_LOG = $(FLOW_WORK)/logs/sky130hd/ddrc/$(ECO_VARIANT)/eco_finish.log
 
 define eco_input_check
 	@test -s $(ECO_INPUT)/6_final.odb || { echo "eco: $(ECO_INPUT) has no 6_final.odb, so there is no routed database to change"; exit 1; }
@@ -44,7 +42,7 @@ eco-parasitics:
 # inputs are the smallest delay gate, added one a round until the pin has
 # the margin. Paths that keep their extracted wires get a smaller one.
 ECO_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02
-ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl clock_route.tcl clock_windows.py scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
 
 # The ECO changes no constraint, so the input's final SDC serves the ECO
 # run too.
@@ -52,22 +50,15 @@ eco-route: flow-kit eco-parasitics
 	$(eco_input_check)
 	$(call flow_stage,eco-route,--config $(FLOW_CONFIG) ROUTING --text "$(ECO_SETTINGS)" \
 	  $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_SPEF_FILES) $(ECO_SCRIPTS) $(PROJECT)/flow/sdc/ddrc_func.sdc,\
-	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_clock_routed.odb $(ECO_RESULTS)/eco_signal_routed.odb $(ECO_RESULTS)/eco_signal_route_left.txt && \
+	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb && \
 	  $(ECO_SETTINGS) ECO_INPUT_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null && \
-	  grep -q "FLW-0989" $(ECO_LOG) && \
-	  { test ! -s $(ECO_RESULTS)/eco_clock_routed.odb || { \
-	    $(ECO_SETTINGS) ECO_RESUME=1 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
-	      $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_signals > /dev/null && \
-	    grep -q "FLW-0989" $(ECO_SIGNALS_LOG) && test -s $(ECO_RESULTS)/eco_signal_routed.odb && \
-	    $(ECO_SETTINGS) ECO_RESUME=2 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_signal_routed.odb ECO_SPEF_DIR= \
-	      $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_finish > /dev/null && \
-	    grep -q "FLW-0989" $(ECO_FINISH_LOG); }; } && test -s $(ECO_RESULTS)/6_1_fill.odb && \
+	  grep -q "FLW-0989" $(ECO_LOG) && test -s $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  cp $(ECO_INPUT)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v,\
 	  $(ECO_RESULTS)/6_1_fill.odb)
-	@grep -hE "FLW-098[0-9]|FLW-09[57][0-9]" $(ECO_LOG) $$(ls $(ECO_SIGNALS_LOG) $(ECO_FINISH_LOG) 2>/dev/null)
+	@grep -E "FLW-098[0-9]" $(ECO_LOG)
 
 eco: eco-route
 	$(eco_input_check)

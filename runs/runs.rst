@@ -139,6 +139,18 @@ routing.
      -
      - 4,441 x 1,270
 
+   * - s9, ECO with the clock nets routed in one call, then held
+     - 2ac4764 (flow stages of run final)
+     - ECO, routed, GDS, sign-off (SIGNOFF FAIL: routing, antenna, DRC,
+       LVS)
+     - +0.442 (routed, sign-off)
+     - 0
+     - +0.005 (sign-off, worst corner)
+     - 0
+     - 0 after the signal route; 31 by sign-off's routing check
+     -
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
@@ -155,3 +167,5 @@ Records:
   report: scratch probes, run s7 stopped in the ECO, and the committed probe)
 * *Clock nets held as special nets* (the fifth attempt: scratch probes,
   runs s8a and s8b stopped in the ECO, and run s8)
+* *Clock nets routed in one call* (the sixth attempt: scratch probes, run
+  s9 through sign-off, and the mend probes)

@@ -1,4 +1,4 @@
-# CLOCK NETS ROUTED FIRST, UNDER WINDOWS
+# CLOCK NETS ROUTED FIRST, UNDER WINDOWS (probe code, not part of the flow)
 # The detailed router has no layer range per net and leaves its guides
 # where that is cheaper. On a copy of run final_eco's ECO with every wire
 # removed and only the 857 clock nets above the leaf buffers left to route,
@@ -37,11 +37,20 @@
 # violations. But the rounds left clock nets of different rounds in
 # conflict (568 violations on the clock route alone), and a route of every
 # net with the rule back on stayed at 4,470 violations (run s8, ECO of
-# 89f5e81; record of the held clock route in runs/). The ECO now routes
-# all these nets in one call (mode "together"), with the windows of all
-# nets parted where they meet and met1 blocked over other nets' li1 pins in
-# the windows, holds them for the signal route and keeps that route when it
-# is clean (eco.tcl).
+# 89f5e81; record of the held clock route in runs/).
+#
+# Sixth attempt (run s9, ECO of 2ac4764): all these nets in one call (mode
+# "together"), the windows of all nets parted where they meet and met1
+# blocked over other nets' li1 pins in the windows (ddrc_protect_pins),
+# then held for the signal route and its antenna rounds. The signal route
+# converged to no violation, and 2 of 857 nets had exceptions. But the
+# one call left 23 markers between two nets and 14 within one net that no
+# later call mends, since the clock nets are held from then on: sign-off
+# found shorts between clock nets (routing and LVS) and 4 clock nets over
+# the antenna ratio. A mend of those nets with the rest held
+# (ddrc_mend_clock_route, scratch only) left 17 markers after its first
+# pass and stopped with DRT-0218 in its second. The ECO does not use these
+# procedures; see the record of the held clock route in runs/.
 #
 # First-round figures on the copy: one round with every window open (1.0 um
 # around each pin) left 67 nets with exceptions (89 segments, 0.3 mm); two
@@ -594,7 +603,7 @@ proc ddrc_li1_pin_boxes {iterm} {
         lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
       }
       if {$orient ni {R0 MX MY R180}} {
-        utl::error FLW 946 "Cell [$inst getName] has orientation $orient."
+        utl::error FLW 939 "Cell [$inst getName] has orientation $orient."
       }
       lappend boxes [list [expr {$x0 + [$origin xMin]}] [expr {$y0 + [$origin yMin]}] \
         [expr {$x1 + [$origin xMin]}] [expr {$y1 + [$origin yMin]}]]
@@ -957,4 +966,224 @@ proc ddrc_release_clock_nets {state} {
   if {[llength $changed]} {
     utl::error FLW 975 "[llength $changed] held clock nets changed their wires: [lrange $changed 0 9]"
   }
+}
+
+# CLOCK ANTENNAS AND STRAYS AFTER THE ROUTE IN ONE CALL
+# Routed in one call, a net may still run a short met1 or met2 piece
+# through another net's window (2 of 857 nets in the ECO of 2ac4764), and a
+# long met3 wire into a small gate breaks the antenna rule (4 nets there),
+# which the signal route's antenna rounds cannot repair on held nets. Each
+# such gate gets a diode on a free place of its row or the rows beside it
+# where no routed met1 or met2 shape lies within 0.3 um, so that its pin
+# is free to reach; a diode placed by the legaliser beside the gate was
+# shorted by a neighbour's stub. Those nets lose their wires and are routed
+# again in one call under their own windows only, with every other clock
+# net held.
+# Routed met1 and met2 shapes, and vias that reach them, of the clock nets
+# within a box.
+proc ddrc_clock_shapes_in {x0 y0 x1 y1} {
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net $::ddrc_clock_route::routed_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set b [$shape cget -shape]
+        if {[$b isVia]} {
+          if {[[[$b getTechVia] getBottomLayer] getName] ni {li1 met1 met2}} continue
+        } elseif {[[$b getTechLayer] getName] ni {met1 met2}} {
+          continue
+        }
+        if {[$b xMin] < $x1 && $x0 < [$b xMax] && [$b yMin] < $y1 && $y0 < [$b yMax]} {
+          lappend found [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc ddrc_place_clock_diode {gate net name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set width [$master getWidth]
+  set margin [ord::microns_to_dbu 0.3]
+  set reach [ord::microns_to_dbu 20.0]
+  set gbox [$gate getBBox]
+  set gx [$gbox xMin]
+  set gy [$gbox yMin]
+  # Instances near the gate, to find the free places.
+  set near {}
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    if {[$b xMax] > $gx - 2 * $reach && [$b xMin] < $gx + 2 * $reach && [$b yMax] > $gy - 3 * $reach && [$b yMin] < $gy + 3 * $reach} {
+      lappend near [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+  }
+  set shapes [ddrc_clock_shapes_in [expr {$gx - 2 * $reach}] [expr {$gy - $reach}] [expr {$gx + 2 * $reach}] [expr {$gy + $reach}]]
+  set candidates {}
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {abs([$rb yMin] - $gy) > [ord::microns_to_dbu 2.8]} continue
+    set site [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    for {set x [expr {$origin + (($gx - $reach - $origin) / $site) * $site}]} {$x <= $gx + $reach} {incr x $site} {
+      if {$x < [$rb xMin] || $x + $width > [$rb xMax]} continue
+      lappend candidates [list [expr {abs($x - $gx) + abs([$rb yMin] - $gy)}] $x [$rb yMin] [$rb yMax] [$row getOrient]]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y0 y1 orient
+    set box [list $x $y0 [expr {$x + $width}] $y1]
+    set taken 0
+    foreach b $near {
+      lassign $b a0 b0 a1 b1
+      if {$a0 < $x + $width && $x < $a1 && $b0 < $y1 && $y0 < $b1} {
+        set taken 1
+        break
+      }
+    }
+    if {!$taken} {
+      foreach b $shapes {
+        lassign $b a0 b0 a1 b1
+        if {$a0 < $x + $width + $margin && $x - $margin < $a1 && $b0 < $y1 + $margin && $y0 - $margin < $b1} {
+          set taken 1
+          break
+        }
+      }
+    }
+    if {$taken} continue
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setOrient $orient
+    $diode setLocation $x $y0
+    $diode setPlacementStatus LOCKED
+    [$diode findITerm DIODE] connect $net
+    return $diode
+  }
+  utl::error FLW 948 "No free place for a diode within 20 um of [$gate getName]."
+}
+
+# Trunk nets named by the markers of a route report that have no blockage
+# among their sources: conflicts between nets, with the grid, or within one
+# net. Markers against the windows' blockages go with the blockages.
+proc ddrc_conflict_nets {report by_name} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set found [dict create]
+  set markers 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    if {[string match *obstruction* $sources]} continue
+    incr markers
+    foreach item [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $item]} {
+        set name [string map {\\ ""} [string range $item 4 end]]
+        if {[dict exists $by_name $name]} {
+          dict set found [dict get $by_name $name] 1
+        }
+      }
+    }
+  }
+  return [list $markers [dict keys $found]]
+}
+
+proc ddrc_mend_clock_route {trunk tag} {
+  set block [ord::get_db_block]
+  set ::ddrc_clock_route::routed_nets $trunk
+  set redo [dict create]
+  foreach net $trunk {
+    if {[ddrc_clock_route_misses $net]} {
+      dict set redo $net 1
+    }
+  }
+  set misses [dict size $redo]
+  set by_name [dict create]
+  foreach net $trunk {
+    dict set by_name [string map {\\ ""} [$net getName]] $net
+  }
+  lassign [ddrc_conflict_nets $::env(RESULTS_DIR)/clock_route_$tag/route_drc_0.rpt $by_name] markers conflicts
+  foreach net $conflicts {
+    dict set redo $net 1
+  }
+  utl::info FLW 946 "Clock route $tag: $markers markers without a blockage among their sources, on [llength $conflicts] nets."
+  set report $::env(REPORTS_DIR)/${tag}_clock_antennas.log
+  check_antennas -report_file $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  set net ""
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    }
+    regexp {^\s+Pin:\s+(\S+)} $line -> pin
+    if {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        utl::error FLW 949 "Antenna report line without a pin: $line"
+      }
+      lappend pins [list $net $pin]
+    }
+  }
+  set index 0
+  foreach item [lsort -unique $pins] {
+    lassign $item net_name pin_name
+    set net [$block findNet $net_name]
+    set gate [$block findInst [file dirname $pin_name]]
+    if {$net eq "NULL" || $gate eq "NULL"} {
+      utl::error FLW 949 "Antenna report names $net_name and $pin_name, which the database does not hold."
+    }
+    ddrc_place_clock_diode $gate $net ${tag}_clock_diode_$index
+    incr index
+    dict set redo $net 1
+  }
+  utl::info FLW 946 "Clock route $tag: $misses nets with met1 or met2 beyond a pin stub and $index antenna pins; [dict size $redo] nets routed again."
+  if {![dict size $redo]} {
+    return
+  }
+  # A net routed again beside a held one can be left in conflict with it
+  # (a met3 spacing marker between the two in the ECO of 2ac4764's state).
+  # The held net then joins the nets routed again, up to four passes.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach net [dict keys $redo] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set rest {}
+    foreach net $trunk {
+      if {![dict exists $redo $net]} {
+        lappend rest $net
+      }
+    }
+    set held [ddrc_hold_clock_nets $rest]
+    ddrc_route_clock_nets [dict keys $redo] {-droute_end_iter 30 -verbose 1} ${tag}_mend_$pass 0 together
+    ddrc_release_clock_nets $held
+    lassign [ddrc_conflict_nets $::env(RESULTS_DIR)/clock_route_${tag}_mend_$pass/route_drc_0.rpt $by_name] markers conflicts
+    set joined 0
+    foreach net $conflicts {
+      if {![dict exists $redo $net]} {
+        dict set redo $net 1
+        incr joined
+      }
+    }
+    utl::info FLW 946 "Clock route $tag, mend pass $pass: [dict size $redo] nets routed, $markers markers without a blockage among their sources, $joined held nets in conflict join."
+    if {!$joined} break
+  }
+  set left {}
+  foreach net $trunk {
+    if {[ddrc_clock_route_misses $net]} {
+      lappend left [$net getName]
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${tag}_clock_antennas_after.log
+  utl::info FLW 946 "Clock route $tag after the mend: [llength $left] nets with met1 or met2 beyond a pin stub: [lrange $left 0 9]"
+}
+namespace eval ddrc_clock_route {
+  variable routed_nets {}
 }

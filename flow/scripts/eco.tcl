@@ -1,21 +1,7 @@
 source [file join [file dirname [info script]] clock_common.tcl]
-source [file join [file dirname [info script]] clock_route.tcl]
 
 set_thread_count $::env(NUM_CORES)
 set block_start [clock seconds]
-
-# The ECO runs in three sessions, so that each route of the detailed
-# router that follows a different kind of call starts a session. The first
-# repairs, routes globally and routes the clock nets above the leaves alone,
-# in one call under met1/met2 windows at their pins. The second
-# (ECO_RESUME 1) holds those nets as special nets, routes the signal nets
-# around them, repairs antennas around them and puts them back. The third
-# (ECO_RESUME 2) keeps that route if it left no violation, and else routes
-# every net again from its guides, as the release's ECO did; it then
-# fills. A signal route in the first session, after the clock route's
-# calls, began with their 32,615 markers and took 15 minutes for a tenth of
-# its first round.
-set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : 0}]
 
 proc eco_step {name} {
   set now [clock seconds]
@@ -74,9 +60,7 @@ set slew_judged $slew_limit
 # Sign-off's extraction of this very database, one file per corner, when
 # its report lists the input's hash. Otherwise the platform's rules give
 # one extraction for all corners.
-if {$resume} {
-  # The second session judges its own extraction at the end.
-} elseif {$::env(ECO_SPEF_DIR) ne ""} {
+if {$::env(ECO_SPEF_DIR) ne ""} {
   foreach corner $corners {
     set spef $::env(ECO_SPEF_DIR)/$corner.spef
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -135,103 +119,6 @@ proc eco_report {label} {
     report_checks -path_delay min -scenes $corner -format end -group_path_count 3
   }
 }
-# The detailed router stops with DRT-1231 on a pin that pin access left
-# without an access point while its net keeps old wires (four pins in the
-# first full pass, two in run final's ECO), and refused kept wires of a few
-# nets as non-orthogonal (DRT-1010) in earlier ECOs. Such nets lose their
-# wires, keep their guides, and the router starts again. The messages name
-# the pins and nets only in the log.
-# A route that ends with violations stops the stage.
-# A held clock net's via or stub on its own pin, which is disconnected for
-# the call, is a short, spacing or area marker with that net as its only
-# net, and the pin as its only other source if any. Such markers are
-# counted apart, since the pin is the net's own once it is connected again.
-proc eco_route_violations {{judge 1}} {
-  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set text [read $file]
-  close $file
-  set count 0
-  set own 0
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    set nets {}
-    set others 0
-    foreach item [regexp -all -inline {\S+} $sources] {
-      set name [string map {\\ ""} [string range $item [expr {[string first : $item] + 1}] end]]
-      if {[string match net:* $item]} {
-        lappend nets $name
-      } elseif {![string match iterm:* $item] || ![dict exists $::eco_held_pins $name]} {
-        incr others
-      }
-    }
-    if {[llength $nets] == 1 && !$others && [dict exists $::eco_held_names [lindex $nets 0]]} {
-      incr own
-    } else {
-      incr count
-    }
-  }
-  if {$count + $own != [regexp -all -line {^violation type:} $text]} {
-    utl::error FLW 995 "eco_route_drc.rpt has violations without sources."
-  }
-  if {$own} {
-    utl::info FLW 995 "$own violations between held clock nets and their own pins are left aside."
-  }
-  if {$count && $judge} {
-    utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
-  }
-  return $count
-}
-
-# With judge 0 the route's violations are returned, not a stop.
-proc eco_detailed_route {arguments {judge 1}} {
-  set block [ord::get_db_block]
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 0} {$attempt < 8} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      return [eco_route_violations $judge]
-    }
-    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
-      error $message
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set stranded {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      # The database keeps the escapes of the names' brackets.
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [file dirname [string map {\\ ""} $pin]]]
-      }
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [file tail $pin]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        lappend stranded [$iterm getNet]
-      }
-    }
-    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend stranded $net
-      }
-    }
-    set stranded [lsort -unique $stranded]
-    if {![llength $stranded]} {
-      error $message
-    }
-    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
-    foreach net $stranded {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
-}
-set eco_held_names [dict create]
-set eco_held_pins [dict create]
-
-if {!$resume} {
 eco_report "Input"
 
 # A database with nothing to repair passes through unchanged, fill and all.
@@ -608,107 +495,73 @@ foreach net [$block getNets] {
 }
 utl::info FLW 979 "$unrouted nets lose their wires for the whole detailed route."
 
-
-# CLOCK NETS FIRST
-# The clock nets above the leaf buffers are routed first and alone, all in
-# one call, under met1/met2 windows at their pins (clock_route.tcl, mode
-# "together"): the windows of all nets are parted where they meet, so that
-# no net runs on met1 or met2 through its own or another net's window
-# beyond a pin stub, and met1 is blocked over the other nets' li1 pins in
-# the windows, so that the signal route finds their access free. The
-# second session holds these nets as special nets, and halos around their
-# met3 and met4 wires keep the signal wires at the rule's spacing. The
-# clock route's report counts shorts against the windows' own blockages,
-# which are removed after the call, so only the misses are reported here.
-eco_step clock_route
-set trunk [ddrc_trunk_nets]
-ddrc_route_clock_nets $trunk {-droute_end_iter 30 -verbose 1} eco 0 together
-write_db $::env(RESULTS_DIR)/eco_clock_routed.odb
-eco_step done
-utl::info FLW 989 [format "ECO first session finished in %d s." [expr {[clock seconds] - $block_start}]]
-exit
-}
-
-set trunk [ddrc_trunk_nets]
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-if {$resume == 1} {
-set held [ddrc_hold_clock_nets $trunk]
-
-eco_step detailed_route
-set halos [ddrc_clock_halos $trunk eco_signals]
-dict for {net record} [dict get $held nets] {
-  dict set eco_held_names [string map {\\ ""} [$net getName]] 1
-  foreach iterm [dict get $record iterms] {
-    dict set eco_held_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+# The detailed router stops with DRT-1231 on a pin that pin access left
+# without an access point while its net keeps old wires (four pins in the
+# first full pass, two in run final's ECO), and refused kept wires of a few
+# nets as non-orthogonal (DRT-1010) in earlier ECOs. Such nets lose their
+# wires, keep their guides, and the router starts again. The messages name
+# the pins and nets only in the log.
+# A route that ends with violations stops the stage.
+proc eco_route_violations {} {
+  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$count} {
+    utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
   }
 }
-# The markers at the held nets' own pins never clear, so the router runs
-# to its last round here when there are any.
-set held_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
-set left [eco_detailed_route $held_args 0]
-utl::info FLW 978 "The signal route left $left violations besides those at the held nets' own pins."
 
-# ANTENNAS AROUND THE HELD NETS
-# Diodes go on the signal nets, and each round routes again around the held
-# clock nets. The clock nets are judged after they are put back.
-if {!$left} {
-  for {set round 0} {$round < 5} {incr round} {
-    set repaired [repair_antennas -iterations 1]
-    if {!$repaired} break
-    set left [eco_detailed_route $held_args 0]
-    utl::info FLW 978 "Antenna round $round: the route left $left violations besides those at the held nets' own pins."
-    if {$left} break
-  }
-}
-set eco_held_names [dict create]
-set eco_held_pins [dict create]
-foreach halo $halos {
-  odb::dbObstruction_destroy $halo
-}
-ddrc_release_clock_nets $held
-set channel [open $::env(RESULTS_DIR)/eco_signal_route_left.txt w]
-puts $channel $left
-close $channel
-write_db $::env(RESULTS_DIR)/eco_signal_routed.odb
-eco_step done
-utl::info FLW 989 [format "ECO second session finished in %d s." [expr {[clock seconds] - $block_start}]]
-exit
-}
-
-# The route around the held clock nets is kept when it left no violation.
-# Else every wire is removed and the whole route of the release's ECO is
-# run instead, with its antenna rounds below: the route of every net from
-# the held route's wires, with the clock nets connected and their rule on,
-# stayed at 4,470 violations in run s8.
-set channel [open $::env(RESULTS_DIR)/eco_signal_route_left.txt]
-set left [string trim [read $channel]]
-close $channel
-if {![string is integer -strict $left]} {
-  utl::error FLW 947 "eco_signal_route_left.txt holds no count: '$left'."
-}
-set whole_route [expr {$left > 0}]
-if {$whole_route} {
-  eco_step detailed_route
-  utl::warn FLW 978 "The signal route left $left violations; every net is routed again from its guides."
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+proc eco_detailed_route {arguments} {
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      eco_route_violations
+      return
+    }
+    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
+      error $message
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set stranded {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      # The database keeps the escapes of the names' brackets.
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname [string map {\\ ""} $pin]]]
+      }
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend stranded [$iterm getNet]
+      }
+    }
+    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend stranded $net
+      }
+    }
+    set stranded [lsort -unique $stranded]
+    if {![llength $stranded]} {
+      error $message
+    }
+    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
+    foreach net $stranded {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  eco_detailed_route $route_args
-} else {
-  utl::info FLW 978 "The route around the held clock nets left no violation and is kept."
+  error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
 }
-proc eco_clock_misses {label} {
-  set misses {}
-  foreach net $::trunk {
-    if {[ddrc_clock_route_misses $net]} {
-      lappend misses [$net getName]
-    }
-  }
-  utl::info FLW 978 "$label: [llength $misses] of [llength $::trunk] clock nets with met1 or met2 beyond a pin stub: [lrange $misses 0 9]"
-}
-eco_clock_misses "Clock route"
+
+eco_step detailed_route
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+eco_detailed_route $route_args
 
 # The routed state is kept, so that a failure further on can be read
 # without routing again.
@@ -719,17 +572,10 @@ write_db $::env(RESULTS_DIR)/eco_routed.odb
 # route again up to five times. Three rounds left one violation on run
 # final's ECO (197, 16 and 1 nets), and the flow's own routing took four.
 eco_step antennas
-# These routes start from a routed database and change it only where a
-# diode was added, so the clock nets take part with their guides and rule.
-# Held, their markers at their own pins would keep the router going to its
-# last round each time.
-if {$whole_route} {
-  for {set round 0} {$round < 5} {incr round} {
-    set repaired [repair_antennas -iterations 1]
-    if {!$repaired} break
-    eco_detailed_route $route_args
-  }
-  eco_clock_misses "After the antenna rounds"
+for {set round 0} {$round < 5} {incr round} {
+  set repaired [repair_antennas -iterations 1]
+  if {!$repaired} break
+  eco_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -763,7 +609,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # sign-off's parasitics. Sign-off judges it again; this line only shows the
 # result in the log before that.
 eco_step judge
-if {$::env(ECO_SPEF_DIR) ne "" || $resume} {
+if {$::env(ECO_SPEF_DIR) ne ""} {
   define_process_corner -ext_model_index 0 X
 }
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -28,7 +28,7 @@ Setup, hold, slew, capacitance, clocks, routing, antennas, DRC, LVS, IR
 drop, power, equivalence and gate-level simulation pass. Two of our own
 checks outside the sign-off command stay open, each with its row in
 `signoff/pending`: the clock routing report (487 of 857 nets keep met1 or
-met2 pieces longer than the pin stub, missed in five attempts) and the
+met2 pieces longer than the pin stub, missed in six attempts) and the
 outline check (48.2% placed utilisation against 45 +- 2%, on the outline
 fixed at RTL freeze). Our clock report passes, and the hand-off views of run
 final_eco pass all their checks.
@@ -50,7 +50,7 @@ release carries them as listed.
 | ring_clk insertion, skew at ss | 3.8 ns, 0.7 ns | 3.026 ns, 0.505 ns | our clock report, run final_eco at 7239d8a |
 | clock slew at ss | 0.40 ns | ctl_clk 0.369 ns, ring_clk 0.379 ns | our clock report, run final_eco at 7239d8a |
 | register clock pins at tt | 150 ps | pass | signoff clocks, run final_eco at 7239d8a |
-| clock routing report | zero exceptions | 487 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.80 mm of 127.9 mm, longest 51.8 um; run final 493 nets); missed in five attempts, in `signoff/pending`. The fourth, clock nets routed first under met1/met2 windows, left 3 of 519 nets in its first round but could not hold the routed clock wires in later router calls (runs/clock_route_probe.rst). The fifth held them as special nets: 5 nets with exceptions after the clock route and 39 violations after the signal route, but 568 conflicts between clock nets of different rounds, which the route of every net did not mend (4,470 violations; runs/clock_route_held.rst) | our clock routing report, run final_eco at 7239d8a; runs s7 at 075d954 and s8 at 89f5e81 |
+| clock routing report | zero exceptions | 487 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.80 mm of 127.9 mm, longest 51.8 um; run final 493 nets); missed in five attempts, in `signoff/pending`. The fourth, clock nets routed first under met1/met2 windows, left 3 of 519 nets in its first round but could not hold the routed clock wires in later router calls (runs/clock_route_probe.rst). The fifth held them as special nets: 5 nets with exceptions after the clock route and 39 violations after the signal route, but 568 conflicts between clock nets of different rounds, which the route of every net did not mend (4,470 violations; runs/clock_route_held.rst). The sixth routed all of them in one call under windows parted between nets, with met1 blocked over other nets' pins, then held them: the signal route converged to no violation and 2 nets had exceptions, but the one call left 17 conflicts between clock nets and 14 within one, and sign-off failed its routing, DRC, LVS and antenna checks on that database (runs/clock_route_together.rst) | our clock routing report, run final_eco at 7239d8a; runs s7 at 075d954, s8 at 89f5e81 and s9 at 2ac4764 |
 | setup at ss_100C_1v60 | 0 ns | +0.495 ns (func), +3.971 ns (shift) | signoff slack, run final_eco at 7239d8a |
 | hold, all corners | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | signoff slack, run final_eco at 7239d8a |
 | data slew, capacitance | 0.75 ns, Liberty's | 0 pins over at any corner; worst 0.639 ns at ss (an SRAM addr1 pin); worst SRAM dout1 load 8.92 fF against 27.56 fF | signoff electrical, run final_eco at 7239d8a |

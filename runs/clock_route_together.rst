@@ -98,9 +98,17 @@ For the first time the signal route around the held clock nets converged,
 in 18 rounds of repair (57,681, 33,366, 31,134, 7,242, 1,829, ... 6, 1, 0
 violations). The antenna rounds put 170, 19, 12 and 1 diodes on signal
 nets, and each route after them ended at no violation. The clock routing
-report's own count on this route is 2 of 857 nets, against 487 on release
-1.0: five met2 pieces of 0.60 to 1.52 um on those two nets, far from their
-own pins, where the one call let them jog through another net's window.
+report (flow/checks/clock_route_report.tcl, run by hand on run s9's final
+database) finds 2 of 857 nets with exceptions, against 487 on release 1.0:
+
+.. code-block:: text
+
+   857 clock nets above the leaf buffers, 133053 um routed, 2 with exceptions
+     met1/met2: 4572 stubs (2788.6 um), 5 other segments (4.8 um, longest 1.52 um)
+   CLOCK ROUTE REPORT FAIL (2)
+
+The five met2 pieces lie far from the two nets' own pins, where the one
+call let them jog through another net's window.
 
 Sign-off of that database (the whole run, not recorded):
 
@@ -128,6 +136,14 @@ Sign-off of that database (the whole run, not recorded):
        routing markers
    * - antenna
      - fail: 4 clock nets on met3, ratios 443.87 to 838.21 against 400
+
+Of the steps after the sign-off run, the four-state and scan simulations
+on the final netlist passed. The flow checks then began to build run final
+again from synthesis, because the stage hashes held each input's absolute
+path and this clone's path differed from the one that built run final; the
+run was stopped there, and the clock routing report above was run by hand.
+The stage hash now holds each input's file name and content only
+(flow/scripts/stage_hash.py).
 
 The route of the one call, read again: its report holds 534 markers, 497
 of them against the windows' blockages, 23 between two nets (3 of them
@@ -163,6 +179,10 @@ conflict with them join the next pass.
   the first pass, with 17 markers still between two nets, most between a
   clock gate's CLK and GCLK nets, and the second pass stopped with DRT-0218
   (guide not connected to the design) on a net that had joined it.
+
+* The diodes placed first and then every clock net routed once more in one
+  call from its wires, under the parted windows (p10): 1 net with
+  exceptions, but 11 nets over the antenna ratio, against 4 before.
 
 Held nets against a net routed beside them kept neither here nor in run
 s8 the spacing that a route of both would give. So the one call's

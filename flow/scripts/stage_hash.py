@@ -41,7 +41,9 @@ def main():
         path = Path(name)
         if not path.is_file():
             sys.exit(f"stage_hash: missing input {name}")
-        digest.update(str(path.resolve()).encode())
+        # The file's name and content, not its absolute path, so that a
+        # checkout or build folder laid at another path keeps its results.
+        digest.update(path.name.encode())
         digest.update(path.read_bytes())
     print(digest.hexdigest())
 

@@ -173,7 +173,7 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 | `make bench` | the testbench's twelve runs |
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
-| `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes |
+| `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes (each input's file name and bytes, not its path) |
 | `make eco` | the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics where a sign-off run of that database exists, then an incremental global route of the changed nets, a whole detailed route from the kept guides, antenna rounds, supplies and GDS, into the run `FLOW_VARIANT`_eco |
 | `make signoff` | `make eco`, then the whole sign-off run with `--record`, the four-state and scan simulations on the final netlist, the flow checks, the hand-off views and their checks, and every fault case, with a closing count |
 | `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input |

@@ -1550,8 +1550,11 @@ and buffers whose input and output pins stand side by side, which no later
 call mends while the clock nets are held; sign-off failed its routing, DRC
 and LVS checks on them, and its antenna check on 4 clock nets that the
 signal route's antenna rounds do not see. Routing those nets again with
-the others held left conflicts with the held nets too. The record of the
-clock nets routed in one call in runs/ gives the figures. The clock
+the others held left conflicts with the held nets too. A probe that left
+the windows of two pins of one cell unparted had no such conflict in its
+route, but 2 nets ran 2.89 and 3.54 um through the window of the other
+pin of the same cell. The record of the clock nets routed in one call in
+runs/ gives the figures. The clock
 routing report stays open (``signoff/pending``).
 
 Port budgets

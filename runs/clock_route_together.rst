@@ -192,6 +192,19 @@ A last probe, the route of every net on run s9's routed database with the
 clock nets' rule lifted, stopped at its start with DRT-1231 (a pin without
 an access point) and was not run again.
 
+One more scratch probe (p11, 6 threads, on the same start as p6g) left
+the windows of two pins of one cell unparted, so that the pins of a clock
+gate or buffer that stand side by side keep their access, while windows of
+different cells are parted as before. Its route report had no marker
+between two clock nets and none within one net (against 23 and 14 in run
+s9's one call), 3 spacing markers between a clock net and VDD or VSS, and
+185 against the windows' blockages. 2 nets had exceptions, both pieces
+just over the stub through the window of the other pin of the same cell
+(3.54 um on met2 and 2.89 um on met1). The antenna ratio was not read.
+This is where a seventh attempt would start: the windows of one cell
+unparted but cut shorter, so that a wire through both stays within the
+stub, and the clock nets' antenna diodes placed before the one call.
+
 The ECO stage is back at release 1.0's route (its eco.tcl and eco.mk equal
 to those of 6a1ea14 again), so that ``make signoff`` builds release 1.0.
 The clock routing report stays open in ``signoff/pending``.

@@ -200,10 +200,15 @@ between two clock nets and none within one net (against 23 and 14 in run
 s9's one call), 3 spacing markers between a clock net and VDD or VSS, and
 185 against the windows' blockages. 2 nets had exceptions, both pieces
 just over the stub through the window of the other pin of the same cell
-(3.54 um on met2 and 2.89 um on met1). The antenna ratio was not read.
-This is where a seventh attempt would start: the windows of one cell
-unparted but cut shorter, so that a wire through both stays within the
-stub, and the clock nets' antenna diodes placed before the one call.
+(3.54 um on met2 and 2.89 um on met1). 2 clock nets were over the
+antenna ratio. A last probe (p12, 12 threads) placed diodes for those two
+on free sites and routed all clock nets again in one call from no wires,
+with the same windows: 3 nets with exceptions (short met2 and met1 jogs
+through other cells' windows, 0.82 to 1.75 um), 1 net over the antenna
+ratio (another one), and in the route 2 markers between two clock nets, 3
+between a clock net and VDD and 1 within one net. So the result moves with
+the thread count and the routes, and no variant tried came to zero on all
+counts at once.
 
 The ECO stage is back at release 1.0's route (its eco.tcl and eco.mk equal
 to those of 6a1ea14 again), so that ``make signoff`` builds release 1.0.

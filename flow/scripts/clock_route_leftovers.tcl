@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # other. "cell": the windows of one cell's pins stay unparted.
 set parting [expr {[info exists ::env(LEFTOVERS_PARTING)] ? $::env(LEFTOVERS_PARTING) : "all"}]
 if {$parting ni {all cell}} {
-  utl::error FLW 930 "LEFTOVERS_PARTING must be all or cell, not $parting."
+  utl::error FLW 922 "LEFTOVERS_PARTING must be all or cell, not $parting."
 }
 proc env_or_empty {name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
@@ -67,7 +67,7 @@ set moved 0
 foreach net $trunk {
   set source_net [$source_block findNet [$net getName]]
   if {$source_net eq "NULL"} {
-    utl::error FLW 934 "Clock net [$net getName] is not in the windows' database."
+    utl::error FLW 926 "Clock net [$net getName] is not in the windows' database."
   }
   foreach source_iterm [$source_net getITerms] {
     set box [ddrc_pin_window $source_iterm $window $access $pads]
@@ -88,7 +88,7 @@ foreach net $trunk {
     set inst [$block findInst [[$source_iterm getInst] getName]]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [[$source_iterm getMTerm] getName]]}]
     if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
-      utl::error FLW 935 "Pin [[$source_iterm getInst] getName]/[[$source_iterm getMTerm] getName] of [$net getName] differs between the databases."
+      utl::error FLW 927 "Pin [[$source_iterm getInst] getName]/[[$source_iterm getMTerm] getName] of [$net getName] differs between the databases."
     }
     set pin [$iterm getBBox]
     set source_pin [$source_iterm getBBox]
@@ -106,7 +106,7 @@ foreach net $trunk {
   }
 }
 if {$moved} {
-  utl::error FLW 936 "$moved clock pins lie elsewhere in the windows' database."
+  utl::error FLW 928 "$moved clock pins lie elsewhere in the windows' database."
 }
 puts "Windows: [llength $windows] recomputed, $fallback pins without a preferred access point"
 
@@ -294,7 +294,7 @@ while {[gets $channel line] >= 0} {
       set unnamed [lindex $fields 2]
     }
     default {
-      utl::error FLW 932 "Marker line not understood: $line"
+      utl::error FLW 924 "Marker line not understood: $line"
     }
   }
 }
@@ -427,7 +427,7 @@ foreach miss $antennas {
     }
   }
   if {$iterm eq ""} {
-    utl::error FLW 933 "Antenna report names $pin on $name, which the database does not hold."
+    utl::error FLW 925 "Antenna report names $pin on $name, which the database does not hold."
   }
   set pb [$iterm getBBox]
   puts $table [join [list $row antenna $layer [um [expr {([$pb xMin] + [$pb xMax]) / 2}]] [um [expr {([$pb yMin] + [$pb yMax]) / 2}]] \
@@ -450,7 +450,7 @@ foreach item $windows {
       if {![windows_meet $box $obox $gap]} continue
       lassign [cell_relation [$object getInst] [$oobject getInst] $site] where dx
       regsub {,.*} $where "" where
-      dict set pairs "[$object getInst] [$oobject getInst]" [list $where $dx]
+      dict set pairs [lsort [list [[$object getInst] getName] [[$oobject getInst] getName]]] [list $where $dx]
     }
   }
   incr index

@@ -53,6 +53,27 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# SIGN-OFF EXTRACTION
+# Sign-off's own per-corner parasitics of a run's final database, made by
+# the command's extraction alone and kept while that database's hash is in
+# its report. The ECO repairs on them and the views hand them off.
+SIGNOFF_EXTRACT = $(BUILD)/signoff/extract-$(FLOW_VARIANT)
+
+.PHONY: signoff-extract
+signoff-extract:
+	@odb=$(FLOW_RESULTS)/6_final.odb; \
+	test -s $$odb || { echo "signoff-extract: $(FLOW_VARIANT) has no 6_final.odb"; exit 1; }; \
+	hash=$$(sha256sum $$odb | cut -d' ' -f1); \
+	if grep -qs "\"$$hash\"" $(SIGNOFF_EXTRACT)/report.json; then \
+	  echo "signoff-extract: extraction of $(FLOW_VARIANT) kept"; exit 0; \
+	fi; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics -j $(JOBS) --out $(SIGNOFF_EXTRACT) \
+	  > $(BUILD)/signoff/extract-$(FLOW_VARIANT).log 2>&1; \
+	grep -E "parasitics" $(BUILD)/signoff/extract-$(FLOW_VARIANT).log; \
+	grep -q "^PASS  parasitics" $(BUILD)/signoff/extract-$(FLOW_VARIANT).log && grep -qs "\"$$hash\"" $(SIGNOFF_EXTRACT)/report.json || \
+	  { echo "signoff-extract: sign-off's extraction of $(FLOW_VARIANT) failed"; exit 1; }
+
 # SIGNOFF, WHOLE RUN
 # The command judges the routed design after the ECO stage; our own scripts
 # cover the rest. FLOW_VARIANT names the run, and its ECO run is judged.

@@ -14,29 +14,37 @@ define eco_input_check
 	@test -s $(ECO_INPUT)/6_final.odb || { echo "eco: $(ECO_INPUT) has no 6_final.odb, so there is no routed database to change"; exit 1; }
 endef
 
-# Sign-off's per-corner parasitics are used only when its report lists the
-# hash of this very database, so that a stale extraction is never read.
-# Every sign-off run empties its folder, so the files are copied first.
-# Without them the ECO extracts with the platform's rules.
-ECO_SIGNOFF ?= $(BUILD)/signoff/ddrc
+# SIGN-OFF EXTRACTION
+# The ECO repairs on sign-off's own per-corner parasitics of its input, made
+# here by the sign-off command's extraction alone and kept while the input's
+# hash is unchanged. An input built elsewhere (ECO_INPUT) needs ECO_SIGNOFF,
+# a sign-off run folder whose report lists that database's hash. The ECO
+# never falls back to the platform's rules, since those missed slew that
+# sign-off then found (11 pins over 0.75 ns from a clean checkout of
+# 7ca7ba6).
 ECO_PARASITICS = $(FLOW_RUN)/eco_parasitics
-ECO_SPEF_DIR = $(if $(wildcard $(ECO_PARASITICS)/odb.sha256),$(ECO_PARASITICS))
-ECO_SPEF_FILES = $(if $(ECO_SPEF_DIR),$(foreach corner,$(CLOCK_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef))
+ECO_EXTRACT = $(SIGNOFF_EXTRACT)
+ECO_SIGNOFF ?= $(ECO_EXTRACT)
+ECO_SPEF_DIR = $(ECO_PARASITICS)
+ECO_SPEF_FILES = $(foreach corner,$(CLOCK_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef)
+ECO_INPUT_BUILD = $(if $(filter $(FLOW_RESULTS),$(ECO_INPUT)),finish)
 
-eco-parasitics:
+eco-parasitics: $(ECO_INPUT_BUILD)
 	$(eco_input_check)
 	@mkdir -p $(ECO_PARASITICS)
 	@hash=$$(sha256sum $(ECO_INPUT)/6_final.odb | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO_PARASITICS)/odb.sha256 2>/dev/null)" = "$$hash" ]; then \
-	  echo "eco: sign-off's parasitics of this database kept"; \
-	elif grep -qs "\"$$hash\"" $(ECO_SIGNOFF)/report.json; then \
-	  for corner in $(CLOCK_CORNERS); do cp $(ECO_SIGNOFF)/parasitics/$$corner.spef $(ECO_PARASITICS)/ || exit 1; done; \
-	  echo "$$hash" > $(ECO_PARASITICS)/odb.sha256; \
-	  echo "eco: sign-off's parasitics copied from $(ECO_SIGNOFF)"; \
-	else \
-	  rm -f $(ECO_PARASITICS)/*; \
-	  echo "eco: sign-off has not extracted this database, so the platform's rules are used"; \
-	fi
+	  echo "eco: sign-off's parasitics of this database kept"; exit 0; \
+	fi; \
+	rm -f $(ECO_PARASITICS)/*; \
+	if [ -n "$(ECO_INPUT_BUILD)" ] && [ "$(ECO_SIGNOFF)" = "$(ECO_EXTRACT)" ]; then \
+	  $(MAKE) --no-print-directory signoff-extract || exit 1; \
+	fi; \
+	grep -qs "\"$$hash\"" $(ECO_SIGNOFF)/report.json || \
+	  { echo "eco: $(ECO_SIGNOFF) holds no sign-off extraction of $(ECO_INPUT)/6_final.odb"; exit 1; }; \
+	for corner in $(CLOCK_CORNERS); do cp $(ECO_SIGNOFF)/parasitics/$$corner.spef $(ECO_PARASITICS)/ || exit 1; done; \
+	echo "$$hash" > $(ECO_PARASITICS)/odb.sha256; \
+	echo "eco: sign-off's parasitics copied from $(ECO_SIGNOFF)"
 
 # A buf_4 at the pin drives each long dout1 wire. Hold cells at the SRAM
 # inputs are the smallest delay gate, added one a round until the pin has

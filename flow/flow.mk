@@ -1,7 +1,6 @@
 # FLOW SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-FLOW_THREADS ?= $(JOBS)
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_CONFIG := $(PROJECT)/flow/config.mk
 FLOW_SCRIPTS := $(PROJECT)/flow/scripts
@@ -19,6 +18,26 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 STAGE_HASH = python3 $(FLOW_SCRIPTS)/stage_hash.py
 
+# THREADS
+# Placement and routing repeat exactly only at a fixed thread count, so each
+# stage runs at a count of its own, whatever the machine or JOBS. The count
+# is part of the stage's hash. The settings are private to their target, so
+# that a stage built for a later one keeps its own count.
+FLOW_THREADS = 8
+THREADS_flow-kit = 1
+THREADS_synth = 8
+THREADS_floorplan = 8
+THREADS_place-global = 8
+THREADS_place = 8
+THREADS_cts = 8
+THREADS_global-route = 8
+THREADS_route = 8
+THREADS_finish = 8
+THREADS_eco-route = 12
+THREADS_eco = 8
+$(foreach stage,flow-kit synth floorplan place-global place cts global-route route finish eco-route eco,\
+  $(eval $(stage): private FLOW_THREADS = $(THREADS_$(stage))))
+
 # A stage runs again only when the hash of its inputs' content changes:
 # $(1) stage, $(2) hash arguments, $(3) command, $(4) its result. A stage
 # holds the results folder's lock while it runs, so a second run on the
@@ -27,7 +46,7 @@ define flow_stage
 	@mkdir -p $(FLOW_RUN)
 	@exec 9>$(FLOW_RUN)/flow.lock; \
 	flock -n 9 || { echo "flow $(1): results of $(FLOW_VARIANT) are in use by another run"; exit 1; }; \
-	hash=$$($(STAGE_HASH) $(2)) && \
+	hash=$$($(STAGE_HASH) --text "threads $(FLOW_THREADS)" $(2)) && \
 	if [ -f $(4) ] && [ "$$(cat $(FLOW_RUN)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow $(1): inputs unchanged, $(notdir $(4)) kept"; \
 	else \

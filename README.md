@@ -17,27 +17,38 @@ routing on met1 to met4.
 
 ## Status
 
-The design is **signed off**. The whole sign-off run of run final_eco,
-recorded on 9c3d94c (`signoff run signoff/ddrc.toml -D variant=final_eco
---record`, in runs/signoff.csv), gives **SIGNOFF PASS** with 29 checks
-passed. `make signoff` ran end to end in a fresh clone at 7239d8a (run
-final_eco, runs/final_eco.rst). That clone had built run final from an empty
-build folder, and the flow stages of 7239d8a hash equal to run final's, so
-their results were kept and the ECO stage and every sign-off step ran.
-Setup, hold, slew, capacitance, clocks, routing, antennas, DRC, LVS, IR
-drop, power, equivalence and gate-level simulation pass. Two of our own
-checks outside the sign-off command stay open, each with its row in
-`signoff/pending`: the clock routing report (487 of 857 nets keep met1 or
-met2 pieces longer than the pin stub, missed in six attempts) and the
-outline check (48.2% placed utilisation against 45 +- 2%, on the outline
-fixed at RTL freeze). Our clock report passes, and the hand-off views of run
-final_eco pass all their checks.
+**The block is not yet signed off.** The sign-off command passes on release
+1.0, but the requirements sign a design off only when that run passes and
+our own scripts pass as well, and two of ours fail. Each keeps a row open in
+`signoff/pending`:
 
-**Release 1.0 is commit 0c3d5d5.** `signoff run signoff/ddrc.toml -D
-variant=final_eco --release` on that commit, in the same clone, gives
+- `clock-route-report`: 487 of 857 clock nets above the leaf buffers keep
+  met1 or met2 pieces longer than the pin stub on release 1.0 (six attempts
+  missed it, see below). The job is done only when this report shows no
+  exception.
+- `outline-check`: 48.2% placed utilisation against 45 +- 2%, on the outline
+  fixed at RTL freeze.
+
+**Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole
+sign-off run of run final_eco, recorded on 9c3d94c (`signoff run
+signoff/ddrc.toml -D variant=final_eco --record`, in runs/signoff.csv),
+gives **SIGNOFF PASS** with 29 checks passed, and `signoff run
+signoff/ddrc.toml -D variant=final_eco --release` on 0c3d5d5 gives
 **SIGNOFF PASS** with 30 checks passed, the record check included
-(runs/release.rst). The two open items above are our own checks, and the
-release carries them as listed.
+(runs/release.rst). Setup, hold, slew, capacitance, clocks, routing,
+antennas, DRC, LVS, IR drop, power, equivalence and gate-level simulation
+pass. Our clock report passes, and the hand-off views of run final_eco pass
+all their checks.
+
+Run final_eco's ECO read a sign-off extraction of run final that was made
+outside the Makefile (build/signoff-record). Built from a clean checkout of
+7ca7ba6 with `make finish FLOW_VARIANT=final JOBS=8` and then `make signoff
+FLOW_VARIANT=final JOBS=12`, the ECO used the platform's extraction
+instead, and the closing count was "8 passed, 2 failed": SIGNOFF FAIL on
+electrical (11 pins over 0.75 ns at ss in both modes, worst 1.077 ns), and
+the flow checks on the clock routing report (488 nets) and the outline
+check. runs/release.rst gives that build and the commands that rebuild
+release 1.0 exactly.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

@@ -241,6 +241,19 @@ place-image: place
   clock-report-fault clock-route-report-fault outline-check-fault sdc-check-fault pin-order-check-fault \
   flow-checks-fault
 
+# Every exception of the clock routing report, every router, sign-off or
+# LVS marker that names a clock net above the leaves and every antenna
+# violation on them, with the pins and windows near it (a listing, not a
+# check). LEFTOVERS_WINDOWS_ODB names the clock route's own database, where
+# the windows were made; empty means the routed one.
+LEFTOVERS_WINDOWS_ODB ?=
+clock-route-leftovers:
+	@mkdir -p $(CHECK_DIR)
+	LEFTOVERS_DIR=$(CHECK_DIR)/leftovers LEFTOVERS_THREADS=2 LEFTOVERS_ODB=$(CHECK_ODB) \
+	  LEFTOVERS_WINDOWS_ODB=$(LEFTOVERS_WINDOWS_ODB) LEFTOVERS_TABLE=$(CHECK_DIR)/clock_route_leftovers.tsv \
+	  openroad -no_init -exit $(FLOW_SCRIPTS)/clock_route_leftovers.tcl > $(CHECK_DIR)/clock_route_leftovers.log 2>&1; \
+	grep -q "LEFTOVERS DONE" $(CHECK_DIR)/clock_route_leftovers.log
+
 CHECKS := $(PROJECT)/flow/checks
 CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(FLOW_RESULTS)/6_final.spef

@@ -45,3 +45,48 @@ and keep their rows in ``signoff/pending``:
   detailed router has no layer range per net;
 * the outline check, 48.2% placed utilisation against 45 +- 2%, on the
   outline fixed at RTL freeze.
+
+Rebuilding release 1.0
+----------------------
+
+Run final_eco's ECO read sign-off's parasitics of run final from
+build/signoff-record, a whole sign-off run of run final made by hand
+outside the Makefile. No target of 0c3d5d5 makes that folder, and without
+it the ECO extracts with the platform's rules. A clean checkout of 7ca7ba6
+(the same flow and ECO scripts) was built that way:
+
+::
+
+  make finish FLOW_VARIANT=final JOBS=8
+  make signoff FLOW_VARIANT=final JOBS=12
+
+The ECO logged "sign-off has not extracted this database, so the
+platform's rules are used", and its own judgement after routing logged 46
+slew misses over 0.60 ns but went on. The closing count was "8 passed, 2
+failed". Sign-off gave SIGNOFF FAIL on electrical, with 11 pins over
+0.75 ns at ss in both modes (worst 1.077 ns at place16284/A and
+ANTENNA_671/DIODE). The flow checks failed on the clock routing report (488
+nets) and the outline check. Setup was +0.481 ns, hold +0.046 ns and power
+148.8 mW, and the views and their checks passed. That build's logs are not
+kept here.
+
+These commands rebuild release 1.0 from 0c3d5d5, with build/ an empty
+folder. At that commit the flow's thread count is JOBS, and the routes
+repeat only at the same count, so run final's stages must run at 8 threads
+and the ECO at 12:
+
+::
+
+  git checkout 0c3d5d5
+  make finish FLOW_VARIANT=final JOBS=8
+  signoff run signoff/ddrc.toml -D variant=final -j 12 --only parasitics --out build/signoff-record
+  make signoff FLOW_VARIANT=final JOBS=12 ECO_SIGNOFF=build/signoff-record
+  signoff run signoff/ddrc.toml -D variant=final_eco -j 12 --release
+
+The extraction alone gives the same parasitics as the whole sign-off run
+that release 1.0's ECO read: on run final's database at 0c3d5d5's
+configuration, ``signoff run ... --only parasitics`` wrote three SPEF files
+that differ from build/signoff-record's only in their date line (a scratch
+run made for this note; the whole rebuild above has not been run). Later
+commits make the extraction a target of their own (``make
+signoff-extract``), which the ECO stage calls.

@@ -32,7 +32,7 @@ def read_lef(path):
     in_obs = False
     layer = None
     for number, line in enumerate(open(path), 1):
-        words = line.split()
+        words = line.split("#", 1)[0].split()
         if not words:
             continue
         if words[0] not in KNOWN:
@@ -114,7 +114,7 @@ def main():
         ports = netlist_ports(args.netlist)
         order = sorted((int(row[0]), row[1]) for row in csv.reader(
             line for line in open(args.order) if not line.startswith("#")) if row[0] != "position")
-        table = list(csv.DictReader(open(args.pins)))
+        table = list(csv.DictReader(line for line in open(args.pins) if not line.startswith("#")))
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  cannot read the views: {error}")
         print("VIEWS LEF CHECK FAIL")

@@ -78,16 +78,17 @@ signoff-extract:
 # The command judges the routed design after the ECO stage; our own scripts
 # cover the rest. FLOW_VARIANT names the run, and its ECO run is judged.
 
-# Every step runs, and the closing line counts them: the command, the four-
-# state and scan simulations on the final netlist, the flow's own checks,
-# the hand-off views and their checks, and each own check once on a bad
-# input. The steps read the ECO run's database through CHECK_ODB, so that
-# no step starts a flow of its own on the ECO run.
+# Every step runs, and the closing line counts them: the hand-off views and
+# their checks, which the command compares with handoff/, the command, the
+# four-state and scan simulations on the final netlist, the flow's own
+# checks, and each own check once on a bad input. The steps read the ECO
+# run's database through CHECK_ODB, so that no step starts a flow of its
+# own on the ECO run.
 FINAL_RESULTS = $(ECO_RESULTS)
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 FINAL_CHECKS = NETLIST=$(FINAL_NETLIST) CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef
-SIGNOFF_STEPS := signoff-run fourstate scan-sim flow-checks fourstate-fault scan-sim-fault flow-checks-fault \
-  views views-check views-check-fault
+SIGNOFF_STEPS := views views-check views-check-fault signoff-run fourstate scan-sim flow-checks fourstate-fault \
+  scan-sim-fault flow-checks-fault
 
 signoff: eco
 	@passed=0; failed=0; \

@@ -1,9 +1,12 @@
 # HAND-OFF VIEWS
 # The views are written from the routed results of FLOW_VARIANT as they
-# stand, so run make finish first. No flow stage runs from here.
+# stand, so run make finish first. No flow stage runs from here. The
+# small views are also committed in handoff/, and the whole sign-off run
+# compares them with the ones built here, so make signoff builds the views
+# first.
 VIEWS_DIR = $(abspath $(BUILD))/views/$(FLOW_VARIANT)
 VIEWS_RUN = $(abspath $(BUILD))/views-run/$(FLOW_VARIANT)
-VIEWS_SIGNOFF ?= $(abspath $(BUILD))/signoff/ddrc
+VIEWS_SIGNOFF = $(abspath $(SIGNOFF_EXTRACT))
 VIEWS_THREADS ?= $(FLOW_THREADS)
 VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_ODB = $(FLOW_RESULTS)/6_final.odb
@@ -91,9 +94,8 @@ views-pins: views-lef
 
 # PARASITICS
 # Sign-off's own extraction at each corner (OpenRCX with the kit's max,
-# nominal and min rules), taken only from a sign-off run on this database.
-# Its report is kept beside the copies, for the timing check.
-views-spef:
+# nominal and min rules), made by make signoff-extract on this database.
+views-spef: signoff-extract
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_RUN)
 	@python3 $(FLOW_SCRIPTS)/view_spef.py --report $(VIEWS_SIGNOFF)/report.json --odb $(VIEWS_ODB) \
 	  --project $(PROJECT) --parasitics $(VIEWS_SIGNOFF)/parasitics --corners $(VIEWS_CORNERS) --output $(VIEWS_DIR) \
@@ -245,10 +247,26 @@ views-lef-check-fault:
 # exactly, so 5 ps is allowed.
 VIEWS_TIMING_TOLERANCE = 0.005
 
+# The views are checked before the whole sign-off run, so the command's
+# slack check runs alone on the database for them. Its exit status is not
+# used, because a slack miss is the whole run's to report, but its report
+# must exist and the check reads every figure from it.
+VIEWS_SLACK = $(abspath $(BUILD))/signoff/slack-$(FLOW_VARIANT)
+
+.PHONY: views-slack
+views-slack:
+	$(call view_stage,slack,$(VIEWS_ODB) $(PROJECT)/design.json $(wildcard $(PROJECT)/flow/sdc/*) \
+	  $(wildcard $(PROJECT)/signoff/*.toml),\
+	  mkdir -p $(dir $(VIEWS_SLACK)) && \
+	  { signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only slack -j $(JOBS) --out $(VIEWS_SLACK) \
+	      > $(VIEWS_SLACK).log 2>&1; grep -E "slack" $(VIEWS_SLACK).log; \
+	    test -s $(VIEWS_SLACK)/report.json; },\
+	  $(VIEWS_SLACK)/report.json)
+
 # $(1) fault script or empty, $(2) modes, $(3) corners, $(4) log
 define views_timing_check
 	mkdir -p $(VIEWS_CHECK_DIR); \
-	python3 $(CHECKS)/views_timing_check.py --views $(VIEWS_DIR) --report $(VIEWS_RUN)/signoff_report.json \
+	python3 $(CHECKS)/views_timing_check.py --views $(VIEWS_DIR) --report $(VIEWS_SLACK)/report.json \
 	  --odb $(VIEWS_ODB) --project $(PROJECT) --cell-lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
 	  --macro-libs $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_TT_1p8V_25C.lib) \
 	  --modes $(2) --corners $(3) --tolerance $(VIEWS_TIMING_TOLERANCE) --script $(CHECKS)/views_timing.tcl \
@@ -256,11 +274,11 @@ define views_timing_check
 	status=$$?; cat $(4); [ $$status -eq 0 ] && grep -q "VIEWS TIMING CHECK PASS" $(4)
 endef
 
-views-timing-check:
+views-timing-check: views-slack
 	@$(call views_timing_check,,func shift,ss_100C_1v60 ff_n40C_1v95,$(VIEWS_CHECK_DIR)/views_timing_check.log)
 
 # The fault takes the aging out of the late cell derate.
-views-timing-check-fault:
+views-timing-check-fault: views-slack
 	@if ($(call views_timing_check,$(PROJECT)/tests/cases/views_timing_fault.tcl,func,ss_100C_1v60,$(VIEWS_CHECK_DIR)/views_timing_fault.log)) \
 	  > /dev/null; then echo "views-timing-check-fault: the check passed constraints without the aging"; exit 1; fi; \
 	grep -q "FAIL  func ss_100C_1v60 setup" $(VIEWS_CHECK_DIR)/views_timing_fault.log && \

@@ -67,7 +67,7 @@ def main():
         print(f"views spef: {args.report} holds no parasitics of this database now; "
               f"the copies from the run in {snapshot.name} are kept")
         return
-    sys.exit(f"view_spef: no sign-off run on {odb} with parasitics in {args.parasitics}; run make signoff-run")
+    sys.exit(f"view_spef: no sign-off run on {odb} with parasitics in {args.parasitics}; run make signoff-extract")
 
 
 if __name__ == "__main__":

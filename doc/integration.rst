@@ -16,10 +16,12 @@ Hand-off views
 ==============
 
 ``make views`` writes the hand-off into ``build/views/<FLOW_VARIANT>/``
-(run ``base`` by default). It reads the routed results of that run and a
-sign-off run on the same database, and runs no flow stage itself, so
-``make finish`` and ``make signoff-run`` come first. A view is written again
-only when the content of its inputs changes.
+(run ``base`` by default). It reads the routed results of that run and the
+sign-off command's own extraction of the same database, which
+``make signoff-extract`` makes in ``build/signoff/extract-<FLOW_VARIANT>/``
+whenever the database has changed. It runs no flow stage itself, so
+``make finish`` comes first. A view is written again only when the content
+of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +92,11 @@ each of them a bad input that it must fail.
      - pass
    * - ``views-timing-check``
      - netlist, SPEF and SDC read into a fresh OpenSTA session for each
-       mode at ss and ff, against sign-off's worst setup and hold slack
-       within 5 ps, because the fixed reference register sits up to 4 ps
-       off a corner's mean. Fault: no aging in the late cell derate.
+       mode at ss and ff, against the worst setup and hold slack of the
+       command's slack check, run alone on the same database into
+       ``build/signoff/slack-<FLOW_VARIANT>/``, within 5 ps, because the
+       fixed reference register sits up to 4 ps off a corner's mean.
+       Fault: no aging in the late cell derate.
      - pass, func setup at ss -0.0099 ns against -0.0081 ns, the other
        seven equal
    * - ``views-model-check``
@@ -106,7 +110,15 @@ each of them a bad input that it must fail.
        on every layer. Fault: one SRAM cell emptied.
      - pass
 
-The views are not committed.
+The LEF, the Liberty models, the SDC files and the pin table are also
+committed in ``handoff/``. The sign-off run compares each of them with the
+view just built (its ``rebuilt`` check, Liberty figures within 1% or
+0.5 ps), so ``make signoff`` builds and checks the views before it runs the
+command. Each of these files begins with one comment line, written by the
+script that made it, which names that script. The GDS, the netlists and the
+SPEF are build results and are not committed.
+
+The files in ``handoff/`` were built from run final_eco, the database of release 1.0.
 
 Clocks
 ======
@@ -385,8 +397,11 @@ and the command pins of all four phases at mid-length. *Greenling-DDRC
 interface*, section PHY-edge pin order, shows the same file as its table.
 ``make views`` writes ``ddrc_dfi_pins.csv`` from the pins of the abstract,
 with each pin's offset from the west edge in um, and ``views-lef-check`` compares it with
-the order. The chip's PHY connection must keep that order, because each
-column of the block carries one DFI phase straight to its own pins.
+the order. Its first line is a comment (``#``) that names the script which
+wrote it, so a reader of the table must skip lines that begin with ``#``,
+as ``views-lef-check`` does. The chip's PHY connection must keep that
+order, because each column of the block carries one DFI phase straight to
+its own pins.
 
 The 29 west pins are on met3, in groups at a pitch of 5.44 um.
 

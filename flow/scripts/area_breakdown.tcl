@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] scan_common.tcl]
 # CELL CLASSES
 # Port buffers are told by the resizer's names, clock cells by the nets
 # they drive, and the rest by their master.
-proc area_clock_outputs {block} {
+proc area_clock_cells {block} {
   set found {}
   set pending {}
   foreach port {ctl_clk ring_clk} {
@@ -146,7 +146,7 @@ foreach item $stages {
   if {$core_area == 0 && [info exists ::env(AREA_CORE)]} {
     set core_area $::env(AREA_CORE)
   }
-  set clock_cells [area_clock_outputs $block]
+  set clock_cells [area_clock_cells $block]
 
   set current {}
   array unset by_class
@@ -342,7 +342,7 @@ foreach item $::env(AREA_TIMING_HISTORY) {
   odb::dbDatabase_destroy $earlier
 }
 
-set clock_cells [area_clock_outputs $block]
+set clock_cells [area_clock_cells $block]
 set thresholds $::env(AREA_SLACK_THRESHOLDS)
 array unset above
 set missing 0

@@ -265,6 +265,7 @@ if {[info exists ::env(AREA_REPAIR_ODB)]} {
     }
     set restored 0
     set buffers {}
+    set kept {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $masters $name]} {
@@ -275,10 +276,25 @@ if {[info exists ::env(AREA_REPAIR_ODB)]} {
         }
       } elseif {[regexp $::env(AREA_REPAIR_PATTERN) [area_leaf $name]]} {
         lappend buffers [sta::find_instance $name]
+      } else {
+        lappend kept [sta::find_instance $name]
       }
     }
-    puts "REPAIR   restored $restored masters, removing [llength $buffers] buffers"
+
+    # remove_buffers also took the port and scan buffers made since the
+    # earlier database (8,724 removed for 7,121 named, on run final), so
+    # every other new cell is held while it runs. It may leave a few of the
+    # named ones, which then stay in the area before the repair.
+    set count [llength [$block getInsts]]
+    set_dont_touch $kept
     remove_buffers $buffers
+    unset_dont_touch $kept
+    set removed [expr {$count - [llength [$block getInsts]]}]
+    puts "REPAIR   restored $restored masters, removed $removed of [llength $buffers] buffers"
+    if {$removed > [llength $buffers]} {
+      puts "FAIL  remove_buffers removed $removed cells for [llength $buffers] named"
+      exit 1
+    }
   }
   set undone [area_used $block]
   puts [format "REPAIR   undone %.1f" $undone]

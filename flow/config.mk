@@ -105,6 +105,12 @@ export DDRC_DELAY_CELLS = clkbuf_2 0.25 clkdlybuf4s15_1 0.46 clkdlybuf4s25_1 0.6
 export DDRC_BALANCE_ROUNDS = 6
 export DDRC_BALANCE_STEP = 0.1
 export DDRC_CLOCK_NDR = clock_double
+# Clock cell spacing for the clock route's windows: reach around a pin's
+# access point, met1 and met2 spacing, and the distance from a grid pad at
+# which the route widens a window (um).
+export DDRC_WINDOW_REACH = 1.2
+export DDRC_WINDOW_SPACING = 0.14
+export DDRC_PAD_CLEARANCE = 2.0
 export PRE_CTS_TCL = $(DDRC_FLOW)/scripts/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DDRC_FLOW)/scripts/clock_post_tree.tcl

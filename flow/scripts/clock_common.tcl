@@ -344,3 +344,556 @@ proc ddrc_connect_supplies {} {
   }
   utl::info FLW 993 "Supplies connected, [llength $kept] cells kept under dont_touch."
 }
+
+# CLOCK CELL SPACING
+# The clock route opens met1 and met2 only in windows around the pins of
+# the rule nets. Every cell with a pin on a rule net is a clock cell, and
+# carries a diode on its input net that abuts its left edge. Windows of
+# different clock cells must stay the met1 and met2 spacing apart, and no
+# windowed pin may come within the pad clearance of a grid pad on its own
+# rails, where the route would stretch its window to 2.4 um.
+namespace eval ddrc_spacing {
+  variable site 460
+  variable height 2720
+  variable bucket 20000
+  variable diode_master sky130_fd_sc_hd__diode_2
+}
+
+proc ddrc_is_clock_diode {inst} {
+  return [string match clock_diode_* [$inst getName]]
+}
+
+# Where a master's pins can be reached, in its own frame: a box around
+# their shapes, each shrunk by half a via1 cut (0.075 um), since an access
+# point is the centre of a cut that lies on the pin.
+proc ddrc_master_pin_boxes {master names} {
+  set boxes {}
+  foreach name $names {
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    foreach mpin [[$master findMTerm $name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getType] ne "ROUTING"} continue
+        set x0 [expr {min($x0, [$shape xMin] + 75)}]
+        set y0 [expr {min($y0, [$shape yMin] + 75)}]
+        set x1 [expr {max($x1, [$shape xMax] - 75)}]
+        set y1 [expr {max($y1, [$shape yMax] - 75)}]
+      }
+    }
+    lappend boxes [list [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]]
+  }
+  return $boxes
+}
+
+# Collects the clock cells into the arrays of ddrc_spacing, one index per
+# cell: its instance, input net, diode, windowed pins relative to its
+# origin in the R0 frame, the diode's pin among them when one exists or
+# with_slot is set, and its padding in sites.
+proc ddrc_clock_units {with_slot} {
+  namespace upvar ddrc_spacing count count inst inst input input diode diode pins pins width width \
+    left left right right slot slot site site half half apart apart clearance clearance
+  set half [expr {round(1000 * ($::env(DDRC_WINDOW_REACH) + $::env(DDRC_WINDOW_SPACING) / 2.0))}]
+  set apart [expr {2 * $half}]
+  set clearance [expr {round(1000 * $::env(DDRC_PAD_CLEARANCE))}]
+  array unset inst
+  array unset input
+  array unset diode
+  array unset pins
+  array unset width
+  array unset left
+  array unset right
+  array unset slot
+  set block [ord::get_db_block]
+  set trunk [ddrc_trunk_nets]
+  set rule [dict create]
+  foreach net $trunk {
+    dict set rule [$net getId] 1
+  }
+
+  set diodes [dict create]
+  foreach cell [$block getInsts] {
+    if {![ddrc_is_clock_diode $cell]} continue
+    set net [[$cell findITerm DIODE] getNet]
+    if {$net eq "NULL"} continue
+    set box [$cell getBBox]
+    dict set diodes "[$net getId] [$box xMax] [$box yMin]" $cell
+  }
+  set diode_master [[ord::get_db] findMaster $::ddrc_spacing::diode_master]
+  set diode_box [lindex [ddrc_master_pin_boxes $diode_master DIODE] 0]
+  set diode_width [$diode_master getWidth]
+
+  set seen [dict create]
+  set count 0
+  foreach net $trunk {
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[[$cell getMaster] getType] eq "CORE_ANTENNACELL" || [dict exists $seen [$cell getId]]} continue
+      dict set seen [$cell getId] 1
+      set names {}
+      set in NULL
+      foreach other [$cell getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || ![dict exists $rule [$other_net getId]]} continue
+        lappend names [[$other getMTerm] getName]
+        if {[$other isInputSignal]} {
+          set in $other_net
+        }
+      }
+      set i $count
+      incr count
+      set master [$cell getMaster]
+      set box [$cell getBBox]
+      set inst($i) $cell
+      set input($i) $in
+      set width($i) [$master getWidth]
+      set pins($i) [ddrc_master_pin_boxes $master $names]
+      set key "[expr {$in eq "NULL" ? -1 : [$in getId]}] [$box xMin] [$box yMin]"
+      set diode($i) [expr {[dict exists $diodes $key] ? [dict get $diodes $key] : "NULL"}]
+      set slot($i) [expr {$in ne "NULL" && ($with_slot || $diode($i) ne "NULL")}]
+      set edge 0
+      if {$slot($i)} {
+        lassign $diode_box a b c d
+        lappend pins($i) [list [expr {$a - $diode_width}] $b [expr {$c - $diode_width}] $d]
+        set edge [expr {-$diode_width}]
+      }
+      set low [tcl::mathfunc::min {*}[lmap pin $pins($i) {lindex $pin 0}]]
+      set high [tcl::mathfunc::max {*}[lmap pin $pins($i) {lindex $pin 2}]]
+      set left($i) [expr {int(ceil(max(0, $half - ($low - $edge)) / double($site)))}]
+      set right($i) [expr {int(ceil(max(0, $high + $half - $width($i)) / double($site)))}]
+    }
+  }
+  return $count
+}
+
+# Padding for the legaliser: before the diodes exist a cell also keeps its
+# diode's sites free on the left, and after that the diode carries the
+# left padding and abuts the cell.
+proc ddrc_pad_clock_cells {} {
+  namespace upvar ddrc_spacing count count inst inst diode diode left left right right slot slot
+  ddrc_clock_units 0
+  set padded 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {$diode($i) ne "NULL"} {
+      dpl::set_padding_inst $inst($i) 0 $right($i)
+      dpl::set_padding_inst $diode($i) $left($i) 0
+    } else {
+      dpl::set_padding_inst $inst($i) [expr {$left($i) + 2}] $right($i)
+    }
+    incr padded
+  }
+  utl::info FLW 940 "Padding on $padded clock cells."
+  return $padded
+}
+
+# Absolute pin boxes of cell i with its origin at x y in a row of the
+# given orientation (R0 or MX).
+proc ddrc_unit_pins {i x y orient} {
+  namespace upvar ddrc_spacing pins pins height height
+  set boxes {}
+  foreach pin $pins($i) {
+    lassign $pin a b c d
+    if {$orient eq "MX"} {
+      lappend boxes [list [expr {$x + $a}] [expr {$y + $height - $d}] [expr {$x + $c}] [expr {$y + $height - $b}]]
+    } else {
+      lappend boxes [list [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+    }
+  }
+  return $boxes
+}
+
+proc ddrc_unit_span {i x} {
+  namespace upvar ddrc_spacing width width left left right right slot slot site site
+  set x0 [expr {$x - ($slot($i) ? 920 : 0) - $left($i) * $site}]
+  return [list $x0 [expr {$x + $width($i) + $right($i) * $site}]]
+}
+
+# Rows by y, grid pads by rail, fixed cells by row, and the clock cells'
+# places, for the checks and the search below.
+proc ddrc_spacing_setup {} {
+  namespace upvar ddrc_spacing rows rows pads pads fixed fixed blocked blocked grid grid place place \
+    count count inst inst diode diode bucket bucket
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [lindex [$row getOrigin] 0]]
+  }
+  set pads [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met3"} continue
+        set rail [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        dict lappend pads "$rail [expr {([$sbox xMin] + [$sbox xMax]) / 2 / $bucket}]" [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  set clock [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    dict set clock [$inst($i) getId] 1
+  }
+  set fixed [dict create]
+  foreach cell [$block getInsts] {
+    if {![$cell isFixed] || [[$cell getMaster] isBlock] || [dict exists $clock [$cell getId]] || [ddrc_is_clock_diode $cell]} continue
+    set box [$cell getBBox]
+    foreach b [list [expr {[$box xMin] / $bucket - 1}] [expr {[$box xMin] / $bucket}] [expr {[$box xMin] / $bucket + 1}]] {
+      dict lappend fixed "[$box yMin] $b" [list [$box xMin] [$box xMax]]
+    }
+  }
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock]} {
+      set box [$cell getBBox]
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  array unset grid
+  array unset place
+  for {set i 0} {$i < $count} {incr i} {
+    set box [$inst($i) getBBox]
+    ddrc_spacing_put $i [$box xMin] [$box yMin] [$inst($i) getOrient]
+  }
+}
+
+proc ddrc_spacing_put {i x y orient} {
+  namespace upvar ddrc_spacing grid grid place place bucket bucket
+  set place($i) [concat [list $x $y $orient] [ddrc_unit_windows $i $x $y $orient]]
+  lappend grid($y,[expr {$x / $bucket}]) $i
+}
+
+proc ddrc_spacing_take {i} {
+  namespace upvar ddrc_spacing grid grid place place bucket bucket
+  lassign $place($i) x y
+  set key $y,[expr {$x / $bucket}]
+  set grid($key) [lsearch -all -inline -not -exact $grid($key) $i]
+}
+
+# The windows of cell i at x y as the clock route draws them, grown by
+# half the spacing, and the number of its pins whose window reaches a via
+# stack on its rails. A pin's access point may lie anywhere on the pin, so
+# a window covers the whole pin, and near a grid pad it runs 1.2 um
+# towards the pad and 2.4 um away from it. A window comes within the
+# spacing of the stack's met2 pad when the pin is nearer than 0.54 um
+# across to it.
+proc ddrc_unit_windows {i x y orient} {
+  namespace upvar ddrc_spacing pads pads bucket bucket height height half half clearance clearance
+  set reach [expr {$half - 70}]
+  set far [expr {2400 + $half - $reach}]
+  set windows {}
+  set hits 0
+  set stretched 0
+  foreach pin [ddrc_unit_pins $i $x $y $orient] {
+    lassign $pin a0 b0 a1 b1
+    set w0 [expr {$a0 - $half}]
+    set w1 [expr {$a1 + $half}]
+    set hit 0
+    foreach rail [list $y [expr {$y + $height}]] {
+      for {set column [expr {($a0 - $clearance) / $bucket - 1}]} {$column <= ($a1 + $clearance) / $bucket + 1} {incr column} {
+        if {![dict exists $pads "$rail $column"]} continue
+        foreach pad [dict get $pads "$rail $column"] {
+          lassign $pad c0 c1
+          set centre [expr {($c0 + $c1) / 2}]
+          if {$c1 >= $a0 - $clearance && $c0 <= $a1 + $clearance && $rail + 165 >= $b0 - 1500 && $rail - 165 <= $b1 + 1500} {
+            if {$centre < ($a0 + $a1) / 2} {
+              set w1 [expr {$a1 + $far}]
+            } else {
+              set w0 [expr {$a0 - $far}]
+            }
+            set stretched 1
+          }
+          if {max($centre - 770 - $a1, $a0 - $centre - 770) < 540 && $b0 - $reach - 140 < $rail + 185 && $b1 + $reach + 140 > $rail - 185} {
+            set hit 1
+          }
+        }
+      }
+    }
+    incr hits $hit
+    lappend windows [list $w0 [expr {$b0 - $half}] $w1 [expr {$b1 + $half}]]
+  }
+  return [list $windows $hits $stretched]
+}
+
+# Other clock cells whose windows would meet those of cell i at x y.
+proc ddrc_spacing_pairs {i x y windows} {
+  namespace upvar ddrc_spacing grid grid place place bucket bucket height height
+  set found {}
+  set b [expr {$x / $bucket}]
+  foreach row [list [expr {$y - $height}] $y [expr {$y + $height}]] {
+    foreach column [list [expr {$b - 1}] $b [expr {$b + 1}]] {
+      if {![info exists grid($row,$column)]} continue
+      foreach j $grid($row,$column) {
+        if {$j == $i} continue
+        set meet 0
+        foreach p $windows {
+          lassign $p a0 b0 a1 b1
+          foreach q [lindex $place($j) 3] {
+            lassign $q c0 d0 c1 d1
+            if {$c0 < $a1 && $a0 < $c1 && $d0 < $b1 && $b0 < $d1} {
+              set meet 1
+              break
+            }
+          }
+          if {$meet} break
+        }
+        if {$meet} {
+          lappend found $j
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Whether cell i, with its diode and padding, fits in a row at x y: inside
+# the row, clear of fixed cells, macros and blockages, and of the padding
+# of the other clock cells in its row. Returns the row's orientation or "".
+proc ddrc_spacing_fits {i x y} {
+  namespace upvar ddrc_spacing rows rows fixed fixed blocked blocked grid grid place place bucket bucket \
+    width width slot slot height height
+  if {![dict exists $rows $y]} {
+    return ""
+  }
+  set body0 [expr {$x - ($slot($i) ? 920 : 0)}]
+  set body1 [expr {$x + $width($i)}]
+  set orient ""
+  foreach row [dict get $rows $y] {
+    lassign $row r0 r1 row_orient origin
+    if {$body0 >= $r0 && $body1 <= $r1 && ($x - $origin) % 460 == 0} {
+      set orient $row_orient
+    }
+  }
+  if {$orient eq ""} {
+    return ""
+  }
+  lassign [ddrc_unit_span $i $x] span0 span1
+  set key "$y [expr {$x / $bucket}]"
+  if {[dict exists $fixed $key]} {
+    foreach interval [dict get $fixed $key] {
+      lassign $interval c0 c1
+      if {$c0 < $span1 && $span0 < $c1} {
+        return ""
+      }
+    }
+  }
+  foreach box $blocked {
+    lassign $box c0 d0 c1 d1
+    if {$c0 < $body1 && $body0 < $c1 && $d0 < $y + $height && $y < $d1} {
+      return ""
+    }
+  }
+  set b [expr {$x / $bucket}]
+  foreach column [list [expr {$b - 1}] $b [expr {$b + 1}]] {
+    if {![info exists grid($y,$column)]} continue
+    foreach j $grid($y,$column) {
+      if {$j == $i} continue
+      lassign [ddrc_unit_span $j [lindex $place($j) 0]] c0 c1
+      if {$c0 < $span1 && $span0 < $c1} {
+        return ""
+      }
+    }
+  }
+  return $orient
+}
+
+# Meeting windows and via stack hits of cell i at x y, or "" where it
+# does not fit.
+proc ddrc_spacing_score {i x y} {
+  set orient [ddrc_spacing_fits $i $x $y]
+  if {$orient eq ""} {
+    return ""
+  }
+  lassign [ddrc_unit_windows $i $x $y $orient] windows hits
+  return [list [llength [ddrc_spacing_pairs $i $x $y $windows]] $hits $orient]
+}
+
+# Pairs of clock cells whose windows meet, pins whose window reaches a via
+# stack, and cells with a window stretched by a grid pad.
+proc ddrc_spacing_counts {} {
+  namespace upvar ddrc_spacing count count place place
+  set pairs 0
+  set hits 0
+  set stretched 0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign $place($i) x y orient windows hit stretch
+    foreach j [ddrc_spacing_pairs $i $x $y $windows] {
+      if {$j > $i} {
+        incr pairs
+      }
+    }
+    incr hits $hit
+    incr stretched $stretch
+  }
+  return [list $pairs $hits $stretched]
+}
+
+proc ddrc_move_clock_cell {i x y orient} {
+  namespace upvar ddrc_spacing inst inst diode diode
+  $inst($i) setPlacementStatus PLACED
+  $inst($i) setOrient $orient
+  $inst($i) setLocation $x $y
+  $inst($i) setPlacementStatus FIRM
+  if {$diode($i) ne "NULL"} {
+    $diode($i) setPlacementStatus PLACED
+    $diode($i) setOrient $orient
+    $diode($i) setLocation [expr {$x - [[$diode($i) getMaster] getWidth]}] $y
+    $diode($i) setPlacementStatus FIRM
+  }
+}
+
+# The legaliser spaces clock cells along their rows by their padding.
+# Each cell then gets its diode, and every clock cell is fixed. A cell
+# whose windows still meet another's across rows, or whose pins are near a
+# grid pad, moves with its diode to the nearest place that is clear, and
+# the logic is legalised around the fixed clock cells.
+proc ddrc_space_clock_cells {} {
+  namespace upvar ddrc_spacing count count inst inst input input diode diode place place site site \
+    height height width width
+  set block [ord::get_db_block]
+  set start [dict create]
+  foreach cell [$block getInsts] {
+    set box [$cell getBBox]
+    dict set start [$cell getName] [list [$box xMin] [$box yMin]]
+  }
+
+  ddrc_clock_spacing_report "before spacing"
+
+  # SAME ROW
+  ddrc_pad_clock_cells
+  detailed_placement
+
+  # DIODES
+  set master [[ord::get_db] findMaster $::ddrc_spacing::diode_master]
+  set number 0
+  foreach cell [$block getInsts] {
+    if {[regexp {^clock_diode_([0-9]+)$} [$cell getName] -> index]} {
+      set number [expr {max($number, $index)}]
+    }
+  }
+  ddrc_clock_units 1
+  set added 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {$diode($i) ne "NULL" || $input($i) eq "NULL"} continue
+    set cell [odb::dbInst_create $block $master clock_diode_[incr number]]
+    [$cell findITerm DIODE] connect $input($i)
+    set box [$inst($i) getBBox]
+    $cell setOrient [$inst($i) getOrient]
+    $cell setLocation [expr {[$box xMin] - [$master getWidth]}] [$box yMin]
+    incr added
+  }
+  ddrc_clock_units 1
+  for {set i 0} {$i < $count} {incr i} {
+    $inst($i) setPlacementStatus FIRM
+    if {$diode($i) ne "NULL"} {
+      $diode($i) setPlacementStatus FIRM
+    }
+  }
+  utl::info FLW 942 "$added clock diodes placed, [format %.1f [expr {$added * [$master getWidth] * [$master getHeight] / 1e6}]] um2."
+
+  # ACROSS ROWS AND PADS
+  set offsets {}
+  for {set rows -6} {$rows <= 6} {incr rows} {
+    for {set sites -80} {$sites <= 80} {incr sites} {
+      lappend offsets [list [expr {abs($sites) * $site + abs($rows) * $height}] $sites $rows]
+    }
+  }
+  set offsets [lsort -integer -index 0 $offsets]
+  ddrc_spacing_setup
+  for {set round 0} {$round < 3} {incr round} {
+    set offenders {}
+    for {set i 0} {$i < $count} {incr i} {
+      lassign $place($i) x y
+      set score [ddrc_spacing_score $i $x $y]
+      if {$score eq "" || [lindex $score 0] || [lindex $score 1]} {
+        lappend offenders [list $i $width($i)]
+      }
+    }
+    if {![llength $offenders]} break
+    set moved 0
+    set left_over 0
+    foreach offender [lsort -integer -decreasing -index 1 $offenders] {
+      set i [lindex $offender 0]
+      lassign $place($i) x y orient
+      ddrc_spacing_take $i
+      set score [ddrc_spacing_score $i $x $y]
+      set best [list $x $y $orient]
+      set best_hits [expr {$score eq "" || [lindex $score 0] ? 1000 : [lindex $score 1]}]
+      foreach offset $offsets {
+        if {!$best_hits} break
+        lassign $offset distance sites rows
+        set new_x [expr {$x + $sites * $site}]
+        set new_y [expr {$y + $rows * $height}]
+        set score [ddrc_spacing_score $i $new_x $new_y]
+        if {$score eq "" || [lindex $score 0] || [lindex $score 1] >= $best_hits} continue
+        set best [list $new_x $new_y [lindex $score 2]]
+        set best_hits [lindex $score 1]
+      }
+      ddrc_move_clock_cell $i {*}$best
+      ddrc_spacing_put $i {*}$best
+      if {[lrange $best 0 1] ne [list $x $y]} {
+        incr moved
+      }
+      if {$best_hits} {
+        incr left_over
+      }
+    }
+    utl::info FLW 943 "Clock spacing round $round: [llength $offenders] cells out of place, $moved moved, $left_over not clear."
+  }
+  ddrc_pad_clock_cells
+  detailed_placement
+
+  # RESULT
+  lassign [ddrc_clock_spacing_report "after spacing"] pairs hits
+  set clock_names [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    dict set clock_names [$inst($i) getName] 1
+  }
+  set clock_moves {}
+  set logic_moves {}
+  foreach cell [$block getInsts] {
+    set name [$cell getName]
+    if {![dict exists $start $name]} continue
+    set box [$cell getBBox]
+    lassign [dict get $start $name] x y
+    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / 1000.0}]
+    if {$distance == 0} continue
+    if {[dict exists $clock_names $name]} {
+      lappend clock_moves $distance
+    } else {
+      lappend logic_moves $distance
+    }
+  }
+  foreach {label moves} [list "clock cells" $clock_moves "other cells" $logic_moves] {
+    if {[llength $moves]} {
+      utl::info FLW 945 "Spacing moved [llength $moves] $label, [format %.2f [expr {[tcl::mathfunc::max {*}$moves]}]] um at most,\
+        [format %.2f [expr {[::tcl::mathop::+ {*}$moves] / [llength $moves]}]] um on average."
+    }
+  }
+  return [list $pairs $hits]
+}
+
+proc ddrc_clock_spacing_report {label} {
+  namespace upvar ddrc_spacing count count diode diode input input
+  ddrc_clock_units 0
+  ddrc_spacing_setup
+  lassign [ddrc_spacing_counts] pairs hits stretched
+  set bare 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {$input($i) ne "NULL" && $diode($i) eq "NULL"} {
+      incr bare
+    }
+  }
+  utl::info FLW 941 "Clock cells $label: $count cells, $pairs pairs with meeting windows, $hits windows on a via\
+    stack, $stretched cells beside a grid pad, $bare inputs without a diode."
+  if {$pairs} {
+    utl::warn FLW 946 "$pairs pairs of clock cells $label have meeting windows."
+  }
+  return [list $pairs $hits $bare]
+}

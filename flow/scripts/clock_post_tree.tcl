@@ -48,9 +48,17 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK CELL SPACING
+# Every tree cell is in place from here on, so the clock cells are spaced
+# for the clock route's windows, get their diodes and are fixed. The
+# timing repair then works around them.
+ddrc_space_clock_cells
+estimate_parasitics -placement
+
 # SETUP AND HOLD
 repair_timing_helper
 detailed_placement
+ddrc_clock_spacing_report "after the last legalisation"
 check_placement -verbose
 ddrc_connect_supplies
 

@@ -350,8 +350,8 @@ proc ddrc_connect_supplies {} {
 # the rule nets. Every cell with a pin on a rule net is a clock cell, and
 # carries a diode on its input net that abuts its left edge. Windows of
 # different clock cells must stay the met1 and met2 spacing apart, and no
-# windowed pin may come within the pad clearance of a grid pad on its own
-# rails, where the route would stretch its window to 2.4 um.
+# window may come within that spacing of a via stack of the grid on the
+# cell's rails.
 namespace eval ddrc_spacing {
   variable site 460
   variable height 2720
@@ -393,9 +393,8 @@ proc ddrc_master_pin_boxes {master names} {
 # with_slot is set, and its padding in sites.
 proc ddrc_clock_units {with_slot} {
   namespace upvar ddrc_spacing count count inst inst input input diode diode pins pins width width \
-    left left right right slot slot site site half half apart apart clearance clearance
+    left left right right slot slot site site half half clearance clearance
   set half [expr {round(1000 * ($::env(DDRC_WINDOW_REACH) + $::env(DDRC_WINDOW_SPACING) / 2.0))}]
-  set apart [expr {2 * $half}]
   set clearance [expr {round(1000 * $::env(DDRC_PAD_CLEARANCE))}]
   array unset inst
   array unset input
@@ -469,22 +468,22 @@ proc ddrc_clock_units {with_slot} {
 
 # Padding for the legaliser: before the diodes exist a cell also keeps its
 # diode's sites free on the left, and after that the diode carries the
-# left padding and abuts the cell.
-proc ddrc_pad_clock_cells {} {
-  namespace upvar ddrc_spacing count count inst inst diode diode left left right right slot slot
-  ddrc_clock_units 0
-  set padded 0
+# left padding and abuts the cell. With on set to 0 the padding is taken
+# off again, as filler may go beside the cells.
+proc ddrc_pad_clock_cells {{on 1}} {
+  namespace upvar ddrc_spacing count count inst inst diode diode left left right right slot slot site site
+  ddrc_clock_units 1
+  set diode_sites [expr {[[[ord::get_db] findMaster $::ddrc_spacing::diode_master] getWidth] / $site}]
   for {set i 0} {$i < $count} {incr i} {
     if {$diode($i) ne "NULL"} {
-      dpl::set_padding_inst $inst($i) 0 $right($i)
-      dpl::set_padding_inst $diode($i) $left($i) 0
+      dpl::set_padding_inst $inst($i) 0 [expr {$on * $right($i)}]
+      dpl::set_padding_inst $diode($i) [expr {$on * $left($i)}] 0
     } else {
-      dpl::set_padding_inst $inst($i) [expr {$left($i) + 2}] $right($i)
+      dpl::set_padding_inst $inst($i) [expr {$on * ($left($i) + $slot($i) * $diode_sites)}] [expr {$on * $right($i)}]
     }
-    incr padded
   }
-  utl::info FLW 940 "Padding on $padded clock cells."
-  return $padded
+  utl::info FLW 940 "Padding [expr {$on ? "set on" : "taken off"}] $count clock cells."
+  return $count
 }
 
 # Absolute pin boxes of cell i with its origin at x y in a row of the
@@ -505,7 +504,7 @@ proc ddrc_unit_pins {i x y orient} {
 
 proc ddrc_unit_span {i x} {
   namespace upvar ddrc_spacing width width left left right right slot slot site site
-  set x0 [expr {$x - ($slot($i) ? 920 : 0) - $left($i) * $site}]
+  set x0 [expr {$x - $slot($i) * 920 - $left($i) * $site}]
   return [list $x0 [expr {$x + $width($i) + $right($i) * $site}]]
 }
 
@@ -576,11 +575,12 @@ proc ddrc_spacing_take {i} {
   set grid($key) [lsearch -all -inline -not -exact $grid($key) $i]
 }
 
-# The windows of cell i at x y as the clock route draws them, grown by
-# half the spacing, and the number of its pins whose window reaches a via
-# stack on its rails. A pin's access point may lie anywhere on the pin, so
-# a window covers the whole pin, and near a grid pad it runs 1.2 um
-# towards the pad and 2.4 um away from it. A window comes within the
+# The windows of cell i at x y, grown by half the spacing, and the number
+# of its pins whose window reaches a via stack on its rails. The access
+# point may lie anywhere on the pin, so a window covers the whole pin. Near
+# a grid pad the route's window runs 2.4 um away from the pad and 0.4 um
+# towards it, and the plain 1.2 um is kept on the pad's side as well, for
+# an access point beyond the pad's reach. A window comes within the
 # spacing of the stack's met2 pad when the pin is nearer than 0.54 um
 # across to it.
 proc ddrc_unit_windows {i x y orient} {
@@ -661,7 +661,7 @@ proc ddrc_spacing_fits {i x y} {
   if {![dict exists $rows $y]} {
     return ""
   }
-  set body0 [expr {$x - ($slot($i) ? 920 : 0)}]
+  set body0 [expr {$x - $slot($i) * 920}]
   set body1 [expr {$x + $width($i)}]
   set orient ""
   foreach row [dict get $rows $y] {
@@ -750,9 +750,9 @@ proc ddrc_move_clock_cell {i x y orient} {
 
 # The legaliser spaces clock cells along their rows by their padding.
 # Each cell then gets its diode, and every clock cell is fixed. A cell
-# whose windows still meet another's across rows, or whose pins are near a
-# grid pad, moves with its diode to the nearest place that is clear, and
-# the logic is legalised around the fixed clock cells.
+# whose windows still meet another's across rows, or reach a via stack,
+# moves with its diode to the nearest place that is clear, and the logic
+# is legalised around the fixed clock cells.
 proc ddrc_space_clock_cells {} {
   namespace upvar ddrc_spacing count count inst inst input input diode diode place place site site \
     height height width width

@@ -1482,6 +1482,145 @@ exception, as is a segment on another layer, a met3 or met4 segment under
 5,605 of the 10,122 met1 and met2 segments (7.0 mm) are stubs by this rule,
 and 4,517 (28.6 mm, the longest 500 um) are not, on 833 of the 1,016 nets.
 
+Clock cell spacing
+~~~~~~~~~~~~~~~~~~
+
+The clock route below opens met1 and met2 only in windows around the pins of
+the rule nets. Its remaining conflicts lay where the windows of two
+side-by-side clock cells met and near the grid's via stacks on the rails. We
+therefore place every clock cell (every driver and load of a rule net) so
+that no two of them have meeting windows and no window reaches a via stack.
+
+The distance follows from the windows and the kit:
+
+* A window reaches 1.2 um around a pin's access point. Where a grid pad on
+  met3 lies within 2.0 um across and 1.5 um along, it reaches 2.4 um away
+  from the pad and 0.4 um towards it.
+* ``clock_double`` sets only met3 and met4, so met1 and met2 keep the
+  spacing of the sky130_fd_sc_hd tech LEF, 0.14 um for wires under 3 um
+  wide. Two windows are apart when 0.14 um lies between them, so access
+  points of different cells must be 2 x 1.2 + 0.14 = **2.54 um** apart, or
+  1.2 + 2.4 + 0.14 = 3.74 um where one window is stretched towards the
+  other.
+* An access point is the centre of a via cut on the pin, so it lies at
+  least half a via1 cut (0.075 um) inside the pin's shapes. The router picks
+  it later, so every such point of the pin counts. Where a pad is near, the
+  window is taken as 2.4 um on the far side and 1.2 um on the pad's side.
+* The stack under a met4 strap puts a met2 pad of 1.54 x 0.37 um on the
+  rail. A window stays 0.14 um clear of it when the pin lies at least
+  0.4 + 0.14 = **0.54 um** across from that pad, or when the window does not
+  reach the rail in height (1.2 + 0.14 um from the pin).
+
+Along a row, placement padding keeps the distance. Every clock cell carries
+its diode on the left (below), and the left padding lies beyond the diode.
+
+.. list-table:: Clock cell padding
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Left of the diode (sites)
+     - Right (sites)
+   * - clkbuf_16, clkinv_4, sdlclkp_4, clkbuf_2, clkdlybuf4s cells
+     - 3
+     - 3
+   * - clkinv_16, clkinv_8
+     - 3
+     - 2
+   * - clkbuf_8 leaf buffer (only A on a rule net)
+     - 3
+     - 0
+
+The diode's pin reaches to 0.16 um from its left edge, so the left padding
+is (1.27 - 0.16) / 0.46 rounded up. The right padding is found the same way
+from the last windowed pin (0.16 to 0.25 um from the edge for the output
+pins, and 0.405 um for the clkinv_16 input). Before the diodes exist, a cell's left
+padding also holds the diode's two sites.
+
+Padding does not act across rows, and pins in neighbouring rows can be
+0.66 um apart in height. Every pair in the same and the adjacent rows is
+therefore checked after legalisation. Pins two rows apart are at least
+2.72 + 2 x 0.33 = 3.38 um apart, and a pad stretches windows only along the
+row, so those never meet.
+
+Every input pin on a rule net gets a sky130_fd_sc_hd__diode_2 (0.92 x 2.72 um,
+2.50 um2, about 1 fF) abutting its cell's left edge, in the cell's row and
+orientation, on the input's net, named ``clock_diode_<n>``. The clock route
+sees the diode as one more pin of the net with a window of its own, so the
+antenna protection does not depend on the route. The diode sits in the
+cell's padding and moves with the cell.
+
+The tree stage runs the step (``ddrc_space_clock_cells`` in
+flow/scripts/clock_common.tcl) once every tree cell and delay cell is in
+place, after the enable nets are buffered and before the setup and hold
+repair:
+
+#. The padding is set and the design legalised.
+#. Each clock cell gets its diode, and every clock cell and diode is fixed
+   (FIRM).
+#. A cell whose windows meet another's, whose window reaches a via stack,
+   or that does not fit (outside its row, on a fixed cell or macro, or in
+   another clock cell's padding) moves with its diode to the nearest clear
+   place within 6 rows and 80 sites. Where none is clear, it goes to the
+   place with no meeting windows and the fewest windows on a stack. This
+   repeats up to three times.
+#. The padding is set again, now on the diode's left and the cell's right,
+   and the logic is legalised around the fixed clock cells.
+
+The counts are reported again after the stage's last legalisation
+(FLW-0941). Padding lasts only for the session that sets it, so the
+global-route stage must set it again (``ddrc_pad_clock_cells``) before it
+legalises, and it must be taken off (``ddrc_pad_clock_cells 0``) where
+filler goes in beside the cells. The clock cells stay fixed, so later
+legalisation does not move them.
+
+.. list-table:: Spacing on run final's tree-stage database (step, timing
+   repair and last legalisation applied in a separate session, 3 threads;
+   clock figures from our clock report, func at ss, placement estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Before
+     - After
+   * - Pairs of clock cells with meeting windows
+     - 475
+     - 0
+   * - Windows on a via stack
+     - 916
+     - 57
+   * - Rule-net input pins without a diode
+     - 2,280
+     - 0
+   * - Clock diodes (area)
+     - 0
+     - 2,280 (5,705 um2)
+   * - Clock cells moved (mean, largest)
+     -
+     - 1,595 (4.6 um, 28.6 um)
+   * - Other cells moved (mean, largest)
+     -
+     - 3,592 (3.2 um, 21.8 um)
+   * - ctl_clk insertion, skew (ns)
+     - 3.811, 0.357
+     - 3.954, 0.394
+   * - ring_clk insertion, skew (ns)
+     - 2.981, 0.320
+     - 3.174, 0.365
+   * - Worst setup, hold slack (ns)
+     - 0.34, 0.04
+     - 0.32, 0.05
+
+About half of the insertion increase is the diodes' load: with them
+disconnected, ctl_clk came to 3.879 ns. The placement estimate was already
+over the 3.8 ns limit before the step. The 57 windows left on a stack all
+belong to the 62 clkinv_16 trunk inverters. Their A and Y pins run 10.2 um
+along the cell and reach both rails, whose stacks alternate every 13.57 um
+(VDD and VSS straps), so together with the diode's pin no place clears every
+stack when the whole pin counts. Those windows stay clear only if the
+router's access point keeps away from the stacks. The clock route on the
+spaced placement has not been run.
+
 Clock route under windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -582,13 +582,15 @@ proc ddrc_spacing_take {i} {
 # towards it, and the plain 1.2 um is kept on the pad's side as well, for
 # an access point beyond the pad's reach. A window comes within the
 # spacing of the stack's met2 pad when the pin is nearer than 0.54 um
-# across to it.
+# across to it. Hits on pins longer than a window piece (2.8 um) are also
+# counted apart, since the router's access point on such a pin decides.
 proc ddrc_unit_windows {i x y orient} {
   namespace upvar ddrc_spacing pads pads bucket bucket height height half half clearance clearance
   set reach [expr {$half - 70}]
   set far [expr {2400 + $half - $reach}]
   set windows {}
   set hits 0
+  set long_hits 0
   set stretched 0
   foreach pin [ddrc_unit_pins $i $x $y $orient] {
     lassign $pin a0 b0 a1 b1
@@ -616,9 +618,12 @@ proc ddrc_unit_windows {i x y orient} {
       }
     }
     incr hits $hit
+    if {$a1 - $a0 > 2800} {
+      incr long_hits $hit
+    }
     lappend windows [list $w0 [expr {$b0 - $half}] $w1 [expr {$b1 + $half}]]
   }
-  return [list $windows $hits $stretched]
+  return [list $windows $hits $stretched $long_hits]
 }
 
 # Other clock cells whose windows would meet those of cell i at x y.
@@ -703,15 +708,16 @@ proc ddrc_spacing_fits {i x y} {
   return $orient
 }
 
-# Meeting windows and via stack hits of cell i at x y, or "" where it
-# does not fit.
+# Meeting windows and a weight of via stack hits of cell i at x y, or ""
+# where it does not fit. A hit on a short pin weighs more than any number
+# of hits on long pins.
 proc ddrc_spacing_score {i x y} {
   set orient [ddrc_spacing_fits $i $x $y]
   if {$orient eq ""} {
     return ""
   }
-  lassign [ddrc_unit_windows $i $x $y $orient] windows hits
-  return [list [llength [ddrc_spacing_pairs $i $x $y $windows]] $hits $orient]
+  lassign [ddrc_unit_windows $i $x $y $orient] windows hits stretched long_hits
+  return [list [llength [ddrc_spacing_pairs $i $x $y $windows]] [expr {100 * ($hits - $long_hits) + $long_hits}] $orient]
 }
 
 # Pairs of clock cells whose windows meet, pins whose window reaches a via
@@ -721,8 +727,9 @@ proc ddrc_spacing_counts {} {
   set pairs 0
   set hits 0
   set stretched 0
+  set long_hits 0
   for {set i 0} {$i < $count} {incr i} {
-    lassign $place($i) x y orient windows hit stretch
+    lassign $place($i) x y orient windows hit stretch long_hit
     foreach j [ddrc_spacing_pairs $i $x $y $windows] {
       if {$j > $i} {
         incr pairs
@@ -730,8 +737,9 @@ proc ddrc_spacing_counts {} {
     }
     incr hits $hit
     incr stretched $stretch
+    incr long_hits $long_hit
   }
-  return [list $pairs $hits $stretched]
+  return [list $pairs $hits $stretched $long_hits]
 }
 
 proc ddrc_move_clock_cell {i x y orient} {
@@ -824,23 +832,23 @@ proc ddrc_space_clock_cells {} {
       ddrc_spacing_take $i
       set score [ddrc_spacing_score $i $x $y]
       set best [list $x $y $orient]
-      set best_hits [expr {$score eq "" || [lindex $score 0] ? 1000 : [lindex $score 1]}]
+      set best_weight [expr {$score eq "" || [lindex $score 0] ? 1000000 : [lindex $score 1]}]
       foreach offset $offsets {
-        if {!$best_hits} break
+        if {!$best_weight} break
         lassign $offset distance sites rows
         set new_x [expr {$x + $sites * $site}]
         set new_y [expr {$y + $rows * $height}]
         set score [ddrc_spacing_score $i $new_x $new_y]
-        if {$score eq "" || [lindex $score 0] || [lindex $score 1] >= $best_hits} continue
+        if {$score eq "" || [lindex $score 0] || [lindex $score 1] >= $best_weight} continue
         set best [list $new_x $new_y [lindex $score 2]]
-        set best_hits [lindex $score 1]
+        set best_weight [lindex $score 1]
       }
       ddrc_move_clock_cell $i {*}$best
       ddrc_spacing_put $i {*}$best
       if {[lrange $best 0 1] ne [list $x $y]} {
         incr moved
       }
-      if {$best_hits} {
+      if {$best_weight} {
         incr left_over
       }
     }
@@ -883,7 +891,7 @@ proc ddrc_clock_spacing_report {label} {
   namespace upvar ddrc_spacing count count diode diode input input
   ddrc_clock_units 0
   ddrc_spacing_setup
-  lassign [ddrc_spacing_counts] pairs hits stretched
+  lassign [ddrc_spacing_counts] pairs hits stretched long_hits
   set bare 0
   for {set i 0} {$i < $count} {incr i} {
     if {$input($i) ne "NULL" && $diode($i) eq "NULL"} {
@@ -891,7 +899,7 @@ proc ddrc_clock_spacing_report {label} {
     }
   }
   utl::info FLW 941 "Clock cells $label: $count cells, $pairs pairs with meeting windows, $hits windows on a via\
-    stack, $stretched cells beside a grid pad, $bare inputs without a diode."
+    stack ($long_hits of them on pins over 2.8 um), $stretched cells beside a grid pad, $bare inputs without a diode."
   if {$pairs} {
     utl::warn FLW 946 "$pairs pairs of clock cells $label have meeting windows."
   }

@@ -1562,8 +1562,10 @@ repair:
    or that does not fit (outside its row, on a fixed cell or macro, or in
    another clock cell's padding) moves with its diode to the nearest clear
    place within 6 rows and 80 sites. Where none is clear, it goes to the
-   place with no meeting windows and the fewest windows on a stack. This
-   repeats up to three times.
+   place with no meeting windows and the fewest windows on a stack, where a
+   short pin's window counts for more than any number of windows of pins
+   over 2.8 um (a window piece), because on a long pin the router's access
+   point decides. This repeats up to three times.
 #. The padding is set again, now on the diode's left and the cell's right,
    and the logic is legalised around the fixed clock cells.
 
@@ -1586,9 +1588,9 @@ legalisation does not move them.
    * - Pairs of clock cells with meeting windows
      - 475
      - 0
-   * - Windows on a via stack
-     - 916
-     - 57
+   * - Windows on a via stack (on pins over 2.8 um)
+     - 916 (311)
+     - 116 (116)
    * - Rule-net input pins without a diode
      - 2,280
      - 0
@@ -1597,29 +1599,38 @@ legalisation does not move them.
      - 2,280 (5,705 um2)
    * - Clock cells moved (mean, largest)
      -
-     - 1,595 (4.6 um, 28.6 um)
+     - 1,590 (4.4 um, 28.0 um)
    * - Other cells moved (mean, largest)
      -
-     - 3,592 (3.2 um, 21.8 um)
+     - 3,577 (3.2 um, 21.8 um)
    * - ctl_clk insertion, skew (ns)
      - 3.811, 0.357
-     - 3.954, 0.394
+     - 3.945, 0.384
    * - ring_clk insertion, skew (ns)
      - 2.981, 0.320
-     - 3.174, 0.365
+     - 3.173, 0.362
    * - Worst setup, hold slack (ns)
      - 0.34, 0.04
-     - 0.32, 0.05
+     - 0.30, 0.05
 
 About half of the insertion increase is the diodes' load: with them
-disconnected, ctl_clk came to 3.879 ns. The placement estimate was already
-over the 3.8 ns limit before the step. The 57 windows left on a stack all
-belong to the 62 clkinv_16 trunk inverters. Their A and Y pins run 10.2 um
-along the cell and reach both rails, whose stacks alternate every 13.57 um
-(VDD and VSS straps), so together with the diode's pin no place clears every
-stack when the whole pin counts. Those windows stay clear only if the
-router's access point keeps away from the stacks. The clock route on the
-spaced placement has not been run.
+disconnected, ctl_clk came to 3.873 ns and ring_clk to 3.075 ns. The
+placement estimate was already over the 3.8 ns limit before the step. The
+116 windows left on a stack are those of the A and Y pins of 58 of the 62
+clkinv_16 trunk inverters. These pins run 10.2 um along the cell and reach
+both rails, whose stacks alternate every 13.57 um (VDD and VSS straps), so
+no place clears the whole of both pins together with the diode's pin. The
+step keeps the diode's window clear and leaves the long pins to the
+router's access point.
+
+To test the rule against the router's own access points, we ran the
+detailed router's pin access (``pin_access``, 3 threads, 6 minutes) on the
+spaced database and drew every window with the clock route's own procedure
+(``ddrc_pin_window``). No windows of different nets on different clock
+cells met, except a diode's with its own cell's output at 376 cells, where
+the cell's input window meets that output window as well. 8 windows, each
+on a clkinv_16 pin, came within 0.14 um of a stack's met2 pad. The clock
+route on the spaced placement has not been run.
 
 Clock route under windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1570,7 +1570,7 @@ repair:
    and the logic is legalised around the fixed clock cells.
 
 The counts are reported again after the stage's last legalisation
-(FLW-0941). Padding lasts only for the session that sets it, so the
+(FLW-0933). Padding lasts only for the session that sets it, so the
 global-route stage must set it again (``ddrc_pad_clock_cells``) before it
 legalises, and it must be taken off (``ddrc_pad_clock_cells 0``) where
 filler goes in beside the cells. The clock cells stay fixed, so later

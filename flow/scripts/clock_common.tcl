@@ -393,7 +393,7 @@ proc ddrc_master_pin_boxes {master names} {
 # with_slot is set, and its padding in sites.
 proc ddrc_clock_units {with_slot} {
   namespace upvar ddrc_spacing count count inst inst input input diode diode pins pins width width \
-    left left right right slot slot site site half half clearance clearance
+    left left right right slot slot site site half half clearance clearance diode_width diode_width
   set half [expr {round(1000 * ($::env(DDRC_WINDOW_REACH) + $::env(DDRC_WINDOW_SPACING) / 2.0))}]
   set clearance [expr {round(1000 * $::env(DDRC_PAD_CLEARANCE))}]
   array unset inst
@@ -482,7 +482,7 @@ proc ddrc_pad_clock_cells {{on 1}} {
       dpl::set_padding_inst $inst($i) [expr {$on * ($left($i) + $slot($i) * $diode_sites)}] [expr {$on * $right($i)}]
     }
   }
-  utl::info FLW 940 "Padding [expr {$on ? "set on" : "taken off"}] $count clock cells."
+  utl::info FLW 932 "Padding [expr {$on ? "set on" : "taken off"}] $count clock cells."
   return $count
 }
 
@@ -503,8 +503,8 @@ proc ddrc_unit_pins {i x y orient} {
 }
 
 proc ddrc_unit_span {i x} {
-  namespace upvar ddrc_spacing width width left left right right slot slot site site
-  set x0 [expr {$x - $slot($i) * 920 - $left($i) * $site}]
+  namespace upvar ddrc_spacing width width left left right right slot slot site site diode_width diode_width
+  set x0 [expr {$x - $slot($i) * $diode_width - $left($i) * $site}]
   return [list $x0 [expr {$x + $width($i) + $right($i) * $site}]]
 }
 
@@ -662,11 +662,11 @@ proc ddrc_spacing_pairs {i x y windows} {
 # of the other clock cells in its row. Returns the row's orientation or "".
 proc ddrc_spacing_fits {i x y} {
   namespace upvar ddrc_spacing rows rows fixed fixed blocked blocked grid grid place place bucket bucket \
-    width width slot slot height height
+    width width slot slot height height diode_width diode_width
   if {![dict exists $rows $y]} {
     return ""
   }
-  set body0 [expr {$x - $slot($i) * 920}]
+  set body0 [expr {$x - $slot($i) * $diode_width}]
   set body1 [expr {$x + $width($i)}]
   set orient ""
   foreach row [dict get $rows $y] {
@@ -803,7 +803,7 @@ proc ddrc_space_clock_cells {} {
       $diode($i) setPlacementStatus FIRM
     }
   }
-  utl::info FLW 942 "$added clock diodes placed, [format %.1f [expr {$added * [$master getWidth] * [$master getHeight] / 1e6}]] um2."
+  utl::info FLW 934 "$added clock diodes placed, [format %.1f [expr {$added * [$master getWidth] * [$master getHeight] / 1e6}]] um2."
 
   # ACROSS ROWS AND PADS
   set offsets {}
@@ -852,7 +852,7 @@ proc ddrc_space_clock_cells {} {
         incr left_over
       }
     }
-    utl::info FLW 943 "Clock spacing round $round: [llength $offenders] cells out of place, $moved moved, $left_over not clear."
+    utl::info FLW 935 "Clock spacing round $round: [llength $offenders] cells out of place, $moved moved, $left_over not clear."
   }
   ddrc_pad_clock_cells
   detailed_placement
@@ -880,7 +880,7 @@ proc ddrc_space_clock_cells {} {
   }
   foreach {label moves} [list "clock cells" $clock_moves "other cells" $logic_moves] {
     if {[llength $moves]} {
-      utl::info FLW 945 "Spacing moved [llength $moves] $label, [format %.2f [expr {[tcl::mathfunc::max {*}$moves]}]] um at most,\
+      utl::info FLW 936 "Spacing moved [llength $moves] $label, [format %.2f [expr {[tcl::mathfunc::max {*}$moves]}]] um at most,\
         [format %.2f [expr {[::tcl::mathop::+ {*}$moves] / [llength $moves]}]] um on average."
     }
   }
@@ -898,10 +898,10 @@ proc ddrc_clock_spacing_report {label} {
       incr bare
     }
   }
-  utl::info FLW 941 "Clock cells $label: $count cells, $pairs pairs with meeting windows, $hits windows on a via\
+  utl::info FLW 933 "Clock cells $label: $count cells, $pairs pairs with meeting windows, $hits windows on a via\
     stack ($long_hits of them on pins over 2.8 um), $stretched cells beside a grid pad, $bare inputs without a diode."
   if {$pairs} {
-    utl::warn FLW 946 "$pairs pairs of clock cells $label have meeting windows."
+    utl::warn FLW 937 "$pairs pairs of clock cells $label have meeting windows."
   }
   return [list $pairs $hits $bare]
 }

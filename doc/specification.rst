@@ -1629,8 +1629,10 @@ spaced database and drew every window with the clock route's own procedure
 (``ddrc_pin_window``). No windows of different nets on different clock
 cells met, except a diode's with its own cell's output at 376 cells, where
 the cell's input window meets that output window as well. 8 windows, each
-on a clkinv_16 pin, came within 0.14 um of a stack's met2 pad. The clock
-route on the spaced placement has not been run.
+on a clkinv_16 pin, came within 0.14 um of a stack's met2 pad. On the
+database before the step, the same check found 238 pairs of clock cells
+with meeting windows of different nets and 272 windows at a stack. The
+clock route on the spaced placement has not been run.
 
 Clock route under windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~

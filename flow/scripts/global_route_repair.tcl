@@ -5,25 +5,22 @@ source [file join [file dirname [info script]] clock_common.tcl]
 # global route. An incremental session of ours around it ripped the routes
 # of its rebuffer nets up twice, and the router stopped on a negative edge
 # usage (GRT-0228), so only the legalisation after each repair runs in a
-# session of ours. The clock rule stays on throughout.
+# session of ours. The clock rule stays on throughout, and the clock cells
+# keep the tree's padding while the logic is legalised.
 #
-# Slew is repaired to half the limit, because the antenna diodes added
-# below and after detailed routing, and the extracted parasitics, are not
-# seen here. A repair after the diodes would reroute nets and break the
-# antenna repair again. Run closing, repaired on the tree stage's
-# placement estimate alone, had 2,015 pins over 0.75 ns at sign-off, most
-# of them at diodes.
-estimate_parasitics -global_routing
-repair_design -slew_margin 50 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-
+# Slew is not repaired here. The repair at half the limit that stood here
+# (run final: 8,488 cells resized, 1,203 buffers, 0.94% of the core) was
+# margin for the antenna diodes and extraction that this stage cannot see,
+# and the ECO now repairs slew on sign-off's parasitics after routing,
+# judging its own routes until no pin is over.
+ddrc_pad_clock_cells
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+ddrc_clock_spacing_report "after the global-route repair"
+ddrc_pad_clock_cells 0
 
 # ANTENNAS
 # The repair's own incremental route left 58 gcells over capacity by one to
@@ -32,7 +29,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # repair therefore may leave congestion, and a whole global route with the
 # router's congestion rounds follows; it stops the stage if any overflow
 # remains.
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+# Diodes go in with 10% margin on the ratio. The route stage repairs what
+# the detailed routes still leave.
+repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

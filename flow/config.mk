@@ -123,6 +123,10 @@ export DDRC_DOUT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(DDRC_FLOW)/scripts/global_route_setup.tcl
+# The first global route of the spaced tree left 6 gcells over by one
+# track after 30 rounds, at the return row's top edge where the dout1
+# wires leave the SRAMs, so the router gets more rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DDRC_FLOW)/scripts/global_route_repair.tcl

@@ -400,6 +400,51 @@ Even the upper bound leaves the block at 47.2%, above 47.0%. The
 remaining 0.2% must come from elsewhere, for example the taps or the
 clock tree, which this note does not examine.
 
+Trials on the flow
+------------------
+
+Each trial below ran the flow's own stage at 8 threads (or 3 to 4 threads
+in scratch on a copy of run final's tree-stage database) and was judged on
+the stage's database with the same area count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Trial
+     - Utilisation
+     - Result
+   * - Timing-driven placement with its repair kept virtual
+       (``GPL_KEEP_OVERFLOW = 0``), run r11's first placement
+     - 46.67% after placement (run final 46.30%)
+     - The 3_4 repair on the final placement added 5,202 buffers and
+       resized 3,211 cells, 21,000 um2 more than the kept repair. Withdrawn,
+       as (a) above predicted.
+   * - Placement density 0.60 instead of 0.50 (scratch run d60, placement
+       only)
+     - 46.19% after placement
+     - The kept repair fell from 55,125 to 48,664 um2. 6,300 um2 less in
+       all; its timing, congestion and later stages were not run, so it is
+       not taken up.
+   * - Global-route stage without the half-limit slew repair, antenna
+       ratio margin 10% instead of 30% (scratch grtA)
+     - 47.18% after the stage (run final 48.15%)
+     - Setup +0.13 ns and hold +0.04 ns on the stage's estimate. 3,113
+       diodes (7,790 um2) against 3,741. The worst slew on the estimate
+       is 1.72 ns, at an antenna diode, which the ECO's repair on sign-off's
+       parasitics must catch. Taken up.
+   * - The same with repair_design at a 20% slew margin (scratch grtB)
+     - -
+     - Stopped with GRT-0116: 30 congestion rounds after the antenna
+       repair left overflow.
+   * - grtA with the resizer's power recovery after the timing repair,
+       the data slew limit held at 0.60 ns while it ran (scratch grtC)
+     - 46.96% after the stage
+     - The recovery resized 6,750 cells and saved 14,600 um2, but left a
+       wire buffer input at 5.66 ns of slew despite the held limit. After
+       the antenna diodes the estimate gave setup -0.82 ns and 6.24 ns of
+       slew at a diode. Withdrawn.
+
 How it was run
 --------------
 

@@ -28,11 +28,13 @@ ddrc_pad_clock_cells 0
 # almost no vertical tracks (run final's first global route, GRT-0232). The
 # repair therefore may leave congestion, and a whole global route with the
 # router's congestion rounds follows; it stops the stage if any overflow
-# remains.
+# remains. With the spaced tree, 30 rounds left 3 of those gcells over by
+# one track (dout1 wires at the SRAMs' top edge), so it gets 100 as the
+# first route does.
 # Diodes go in with 10% margin on the ratio. The route stage repairs what
 # the detailed routes still leave.
 repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

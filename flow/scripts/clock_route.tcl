@@ -1,68 +1,31 @@
-# CLOCK NETS ROUTED FIRST, UNDER WINDOWS (probe code, not part of the flow)
+# CLOCK NETS ROUTED FIRST, UNDER WINDOWS
 # The detailed router has no layer range per net and leaves its guides
-# where that is cheaper. On a copy of run final_eco's ECO with every wire
-# removed and only the 857 clock nets above the leaf buffers left to route,
-# it still put 790 segments (4.3 mm) of those nets on met1 and met2 beyond
-# the 2.86 um pin stub: 458 nets would have failed the clock routing
-# report with no signal net in the way. It joins nearby pins along a cell
-# row on met1 instead of climbing to the rule's met3 and met4.
+# where that is cheaper: with only the 857 clock nets above the leaf
+# buffers left to route on a copy of run final_eco, it still put 458 of
+# them on met1 and met2 beyond the 2.86 um pin stub, joining nearby pins
+# along a cell row instead of climbing to the rule's met3 and met4.
 #
-# These procedures route those nets alone, while met1 and met2 are blocked
-# everywhere except in windows: around each pin of the nets being routed
-# (ddrc_pin_window), and over every met1 or met2 shape, via or pin that is
-# already there, 0.2 um around it. A pin's window is cut into pieces no
-# longer than 2.80 um, and windows of one net's pins are parted where they
-# meet (clock_windows.py pieces), so that a wire inside them stays a stub.
-# Every other net loses its guides for the call of the detailed router, so
-# that it routes only these nets, and gets them back afterwards. Two nets
-# whose windows overlap are routed in different rounds, so that no net can
-# join its pins through another net's window.
+# The ECO therefore routes those nets first and alone, all in one call
+# (ddrc_route_clock_nets, mode "together"), while met1 and met2 are
+# blocked everywhere except in windows: around each pin of the nets
+# (ddrc_pin_window), and over every met1 or met2 shape, via or pin already
+# there, 0.2 um around it. The windows are cut into pieces no longer than
+# 2.80 um, and the windows of different cells are parted where they meet
+# (clock_windows.py pieces), so that a wire inside them stays a stub. The
+# windows of one cell's pins stay whole: a clock gate's or buffer's input
+# and output pins stand side by side, and parted, they had no legal access
+# (23 markers between two nets in run s9). met1 is also blocked over the
+# other nets' li1 pins in the windows (ddrc_protect_pins). Every other net
+# sets its guides aside for the call.
 #
-# Results on the copy (flow/scripts/clock_route_probe.tcl and the record of
-# the clock route probe in runs/): the first round is nearly clean, but the
-# detailed router does not hold wires that an earlier call routed. A net
-# that keeps its guides is routed again from them (a signal route with the
-# clock nets' guides in place left 420 of them failing the report); a net
-# without guides keeps its wires, but the router then reports shorts at
-# the new nets' via pads and cannot mend them (1,972, 5,588 and 9,581
-# violations after rounds two to four), and a signal route around such
-# wires stalled at about 3,400 violations with the rule on and at about 570
-# with the rule lifted and the halos below. Clock wires held as special
-# wiring stayed in place through a signal route (33 violations after 21
-# rounds), but the router then failed while writing access points for the
-# special nets' pins (DRT-0300, or a crash in dbITerm::setAccessPoint); see
-# the record in runs/. With the held nets' pins disconnected for the call
-# and their database wires detached (ddrc_hold_clock_nets), the router
-# finishes, and a signal route around the held clock nets converged to 39
-# violations. But the rounds left clock nets of different rounds in
-# conflict (568 violations on the clock route alone), and a route of every
-# net with the rule back on stayed at 4,470 violations (run s8, ECO of
-# 89f5e81; record of the held clock route in runs/).
-#
-# Sixth attempt (run s9, ECO of 2ac4764): all these nets in one call (mode
-# "together"), the windows of all nets parted where they meet and met1
-# blocked over other nets' li1 pins in the windows (ddrc_protect_pins),
-# then held for the signal route and its antenna rounds. The signal route
-# converged to no violation, and 2 of 857 nets had exceptions. But the
-# one call left 23 markers between two nets and 14 within one net that no
-# later call mends, since the clock nets are held from then on: sign-off
-# found shorts between clock nets (routing and LVS) and 4 clock nets over
-# the antenna ratio. A mend of those nets with the rest held
-# (ddrc_mend_clock_route, scratch only) left 17 markers after its first
-# pass and stopped with DRT-0218 in its second. The ECO does not use these
-# procedures; see the record of the held clock route in runs/.
-#
-# First-round figures on the copy: one round with every window open (1.0 um
-# around each pin) left 67 nets with exceptions (89 segments, 0.3 mm); two
-# rounds by the parity of the net's depth below the port left 29 in the
-# first; rounds by overlap left 4 (3.1 to 3.2 um along a clkbuf_16 output
-# or between a diode and the pin beside it); pieces of the whole pin
-# windows left none but 37 shorts at the access points' via pads beside the
-# cuts; windows at the access points left 11 met3 spacing violations to the
-# grid's pads, and with the pads' side opened, 1 net with exceptions and 15
-# violations (344 nets), and 3 nets and 31 violations (519 nets) on the
-# ECO's own input. A window of 0.4 um around the pins left 31 met3 spacing
-# violations at the grid's via stacks.
+# The router routes again every net that has guides, and around a routed
+# net without guides it leaves shorts at via pads that it cannot mend. So
+# the routed clock nets are held as special nets for the later calls
+# (ddrc_hold_clock_nets), with halos standing in for the rule's spacing
+# (ddrc_clock_halos). Mode "rounds" routes nets whose windows overlap in
+# different rounds; the clock route probe uses it. The records of the
+# clock route probe, the held clock route and the clock nets routed in one
+# call in runs/ give the attempts and their figures.
 
 namespace eval ddrc_clock_route {
   variable window_um 1.0
@@ -197,6 +160,107 @@ proc ddrc_clock_route_misses {net} {
     }
   }
   return $misses
+}
+
+# CLOCK ROUTE ALONE, BY THE ROUTER'S CHECK
+# The clock route's own report counts markers against the windows'
+# blockages, so the route is judged by drt::check_drc in a session of its
+# own, read from the database after the blockages are gone. Each marker on
+# a clock net is sorted by what else it names: another clock net, a signal
+# net (in that database only its pins), a supply, or nothing. Markers
+# without a clock net lie at pins of unrouted signal nets.
+proc ddrc_clock_route_markers {nets report} {
+  drt::check_drc -output_file $report
+  set clock [dict create]
+  foreach net $nets {
+    dict set clock [string map {\\ ""} [$net getName]] 1
+  }
+  set supplies [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      dict set supplies [$net getName] 1
+    }
+  }
+  if {![file exists $report]} {
+    utl::error FLW 932 "drt::check_drc wrote no report $report."
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set counts [dict create clock 0 signal 0 supply 0 unnamed 0 alone 0 elsewhere 0]
+  set examples {}
+  set markers [regexp -all -line {^violation type:} $text]
+  set sorted 0
+  foreach {entry type sources layer} [regexp -all -inline -line \
+      {^violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)$} $text] {
+    incr sorted
+    set own {}
+    set kind alone
+    foreach item [regexp -all -inline {\S+} $sources] {
+      set name [string map {\\ ""} [string range $item [expr {[string first : $item] + 1}] end]]
+      if {![string match net:* $item]} {
+        set other unnamed
+      } elseif {[dict exists $clock $name]} {
+        lappend own $name
+        continue
+      } elseif {[dict exists $supplies $name]} {
+        set other supply
+      } else {
+        set other signal
+      }
+      if {$kind eq "alone" || [lsearch {clock signal supply unnamed} $other] < [lsearch {clock signal supply unnamed} $kind]} {
+        set kind $other
+      }
+    }
+    set own [lsort -unique $own]
+    if {![llength $own]} {
+      set kind elsewhere
+    } elseif {[llength $own] > 1} {
+      set kind clock
+    }
+    dict incr counts $kind
+    if {$kind ni {alone elsewhere} && [llength $examples] < 10} {
+      lappend examples "$type on $layer ([string trim $sources])"
+    }
+  }
+  if {$sorted != $markers} {
+    utl::error FLW 932 "[expr {$markers - $sorted}] of the $markers markers in $report could not be read."
+  }
+  dict set counts markers $markers
+  dict set counts examples $examples
+  return $counts
+}
+
+# Clock nets over the antenna ratio, from check_antennas' report.
+proc ddrc_clock_antenna_nets {nets report} {
+  set count [check_antennas -report_file $report]
+  set clock [dict create]
+  foreach net $nets {
+    dict set clock [$net getName] 1
+  }
+  set found {}
+  set violated 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set net ""
+    while {[gets $channel line] >= 0} {
+      regexp {^Net: (\S+)} $line -> net
+      if {[string match *VIOLATED* $line]} {
+        if {$net eq ""} {
+          utl::error FLW 935 "Antenna report line without a net: $line"
+        }
+        incr violated
+        if {[dict exists $clock $net]} {
+          lappend found $net
+        }
+      }
+    }
+    close $channel
+  }
+  if {[string is integer -strict $count] && $count > 0 && !$violated} {
+    utl::error FLW 935 "check_antennas found $count violations, but $report names none."
+  }
+  return [lsort -unique $found]
 }
 
 # Indices of the regions that a box, grown by margin, meets.
@@ -389,16 +453,22 @@ proc ddrc_route_clock_nets {nets route_args tag {hold 0} {mode rounds}} {
   # Two nets whose pin windows overlap or touch are routed in different
   # rounds (clock_windows.py rounds).
   # The pins' windows, as routed below.
+  # Each window's group is its cell, or its port.
   set net_windows [dict create]
+  set net_groups [dict create]
   foreach net $nets {
     set boxes {}
+    set groups {}
     foreach iterm [$net getITerms] {
       lappend boxes [ddrc_pin_window $iterm $window $access $pads]
+      lappend groups [[$iterm getInst] getId]
     }
     foreach bterm [$net getBTerms] {
       lappend boxes [ddrc_box_line [$bterm getBBox] $window]
+      lappend groups [expr {-1 - [$bterm getId]}]
     }
     dict set net_windows $net $boxes
+    dict set net_groups $net $groups
   }
   set index 0
   set by_index [dict create]
@@ -440,12 +510,17 @@ proc ddrc_route_clock_nets {nets route_args tag {hold 0} {mode rounds}} {
 
     # The pins' windows, cut into pieces no longer than the stub. Together,
     # all windows count as one net's, so that clock_windows.py parts the
-    # windows of different nets too.
+    # windows of different cells, whatever their nets, and leaves those of
+    # one cell's pins whole.
     set channel [open $work/pins_$round.txt w]
     set index 0
     foreach net $members {
-      foreach box [dict get $net_windows $net] {
-        puts $channel "[expr {$mode eq "together" ? 0 : $index}] $box"
+      foreach box [dict get $net_windows $net] group [dict get $net_groups $net] {
+        if {$mode eq "together"} {
+          puts $channel "0 $box $group"
+        } else {
+          puts $channel "$index $box"
+        }
       }
       incr index
     }
@@ -663,32 +738,6 @@ proc ddrc_merge_held {state more} {
   }
   dict create nets [dict merge [dict get $state nets] [dict get $more nets]] \
     untouched [concat [dict get $state untouched] [dict get $more untouched]] misses $misses
-}
-
-# Routes again, under windows, the held nets that the rounds left with
-# met1 or met2 beyond a pin stub: they are put back and lose their wires,
-# and are routed in rounds of their own while every other clock net is
-# held, up to passes times. Returns the state of all held nets.
-proc ddrc_mend_clock_nets {state route_args tag passes} {
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set mend [lsort -unique [dict get $state misses]]
-    if {![llength $mend]} break
-    set nets [dict get $state nets]
-    set release [dict create]
-    foreach net $mend {
-      dict set release $net [dict get $nets $net]
-      dict unset nets $net
-    }
-    ddrc_release_clock_nets [dict create nets $release untouched {}]
-    foreach net $mend {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set state [dict create nets $nets untouched [dict get $state untouched] misses {}]
-    set again [ddrc_route_clock_nets $mend $route_args ${tag}_mend_$pass 1]
-    set state [ddrc_merge_held $state $again]
-    utl::info FLW 959 "Clock route $tag, pass $pass: [llength $mend] nets routed again, [llength [lsort -unique [dict get $state misses]]] left with met1 or met2 beyond a pin stub."
-  }
-  return $state
 }
 
 # Guides set aside: the detailed router routes every net that has guides
@@ -966,224 +1015,4 @@ proc ddrc_release_clock_nets {state} {
   if {[llength $changed]} {
     utl::error FLW 975 "[llength $changed] held clock nets changed their wires: [lrange $changed 0 9]"
   }
-}
-
-# CLOCK ANTENNAS AND STRAYS AFTER THE ROUTE IN ONE CALL
-# Routed in one call, a net may still run a short met1 or met2 piece
-# through another net's window (2 of 857 nets in the ECO of 2ac4764), and a
-# long met3 wire into a small gate breaks the antenna rule (4 nets there),
-# which the signal route's antenna rounds cannot repair on held nets. Each
-# such gate gets a diode on a free place of its row or the rows beside it
-# where no routed met1 or met2 shape lies within 0.3 um, so that its pin
-# is free to reach; a diode placed by the legaliser beside the gate was
-# shorted by a neighbour's stub. Those nets lose their wires and are routed
-# again in one call under their own windows only, with every other clock
-# net held.
-# Routed met1 and met2 shapes, and vias that reach them, of the clock nets
-# within a box.
-proc ddrc_clock_shapes_in {x0 y0 x1 y1} {
-  set found {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  foreach net $::ddrc_clock_route::routed_nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        set b [$shape cget -shape]
-        if {[$b isVia]} {
-          if {[[[$b getTechVia] getBottomLayer] getName] ni {li1 met1 met2}} continue
-        } elseif {[[$b getTechLayer] getName] ni {met1 met2}} {
-          continue
-        }
-        if {[$b xMin] < $x1 && $x0 < [$b xMax] && [$b yMin] < $y1 && $y0 < [$b yMax]} {
-          lappend found [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc ddrc_place_clock_diode {gate net name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-  set width [$master getWidth]
-  set margin [ord::microns_to_dbu 0.3]
-  set reach [ord::microns_to_dbu 20.0]
-  set gbox [$gate getBBox]
-  set gx [$gbox xMin]
-  set gy [$gbox yMin]
-  # Instances near the gate, to find the free places.
-  set near {}
-  foreach inst [$block getInsts] {
-    set b [$inst getBBox]
-    if {[$b xMax] > $gx - 2 * $reach && [$b xMin] < $gx + 2 * $reach && [$b yMax] > $gy - 3 * $reach && [$b yMin] < $gy + 3 * $reach} {
-      lappend near [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-    }
-  }
-  set shapes [ddrc_clock_shapes_in [expr {$gx - 2 * $reach}] [expr {$gy - $reach}] [expr {$gx + 2 * $reach}] [expr {$gy + $reach}]]
-  set candidates {}
-  foreach row [$block getRows] {
-    set rb [$row getBBox]
-    if {abs([$rb yMin] - $gy) > [ord::microns_to_dbu 2.8]} continue
-    set site [$row getSpacing]
-    set origin [lindex [$row getOrigin] 0]
-    for {set x [expr {$origin + (($gx - $reach - $origin) / $site) * $site}]} {$x <= $gx + $reach} {incr x $site} {
-      if {$x < [$rb xMin] || $x + $width > [$rb xMax]} continue
-      lappend candidates [list [expr {abs($x - $gx) + abs([$rb yMin] - $gy)}] $x [$rb yMin] [$rb yMax] [$row getOrient]]
-    }
-  }
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate distance x y0 y1 orient
-    set box [list $x $y0 [expr {$x + $width}] $y1]
-    set taken 0
-    foreach b $near {
-      lassign $b a0 b0 a1 b1
-      if {$a0 < $x + $width && $x < $a1 && $b0 < $y1 && $y0 < $b1} {
-        set taken 1
-        break
-      }
-    }
-    if {!$taken} {
-      foreach b $shapes {
-        lassign $b a0 b0 a1 b1
-        if {$a0 < $x + $width + $margin && $x - $margin < $a1 && $b0 < $y1 + $margin && $y0 - $margin < $b1} {
-          set taken 1
-          break
-        }
-      }
-    }
-    if {$taken} continue
-    set diode [odb::dbInst_create $block $master $name]
-    $diode setOrient $orient
-    $diode setLocation $x $y0
-    $diode setPlacementStatus LOCKED
-    [$diode findITerm DIODE] connect $net
-    return $diode
-  }
-  utl::error FLW 948 "No free place for a diode within 20 um of [$gate getName]."
-}
-
-# Trunk nets named by the markers of a route report that have no blockage
-# among their sources: conflicts between nets, with the grid, or within one
-# net. Markers against the windows' blockages go with the blockages.
-proc ddrc_conflict_nets {report by_name} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set found [dict create]
-  set markers 0
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    if {[string match *obstruction* $sources]} continue
-    incr markers
-    foreach item [regexp -all -inline {\S+} $sources] {
-      if {[string match net:* $item]} {
-        set name [string map {\\ ""} [string range $item 4 end]]
-        if {[dict exists $by_name $name]} {
-          dict set found [dict get $by_name $name] 1
-        }
-      }
-    }
-  }
-  return [list $markers [dict keys $found]]
-}
-
-proc ddrc_mend_clock_route {trunk tag} {
-  set block [ord::get_db_block]
-  set ::ddrc_clock_route::routed_nets $trunk
-  set redo [dict create]
-  foreach net $trunk {
-    if {[ddrc_clock_route_misses $net]} {
-      dict set redo $net 1
-    }
-  }
-  set misses [dict size $redo]
-  set by_name [dict create]
-  foreach net $trunk {
-    dict set by_name [string map {\\ ""} [$net getName]] $net
-  }
-  lassign [ddrc_conflict_nets $::env(RESULTS_DIR)/clock_route_$tag/route_drc_0.rpt $by_name] markers conflicts
-  foreach net $conflicts {
-    dict set redo $net 1
-  }
-  utl::info FLW 946 "Clock route $tag: $markers markers without a blockage among their sources, on [llength $conflicts] nets."
-  set report $::env(REPORTS_DIR)/${tag}_clock_antennas.log
-  check_antennas -report_file $report
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set pins {}
-  set net ""
-  set pin ""
-  foreach line [split $text \n] {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      set pin ""
-    }
-    regexp {^\s+Pin:\s+(\S+)} $line -> pin
-    if {[string match *VIOLATED* $line]} {
-      if {$pin eq ""} {
-        utl::error FLW 949 "Antenna report line without a pin: $line"
-      }
-      lappend pins [list $net $pin]
-    }
-  }
-  set index 0
-  foreach item [lsort -unique $pins] {
-    lassign $item net_name pin_name
-    set net [$block findNet $net_name]
-    set gate [$block findInst [file dirname $pin_name]]
-    if {$net eq "NULL" || $gate eq "NULL"} {
-      utl::error FLW 949 "Antenna report names $net_name and $pin_name, which the database does not hold."
-    }
-    ddrc_place_clock_diode $gate $net ${tag}_clock_diode_$index
-    incr index
-    dict set redo $net 1
-  }
-  utl::info FLW 946 "Clock route $tag: $misses nets with met1 or met2 beyond a pin stub and $index antenna pins; [dict size $redo] nets routed again."
-  if {![dict size $redo]} {
-    return
-  }
-  # A net routed again beside a held one can be left in conflict with it
-  # (a met3 spacing marker between the two in the ECO of 2ac4764's state).
-  # The held net then joins the nets routed again, up to four passes.
-  for {set pass 0} {$pass < 4} {incr pass} {
-    foreach net [dict keys $redo] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set rest {}
-    foreach net $trunk {
-      if {![dict exists $redo $net]} {
-        lappend rest $net
-      }
-    }
-    set held [ddrc_hold_clock_nets $rest]
-    ddrc_route_clock_nets [dict keys $redo] {-droute_end_iter 30 -verbose 1} ${tag}_mend_$pass 0 together
-    ddrc_release_clock_nets $held
-    lassign [ddrc_conflict_nets $::env(RESULTS_DIR)/clock_route_${tag}_mend_$pass/route_drc_0.rpt $by_name] markers conflicts
-    set joined 0
-    foreach net $conflicts {
-      if {![dict exists $redo $net]} {
-        dict set redo $net 1
-        incr joined
-      }
-    }
-    utl::info FLW 946 "Clock route $tag, mend pass $pass: [dict size $redo] nets routed, $markers markers without a blockage among their sources, $joined held nets in conflict join."
-    if {!$joined} break
-  }
-  set left {}
-  foreach net $trunk {
-    if {[ddrc_clock_route_misses $net]} {
-      lappend left [$net getName]
-    }
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/${tag}_clock_antennas_after.log
-  utl::info FLW 946 "Clock route $tag after the mend: [llength $left] nets with met1 or met2 beyond a pin stub: [lrange $left 0 9]"
-}
-namespace eval ddrc_clock_route {
-  variable routed_nets {}
 }

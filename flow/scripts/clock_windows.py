@@ -14,13 +14,16 @@ edges finds the free intervals of each band between two edges, and a band
 whose free intervals equal those of the band below extends that band's
 rectangles.
 
-pieces WINDOWS OUTPUT: a file of "net x0 y0 x1 y1" lines, the pin windows
-of one round, and the output file of "x0 y0 x1 y1" lines. A window longer
-than LONGEST (2.80 um) on a side is cut into equal pieces with a GAP
-(0.10 um) of blockage between them, and two pieces of one net that overlap
-or touch are parted at the middle of their overlap by the same gap, so that
-no met1 or met2 wire routed inside the open pieces can be longer than the
-pin stub.
+pieces WINDOWS OUTPUT: a file of "net x0 y0 x1 y1" or "net x0 y0 x1 y1
+group" lines, the pin windows of one round, and the output file of "x0 y0
+x1 y1" lines. A window longer than LONGEST (2.80 um) on a side is cut into
+equal pieces with a GAP (0.10 um) of blockage between them, and two pieces
+of one net that overlap or touch are parted at the middle of their overlap
+by the same gap, so that no met1 or met2 wire routed inside the open pieces
+can be longer than the pin stub. Pieces of windows in one group (the pins
+of one cell) are not parted from each other: a clock gate's or buffer's
+input and output pins stand side by side, and parted windows left them no
+legal access.
 
 halo SHAPES KEEP INNER OUTER OUTPUT: files of "x0 y0 x1 y1" lines, the
 routed clock shapes of one layer and the other nets' pins on it, two
@@ -120,12 +123,15 @@ def split(low, high, longest, gap):
 
 
 def pieces(windows, longest=2800, gap=100):
-    """windows: list of (net, x0, y0, x1, y1). Returns a list of the same."""
+    """windows: list of (net, x0, y0, x1, y1) or (net, x0, y0, x1, y1, group).
+    Returns a list of (net, x0, y0, x1, y1)."""
     cut = []
-    for origin, (net, x0, y0, x1, y1) in enumerate(windows):
+    for origin, window in enumerate(windows):
+        net, x0, y0, x1, y1 = window[:5]
+        group = window[5] if len(window) > 5 else None
         for a, b in split(x0, x1, longest, gap):
             for c, d in split(y0, y1, longest, gap):
-                cut.append([net, a, c, b, d, origin])
+                cut.append([net, a, c, b, d, origin, group])
     # Part pieces of one net from different windows that overlap or touch.
     by_net = {}
     for piece in cut:
@@ -135,7 +141,9 @@ def pieces(windows, longest=2800, gap=100):
             changed = False
             for i, a in enumerate(members):
                 for b in members[i + 1:]:
-                    if a[5] == b[5] or a[1] >= a[3] or b[1] >= b[3] or a[2] >= a[4] or b[2] >= b[4]:
+                    if a[5] == b[5] or (a[6] is not None and a[6] == b[6]):
+                        continue
+                    if a[1] >= a[3] or b[1] >= b[3] or a[2] >= a[4] or b[2] >= b[4]:
                         continue
                     depth_x = min(a[3], b[3]) - max(a[1], b[1])
                     depth_y = min(a[4], b[4]) - max(a[2], b[2])
@@ -182,11 +190,12 @@ def halo(shapes, keep, inner, outer):
 
 
 def read_rectangles(path, fields_per_line):
+    allowed = fields_per_line if isinstance(fields_per_line, tuple) else (fields_per_line,)
     rows = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) != fields_per_line:
+            if len(fields) not in allowed:
                 sys.exit("%s:%d: not a rectangle: %r" % (path, number, line))
             try:
                 rows.append(tuple(int(field) for field in fields))
@@ -223,7 +232,7 @@ def main():
                 handle.write("%d %d %d %d\n" % rectangle)
         print("%d windows, %d blocking rectangles" % (len(windows), len(rectangles)))
     elif args.command == "pieces":
-        cut = pieces(read_rectangles(args.windows, 5))
+        cut = pieces(read_rectangles(args.windows, (5, 6)))
         with open(args.output, "w") as handle:
             for piece in cut:
                 handle.write("%d %d %d %d\n" % piece[1:])

@@ -9,6 +9,7 @@ ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/ddrc/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_LOG = $(FLOW_WORK)/logs/sky130hd/ddrc/$(ECO_VARIANT)/eco_route.log
+ECO_LOGS = $(foreach session,eco_route eco_clock_check eco_signals eco_finish,$(FLOW_WORK)/logs/sky130hd/ddrc/$(ECO_VARIANT)/$(session).log)
 
 define eco_input_check
 	@test -s $(ECO_INPUT)/6_final.odb || { echo "eco: $(ECO_INPUT) has no 6_final.odb, so there is no routed database to change"; exit 1; }
@@ -41,24 +42,51 @@ eco-parasitics:
 # A buf_4 at the pin drives each long dout1 wire. Hold cells at the SRAM
 # inputs are the smallest delay gate, added one a round until the pin has
 # the margin. Paths that keep their extracted wires get a smaller one.
-ECO_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02
-ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
+# Slew on the platform's extraction is judged 20% inside the 0.75 ns limit.
+ECO_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02 \
+  ECO_SLEW_TARGET=0.60
+ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl clock_route.tcl clock_windows.py scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
+ECO_SESSION_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 
-# The ECO changes no constraint, so the input's final SDC serves the ECO
-# run too.
+# The ECO runs in sessions (eco.tcl). The repair session routes the clock
+# nets above the leaves alone, and the clock check judges that route. When
+# it passes (FLW-0933), the signal session routes around the held clock
+# nets and runs the slew rounds, and the finish session keeps that route.
+# When it fails (FLW-0934), or the signal route leaves violations, the
+# finish session routes every net again as release 1.0's ECO did and runs
+# the slew rounds there. A database with nothing to repair leaves the
+# repair session with its 6_1_fill.odb and no clock route. The ECO changes
+# no constraint, so the input's final SDC serves the ECO run too.
 eco-route: flow-kit eco-parasitics
 	$(eco_input_check)
 	$(call flow_stage,eco-route,--config $(FLOW_CONFIG) ROUTING --text "$(ECO_SETTINGS)" \
 	  $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_SPEF_FILES) $(ECO_SCRIPTS) $(PROJECT)/flow/sdc/ddrc_func.sdc,\
-	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/6_1_fill.odb && \
-	  $(ECO_SETTINGS) ECO_INPUT_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null && \
-	  grep -q "FLW-0989" $(ECO_LOG) && test -s $(ECO_RESULTS)/6_1_fill.odb && \
+	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_LOGS) $(addprefix $(ECO_RESULTS)/,6_1_fill.odb eco_clock_routed.odb eco_signal_routed.odb eco_signal_route_left.txt) && \
+	  $(ECO_SETTINGS) ECO_SESSION=repair ECO_INPUT_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	    $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_route > /dev/null && \
+	  grep -q "FLW-0989" $(ECO_LOG) && \
+	  { test ! -s $(ECO_RESULTS)/eco_clock_routed.odb || { \
+	    $(ECO_SETTINGS) ECO_SESSION=clock_check ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
+	      $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_clock_check > /dev/null && \
+	    grep -q "FLW-0989" $(word 2,$(ECO_LOGS)) && \
+	    if grep -q "FLW-0933" $(word 2,$(ECO_LOGS)); then \
+	      $(ECO_SETTINGS) ECO_SESSION=signals ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
+	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_signals > /dev/null && \
+	      grep -q "FLW-0989" $(word 3,$(ECO_LOGS)) && test -s $(ECO_RESULTS)/eco_signal_routed.odb && \
+	      $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=0 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_signal_routed.odb ECO_SPEF_DIR= \
+	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_finish > /dev/null; \
+	    elif grep -q "FLW-0934" $(word 2,$(ECO_LOGS)); then \
+	      $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=1 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
+	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_finish > /dev/null; \
+	    else \
+	      echo "eco: the clock check gave no verdict"; false; \
+	    fi && grep -q "FLW-0989" $(word 4,$(ECO_LOGS)); }; } && \
+	  test -s $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  cp $(ECO_INPUT)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v,\
 	  $(ECO_RESULTS)/6_1_fill.odb)
-	@grep -E "FLW-098[0-9]" $(ECO_LOG)
+	@grep -hE "FLW-09(8[0-9]|3[0-8])" $(ECO_LOG) $$(ls $(wordlist 2,4,$(ECO_LOGS)) 2>/dev/null)
 
 eco: eco-route
 	$(eco_input_check)

@@ -1,7 +1,26 @@
 source [file join [file dirname [info script]] clock_common.tcl]
+source [file join [file dirname [info script]] clock_route.tcl]
 
 set_thread_count $::env(NUM_CORES)
 set block_start [clock seconds]
+
+# SESSIONS
+# The ECO runs in up to four sessions, each a fresh openroad, because the
+# detailed router of one session starts from the markers of its earlier
+# calls (a signal route after the clock route's call began with 32,615 of
+# them in run s8).
+#   repair       repairs, global route, and the clock nets above the leaves
+#                routed alone under windows (eco_clock_routed.odb)
+#   clock_check  that clock route judged alone by the router's check
+#   signals      the signal route and its antenna rounds around the held
+#                clock nets, then the slew rounds (eco_signal_routed.odb)
+#   finish       the whole route and its slew rounds when the clock route
+#                failed its check or the signal route left violations,
+#                then fill (6_1_fill.odb)
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : "repair"}]
+if {$session ni {repair clock_check signals finish}} {
+  utl::error FLW 947 "ECO_SESSION is $session, not one of repair, clock_check, signals or finish."
+}
 
 proc eco_step {name} {
   set now [clock seconds]
@@ -10,6 +29,51 @@ proc eco_step {name} {
   }
   set ::eco_step_name $name
   set ::eco_step_start $now
+}
+
+# CLOCK ROUTE CHECK
+# The clock route passes when no marker of drt::check_drc names a clock
+# net together with another net, a supply or a pin, when there are no more
+# markers within one clock net than on release 1.0's routed database, and
+# when no clock net breaks the stub rule or the antenna rule. On release
+# 1.0's routed database (final_eco), which sign-off passes, the check finds
+# 75 markers: 36 met3 and met4 spacing markers each within one clock net,
+# 39 li1 and met1 markers at cells with no clock net, and none between a
+# clock net and anything else.
+if {$session eq "clock_check"} {
+  read_db $::env(ECO_INPUT_ODB)
+  set trunk [ddrc_trunk_nets]
+  set release_alone 36
+  set counts [ddrc_clock_route_markers $trunk $::env(REPORTS_DIR)/eco_clock_check.rpt]
+  set misses {}
+  foreach net $trunk {
+    if {[$net getWire] eq "NULL" || [ddrc_clock_route_misses $net]} {
+      lappend misses [$net getName]
+    }
+  }
+  set antennas [ddrc_clock_antenna_nets $trunk $::env(REPORTS_DIR)/eco_clock_antennas.log]
+  utl::info FLW 932 [format "Clock route of %d nets: %d markers; on a clock net with another clock net %d, with a signal net or its pin %d, with a supply %d, with an unnamed shape %d, within one clock net %d (release 1.0: %d); %d elsewhere. %d nets unrouted or with met1 or met2 beyond a pin stub, %d clock nets over the antenna ratio." \
+    [llength $trunk] [dict get $counts markers] [dict get $counts clock] [dict get $counts signal] [dict get $counts supply] \
+    [dict get $counts unnamed] [dict get $counts alone] $release_alone [dict get $counts elsewhere] [llength $misses] [llength $antennas]]
+  foreach example [dict get $counts examples] {
+    utl::info FLW 932 "Marker: $example"
+  }
+  if {[llength $misses]} {
+    utl::info FLW 932 "Nets beyond a pin stub: [lrange $misses 0 9]"
+  }
+  if {[llength $antennas]} {
+    utl::info FLW 932 "Clock nets over the antenna ratio: [lrange $antennas 0 9]"
+  }
+  # No clock net found is a failed check, not an empty pass.
+  set failed [expr {![llength $trunk] || [dict get $counts clock] + [dict get $counts signal] + [dict get $counts supply]
+    + [dict get $counts unnamed] || [dict get $counts alone] > $release_alone || [llength $misses] || [llength $antennas]}]
+  if {$failed} {
+    utl::info FLW 934 "The clock route fails its check, so the ECO falls back to the whole route of every net."
+  } else {
+    utl::info FLW 933 "The clock route passes its check and is held for the signal route."
+  }
+  utl::info FLW 989 [format "ECO clock check finished in %d s." [expr {[clock seconds] - $block_start}]]
+  exit
 }
 
 # LIBRARIES BY CORNER
@@ -59,8 +123,11 @@ set slew_limit 0.75
 set slew_judged $slew_limit
 # Sign-off's extraction of this very database, one file per corner, when
 # its report lists the input's hash. Otherwise the platform's rules give
-# one extraction for all corners.
-if {$::env(ECO_SPEF_DIR) ne ""} {
+# one extraction for all corners. The later sessions extract their own
+# wires when they judge them.
+if {$session ne "repair"} {
+  set slew_judged $::env(ECO_SLEW_TARGET)
+} elseif {$::env(ECO_SPEF_DIR) ne ""} {
   foreach corner $corners {
     set spef $::env(ECO_SPEF_DIR)/$corner.spef
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -80,8 +147,8 @@ if {$::env(ECO_SPEF_DIR) ne ""} {
   # The platform's rules are nominal, while sign-off extracts at max RC at
   # ss. On run final's database the antenna diodes that sign-off put at
   # 0.836 ns read 0.731 ns with them, so data slew misses are judged 20%
-  # inside the limit.
-  set slew_judged 0.60
+  # inside the limit (ECO_SLEW_TARGET, 0.60 ns).
+  set slew_judged $::env(ECO_SLEW_TARGET)
 }
 
 proc eco_slew_misses {} {
@@ -97,7 +164,10 @@ proc eco_slew_misses {} {
 # on run final, which passed sign-off's setup in both modes. Hold is
 # judged with them free, so that the shift paths keep their repair.
 proc eco_functional {on} {
-  set ports [get_ports {scan_en scan_mode}]
+  set ports [get_ports -quiet {scan_en scan_mode}]
+  if {![llength $ports]} {
+    return
+  }
   if {$on} {
     set_case_analysis 0 $ports
   } else {
@@ -119,35 +189,27 @@ proc eco_report {label} {
     report_checks -path_delay min -scenes $corner -format end -group_path_count 3
   }
 }
-eco_report "Input"
 
-# A database with nothing to repair passes through unchanged, fill and all.
-if {[eco_slew_misses] == 0 && [sta::max_capacitance_violation_count] == 0 &&
-    [eco_setup_slack] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  utl::info FLW 994 "Nothing to repair: the routed database is kept as it is."
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  eco_step done
-  utl::info FLW 989 [format "ECO finished in %d s." [expr {[clock seconds] - $block_start}]]
-  exit
-}
-
+# PLACEMENT RECORD
 # Every unchanged cell keeps its place. The new and resized ones are
 # legalised around the others, which are LOCKED meanwhile and get their own
-# status back after.
-set original [dict create]
-foreach inst [$block getInsts] {
-  dict set original [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-
-# The pins of every routed net, so that a net that a repair split, merged or
-# extended loses its wires even where all its cells kept their places.
+# status back after. The pins of every routed net are kept too, so that a
+# net that a repair split, merged or extended loses its wires even where
+# all its cells kept their places.
 proc eco_net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
-set original_pins [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set original_pins [$net getName] [eco_net_pins $net]
+
+proc eco_record_placement {} {
+  set ::original [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::original [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  set ::original_pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set ::original_pins [$net getName] [eco_net_pins $net]
+  }
 }
 
 proc eco_unchanged {inst} {
@@ -173,6 +235,507 @@ proc eco_legalise {} {
   }
 }
 
+# SLEW ON THE EXTRACTED WIRES
+# repair_design judges a net on its own placement estimate, so a net whose
+# extracted slew misses can look clean to it: on run final, 22 antenna
+# diodes on one long scan net (0.836 ns at ss) and an output pin 0.8 ns
+# behind a buffer far from it. Such a net gets a buffer at the middle of
+# its loads (at the pin for a port), which drives every load, so that the
+# long wire is the buffer's input alone.
+proc eco_slew_violators {} {
+  set_max_transition $::slew_judged [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_transition $::slew_limit [current_design]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    } else {
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        dict set nets [[$bterm getNet] getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc eco_buffer_at_loads {name prefix} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set ys [list [expr {([$box yMin] + [$box yMax]) / 2}]]
+    break
+  }
+  if {![llength $xs]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  set unit [$block getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $unit}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $unit}]
+  set index [incr ::eco_buffer_count($prefix)]
+  insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net $name -location [list $x $y] \
+    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+  return 1
+}
+
+# The driver of a net takes the strongest cell of its family (same name
+# but for the drive number, same pins) that is not barred. Ports, macros,
+# untouchable cells and cells on a clock net keep theirs.
+proc eco_upsize_driver {name clock_nets} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other ne "NULL" && [dict exists $clock_nets [$other getName]]} {
+      return 0
+    }
+  }
+  set master [$driver getMaster]
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} {
+    return 0
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  set best_size $size
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" [$candidate getName] -> other]} continue
+      if {$other <= $best_size || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$candidate getName]]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      set best [$candidate getName]
+      set best_size $other
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  replace_cell [$driver getName] $best
+  return 1
+}
+
+# ROUTING OF CHANGED NETS
+# The changed nets get new guides from an incremental global route: each
+# loses its wires, and a disconnect and connect of one of its pins marks it
+# for that route. Every other net keeps the guides of the input's own
+# global route, so that the detailed router meets the same plan as in the
+# run that made the input. On run final_eco, a whole new global route of
+# every net sent four long nets (three scan nets) over 1.1 mm of met1 and
+# met2 around the SRAMs, with up to 21 antenna diodes each, and sign-off
+# found 75 pins over the slew limit (worst 1.164 ns), against one net in
+# run final.
+# The global router starts from the routed database's guides once the
+# repairs are done: with the resizer at work inside such a session, the
+# router stopped on a negative edge usage (GRT-0228). It reads the layer
+# ranges and adjustments of the flow's own global route stage.
+set eco_script_dir [file dirname [file normalize [info script]]]
+proc eco_gcell_floor {value} {
+  set pitch [ord::microns_to_dbu 6.9]
+  expr {($value / $pitch) * $pitch}
+}
+
+proc eco_global_route_changed {label} {
+  set block [ord::get_db_block]
+  if {![info exists ::eco_global_route_set]} {
+    source [file join $::eco_script_dir fastroute.tcl]
+    source [file join $::eco_script_dir global_route_setup.tcl]
+    set ::eco_global_route_set 1
+  }
+  global_route -start_incremental
+  eco_legalise
+  check_placement -verbose
+
+  set added 0
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::original [$inst getName]]} {
+      incr added
+    }
+    if {[eco_unchanged $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed $net 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $net]} continue
+    set name [$net getName]
+    if {![dict exists $::original_pins $name] || [dict get $::original_pins $name] ne [eco_net_pins $net]} {
+      dict set changed $net 1
+    }
+  }
+  utl::info FLW 988 "$label: $added cells added, [dict size $changed] nets changed."
+  eco_report "$label, before routing"
+
+  foreach net [dict keys $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+  # The incremental route writes no guide for a new net whose pins all lie
+  # in one gcell: on a test copy of run final two new hold buffer nets had
+  # none, the detailed router left them unrouted, and sign-off found them
+  # open. Such a net gets the guides that the whole global route gives a
+  # local net: li1 and met1 over the gcells that its pins span, and met2
+  # where they span more than one.
+  set tech [[ord::get_db] getTech]
+  set guided 0
+  foreach net [dict keys $changed] {
+    if {[llength [$net getGuides]]} continue
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] < 2} continue
+    set pitch [ord::microns_to_dbu 6.9]
+    set x0 [eco_gcell_floor [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]]
+    set y0 [eco_gcell_floor [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]]
+    set x1 [expr {[eco_gcell_floor [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] + $pitch}]
+    set y1 [expr {[eco_gcell_floor [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]] + $pitch}]
+    set li1 [$tech findLayer li1]
+    set met1 [$tech findLayer met1]
+    set met2 [$tech findLayer met2]
+    set guide [odb::dbGuide_create $net $li1 $met1 [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $guide setIsConnectedToTerm 1
+    odb::dbGuide_create $net $met1 $li1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    if {$x1 - $x0 > $pitch || $y1 - $y0 > $pitch} {
+      odb::dbGuide_create $net $met2 $met1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr guided
+  }
+  utl::info FLW 977 "$label: $guided changed nets with no guide from the incremental global route get guides over their pins' gcells."
+  eco_report "$label, after global routing"
+
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 976 "[llength $unguided] nets have no guides: [lrange $unguided 0 9]"
+  }
+  return $changed
+}
+
+# DETAILED ROUTE
+# The detailed router stops with DRT-1231 on a pin that pin access left
+# without an access point while its net keeps old wires (four pins in the
+# first full pass, two in run final's ECO), and refused kept wires of a few
+# nets as non-orthogonal (DRT-1010) in earlier ECOs. Such nets lose their
+# wires, keep their guides, and the router starts again. The messages name
+# the pins and nets only in the log.
+# A route that ends with violations stops the stage, unless judge is 0,
+# when the count is returned. A held clock net's via or stub on its own
+# pin, which is disconnected for the call, is a short, spacing or area
+# marker with that net as its only net, and the pin as its only other
+# source if any. Such markers are counted apart, since the pin is the
+# net's own once it is connected again.
+set eco_held_names [dict create]
+set eco_held_pins [dict create]
+proc eco_route_violations {judge} {
+  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set text [read $file]
+  close $file
+  set count 0
+  set own 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set nets {}
+    set others 0
+    foreach item [regexp -all -inline {\S+} $sources] {
+      set name [string map {\\ ""} [string range $item [expr {[string first : $item] + 1}] end]]
+      if {[string match net:* $item]} {
+        lappend nets $name
+      } elseif {![string match iterm:* $item] || ![dict exists $::eco_held_pins $name]} {
+        incr others
+      }
+    }
+    if {[llength $nets] == 1 && !$others && [dict exists $::eco_held_names [lindex $nets 0]]} {
+      incr own
+    } else {
+      incr count
+    }
+  }
+  if {$count + $own != [regexp -all -line {^violation type:} $text]} {
+    utl::error FLW 995 "eco_route_drc.rpt has violations without sources."
+  }
+  if {$own} {
+    utl::info FLW 995 "$own violations between held clock nets and their own pins are left aside."
+  }
+  if {$count && $judge} {
+    utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
+  }
+  return $count
+}
+
+proc eco_detailed_route {arguments {judge 1}} {
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return [eco_route_violations $judge]
+    }
+    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
+      error $message
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set stranded {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      # The database keeps the escapes of the names' brackets.
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname [string map {\\ ""} $pin]]]
+      }
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [file tail $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend stranded [$iterm getNet]
+      }
+    }
+    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend stranded $net
+      }
+    }
+    set stranded [lsort -unique $stranded]
+    if {![llength $stranded]} {
+      error $message
+    }
+    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
+    foreach net $stranded {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
+}
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again, so repair and
+# route again up to five times. Three rounds left one violation on run
+# final's ECO (197, 16 and 1 nets), and the flow's own routing took four.
+proc eco_route_whole {arguments} {
+  eco_detailed_route $arguments
+  for {set round 0} {$round < 5} {incr round} {
+    set repaired [repair_antennas -iterations 1]
+    if {!$repaired} break
+    eco_detailed_route $arguments
+  }
+}
+
+# SIGNAL ROUTE AROUND THE HELD CLOCK NETS
+# The clock nets above the leaves are held as special nets
+# (ddrc_hold_clock_nets), with halos around their met3 and met4 wires for
+# the rule's spacing, while the signal nets are routed, and diodes go on
+# the signal nets only, because a held net's pins are disconnected and no
+# antenna round sees them. The clock nets' own protection is the tree's
+# diodes. Returns the violations left besides those at the held nets' own
+# pins, or stops the stage on them when judge is set.
+proc eco_route_around_clock {arguments judge} {
+  set trunk [ddrc_trunk_nets]
+  set held [ddrc_hold_clock_nets $trunk]
+  set halos [ddrc_clock_halos $trunk eco_signals]
+  dict for {net record} [dict get $held nets] {
+    dict set ::eco_held_names [string map {\\ ""} [$net getName]] 1
+    foreach iterm [dict get $record iterms] {
+      dict set ::eco_held_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+    }
+  }
+  set left [eco_detailed_route $arguments $judge]
+  utl::info FLW 938 "The signal route left $left violations besides those at the held nets' own pins."
+  for {set round 0} {$round < 5 && !$left} {incr round} {
+    set repaired [repair_antennas -iterations 1]
+    if {!$repaired} break
+    set left [eco_detailed_route $arguments $judge]
+    utl::info FLW 938 "Antenna round $round: the route left $left violations besides those at the held nets' own pins."
+  }
+  set ::eco_held_names [dict create]
+  set ::eco_held_pins [dict create]
+  foreach halo $halos {
+    odb::dbObstruction_destroy $halo
+  }
+  ddrc_release_clock_nets $held
+  return $left
+}
+
+proc eco_clock_misses {label} {
+  set nets [ddrc_trunk_nets]
+  set misses {}
+  foreach net $nets {
+    if {[ddrc_clock_route_misses $net]} {
+      lappend misses [$net getName]
+    }
+  }
+  utl::info FLW 938 "$label: [llength $misses] of [llength $nets] clock nets with met1 or met2 beyond a pin stub: [lrange $misses 0 9]"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# The markers at the held nets' own pins never clear, so the router runs to
+# its last round when there are any.
+set held_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
+
+# A clock net over the antenna ratio after its route is a miss of the
+# tree's diodes and is reported, never repaired with a diode here.
+proc eco_antenna_check {label} {
+  set nets [ddrc_clock_antenna_nets [ddrc_trunk_nets] $::env(REPORTS_DIR)/eco_antennas.log]
+  if {[llength $nets]} {
+    utl::warn FLW 935 "$label: [llength $nets] clock nets over the antenna ratio, left to the tree's diodes: [lrange $nets 0 9]"
+  }
+}
+
+# A net with two or more pins and no wire is open, and the detailed router
+# does not count it as a violation.
+proc eco_open_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 999 "[llength $open] nets have no wires: [lrange $open 0 9]"
+  }
+}
+
+# SLEW ON THE ROUTED WIRES
+# The routed result is judged on its own wires with the platform's
+# extraction rules, at ECO_SLEW_TARGET, as for an input without sign-off's
+# parasitics. The drivers of the nets with pins over it take their
+# family's strongest cell, or, where they have it already, the net gets a
+# buffer at its loads. The changed nets are routed again and judged again,
+# up to three rounds, and misses left after them stop the stage, so that
+# none reaches sign-off. Clock nets are not repaired here, so a miss on
+# one stops the stage at once.
+proc eco_slew_rounds {whole_route} {
+  eco_step judge
+  define_process_corner -ext_model_index 0 X
+  set clock_nets [dict create]
+  foreach port {ctl_clk ring_clk} {
+    dict for {net parent} [ddrc_clock_nets $port] {
+      dict set clock_nets [$net getName] 1
+    }
+  }
+  set slew_rounds 3
+  for {set round 0} {1} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(REPORTS_DIR)/eco_routed.spef
+    foreach corner $::corners {
+      read_spef -corner $corner $::env(REPORTS_DIR)/eco_routed.spef
+    }
+    eco_report "Slew round $round, extracted"
+    set misses [eco_slew_violators]
+    if {![llength $misses]} break
+    set_max_transition $::slew_judged [current_design]
+    report_check_types -max_slew -violators -digits 3
+    set_max_transition $::slew_limit [current_design]
+    set clocked {}
+    foreach name $misses {
+      if {[dict exists $clock_nets $name]} {
+        lappend clocked $name
+      }
+    }
+    if {[llength $clocked]} {
+      utl::error FLW 937 "[llength $clocked] clock nets have pins over $::slew_judged ns, which the ECO does not repair: [lrange $clocked 0 9]"
+    }
+    if {$round == $slew_rounds} {
+      utl::error FLW 937 "[llength $misses] nets still have pins over $::slew_judged ns after $slew_rounds rounds of repair: [lrange $misses 0 9]"
+    }
+
+    eco_record_placement
+    set resized 0
+    set buffered 0
+    foreach name $misses {
+      if {[eco_upsize_driver $name $clock_nets]} {
+        incr resized
+      } else {
+        incr buffered [eco_buffer_at_loads $name eco_judge_$round]
+      }
+    }
+    utl::info FLW 936 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads."
+    eco_global_route_changed "Slew round $round"
+    if {$whole_route} {
+      eco_route_whole $::route_args
+    } else {
+      eco_route_around_clock $::held_args 1
+    }
+    eco_antenna_check "Slew round $round"
+  }
+  utl::info FLW 936 "No pin over $::slew_judged ns after $round rounds of slew repair."
+}
+
+if {$session eq "repair"} {
+eco_report "Input"
+
+# A database with nothing to repair passes through unchanged, fill and all.
+if {[eco_slew_misses] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+    [eco_setup_slack] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  utl::info FLW 994 "Nothing to repair: the routed database is kept as it is."
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  eco_step done
+  utl::info FLW 989 [format "ECO finished in %d s." [expr {[clock seconds] - $block_start}]]
+  exit
+}
+
+eco_record_placement
 remove_fillers
 est::set_parasitics_src placement
 
@@ -214,63 +777,9 @@ set slew_margin 15
 repair_design -slew_margin $slew_margin -cap_margin [expr {int($cap_margin * 100)}]
 eco_report "After repair_design"
 
-# SLEW ON THE EXTRACTED WIRES
-# repair_design judges a net on its own placement estimate, so a net whose
-# extracted slew misses can look clean to it: on run final, 22 antenna
-# diodes on one long scan net (0.836 ns at ss) and an output pin 0.8 ns
-# behind a buffer far from it. Each net with a pin over the limit gets a
-# buffer at the middle of its loads (at the pin for a port), which drives
-# every load, so that the long wire is the buffer's input alone.
-proc eco_slew_violators {} {
-  set_max_transition $::slew_judged [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 4
-  set text [sta::redirect_string_end]
-  set_max_transition $::slew_limit [current_design]
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set nets [get_full_name $net] 1
-      }
-    } else {
-      set bterm [[ord::get_db_block] findBTerm $name]
-      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        dict set nets [[$bterm getNet] getName] 1
-      }
-    }
-  }
-  return [dict keys $nets]
-}
 set slew_count 0
 foreach name [eco_slew_violators] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set xs {}
-  set ys {}
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set ys [list [expr {([$box yMin] + [$box yMax]) / 2}]]
-    break
-  }
-  if {![llength $xs]} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {![llength $xs]} continue
-  set unit [$block getDbUnitsPerMicron]
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $unit}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $unit}]
-  insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net $name -location [list $x $y] \
-    -buffer_name eco_slew_[incr slew_count] -net_name eco_slew_net_$slew_count
+  incr slew_count [eco_buffer_at_loads $name eco_slew]
 }
 utl::info FLW 996 "$slew_count nets over the slew limit on their extracted wires get a buffer at their loads."
 
@@ -370,122 +879,9 @@ if {[eco_setup_slack] < 0} {
   eco_report "After setup repair"
 }
 
-# LEGALISATION
+# LEGALISATION AND GLOBAL ROUTE
 eco_step legalise
-# The global router starts from the routed database's guides once the
-# repairs are done: with the resizer at work inside such a session, the
-# router stopped on a negative edge usage (GRT-0228). It reads the layer
-# ranges and adjustments of the flow's own global route stage.
-source [file join [file dirname [info script]] fastroute.tcl]
-source [file join [file dirname [info script]] global_route_setup.tcl]
-global_route -start_incremental
-eco_legalise
-check_placement -verbose
-
-set added 0
-set changed {}
-foreach inst [$block getInsts] {
-  if {![dict exists $original [$inst getName]]} {
-    incr added
-  }
-  if {[eco_unchanged $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed $net 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $net]} continue
-  set name [$net getName]
-  if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne [eco_net_pins $net]} {
-    dict set changed $net 1
-  }
-}
-utl::info FLW 988 "$added cells added, [dict size $changed] nets changed."
-eco_report "Before routing"
-
-# ROUTING
-# The changed nets get new guides from an incremental global route: each
-# loses its wires, and a disconnect and connect of one of its pins marks it
-# for that route. Every other net keeps the guides of the input's own
-# global route, so that the detailed router meets the same plan as in the
-# run that made the input. On run final_eco, a whole new global route of
-# every net sent four long nets (three scan nets) over 1.1 mm of met1 and
-# met2 around the SRAMs, with up to 21 antenna diodes each, and sign-off
-# found 75 pins over the slew limit (worst 1.164 ns), against one net in
-# run final.
-#
-# The detailed route is whole, from the guides, as in the flow's own
-# routing stage. Routing only the changed nets around the kept wires did
-# not converge on a test copy of run final: 5,808 violations after 64
-# rounds with the clock rule on the kept clock nets (4,483 of them met3
-# spacing), and 1,494 shorts with the rule off.
-eco_step global_route
-foreach net [dict keys $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# The incremental route writes no guide for a new net whose pins all lie in
-# one gcell: on a test copy of run final two new hold buffer nets had none,
-# the detailed router left them unrouted, and sign-off found them open.
-# Such a net gets the guides that the whole global route gives a local net:
-# li1 and met1 over the gcells that its pins span, and met2 where they span
-# more than one.
-proc eco_gcell_floor {value} {
-  set pitch [ord::microns_to_dbu 6.9]
-  expr {($value / $pitch) * $pitch}
-}
-set tech [[ord::get_db] getTech]
-set guided 0
-foreach net [dict keys $changed] {
-  if {[llength [$net getGuides]]} continue
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend boxes [$bterm getBBox]
-  }
-  if {[llength $boxes] < 2} continue
-  set pitch [ord::microns_to_dbu 6.9]
-  set x0 [eco_gcell_floor [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]]
-  set y0 [eco_gcell_floor [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]]
-  set x1 [expr {[eco_gcell_floor [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] + $pitch}]
-  set y1 [expr {[eco_gcell_floor [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]] + $pitch}]
-  set li1 [$tech findLayer li1]
-  set met1 [$tech findLayer met1]
-  set met2 [$tech findLayer met2]
-  set guide [odb::dbGuide_create $net $li1 $met1 [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-  $guide setIsConnectedToTerm 1
-  odb::dbGuide_create $net $met1 $li1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
-  if {$x1 - $x0 > $pitch || $y1 - $y0 > $pitch} {
-    odb::dbGuide_create $net $met2 $met1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
-  }
-  incr guided
-}
-utl::info FLW 977 "$guided changed nets with no guide from the incremental global route get guides over their pins' gcells."
-eco_report "After global routing"
-
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided]} {
-  utl::error FLW 976 "[llength $unguided] nets have no guides: [lrange $unguided 0 9]"
-}
+eco_global_route_changed "Repairs"
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -495,101 +891,88 @@ foreach net [$block getNets] {
 }
 utl::info FLW 979 "$unrouted nets lose their wires for the whole detailed route."
 
-# The detailed router stops with DRT-1231 on a pin that pin access left
-# without an access point while its net keeps old wires (four pins in the
-# first full pass, two in run final's ECO), and refused kept wires of a few
-# nets as non-orthogonal (DRT-1010) in earlier ECOs. Such nets lose their
-# wires, keep their guides, and the router starts again. The messages name
-# the pins and nets only in the log.
-# A route that ends with violations stops the stage.
-proc eco_route_violations {} {
-  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  if {$count} {
-    utl::error FLW 998 "Detailed routing left $count violations (eco_route_drc.rpt)."
-  }
+# CLOCK NETS FIRST
+# The clock nets above the leaf buffers are routed first and alone, all in
+# one call, under met1/met2 windows at their pins (clock_route.tcl, mode
+# "together"). The windows of different cells are parted where they meet,
+# so that no net runs on met1 or met2 from one cell's window into
+# another's, while the windows of one cell's pins stay whole, so that a
+# clock gate's or buffer's side-by-side input and output keep their
+# access. met1 is blocked over the other nets' li1 pins in the windows, so
+# that the signal route finds their access free. The route's own report
+# counts shorts against the windows' blockages, which are removed after
+# the call, so the route is judged in the next session.
+eco_step clock_route
+ddrc_route_clock_nets [ddrc_trunk_nets] {-droute_end_iter 30 -verbose 1} eco 0 together
+write_db $::env(RESULTS_DIR)/eco_clock_routed.odb
+eco_step done
+utl::info FLW 989 [format "ECO repair session finished in %d s." [expr {[clock seconds] - $block_start}]]
+exit
 }
 
-proc eco_detailed_route {arguments} {
-  set block [ord::get_db_block]
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 0} {$attempt < 8} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      eco_route_violations
-      return
-    }
-    if {![string match *DRT-1231* $message] && ![string match *DRT-1010* $message]} {
-      error $message
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set stranded {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      # The database keeps the escapes of the names' brackets.
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [file dirname [string map {\\ ""} $pin]]]
-      }
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [file tail $pin]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        lappend stranded [$iterm getNet]
-      }
-    }
-    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend stranded $net
-      }
-    }
-    set stranded [lsort -unique $stranded]
-    if {![llength $stranded]} {
-      error $message
-    }
-    utl::warn FLW 990 "[llength $stranded] nets on pins without an access point or with non-orthogonal wires lose their wires."
-    foreach net $stranded {
+if {$session eq "signals"} {
+eco_step detailed_route
+set left [eco_route_around_clock $held_args 0]
+set channel [open $::env(RESULTS_DIR)/eco_signal_route_left.txt w]
+puts $channel $left
+close $channel
+
+# The slew rounds run in this session, on the route that it made: read
+# back in a later session, the router refused the wires of two port nets
+# of a test design as non-orthogonal (DRT-1010), and its second call after
+# that left every net broken.
+if {!$left} {
+  eco_clock_misses "Clock route"
+  eco_antenna_check "After routing"
+  eco_open_nets
+  eco_slew_rounds 0
+}
+write_db $::env(RESULTS_DIR)/eco_signal_routed.odb
+eco_step done
+utl::info FLW 989 [format "ECO signal session finished in %d s." [expr {[clock seconds] - $block_start}]]
+exit
+}
+
+# WHOLE ROUTE OR THE HELD ONE
+# The route around the held clock nets is kept when it left no violation.
+# When the clock route failed its check (ECO_WHOLE_ROUTE=1) or the signal
+# route left violations, every wire is removed and the whole route of
+# release 1.0's ECO runs instead, with its antenna rounds: the route of
+# every net from the held route's wires, with the clock nets connected and
+# their rule on, stayed at 4,470 violations in run s8.
+set whole_route [expr {[info exists ::env(ECO_WHOLE_ROUTE)] && $::env(ECO_WHOLE_ROUTE) eq "1"}]
+if {!$whole_route} {
+  set channel [open $::env(RESULTS_DIR)/eco_signal_route_left.txt]
+  set left [string trim [read $channel]]
+  close $channel
+  if {![string is integer -strict $left]} {
+    utl::error FLW 947 "eco_signal_route_left.txt holds no count: '$left'."
+  }
+  if {$left} {
+    utl::warn FLW 938 "The signal route left $left violations, so every net is routed again from its guides."
+    set whole_route 1
+  }
+} else {
+  utl::info FLW 938 "The clock route failed its check, so every net is routed again from its guides."
+}
+if {$whole_route} {
+  eco_step detailed_route
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  error "detailed routing stopped eight times on pins without access points or on non-orthogonal wires"
-}
+  eco_route_whole $route_args
+  eco_clock_misses "Clock route"
 
-eco_step detailed_route
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-eco_detailed_route $route_args
-
-# The routed state is kept, so that a failure further on can be read
-# without routing again.
-write_db $::env(RESULTS_DIR)/eco_routed.odb
-
-# ANTENNAS
-# Rerouted long nets can break the antenna rule again, so repair and
-# route again up to five times. Three rounds left one violation on run
-# final's ECO (197, 16 and 1 nets), and the flow's own routing took four.
-eco_step antennas
-for {set round 0} {$round < 5} {incr round} {
-  set repaired [repair_antennas -iterations 1]
-  if {!$repaired} break
-  eco_detailed_route $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# A net with two or more pins and no wire is open, and the detailed router
-# does not count it as a violation.
-set open {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend open [$net getName]
-  }
-}
-if {[llength $open]} {
-  utl::error FLW 999 "[llength $open] nets have no wires: [lrange $open 0 9]"
+  # The routed state is kept, so that a failure further on can be read
+  # without routing again.
+  write_db $::env(RESULTS_DIR)/eco_routed.odb
+  eco_antenna_check "After routing"
+  eco_open_nets
+  eco_slew_rounds 1
+} else {
+  utl::info FLW 938 "The route around the held clock nets left no violation and is kept, with its slew rounds."
 }
 
 # FILL AND SUPPLIES
@@ -603,22 +986,5 @@ check_placement
 global_connect
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# The routed result is judged on its own wires with the platform's
-# extraction rules, 20% inside the slew limit, as for an input without
-# sign-off's parasitics. Sign-off judges it again; this line only shows the
-# result in the log before that.
-eco_step judge
-if {$::env(ECO_SPEF_DIR) ne ""} {
-  define_process_corner -ext_model_index 0 X
-}
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(REPORTS_DIR)/eco_routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(REPORTS_DIR)/eco_routed.spef
-}
-set slew_judged 0.60
-eco_report "After routing, extracted"
-report_check_types -max_slew -violators -digits 3
 eco_step done
 utl::info FLW 989 [format "ECO finished in %d s." [expr {[clock seconds] - $block_start}]]

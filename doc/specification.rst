@@ -1493,9 +1493,9 @@ joins nearby pins along a cell row instead of climbing to met3. Cutting the
 global router's guides below met3 to the stub (run final) did not change
 that, so the stub rule cannot be met by guides alone.
 
-Two attempts routed these nets first and alone (flow/scripts/clock_route.tcl;
-the fourth is ``make clock-route-probe``), while met1 and met2 were blocked
-outside windows:
+The ECO therefore routes these nets first and alone, all in one call of the
+detailed router (flow/scripts/clock_route.tcl), while met1 and met2 are
+blocked outside windows:
 
 * around each pin's preferred access points, 1.2 um each way, or around
   the whole pin, 1.0 um each way, where no access point is stored. Where a
@@ -1506,55 +1506,103 @@ outside windows:
   it, so that no wire or pin meets a blockage.
 
 A window is cut into pieces of at most 2.80 um with a 0.1 um blockage
-between them, and windows of one net's pins are parted where they meet, so
-that any met1 or met2 wire inside them is a stub by the rule above. Nets
-whose windows overlap are routed in different rounds, so that no net joins
-its pins through another's window. The first round is nearly clean: 519
-nets, 3 of them with exceptions, on the ECO's input.
+between them, so that any met1 or met2 wire inside it is a stub by the rule
+above. Windows of different cells are parted where they meet, whatever
+their nets, so that no wire runs from one cell's window into another's.
+The windows of one cell's pins are not parted, because the input and
+output pins of a clock gate or buffer stand side by side and parted windows
+left them no legal access. met1 is also blocked over every li1 pin of
+another net that meets a window, grown by 0.2 um (the via pad's overhang
+and the met1 spacing), so that the signal route later finds those pins
+free. An antenna diode of the tree (``clock_diode_<n>``) is a pin of its
+clock net and gets a window like any other pin.
 
-The detailed router routes again every net that has guides, and around a
-routed net without guides it leaves shorts at via pads that it cannot mend.
-So the fourth attempt could not keep the first round's wires through the
-later rounds and the signal route (runs/clock_route_probe.rst).
+The routed clock nets are then held as special nets for the signal route
+and its antenna rounds: their wires are copied into special wiring, the
+rule is lifted, the guides and the database wires are set aside and their
+pins are disconnected, and blockages in a ring 0.30 to 0.35 um around the
+held met3 and met4 wires stand in for the rule's spacing. Since a held
+net's pins are disconnected, no antenna round puts a diode on a clock net.
+Their protection is the tree's diodes, and a clock net over the antenna
+ratio after its route is reported as a miss, never mended with a diode.
 
-The fifth attempt held each round's nets as special nets for every later
-call of the router, which reads a special net's wiring as fixed shapes and
-never routes it. Their wires were copied into special wiring, the rule was
-lifted, the guides and the database wires were set aside, and their pins
-were disconnected, because the router otherwise fails at the end of its
-run while writing access points for a special net's pins (DRT-0300, or a
-crash in dbITerm::setAccessPoint). Blockages in a ring 0.30 to 0.35 um
-around the held wires on met3 and met4 stood in for the rule's spacing to
-the signal wires. After four rounds and a second route of the nets with
-exceptions, 5 of the 857 nets had exceptions. The signal route around the
-held nets, in a session of its own, converged to 39 violations, each
-between a signal net and a clock net. But between a net of one round and
-the held nets of earlier rounds the router kept neither the rule's spacing
-nor, in places, the minimum spacing: its check of the clock route alone
-found 568 violations (249 between two clock nets and 113 to the grid). The route of
-every net with the rule back on then stayed at 4,470 violations (4,147 of
-them met3 spacing) from its second round to its last, and the ECO fell
-back to its whole route. Routed once more together, in one call under the
-windows of every net, the clock nets came to 2 violations by the router's
-check, but to 48 nets with exceptions, where the windows of neighbouring
-nets let a wire run past the stub. The record of the held clock route in
-runs/ gives the figures.
+Before the signal route, the clock route is judged alone by
+``drt::check_drc`` in an openroad session of its own, on the database
+written after the windows' blockages are removed. It passes when all of
+the following hold.
 
-The sixth attempt (run s9) routed all 857 nets in one call, with the
-windows of all nets parted where they meet and met1 blocked over the other
-nets' li1 pins in the windows, grown by 0.2 um, then held them for the
-signal route and its antenna rounds. The signal route converged to no
-violation for the first time, and 2 nets had exceptions. But the one call
-left 17 conflicts between two nets and 14 within one net, at clock gates
-and buffers whose input and output pins stand side by side, which no later
-call mends while the clock nets are held; sign-off failed its routing, DRC
-and LVS checks on them, and its antenna check on 4 clock nets that the
-signal route's antenna rounds do not see. Routing those nets again with
-the others held left conflicts with the held nets too. A probe that left
-the windows of two pins of one cell unparted had no such conflict in its
-route, but 2 nets ran 2.89 and 3.54 um through the window of the other
-pin of the same cell. The record of the clock nets routed in one call in
-runs/ gives the figures. The clock
+.. list-table:: Pass conditions of the clock route
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Count
+     - Limit
+   * - markers naming a clock net with another clock net, a signal net or
+       its pin, a supply or an unnamed shape
+     - 0
+   * - markers within one clock net
+     - 36, as on release 1.0
+   * - clock nets with met1 or met2 beyond a pin stub
+     - 0
+   * - clock nets over the antenna ratio (``check_antennas``)
+     - 0
+
+When the route fails, the ECO logs the figures (FLW-0932) and the fallback
+(FLW-0934), and routes every net again from its guides as release 1.0's ECO
+did, so the stage still gives a database. Its antenna rounds then see the
+clock nets too, as they did in release 1.0.
+
+The same check (3 threads) on two databases gave these counts.
+
+.. list-table:: Clock route check
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Count
+     - Release 1.0 (final_eco)
+     - Clock route of run s8's ECO input
+     - Limit
+   * - all markers
+     - 75
+     - 34
+     -
+   * - with another clock net
+     - 0
+     - 0
+     - 0
+   * - with a signal net or its pin
+     - 0
+     - 0
+     - 0
+   * - with a supply
+     - 0
+     - 1 (met3 spacing to VSS)
+     - 0
+   * - within one clock net
+     - 36 (met3 and met4 spacing)
+     - 33
+     - 36
+   * - without a clock net
+     - 39 (li1 and met1)
+     - 0
+     -
+   * - nets beyond a pin stub
+     - 487
+     - 2
+     - 0
+   * - clock nets over the antenna ratio
+     - 0
+     - 2
+     - 0
+
+The second column is the clock route above, in one call at 4 threads on a
+copy of run s8's first-session database with the clock wires removed,
+before the tree had its diodes and spaced cells. It fails on the supply marker, two nets
+whose met2 (3.54 um) and met1 (2.89 um) pieces run through the window of
+the other pin of the same cell, and two nets over the antenna ratio, so on
+that input the ECO would fall back to the whole route. The signal route
+and the sign-off of a route that passes have not been run. The records of
+the clock route attempts in runs/ give the earlier figures, and the clock
 routing report stays open (``signoff/pending``).
 
 Port budgets

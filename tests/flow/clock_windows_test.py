@@ -6,13 +6,15 @@ grid, and no rectangle overlaps a window or another rectangle.
 pieces: no piece is longer than the limit on either side, every piece lies
 inside its window, and pieces of one net from different windows keep the
 gap between them.
+groups: windows of one group (one cell's pins) that overlap keep their
+pieces whole, and pieces of different groups keep the gap between them.
 rounds: no two nets of one round have windows that overlap or touch.
 halo: the ring lies between the two distances from the shapes and outside
 the kept pins grown by the inner distance, and covers the ring's area.
 
 With --fault, each function is handed a bad result on purpose (a rectangle
-dropped, a piece grown, two neighbours put in one round, a ring piece
-moved inwards) and the test must fail.
+dropped, a piece grown, a piece of a group cut short, two neighbours put in
+one round, a ring piece moved inwards) and the test must fail.
 """
 
 import argparse
@@ -73,6 +75,43 @@ def check_pieces(fault):
                 apart = max(b[1] - a[3], a[1] - b[3], b[2] - a[4], a[2] - b[4])
                 if apart < gap:
                     return "pieces: trial %d, pieces %s and %s of one net %d apart" % (trial, a, b, apart)
+    return None
+
+
+def check_groups(fault):
+    random.seed(5)
+    longest, gap = 2800, 100
+    for trial in range(300):
+        windows = []
+        for group in range(3):
+            for _ in range(random.randint(1, 3)):
+                x0, y0 = random.randint(0, 3000), random.randint(0, 3000)
+                windows.append((0, x0, y0, x0 + random.randint(500, 4000), y0 + random.randint(500, 4000), group))
+        # Alone, each group keeps the plain cut of its windows.
+        for group in range(3):
+            members = [w for w in windows if w[5] == group]
+            result = sorted(clock_windows.pieces(members, longest, gap))
+            if fault and group == 0:
+                net, x0, y0, x1, y1 = result[0]
+                result[0] = (net, x0, y0, x1 - gap, y1)
+            expected = sorted((0, a, c, b, d) for w in members
+                              for a, b in clock_windows.split(w[1], w[3], longest, gap)
+                              for c, d in clock_windows.split(w[2], w[4], longest, gap))
+            if result != expected:
+                return "groups: trial %d, group %d cut other than its windows" % (trial, group)
+        # Together, pieces of different groups keep the gap.
+        result = clock_windows.pieces(windows, longest, gap)
+        groups = {}
+        for piece in result:
+            groups[piece] = {w[5] for w in windows if w[1] <= piece[1] and piece[3] <= w[3]
+                             and w[2] <= piece[2] and piece[4] <= w[4]}
+        for i, a in enumerate(result):
+            for b in result[i + 1:]:
+                if groups[a] & groups[b]:
+                    continue
+                apart = max(b[1] - a[3], a[1] - b[3], b[2] - a[4], a[2] - b[4])
+                if apart < gap:
+                    return "groups: trial %d, pieces %s and %s of two groups %d apart" % (trial, a, b, apart)
     return None
 
 
@@ -150,14 +189,15 @@ def main():
     parser.add_argument("--fault", action="store_true", help="hand each function a bad result; the test must fail")
     args = parser.parse_args()
     failures = 0
-    for check in (check_cover, check_pieces, check_rounds, check_halo):
+    checks = (check_cover, check_pieces, check_groups, check_rounds, check_halo)
+    for check in checks:
         message = check(args.fault)
         if message:
             print("FAIL " + message)
             failures += 1
         else:
             print("pass " + check.__name__[len("check_"):])
-    print("CLOCK WINDOWS TEST %s (%d of 4 failed)" % ("FAIL" if failures else "PASS", failures))
+    print("CLOCK WINDOWS TEST %s (%d of %d failed)" % ("FAIL" if failures else "PASS", failures, len(checks)))
     sys.exit(1 if failures else 0)
 
 

@@ -1597,12 +1597,16 @@ The same check (3 threads) on two databases gave these counts.
 
 The second column is the clock route above, in one call at 4 threads on a
 copy of run s8's first-session database with the clock wires removed,
-before the tree had its diodes and spaced cells. It fails on the supply marker, two nets
-whose met2 (3.54 um) and met1 (2.89 um) pieces run through the window of
-the other pin of the same cell, and two nets over the antenna ratio, so on
-that input the ECO would fall back to the whole route. The signal route
-and the sign-off of a route that passes have not been run. The records of
-the clock route attempts in runs/ give the earlier figures, and the clock
+before the tree had its diodes and spaced cells. It fails on the supply
+marker, two nets whose met2 (3.54 um) and met1 (2.89 um) pieces run through
+the window of the other pin of the same cell, and two nets over the
+antenna ratio, so on that input the ECO would fall back to the whole
+route. Cutting the windows of one cell on a common grid of 2.80 um pieces
+instead, so that no run through them could pass the stub, did worse on the
+same input: 119 markers (5 between two clock nets, 14 with a supply), 4
+nets beyond a stub and 5 over the antenna ratio. The signal route and the
+sign-off of a route that passes have not been run. The records of the
+clock route attempts in runs/ give the earlier figures, and the clock
 routing report stays open (``signoff/pending``).
 
 Port budgets

@@ -711,6 +711,9 @@ proc eco_slew_rounds {whole_route} {
       }
     }
     utl::info FLW 936 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads."
+    if {!$resized && !$buffered} {
+      utl::error FLW 937 "None of the [llength $misses] nets over $::slew_judged ns can be resized or buffered: [lrange $misses 0 9]"
+    }
     eco_global_route_changed "Slew round $round"
     if {$whole_route} {
       eco_route_whole $::route_args

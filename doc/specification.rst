@@ -1699,8 +1699,8 @@ the following hold.
    * - clock nets over the antenna ratio (``check_antennas``)
      - 0
 
-When the route fails, the ECO logs the figures (FLW-0932) and the fallback
-(FLW-0934), and routes every net again from its guides as release 1.0's ECO
+When the route fails, the ECO logs the figures (FLW-0913) and the fallback
+(FLW-0915), and routes every net again from its guides as release 1.0's ECO
 did, so the stage still gives a database. Its antenna rounds then see the
 clock nets too, as they did in release 1.0.
 

@@ -58,9 +58,9 @@ ECO_SESSION_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 
 # The ECO runs in sessions (eco.tcl). The repair session routes the clock
 # nets above the leaves alone, and the clock check judges that route. When
-# it passes (FLW-0933), the signal session routes around the held clock
+# it passes (FLW-0914), the signal session routes around the held clock
 # nets and runs the slew rounds, and the finish session keeps that route.
-# When it fails (FLW-0934), or the signal route leaves violations, the
+# When it fails (FLW-0915), or the signal route leaves violations, the
 # finish session routes every net again as release 1.0's ECO did and runs
 # the slew rounds there. A database with nothing to repair leaves the
 # repair session with its 6_1_fill.odb and no clock route. The ECO changes
@@ -77,13 +77,13 @@ eco-route: flow-kit eco-parasitics
 	    $(ECO_SETTINGS) ECO_SESSION=clock_check ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
 	      $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_clock_check > /dev/null && \
 	    grep -q "FLW-0989" $(word 2,$(ECO_LOGS)) && \
-	    if grep -q "FLW-0933" $(word 2,$(ECO_LOGS)); then \
+	    if grep -q "FLW-0914" $(word 2,$(ECO_LOGS)); then \
 	      $(ECO_SETTINGS) ECO_SESSION=signals ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
 	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_signals > /dev/null && \
 	      grep -q "FLW-0989" $(word 3,$(ECO_LOGS)) && test -s $(ECO_RESULTS)/eco_signal_routed.odb && \
 	      $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=0 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_signal_routed.odb ECO_SPEF_DIR= \
 	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_finish > /dev/null; \
-	    elif grep -q "FLW-0934" $(word 2,$(ECO_LOGS)); then \
+	    elif grep -q "FLW-0915" $(word 2,$(ECO_LOGS)); then \
 	      $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=1 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
 	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_finish > /dev/null; \
 	    else \
@@ -94,7 +94,7 @@ eco-route: flow-kit eco-parasitics
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  cp $(ECO_INPUT)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v,\
 	  $(ECO_RESULTS)/6_1_fill.odb)
-	@grep -hE "FLW-09(8[0-9]|3[0-8])" $(ECO_LOG) $$(ls $(wordlist 2,4,$(ECO_LOGS)) 2>/dev/null)
+	@grep -hE "FLW-09(8[0-9]|1[3-9])" $(ECO_LOG) $$(ls $(wordlist 2,4,$(ECO_LOGS)) 2>/dev/null)
 
 eco: eco-route
 	$(eco_input_check)

@@ -182,7 +182,7 @@ proc ddrc_clock_route_markers {nets report} {
     }
   }
   if {![file exists $report]} {
-    utl::error FLW 932 "drt::check_drc wrote no report $report."
+    utl::error FLW 913 "drt::check_drc wrote no report $report."
   }
   set channel [open $report]
   set text [read $channel]
@@ -224,7 +224,7 @@ proc ddrc_clock_route_markers {nets report} {
     }
   }
   if {$sorted != $markers} {
-    utl::error FLW 932 "[expr {$markers - $sorted}] of the $markers markers in $report could not be read."
+    utl::error FLW 913 "[expr {$markers - $sorted}] of the $markers markers in $report could not be read."
   }
   dict set counts markers $markers
   dict set counts examples $examples
@@ -247,7 +247,7 @@ proc ddrc_clock_antenna_nets {nets report} {
       regexp {^Net: (\S+)} $line -> net
       if {[string match *VIOLATED* $line]} {
         if {$net eq ""} {
-          utl::error FLW 935 "Antenna report line without a net: $line"
+          utl::error FLW 916 "Antenna report line without a net: $line"
         }
         incr violated
         if {[dict exists $clock $net]} {
@@ -258,7 +258,7 @@ proc ddrc_clock_antenna_nets {nets report} {
     close $channel
   }
   if {[string is integer -strict $count] && $count > 0 && !$violated} {
-    utl::error FLW 935 "check_antennas found $count violations, but $report names none."
+    utl::error FLW 916 "check_antennas found $count violations, but $report names none."
   }
   return [lsort -unique $found]
 }

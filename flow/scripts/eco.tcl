@@ -52,25 +52,25 @@ if {$session eq "clock_check"} {
     }
   }
   set antennas [ddrc_clock_antenna_nets $trunk $::env(REPORTS_DIR)/eco_clock_antennas.log]
-  utl::info FLW 932 [format "Clock route of %d nets: %d markers; on a clock net with another clock net %d, with a signal net or its pin %d, with a supply %d, with an unnamed shape %d, within one clock net %d (release 1.0: %d); %d elsewhere. %d nets unrouted or with met1 or met2 beyond a pin stub, %d clock nets over the antenna ratio." \
+  utl::info FLW 913 [format "Clock route of %d nets: %d markers; on a clock net with another clock net %d, with a signal net or its pin %d, with a supply %d, with an unnamed shape %d, within one clock net %d (release 1.0: %d); %d elsewhere. %d nets unrouted or with met1 or met2 beyond a pin stub, %d clock nets over the antenna ratio." \
     [llength $trunk] [dict get $counts markers] [dict get $counts clock] [dict get $counts signal] [dict get $counts supply] \
     [dict get $counts unnamed] [dict get $counts alone] $release_alone [dict get $counts elsewhere] [llength $misses] [llength $antennas]]
   foreach example [dict get $counts examples] {
-    utl::info FLW 932 "Marker: $example"
+    utl::info FLW 913 "Marker: $example"
   }
   if {[llength $misses]} {
-    utl::info FLW 932 "Nets beyond a pin stub: [lrange $misses 0 9]"
+    utl::info FLW 913 "Nets beyond a pin stub: [lrange $misses 0 9]"
   }
   if {[llength $antennas]} {
-    utl::info FLW 932 "Clock nets over the antenna ratio: [lrange $antennas 0 9]"
+    utl::info FLW 913 "Clock nets over the antenna ratio: [lrange $antennas 0 9]"
   }
   # No clock net found is a failed check, not an empty pass.
   set failed [expr {![llength $trunk] || [dict get $counts clock] + [dict get $counts signal] + [dict get $counts supply]
     + [dict get $counts unnamed] || [dict get $counts alone] > $release_alone || [llength $misses] || [llength $antennas]}]
   if {$failed} {
-    utl::info FLW 934 "The clock route fails its check, so the ECO falls back to the whole route of every net."
+    utl::info FLW 915 "The clock route fails its check, so the ECO falls back to the whole route of every net."
   } else {
-    utl::info FLW 933 "The clock route passes its check and is held for the signal route."
+    utl::info FLW 914 "The clock route passes its check and is held for the signal route."
   }
   utl::info FLW 989 [format "ECO clock check finished in %d s." [expr {[clock seconds] - $block_start}]]
   exit
@@ -600,12 +600,12 @@ proc eco_route_around_clock {arguments judge} {
     }
   }
   set left [eco_detailed_route $arguments $judge]
-  utl::info FLW 938 "The signal route left $left violations besides those at the held nets' own pins."
+  utl::info FLW 919 "The signal route left $left violations besides those at the held nets' own pins."
   for {set round 0} {$round < 5 && !$left} {incr round} {
     set repaired [repair_antennas -iterations 1]
     if {!$repaired} break
     set left [eco_detailed_route $arguments $judge]
-    utl::info FLW 938 "Antenna round $round: the route left $left violations besides those at the held nets' own pins."
+    utl::info FLW 919 "Antenna round $round: the route left $left violations besides those at the held nets' own pins."
   }
   set ::eco_held_names [dict create]
   set ::eco_held_pins [dict create]
@@ -624,7 +624,7 @@ proc eco_clock_misses {label} {
       lappend misses [$net getName]
     }
   }
-  utl::info FLW 938 "$label: [llength $misses] of [llength $nets] clock nets with met1 or met2 beyond a pin stub: [lrange $misses 0 9]"
+  utl::info FLW 919 "$label: [llength $misses] of [llength $nets] clock nets with met1 or met2 beyond a pin stub: [lrange $misses 0 9]"
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
@@ -637,7 +637,7 @@ set held_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_en
 proc eco_antenna_check {label} {
   set nets [ddrc_clock_antenna_nets [ddrc_trunk_nets] $::env(REPORTS_DIR)/eco_antennas.log]
   if {[llength $nets]} {
-    utl::warn FLW 935 "$label: [llength $nets] clock nets over the antenna ratio, left to the tree's diodes: [lrange $nets 0 9]"
+    utl::warn FLW 916 "$label: [llength $nets] clock nets over the antenna ratio, left to the tree's diodes: [lrange $nets 0 9]"
   }
 }
 
@@ -694,10 +694,10 @@ proc eco_slew_rounds {whole_route} {
       }
     }
     if {[llength $clocked]} {
-      utl::error FLW 937 "[llength $clocked] clock nets have pins over $::slew_judged ns, which the ECO does not repair: [lrange $clocked 0 9]"
+      utl::error FLW 918 "[llength $clocked] clock nets have pins over $::slew_judged ns, which the ECO does not repair: [lrange $clocked 0 9]"
     }
     if {$round == $slew_rounds} {
-      utl::error FLW 937 "[llength $misses] nets still have pins over $::slew_judged ns after $slew_rounds rounds of repair: [lrange $misses 0 9]"
+      utl::error FLW 918 "[llength $misses] nets still have pins over $::slew_judged ns after $slew_rounds rounds of repair: [lrange $misses 0 9]"
     }
 
     eco_record_placement
@@ -710,9 +710,9 @@ proc eco_slew_rounds {whole_route} {
         incr buffered [eco_buffer_at_loads $name eco_judge_$round]
       }
     }
-    utl::info FLW 936 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads."
+    utl::info FLW 917 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads."
     if {!$resized && !$buffered} {
-      utl::error FLW 937 "None of the [llength $misses] nets over $::slew_judged ns can be resized or buffered: [lrange $misses 0 9]"
+      utl::error FLW 918 "None of the [llength $misses] nets over $::slew_judged ns can be resized or buffered: [lrange $misses 0 9]"
     }
     eco_global_route_changed "Slew round $round"
     if {$whole_route} {
@@ -722,7 +722,7 @@ proc eco_slew_rounds {whole_route} {
     }
     eco_antenna_check "Slew round $round"
   }
-  utl::info FLW 936 "No pin over $::slew_judged ns after $round rounds of slew repair."
+  utl::info FLW 917 "No pin over $::slew_judged ns after $round rounds of slew repair."
 }
 
 if {$session eq "repair"} {
@@ -952,11 +952,11 @@ if {!$whole_route} {
     utl::error FLW 947 "eco_signal_route_left.txt holds no count: '$left'."
   }
   if {$left} {
-    utl::warn FLW 938 "The signal route left $left violations, so every net is routed again from its guides."
+    utl::warn FLW 919 "The signal route left $left violations, so every net is routed again from its guides."
     set whole_route 1
   }
 } else {
-  utl::info FLW 938 "The clock route failed its check, so every net is routed again from its guides."
+  utl::info FLW 919 "The clock route failed its check, so every net is routed again from its guides."
 }
 if {$whole_route} {
   eco_step detailed_route
@@ -975,7 +975,7 @@ if {$whole_route} {
   eco_open_nets
   eco_slew_rounds 1
 } else {
-  utl::info FLW 938 "The route around the held clock nets left no violation and is kept, with its slew rounds."
+  utl::info FLW 919 "The route around the held clock nets left no violation and is kept, with its slew rounds."
 }
 
 # FILL AND SUPPLIES

@@ -95,7 +95,7 @@ clock report, SDC and pin-order checks pass:
 | `make views-check` | pass: the LEF pin order and edges, timing from the views (setup and hold within 5 ps of sign-off), the Liberty model at the top (within 2 ps at the specified 20 fF and 20 ps at 80 fF; run final failed at 80 fF by up to 75 ps before the ECO's pin buffers) and the GDS cells; each fault case fails as it must | run final_eco at 7239d8a |
 | ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
 | ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |
-| `make clock-windows-test`: the blockages, pieces, rounds and halos of the clock route probe on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; in CI | `.ci/run` on a fresh clone of fd237b3 with an empty HOME: 7 passed, 0 failed |
+| `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | `.ci/run` on a fresh clone of fd237b3 with an empty HOME: 7 passed, 0 failed |
 | `make clock-route-probe`: the clock nets routed alone under windows on a copy of a routed database | a probe, not a check; see runs/clock_route_probe.rst | run final_eco's ECO state |
 
 ## Known weaknesses
@@ -177,17 +177,30 @@ be in `$PDK_ROOT`. ImageMagick's `convert` makes the layout picture.
 
 ## Commands
 
+One command builds a release from a clean checkout, with build/ an empty
+folder or a link to one:
+
+```
+make signoff FLOW_VARIANT=final JOBS=12
+```
+
+It runs every flow stage at the thread count that flow/flow.mk pins for
+it (8, and 12 for the ECO's route), since the routes repeat exactly only
+at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
+
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: CI's steps below, with a closing count |
-| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; early sign-off of the placed database; the floorplan check and its fault case; the clock route probe's geometry test and its fault case |
+| `make ci` | sign-off of lock, design, bench, coverage and mutants; the flow through global placement with its checks; early sign-off of the placed database; the floorplan check and its fault case |
 | `make bench` | the testbench's twelve runs |
 | `make model` | the Murphi models (outside CI); `make model-faults` shows each removed rule caught |
 | `make place` | synthesis, floorplan and placement |
-| `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes (each input's file name and bytes, not its path) |
-| `make eco` | the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics where a sign-off run of that database exists, then an incremental global route of the changed nets, a whole detailed route from the kept guides, antenna rounds, supplies and GDS, into the run `FLOW_VARIANT`_eco |
-| `make signoff` | `make eco`, then the whole sign-off run with `--record`, the four-state and scan simulations on the final netlist, the flow checks, the hand-off views and their checks, and every fault case, with a closing count |
-| `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input |
+| `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes (each input's file name and bytes, not its path, and the stage's thread count) |
+| `make signoff-extract` | the sign-off command's own extraction of a run's final database (`signoff run --only parasitics`), kept while the database is unchanged |
+| `make eco` | `make finish` and its extraction, then the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics; the clock nets above the leaves routed alone under windows and judged alone; the signal route around them (or, when the clock route fails its check, the whole route of release 1.0), antenna rounds, and slew rounds that repair and route again until no pin is over 0.60 ns on the ECO's extraction or stop the stage; supplies and GDS, into the run `FLOW_VARIANT`_eco |
+| `make signoff` | every stage it needs from an empty build folder (`make eco`), then the hand-off views and their checks, the whole sign-off run with `--record` (which compares the views with `handoff/`), the four-state and scan simulations on the final netlist, the flow checks, and every fault case, with a closing count |
+| `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input; the LEF, Liberty, SDC and pin-order views are committed in `handoff/` |
+| `make clock-route-leftovers CHECK_ODB=...` | a listing of every exception of the clock routing report, every marker that names a clock net above the leaves and every antenna violation on them, with the pins and windows near it |
 | `make flow-checks`, `make flow-checks-fault` | clock report, clock routing report, outline, SDC and pin-order checks, and each on a bad input |
 | `make clock-route-probe PROBE_ODB=...` | a probe outside the flow: the clock nets above the leaf buffers routed alone under met1/met2 windows on a copy of a routed database (`PROBE_SIGNALS=1` also routes the other nets around them); results in the run's own folder |
 | `make final-image`, `make congestion-image` | the layout picture and the congestion map in runs/ |

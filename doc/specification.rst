@@ -1708,17 +1708,20 @@ The same check (3 threads) on two databases gave these counts.
 
 .. list-table:: Clock route check
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Count
      - Release 1.0 (final_eco)
      - Clock route of run s8's ECO input
+     - Clock route of run r11's global route
      - Limit
    * - all markers
      - 75
      - 34
+     - 90
      -
    * - with another clock net
+     - 0
      - 0
      - 0
      - 0
@@ -1726,25 +1729,31 @@ The same check (3 threads) on two databases gave these counts.
      - 0
      - 0
      - 0
+     - 0
    * - with a supply
      - 0
      - 1 (met3 spacing to VSS)
      - 0
+     - 0
    * - within one clock net
      - 36 (met3 and met4 spacing)
      - 33
+     - 90 (85 met3, 5 met4 spacing)
      - 36
    * - without a clock net
      - 39 (li1 and met1)
+     - 0
      - 0
      -
    * - nets beyond a pin stub
      - 487
      - 2
+     - 1
      - 0
    * - clock nets over the antenna ratio
      - 0
      - 2
+     - 0
      - 0
 
 The second column is the clock route above, in one call at 4 threads on a
@@ -1760,6 +1769,20 @@ nets beyond a stub and 5 over the antenna ratio. The signal route and the
 sign-off of a route that passes have not been run. The records of the
 clock route attempts in runs/ give the earlier figures, and the clock
 routing report stays open (``signoff/pending``).
+
+The third column is the same route on run r11's global-route database
+(6 threads, 886 s), where the tree stage had spaced the clock cells and
+given every rule-net input its diode. The markers against supplies and
+the antenna misses are gone, and no marker names a clock net with anything
+else. It still fails on two counts. 90 spacing markers lie within one
+clock net on met3 and met4, at short jogs of the double-width wire (a
+trunk net moving 0.42 um between tracks) and at short met3 turns between
+the vias of one pin's window pieces, where two pieces of one net come
+0.12 to 0.15 um apart. One net (``ring_clk_group_1_band_7_out``) runs
+1.98 um on met1 through the window of the other pin of a delay cell
+(``clkdlybuf4s15_1``, A and X 2.65 um apart), whose windows the route
+keeps together. The listing of ``make clock-route-leftovers`` on that
+database gives both.
 
 Port budgets
 ------------

@@ -364,6 +364,27 @@ proc ddrc_window_box {box channels regions margin} {
   return $count
 }
 
+# A tree diode abuts the cell whose input it protects and shares that
+# cell's group, so that the two pins of one net join on met1 inside one
+# window. Parted, they were joined over met3 with short turns of the
+# double-width wire, which left spacing markers within the net.
+proc ddrc_window_group {iterm} {
+  set inst [$iterm getInst]
+  if {![string match clock_diode_* [$inst getName]]} {
+    return [$inst getId]
+  }
+  set box [$inst getBBox]
+  foreach other [[$iterm getNet] getITerms] {
+    set cell [$other getInst]
+    if {$cell eq $inst || [string match clock_diode_* [$cell getName]]} continue
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMin] == [$box xMax] && [$cell_box yMin] == [$box yMin]} {
+      return [$cell getId]
+    }
+  }
+  return [$inst getId]
+}
+
 # Routes the given clock nets, which have guides and no wires, under the
 # windows. Every other net keeps its wires, and its guides are set aside
 # for the calls of the detailed router. With hold set, each round's nets
@@ -461,7 +482,7 @@ proc ddrc_route_clock_nets {nets route_args tag {hold 0} {mode rounds}} {
     set groups {}
     foreach iterm [$net getITerms] {
       lappend boxes [ddrc_pin_window $iterm $window $access $pads]
-      lappend groups [[$iterm getInst] getId]
+      lappend groups [ddrc_window_group $iterm]
     }
     foreach bterm [$net getBTerms] {
       lappend boxes [ddrc_box_line [$bterm getBBox] $window]

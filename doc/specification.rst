@@ -1708,19 +1708,22 @@ The same check (3 threads) on two databases gave these counts.
 
 .. list-table:: Clock route check
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 16 16 16 16 12
 
    * - Count
      - Release 1.0 (final_eco)
-     - Clock route of run s8's ECO input
-     - Clock route of run r11's global route
+     - Run s8's ECO input
+     - Run r11's global route
+     - The same, diodes grouped with their cells
      - Limit
    * - all markers
      - 75
      - 34
      - 90
+     - 25
      -
    * - with another clock net
+     - 0
      - 0
      - 0
      - 0
@@ -1730,18 +1733,22 @@ The same check (3 threads) on two databases gave these counts.
      - 0
      - 0
      - 0
+     - 0
    * - with a supply
      - 0
      - 1 (met3 spacing to VSS)
+     - 0
      - 0
      - 0
    * - within one clock net
      - 36 (met3 and met4 spacing)
      - 33
      - 90 (85 met3, 5 met4 spacing)
+     - 25 (24 met3, 1 met4 spacing)
      - 36
    * - without a clock net
      - 39 (li1 and met1)
+     - 0
      - 0
      - 0
      -
@@ -1749,10 +1756,12 @@ The same check (3 threads) on two databases gave these counts.
      - 487
      - 2
      - 1
+     - 1
      - 0
    * - clock nets over the antenna ratio
      - 0
      - 2
+     - 0
      - 0
      - 0
 
@@ -1774,15 +1783,21 @@ The third column is the same route on run r11's global-route database
 (6 threads, 886 s), where the tree stage had spaced the clock cells and
 given every rule-net input its diode. The markers against supplies and
 the antenna misses are gone, and no marker names a clock net with anything
-else. It still fails on two counts. 90 spacing markers lie within one
-clock net on met3 and met4, at short jogs of the double-width wire (a
-trunk net moving 0.42 um between tracks) and at short met3 turns between
-the vias of one pin's window pieces, where two pieces of one net come
-0.12 to 0.15 um apart. One net (``ring_clk_group_1_band_7_out``) runs
-1.98 um on met1 through the window of the other pin of a delay cell
-(``clkdlybuf4s15_1``, A and X 2.65 um apart), whose windows the route
-keeps together. The listing of ``make clock-route-leftovers`` on that
-database gives both.
+else. It failed on 90 spacing markers within one clock net on met3 and
+met4. Most lay at short met3 turns between a diode's pin and the input pin
+it protects: the two windows were parted as those of different cells, so
+the route joined the two pins of one net over met3 with the double-width
+wire, and its turns came 0.12 to 0.15 um apart. A few lie at short jogs of
+trunk wires between tracks.
+
+The diode's window now shares the group of the cell whose input it
+protects (``ddrc_window_group``), so the two pins join on met1 inside one
+window. On the same database (fourth column, 6 threads, 263 s) the route
+passes every count but one. One net (``ctl_clk_south_0_level_48_out``)
+keeps four met2 pieces of 0.6 to 1.5 um away from its own pins, through
+the windows of a delay cell in the next row whose input window is shifted
+by a grid pad 1.8 um away. ``make clock-route-leftovers`` on those
+databases lists each item.
 
 Port budgets
 ------------

@@ -1,0 +1,138 @@
+Run r11
+=======
+
+Run r11 is the first run from placement with the flow of release 1.1: the
+clock cells spaced for the clock route's windows, a diode on every input
+of a rule net, no slew repair in the global-route stage, and every stage
+at a pinned thread count. It was built in the main checkout with ``make
+global-route``, ``make route`` and then ``make signoff FLOW_VARIANT=r11
+JOBS=12``: synthesis to placement with the scripts of a29ffb0 (those of
+run final, whose placement area it repeats, 46.30%), the tree at 42062e8,
+the global-route and routing stages at de9bbfd, and the ECO at d711412 or
+later. Flow stages ran at 8 threads.
+
+A first placement at 6df76d9 with the timing-driven repair kept virtual
+(``GPL_KEEP_OVERFLOW = 0``) came to 46.67% and was withdrawn before the
+tree (runs/area_breakdown.rst).
+
+Tree
+----
+
+The tree is run final's, built again, with the spacing step of the
+specification ("Clock cell spacing") after its last repair. The stage took
+4.4 minutes.
+
+::
+
+  [INFO FLW-0933] Clock cells before spacing: 2280 cells, 476 pairs with meeting windows, 913 windows on a via stack (311 of them on pins over 2.8 um), 1212 cells beside a grid pad, 2280 inputs without a diode.
+  [INFO FLW-0934] 2280 clock diodes placed, 5705.5 um2.
+  [INFO FLW-0936] Spacing moved 1587 clock cells, 27.98 um at most, 4.39 um on average.
+  [INFO FLW-0936] Spacing moved 3398 other cells, 21.76 um at most, 3.12 um on average.
+  [INFO FLW-0933] Clock cells after the last legalisation: 2280 cells, 0 pairs with meeting windows, 116 windows on a via stack (116 of them on pins over 2.8 um), 1380 cells beside a grid pad, 0 inputs without a diode.
+
+On the global-route stage's database with placement parasitics, our clock
+report at ss gives these figures, against run final's on the same
+estimate. Run final's routed figures at sign-off were 3.510 ns, 0.402 ns
+and 0.369 ns for ctl_clk, so the estimate reads about 0.3 ns of insertion
+and 0.1 ns of slew above the routed result. The routed figures of run r11
+are not known yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ctl_clk at ss, placement estimate (func)
+     - Run final
+     - Run r11
+   * - insertion delay
+     - 3.820 ns
+     - 3.953 ns
+   * - skew
+     - 0.361 ns
+     - 0.384 ns
+   * - worst clock slew
+     - 0.469 ns (24 pins over 0.40 ns)
+     - 0.485 ns (43 pins over 0.40 ns)
+   * - ring_clk insertion, skew
+     - 2.991 ns, 0.333 ns
+     - 3.187 ns, 0.366 ns
+
+About half of the rise is the diodes' load (the specification's spacing
+table).
+
+Global route
+------------
+
+The first global route of the spaced tree failed after 30 congestion
+rounds:
+
+::
+
+  [INFO GRT-0096] Final congestion report:
+  met2            830648        199909           24.07%             0 /  1 /  6
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+All six gcells lie on the return row's top edge (y 489.9 to 496.8 um),
+where each dout1 wire leaves its SRAM for the buf_4 placed above the pin
+and met2 has no free track. With 100 rounds the first route had no
+overflow, and the route after the antenna repair, still at 30 rounds,
+failed on three of the same gcells. Both routes now get 100 rounds
+(de9bbfd), and the stage passed:
+
+::
+
+  [INFO FLW-0933] Clock cells after the global-route repair: 2280 cells, 0 pairs with meeting windows, ...
+  [INFO ANT-0002] Found 457 net violations.
+  worst slack max 0.15
+  worst slack min 0.04
+
+The stage no longer repairs slew (run final: 8,488 cells resized and
+1,203 buffers at half the limit). Its antenna repair, at a 10% ratio
+margin, put in 3,060 diodes. The utilisation after the stage is 47.28%
+(run final 48.15%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Utilisation by stage
+     - Placement
+     - Tree
+     - Global route
+     - Routing
+   * - run final
+     - 46.30%
+     - 47.04%
+     - 48.15%
+     - 48.18%
+   * - run r11
+     - 46.30%
+     - 47.14%
+     - 47.28%
+     -
+
+The tree stage's 0.10 points over run final are its 2,280 diodes.
+
+Clock route judged alone
+------------------------
+
+Before the ECO, the clock route was tried twice on a copy of the
+global-route database, with the routing stage running beside it (6
+threads each). The counts are in the specification ("Clock route under
+windows"). The first try left no marker between a clock net and anything
+else and no antenna miss, but 90 spacing markers within one clock net and
+one net beyond a stub. The markers lay at short met3 turns between a
+diode's pin and the input that it protects, whose windows were parted as
+those of different cells. With the diode's window in its cell's group
+(d711412), the second try left 25 markers, all within one clock net
+(release 1.0 has 36), and one net, ``ctl_clk_south_0_level_48_out``, with
+four met2 pieces of 0.6 to 1.5 um away from its own pins, through the
+windows of a delay cell in the next row.
+
+Routing
+-------
+
+The detailed route converged to 0 violations in its first pass. The
+antenna repair then put in 526 diodes, and the second pass stalled at 85
+violations from its fifth iteration, each iteration taking 8 to 9
+minutes on one tile.

@@ -122,8 +122,12 @@ clock report, SDC and pin-order checks pass:
   final (0.836 ns), and four nets (worst 1.164 ns) when the first version
   of the ECO routed every net globally again. The ECO now keeps the input's
   global route for every net it does not change, and run final_eco passes
-  with 0.111 ns to spare. Its own judgement after routing, on the
-  platform's extraction, is a line in its log, not a stop.
+  with 0.111 ns to spare. After routing, the ECO now extracts its own
+  routes with the platform's rules and repairs every pin over 0.60 ns,
+  routing again, for up to three rounds, and stops the stage if any is
+  left; since the global-route stage no longer repairs slew at half the
+  limit, these rounds carry more of the repair. They have run on a small
+  test design only, not yet on this block.
 - The ECO reroutes every net in detail from the kept guides, since routing
   only the changed nets among the kept wires did not converge on test
   copies of run final (5,808 and 1,494 violations). A second ECO round on

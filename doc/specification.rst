@@ -1799,6 +1799,17 @@ the windows of a delay cell in the next row whose input window is shifted
 by a grid pad 1.8 um away. ``make clock-route-leftovers`` on those
 databases lists each item.
 
+The ECO of run r11 judged its own clock route once more (12 threads, on
+its repaired and legalised database): 29 markers, all within one clock
+net, no antenna miss, and 2 nets beyond a stub, the same
+``ctl_clk_south_0_level_48_out`` and ``ctl_clk_column_0_south_net_1``. It
+logged the fallback (FLW-0915) and routed every net again as release 1.0's
+ECO did. This is the seventh attempt at the clock routing report, and it
+missed by those two nets. Its incremental global route also lifted the
+rule from 7 clock nets to ease congestion (GRT-0273), after the repairs had
+changed 2,743 nets, a hazard for the rule that the next attempt must
+close.
+
 Port budgets
 ------------
 

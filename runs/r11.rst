@@ -136,3 +136,34 @@ The detailed route converged to 0 violations in its first pass. The
 antenna repair then put in 526 diodes, and the second pass stalled at 85
 violations from its fifth iteration, each iteration taking 8 to 9
 minutes on one tile.
+
+ECO
+---
+
+``make signoff`` then finished the routing stage's database, had the
+sign-off command extract it (228 s), and ran the ECO at 12 threads. Its
+input had 3,923 slew misses over 0.75 ns on sign-off's parasitics, since
+the global-route stage no longer repairs at half the limit (run final had
+23). The repair session fixed them on those parasitics:
+
+::
+
+  [INFO FLW-0983] Input: 3923 slew misses over 0.75 ns and 4 capacitance violations, functional setup 0.285 ns, hold -0.067 ns.
+  [INFO FLW-0983] After repair_design: 31 slew misses over 0.75 ns and 0 capacitance violations, functional setup 0.440 ns, hold -0.318 ns.
+  [INFO FLW-0983] After hold repair: 0 slew misses over 0.75 ns and 0 capacitance violations, functional setup 0.440 ns, hold 0.020 ns.
+  [INFO FLW-0988] Repairs: 259 cells added, 2743 nets changed.
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: ring_clk_centre_net_4
+  [INFO FLW-0983] Repairs, after global routing: 0 slew misses over 0.75 ns and 0 capacitance violations, functional setup 0.576 ns, hold -0.256 ns.
+
+The incremental global route of the 2,743 changed nets took 20 minutes
+and lifted the clock rule from 7 clock nets to ease congestion. The clock
+route (189 s) and its check in a session of its own gave:
+
+::
+
+  [INFO FLW-0913] Clock route of 857 nets: 29 markers; on a clock net with another clock net 0, with a signal net or its pin 0, with a supply 0, with an unnamed shape 0, within one clock net 29 (release 1.0: 36); 0 elsewhere. 2 nets unrouted or with met1 or met2 beyond a pin stub, 0 clock nets over the antenna ratio.
+  [INFO FLW-0913] Nets beyond a pin stub: ctl_clk_column_0_south_net_1 ctl_clk_south_0_level_48_out
+  [INFO FLW-0915] The clock route fails its check, so the ECO falls back to the whole route of every net.
+
+So the ECO routes every net again from its guides, as release 1.0's did,
+and the clock routing report will fail on this run as on release 1.0.

@@ -23,11 +23,24 @@ our own scripts pass as well, and two of ours fail. Each keeps a row open in
 `signoff/pending`:
 
 - `clock-route-report`: 487 of 857 clock nets above the leaf buffers keep
-  met1 or met2 pieces longer than the pin stub on release 1.0 (six attempts
-  missed it, see below). The job is done only when this report shows no
+  met1 or met2 pieces longer than the pin stub on release 1.0. Seven
+  attempts missed it. The seventh spaced the clock cells, gave every
+  rule-net input a diode at the tree stage and judged the clock route
+  alone: its best route left 1 net beyond a stub and nothing else, and the
+  ECO's own route left 2, so the ECO fell back to release 1.0's route
+  (runs/r11.rst). The job is done only when this report shows no
   exception.
-- `outline-check`: 48.2% placed utilisation against 45 +- 2%, on the outline
-  fixed at RTL freeze.
+- `outline-check`: 48.2% placed utilisation against 45 +- 2% on release
+  1.0, on the outline fixed at RTL freeze. Without the global-route stage's
+  half-limit slew repair, run r11 came to 47.35% after routing, before its
+  ECO (runs/area_breakdown.rst), still over the 47.0% edge.
+
+Release 1.1 is in progress. Run r11 has the flow of release 1.1 from
+placement (the tree's clock cell spacing and diodes, no slew repair at
+global routing, pinned thread counts, and an ECO that judges its clock
+route alone and repairs slew until no pin is over). At the time of
+writing its ECO had fallen back to the whole route and `make signoff` was
+still running, so it has no sign-off figures yet.
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole
 sign-off run of run final_eco, recorded on 9c3d94c (`signoff run
@@ -61,7 +74,7 @@ release 1.0 exactly.
 | ring_clk insertion, skew at ss | 3.8 ns, 0.7 ns | 3.026 ns, 0.505 ns | our clock report, run final_eco at 7239d8a |
 | clock slew at ss | 0.40 ns | ctl_clk 0.369 ns, ring_clk 0.379 ns | our clock report, run final_eco at 7239d8a |
 | register clock pins at tt | 150 ps | pass | signoff clocks, run final_eco at 7239d8a |
-| clock routing report | zero exceptions | 487 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.80 mm of 127.9 mm, longest 51.8 um; run final 493 nets); missed in five attempts, in `signoff/pending`. The fourth, clock nets routed first under met1/met2 windows, left 3 of 519 nets in its first round but could not hold the routed clock wires in later router calls (runs/clock_route_probe.rst). The fifth held them as special nets: 5 nets with exceptions after the clock route and 39 violations after the signal route, but 568 conflicts between clock nets of different rounds, which the route of every net did not mend (4,470 violations; runs/clock_route_held.rst). The sixth routed all of them in one call under windows parted between nets, with met1 blocked over other nets' pins, then held them: the signal route converged to no violation and 2 nets had exceptions, but the one call left 17 conflicts between clock nets and 14 within one, and sign-off failed its routing, DRC, LVS and antenna checks on that database (runs/clock_route_together.rst) | our clock routing report, run final_eco at 7239d8a; runs s7 at 075d954, s8 at 89f5e81 and s9 at 2ac4764 |
+| clock routing report | zero exceptions | 487 of 857 nets have met1 or met2 pieces longer than the 2.86 um pin stub (6.80 mm of 127.9 mm, longest 51.8 um; run final 493 nets); missed in seven attempts, in `signoff/pending`. The seventh (run r11) is described above. The fourth, clock nets routed first under met1/met2 windows, left 3 of 519 nets in its first round but could not hold the routed clock wires in later router calls (runs/clock_route_probe.rst). The fifth held them as special nets: 5 nets with exceptions after the clock route and 39 violations after the signal route, but 568 conflicts between clock nets of different rounds, which the route of every net did not mend (4,470 violations; runs/clock_route_held.rst). The sixth routed all of them in one call under windows parted between nets, with met1 blocked over other nets' pins, then held them: the signal route converged to no violation and 2 nets had exceptions, but the one call left 17 conflicts between clock nets and 14 within one, and sign-off failed its routing, DRC, LVS and antenna checks on that database (runs/clock_route_together.rst) | our clock routing report, run final_eco at 7239d8a; runs s7 at 075d954, s8 at 89f5e81 and s9 at 2ac4764 |
 | setup at ss_100C_1v60 | 0 ns | +0.495 ns (func), +3.971 ns (shift) | signoff slack, run final_eco at 7239d8a |
 | hold, all corners | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | signoff slack, run final_eco at 7239d8a |
 | data slew, capacitance | 0.75 ns, Liberty's | 0 pins over at any corner; worst 0.639 ns at ss (an SRAM addr1 pin); worst SRAM dout1 load 8.92 fF against 27.56 fF | signoff electrical, run final_eco at 7239d8a |

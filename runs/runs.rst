@@ -151,6 +151,18 @@ routing.
      -
      - 4,441 x 1,270
 
+   * - r11, release 1.1 flow from placement (spaced clock cells and
+       diodes, no slew repair at global routing)
+     - a29ffb0 to placement, de9bbfd to routing, ECO at d711412
+     - routed (routing stage); ECO fell back to the whole route
+     - +0.15 (global-route estimate)
+     -
+     - +0.04 (global-route estimate)
+     - 0
+     - 0 after the routing stage
+     - 68,236
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
@@ -169,3 +181,8 @@ Records:
   runs s8a and s8b stopped in the ECO, and run s8)
 * *Clock nets routed in one call* (the sixth attempt: scratch probes, run
   s9 through sign-off, and the mend probes)
+* *Run r11* (the flow of release 1.1 from placement, the seventh attempt
+  at the clock routing report)
+* *Area by stage* (run final by stage and repair, and the trials on the
+  flow)
+* *Leftovers of the clock route in one call* (run s9 and probe p11)

@@ -432,7 +432,10 @@ the stage's database with the same area count.
      - Setup +0.13 ns and hold +0.04 ns on the stage's estimate. 3,113
        diodes (7,790 um2) against 3,741. The worst slew on the estimate
        is 1.72 ns, at an antenna diode, which the ECO's repair on sign-off's
-       parasitics must catch. Taken up.
+       parasitics must catch. Taken up: run r11, with the tree's diodes
+       too, came to 47.28% after the stage and 47.35% after routing, and
+       its ECO found 3,923 slew misses over 0.75 ns on sign-off's
+       parasitics of the routed database (runs/r11.rst).
    * - The same with repair_design at a 20% slew margin (scratch grtB)
      - -
      - Stopped with GRT-0116: 30 congestion rounds after the antenna

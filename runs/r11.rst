@@ -168,10 +168,9 @@ route (189 s) and its check in a session of its own gave:
 So the ECO routes every net again from its guides, as release 1.0's did,
 and the clock routing report will fail on this run as on release 1.0.
 
-At the time of writing, the whole detailed route stood at 448 violations
-after 18 of its 64 iterations (81 met1, 116 met2, 127 met3 and 31 met4
-shorts, and 93 met3 and met4 spacing markers), falling by a few each
-iteration. Release 1.0's whole route from the same kind of guides reached
+The whole detailed route stood at 448 violations after 18 of its 64
+iterations (81 met1, 116 met2, 127 met3 and 31 met4 shorts, and 93 met3
+and met4 spacing markers), and at 198 after 39, at the time of writing. Release 1.0's whole route from the same kind of guides reached
 0. If it ends with violations, the ECO stops the stage (FLW-0998), and
 ``make signoff`` ends there. Not yet known: the ECO's antenna and slew
 rounds, the final utilisation, and every sign-off figure of run r11. The

@@ -39,8 +39,8 @@ Release 1.1 is in progress. Run r11 has the flow of release 1.1 from
 placement (the tree's clock cell spacing and diodes, no slew repair at
 global routing, pinned thread counts, and an ECO that judges its clock
 route alone and repairs slew until no pin is over). At the time of
-writing its ECO had fallen back to the whole route, which stood at 448
-router violations after 18 of 64 iterations, and `make signoff` was still
+writing its ECO had fallen back to the whole route, which stood at 198
+router violations after 39 of 64 iterations, and `make signoff` was still
 running, so it has no sign-off figures yet. The views in `handoff/` are
 release 1.0's, so the sign-off command's rebuilt check will fail on any
 other run until they are rebuilt from it.

@@ -94,7 +94,7 @@ eco-route: flow-kit eco-parasitics
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  cp $(ECO_INPUT)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v,\
 	  $(ECO_RESULTS)/6_1_fill.odb)
-	@grep -hE "FLW-09(8[0-9]|1[3-9])" $(ECO_LOG) $$(ls $(wordlist 2,4,$(ECO_LOGS)) 2>/dev/null)
+	@grep -hE "FLW-09(78|8[0-9]|91|1[3-9])" $(ECO_LOG) $$(ls $(wordlist 2,4,$(ECO_LOGS)) 2>/dev/null)
 
 eco: eco-route
 	$(eco_input_check)

@@ -572,12 +572,33 @@ proc eco_detailed_route {arguments {judge 1}} {
 # Rerouted long nets can break the antenna rule again, so repair and
 # route again up to five times. Three rounds left one violation on run
 # final's ECO (197, 16 and 1 nets), and the flow's own routing took four.
+# A whole route that ends with violations gets up to two more calls of the
+# router, which start from its wires, while the count falls: in run r11's
+# ECO the whole route stood at 198 met1 and met2 shorts after 39 of its 64
+# iterations, falling by about a tenth an iteration, while each antenna
+# round's call, which also starts from the wires, began at a tenth of a
+# fresh route's markers and ended at none. The stage stops on any left.
+proc eco_route_until_clean {arguments} {
+  set left [eco_detailed_route $arguments 0]
+  set again_args [lreplace $arguments [expr {[lsearch $arguments -droute_end_iter] + 1}] \
+    [expr {[lsearch $arguments -droute_end_iter] + 1}] 30]
+  for {set again 1} {$left && $again <= 2} {incr again} {
+    utl::warn FLW 978 "The detailed route left $left violations, so the router runs again from its wires (call $again of 2)."
+    set before $left
+    set left [eco_detailed_route $again_args 0]
+    if {$left >= $before} break
+  }
+  if {$left} {
+    utl::error FLW 998 "Detailed routing left $left violations (eco_route_drc.rpt)."
+  }
+}
+
 proc eco_route_whole {arguments} {
-  eco_detailed_route $arguments
+  eco_route_until_clean $arguments
   for {set round 0} {$round < 5} {incr round} {
     set repaired [repair_antennas -iterations 1]
     if {!$repaired} break
-    eco_detailed_route $arguments
+    eco_route_until_clean $arguments
   }
 }
 
@@ -665,6 +686,12 @@ proc eco_open_nets {} {
 # up to three rounds, and misses left after them stop the stage, so that
 # none reaches sign-off. Clock nets are not repaired here, so a miss on
 # one stops the stage at once.
+# Hold is judged on the same wires in each round, since the repairs before
+# routing are judged on estimates for the nets that they change: in run
+# r11's ECO the reset pins of the return buffer's first slice met removal
+# at +0.020 ns after hold repair and read -0.256 ns after legalisation and
+# the incremental global route. A hold miss gets the resizer's hold repair
+# at ECO_REPAIR_HOLD_MARGIN, and its nets are routed again in the round.
 proc eco_slew_rounds {whole_route} {
   eco_step judge
   define_process_corner -ext_model_index 0 X
@@ -683,7 +710,8 @@ proc eco_slew_rounds {whole_route} {
     }
     eco_report "Slew round $round, extracted"
     set misses [eco_slew_violators]
-    if {![llength $misses]} break
+    set hold [sta::worst_slack_cmd min]
+    if {![llength $misses] && $hold >= 0} break
     set_max_transition $::slew_judged [current_design]
     report_check_types -max_slew -violators -digits 3
     set_max_transition $::slew_limit [current_design]
@@ -697,7 +725,8 @@ proc eco_slew_rounds {whole_route} {
       utl::error FLW 918 "[llength $clocked] clock nets have pins over $::slew_judged ns, which the ECO does not repair: [lrange $clocked 0 9]"
     }
     if {$round == $slew_rounds} {
-      utl::error FLW 918 "[llength $misses] nets still have pins over $::slew_judged ns after $slew_rounds rounds of repair: [lrange $misses 0 9]"
+      utl::error FLW 918 [format "%d nets still have pins over %s ns, and hold is at %.3f ns, after %d rounds of repair: %s" \
+        [llength $misses] $::slew_judged [expr {$hold * 1e9}] $slew_rounds [lrange $misses 0 9]]
     }
 
     eco_record_placement
@@ -711,8 +740,14 @@ proc eco_slew_rounds {whole_route} {
       }
     }
     utl::info FLW 917 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads."
-    if {!$resized && !$buffered} {
+    if {[llength $misses] && !$resized && !$buffered} {
       utl::error FLW 918 "None of the [llength $misses] nets over $::slew_judged ns can be resized or buffered: [lrange $misses 0 9]"
+    }
+    if {$hold < 0} {
+      est::set_parasitics_src placement
+      repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -skip_buffer_removal
+      utl::info FLW 991 [format "Slew round %d: hold was %.3f ns on the routed wires and is %.3f ns after the resizer's hold repair." \
+        $round [expr {$hold * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
     }
     eco_global_route_changed "Slew round $round"
     if {$whole_route} {
@@ -722,7 +757,7 @@ proc eco_slew_rounds {whole_route} {
     }
     eco_antenna_check "Slew round $round"
   }
-  utl::info FLW 917 "No pin over $::slew_judged ns after $round rounds of slew repair."
+  utl::info FLW 917 "No pin over $::slew_judged ns and no hold miss after $round rounds of slew and hold repair."
 }
 
 if {$session eq "repair"} {

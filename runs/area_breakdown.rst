@@ -447,6 +447,19 @@ the stage's database with the same area count.
        wire buffer input at 5.66 ns of slew despite the held limit. After
        the antenna diodes the estimate gave setup -0.82 ns and 6.24 ns of
        slew at a diode. Withdrawn.
+   * - Downsizing on run r11's routed database with sign-off's
+       parasitics at ss (``flow/scripts/downsize_study.tcl``, 1 thread,
+       389 s): every cell above its family's smallest size, clock cells,
+       port drivers and physical cells left out, one drive step down at a
+       time while each output keeps 1 ns of setup slack and no pin of its
+       nets goes over 0.60 ns
+     - 47.04% (run r11 47.35%)
+     - 5,561 of 12,524 candidates took a smaller drive, 17,418 um2. Worst
+       setup by report_checks stayed +0.19 ns, pins over 0.75 ns went from
+       3,923 to 3,937 (cells beside the ones that the ECO repairs). Hold
+       was not judged, and nothing was legalised or routed. Not taken up
+       in release 1.1: it belongs in the ECO before its route, on top of
+       what the ECO adds.
 
 How it was run
 --------------
@@ -469,6 +482,16 @@ kit. The stage comparison took 54 s and 2.3 GB, the slack listing 40 s.
   AREA_REPAIR_ODB=$R/4_cts.odb AREA_SDC=$R/4_cts.sdc \
     AREA_REPAIR_SLEW_MARGIN=0 AREA_REPAIR_FOOTPRINT=0
 
+The downsizing study ran on run r11's results folder (``R11``) and the
+sign-off extraction that ``make signoff-extract`` kept for it:
+
+::
+
+  STUDY_ODB=$R11/6_final.odb STUDY_SDC=$R11/6_final.sdc \
+    STUDY_SPEF=build/signoff/extract-r11/parasitics STUDY_MACRO_LIBS="<kit>/*.lib" \
+    STUDY_SLACK=1.0 STUDY_SLEW=0.6 STUDY_CORE=5641507 \
+    openroad -no_init -threads 1 -exit flow/scripts/downsize_study.tcl
+
 The timing sessions also take ``AREA_CELL_LIB`` (the ss Liberty),
 ``AREA_MACRO_LIBS`` (the two SRAM views of run final's kit),
 ``AREA_SET_RC`` (the platform's setRC.tcl) and ``AREA_DONT_USE`` (the
@@ -485,7 +508,8 @@ Not checked
   here.
 * Nothing was routed, legalised or timed after a trial repair, so no
   figure here is a result that sign-off has judged.
-* The downsizing in (c) was not tried. A trial with the resizer's power
+* The downsizing in (c) was tried only as the study in the trials table,
+  without hold, legalisation or routing. A trial with the resizer's power
   recovery on the routed database stopped with a segmentation fault in
   the global router's callback (``grt::GlobalRouter::addDirtyNet`` from
   ``swapMaster``), and was dropped.

@@ -166,6 +166,15 @@ clock report, SDC and pin-order checks pass:
   clock route alone), and the route of every net with the rule back on
   does not mend it (runs/clock_route_held.rst). Both probes' code is in
   flow/scripts/clock_route.tcl; the ECO does not use it.
+- The synthesis stage's hash takes in the list of RTL files as text, with
+  the checkout's absolute path, so a checkout at another path runs
+  synthesis again even when every file is the same. A fresh clone at
+  another path began synthesis over run r11's kept results and was
+  stopped. Every other stage hashes file names and content only. Release
+  1.1 was therefore built in the checkout that built run r11, with its
+  working tree equal to the release commit. The fix, the files' names
+  without their folder, changes the hash and so reruns every stage, and
+  it waits for the next change that reruns synthesis.
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
   use.

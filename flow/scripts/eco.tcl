@@ -355,19 +355,24 @@ proc eco_upsize_driver {name clock_nets} {
 }
 
 # ROUTING OF CHANGED NETS
-# The changed nets get new guides from an incremental global route: each
-# loses its wires, and a disconnect and connect of one of its pins marks it
-# for that route. Every other net keeps the guides of the input's own
-# global route, so that the detailed router meets the same plan as in the
-# run that made the input. On run final_eco, a whole new global route of
-# every net sent four long nets (three scan nets) over 1.1 mm of met1 and
-# met2 around the SRAMs, with up to 21 antenna diodes each, and sign-off
-# found 75 pins over the slew limit (worst 1.164 ns), against one net in
-# run final.
-# The global router starts from the routed database's guides once the
-# repairs are done: with the resizer at work inside such a session, the
-# router stopped on a negative edge usage (GRT-0228). It reads the layer
-# ranges and adjustments of the flow's own global route stage.
+# The changed nets lose their wires and guides and get new guides from one
+# call of the global router, which routes only the nets without wires and
+# leaves the guides of every routed net as they are, so that the detailed
+# router meets the same plan as in the run that made the input. On a copy
+# of run r11's routed database with 615 nets unrouted, the call guided all
+# of them in 4 s and left 667 of 670 sampled routed nets with the same
+# guides (the other 3 were among the 615). The incremental mode that this
+# replaces took 20 minutes on run r11's ECO and left 72 changed nets
+# without a guide, up to 1 mm long, and their boxes of met1 and met2 over
+# SRAMs kept 114 shorts through the whole route and stopped the stage. On
+# run final_eco, a whole new global route of every net sent four long nets
+# (three scan nets) over 1.1 mm of met1 and met2 around the SRAMs, with up
+# to 21 antenna diodes each, and sign-off found 75 pins over the slew
+# limit (worst 1.164 ns), against one net in run final.
+# The router reads the layer ranges and adjustments of the flow's own
+# global route stage once the repairs are done: with the resizer at work
+# inside an incremental session, it stopped on a negative edge usage
+# (GRT-0228).
 set eco_script_dir [file dirname [file normalize [info script]]]
 proc eco_gcell_floor {value} {
   set pitch [ord::microns_to_dbu 6.9]
@@ -381,7 +386,6 @@ proc eco_global_route_changed {label} {
     source [file join $::eco_script_dir global_route_setup.tcl]
     set ::eco_global_route_set 1
   }
-  global_route -start_incremental
   eco_legalise
   check_placement -verbose
 
@@ -413,20 +417,16 @@ proc eco_global_route_changed {label} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
+    $net clearGuides
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-  # The incremental route writes no guide for a new net whose pins all lie
-  # in one gcell: on a test copy of run final two new hold buffer nets had
-  # none, the detailed router left them unrouted, and sign-off found them
-  # open. Such a net gets the guides that the whole global route gives a
-  # local net: li1 and met1 over the gcells that its pins span, and met2
-  # where they span more than one.
+  # A new net whose pins all lie in one gcell can be left without a guide:
+  # on a test copy of run final two new hold buffer nets had none, the
+  # detailed router left them unrouted, and sign-off found them open. Such
+  # a net gets the guides that the whole global route gives a local net: li1
+  # and met1 over its gcell. A longer net without a guide stops the stage
+  # below (FLW-0976), since a box over its pins can cross an SRAM.
   set tech [[ord::get_db] getTech]
   set guided 0
   foreach net [dict keys $changed] {
@@ -444,18 +444,15 @@ proc eco_global_route_changed {label} {
     set y0 [eco_gcell_floor [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]]
     set x1 [expr {[eco_gcell_floor [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] + $pitch}]
     set y1 [expr {[eco_gcell_floor [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]] + $pitch}]
+    if {$x1 - $x0 > $pitch || $y1 - $y0 > $pitch} continue
     set li1 [$tech findLayer li1]
     set met1 [$tech findLayer met1]
-    set met2 [$tech findLayer met2]
     set guide [odb::dbGuide_create $net $li1 $met1 [odb::new_Rect $x0 $y0 $x1 $y1] 0]
     $guide setIsConnectedToTerm 1
     odb::dbGuide_create $net $met1 $li1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    if {$x1 - $x0 > $pitch || $y1 - $y0 > $pitch} {
-      odb::dbGuide_create $net $met2 $met1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
     incr guided
   }
-  utl::info FLW 977 "$label: $guided changed nets with no guide from the incremental global route get guides over their pins' gcells."
+  utl::info FLW 977 "$label: $guided changed nets in one gcell with no guide from the global route get guides over it."
   eco_report "$label, after global routing"
 
   set unguided {}

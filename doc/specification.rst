@@ -1807,8 +1807,15 @@ logged the fallback (FLW-0915) and routed every net again as release 1.0's
 ECO did. This is the seventh attempt at the clock routing report, and it
 missed by those two nets. Its incremental global route also lifted the
 rule from 7 clock nets to ease congestion (GRT-0273), after the repairs had
-changed 2,743 nets, a hazard for the rule that the next attempt must
-close.
+changed 2,743 nets.
+
+The ECO now guides its changed nets with one call of the global router,
+which routes only nets without wires and leaves the clock nets' guides as
+they were. Run again on run r11 at ce2777c, the ECO's clock route left 25
+markers, all within one clock net, no antenna miss, and 1 net beyond a
+stub (``ctl_clk_south_0_level_48_out``), the same figures as the fourth
+column, and fell back once more. No clock net lost the rule in that
+global route.
 
 Port budgets
 ------------

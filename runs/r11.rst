@@ -166,13 +166,133 @@ route (189 s) and its check in a session of its own gave:
   [INFO FLW-0915] The clock route fails its check, so the ECO falls back to the whole route of every net.
 
 So the ECO routes every net again from its guides, as release 1.0's did,
-and the clock routing report will fail on this run as on release 1.0.
+and the clock routing report fails on this run as on release 1.0.
 
-The whole detailed route stood at 448 violations after 18 of its 64
-iterations (81 met1, 116 met2, 127 met3 and 31 met4 shorts, and 93 met3
-and met4 spacing markers), and at 198 after 39, at the time of writing. Release 1.0's whole route from the same kind of guides reached
-0. If it ends with violations, the ECO stops the stage (FLW-0998), and
-``make signoff`` ends there. Not yet known: the ECO's antenna and slew
-rounds, the final utilisation, and every sign-off figure of run r11. The
-routing stage's database is at 47.35% (5_route.odb, 68,236 cells
-without taps), before the ECO's 259 cells and resizes.
+The first ECO (d711412) was ended by the end of a working session, with
+its whole route at 198 violations after 39 of 64 iterations. The ECO was
+run again at 69bf55f, which calls the router up to twice more from its
+wires when a whole route leaves violations (FLW-0978) and judges hold on
+the routed wires in the slew rounds (FLW-0991). Everything before the
+whole route repeated exactly, and so did the route: 114 violations after
+its 64 iterations.
+
+::
+
+  [WARNING FLW-0978] The detailed route left 114 violations, so the router runs again from its wires (call 1 of 2).
+
+Every one of the 114 was a met1 or met2 short between an SRAM macro and
+one of 11 nets made by the ECO's own repairs (``wire``, ``load_slew`` and
+``hold`` buffers' nets). In the repair session's database these nets had
+one guide box each on li1, met1 and met2 over all their pins, up to 1,048
+um long and across the macros. That box is the fallback (FLW-0977) for a
+changed net that the incremental global route leaves without a guide,
+written for nets within one gcell; run r11's incremental route left 72
+such nets, 2 to 36 pins each. The second call of the router rose to 222
+violations, and the run was stopped.
+
+Two probes in scratch sessions (3 threads) found the cause in the
+incremental mode. On the repair session's database, a second incremental
+route of the 72 nets guided none of them in 2 s. One call of
+``global_route`` guided all of them in 13 s with no overflow. On run
+r11's routed database with the wires and guides of 615 nets removed, the
+same call routed only those 615 and left the guides of 667 of 670 sampled
+routed nets unchanged (the other 3 were among the 615), in 4 s.
+
+The ECO now guides its changed nets with that call (ce2777c), keeps the
+box fallback for nets within one gcell and stops on any longer net
+without a guide (FLW-0976). The repair session's guide step took 435 s
+instead of 1,234 s, and no net needed the fallback:
+
+::
+
+  [INFO FLW-0977] Repairs: 0 changed nets in one gcell with no guide from the global route get guides over it.
+
+The clock route and its check repeated the fourth column of the
+specification's table (25 markers within one clock net, 1 net beyond a
+stub), so the ECO fell back to the whole route once more. That route
+converged to no violation in 10 iterations (about 35 minutes at 12
+threads; the stopped route had stood at 114 after 64). Five antenna
+rounds followed, each routing again from the wires:
+
+::
+
+  [INFO GRT-0012] Found 245 antenna violations.
+  [INFO GRT-0012] Found 31 antenna violations.
+  [INFO GRT-0012] Found 7 antenna violations.
+  [INFO GRT-0012] Found 1 antenna violations.
+  [INFO GRT-0012] Found 1 antenna violations.
+  [INFO FLW-0919] Clock route: 640 of 857 clock nets with met1 or met2 beyond a pin stub: ...
+  [INFO FLW-0980] ECO step detailed_route took 5222 s.
+
+The rounds stop after five, and the ECO does not count antenna
+violations on signal nets after the last one, so the one that the fifth
+round found may reach sign-off. The whole route leaves 640 clock nets
+beyond a stub, against 487 on release 1.0's route.
+
+The first round on the routed wires (the platform's extraction) found
+slew over the ECO's 0.60 ns target on 530 nets and no hold miss:
+
+::
+
+  [INFO FLW-0983] Slew round 0, extracted: 4794 slew misses over 0.60 ns and 0 capacitance violations, functional setup 0.562 ns, hold 0.033 ns.
+  [INFO FLW-0917] Slew round 0: 530 nets over 0.60 ns, 445 drivers resized, 44 buffers at the loads.
+
+The clean build of release 1.0's flow logged 46 slew misses over 0.60 ns
+at this point (runs/release.rst), so the global-route stage's half-limit
+repair that run r11 dropped returns as work in the ECO's rounds, each a
+global route of the changed nets and a detailed route from the wires.
+
+The round then stopped the stage when it legalised its 489 changed cells:
+
+::
+
+  [WARNING DPL-0011] Padding check failed (1).
+   u_return_buffer/g_slice\[1\].u_sram/u_macro_79
+  [ERROR DPL-0033] detailed placement checks failed.
+
+That cell is a tie cell (``conb_1``) between two antenna diodes that the
+antenna rounds had placed against it. The tie cells' padding (one free
+site on each side, against npc.2 at some neighbours) is kept by
+legalisation, but the antenna repair places its diodes without it. On the
+saved routed database (``eco_routed.odb``) the placement check fails on
+that one cell with the padding and passes without it. The ECO now clears
+the padding for its placement check after each legalisation and sets it
+again (the flow's fill stage does the same), so sign-off's DRC judges
+those sites. That change has not been run on the block.
+
+Results
+-------
+
+Run r11's ECO has not yet given a database, so run r11 has no sign-off
+figures and release 1.1 is not built. What the ECO's own session
+measured, on the platform's extraction of its whole route before the
+first slew round (not sign-off's figures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run r11's ECO, before slew round 0
+     - Release 1.0 (run final_eco, sign-off)
+   * - setup, functional mode
+     - +0.562 ns
+     - +0.495 ns
+   * - hold
+     - +0.033 ns
+     - +0.035 ns at ff
+   * - pins over 0.60 ns
+     - 4,794, on 530 nets
+     - none over 0.75 ns at sign-off, worst 0.639 ns
+   * - router violations, antenna violations
+     - 0, 1 found by the fifth round
+     - 0, 0
+   * - clock nets beyond a pin stub
+     - 640 of 857
+     - 487 of 857
+
+Next steps: run the ECO again with the padding change (its repair session
+and clock route repeat, about 45 minutes, and the whole route about 90
+with its antenna rounds), let the slew rounds finish, count antenna
+violations after the last antenna round, then the views and ``make
+signoff``.

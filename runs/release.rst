@@ -90,3 +90,21 @@ that differ from build/signoff-record's only in their date line (a scratch
 run made for this note; the whole rebuild above has not been run). Later
 commits make the extraction a target of their own (``make
 signoff-extract``), which the ECO stage calls.
+
+Release 1.1
+===========
+
+Release 1.1 is not built. Its flow from placement is run r11's
+(runs/r11.rst), and its ECO has not yet given a routed database: the last
+attempt, at ce2777c, routed every net to no violation and stopped in its
+first slew round on a tie cell's padding (DPL-0033), which the next
+commit changes without a run on the block. No ``make signoff``, views or
+``signoff run --release`` ran for it, and ``handoff/`` still holds release
+1.0's views.
+
+A fresh clone at another path than the checkout that built run r11 began
+synthesis again, because the synthesis stage hashes the RTL file list with
+its absolute path (README, known weaknesses). Every other stage of run
+r11, from the kit to the finished routing stage, hashed equal at ce2777c
+in the main checkout, so ``make signoff FLOW_VARIANT=r11 JOBS=12`` there
+starts at the ECO.

@@ -153,13 +153,17 @@ routing.
 
    * - r11, release 1.1 flow from placement (spaced clock cells and
        diodes, no slew repair at global routing)
-     - a29ffb0 to placement, de9bbfd to routing, ECO at d711412
-     - routed (routing stage); ECO fell back to the whole route
-     - +0.15 (global-route estimate)
+     - a29ffb0 to placement, de9bbfd to routing, ECO at d711412, 69bf55f
+       and ce2777c
+     - routed (routing stage); the ECO fell back to the whole route and
+       stopped three times (session end; 114 SRAM shorts; DPL-0033 in
+       its first slew round)
+     - +0.15 (global-route estimate); +0.562 on the ECO's own extraction
+       of its whole route
      -
-     - +0.04 (global-route estimate)
+     - +0.04 (global-route estimate); +0.033 on the ECO's extraction
      - 0
-     - 0 after the routing stage
+     - 0 after the routing stage and after the ECO's whole route
      - 68,236
      - 4,441 x 1,270
 

@@ -387,7 +387,14 @@ proc eco_global_route_changed {label} {
     set ::eco_global_route_set 1
   }
   eco_legalise
+
+  # The tie cells' padding holds for legalisation only. The antenna rounds'
+  # diodes may abut a tie cell (run r11's first slew round stopped on one,
+  # DPL-0033 at a conb_1 between two diodes), as fill does in the flow's
+  # own stage, and sign-off's DRC judges those sites.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement -verbose
+  source [file join $::eco_script_dir tie_padding.tcl]
 
   set added 0
   set changed {}

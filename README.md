@@ -26,24 +26,51 @@ our own scripts pass as well, and two of ours fail. Each keeps a row open in
   met1 or met2 pieces longer than the pin stub on release 1.0. Seven
   attempts missed it. The seventh spaced the clock cells, gave every
   rule-net input a diode at the tree stage and judged the clock route
-  alone: its best route left 1 net beyond a stub and nothing else, and the
-  ECO's own route left 2, so the ECO fell back to release 1.0's route
-  (runs/r11.rst). The job is done only when this report shows no
+  alone: its best route, and the ECO's own route at ce2777c, left 1 net
+  beyond a stub and no other exception, so the ECO fell back to release
+  1.0's route (runs/r11.rst). The job is done only when this report shows no
   exception.
 - `outline-check`: 48.2% placed utilisation against 45 +- 2% on release
   1.0, on the outline fixed at RTL freeze. Without the global-route stage's
   half-limit slew repair, run r11 came to 47.35% after routing, before its
-  ECO (runs/area_breakdown.rst), still over the 47.0% edge.
+  ECO (runs/area_breakdown.rst), still over the 47.0% edge. A study on
+  that database with sign-off's parasitics took 5,561 cells with 1 ns of
+  setup slack to a smaller drive, 17,418 um2 or 0.31 points, not yet in
+  the flow.
 
-Release 1.1 is in progress. Run r11 has the flow of release 1.1 from
+Release 1.1 is not built yet. Run r11 has the flow of release 1.1 from
 placement (the tree's clock cell spacing and diodes, no slew repair at
 global routing, pinned thread counts, and an ECO that judges its clock
-route alone and repairs slew until no pin is over). At the time of
-writing its ECO had fallen back to the whole route, which stood at 198
-router violations after 39 of 64 iterations, and `make signoff` was still
-running, so it has no sign-off figures yet. The views in `handoff/` are
-release 1.0's, so the sign-off command's rebuilt check will fail on any
-other run until they are rebuilt from it.
+route alone and repairs slew and hold on its routed wires until no miss
+is left). Its ECO has stopped three times without giving a database
+(runs/r11.rst). The first was ended with the working session. The second
+kept 114 shorts between SRAMs and 72 repair nets that the incremental
+global route had left without guides, so the ECO now guides its changed
+nets with one call of the global router (ce2777c). The third, at ce2777c,
+converged its whole route (0 violations after 10 iterations, then five
+antenna rounds), and its first slew round found 4,794 pins over 0.60 ns
+on 530 nets and repaired them, but legalising those repairs stopped the
+stage on a tie cell's padding against two antenna diodes (DPL-0033). The
+ECO now clears that padding for its placement check, as the fill stage
+does; that change has not been run on the block. Run r11 therefore has no
+sign-off figures, and `make signoff` has not been run for release 1.1. The views in `handoff/` are still
+release 1.0's, so the sign-off command's rebuilt check fails on any other
+run until they are rebuilt from it and committed.
+
+Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
+no sign-off figures yet; its column gives what run r11's ECO measured on
+the platform's extraction of its whole route, before its first slew
+round, at ce2777c.
+
+| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (run r11's ECO, own extraction) |
+|---|---|---|---|
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.562 ns |
+| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.033 ns |
+| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,794 pins over the ECO's 0.60 ns target on 530 nets, being repaired when the stage stopped |
+| static IR drop | 3% | 0.72% (12.95 mV) | not run |
+| power, workload | recorded | 148.8 mW | not run |
+| placed utilisation | 45 +- 2% | 48.2% | 47.35% after the routing stage, before the ECO's repairs |
+| clock routing report | 0 exceptions | 487 of 857 nets | 640 of 857 nets on the ECO's whole route |
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole
 sign-off run of run final_eco, recorded on 9c3d94c (`signoff run
@@ -142,8 +169,11 @@ clock report, SDC and pin-order checks pass:
   routes with the platform's rules and repairs every pin over 0.60 ns,
   routing again, for up to three rounds, and stops the stage if any is
   left; since the global-route stage no longer repairs slew at half the
-  limit, these rounds carry more of the repair. They have run on a small
-  test design only, not yet on this block.
+  limit, these rounds carry more of the repair (530 nets in run r11's
+  first round). No round has yet finished on this block.
+- The ECO's antenna rounds stop after five, and the ECO does not count
+  antenna violations on signal nets after the last one. In run r11 the
+  fifth round still found one, so one can reach sign-off.
 - The ECO reroutes every net in detail from the kept guides, since routing
   only the changed nets among the kept wires did not converge on test
   copies of run final (5,808 and 1,494 violations). A second ECO round on
@@ -228,7 +258,7 @@ at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
 | `make place` | synthesis, floorplan and placement |
 | `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes (each input's file name and bytes, not its path, and the stage's thread count) |
 | `make signoff-extract` | the sign-off command's own extraction of a run's final database (`signoff run --only parasitics`), kept while the database is unchanged |
-| `make eco` | `make finish` and its extraction, then the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics; the clock nets above the leaves routed alone under windows and judged alone; the signal route around them (or, when the clock route fails its check, the whole route of release 1.0), antenna rounds, and slew rounds that repair and route again until no pin is over 0.60 ns on the ECO's extraction or stop the stage; supplies and GDS, into the run `FLOW_VARIANT`_eco |
+| `make eco` | `make finish` and its extraction, then the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics; the clock nets above the leaves routed alone under windows and judged alone; the signal route around them (or, when the clock route fails its check, the whole route of release 1.0), antenna rounds, and rounds that repair slew and hold and route again until no pin is over 0.60 ns and no hold path misses on the ECO's extraction, or stop the stage; supplies and GDS, into the run `FLOW_VARIANT`_eco |
 | `make signoff` | every stage it needs from an empty build folder (`make eco`), then the hand-off views and their checks, the whole sign-off run with `--record` (which compares the views with `handoff/`), the four-state and scan simulations on the final netlist, the flow checks, and every fault case, with a closing count |
 | `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input; the LEF, Liberty, SDC and pin-order views are committed in `handoff/` |
 | `make clock-route-leftovers CHECK_ODB=...` | a listing of every exception of the clock routing report, every marker that names a clock net above the leaves and every antenna violation on them, with the pins and windows near it |

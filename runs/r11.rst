@@ -296,3 +296,19 @@ and clock route repeat, about 45 minutes, and the whole route about 90
 with its antenna rounds), let the slew rounds finish, count antenna
 violations after the last antenna round, then the views and ``make
 signoff``.
+
+A scratch probe then ran the slew rounds alone from the saved routed
+database (``eco_routed.odb``), with a copy of the ECO script at 70faae3
+whose only change starts the finish session at its rounds. The padding
+change held: round 0 legalised its 489 changed cells, passed the
+placement check and guided 1,066 changed nets. Its detailed route then
+stopped eight times on wires that the router refused as non-orthogonal
+(DRT-1010, 213 messages, port and scan nets among them), which the ECO
+removes net by net (96, 60, 26, 13, 7, 4, 2 and 2 nets), and the session
+ended on its limit of eight. The route of a session that reads its wires
+from a saved database meets this, as the ECO's own comments record for a
+test design, which is why the ECO runs its rounds in the session that
+routed. The last two stops named the same nets, with brackets in their
+names (``dfi_address_p1[1]``, ``dfi_bank_p2[1]``), so the ECO's lookup of
+a bracketed name from the router's message may miss and leave the wire in
+place. Neither point has been run in the ECO itself.

@@ -139,7 +139,7 @@ clock report, SDC and pin-order checks pass:
 | ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
 | ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
-| `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of 2c5c93e with an empty HOME |
+| `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of 70faae3 with an empty HOME |
 | ECO stop when slew rounds leave pins over the target (FLW-0918) | fires on a small test design with the target at 0.25 ns (19 nets over after 3 rounds), passes there at 0.60 ns (5, 3, then 0 pins over) | a scratch copy of the platform's gcd example, 4 threads |
 | `make clock-route-probe`: the clock nets routed alone under windows on a copy of a routed database | a probe, not a check; see runs/clock_route_probe.rst | run final_eco's ECO state |
 
@@ -205,6 +205,12 @@ clock report, SDC and pin-order checks pass:
   working tree equal to the release commit. The fix, the files' names
   without their folder, changes the hash and so reruns every stage, and
   it waits for the next change that reruns synthesis.
+- When the detailed router refuses a kept wire (DRT-1010) or a pin has
+  no access point (DRT-1231), the ECO removes that net's wires by the
+  name in the router's message. A name with brackets may not be found
+  that way, so the same net stops the router again until the limit of
+  eight calls (seen in a scratch probe of run r11's slew rounds, not yet
+  in the ECO).
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
   use.

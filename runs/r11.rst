@@ -308,7 +308,8 @@ removes net by net (96, 60, 26, 13, 7, 4, 2 and 2 nets), and the session
 ended on its limit of eight. The route of a session that reads its wires
 from a saved database meets this, as the ECO's own comments record for a
 test design, which is why the ECO runs its rounds in the session that
-routed. The last two stops named the same nets, with brackets in their
-names (``dfi_address_p1[1]``, ``dfi_bank_p2[1]``), so the ECO's lookup of
-a bracketed name from the router's message may miss and leave the wire in
-place. Neither point has been run in the ECO itself.
+routed. Each stop named other nets, most of them DFI port nets whose
+met2 wires leave their pins on the south edge at a slant (for example
+``dfi_address_p1[1]`` from y = 1.70 um to 2.38 um), and the limit of eight
+was reached while the count still fell. Neither point has been run in the
+ECO itself.

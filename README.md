@@ -205,12 +205,13 @@ clock report, SDC and pin-order checks pass:
   working tree equal to the release commit. The fix, the files' names
   without their folder, changes the hash and so reruns every stage, and
   it waits for the next change that reruns synthesis.
-- When the detailed router refuses a kept wire (DRT-1010) or a pin has
-  no access point (DRT-1231), the ECO removes that net's wires by the
-  name in the router's message. A name with brackets may not be found
-  that way, so the same net stops the router again until the limit of
-  eight calls (seen in a scratch probe of run r11's slew rounds, not yet
-  in the ECO).
+- A session that reads routed wires from a saved database meets wires
+  that the detailed router refuses as non-orthogonal (DRT-1010), mostly
+  on DFI port nets at the south edge. The ECO removes them net by net and
+  stops after eight router calls. A scratch probe of run r11's slew
+  rounds read from the saved route reached that limit while the count
+  still fell (96 nets down to 2), so the ECO keeps its rounds in the
+  session that routed.
 - The bench case bad_table depends on mixed random traffic filling whole
   bundles, and fails from one seed that the gate-level simulation does not
   use.

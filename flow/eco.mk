@@ -51,8 +51,10 @@ eco-parasitics: $(ECO_INPUT_BUILD)
 # inputs are the smallest delay gate, added one a round until the pin has
 # the margin. Paths that keep their extracted wires get a smaller one.
 # Slew on the platform's extraction is judged 20% inside the 0.75 ns limit.
+# A gate pin left over the antenna rule after a route gets a buf_8 of its
+# own, whose input gate area is about six times a small gate's (eco.tcl).
 ECO_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02 \
-  ECO_SLEW_TARGET=0.60
+  ECO_SLEW_TARGET=0.60 ECO_ANTENNA_BUFFER=sky130_fd_sc_hd__buf_8
 ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl clock_route.tcl clock_windows.py scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
 ECO_SESSION_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 
@@ -94,7 +96,7 @@ eco-route: flow-kit eco-parasitics
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  cp $(ECO_INPUT)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v,\
 	  $(ECO_RESULTS)/6_1_fill.odb)
-	@grep -hE "FLW-09(78|8[0-9]|91|1[3-9])" $(ECO_LOG) $$(ls $(wordlist 2,4,$(ECO_LOGS)) 2>/dev/null)
+	@grep -hE "FLW-09(78|8[0-9]|91|1[3-9]|23)" $(ECO_LOG) $$(ls $(wordlist 2,4,$(ECO_LOGS)) 2>/dev/null)
 
 eco: eco-route
 	$(eco_input_check)

@@ -597,10 +597,20 @@ proc eco_route_until_clean {arguments} {
   }
 }
 
+# The antenna repair reroutes its diodes' nets with the global router, and
+# without -allow_congestion it marks their guides congested whenever the
+# global route of the session ended with overflow; the detailed router then
+# refuses every guide (DRT-0352). The global route of a slew round's changed
+# nets allows congestion (one overflow in run r11's first slew round, at a
+# pin in a gcell without capacity), the detailed route of that round ended
+# at 0 violations, and the antenna repair after it stopped the ECO at
+# 76109e7 on DRT-0352. The repair therefore allows congestion as the global
+# route does; the flow's global-route stage calls it the same way, and the
+# detailed route that follows is judged as any other.
 proc eco_route_whole {arguments} {
   eco_route_until_clean $arguments
   for {set round 0} {$round < 5} {incr round} {
-    set repaired [repair_antennas -iterations 1]
+    set repaired [repair_antennas -iterations 1 -allow_congestion]
     if {!$repaired} break
     eco_route_until_clean $arguments
   }
@@ -627,7 +637,7 @@ proc eco_route_around_clock {arguments judge} {
   set left [eco_detailed_route $arguments $judge]
   utl::info FLW 919 "The signal route left $left violations besides those at the held nets' own pins."
   for {set round 0} {$round < 5 && !$left} {incr round} {
-    set repaired [repair_antennas -iterations 1]
+    set repaired [repair_antennas -iterations 1 -allow_congestion]
     if {!$repaired} break
     set left [eco_detailed_route $arguments $judge]
     utl::info FLW 919 "Antenna round $round: the route left $left violations besides those at the held nets' own pins."
@@ -681,6 +691,78 @@ proc eco_open_nets {} {
   }
 }
 
+# ANTENNA LEFTOVERS
+# The antenna repair adds no diode to a net that has diodes and still
+# breaks the rule (GRT-0243), and a diode helps only if the route joins it
+# to the gate at or below the layer over the ratio. In run r11's ECO at
+# 76109e7 the whole route left one such pin after its five antenna rounds:
+# u_write_buffer/_21554_/A1 (mux2_1, gate area 0.126 um2), with a met1 side
+# area ratio of 824 against 400. Its net runs 132 um on met1, which the
+# global route put there, and the detailed router joined both the driver
+# and the net's nine diodes, 13 to 18 um from the pin, through met2, so at
+# met1 the gate sees the run with no diffusion. A gate pin still over the
+# rule after a route gets a buffer of its own at the pin
+# (ECO_ANTENNA_BUFFER), whose input gate area (buf_8: 0.7425 um2) takes
+# the run at about a sixth of the ratio, and the buffer drives the pin over
+# a few microns. The slew rounds do this with their other repairs, and any
+# such pin left after the last round stops the stage with them. Pins on
+# clock nets are left to the tree's diodes and reported (FLW-0916).
+proc eco_antenna_pins {clock_nets} {
+  set report $::env(REPORTS_DIR)/eco_signal_antennas.log
+  file delete $report
+  set count [check_antennas -report_file $report]
+  set pins [dict create]
+  set violated 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set net ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^Net: (\S+)} $line -> net]} {
+        set pin ""
+      }
+      regexp {^\s+Pin:\s+(\S+)} $line -> pin
+      if {[string match *VIOLATED* $line]} {
+        if {$net eq "" || $pin eq ""} {
+          utl::error FLW 923 "Antenna report line without a net or pin: $line"
+        }
+        incr violated
+        if {![dict exists $clock_nets [string map {\\ ""} $net]] && ![dict exists $clock_nets $net]} {
+          dict set pins $pin $net
+        }
+      }
+    }
+    close $channel
+  }
+  if {![string is integer -strict $count]} {
+    utl::error FLW 923 "check_antennas gave no count: '$count'."
+  }
+  if {$count > 0 && !$violated} {
+    utl::error FLW 923 "check_antennas found $count violations, but $report names none."
+  }
+  return $pins
+}
+
+proc eco_buffer_antenna_pin {pin net prefix} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [string map {\\ ""} $pin]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $pin]
+  }
+  if {$iterm eq "NULL"} {
+    utl::error FLW 923 "Antenna pin $pin is not in the database."
+  }
+  set box [$iterm getBBox]
+  set unit [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+  set index [incr ::eco_buffer_count($prefix)]
+  insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -net [[$iterm getNet] getName] \
+    -load_pins [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] \
+    -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+  return 1
+}
+
 # SLEW ON THE ROUTED WIRES
 # The routed result is judged on its own wires with the platform's
 # extraction rules, at ECO_SLEW_TARGET, as for an input without sign-off's
@@ -715,7 +797,11 @@ proc eco_slew_rounds {whole_route} {
     eco_report "Slew round $round, extracted"
     set misses [eco_slew_violators]
     set hold [sta::worst_slack_cmd min]
-    if {![llength $misses] && $hold >= 0} break
+    set antenna [eco_antenna_pins $clock_nets]
+    if {[dict size $antenna]} {
+      utl::info FLW 923 "Slew round $round: [dict size $antenna] gate pins on signal nets over the antenna rule: [lrange [dict keys $antenna] 0 9]"
+    }
+    if {![llength $misses] && $hold >= 0 && ![dict size $antenna]} break
     set_max_transition $::slew_judged [current_design]
     report_check_types -max_slew -violators -digits 3
     set_max_transition $::slew_limit [current_design]
@@ -729,8 +815,9 @@ proc eco_slew_rounds {whole_route} {
       utl::error FLW 918 "[llength $clocked] clock nets have pins over $::slew_judged ns, which the ECO does not repair: [lrange $clocked 0 9]"
     }
     if {$round == $slew_rounds} {
-      utl::error FLW 918 [format "%d nets still have pins over %s ns, and hold is at %.3f ns, after %d rounds of repair: %s" \
-        [llength $misses] $::slew_judged [expr {$hold * 1e9}] $slew_rounds [lrange $misses 0 9]]
+      utl::error FLW 918 [format "%d nets still have pins over %s ns, hold is at %.3f ns and %d gate pins are over the antenna rule, after %d rounds of repair: %s" \
+        [llength $misses] $::slew_judged [expr {$hold * 1e9}] [dict size $antenna] $slew_rounds \
+        [lrange [concat $misses [dict keys $antenna]] 0 9]]
     }
 
     eco_record_placement
@@ -744,6 +831,13 @@ proc eco_slew_rounds {whole_route} {
       }
     }
     utl::info FLW 917 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads."
+    set antenna_buffers 0
+    dict for {pin net} $antenna {
+      incr antenna_buffers [eco_buffer_antenna_pin $pin $net eco_antenna_$round]
+    }
+    if {$antenna_buffers} {
+      utl::info FLW 923 "Slew round $round: $antenna_buffers buffers ($::env(ECO_ANTENNA_BUFFER)) at gate pins over the antenna rule."
+    }
     if {[llength $misses] && !$resized && !$buffered} {
       utl::error FLW 918 "None of the [llength $misses] nets over $::slew_judged ns can be resized or buffered: [lrange $misses 0 9]"
     }

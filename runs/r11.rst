@@ -260,6 +260,77 @@ the padding for its placement check after each legalisation and sets it
 again (the flow's fill stage does the same), so sign-off's DRC judges
 those sites. That change has not been run on the block.
 
+ECO at 76109e7
+--------------
+
+The ECO ran again in the main checkout (``make eco FLOW_VARIANT=r11
+JOBS=12``, every flow stage of run r11 kept by its hash) with the padding
+change. Its repair session (935 s), clock route (246 s) and clock check
+repeated the run at ce2777c exactly: 25 markers, all within one clock
+net, and 1 net beyond a stub (``ctl_clk_south_0_level_48_out``), so it
+fell back to the whole route (FLW-0915). The whole route and its antenna
+rounds repeated too: 54,980 violations down to 0 in 10 iterations, then
+rounds of 245, 31, 7, 1 and 1 antenna violations (694, 141, 16, 1 and 1
+diodes), each routed back to 0, 5,775 s in all, and 640 of 857 clock nets
+beyond a stub. After the fifth round the router's antenna check still
+found one pin over the rule:
+
+::
+
+  [INFO ANT-0002] Found 1 net violations.
+  [INFO ANT-0001] Found 1 pin violations.
+
+It is ``u_write_buffer/_21554_/A1`` (a ``mux2_1`` input, gate area
+0.126 um2) on ``u_write_buffer/mask_read_q[12]``, with a met1 side area
+ratio of 823.72 against 400. Read from the saved route
+(``eco_routed.odb``): the global route had put a 145 um stretch of the
+net on met1, the detailed router laid a 132 um met1 run along it, and it
+joined the driver's pin and all nine of the net's diodes (placed 13 to
+18 um from the pin by the rounds) through met2. At met1 the gate
+therefore sees the run with no diffusion, and each round's diode did not
+help; the repair then reports ``GRT-0243`` (no repair on a net with
+diodes). The ECO did not count antenna violations on signal nets at the
+time, so this pin would have reached sign-off.
+
+Slew round 0 then ran as at ce2777c (4,794 pins over 0.60 ns on 530
+nets, 445 drivers resized, 44 buffers). Legalisation and the placement
+check passed with the padding change, the changed nets' global route
+ended with one overflow (``GRT-0115``, a pin in a gcell with no
+horizontal capacity), and the detailed route went from 9,228 violations
+to 0 in 6 iterations. The antenna repair after it found 44 violations and
+placed 84 diodes, and the next detailed route stopped the stage:
+
+::
+
+  [ERROR DRT-0352] Input route guides are congested.
+
+A probe found the cause (scratch, 2 threads, two sessions on
+``eco_routed.odb``): 200 nets lose their wires and guides, the layers keep
+3% of their capacity, and ``global_route -allow_congestion`` ends
+congested with no guide marked; the antenna repair then found 6
+violations and placed 16 diodes. Without ``-allow_congestion`` the repair
+left 91 guides marked congested; with it, none. The ECO's antenna repair
+now allows congestion as the global route of its changed nets does, and
+as the flow's global-route stage already calls it (5dce103).
+
+For the antenna pin, the slew rounds now count gate pins on signal nets
+over the rule on each round's route, give each a ``buf_8`` of its own at
+the pin (``ECO_ANTENNA_BUFFER``; input gate area 0.7425 um2, which puts
+the same run at about 140 against 400), and stop with the other misses
+if any is left after the last round (FLW-0918). On the saved route the
+count names that one pin, and the buffer is inserted there, driving only
+the mux input. Its route and the rounds after it have not yet run on the
+block.
+
+A scratch probe of the rounds from the saved route with the new script
+(attempt limit raised to 20 for the probe) counted the pin and buffered
+it in round 0 (45 cells added, 1,068 nets changed), then spent its
+detailed route calls on the router's refusal of wires read back from the
+saved database as non-orthogonal (DRT-1010: 96, 60, 26, 13, 7, 4, 2, 2,
+2, 1, then 66, 35, 25, 22 and 16 nets), as the probe at 70faae3 did; it
+did not reach the antenna repair. The ECO runs its rounds in the
+session that routed, which reads no wires back.
+
 Results
 -------
 
@@ -285,17 +356,16 @@ first slew round (not sign-off's figures):
      - 4,794, on 530 nets
      - none over 0.75 ns at sign-off, worst 0.639 ns
    * - router violations, antenna violations
-     - 0, 1 found by the fifth round
+     - 0; 1 pin over the rule after the fifth round (``u_write_buffer/_21554_/A1``, 824 against 400; the run at 76109e7)
      - 0, 0
    * - clock nets beyond a pin stub
      - 640 of 857
      - 487 of 857
 
-Next steps: run the ECO again with the padding change (its repair session
-and clock route repeat, about 45 minutes, and the whole route about 90
-with its antenna rounds), let the slew rounds finish, count antenna
-violations after the last antenna round, then the views and ``make
-signoff``.
+Next steps: run the ECO again at 5dce103 or later (about 1 h 50 min to
+the end of the whole route and its antenna rounds at 12 threads, then
+about 20 minutes a slew round, up to three), then the views, ``make
+signoff`` and the release run.
 
 A scratch probe then ran the slew rounds alone from the saved routed
 database (``eco_routed.odb``), with a copy of the ECO script at 70faae3

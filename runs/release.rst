@@ -95,16 +95,19 @@ Release 1.1
 ===========
 
 Release 1.1 is not built. Its flow from placement is run r11's
-(runs/r11.rst), and its ECO has not yet given a routed database: the last
-attempt, at ce2777c, routed every net to no violation and stopped in its
-first slew round on a tie cell's padding (DPL-0033), which the next
-commit changes without a run on the block. No ``make signoff``, views or
-``signoff run --release`` ran for it, and ``handoff/`` still holds release
-1.0's views.
+(runs/r11.rst), and its ECO has not yet given a routed database. The
+attempt at ce2777c routed every net to no violation and stopped in its
+first slew round on a tie cell's padding (DPL-0033). The attempt at
+76109e7 passed that point, routed the round to no violation and stopped
+when the antenna repair after it had marked its guides congested
+(DRT-0352); 5dce103 changes the repair and adds a buffer for gate pins
+left over the antenna rule, without a run on the block yet. No ``make
+signoff``, views or ``signoff run --release`` ran for it, and
+``handoff/`` still holds release 1.0's views.
 
 A fresh clone at another path than the checkout that built run r11 began
 synthesis again, because the synthesis stage hashes the RTL file list with
 its absolute path (README, known weaknesses). Every other stage of run
 r11, from the kit to the finished routing stage, hashed equal at ce2777c
-in the main checkout, so ``make signoff FLOW_VARIANT=r11 JOBS=12`` there
+and at 76109e7 in the main checkout (``make eco`` kept each of them), so ``make signoff FLOW_VARIANT=r11 JOBS=12`` there
 starts at the ECO.

@@ -153,11 +153,11 @@ routing.
 
    * - r11, release 1.1 flow from placement (spaced clock cells and
        diodes, no slew repair at global routing)
-     - a29ffb0 to placement, de9bbfd to routing, ECO at d711412, 69bf55f
-       and ce2777c
+     - a29ffb0 to placement, de9bbfd to routing, ECO at d711412, 69bf55f,
+       ce2777c and 76109e7
      - routed (routing stage); the ECO fell back to the whole route and
-       stopped three times (session end; 114 SRAM shorts; DPL-0033 in
-       its first slew round)
+       stopped four times (session end; 114 SRAM shorts; DPL-0033 in
+       its first slew round; DRT-0352 after that round's antenna repair)
      - +0.15 (global-route estimate); +0.562 on the ECO's own extraction
        of its whole route
      -

@@ -42,7 +42,7 @@ Release 1.1 is not built yet. Run r11 has the flow of release 1.1 from
 placement (the tree's clock cell spacing and diodes, no slew repair at
 global routing, pinned thread counts, and an ECO that judges its clock
 route alone and repairs slew and hold on its routed wires until no miss
-is left). Its ECO has stopped three times without giving a database
+is left). Its ECO has stopped four times without giving a database
 (runs/r11.rst). The first was ended with the working session. The second
 kept 114 shorts between SRAMs and 72 repair nets that the incremental
 global route had left without guides, so the ECO now guides its changed
@@ -51,8 +51,15 @@ converged its whole route (0 violations after 10 iterations, then five
 antenna rounds), and its first slew round found 4,794 pins over 0.60 ns
 on 530 nets and repaired them, but legalising those repairs stopped the
 stage on a tie cell's padding against two antenna diodes (DPL-0033). The
-ECO now clears that padding for its placement check, as the fill stage
-does; that change has not been run on the block. Run r11 therefore has no
+fourth, at 76109e7, repeated the third exactly up to that point, then
+legalised and routed the round (9,228 violations to 0), and stopped when
+the antenna repair after it had marked its guides congested (DRT-0352).
+The ECO's antenna repair now allows congestion, as its global route does,
+which a probe showed to leave no guide marked (5dce103). The same run
+left one mux input over the antenna rule after its five antenna rounds,
+because the router joined the net's diodes to it through met2; the slew
+rounds now count such pins and give each a buffer of its own. Neither
+change has yet run as a stage. Run r11 therefore has no
 sign-off figures, and `make signoff` has not been run for release 1.1. The views in `handoff/` are still
 release 1.0's, so the sign-off command's rebuilt check fails on any other
 run until they are rebuilt from it and committed.
@@ -60,13 +67,14 @@ run until they are rebuilt from it and committed.
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures yet; its column gives what run r11's ECO measured on
 the platform's extraction of its whole route, before its first slew
-round, at ce2777c.
+round, at ce2777c (the run at 76109e7 gave the same figures).
 
 | figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (run r11's ECO, own extraction) |
 |---|---|---|---|
 | setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.562 ns |
 | hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.033 ns |
 | data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,794 pins over the ECO's 0.60 ns target on 530 nets, being repaired when the stage stopped |
+| antenna | no violation | 0 | 1 gate pin over the rule after the whole route's antenna rounds (824 against 400), before the slew rounds |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
 | placed utilisation | 45 +- 2% | 48.2% | 47.35% after the routing stage, before the ECO's repairs |
@@ -141,6 +149,8 @@ clock report, SDC and pin-order checks pass:
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
 | `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of 70faae3 with an empty HOME |
 | ECO stop when slew rounds leave pins over the target (FLW-0918) | fires on a small test design with the target at 0.25 ns (19 nets over after 3 rounds), passes there at 0.60 ns (5, 3, then 0 pins over) | a scratch copy of the platform's gcd example, 4 threads |
+| ECO count of gate pins over the antenna rule and their buffers (FLW-0923, stop with FLW-0918) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; not yet seen on a route with none left, nor through a route | scratch session on run r11's `eco_routed.odb` at 5dce103's code, 2 threads |
+| ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none | two scratch sessions on run r11's `eco_routed.odb`, 2 threads |
 | `make clock-route-probe`: the clock nets routed alone under windows on a copy of a routed database | a probe, not a check; see runs/clock_route_probe.rst | run final_eco's ECO state |
 
 ## Known weaknesses
@@ -171,9 +181,12 @@ clock report, SDC and pin-order checks pass:
   left; since the global-route stage no longer repairs slew at half the
   limit, these rounds carry more of the repair (530 nets in run r11's
   first round). No round has yet finished on this block.
-- The ECO's antenna rounds stop after five, and the ECO does not count
-  antenna violations on signal nets after the last one. In run r11 the
-  fifth round still found one, so one can reach sign-off.
+- The antenna repair places a diode near a gate, but the detailed router
+  may join it through a higher layer, where it does not count: in run r11
+  one mux input kept a met1 ratio of 824 against 400 with nine diodes on
+  its net. The ECO now counts gate pins over the rule on each slew round's
+  route and gives each a buf_8 of its own, and stops if any is left after
+  three rounds; that repair has not yet run through a route on the block.
 - The ECO reroutes every net in detail from the kept guides, since routing
   only the changed nets among the kept wires did not converge on test
   copies of run final (5,808 and 1,494 violations). A second ECO round on

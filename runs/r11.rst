@@ -327,8 +327,12 @@ A scratch probe of the rounds from the saved route with the new script
 it in round 0 (45 cells added, 1,068 nets changed), then spent its
 detailed route calls on the router's refusal of wires read back from the
 saved database as non-orthogonal (DRT-1010: 96, 60, 26, 13, 7, 4, 2, 2,
-2, 1, then 66, 35, 25, 22 and 16 nets), as the probe at 70faae3 did; it
-did not reach the antenna repair. The ECO runs its rounds in the
+2, 1, then 66, 35, 25, 22, 16, 11, 11, 7, 1, then 60 nets), as the probe
+at 70faae3 did, and was stopped by hand after 20 calls without reaching
+the antenna repair. The refused wires are the short slanted joins from
+off-grid pins to the track, at the ports on the north and south edges
+(for example ``rsp_data[100]`` from y = 1,290.30 to 1,289.62 um) and at
+SRAM pins (y = 490.17 um). The ECO runs its rounds in the
 session that routed, which reads no wires back.
 
 Results

@@ -335,6 +335,19 @@ off-grid pins to the track, at the ports on the north and south edges
 SRAM pins (y = 490.17 um). The ECO runs its rounds in the
 session that routed, which reads no wires back.
 
+A second scratch probe (12 threads, the script of 5dce103 with a start
+of its own) read the same saved route, counted the one pin, buffered it
+(1 cell added, 2 nets changed), guided the changed nets, removed every
+wire and routed every net again from its guides, as the ECO's whole
+route does (54,887 violations to 0). The mux input was no longer over the
+rule, nor after the antenna round that followed. That route is not the
+ECO's: it kept the nine hundred diodes of the ECO's own rounds, and it
+left 92 other gate pins on 75 nets over the rule (among them an SRAM's
+``web0``), which one antenna round with ``-allow_congestion`` (100 diodes)
+took to 10 pins on 5 nets, routed back to 0 violations without DRT-0352.
+In the ECO such pins go to its further antenna rounds and then to the
+slew rounds' buffers.
+
 Results
 -------
 

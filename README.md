@@ -149,7 +149,7 @@ clock report, SDC and pin-order checks pass:
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
 | `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of cc2b891 with an empty HOME |
 | ECO stop when slew rounds leave pins over the target (FLW-0918) | fires on a small test design with the target at 0.25 ns (19 nets over after 3 rounds), passes there at 0.60 ns (5, 3, then 0 pins over) | a scratch copy of the platform's gcd example, 4 threads |
-| ECO count of gate pins over the antenna rule and their buffers (FLW-0923, stop with FLW-0918) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; not yet seen on a route with none left, nor through a route | scratch session on run r11's `eco_routed.odb` at 5dce103's code, 2 threads |
+| ECO count of gate pins over the antenna rule and their buffers (FLW-0923, stop with FLW-0918) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; after a whole route from the guides with the buffer in, that pin was not over the rule, and 92 others were (10 after one antenna round); not yet seen on a route with none left, and not yet run in the ECO | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads (runs/r11.rst) |
 | ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none | two scratch sessions on run r11's `eco_routed.odb`, 2 threads |
 | `make clock-route-probe`: the clock nets routed alone under windows on a copy of a routed database | a probe, not a check; see runs/clock_route_probe.rst | run final_eco's ECO state |
 

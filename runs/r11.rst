@@ -341,7 +341,7 @@ of its own) read the same saved route, counted the one pin, buffered it
 wire and routed every net again from its guides, as the ECO's whole
 route does (54,887 violations to 0). The mux input was no longer over the
 rule, nor after the antenna round that followed. That route is not the
-ECO's: it kept the nine hundred diodes of the ECO's own rounds, and it
+ECO's: it kept the 853 diodes of the ECO's own antenna rounds, and it
 left 92 other gate pins on 75 nets over the rule (among them an SRAM's
 ``web0``), which one antenna round with ``-allow_congestion`` (100 diodes)
 took to 10 pins on 5 nets, routed back to 0 violations without DRT-0352.

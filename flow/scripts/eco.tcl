@@ -239,9 +239,9 @@ proc eco_legalise {} {
 # repair_design judges a net on its own placement estimate, so a net whose
 # extracted slew misses can look clean to it: on run final, 22 antenna
 # diodes on one long scan net (0.836 ns at ss) and an output pin 0.8 ns
-# behind a buffer far from it. Such a net gets a buffer at the middle of
-# its loads (at the pin for a port), which drives every load, so that the
-# long wire is the buffer's input alone.
+# behind a buffer far from it. Such a net gets buffers at its loads (at
+# the pin for an output port), so that the long wire is their input
+# (eco_buffer_at_loads).
 proc eco_slew_violators {} {
   set_max_transition $::slew_judged [current_design]
   sta::redirect_string_begin
@@ -251,54 +251,120 @@ proc eco_slew_violators {} {
   set nets {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    # The net is the database's flat net at the pin. The timer names a
+    # pin's net in the scope of its module (ret_wr_data[41] for a net that
+    # the database calls by its top-level name), and in run r11's ECO at
+    # 411a050 41 of the 530 nets so named had no database net, so that
+    # they were neither resized nor buffered in any round.
     set pin [get_pins -quiet $name]
+    set bterm [[ord::get_db_block] findBTerm $name]
     if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set nets [get_full_name $net] 1
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 925 "Slew miss at $name: the pin has no net in the database."
       }
+      dict set nets [[$iterm getNet] getName] 1
+    } elseif {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      dict set nets [[$bterm getNet] getName] 1
     } else {
-      set bterm [[ord::get_db_block] findBTerm $name]
-      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        dict set nets [[$bterm getNet] getName] 1
-      }
+      utl::error FLW 925 "Slew miss at $name, which is neither a pin nor a port with a net."
     }
   }
   return [dict keys $nets]
+}
+
+# Loads are split into groups whose box is at most ECO_LOAD_SPAN um in
+# half-perimeter, by halving the longer side of the box at its median, and
+# each group gets a buffer at its middle that drives that group alone. In
+# run r11's ECO at 411a050 one buffer at the middle of all loads drove the
+# scan-enable nets of the ring's clock gates, whose loads spread over
+# 380 by 630 um, and those pins went from 0.71 ns to 1.56 ns. Loads that
+# form one group far from the driver get their buffer halfway between the
+# driver and the group, so that the driver and the buffer each drive half
+# of the long wire; a net whose driver is the strongest of its family and
+# drives one buffer far away is split that way round by round.
+proc eco_load_groups {points span} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [eco_load_groups [lrange $sorted $half end] $span]]
 }
 
 proc eco_buffer_at_loads {name prefix} {
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    return 0
-  }
-  set xs {}
-  set ys {}
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set ys [list [expr {([$box yMin] + [$box yMax]) / 2}]]
-    break
-  }
-  if {![llength $xs]} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {![llength $xs]} {
-    return 0
+    utl::error FLW 925 "Net $name has a slew miss but is not in the database."
   }
   set unit [$block getDbUnitsPerMicron]
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $unit}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $unit}]
-  set index [incr ::eco_buffer_count($prefix)]
-  insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net $name -location [list $x $y] \
-    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-  return 1
+  # An output port's net gets its buffer at the pin, driving the port.
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    set index [incr ::eco_buffer_count($prefix)]
+    insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net $name -location [list $x $y] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    return 1
+  }
+  set driver ""
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $point
+    } elseif {[$iterm isInputSignal]} {
+      lappend points [concat $point [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  if {![llength $points]} {
+    return 0
+  }
+  set span [expr {$::env(ECO_LOAD_SPAN) * $unit}]
+  set groups [eco_load_groups $points $span]
+  set count 0
+  foreach group $groups {
+    set xs [lmap point $group {lindex $point 0}]
+    set ys [lmap point $group {lindex $point 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    if {[llength $groups] == 1 && [llength $driver] &&
+        abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > $span} {
+      set x [expr {($x + [lindex $driver 0]) / 2.0}]
+      set y [expr {($y + [lindex $driver 1]) / 2.0}]
+    }
+    set pins {}
+    foreach point $group {
+      set pin [get_pins -quiet [lindex $point 2]]
+      if {[llength $pin] != 1} {
+        utl::error FLW 925 "Load [lindex $point 2] of net $name is not one pin to the timer."
+      }
+      lappend pins $pin
+    }
+    set index [incr ::eco_buffer_count($prefix)]
+    insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net $name -load_pins $pins \
+      -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr count
+  }
+  return $count
 }
 
 # The driver of a net takes the strongest cell of its family (same name
@@ -768,9 +834,13 @@ proc eco_buffer_antenna_pin {pin net prefix} {
 # extraction rules, at ECO_SLEW_TARGET, as for an input without sign-off's
 # parasitics. The drivers of the nets with pins over it take their
 # family's strongest cell, or, where they have it already, the net gets a
-# buffer at its loads. The changed nets are routed again and judged again,
-# up to three rounds, and misses left after them stop the stage, so that
-# none reaches sign-off. Clock nets are not repaired here, so a miss on
+# buffers at its loads. The changed nets are routed again and judged
+# again, up to ECO_SLEW_ROUNDS rounds, and misses left after them stop the
+# stage, so that none reaches sign-off. Each repair can move a miss to the
+# net before it (a larger driver loads its input) or to the buffer's input:
+# in run r11's ECO at 411a050 the rounds found 4,794, 1,248 and 408 pins
+# (530, 186 and 102 nets), a fourth round was due to stop the stage, and
+# five rounds leave room for that chain. Clock nets are not repaired here, so a miss on
 # one stops the stage at once.
 # Hold is judged on the same wires in each round, since the repairs before
 # routing are judged on estimates for the nets that they change: in run
@@ -787,7 +857,7 @@ proc eco_slew_rounds {whole_route} {
       dict set clock_nets [$net getName] 1
     }
   }
-  set slew_rounds 3
+  set slew_rounds $::env(ECO_SLEW_ROUNDS)
   for {set round 0} {1} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(REPORTS_DIR)/eco_routed.spef
@@ -823,14 +893,22 @@ proc eco_slew_rounds {whole_route} {
     eco_record_placement
     set resized 0
     set buffered 0
+    set split 0
+    set untouched {}
     foreach name $misses {
       if {[eco_upsize_driver $name $clock_nets]} {
         incr resized
       } else {
-        incr buffered [eco_buffer_at_loads $name eco_judge_$round]
+        set added [eco_buffer_at_loads $name eco_judge_$round]
+        if {$added} {
+          incr split
+          incr buffered $added
+        } else {
+          lappend untouched $name
+        }
       }
     }
-    utl::info FLW 917 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads."
+    utl::info FLW 917 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads of $split nets, [llength $untouched] nets left as they are: [lrange $untouched 0 9]"
     set antenna_buffers 0
     dict for {pin net} $antenna {
       incr antenna_buffers [eco_buffer_antenna_pin $pin $net eco_antenna_$round]
@@ -917,7 +995,7 @@ set slew_count 0
 foreach name [eco_slew_violators] {
   incr slew_count [eco_buffer_at_loads $name eco_slew]
 }
-utl::info FLW 996 "$slew_count nets over the slew limit on their extracted wires get a buffer at their loads."
+utl::info FLW 996 "Nets over the slew limit on their extracted wires get $slew_count buffers at their loads."
 
 # OUTPUT PINS FAR FROM THEIR DRIVERS
 # The placer and the repairs moved some output buffers far into the core

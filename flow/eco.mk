@@ -53,11 +53,11 @@ eco-parasitics: $(ECO_INPUT_BUILD)
 # Slew on the platform's extraction is judged 20% inside the 0.75 ns limit.
 # A gate pin left over the antenna rule after a route gets a buf_8 of its
 # own, whose input gate area is about six times a small gate's (eco.tcl).
-# A net whose driver is already the strongest of its family gets a buffer
+# A net whose driver is already the strongest of its family gets a buf_16
 # for each group of loads within 150 um (half-perimeter), and the slew
 # rounds run up to five times (eco.tcl).
 ECO_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02 \
-  ECO_SLEW_TARGET=0.60 ECO_ANTENNA_BUFFER=sky130_fd_sc_hd__buf_8 ECO_LOAD_SPAN=150 ECO_SLEW_ROUNDS=5
+  ECO_SLEW_TARGET=0.60 ECO_ANTENNA_BUFFER=sky130_fd_sc_hd__buf_8 ECO_LOAD_SPAN=150 ECO_LOAD_BUFFER=sky130_fd_sc_hd__buf_16 ECO_SLEW_ROUNDS=5
 ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl clock_route.tcl clock_windows.py scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
 ECO_SESSION_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 

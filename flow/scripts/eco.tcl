@@ -282,7 +282,12 @@ proc eco_slew_violators {} {
 # form one group far from the driver get their buffer halfway between the
 # driver and the group, so that the driver and the buffer each drive half
 # of the long wire; a net whose driver is the strongest of its family and
-# drives one buffer far away is split that way round by round.
+# drives one buffer far away is split that way round by round. A weak
+# driver first gets a strong buffer at its output. These
+# buffers are the strongest of their family (ECO_LOAD_BUFFER), since the
+# driver that they relieve is the strongest of its own: at 98b1b6e they
+# were buf_4, and an output buffer's input behind one, with 20 antenna
+# diodes on its net, went from 0.64 ns behind its buf_16 driver to 1.44 ns.
 proc eco_load_groups {points span} {
   if {[llength $points] < 2} {
     return [list $points]
@@ -320,6 +325,7 @@ proc eco_buffer_at_loads {name prefix} {
     return 1
   }
   set driver ""
+  set strong 0
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
     set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -330,6 +336,7 @@ proc eco_buffer_at_loads {name prefix} {
     set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[$iterm isOutputSignal]} {
       set driver $point
+      set strong [regexp {__(buf|clkbuf)_(8|12|16)$} [[[$iterm getInst] getMaster] getName]]
     } elseif {[$iterm isInputSignal]} {
       lappend points [concat $point [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
     }
@@ -337,18 +344,50 @@ proc eco_buffer_at_loads {name prefix} {
   if {![llength $points]} {
     return 0
   }
+  set count 0
+  # A driver that is not a strong buffer (a register, a gate, a macro pin
+  # or an input port, at its family's strongest) gets one at its output
+  # that takes every load, and the groups below hang on that buffer's net.
+  # At 98b1b6e the registers of the retimer's write data drove the inputs
+  # of three to five group buffers over their nets and read up to 1.09 ns
+  # there in the fourth round.
+  if {!$strong && [llength $driver]} {
+    set pins {}
+    foreach point $points {
+      set pin [get_pins -quiet [lindex $point 2]]
+      if {[llength $pin] != 1} {
+        utl::error FLW 925 "Load [lindex $point 2] of net $name is not one pin to the timer."
+      }
+      lappend pins $pin
+    }
+    set index [incr ::eco_buffer_count($prefix)]
+    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net $name -load_pins $pins \
+      -location [list [expr {[lindex $driver 0] / double($unit)}] [expr {[lindex $driver 1] / double($unit)}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr count
+    # The buffer and its net take the driver's module path in their names,
+    # so the loads' new net is read from a load.
+    set load [$block findITerm [lindex $points 0 2]]
+    if {$load eq "NULL" || [$load getNet] eq "NULL" || [[$load getNet] getName] eq $name} {
+      utl::error FLW 925 "The buffer at the driver of $name did not take its load [lindex $points 0 2]."
+    }
+    set name [[$load getNet] getName]
+  }
   set span [expr {$::env(ECO_LOAD_SPAN) * $unit}]
   set groups [eco_load_groups $points $span]
-  set count 0
   foreach group $groups {
     set xs [lmap point $group {lindex $point 0}]
     set ys [lmap point $group {lindex $point 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    if {[llength $groups] == 1 && [llength $driver] &&
-        abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > $span} {
-      set x [expr {($x + [lindex $driver 0]) / 2.0}]
-      set y [expr {($y + [lindex $driver 1]) / 2.0}]
+    if {[llength $groups] == 1 && [llength $driver]} {
+      if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > $span} {
+        set x [expr {($x + [lindex $driver 0]) / 2.0}]
+        set y [expr {($y + [lindex $driver 1]) / 2.0}]
+      } elseif {$count} {
+        # One group near a driver that now has a strong buffer: nothing more.
+        break
+      }
     }
     set pins {}
     foreach point $group {
@@ -359,7 +398,7 @@ proc eco_buffer_at_loads {name prefix} {
       lappend pins $pin
     }
     set index [incr ::eco_buffer_count($prefix)]
-    insert_buffer -buffer_cell $::env(ECO_DOUT_BUFFER) -net $name -load_pins $pins \
+    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net $name -load_pins $pins \
       -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \
       -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
     incr count

@@ -906,6 +906,14 @@ proc eco_slew_rounds {whole_route} {
     eco_report "Slew round $round, extracted"
     set misses [eco_slew_violators]
     set hold [sta::worst_slack_cmd min]
+    # The rounds' buffers lengthen some paths, and the rounds do not repair
+    # setup, so a setup miss on the routed wires stops the stage (at
+    # 98b1b6e, setup on the functional mode fell to +0.156 ns before the
+    # fourth round's route, from +0.535 ns on the whole route).
+    set setup [eco_setup_slack]
+    if {$setup < 0} {
+      utl::error FLW 918 [format "Functional setup is %.3f ns on the routed wires in slew round %d." [expr {$setup * 1e9}] $round]
+    }
     set antenna [eco_antenna_pins $clock_nets]
     if {[dict size $antenna]} {
       utl::info FLW 923 "Slew round $round: [dict size $antenna] gate pins on signal nets over the antenna rule: [lrange [dict keys $antenna] 0 9]"

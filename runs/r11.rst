@@ -348,41 +348,229 @@ took to 10 pins on 5 nets, routed back to 0 violations without DRT-0352.
 In the ECO such pins go to its further antenna rounds and then to the
 slew rounds' buffers.
 
+ECO at 411a050
+--------------
+
+``make eco FLOW_VARIANT=r11 JOBS=12`` in the main checkout, with the ECO
+of 5dce103 (the antenna repair with ``-allow_congestion``, and gate pins
+over the antenna rule counted and buffered in each slew round). Every
+flow stage was kept by its hash. Up to the end of the whole route the run
+repeated the one at 76109e7: the clock route left 1 net beyond a stub
+and fell back (FLW-0915), the whole route went to 0 violations, the five
+antenna rounds found 245, 31, 7, 1 and 1 violations, and 640 of 857
+clock nets were left beyond a stub. The detailed-route step took 3,647 s
+(5,775 s at 76109e7, the same thread count).
+
+Both changes of 5dce103 then did their work in the stage. Slew round 0
+named the one gate pin over the rule and buffered it, and no later round
+named one:
+
+::
+
+  [INFO FLW-0923] Slew round 0: 1 gate pins on signal nets over the antenna rule: u_write_buffer/_21554_/A1
+  [INFO FLW-0923] Slew round 0: 1 buffers (sky130_fd_sc_hd__buf_8) at gate pins over the antenna rule.
+
+Each round's antenna repair after its route (41, 3, 0 violations in
+round 0; 19, 1, 0 in round 1) routed back without DRT-0352, after a
+global route that had finished with congestion (GRT-0115) in round 0.
+
+The slew rounds did not converge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Round
+     - Pins over 0.60 ns, extracted
+     - Nets over
+     - Drivers resized
+     - Buffers at loads
+   * - 0
+     - 4,794
+     - 530
+     - 445
+     - 44
+   * - 1
+     - 1,248
+     - 186
+     - 107
+     - 39
+   * - 2
+     - 408
+     - 102
+     - 35
+     - 26
+
+Setup stayed at +0.529 ns or better and hold at +0.031 ns or better on
+the extracted wires in every round. The run was stopped by hand during
+round 2's route, because the log showed that a fourth judgement would
+stop the stage (FLW-0918): in every round about 41 of the nets over the
+target were neither resized nor buffered (530 - 445 - 44, 186 - 107 - 39,
+102 - 35 - 26), and the worst pins in round 2 were still at 0.93 ns.
+Logs are kept in the scratch folder of that session, not here.
+
+Two causes, read from the log and from scratch sessions (3 threads, the
+slow corner only) on the saved whole route (``eco_routed.odb``) with the
+platform's extraction, which gave the same 4,794 pins:
+
+* The nets were named by the timer. With the hierarchical netlist the
+  timer names a pin's net in the scope of its module, and 41 of the 530
+  names had no net in the database (for example ``ret_wr_data[41]``,
+  ``cfg[209]`` and ``u_write_buffer/input_strb_q[4]``), so the resize and
+  the buffer returned nothing for them, without a message.
+* The buffer at the loads was one ``buf_4`` at the middle of all of them,
+  which drove them all. On the ring's scan-enable nets, whose loads (the
+  clock gates' SCE pins) spread over 380 by 630 um, that buffer's output
+  read 1.56 ns in round 1, and pins that had read 0.71 ns in round 0 read
+  1.60 ns.
+
+The resizer's own ``repair_design`` on the same extraction found 536
+nets, resized 415 cells and added 39 buffers in 5 s, and left 1,202 pins
+over 0.60 ns on the extracted wires, since it judges the nets that it
+changes on its own estimate; 990 of those pins were antenna diodes on
+long nets. It is not used in the rounds.
+
+98b1b6e changes the rounds. A miss maps to the database's flat net at its
+pin, and a miss that maps to no net stops the stage (FLW-0925). Where the
+driver is already the strongest of its family, the loads are split into
+groups whose box is at most 150 um in half-perimeter (``ECO_LOAD_SPAN``),
+each with a ``buf_4`` of its own at its middle that drives that group
+alone, and a single group far from the driver gets its buffer halfway
+between them. The rounds run up to five times (``ECO_SLEW_ROUNDS``). In
+a scratch session on the saved route, round 0's repair with this code
+took all 530 nets: 480 drivers resized, 106 buffers on 50 nets, no net
+left. In the same session the new stop fired on a net that is not in the
+database and on a report line that names neither a pin nor a port, a
+random set of 40 loads over 600 by 400 um fell into 23 groups each within
+the span, and every net named by the round was in the database.
+
+ECO at 98b1b6e
+--------------
+
+``make eco FLOW_VARIANT=r11 JOBS=12`` again, with the rounds of 98b1b6e.
+Its repair session now found every net over the limit after
+``repair_design`` and gave them 9 buffers (6 at 411a050). The clock route
+again left 1 net beyond a stub and fell back. The whole route went to 0
+violations, its five antenna rounds found 239, 22, 6, 1 and 1, 643 of 857
+clock nets were left beyond a stub, and the detailed-route step took
+2,805 s. Slew round 0 again named ``u_write_buffer/_21554_/A1`` over the
+antenna rule and buffered it, and no later round named a pin. Every
+round's antenna repair routed back without DRT-0352. Every net over the
+target was now repaired in its round:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 14 22 24
+
+   * - Round
+     - Pins over 0.60 ns, extracted
+     - Nets over
+     - Drivers resized
+     - Buffers at loads (nets)
+     - Functional setup, extracted; before the round's route
+   * - 0
+     - 4,953
+     - 549
+     - 476
+     - 155 (73)
+     - +0.535 ns; +0.535 ns
+   * - 1
+     - 847
+     - 125
+     - 83
+     - 93 (42)
+     - +0.568 ns; +0.568 ns
+   * - 2
+     - 396
+     - 62
+     - 26
+     - 85 (36)
+     - +0.543 ns; +0.427 ns
+   * - 3
+     - 272
+     - 46
+     - 13
+     - 73 (33)
+     - +0.327 ns; +0.156 ns
+   * - 4
+     - 211
+     - 38
+     - 8
+     - 72 (30)
+     - +0.092 ns; -0.079 ns
+
+Hold stayed between +0.025 and +0.029 ns on the extracted wires. The run
+was stopped by hand after round 4's repair, since 38 nets could not reach
+none in the fifth judgement, and setup was falling round by round. Logs
+are kept in the scratch folder of that session.
+
+The tail, read from the rounds' reports: in round 2 the worst pins were
+an output buffer's input and the 20 antenna diodes on its net, at
+1.44 ns, behind a ``buf_4`` that round 1 had put halfway along the net
+(0.64 ns in round 1, behind its ``buf_16`` driver). In round 3 the worst
+were registers of the retimer's write data (``wrdata_q[69]`` and others,
+the strongest of their family) driving the inputs of three to five group
+buffers, at up to 1.09 ns. A ``buf_4`` at a group relieves a weak driver
+but weakens a strong one, and a weak driver still drives the wire to its
+groups; each round's new buffers then lengthen the paths through them,
+which took setup down.
+
+85eb352 and 2d048bc change the rounds again: the group buffers are
+``buf_16`` (``ECO_LOAD_BUFFER``); a driver that is not a ``buf`` or
+``clkbuf`` of drive 8 or more first gets one at its output that takes
+every load, and the groups hang on its net; and a functional setup miss
+on the extracted wires stops the stage (FLW-0918). In a scratch session on
+this run's whole route (slow corner only), round 0's repair took all 510
+nets that it found there: 465 drivers resized, 132 buffers on 45 nets, no
+net left and no load without a driver. ``make eco`` at 2d048bc was
+started in the same session; it could not end before the session, and its
+figures are not recorded here.
+
 Results
 -------
 
 Run r11's ECO has not yet given a database, so run r11 has no sign-off
 figures and release 1.1 is not built. What the ECO's own session
-measured, on the platform's extraction of its whole route before the
-first slew round (not sign-off's figures):
+measured on the platform's extraction, on its whole route before the
+first slew round and after the last round that ran (the run at 98b1b6e;
+not sign-off's figures):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - Run r11's ECO, before slew round 0
+     - Whole route, before slew round 0
+     - Slew round 4, before its repair
      - Release 1.0 (run final_eco, sign-off)
    * - setup, functional mode
-     - +0.562 ns
+     - +0.535 ns
+     - +0.092 ns
      - +0.495 ns
    * - hold
-     - +0.033 ns
+     - +0.026 ns
+     - +0.026 ns
      - +0.035 ns at ff
    * - pins over 0.60 ns
-     - 4,794, on 530 nets
+     - 4,953, on 549 nets
+     - 211, on 38 nets
      - none over 0.75 ns at sign-off, worst 0.639 ns
-   * - router violations, antenna violations
-     - 0; 1 pin over the rule after the fifth round (``u_write_buffer/_21554_/A1``, 824 against 400; the run at 76109e7)
-     - 0, 0
+   * - router violations; gate pins over the antenna rule
+     - 0; 1 (``u_write_buffer/_21554_/A1``, buffered in round 0)
+     - 0; 0
+     - 0; 0
    * - clock nets beyond a pin stub
-     - 640 of 857
+     - 643 of 857
+     - 643 of 857
      - 487 of 857
 
-Next steps: run the ECO again at 5dce103 or later (about 1 h 50 min to
-the end of the whole route and its antenna rounds at 12 threads, then
-about 20 minutes a slew round, up to three), then the views, ``make
-signoff`` and the release run.
+Next steps: ``make eco FLOW_VARIANT=r11 JOBS=12`` at 2d048bc or later
+(about 65 minutes to the end of the whole route and its antenna rounds at
+12 threads, then 13 to 20 minutes a slew round, up to five), then the
+views, ``make signoff`` and the release run, about 2 hours after the ECO.
+If the rounds still leave misses or lose setup, the next cause to read is
+the route of the changed nets round the SRAM rows, where the output
+buffers' nets gathered their diodes.
 
 A scratch probe then ran the slew rounds alone from the saved routed
 database (``eco_routed.odb``), with a copy of the ECO script at 70faae3

@@ -96,18 +96,21 @@ Release 1.1
 
 Release 1.1 is not built. Its flow from placement is run r11's
 (runs/r11.rst), and its ECO has not yet given a routed database. The
-attempt at ce2777c routed every net to no violation and stopped in its
-first slew round on a tie cell's padding (DPL-0033). The attempt at
-76109e7 passed that point, routed the round to no violation and stopped
-when the antenna repair after it had marked its guides congested
-(DRT-0352); 5dce103 changes the repair and adds a buffer for gate pins
-left over the antenna rule, without a run on the block yet. No ``make
-signoff``, views or ``signoff run --release`` ran for it, and
-``handoff/`` still holds release 1.0's views.
+attempt at ce2777c stopped in its first slew round on a tie cell's
+padding (DPL-0033), and the attempt at 76109e7 when the antenna repair
+had marked its guides congested (DRT-0352). The attempts at 411a050 and
+98b1b6e ran through those points, and both were stopped by hand in their
+slew rounds, which were not converging (at 98b1b6e, 38 nets over the
+target in the fifth judgement, with setup down to +0.092 ns on the
+ECO's extraction). 85eb352 and 2d048bc change the rounds, without a run
+through a round on the block yet. No ``make signoff``, views or
+``signoff run --release`` ran for release 1.1, and ``handoff/`` still
+holds release 1.0's views.
 
 A fresh clone at another path than the checkout that built run r11 began
 synthesis again, because the synthesis stage hashes the RTL file list with
 its absolute path (README, known weaknesses). Every other stage of run
 r11, from the kit to the finished routing stage, hashed equal at ce2777c
-and at 76109e7 in the main checkout (``make eco`` kept each of them), so ``make signoff FLOW_VARIANT=r11 JOBS=12`` there
-starts at the ECO.
+and at 76109e7, 411a050, 98b1b6e and 2d048bc in the main checkout
+(``make eco`` kept each of them), so ``make signoff FLOW_VARIANT=r11
+JOBS=12`` there starts at the ECO.

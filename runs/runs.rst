@@ -154,14 +154,17 @@ routing.
    * - r11, release 1.1 flow from placement (spaced clock cells and
        diodes, no slew repair at global routing)
      - a29ffb0 to placement, de9bbfd to routing, ECO at d711412, 69bf55f,
-       ce2777c and 76109e7
+       ce2777c, 76109e7, 411a050 and 98b1b6e
      - routed (routing stage); the ECO fell back to the whole route and
        stopped four times (session end; 114 SRAM shorts; DPL-0033 in
-       its first slew round; DRT-0352 after that round's antenna repair)
-     - +0.15 (global-route estimate); +0.562 on the ECO's own extraction
-       of its whole route
+       its first slew round; DRT-0352 after that round's antenna repair),
+       then was stopped by hand twice in slew rounds that did not
+       converge (41 nets never repaired; 38 nets left in the fifth
+       judgement with setup falling)
+     - +0.15 (global-route estimate); +0.535 on the ECO's own extraction
+       of its whole route at 98b1b6e, +0.092 in its fifth slew round
      -
-     - +0.04 (global-route estimate); +0.033 on the ECO's extraction
+     - +0.04 (global-route estimate); +0.026 on the ECO's extraction
      - 0
      - 0 after the routing stage and after the ECO's whole route
      - 68,236

@@ -42,43 +42,45 @@ Release 1.1 is not built yet. Run r11 has the flow of release 1.1 from
 placement (the tree's clock cell spacing and diodes, no slew repair at
 global routing, pinned thread counts, and an ECO that judges its clock
 route alone and repairs slew and hold on its routed wires until no miss
-is left). Its ECO has stopped four times without giving a database
-(runs/r11.rst). The first was ended with the working session. The second
-kept 114 shorts between SRAMs and 72 repair nets that the incremental
-global route had left without guides, so the ECO now guides its changed
-nets with one call of the global router (ce2777c). The third, at ce2777c,
-converged its whole route (0 violations after 10 iterations, then five
-antenna rounds), and its first slew round found 4,794 pins over 0.60 ns
-on 530 nets and repaired them, but legalising those repairs stopped the
-stage on a tie cell's padding against two antenna diodes (DPL-0033). The
-fourth, at 76109e7, repeated the third exactly up to that point, then
-legalised and routed the round (9,228 violations to 0), and stopped when
-the antenna repair after it had marked its guides congested (DRT-0352).
-The ECO's antenna repair now allows congestion, as its global route does,
-which a probe showed to leave no guide marked (5dce103). The same run
-left one mux input over the antenna rule after its five antenna rounds,
-because the router joined the net's diodes to it through met2; the slew
-rounds now count such pins and give each a buffer of its own. Neither
-change has yet run as a stage. Run r11 therefore has no
-sign-off figures, and `make signoff` has not been run for release 1.1. The views in `handoff/` are still
-release 1.0's, so the sign-off command's rebuilt check fails on any other
-run until they are rebuilt from it and committed.
+is left). Its ECO has not yet given a database (runs/r11.rst). The first
+four attempts stopped on the session's end, on SRAM shorts from nets
+without guides, on a tie cell's padding (DPL-0033) and on guides that the
+antenna repair marked congested (DRT-0352); each cause was fixed. The
+fifth (411a050) and sixth (98b1b6e) ran the whole route, its antenna
+rounds and the slew rounds without a stop: the antenna changes worked in
+the stage (the one gate pin left over the rule was buffered in round 0,
+and no round's antenna repair met DRT-0352). But the slew rounds did not
+converge, and both runs were stopped by hand once the log showed that the
+last judgement would stop the stage. At 411a050, 41 of the nets over the
+target were named in their module's scope and never repaired (fixed in
+98b1b6e). At 98b1b6e every net was repaired, but the rounds went 549,
+125, 62, 46 and 38 nets, and functional setup fell from +0.535 ns to
++0.092 ns, because a `buf_4` at a group of loads weakens a strong driver
+and a weak driver still drives the wire to its groups. 85eb352 and
+2d048bc use `buf_16` for those buffers, put one at the output of a weak
+driver first, and stop the stage on a setup miss in the rounds; they
+have not yet run through a round on the block. Run r11 therefore has no
+sign-off figures, and `make signoff` has not been run for release 1.1.
+The views in `handoff/` are still release 1.0's, so the sign-off
+command's rebuilt check fails on any other run until they are rebuilt
+from it and committed.
 
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
-no sign-off figures yet; its column gives what run r11's ECO measured on
-the platform's extraction of its whole route, before its first slew
-round, at ce2777c (the run at 76109e7 gave the same figures).
+no sign-off figures yet; its column gives what run r11's ECO at 98b1b6e
+measured on the platform's extraction of its whole route, before its
+first slew round, and (after the arrow) before the repair of its fifth
+round, the last that ran.
 
 | figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (run r11's ECO, own extraction) |
 |---|---|---|---|
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.562 ns |
-| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.033 ns |
-| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,794 pins over the ECO's 0.60 ns target on 530 nets, being repaired when the stage stopped |
-| antenna | no violation | 0 | 1 gate pin over the rule after the whole route's antenna rounds (824 against 400), before the slew rounds |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.535 ns -> +0.092 ns |
+| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.026 ns -> +0.026 ns |
+| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,953 pins over the ECO's 0.60 ns target on 549 nets -> 211 pins on 38 nets |
+| antenna | no violation | 0 | 1 gate pin over the rule after the whole route's antenna rounds (824 against 400), buffered in round 0 -> 0 |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
 | placed utilisation | 45 +- 2% | 48.2% | 47.35% after the routing stage, before the ECO's repairs |
-| clock routing report | 0 exceptions | 487 of 857 nets | 640 of 857 nets on the ECO's whole route |
+| clock routing report | 0 exceptions | 487 of 857 nets | 643 of 857 nets on the ECO's whole route |
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole
 sign-off run of run final_eco, recorded on 9c3d94c (`signoff run
@@ -147,10 +149,11 @@ clock report, SDC and pin-order checks pass:
 | ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
 | ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
-| `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of cc2b891 with an empty HOME |
+| `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of 411a050 with an empty HOME (15 minutes) |
 | ECO stop when slew rounds leave pins over the target (FLW-0918) | fires on a small test design with the target at 0.25 ns (19 nets over after 3 rounds), passes there at 0.60 ns (5, 3, then 0 pins over) | a scratch copy of the platform's gcd example, 4 threads |
-| ECO count of gate pins over the antenna rule and their buffers (FLW-0923, stop with FLW-0918) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; after a whole route from the guides with the buffer in, that pin was not over the rule, and 92 others were (10 after one antenna round); not yet seen on a route with none left, and not yet run in the ECO | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads (runs/r11.rst) |
-| ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none | two scratch sessions on run r11's `eco_routed.odb`, 2 threads |
+| ECO count of gate pins over the antenna rule and their buffers (FLW-0923, stop with FLW-0918) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; in the ECO at 411a050 and at 98b1b6e, slew round 0 named that pin and buffered it, and no later round named a pin; not yet seen to stop a stage | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads; run r11's ECO at 411a050 and 98b1b6e, 12 threads (runs/r11.rst) |
+| ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none; in the ECO at 411a050 and 98b1b6e every slew round's antenna repair routed back without DRT-0352, after a congested global route in round 0 | two scratch sessions on run r11's `eco_routed.odb`, 2 threads; run r11's ECO at 411a050 and 98b1b6e |
+| ECO stop on a slew miss that maps to no database net (FLW-0925) | fires on a net name that is not in the database, on a report line that names neither a pin nor a port, and twice on the buffer at a weak driver while that code was wrong (the new net looked up without its module path, then a buffer inserted without its list of loads, which left a diode behind); on run r11's whole route every net named by a round is in the database (530 and 510 nets) | scratch sessions on run r11's `eco_routed.odb` with the code of 98b1b6e and 85eb352, 2 threads |
 | `make clock-route-probe`: the clock nets routed alone under windows on a copy of a routed database | a probe, not a check; see runs/clock_route_probe.rst | run final_eco's ECO state |
 
 ## Known weaknesses
@@ -177,16 +180,20 @@ clock report, SDC and pin-order checks pass:
   global route for every net it does not change, and run final_eco passes
   with 0.111 ns to spare. After routing, the ECO now extracts its own
   routes with the platform's rules and repairs every pin over 0.60 ns,
-  routing again, for up to three rounds, and stops the stage if any is
+  routing again, for up to five rounds, and stops the stage if any is
   left; since the global-route stage no longer repairs slew at half the
-  limit, these rounds carry more of the repair (530 nets in run r11's
-  first round). No round has yet finished on this block.
+  limit, these rounds carry more of the repair (549 nets in run r11's
+  first round). No run of them has yet converged on this block: at
+  98b1b6e the fifth judgement still found 38 nets, and setup had fallen
+  from +0.535 to +0.092 ns. The rounds do not repair setup; at 2d048bc a setup miss
+  stops the stage.
 - The antenna repair places a diode near a gate, but the detailed router
   may join it through a higher layer, where it does not count: in run r11
   one mux input kept a met1 ratio of 824 against 400 with nine diodes on
   its net. The ECO now counts gate pins over the rule on each slew round's
   route and gives each a buf_8 of its own, and stops if any is left after
-  three rounds; that repair has not yet run through a route on the block.
+  the last round; in run r11's ECO at 411a050 and 98b1b6e that pin was
+  buffered in round 0 and no later round found one.
 - The ECO reroutes every net in detail from the kept guides, since routing
   only the changed nets among the kept wires did not converge on test
   copies of run final (5,808 and 1,494 violations). A second ECO round on

@@ -275,6 +275,9 @@ make signoff FLOW_VARIANT=final JOBS=12
 It runs every flow stage at the thread count that flow/flow.mk pins for
 it (8, and 12 for the ECO's route), since the routes repeat exactly only
 at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
+That command builds release 1.0's flow (run final). Release 1.1's flow is
+run r11, built by `make signoff FLOW_VARIANT=r11 JOBS=12`, which has not
+yet run to its end (see Status).
 
 | command | what it does |
 |---|---|
@@ -285,7 +288,7 @@ at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
 | `make place` | synthesis, floorplan and placement |
 | `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes (each input's file name and bytes, not its path, and the stage's thread count) |
 | `make signoff-extract` | the sign-off command's own extraction of a run's final database (`signoff run --only parasitics`), kept while the database is unchanged |
-| `make eco` | `make finish` and its extraction, then the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics; the clock nets above the leaves routed alone under windows and judged alone; the signal route around them (or, when the clock route fails its check, the whole route of release 1.0), antenna rounds, and rounds that repair slew and hold and route again until no pin is over 0.60 ns and no hold path misses on the ECO's extraction, or stop the stage; supplies and GDS, into the run `FLOW_VARIANT`_eco |
+| `make eco` | `make finish` and its extraction, then the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics; the clock nets above the leaves routed alone under windows and judged alone; the signal route around them (or, when the clock route fails its check, the whole route of release 1.0), antenna rounds, and rounds that repair slew and hold and route again until no pin is over 0.60 ns and no hold path misses on the ECO's extraction, or stop the stage, as a functional setup miss on that extraction also does; supplies and GDS, into the run `FLOW_VARIANT`_eco |
 | `make signoff` | every stage it needs from an empty build folder (`make eco`), then the hand-off views and their checks, the whole sign-off run with `--record` (which compares the views with `handoff/`), the four-state and scan simulations on the final netlist, the flow checks, and every fault case, with a closing count |
 | `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input; the LEF, Liberty, SDC and pin-order views are committed in `handoff/` |
 | `make clock-route-leftovers CHECK_ODB=...` | a listing of every exception of the clock routing report, every marker that names a clock net above the leaves and every antenna violation on them, with the pins and windows near it |

@@ -522,9 +522,26 @@ every load, and the groups hang on its net; and a functional setup miss
 on the extracted wires stops the stage (FLW-0918). In a scratch session on
 this run's whole route (slow corner only), round 0's repair took all 510
 nets that it found there: 465 drivers resized, 132 buffers on 45 nets, no
-net left and no load without a driver. ``make eco`` at 2d048bc was
-started in the same session; it could not end before the session, and its
-figures are not recorded here.
+net left and no load without a driver.
+
+``make eco`` at 2d048bc was started in the same session and stopped by
+hand at the session's end, in round 0's route. Up to there: the repair
+session gave 13 buffers to nets over the limit after ``repair_design``;
+the clock route again left 1 net beyond a stub and fell back; the whole
+route's step took 2,527 s and left 646 of 857 clock nets beyond a stub.
+Round 0 then read:
+
+::
+
+  [INFO FLW-0983] Slew round 0, extracted: 4623 slew misses over 0.60 ns and 0 capacitance violations, functional setup 0.625 ns, hold -0.050 ns.
+  [INFO FLW-0923] Slew round 0: 1 gate pins on signal nets over the antenna rule: u_write_buffer/_21554_/A1
+  [INFO FLW-0917] Slew round 0: 517 nets over 0.60 ns, 458 drivers resized, 166 buffers at the loads of 59 nets, 0 nets left as they are:
+  [INFO FLW-0991] Slew round 0: hold was -0.050 ns on the routed wires and is 0.023 ns after the resizer's hold repair.
+  [INFO FLW-0988] Slew round 0: 204 cells added, 1356 nets changed.
+  [INFO FLW-0983] Slew round 0, before routing: 744 slew misses over 0.60 ns and 0 capacitance violations, functional setup 0.625 ns, hold 0.023 ns.
+
+Round 0's new code ran in the stage without a stop and legalised its
+cells; whether the rounds converge is not yet known.
 
 Results
 -------

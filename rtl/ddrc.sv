@@ -116,6 +116,8 @@ module ddrc
 );
 
   localparam int ENTRIES = REQUESTERS * QUEUE_DEPTH;
+  localparam int AGE_LIMIT = 2;                                 // frame starts until an entry is urgent
+  localparam int AGE_W = $clog2(AGE_LIMIT + ENTRIES + 2);       // counts past AGE_LIMIT + ENTRIES
 
   // RESETS
   logic ctl_reset_n;
@@ -175,6 +177,7 @@ module ddrc
   logic [ENTRIES-1:0]          entry_valid;
   logic [ENTRIES-1:0]          entry_ready;
   logic [ENTRIES-1:0]          entry_urgent;
+  logic [ENTRIES-1:0][AGE_W-1:0] entry_age;
   logic [ENTRIES-1:0]          entry_write;
   logic [ENTRIES-1:0]          entry_rank;
   logic [ENTRIES-1:0][2:0]     entry_bank;
@@ -194,7 +197,9 @@ module ddrc
   assign wd_open = ~cfg_reload_busy;
 
   ddrc_intake #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
+    .QUEUE_DEPTH (QUEUE_DEPTH),
+    .AGE_LIMIT   (AGE_LIMIT),
+    .AGE_W       (AGE_W)
   ) u_intake (
     .clk           (ctl_clk),
     .rst_n         (ctl_reset_n),
@@ -211,6 +216,7 @@ module ddrc
     .entry_valid   (entry_valid),
     .entry_ready   (entry_ready),
     .entry_urgent  (entry_urgent),
+    .entry_age     (entry_age),
     .entry_write   (entry_write),
     .entry_rank    (entry_rank),
     .entry_bank    (entry_bank),
@@ -250,7 +256,8 @@ module ddrc
   logic                 cmd_init_start;
 
   ddrc_sequencer #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
+    .QUEUE_DEPTH (QUEUE_DEPTH),
+    .AGE_W       (AGE_W)
   ) u_sequencer (
     .clk              (ctl_clk),
     .rst_n            (ctl_reset_n),
@@ -264,6 +271,7 @@ module ddrc
     .entry_valid      (entry_valid),
     .entry_ready      (entry_ready),
     .entry_urgent     (entry_urgent),
+    .entry_age        (entry_age),
     .entry_write      (entry_write),
     .entry_rank       (entry_rank),
     .entry_bank       (entry_bank),

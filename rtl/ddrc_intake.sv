@@ -3,6 +3,8 @@ module ddrc_intake
   import ddrc_pkg::*;
 #(
   parameter int  QUEUE_DEPTH = 4,
+  parameter int  AGE_LIMIT = 2,                 // frame starts until an entry is urgent
+  parameter int  AGE_W = 5,
   localparam int ENTRIES = REQUESTERS * QUEUE_DEPTH
 ) (
   input  logic                            clk,
@@ -26,6 +28,7 @@ module ddrc_intake
   output logic [ENTRIES-1:0]              entry_valid,
   output logic [ENTRIES-1:0]              entry_ready,
   output logic [ENTRIES-1:0]              entry_urgent,
+  output logic [ENTRIES-1:0][AGE_W-1:0]   entry_age,
   output logic [ENTRIES-1:0]              entry_write,
   output logic [ENTRIES-1:0]              entry_rank,
   output logic [ENTRIES-1:0][BANK_W-1:0]  entry_bank,
@@ -41,9 +44,15 @@ module ddrc_intake
   output logic                            queues_empty
 );
 
-  // An entry becomes urgent at the second frame start it sees, so it has missed at least one whole frame.
-  localparam int AGE_LIMIT = 2;
-  localparam int AGE_W = $clog2(AGE_LIMIT + 1);
+  // Ages count on past AGE_LIMIT, for the sequencer's oldest-urgent-first order, and saturate
+  // at all ones. That value must stay above AGE_LIMIT + ENTRIES, the most frame starts an entry
+  // sees before its grant, so that a younger entry never catches up with a waiting one.
+  localparam logic [AGE_W-1:0] AGE_MAX = '1;
+
+  if (2 ** AGE_W - 1 <= AGE_LIMIT + ENTRIES) begin : g_age_width
+    $error("AGE_W %0d cannot count to AGE_LIMIT + ENTRIES + 1 = %0d", AGE_W, AGE_LIMIT + ENTRIES + 1);
+  end
+
   localparam int ORDER_W = $clog2(ENTRIES);
   localparam int COUNT_W = $clog2(ENTRIES + 1);
   localparam int HELD_W = $clog2(QUEUE_DEPTH + 3);
@@ -186,7 +195,7 @@ module ddrc_intake
     assign shift[e] = |removed[e:FIRST];
     assign match[e] = entry_valid[e] & (request_q.line == in_request.line) & (in_request.write | request_q.write);
     assign pair_here[e] = pair_queue & (head_id == ID_W'(REQUESTER)) & oldest_unpaired[e];
-    assign aged = (frame_start && age_q != AGE_W'(AGE_LIMIT)) ? age_q + 1'b1 : age_q;
+    assign aged = (frame_start && age_q != AGE_MAX) ? age_q + 1'b1 : age_q;
     assign placed_mask[e] = insert[e] ? match : wait_mask_q;
     assign placed_age[e] = insert[e] ? '0 : aged;
 
@@ -217,7 +226,7 @@ module ddrc_intake
     assign mask_next = close_gap(shift[e] ? placed_mask_above : placed_mask[e], shift) & POSSIBLE_WAITS;
     assign blocked_next[e] = |mask_next;
     assign age_next = shift[e] ? placed_age_above : placed_age[e];
-    assign urgent_next[e] = valid_next[e] & (age_next == AGE_W'(AGE_LIMIT));
+    assign urgent_next[e] = valid_next[e] & (age_next >= AGE_W'(AGE_LIMIT));
 
     assign mask_load = insert[e] | (grant_valid & entry_valid[e]);
 
@@ -261,6 +270,7 @@ module ddrc_intake
     assign entry_bank[e] = line_q[BANK_W-1:0];
     assign entry_tag[e] = request_q.tag;
     assign entry_wslot[e] = slot_q;
+    assign entry_age[e] = age_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

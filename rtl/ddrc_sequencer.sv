@@ -2,7 +2,8 @@
 module ddrc_sequencer
   import ddrc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 4,
+  parameter int AGE_W = 5
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
@@ -22,6 +23,7 @@ module ddrc_sequencer
   input  logic [REQUESTERS*QUEUE_DEPTH-1:0]            entry_valid,
   input  logic [REQUESTERS*QUEUE_DEPTH-1:0]            entry_ready,
   input  logic [REQUESTERS*QUEUE_DEPTH-1:0]            entry_urgent,
+  input  logic [REQUESTERS*QUEUE_DEPTH-1:0][AGE_W-1:0] entry_age,
   input  logic [REQUESTERS*QUEUE_DEPTH-1:0]            entry_write,
   input  logic [REQUESTERS*QUEUE_DEPTH-1:0]            entry_rank,
   input  logic [REQUESTERS*QUEUE_DEPTH-1:0][BANK_W-1:0]  entry_bank,
@@ -652,6 +654,9 @@ module ddrc_sequencer
   logic [REQUESTERS-1:0][ROW_W-1:0]   requester_row;
   logic [REQUESTERS-1:0][BANK_W-1:0]  requester_bank;
   logic [REQUESTERS-1:0][WSLOT_W-1:0] requester_wslot;
+  logic [REQUESTERS-1:0][AGE_W-1:0]   requester_age;
+  logic [REQUESTERS-1:0]            oldest;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] younger;   // [i][k]: first candidate of i younger than that of k
   logic [REQUESTERS-1:0]            slot_mask;
   logic [REQUESTERS-1:0]            rotated;
   logic [REQUESTERS-1:0]            rotated_urgent;
@@ -726,14 +731,44 @@ module ddrc_sequencer
     end
   end
 
+  // OLDEST URGENT REQUESTERS
+  // The age of each requester's first candidate is taken with the candidate bits as mux selects,
+  // and all pairs are compared side by side to keep the slot decision shallow.
+  always_comb begin
+    for (int i = 0; i < REQUESTERS; i++) begin
+      requester_age[i] = entry_age[i*QUEUE_DEPTH+QUEUE_DEPTH-1];
+      for (int j = QUEUE_DEPTH - 2; j >= 0; j--) begin
+        if (candidate[i*QUEUE_DEPTH+j]) begin
+          requester_age[i] = entry_age[i*QUEUE_DEPTH+j];
+        end
+      end
+    end
+    oldest = has_urgent;
+    younger = '0;
+    for (int i = 0; i < REQUESTERS; i++) begin
+      for (int k = i + 1; k < REQUESTERS; k++) begin
+        younger[i][k] = requester_age[i] < requester_age[k];
+        younger[k][i] = !younger[i][k] && requester_age[i] != requester_age[k];
+      end
+    end
+    for (int i = 0; i < REQUESTERS; i++) begin
+      for (int k = 0; k < REQUESTERS; k++) begin
+        if (k != i && has_urgent[k] && younger[i][k]) begin
+          oldest[i] = 1'b0;
+        end
+      end
+    end
+  end
+
   // ROUND ROBIN PER RANK AND DIRECTION
-  // Urgent and plain requests are arbitrated side by side and picked at the end.
+  // Urgent and plain requests are arbitrated side by side and picked at the end. The pointer
+  // only breaks ties among the oldest urgent requesters.
   always_comb begin
     slot_mask = rr_mask[{slot_rank, slot_write}];
     rotated = has_entry & slot_mask;
-    rotated_urgent = has_urgent & slot_mask;
+    rotated_urgent = oldest & slot_mask;
     winner_any = (|rotated) ? lowest(rotated) : lowest(has_entry);
-    winner_urgent = (|rotated_urgent) ? lowest(rotated_urgent) : lowest(has_urgent);
+    winner_urgent = (|rotated_urgent) ? lowest(rotated_urgent) : lowest(oldest);
     winner = (|has_urgent) ? winner_urgent : winner_any;
     decide = slot_go && (|has_entry) && (slot_write || ret_space);
   end
@@ -1171,6 +1206,9 @@ module ddrc_sequencer
       if (checking) begin
         assert (!(grant_next[e] && !candidate[e]));
         assert (!(grant_next[e] && !entry_ready[e]));
+        for (int f = 0; f < ENTRIES; f++) begin
+          assert (!(grant_next[e] && candidate[f] && entry_urgent[f] && entry_age[f] > entry_age[e]));
+        end
       end
     end
   end

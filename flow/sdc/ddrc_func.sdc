@@ -97,11 +97,33 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ctl_clk] -to $ctl_to_
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_ctl_sync
 set_false_path -hold -from [get_clocks ctl_clk] -to $ctl_to_ring_sync
 
+proc ddrc_gated_registers {gates} {
+  set registers {}
+  set drivers [get_pins -of_objects [get_cells $gates] -filter "direction == output"]
+  while {[llength $drivers]} {
+    set loads [get_pins -of_objects [get_nets -of_objects $drivers] -filter "direction == input"]
+    set drivers {}
+    foreach pin $loads {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin is_register_clock]} {
+        lappend registers $cell
+      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $registers
+}
+
 # The payload loads only while request and acknowledge are both low, and the
 # ctl side reads it (the slot-table judge and the copy into the working copy)
 # only after the synchronised request, so it has been stable
 # for at least two ctl_clk cycles when it is sampled. One ctl_clk period
 # bounds its delay and the skew between its bits, and there is no hold check.
-set ring_payload [get_cells u_ring/payload*]
+# Synthesis names most payload flops after cfg_loaded, so they are taken
+# as the registers that the payload clock gate drives, through the leaf
+# buffers and the copies of the gate (u_gate_copy1 and on) that the tree
+# adds.
+set ring_payload [ddrc_gated_registers u_ring/u_payload_gate/*]
 set_max_delay 12.5 -ignore_clock_latency -from $ring_payload -to [get_clocks ctl_clk]
 set_false_path -hold -from $ring_payload -to [get_clocks ctl_clk]

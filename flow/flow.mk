@@ -363,8 +363,10 @@ endef
 sdc-check: finish
 	@$(call sdc_check,$(foreach mode,$(DDRC_MODES),$(PROJECT)/flow/sdc/ddrc_$(mode).sdc),$(CHECK_DIR)/sdc_check)
 
-# The fault is the functional SDC with the late cell derate at the OCV
-# alone, without the aging.
+# The faults are the functional SDC with the late cell derate at the OCV
+# alone, without the aging, and with the payload taken by the name pattern
+# u_ring/payload*, which misses the flops that synthesis names after
+# cfg_loaded.
 sdc-check-fault: finish
 	@mkdir -p $(CHECK_DIR)
 	@sed 's/-late 1.092 -cell_delay/-late 1.05 -cell_delay/' $(PROJECT)/flow/sdc/ddrc_func.sdc > $(CHECK_DIR)/ddrc_func_no_aging.sdc
@@ -373,6 +375,13 @@ sdc-check-fault: finish
 	  echo "sdc-check-fault: the check passed an SDC without the aging derate"; exit 1; fi; \
 	grep -q "FAIL .*late cell_delay derate .* 1.05," $(CHECK_DIR)/sdc_fault_ddrc_func_no_aging.log && \
 	echo "sdc-check-fault: the check failed on the missing aging derate, as it must"
+	@sed 's|^set ring_payload .*|set ring_payload [get_cells u_ring/payload*]|' $(PROJECT)/flow/sdc/ddrc_func.sdc \
+	  > $(CHECK_DIR)/ddrc_func_payload_by_name.sdc
+	@grep -q "^set ring_payload \[get_cells u_ring/payload\*\]$$" $(CHECK_DIR)/ddrc_func_payload_by_name.sdc
+	@if ($(call sdc_check,$(CHECK_DIR)/ddrc_func_payload_by_name.sdc,$(CHECK_DIR)/sdc_fault)) > /dev/null; then \
+	  echo "sdc-check-fault: the check passed a payload exception without the cfg_loaded flops"; exit 1; fi; \
+	grep -q "FAIL .*payload 12.5 ns max-delay into ctl_clk covers" $(CHECK_DIR)/sdc_fault_ddrc_func_payload_by_name.log && \
+	echo "sdc-check-fault: the check failed on the payload flops left out, as it must"
 
 # $(1) pin order file, $(2) log
 define pin_order_check

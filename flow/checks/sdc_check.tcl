@@ -58,6 +58,86 @@ foreach {kind side expected reason} {
     }
   }
 }
+# PAYLOAD EXCEPTION
+# The payload flops are counted here by the timer: a probe clock on the
+# output of the payload gate and of each copy of it, and the registers that
+# this clock reaches. The max-delay and the hold false path from them into
+# ctl_clk must each name exactly these flops.
+interp create written_sdc
+interp eval written_sdc {
+  set exceptions {}
+  proc get_cells {args} { return [list cells [lindex $args end]] }
+  proc get_pins {args} { return [list pins [lindex $args end]] }
+  proc get_ports {args} { return [list ports [lindex $args end]] }
+  proc get_clocks {args} { return [list clocks [lindex $args end]] }
+  proc exception {command words} {
+    set from {}
+    set to {}
+    for {set index 0} {$index < [llength $words]} {incr index} {
+      switch -- [lindex $words $index] {
+        -from { set from [lindex $words [incr index]] }
+        -to { set to [lindex $words [incr index]] }
+      }
+    }
+    if {$to ne {clocks ctl_clk}} return
+    set cells {}
+    foreach object [expr {[lindex $from 0] eq "cells" ? [list $from] : $from}] {
+      if {[lindex $object 0] ne "cells"} return
+      lappend cells {*}[lindex $object 1]
+    }
+    lappend ::exceptions [list $command $words $cells]
+  }
+  proc set_max_delay {args} { exception set_max_delay $args }
+  proc set_false_path {args} { exception set_false_path $args }
+}
+set channel [open $written]
+set text [string map [list "\\\n" " "] [read $channel]]
+close $channel
+foreach line [split $text \n] {
+  if {[regexp {^(set_max_delay|set_false_path)\s} $line]} {
+    interp eval written_sdc $line
+  }
+}
+
+set gate_outputs [get_pins -quiet u_ring/u_payload_gate/*/GCLK]
+set payload {}
+if {[llength $gate_outputs]} {
+  create_generated_clock -name payload_probe -source [get_ports ring_clk] -divide_by 1 $gate_outputs
+  set payload [lsort -unique [lmap cell [all_registers -clock payload_probe -cells] {get_full_name $cell}]]
+}
+if {![llength $payload]} {
+  puts "FAIL  [file tail $sdc]: no register is clocked through u_ring/u_payload_gate ([llength $gate_outputs] gate outputs)"
+  incr failures
+}
+
+foreach {command flag purpose} {
+  set_max_delay -ignore_clock_latency "12.5 ns max-delay"
+  set_false_path -hold "hold false path"
+} {
+  set cells {}
+  foreach exception [interp eval written_sdc {set exceptions}] {
+    lassign $exception name words from
+    if {$name eq $command && $flag in $words && [llength $from]} {
+      set cells $from
+    }
+  }
+  set missing [lmap cell $payload {expr {$cell in $cells ? [continue] : $cell}}]
+  set extra [lmap cell $cells {expr {$cell in $payload ? [continue] : $cell}}]
+  if {![llength $payload]} continue
+  if {[llength $missing] || [llength $extra]} {
+    puts "FAIL  [file tail $sdc]: payload $purpose into ctl_clk covers [expr {[llength $payload] - [llength $missing]}] of [llength $payload] payload flops and [llength $extra] other cells"
+    foreach cell [lrange $missing 0 4] {
+      puts "      left out: $cell"
+    }
+    foreach cell [lrange $extra 0 4] {
+      puts "      not payload: $cell"
+    }
+    incr failures
+  } else {
+    puts "ok    [file tail $sdc]: payload $purpose into ctl_clk covers all [llength $payload] payload flops and nothing else"
+  }
+}
+
 if {$failures} {
   puts "SDC CHECK FAIL ([file tail $sdc], $failures)"
   exit 1

@@ -21,6 +21,20 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     puts [format "%s at %s: %.4f ns at %s, mean %.4f ns" $clock $label $pin_time $corner $mean_time]
   }
 }
+
+# GATED REGISTERS
+# The registers that the SDC's tree walk finds under each gate, for the
+# hand-off SDC to name
+set sdc_channel [open $::env(VIEW_MODE_SDC)]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+foreach {- gates} [regexp -all -inline {\[ddrc_gated_registers\s+([^]\s]+)\]} $sdc_text] {
+  set cells [lsort [lmap cell [ddrc_gated_registers $gates] {get_full_name $cell}]]
+  foreach cell $cells {
+    puts $channel [list registers $gates $cell]
+  }
+  puts "registers under $gates: [llength $cells]"
+}
 close $channel
 
 # INPUT SLEWS

@@ -22,9 +22,11 @@ for {set index 0} {$index < [llength $options]} {incr index} {
 }
 
 # CLOCK REFERENCES
-# Lines of the form: reference CLOCK PIN, deviation CLOCK CORNER PIN_NS MEAN_NS
+# Lines of the form: reference CLOCK PIN, deviation CLOCK CORNER PIN_NS MEAN_NS,
+# registers GATES CELL
 set references [dict create]
 set deviations [dict create]
+set gated [dict create]
 if {$reference_file ne ""} {
   set channel [open $reference_file]
   while {[gets $channel line] >= 0} {
@@ -34,6 +36,7 @@ if {$reference_file ne ""} {
         lassign $line - clock corner pin_time mean_time
         dict lappend deviations $clock [expr {abs($pin_time - $mean_time)}]
       }
+      registers { dict lappend gated [lindex $line 1] [lindex $line 2] }
     }
   }
   close $channel
@@ -99,7 +102,7 @@ proc source_line {} {
 
 proc internal {words} {
   foreach value $words {
-    if {[dict exists $::objects $value] && [lindex [dict get $::objects $value] 0] in {get_pins get_cells get_nets get_lib_cells}} {
+    if {[dict exists $::objects $value] && [lindex [dict get $::objects $value] 0] in {get_pins get_cells get_nets get_lib_cells unresolved}} {
       return 1
     }
   }
@@ -131,6 +134,11 @@ proc record {command args} {
   if {$command in {set_max_delay set_min_delay set_false_path set_multicycle_path set_clock_groups set_disable_timing}
       && $::drop_exceptions} return
   if {$::ports_only && [internal $args]} return
+  foreach value $args {
+    if {[dict exists $::objects $value] && [lindex [dict get $::objects $value] 0] eq "unresolved"} {
+      error "view_sdc: no reference file names the registers under [lindex [dict get $::objects $value] 1]"
+    }
+  }
 
   lappend ::records [list $line command [join [concat $command [lmap arg $args {word $arg}]]]]
 }
@@ -147,6 +155,28 @@ proc reference {clock} {
   set worst [format %.1f [expr {1000 * [tcl::mathfunc::max {*}[dict get $::deviations $clock]]}]]
   lappend ::records [list $line comment "$clock budgets count from the clock arrival at $pin, the register nearest the mean arrival at every corner (within $worst ps)."]
   return [list -clock $clock -reference_pin [object get_pins $pin]]
+}
+
+# The SDC walks the clock tree for the registers under a gate, which the
+# hand-off SDC cannot do, so it names the registers that the reference
+# session found on the final netlist.
+proc gated {gates} {
+  if {$::reference_file eq ""} {
+    return [object unresolved $gates]
+  }
+  if {![dict exists $::gated $gates]} {
+    error "view_sdc: [file tail $::reference_file] names no registers under $gates"
+  }
+  set token "@object[dict size $::objects]@"
+  set names [join [dict get $::gated $gates] "\n  "]
+  dict set ::objects $token [list get_cells "\[get_cells {\n  $names\n}\]"]
+  return $token
+}
+
+proc define {name arguments body} {
+  if {$name ne "ddrc_gated_registers"} {
+    sdc eval [list tcl_proc $name $arguments $body]
+  }
 }
 
 proc helper {path} {
@@ -170,6 +200,9 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
   interp alias sdc $command {} record $command
 }
 interp alias sdc at_mean_arrival {} reference
+interp alias sdc ddrc_gated_registers {} gated
+sdc eval {rename proc tcl_proc}
+interp alias sdc proc {} define
 sdc eval {rename source tcl_source}
 interp alias sdc source {} helper
 sdc eval [list tcl_source $source_sdc]

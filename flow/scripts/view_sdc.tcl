@@ -161,13 +161,14 @@ proc reference {clock} {
 # hand-off SDC cannot do, so it names the registers that the reference
 # session found on the final netlist.
 proc gated {gates} {
+  set token "@object[dict size $::objects]@"
   if {$::reference_file eq ""} {
-    return [object unresolved $gates]
+    dict set ::objects $token [list unresolved $gates]
+    return $token
   }
   if {![dict exists $::gated $gates]} {
     error "view_sdc: [file tail $::reference_file] names no registers under $gates"
   }
-  set token "@object[dict size $::objects]@"
   set names [join [dict get $::gated $gates] "\n  "]
   dict set ::objects $token [list get_cells "\[get_cells {\n  $names\n}\]"]
   return $token

@@ -58,6 +58,7 @@ foreach {kind side expected reason} {
     }
   }
 }
+
 # PAYLOAD EXCEPTION
 # The payload flops are counted here by the timer: a probe clock on the
 # output of the payload gate and of each copy of it, and the registers that

@@ -540,8 +540,8 @@ S has its enables in cycles S + 2k + 2 and S + 2k + 3.
 
 The PHY returns each burst with ``dfi_rddata_valid_p0`` to ``p3`` all high in
 one cycle, ``tphy_rdlat`` cycles after the enable, with slice N on phase N.
-``tphy_rdlat`` may differ per rank, is at most 8, and the two ranks may differ
-by at most 2. ``rd_align0`` and ``rd_align1`` are set to equalise them.
+``tphy_rdlat`` may differ per rank, is 1 to 8 cycles, and the two ranks may
+differ by at most 2. ``rd_align0`` and ``rd_align1`` are set to equalise them.
 Bursts return in the order of their enables. The valid bits are 0 in every
 other cycle. The controller ORs the four valid bits, and an assertion checks
 that they are equal.
@@ -549,9 +549,13 @@ that they are equal.
 Initialisation handshake
 ------------------------
 
-The controller raises ``dfi_init_start`` at the start of initialisation and
-holds it until it sees ``dfi_init_complete`` high. It then runs the DRAM
-sequence of *Greenling-DDRC specification*, section Initialisation.
+The controller raises ``dfi_init_start`` at the start of initialisation and,
+once ``dfi_init_complete`` is high, runs the DRAM sequence of
+*Greenling-DDRC specification*, section Initialisation. ``dfi_init_start``
+falls in the fourth cycle after the first cycle in which
+``dfi_init_complete`` is high (one cycle after it rises if
+``dfi_init_complete`` is already high), and ``dfi_reset_n`` rises
+``reset_wait_cycles`` cycles after ``dfi_init_start`` falls.
 ``dfi_init_complete`` must stay high afterwards.
 
 In ctl reset, DFI holds ``dfi_reset_n`` 0, CKE 0, ``dfi_cs_n`` 11, RAS#,

@@ -902,7 +902,9 @@ both ranks together.
      - ZQCL
      - ``tzqinit_cycles``, 128 (512 tCK)
    * - 7
-     - ``init_done`` set, requests accepted, refresh and ZQCS counts start
+     - ``init_done`` set, requests accepted, refresh and ZQCS counts start.
+       Pin cycle 0 of the first frame is the cycle after ``req_ready``
+       rises.
      -
 
 Each wait lasts exactly its programmed count of cycles, and a count of 0 acts
@@ -934,14 +936,14 @@ section Register ring. A load reaches the controller as follows:
 #. Once the queues have drained, the sequencer takes no new bundle head, so
    the bundle in progress ends and nothing new starts.
 #. Once the load has been pending for two cycles, the sequencer raises
-   ``cfg_apply_ok`` (registered) for one cycle when the apply rule below
-   holds, and the ring copies the payload into the working copy at the end of
-   that cycle. The slot table and ``zqcs_refreshes`` are judged at that
+   ``cfg_apply_ok`` (registered) when the apply rule below holds, and the
+   ring copies the payload into the working copy at the end of that cycle. The slot table and ``zqcs_refreshes`` are judged at that
    point.
-#. The next cycle is a settle cycle. The frame counter is set to 0 and no
-   bundle starts, so the timing derived from the new values is in place
-   before the first slot. The new frame starts one cycle later, and
-   ``req_ready`` returns if ``enable`` and ``init_done`` allow it.
+#. The next two cycles are settle cycles. The frame counter is set to 0 and
+   no bundle starts, so the timing derived from the new values is in place
+   before the first slot. ``req_ready`` returns in the second of them if
+   ``enable`` and ``init_done`` allow it, and pin cycle 0 of the new frame is
+   the third cycle after ``req_ready`` returns.
 
 .. list-table:: Apply rule
    :header-rows: 1

@@ -565,10 +565,13 @@ These open items reach the pins or the chip's own analysis:
   in run final_eco (+0.495 ns at ss) and hold too (+0.035 ns at ff). Its
   output pins pass the slew limit, since the ECO put a buffer at each of
   the 104 output pins that were driven from over 100 um away.
-* The run-time overlap check is a guard only. Every slot table that the
-  load judge accepts runs without a head delay, and no bench run covers the
-  delay. Timing settings outside the allowed table (*Greenling-DDRC
-  specification*, section Allowed timing settings) are not tested.
+* Every slot table that the load judge accepts runs without a head delay at
+  the timing it was judged with. A refused table's load still applies its
+  timing fields, and the kept table is not judged again at the new timing,
+  so it can reach the run-time overlap check, which then delays and skips
+  heads and sets ``overlap_error``. No bench run covers the delay. Timing
+  settings outside the allowed table (*Greenling-DDRC specification*,
+  section Allowed timing settings) are not tested.
 * The kit's SRAM simulation models print every access, because the
   wrappers cannot set their ``VERBOSE`` parameter. A chip simulation with
   the netlist gets the same output.

@@ -320,14 +320,16 @@ between reads.
 The two CASes of one line are always 4 tCK apart, so tCCD is used only
 between bundles.
 
-With a table that passes the load rules and the settings of section Allowed
-timing settings, no rule fails at run time, because a bundle two places
-earlier is at least 16 cycles away. The check stays in as a guard. If a rule
-fails, the head is delayed one cycle at a time until it holds, and the sticky
-``overlap_error`` status bit is set. The whole bundle moves with
+With a table that passes the load rules at the timing in use and the
+settings of section Allowed timing settings, no rule fails at run time,
+because a bundle two places earlier is at least 16 cycles away. A table kept
+by a refused load can fail a rule at the new timing (section Slot table). If
+a rule fails, the head is delayed one cycle at a time until it holds, and the
+sticky ``overlap_error`` status bit is set. The whole bundle moves with
 its head and keeps its 2-cycle slot spacing. A head that arrives while an
-earlier head is still delayed is skipped, so that bundle is empty for this
-frame, and the error bit is also set. The frame length stays
+earlier head is still delayed, including in the cycle in which that head
+starts, is skipped, so that bundle is empty for this frame, and the error bit
+is also set. The frame length stays
 ``frame_cycles``, and a bundle that runs past the end of the frame delays the
 next frame's first head. A bundle that is left empty for a refresh or a ZQCS
 is not checked.
@@ -434,7 +436,9 @@ bundle entries as they were, the other fields of the load are applied as
 usual, and the sticky ``load_error`` bit is set. The table is judged with the
 timing fields that the same load leaves in the working copy, so a rejected
 mode-field change is judged at the old CL, CWL, AL, ``rd_align0`` and
-``rd_align1``. After a ctl reset the reload is judged in the same way,
+``rd_align1``. The kept table is not judged again at the new timing, so it
+can reach the run-time overlap check (the default table at ``twtr`` 7, for
+example). After a ctl reset the reload is judged in the same way,
 against the default table.
 
 For bundle i followed by bundle j at a distance of D cycles (``start`` of j
@@ -497,9 +501,9 @@ time has no ``rd_align`` term, so only the load judge keeps the read returns
 of consecutive read bundles apart.
 
 The default table (distances 9, 11, 9 and 11) passes at any ``rd_align``
-values, because no read bundle follows another. Every table that
-passes runs without a head delay from the bundle before it, so the overlap
-check of section Bundle overlap check acts only as a guard.
+values, because no read bundle follows another. Every table that passes
+runs without a head delay from the bundle before it, as long as the timing
+it was judged with stays in place.
 
 Slot selection and ordering
 ===========================
@@ -818,7 +822,8 @@ initialisation not finished), the counters are held and nothing is owed.
 
 * A rank's next bundle head after a refresh is owed claims it, and that bundle
   stays empty. When 8 are owed, the claim is made at once without waiting for
-  a head.
+  a head. Where the run-time overlap check delays or skips heads, which head
+  claims a refresh is free within the DRAM's timing.
 * REF goes out on phase 1 to that rank once the claim is 2 cycles old, all 8
   banks of the rank are closed with tRP and tRC met, and tRFC since the last
   REF has passed.
@@ -991,6 +996,10 @@ enabled is accepted without an error. A load whose slot table is refused
 the old ``zqcs_refreshes`` in the same way and also sets ``load_error``. A change of mode fields therefore takes
 two loads, the first with ``enable`` 0 and the second with the new values and
 ``enable`` 1, which reruns initialisation.
+
+The other timing fields also change while running. Between a command before
+the apply and one after it, the spacing meets the smaller of the old and the
+new value of a changed timing field.
 
 Sticky bits (``overlap_error``, ``load_error`` and ``wd_error``) clear when a
 load with ``clear_status`` 1 is applied. If that load itself is rejected, ``load_error``

@@ -158,13 +158,17 @@ clock report, SDC and pin-order checks pass:
 
 ## Known weaknesses
 
-- The slot table is now judged when it is loaded, so no table that passes
-  can reach the run-time overlap check at the allowed timing settings. The
-  check stays as a guard, and its head delay is covered by no bench run.
+- The slot table is judged when it is loaded, so a table that passes does
+  not reach the run-time overlap check at the timing it was judged with. A
+  refused table's load still applies its timing fields, and the kept table
+  is not judged again at the new timing, so it can reach the run-time
+  overlap check (the default table at `twtr` 7, for example), which then
+  delays and skips heads and sets `overlap_error`. No bench run covers the
+  head delay.
 - Three mutants of the sign-off command's mutant check survive (29 of 30
   caught, 18 of 20 in control logic): an inverted bit of the run-time read
-  guard's step, which never acts at the allowed settings because every
-  accepted table meets the same spacing at load; one bit of the working
+  guard's step, which acts only when a table kept by a refused load runs at
+  new timing, as no bench run does; one bit of the working
   copy (bundle 1's enable) without reset, which every accepted load sets to
   its reset value of 1; and the phase-1 chip selects of the command
   register without reset, whose next value in reset is all ones and whose

@@ -182,13 +182,14 @@ as for every input.
 Three further rules apply to the clocks:
 
 * Two ring_clk periods must be longer than three ctl_clk periods, because
-  the ring's transfer takes a whole load or none only then. 100 ns against
-  12.5 ns meets it in func. Ring loads are therefore made in func only.
+  the ring's transfer takes a whole load or none only then. In func ring_clk
+  runs at 10 MHz or slower, which meets it (100 ns against 12.5 ns at
+  10 MHz). Ring loads are therefore made in func only.
 * Both clocks must run while their resets are asserted, because the minimum
   lengths below count clock cycles.
 * ring_clk must also run after a ctl reset, because the ctl side takes its
   reload from the ring side. Without it ``req_ready`` and ``wd_ready`` stay
-  low.
+  low. Otherwise ring_clk may stop while no transfer is in progress.
 
 Resets
 ======
@@ -209,9 +210,11 @@ nets up to the pins.
      - Minimum low time
      - Set by
    * - ``ctl_rst_n``
-     - 4 ctl_clk cycles (50 ns)
+     - 8 ctl_clk cycles (100 ns)
      - SRAM input registers without reset, which need two edges with their
-       chip selects inactive, and the two release stages
+       chip selects inactive, the two release stages, and every read burst
+       enabled before the reset, which returns while it is asserted, since
+       ``tphy_rdlat`` is at most 8
    * - ``ring_rst_n``
      - 4 ring_clk cycles (400 ns)
      - the ring side's synchronisers without reset, flushed by the two

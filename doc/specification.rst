@@ -1053,11 +1053,12 @@ behind it is in reset.
      - Minimum low time
      - Reason
    * - ``ctl_rst_n``
-     - 4 ctl_clk cycles (50 ns)
+     - 8 ctl_clk cycles (100 ns)
      - The flops clear at once, but the SRAM macros' input registers have no
-       reset. Four edges with reset asserted give each macro at least two
-       edges with its chip selects inactive, and cover the two release stages
-       of the reset synchroniser.
+       reset and need two edges with their chip selects inactive. The length
+       also covers the two release stages of the reset synchroniser, and
+       every read burst enabled before the reset returns while it is
+       asserted, since ``tphy_rdlat`` is at most 8.
    * - ``ring_rst_n``
      - 4 ring_clk cycles (400 ns)
      - The ring side's acknowledge, reload and status synchronisers have no
@@ -1270,10 +1271,11 @@ Clocking
      - 50 ns
      - ring chain, shadow and payload, asynchronous to ctl_clk
 
-The modes are ``func`` and ``shift``. In shift both clocks run at 50 ns from
-their own ports, and ``scan_en`` and ``scan_mode`` are 1. There are nine scan
-chains, eight on ctl_clk and one on ring_clk, so no chain crosses clocks.
-Chains are stitched by placement.
+The modes are ``func`` and ``shift``. In func ring_clk runs at 10 MHz or
+slower. In shift both clocks run at 50 ns from their own ports, and
+``scan_en`` and ``scan_mode`` are 1. There are nine scan chains, eight on
+ctl_clk and one on ring_clk, so no chain crosses clocks. Chains are stitched
+by placement.
 
 Timing is closed at ss, 1.60 V, 100 C, with 0.38 ns of setup uncertainty and
 50 ps of hold uncertainty, 5% OCV and a 4% late aging derate on cells (late

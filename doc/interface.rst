@@ -998,11 +998,12 @@ cycle at most.
    * - return buffer full, ``rsp_ready`` low
      - No read slot is decided, so read bundles stay empty while writes go on.
        No data is lost, and responses resume in order when ``rsp_ready``
-       rises. The 64-cycle bound does not apply.
+       rises. The 64-cycle bound, which holds with the default slot table,
+       does not apply.
    * - refresh against bundles
      - The refreshing rank's next bundle stays empty and its ACTs wait for
        tRFC. The other rank's bundles go on. Reads delayed by refresh are
-       outside the 64-cycle bound.
+       outside the 64-cycle bound, which holds with the default slot table.
    * - ring load against traffic
      - ``req_ready`` goes low, accepted writes still take data, queued work
        drains, no new bundle starts, and the load applies once nothing is in

@@ -623,9 +623,10 @@ Read latency
 Read latency is counted from the cycle in which the request is transferred
 (``req_valid`` and ``req_ready[req_id]`` high) to the cycle in which the first
 beat of its response is presented (``rsp_valid`` high with ``rsp_last`` low).
-Outside refresh of the read's rank and without contention, no read waits more
-than 64 cycles. Contention means an older same-line write, a queue or return
-buffer that is full, or other entries competing for the read's slot.
+With the default slot table, outside refresh of the read's rank and without
+contention, no read waits more than 64 cycles. Contention means an older
+same-line write, a queue or return buffer that is full, or other entries
+competing for the read's slot.
 
 .. list-table:: Read latency budget
    :header-rows: 1
@@ -836,6 +837,12 @@ The other rank's bundles go on. When both ranks have a REF ready in the same
 cycle, rank 0 goes first. At most 8 refreshes are owed, as JEDEC allows.
 A REF that is followed by a ZQCS (section ZQ calibration) holds back the
 rank's further REFs until the ZQCS window has ended.
+
+Settings are supported when ``trefi_cycles`` is at least 4 x (``trfc``/4 +
+2 x ``tzqcs_cycles`` + 6). Legal field values outside this range can need
+more refresh and calibration time than there is (for example
+``trefi_cycles`` 103 with a ZQCS after every REF and ``tzqcs_cycles`` 31),
+and then the queues never drain and a later load is never applied.
 
 ZQ calibration
 ==============

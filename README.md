@@ -106,7 +106,7 @@ release 1.0 exactly.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | round, both bundles full | at most 20 cycles | 20 cycles | bench test=workload, signoff goals, run final_eco at 7239d8a |
-| read latency, uncontended | at most 64 cycles | 53 cycles | bench test=latency, run final_eco at 7239d8a |
+| read latency, uncontended, with the default slot table | at most 64 cycles | 53 cycles | bench test=latency, run final_eco at 7239d8a |
 | line coverage / branch coverage | 90% / 90% | 99.68% / 94.28% | signoff coverage, run final_eco at 7239d8a |
 | mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20; the survivors are argued below | signoff mutants, run final_eco at 7239d8a |
 | ctl_clk insertion delay at ss | 3.8 ns | 3.510 ns (tt 2.118, ff 1.534) | our clock report, run final_eco at 7239d8a |
@@ -279,8 +279,11 @@ make signoff FLOW_VARIANT=final JOBS=12
 It runs every flow stage at the thread count that flow/flow.mk pins for
 it (8, and 12 for the ECO's route), since the routes repeat exactly only
 at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
-That command builds release 1.0's flow (run final). Release 1.1's flow is
-run r11, built by `make signoff FLOW_VARIANT=r11 JOBS=12`, which has not
+FLOW_VARIANT only names the run's folders, so the command builds the flow
+of the checkout, and the flow has changed since release 1.0. Release 1.0 is
+rebuilt from a checkout of 0c3d5d5 with the commands of its release record
+(runs/release.rst), which have not been run end to end. Release 1.1's flow
+is run r11, built by `make signoff FLOW_VARIANT=r11 JOBS=12`, which has not
 yet run to its end (see Status).
 
 | command | what it does |

@@ -949,8 +949,8 @@ section Register ring. A load reaches the controller as follows:
    the bundle in progress ends and nothing new starts.
 #. Once the load has been pending for two cycles, the sequencer raises
    ``cfg_apply_ok`` (registered) when the apply rule below holds, and the
-   ring copies the payload into the working copy at the end of that cycle. The slot table and ``zqcs_refreshes`` are judged at that
-   point.
+   ring copies the payload into the working copy at the end of that cycle.
+   The slot table and ``zqcs_refreshes`` are judged at that point.
 #. The next two cycles are settle cycles. The frame counter is set to 0 and
    no bundle starts, so the timing derived from the new values is in place
    before the first slot. ``req_ready`` returns in the second of them if

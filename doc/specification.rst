@@ -320,14 +320,16 @@ between reads.
 The two CASes of one line are always 4 tCK apart, so tCCD is used only
 between bundles.
 
-With a table that passes the load rules and the settings of section Allowed
-timing settings, no rule fails at run time, because a bundle two places
-earlier is at least 16 cycles away. The check stays in as a guard. If a rule
-fails, the head is delayed one cycle at a time until it holds, and the sticky
-``overlap_error`` status bit is set. The whole bundle moves with
+With a table that passes the load rules at the timing in use and the
+settings of section Allowed timing settings, no rule fails at run time,
+because a bundle two places earlier is at least 16 cycles away. A table kept
+by a refused load can fail a rule at the new timing (section Slot table). If
+a rule fails, the head is delayed one cycle at a time until it holds, and the
+sticky ``overlap_error`` status bit is set. The whole bundle moves with
 its head and keeps its 2-cycle slot spacing. A head that arrives while an
-earlier head is still delayed is skipped, so that bundle is empty for this
-frame, and the error bit is also set. The frame length stays
+earlier head is still delayed, including in the cycle in which that head
+starts, is skipped, so that bundle is empty for this frame, and the error bit
+is also set. The frame length stays
 ``frame_cycles``, and a bundle that runs past the end of the frame delays the
 next frame's first head. A bundle that is left empty for a refresh or a ZQCS
 is not checked.
@@ -434,7 +436,9 @@ bundle entries as they were, the other fields of the load are applied as
 usual, and the sticky ``load_error`` bit is set. The table is judged with the
 timing fields that the same load leaves in the working copy, so a rejected
 mode-field change is judged at the old CL, CWL, AL, ``rd_align0`` and
-``rd_align1``. After a ctl reset the reload is judged in the same way,
+``rd_align1``. The kept table is not judged again at the new timing, so it
+can reach the run-time overlap check (the default table at ``twtr`` 7, for
+example). After a ctl reset the reload is judged in the same way,
 against the default table.
 
 For bundle i followed by bundle j at a distance of D cycles (``start`` of j
@@ -497,9 +501,9 @@ time has no ``rd_align`` term, so only the load judge keeps the read returns
 of consecutive read bundles apart.
 
 The default table (distances 9, 11, 9 and 11) passes at any ``rd_align``
-values, because no read bundle follows another. Every table that
-passes runs without a head delay from the bundle before it, so the overlap
-check of section Bundle overlap check acts only as a guard.
+values, because no read bundle follows another. Every table that passes
+runs without a head delay from the bundle before it, as long as the timing
+it was judged with stays in place.
 
 Slot selection and ordering
 ===========================
@@ -619,9 +623,10 @@ Read latency
 Read latency is counted from the cycle in which the request is transferred
 (``req_valid`` and ``req_ready[req_id]`` high) to the cycle in which the first
 beat of its response is presented (``rsp_valid`` high with ``rsp_last`` low).
-Outside refresh of the read's rank and without contention, no read waits more
-than 64 cycles. Contention means an older same-line write, a queue or return
-buffer that is full, or other entries competing for the read's slot.
+With the default slot table, outside refresh of the read's rank and without
+contention, no read waits more than 64 cycles. Contention means an older
+same-line write, a queue or return buffer that is full, or other entries
+competing for the read's slot.
 
 .. list-table:: Read latency budget
    :header-rows: 1
@@ -818,7 +823,8 @@ initialisation not finished), the counters are held and nothing is owed.
 
 * A rank's next bundle head after a refresh is owed claims it, and that bundle
   stays empty. When 8 are owed, the claim is made at once without waiting for
-  a head.
+  a head. Where the run-time overlap check delays or skips heads, which head
+  claims a refresh is free within the DRAM's timing.
 * REF goes out on phase 1 to that rank once the claim is 2 cycles old, all 8
   banks of the rank are closed with tRP and tRC met, and tRFC since the last
   REF has passed.
@@ -831,6 +837,12 @@ The other rank's bundles go on. When both ranks have a REF ready in the same
 cycle, rank 0 goes first. At most 8 refreshes are owed, as JEDEC allows.
 A REF that is followed by a ZQCS (section ZQ calibration) holds back the
 rank's further REFs until the ZQCS window has ended.
+
+Settings are supported when ``trefi_cycles`` is at least 4 x (``trfc``/4 +
+2 x ``tzqcs_cycles`` + 6). Legal field values outside this range can need
+more refresh and calibration time than there is (for example
+``trefi_cycles`` 103 with a ZQCS after every REF and ``tzqcs_cycles`` 31),
+and then the queues never drain and a later load is never applied.
 
 ZQ calibration
 ==============
@@ -902,7 +914,9 @@ both ranks together.
      - ZQCL
      - ``tzqinit_cycles``, 128 (512 tCK)
    * - 7
-     - ``init_done`` set, requests accepted, refresh and ZQCS counts start
+     - ``init_done`` set, requests accepted, refresh and ZQCS counts start.
+       Pin cycle 0 of the first frame is the cycle after ``req_ready``
+       rises.
      -
 
 Each wait lasts exactly its programmed count of cycles, and a count of 0 acts
@@ -934,14 +948,14 @@ section Register ring. A load reaches the controller as follows:
 #. Once the queues have drained, the sequencer takes no new bundle head, so
    the bundle in progress ends and nothing new starts.
 #. Once the load has been pending for two cycles, the sequencer raises
-   ``cfg_apply_ok`` (registered) for one cycle when the apply rule below
-   holds, and the ring copies the payload into the working copy at the end of
-   that cycle. The slot table and ``zqcs_refreshes`` are judged at that
-   point.
-#. The next cycle is a settle cycle. The frame counter is set to 0 and no
-   bundle starts, so the timing derived from the new values is in place
-   before the first slot. The new frame starts one cycle later, and
-   ``req_ready`` returns if ``enable`` and ``init_done`` allow it.
+   ``cfg_apply_ok`` (registered) when the apply rule below holds, and the
+   ring copies the payload into the working copy at the end of that cycle.
+   The slot table and ``zqcs_refreshes`` are judged at that point.
+#. The next two cycles are settle cycles. The frame counter is set to 0 and
+   no bundle starts, so the timing derived from the new values is in place
+   before the first slot. ``req_ready`` returns in the second of them if
+   ``enable`` and ``init_done`` allow it, and pin cycle 0 of the new frame is
+   the third cycle after ``req_ready`` returns.
 
 .. list-table:: Apply rule
    :header-rows: 1
@@ -989,6 +1003,10 @@ enabled is accepted without an error. A load whose slot table is refused
 the old ``zqcs_refreshes`` in the same way and also sets ``load_error``. A change of mode fields therefore takes
 two loads, the first with ``enable`` 0 and the second with the new values and
 ``enable`` 1, which reruns initialisation.
+
+The other timing fields also change while running. Between a command before
+the apply and one after it, the spacing meets the smaller of the old and the
+new value of a changed timing field.
 
 Sticky bits (``overlap_error``, ``load_error`` and ``wd_error``) clear when a
 load with ``clear_status`` 1 is applied. If that load itself is rejected, ``load_error``
@@ -1042,11 +1060,12 @@ behind it is in reset.
      - Minimum low time
      - Reason
    * - ``ctl_rst_n``
-     - 4 ctl_clk cycles (50 ns)
+     - 8 ctl_clk cycles (100 ns)
      - The flops clear at once, but the SRAM macros' input registers have no
-       reset. Four edges with reset asserted give each macro at least two
-       edges with its chip selects inactive, and cover the two release stages
-       of the reset synchroniser.
+       reset and need two edges with their chip selects inactive. The length
+       also covers the two release stages of the reset synchroniser, and
+       every read burst enabled before the reset returns while it is
+       asserted, since ``tphy_rdlat`` is at most 8.
    * - ``ring_rst_n``
      - 4 ring_clk cycles (400 ns)
      - The ring side's acknowledge, reload and status synchronisers have no
@@ -1259,10 +1278,11 @@ Clocking
      - 50 ns
      - ring chain, shadow and payload, asynchronous to ctl_clk
 
-The modes are ``func`` and ``shift``. In shift both clocks run at 50 ns from
-their own ports, and ``scan_en`` and ``scan_mode`` are 1. There are nine scan
-chains, eight on ctl_clk and one on ring_clk, so no chain crosses clocks.
-Chains are stitched by placement.
+The modes are ``func`` and ``shift``. In func ring_clk runs at 10 MHz or
+slower. In shift both clocks run at 50 ns from their own ports, and
+``scan_en`` and ``scan_mode`` are 1. There are nine scan chains, eight on
+ctl_clk and one on ring_clk, so no chain crosses clocks. Chains are stitched
+by placement.
 
 Timing is closed at ss, 1.60 V, 100 C, with 0.38 ns of setup uncertainty and
 50 ps of hold uncertainty, 5% OCV and a 4% late aging derate on cells (late

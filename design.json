@@ -63,7 +63,7 @@
       "+test=starve",
       "+test=bad_table,table_refused,late_bundle",
       "+test=reload_traffic",
-      "+test=cl5_cwl6",
+      "+test=cl5_cwl6,align_judge",
       "+test=reset_ctl,reset_write,reset_table +verilator+rand+reset+2",
       "+test=reset_ring",
       "+test=zqcs"

@@ -65,7 +65,7 @@
       "+test=reload_traffic",
       "+test=cl5_cwl6,align_judge",
       "+test=reset_ctl,reset_write,reset_table +verilator+rand+reset+2",
-      "+test=reset_ring",
+      "+test=reset_ring,ring_reload",
       "+test=zqcs"
     ]
   },

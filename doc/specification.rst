@@ -516,13 +516,15 @@ at the next slot's time.
 For each slot the sequencer picks, among ready entries of the bundle's rank
 and direction whose bank is ready:
 
-* an urgent entry ahead of any other,
+* an urgent entry ahead of any other, the oldest urgent entry first,
 * by round-robin over the eight requesters,
 * oldest first within a requester.
 
-When any requester has an urgent candidate, the round-robin choice is made
-among those requesters only. Its oldest candidate is then urgent too, because
-the entries of one requester are kept in age order.
+Each requester offers its oldest candidate. The entries of one requester are
+kept in age order, so that candidate is urgent whenever the requester has an
+urgent candidate at all. When any requester offers an urgent candidate, the
+round-robin choice is made among the requesters whose urgent candidate has
+the largest age (section Fairness and aging).
 
 The bank held in the decision register is masked out of the next ready vector
 (a one-hot bypass), because that vector was computed from the tracker state
@@ -535,58 +537,125 @@ is decided.
 Fairness and aging
 ------------------
 
-There is one round-robin pointer for each combination of rank and direction
-(four pointers). A pointer moves only on a grant of its own kind, so grants
-in other bundles cannot keep skipping one requester. Urgent and plain entries
-share the pointer.
+Each queued entry has an age, the number of frame starts that it has seen in
+the queue. An entry queued in the cycle of a frame start counts that frame
+start. The ages are registers in the intake and go to the sequencer with the
+entry flags. An entry turns urgent at age A, with A = 2 (``AGE_LIMIT`` in
+``ddrc``). At the default frame this is 40 to 80 cycles after it was queued.
+With A = 1 an entry queued just before a frame start would turn urgent almost
+at once, and the bank reservations would cut the throughput. Urgency depends
+on age only, not on readiness.
 
-An entry turns urgent when it has seen A frame starts in the queue, with A = 2
-(``AGE_LIMIT`` in the intake). At the default frame this is 40 to 80 cycles
-after it was queued. With A = 1 an entry queued just before a frame start
-would turn urgent almost at once, and the bank reservations would cut the
-throughput. Urgency depends on age only, not on readiness.
+The age counts on past A and saturates at all ones. ``AGE_W`` is the width
+that holds A + ENTRIES + 1, where ENTRIES is 8 x ``QUEUE_DEPTH`` (5 bits at
+depth 2, 6 bits at depth 6), so an entry never reaches the saturated value
+within the bound below. The intake refuses a narrower ``AGE_W`` at
+elaboration.
+
+There is one round-robin pointer for each combination of rank and direction
+(four pointers). A pointer moves on every grant of its own kind, so grants
+in other bundles cannot keep skipping one requester. Entries that are not
+urgent are picked by the pointer alone. Urgent entries are picked oldest
+first, and the pointer only breaks ties between urgent entries of equal age.
 
 A ready urgent entry wins over entries that are not urgent, and its bank is
 reserved for it. Entries that are not urgent are masked from that bank until
 it is granted. The reservation uses the entry flags of the cycle before.
 
-Each bundle of the entry's rank and direction therefore grants a ready
-urgent entry, as long as its bank becomes ready. At the defaults a bank is
-busy for at most 8 cycles after its ACT (a write line's ACT, WRA, write
-recovery and tRP take 30 tCK), and the bundles of one rank start at least 11
-cycles apart. This gives two bounds, counted from the cycle in which the entry
-is queued (two cycles after acceptance) to its slot decision (two cycles
-before its ACT at the pins):
+Bounds
+~~~~~~
+
+The bounds are counted from the cycle in which the entry is queued (two
+cycles after acceptance) to its slot decision (two cycles before its ACT at
+the pins). They hold for a table that passes the load rules, at the default
+timing, and for a read only while the return buffer can reserve a line
+(``ret_space``), which is always the case while ``rsp_ready`` is high.
+
+They rest on one property of the default timing. A bank is busy for at most
+8 cycles after its ACT (a write line's ACT, WRA, write recovery and tRP take
+30 tCK), and the bundles of one rank start at least 11 cycles apart. The last
+ACT of a bundle is 6 cycles after its head, so every bank of the rank is
+ready again by slot 2 of the rank's next bundle. It is ready at slot 0 unless
+it was taken in slot 2 or 3 of the bundle before.
 
 * A ready entry that competes only with entries that are not urgent is
-  granted within A + 1 frames (120 cycles at the defaults). This bound does
-  not hold when competing entries are urgent too.
-* A ready entry is granted within A + ENTRIES frames in any case, where
-  ENTRIES is 8 x ``QUEUE_DEPTH``, because at most ENTRIES - 1 urgent entries
-  can be granted ahead of it.
+  granted in the first bundle of its kind after it turned urgent, within
+  A + 1 frames (119 cycles at the defaults) and one more frame for each
+  refresh of its rank in the wait. Its reservation keeps its bank free from
+  then on.
+* Any ready entry X is granted within ENTRIES bundles of its kind after it
+  is urgent. Let S be the set of queued entries that are at least as old as
+  X. All ages advance together at frame starts and a new entry starts at
+  age 0, below A, so no entry joins S while X waits. In a bundle of X's
+  kind, take the first slot at which X's bank is ready. No line has taken
+  that bank earlier in the bundle, so X is a candidate there, and the slot
+  goes to a requester whose oldest candidate is urgent and at least as old
+  as X. Each such bundle therefore grants a member of S, and S starts with
+  at most ENTRIES members, X among them.
+
+The worst case of the second bound is an entry queued one cycle after a frame
+start, of the kind whose bundle starts at offset 0 of the frame (read rank 0
+in the default table). Its urgent flag is set in the cycle after its A-th
+frame start, one cycle too late for the slot 0 decided at that frame start,
+and in its last bundle its bank can be free only from slot 2. This gives a
+wait of at most
+
+   (A + ENTRIES + R) x ``frame_cycles`` + 3 cycles
+
+where R is the number of refreshes of the entry's rank during the wait. At
+the defaults a refresh costs one bundle of each kind of its rank: the head
+that claims it stays empty, and tRFC (21 cycles) blocks the ACTs of the
+rank's next bundle, which has the other direction. A ZQCS leaves every head
+empty from its REF to the end of its window, about 40 cycles at the defaults,
+and can cost one more frame.
+
+.. list-table:: Second bound at the default frame
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - ENTRIES
+     - No refresh in the wait
+     - ``trefi_cycles`` 312
+   * - 2 (built)
+     - 16
+     - 723 cycles
+     - 843 cycles (R = 3)
+   * - 6
+     - 48
+     - 2,003 cycles
+     - 2,323 cycles (R = 8)
 
 The bench run ``test=starve`` reads from bank 0 of rank 0 while other
-requesters stream reads and writes to both ranks, and checks both bounds.
+requesters stream reads and writes to both ranks, or while the bank is taken
+earlier in each bundle by reads that are not urgent. The busy-bank rows use
+the traffic that stretches the second bound. Whenever its ``req_ready`` bit is
+high, each of requesters 2 to 7 sends a line of bank 3 of rank 0, to a new row
+each time, and requester 1 sends a line of another bank of rank 0. Bank 3 can
+then take only one line in each bundle. Each write has its data line sent
+ahead of the request, so it is ready when it is queued, and ``trefi_cycles``
+is 4095, so refreshes are rare.
 
-.. list-table:: Starvation bounds in ``test=starve``
+.. list-table:: Longest waits at ``QUEUE_DEPTH`` 2
    :header-rows: 1
 
    * - Traffic
-     - Bound checked
-     - Longest wait, depth 4
-     - Longest wait, depth 2
+     - Bound
+     - Longest wait
    * - paced reads, competing entries not urgent
-     - A + 1 frames, 120 cycles
-     - 101 cycles
-     - 107 cycles
+     - A + 1 + R frames
+     - 63 cycles
+   * - bank taken ahead, competing entries not urgent
+     - A + 1 + R frames
+     - 119 cycles
    * - saturating reads, competing entries urgent too
-     - A + ENTRIES frames, 1,360 cycles
-     - 225 cycles
-     - 127 cycles
-
-The figures come from the bench run ``test=starve`` at each ``QUEUE_DEPTH``.
-The bench holds the second bound at 1,360 cycles, which is A + ENTRIES frames
-at depth 4. At depth 2 the bound of this section is 720 cycles.
+     - (A + ENTRIES + R) frames + 3 cycles
+     - 183 cycles
+   * - busy bank, writes
+     - (A + ENTRIES + R) frames + 3 cycles
+     - 516 cycles
+   * - busy bank, reads
+     - (A + ENTRIES + R) frames + 3 cycles
+     - 277 cycles
 
 Same-line hazards
 -----------------

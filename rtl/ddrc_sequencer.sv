@@ -654,9 +654,11 @@ module ddrc_sequencer
   logic [REQUESTERS-1:0][ROW_W-1:0]   requester_row;
   logic [REQUESTERS-1:0][BANK_W-1:0]  requester_bank;
   logic [REQUESTERS-1:0][WSLOT_W-1:0] requester_wslot;
-  logic [REQUESTERS-1:0][AGE_W-1:0]   requester_age;
-  logic [REQUESTERS-1:0]            oldest;
-  logic [REQUESTERS-1:0][REQUESTERS-1:0] younger;   // [i][k]: first candidate of i younger than that of k
+  logic [3:0][REQUESTERS-1:0]       kind_urgent;  // by {rank, write}, an urgent ready entry of that kind
+  logic [3:0][REQUESTERS-1:0][AGE_W-1:0] kind_age;
+  logic [3:0][REQUESTERS-1:0]       critical_next;
+  logic [3:0][REQUESTERS-1:0]       critical;     // by {rank, write}, holder of the oldest urgent ready entry
+  logic [REQUESTERS-1:0]            critical_hit;
   logic [REQUESTERS-1:0]            slot_mask;
   logic [REQUESTERS-1:0]            rotated;
   logic [REQUESTERS-1:0]            rotated_urgent;
@@ -731,45 +733,57 @@ module ddrc_sequencer
     end
   end
 
-  // OLDEST URGENT REQUESTERS
-  // The age of each requester's first candidate is taken with the candidate bits as mux selects,
-  // and all pairs are compared side by side to keep the slot decision shallow.
+  // CRITICAL REQUESTERS
+  // For each rank and direction, the requester that holds the oldest urgent ready entry is found
+  // from the registers and kept in a register, off the slot decision. It wins every slot of its
+  // kind in which it has an urgent candidate. Its oldest entry is then granted at the first slot
+  // of the bundle at which that entry's bank is ready, so each bundle grants an entry at least as
+  // old as any waiting urgent entry. Ties go to the lowest requester. The register lags a grant
+  // by one cycle, which can give the same requester the next slot of that bundle too.
   always_comb begin
-    for (int i = 0; i < REQUESTERS; i++) begin
-      requester_age[i] = entry_age[i*QUEUE_DEPTH+QUEUE_DEPTH-1];
-      for (int j = QUEUE_DEPTH - 2; j >= 0; j--) begin
-        if (candidate[i*QUEUE_DEPTH+j]) begin
-          requester_age[i] = entry_age[i*QUEUE_DEPTH+j];
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < REQUESTERS; i++) begin
+        kind_urgent[k][i] = 1'b0;
+        kind_age[k][i] = '0;
+        for (int j = QUEUE_DEPTH - 1; j >= 0; j--) begin
+          if (entry_ready[i*QUEUE_DEPTH+j] && entry_urgent[i*QUEUE_DEPTH+j] && !grant_q[i*QUEUE_DEPTH+j]
+              && {entry_rank[i*QUEUE_DEPTH+j], entry_write[i*QUEUE_DEPTH+j]} == 2'(k)) begin
+            kind_urgent[k][i] = 1'b1;
+            kind_age[k][i] = entry_age[i*QUEUE_DEPTH+j];
+          end
         end
       end
-    end
-    oldest = has_urgent;
-    younger = '0;
-    for (int i = 0; i < REQUESTERS; i++) begin
-      for (int k = i + 1; k < REQUESTERS; k++) begin
-        younger[i][k] = requester_age[i] < requester_age[k];
-        younger[k][i] = !younger[i][k] && requester_age[i] != requester_age[k];
-      end
-    end
-    for (int i = 0; i < REQUESTERS; i++) begin
-      for (int k = 0; k < REQUESTERS; k++) begin
-        if (k != i && has_urgent[k] && younger[i][k]) begin
-          oldest[i] = 1'b0;
+      for (int i = 0; i < REQUESTERS; i++) begin
+        critical_next[k][i] = kind_urgent[k][i];
+        for (int m = 0; m < REQUESTERS; m++) begin
+          if (m != i && kind_urgent[k][m]
+              && (kind_age[k][m] > kind_age[k][i] || (m < i && kind_age[k][m] == kind_age[k][i]))) begin
+            critical_next[k][i] = 1'b0;
+          end
         end
       end
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      critical <= '0;
+    end else begin
+      critical <= critical_next;
+    end
+  end
+
   // ROUND ROBIN PER RANK AND DIRECTION
-  // Urgent and plain requests are arbitrated side by side and picked at the end. The pointer
-  // only breaks ties among the oldest urgent requesters.
+  // Urgent and plain requests are arbitrated side by side and picked at the end, after the
+  // critical requester.
   always_comb begin
     slot_mask = rr_mask[{slot_rank, slot_write}];
     rotated = has_entry & slot_mask;
-    rotated_urgent = oldest & slot_mask;
+    rotated_urgent = has_urgent & slot_mask;
+    critical_hit = critical[{slot_rank, slot_write}] & has_urgent;
     winner_any = (|rotated) ? lowest(rotated) : lowest(has_entry);
-    winner_urgent = (|rotated_urgent) ? lowest(rotated_urgent) : lowest(oldest);
-    winner = (|has_urgent) ? winner_urgent : winner_any;
+    winner_urgent = (|rotated_urgent) ? lowest(rotated_urgent) : lowest(has_urgent);
+    winner = (|critical_hit) ? critical_hit : (|has_urgent) ? winner_urgent : winner_any;
     decide = slot_go && (|has_entry) && (slot_write || ret_space);
   end
 
@@ -1198,6 +1212,9 @@ module ddrc_sequencer
       assert (!(decide && !running));
       assert (!(slot_go && slot_rank != (engine_busy ? engine_rank : head_rank)));
       assert (!(slot_go && slot_write != (engine_busy ? engine_write : head_write)));
+      for (int k = 0; k < 4; k++) begin
+        assert ((critical[k] & (critical[k] - 1'b1)) == '0);
+      end
     end
   end
 
@@ -1206,9 +1223,6 @@ module ddrc_sequencer
       if (checking) begin
         assert (!(grant_next[e] && !candidate[e]));
         assert (!(grant_next[e] && !entry_ready[e]));
-        for (int f = 0; f < ENTRIES; f++) begin
-          assert (!(grant_next[e] && candidate[f] && entry_urgent[f] && entry_age[f] > entry_age[e]));
-        end
       end
     end
   end

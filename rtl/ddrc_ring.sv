@@ -523,4 +523,11 @@ module ddrc_ring
     @(posedge ctl_clk) !(apply && !pending_age[1])
   );
 
+  // The ctl side can apply at any edge where it sees the request, so the
+  // payload must hold across the cycles on both sides of such an edge.
+  payload_stable_while_request_seen : assert property (
+    @(posedge ctl_clk) disable iff (!ctl_rst_n)
+      (request_ctl || $past(request_ctl)) |-> $stable(payload)
+  );
+
 endmodule

@@ -608,16 +608,21 @@ Transfer
 --------
 
 A transfer copies the whole shadow to the ctl side with a four-phase request
-and acknowledge. The payload flops have no reset and change only while the
-request and the synchronised acknowledge are both low, so the ctl side takes
-a whole load or none. The ctl side copies the payload into its working copy
-only when the load may be applied, then raises the acknowledge. The rule for
-applying a load is given in *Greenling-DDRC specification*, section Register
-ring loads.
+and acknowledge. The payload flops have no reset and load only when a
+transfer starts, which needs the request and the synchronised acknowledge
+both low and the ring side out of reset, so the ctl side takes a whole load
+or none. The ctl side copies the payload into its working copy only when
+the load may be applied, then raises the acknowledge. The rule for applying
+a load is given in *Greenling-DDRC specification*, section Register ring
+loads.
 
-The whole-load-or-none rule needs two ring_clk periods to be longer than
-three ctl_clk periods (200 ns against 37.5 ns in func), so it holds in func
-only.
+A ring reset drops the request at once, and the ctl side can still apply the
+load until it sees the request low, which takes up to three ctl_clk cycles.
+The payload is held through the reset, and the first transfer after it
+starts at the fourth rising edge of ring_clk after ``ring_rst_n`` rises at
+the earliest. The whole-load-or-none rule therefore needs three ring_clk
+periods to be longer than three ctl_clk periods (300 ns against 37.5 ns in
+func), so it holds in func only.
 
 An update during a transfer is kept and sent when the handshake has returned
 to idle, with the shadow as it is at that moment. Several updates during one

@@ -1027,8 +1027,11 @@ behind it is in reset.
        read through the chain are 0 until the next capture. The working copy
        and all traffic are untouched. A transfer in progress ends with the
        controller holding either its previous working copy or the whole
-       transferred load, never a mix, because the payload flops have no reset
-       and change only while request and acknowledge are both low.
+       transferred load, never a mix. The payload flops have no reset and
+       load only when a transfer starts, and no transfer starts while the
+       ring side is in reset. A reload still asked for by the ctl side is
+       sent, with the default shadow, at the fourth rising edge of ring_clk
+       after ``ring_rst_n`` rises.
    * - both
      - Each side clears as above. The reload request is answered once the ring
        side is out of reset, so the controller ends with the default values

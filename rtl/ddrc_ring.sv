@@ -122,7 +122,10 @@ module ddrc_ring
 
   // TRANSFER START
   // An update that arrives during a transfer is kept in send_pending and
-  // sent when the handshake has returned to idle.
+  // sent when the handshake has returned to idle. busy is set in ring reset,
+  // so every term of start falls as the reset asserts and none rises. A
+  // reload still asked for by the ctl side starts once busy clears after
+  // release.
   logic busy;
   logic send_pending;
   logic start;
@@ -143,7 +146,7 @@ module ddrc_ring
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
-      busy <= 1'b0;
+      busy <= 1'b1;
     end else if (start) begin
       request <= 1'b1;
       busy <= 1'b1;
@@ -156,8 +159,9 @@ module ddrc_ring
 
   // PAYLOAD
   // The payload has no reset and loads only on start, when request and the
-  // synchronised acknowledge are both low. A ring reset therefore cannot
-  // change it under a ctl side that still sees the old request.
+  // synchronised acknowledge are both low and the ring side is out of reset.
+  // The gate stays shut from the edge at which a ring reset asserts, because
+  // the ctl side can still apply the payload while it sees the dropped request.
   logic payload_clk;
 
   ddrc_clock_gate u_payload_gate (

@@ -442,7 +442,8 @@ minus ``start`` of i, plus ``frame_cycles`` if that is negative), the rule
 is D >= N, with N from the table below. X is (RDC + RL) - (WDC + WL), where
 RDC and WDC are the RD and WR offsets from the ACT (tRCD plus the phase pad
 of section Command phases), and c(v) is v/4 rounded up, or 0 for v <= 0.
-Ri and Rj are the ``rd_align`` values of the ranks of bundle i and bundle j.
+Ri and Rj are the ``rd_align`` values of the ranks of bundle i and bundle j,
+with 3 taken as 2.
 
 .. list-table:: Minimum distance N between consecutive bundles (cycles)
    :header-rows: 1

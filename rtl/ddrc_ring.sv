@@ -226,14 +226,19 @@ module ddrc_ring
   logic mode_reject;
   cfg_t cfg_mode;
 
+  // rd_align 3 acts as 2, as in the retimer
+  function automatic logic [1:0] align_cycles(input logic [1:0] value);
+    return (value == 2'd3) ? 2'd2 : value;
+  endfunction
+
   assign mode_change = (payload.cl != cfg.cl)
                      | (payload.cwl != cfg.cwl)
                      | (payload.al != cfg.al)
                      | (payload.twr != cfg.twr)
                      | (payload.trddata_en != cfg.trddata_en)
                      | (payload.tphy_wrlat != cfg.tphy_wrlat)
-                     | (payload.rd_align0 != cfg.rd_align0)
-                     | (payload.rd_align1 != cfg.rd_align1)
+                     | (align_cycles(payload.rd_align0) != align_cycles(cfg.rd_align0))
+                     | (align_cycles(payload.rd_align1) != align_cycles(cfg.rd_align1))
                      | (payload.mr0 != cfg.mr0)
                      | (payload.mr1 != cfg.mr1)
                      | (payload.mr2 != cfg.mr2)
@@ -307,7 +312,7 @@ module ddrc_ring
       judge_rl <= rl_now;
       judge_twtr <= cfg_mode.twtr;
       judge_act <= (trrd_cycles > tfaw_cycles) ? trrd_cycles : tfaw_cycles;
-      judge_align <= {cfg_mode.rd_align1, cfg_mode.rd_align0};
+      judge_align <= {align_cycles(cfg_mode.rd_align1), align_cycles(cfg_mode.rd_align0)};
     end
   end
 

@@ -122,7 +122,10 @@ module ddrc_ring
 
   // TRANSFER START
   // An update that arrives during a transfer is kept in send_pending and
-  // sent when the handshake has returned to idle.
+  // sent when the handshake has returned to idle. busy is set in ring reset,
+  // so every term of start falls as the reset asserts and none rises. A
+  // reload still asked for by the ctl side starts once busy clears after
+  // release.
   logic busy;
   logic send_pending;
   logic start;
@@ -143,7 +146,7 @@ module ddrc_ring
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
-      busy <= 1'b0;
+      busy <= 1'b1;
     end else if (start) begin
       request <= 1'b1;
       busy <= 1'b1;
@@ -156,8 +159,9 @@ module ddrc_ring
 
   // PAYLOAD
   // The payload has no reset and loads only on start, when request and the
-  // synchronised acknowledge are both low. A ring reset therefore cannot
-  // change it under a ctl side that still sees the old request.
+  // synchronised acknowledge are both low and the ring side is out of reset.
+  // The gate stays shut from the edge at which a ring reset asserts, because
+  // the ctl side can still apply the payload while it sees the dropped request.
   logic payload_clk;
 
   ddrc_clock_gate u_payload_gate (
@@ -222,14 +226,19 @@ module ddrc_ring
   logic mode_reject;
   cfg_t cfg_mode;
 
+  // rd_align 3 acts as 2, as in the retimer
+  function automatic logic [1:0] align_cycles(input logic [1:0] value);
+    return (value == 2'd3) ? 2'd2 : value;
+  endfunction
+
   assign mode_change = (payload.cl != cfg.cl)
                      | (payload.cwl != cfg.cwl)
                      | (payload.al != cfg.al)
                      | (payload.twr != cfg.twr)
                      | (payload.trddata_en != cfg.trddata_en)
                      | (payload.tphy_wrlat != cfg.tphy_wrlat)
-                     | (payload.rd_align0 != cfg.rd_align0)
-                     | (payload.rd_align1 != cfg.rd_align1)
+                     | (align_cycles(payload.rd_align0) != align_cycles(cfg.rd_align0))
+                     | (align_cycles(payload.rd_align1) != align_cycles(cfg.rd_align1))
                      | (payload.mr0 != cfg.mr0)
                      | (payload.mr1 != cfg.mr1)
                      | (payload.mr2 != cfg.mr2)
@@ -303,7 +312,7 @@ module ddrc_ring
       judge_rl <= rl_now;
       judge_twtr <= cfg_mode.twtr;
       judge_act <= (trrd_cycles > tfaw_cycles) ? trrd_cycles : tfaw_cycles;
-      judge_align <= {cfg_mode.rd_align1, cfg_mode.rd_align0};
+      judge_align <= {align_cycles(cfg_mode.rd_align1), align_cycles(cfg_mode.rd_align0)};
     end
   end
 
@@ -521,6 +530,13 @@ module ddrc_ring
 
   judge_settled_at_apply : assert property (
     @(posedge ctl_clk) !(apply && !pending_age[1])
+  );
+
+  // The ctl side can apply at any edge where it sees the request, so the
+  // payload must hold across the cycles on both sides of such an edge.
+  payload_stable_while_request_seen : assert property (
+    @(posedge ctl_clk) disable iff (!ctl_rst_n)
+      (request_ctl || $past(request_ctl)) |-> $stable(payload)
   );
 
 endmodule

@@ -500,6 +500,79 @@ against the specification. Each changed the RTL after freeze.
        (``test=same_line``) and a full return buffer (``test=queue_full``).
        Setup at ss on the next routed run
 
+Review of release 1.0
+=====================
+
+These cases were found in the RTL and constraints of release 1.0 after its
+sign-off. Each changed the RTL or the constraints, and the layout was built
+again from the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 8 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 34
+     - Urgent entries of one rank and direction shared the round-robin
+       pointer with every other grant of that kind. With requesters 2 to 7
+       sending lines of one bank of rank 0 and requester 1 lines of the
+       other banks, the bank was free only at slot 0 of each bundle, and
+       the pointer, left after requester 1 by slots 1 to 3, gave slot 0 to
+       requester 2 every time. Requesters 3 to 7 waited past the bound of
+       A + ENTRIES frames.
+     - serious
+     - A register for each rank and direction names the requester with
+       the oldest urgent ready entry, computed from the intake's age
+       registers off the slot decision. That requester wins every slot of
+       its kind in which it has an urgent candidate. The ages count on
+       past A (section Fairness and aging).
+     - fixed in RTL
+     - ``test=starve``, busy-bank phases for writes and for reads, every
+       grant of every requester held to A + ENTRIES frames. On release
+       1.0's RTL the longest waits were 1,897 and 1,703 cycles against 720
+   * - 35
+     - A ring reset alone during the reload after a ctl reset started a
+       transfer at every ring_clk edge of the reset, because the reload
+       request comes through a synchroniser without reset. The payload
+       was loaded from the reset shadow while the ctl side could still
+       apply it.
+     - serious
+     - The transfer's busy flag is set in ring reset, so no transfer
+       starts and the payload gate stays shut until the handshake is idle
+       after release. The reload then runs again.
+     - fixed in RTL
+     - ``test=reset_ring``, ring resets asserted 1 ns before each ring_clk
+       edge of the reload, and the ring's assertion that the payload holds
+       while the ctl side sees the request. On release 1.0's RTL the
+       assertion fires
+   * - 36
+     - The slot-table judge took ``rd_align`` raw, so ``rd_align`` 3, which
+       acts as 2, made it refuse a legal table.
+     - minor
+     - The judge and the mode check take 3 as 2.
+     - fixed in RTL
+     - ``test=cl5_cwl6``, the table of read rank 0 at 0 and read rank 1 at
+       10 with ``rd_align1`` 3 is accepted. On release 1.0's RTL it is
+       refused
+   * - 37
+     - The payload exception of both modes selected ``u_ring/payload*``,
+       but synthesis names most payload flops after ``cfg_loaded``, so 182
+       of the 272 were timed as ordinary crossings with a same-edge hold
+       check.
+     - serious
+     - The exception takes the registers that the payload clock gate
+       drives, through the tree's buffers and gate copies. The hand-off
+       SDC lists them by name, as found on the final netlist.
+     - fixed in constraints
+     - ``make sdc-check`` counts the payload flops from the gate by the
+       timer and compares both ways. Its fault case with the old
+       selection fails
+
 Sound on review
 ===============
 

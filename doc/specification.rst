@@ -64,9 +64,9 @@ bank, and this is a deviation from it.
 ``QUEUE_DEPTH`` may be set from 2 to 6 and does not change the round
 throughput. Its effect on the size is given in section Size and outline.
 
-The RTL is frozen at commit e815a71, the last change to ``rtl/``, which the
-first full pass took to a routed layout. A later RTL change needs a reason
-from a report, a review or a failing test, and is listed in the review table.
+The layout of release 1.1 is built from the RTL of commit cdb0b55. An RTL
+change needs a reason from a report, a review or a failing test, and is
+listed in the design review's tables.
 
 Schedule
 ========
@@ -521,15 +521,15 @@ at the next slot's time.
 For each slot the sequencer picks, among ready entries of the bundle's rank
 and direction whose bank is ready:
 
-* an urgent entry ahead of any other, the oldest urgent entry first,
+* the critical requester of the slot's kind, when it has an urgent candidate,
+* otherwise an urgent entry ahead of any other,
 * by round-robin over the eight requesters,
 * oldest first within a requester.
 
 Each requester offers its oldest candidate. The entries of one requester are
 kept in age order, so that candidate is urgent whenever the requester has an
-urgent candidate at all. When any requester offers an urgent candidate, the
-round-robin choice is made among the requesters whose urgent candidate has
-the largest age (section Fairness and aging).
+urgent candidate at all. The critical requester holds the oldest urgent ready
+entry of the slot's rank and direction (section Fairness and aging).
 
 The bank held in the decision register is masked out of the next ready vector
 (a one-hot bypass), because that vector was computed from the tracker state
@@ -559,9 +559,17 @@ elaboration.
 
 There is one round-robin pointer for each combination of rank and direction
 (four pointers). A pointer moves on every grant of its own kind, so grants
-in other bundles cannot keep skipping one requester. Entries that are not
-urgent are picked by the pointer alone. Urgent entries are picked oldest
-first, and the pointer only breaks ties between urgent entries of equal age.
+in other bundles cannot keep skipping one requester.
+
+For each kind, a register names the critical requester, the one that holds
+the oldest urgent ready entry of that rank and direction (ties go to the
+lowest requester). It is computed from the intake's registers in the cycle
+before, so the age comparison stays off the slot decision. In a slot of its
+kind the critical requester wins whenever it has an urgent candidate.
+Otherwise urgent entries are picked by the pointer, and entries that are not
+urgent by the pointer alone. The register lags a grant by one cycle, so a
+critical requester can also win the next slot of the bundle in which its
+oldest entry was granted.
 
 A ready urgent entry wins over entries that are not urgent, and its bank is
 reserved for it. Entries that are not urgent are masked from that bank until
@@ -591,12 +599,13 @@ it was taken in slot 2 or 3 of the bundle before.
 * Any ready entry X is granted within ENTRIES bundles of its kind after it
   is urgent. Let S be the set of queued entries that are at least as old as
   X. All ages advance together at frame starts and a new entry starts at
-  age 0, below A, so no entry joins S while X waits. In a bundle of X's
-  kind, take the first slot at which X's bank is ready. No line has taken
-  that bank earlier in the bundle, so X is a candidate there, and the slot
-  goes to a requester whose oldest candidate is urgent and at least as old
-  as X. Each such bundle therefore grants a member of S, and S starts with
-  at most ENTRIES members, X among them.
+  age 0, below A, so no entry joins S while X waits. The critical entry C of
+  X's kind, the oldest urgent ready entry, is in S. In a bundle of X's kind,
+  take the first slot at which C's bank is ready. No line has taken that
+  bank earlier in the bundle, so C is a candidate there and the first
+  candidate of its requester, which wins the slot. Each such bundle
+  therefore grants a member of S, and S starts with at most ENTRIES
+  members, X among them. When X is the oldest, it is the critical entry.
 
 The worst case of the second bound is an entry queued one cycle after a frame
 start, of the kind whose bundle starts at offset 0 of the frame (read rank 0
@@ -640,27 +649,34 @@ then take only one line in each bundle. Each write has its data line sent
 ahead of the request, so it is ready when it is queued, and ``trefi_cycles``
 is 4095, so refreshes are rare.
 
-.. list-table:: Longest waits at ``QUEUE_DEPTH`` 2
+The bench holds the first bound at A + 1 frames (120 cycles) and the second
+at A + ENTRIES frames (720 cycles, from the model's bounds table at the built
+depth), with one frame more for each refresh in the wait. The second is
+3 cycles inside the worst case derived above. Each busy-bank phase runs its
+traffic for twice that bound and checks the wait of every grant of every
+requester.
+
+.. list-table:: Longest waits at ``QUEUE_DEPTH`` 2 (bench run ``test=starve``)
    :header-rows: 1
 
    * - Traffic
-     - Bound
+     - Bound held
      - Longest wait
    * - paced reads, competing entries not urgent
-     - A + 1 + R frames
-     - 63 cycles
+     - 120 cycles
+     - 69 cycles
    * - bank taken ahead, competing entries not urgent
-     - A + 1 + R frames
+     - 120 cycles
      - 119 cycles
    * - saturating reads, competing entries urgent too
-     - (A + ENTRIES + R) frames + 3 cycles
-     - 183 cycles
+     - 720 cycles
+     - 190 cycles
    * - busy bank, writes
-     - (A + ENTRIES + R) frames + 3 cycles
-     - 516 cycles
+     - 720 cycles
+     - 497 cycles
    * - busy bank, reads
-     - (A + ENTRIES + R) frames + 3 cycles
-     - 277 cycles
+     - 720 cycles
+     - 236 cycles
 
 Same-line hazards
 -----------------

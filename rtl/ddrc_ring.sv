@@ -534,9 +534,10 @@ module ddrc_ring
 
   // The ctl side can apply at any edge where it sees the request, so the
   // payload must hold across the cycles on both sides of such an edge.
+  // Written without an implication, which Icarus cannot parse.
   payload_stable_while_request_seen : assert property (
     @(posedge ctl_clk) disable iff (!ctl_rst_n)
-      (request_ctl || $past(request_ctl)) |-> $stable(payload)
+      !((request_ctl || $past(request_ctl)) && !$stable(payload))
   );
 
 endmodule

@@ -18,7 +18,7 @@ is the oldest entry of its requester, and removing an entry moves the
 younger ones of that requester down. Each entry holds its hazard mask, which
 is set at enqueue against every queued entry to the same line when either
 request is a write. The sequencer may grant any ready entry, which covers
-the round-robin and the urgent-entry rule. A grant reaches the intake as a
+the round-robin, the urgent-entry rule and the critical requester. A grant reaches the intake as a
 message, and the line then passes through ACT, CAS and the return FIFO to
 the response. A read reserves its return line when it is granted.
 
@@ -197,5 +197,5 @@ error. Every counterexample is a case in a bench run.
      - The rank 1 write bundle is programmed one cycle early, and a rank 0
        read in the last slot of the read bundle is followed by rank 1 write
        data without the rank-switch gap. Case: the same mis-programmed table
-       in the testbench, checking the head delay, the sticky bit and the
-       DRAM model's bus checks (``test=bad_table``).
+       in the testbench (``test=bad_table``), which the load judge now
+       refuses, so no bench run reaches the run-time head delay.

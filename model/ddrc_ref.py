@@ -257,7 +257,8 @@ def min_distance(cfg, earlier, later):
 
 
 def rd_align(cfg, rank):
-    return cfg.rd_align1 if rank else cfg.rd_align0
+    """Alignment cycles of a rank, with 3 acting as 2 (interface, Register map)."""
+    return min(cfg.rd_align1 if rank else cfg.rd_align0, 2)
 
 
 def return_distance(cfg, earlier, later):
@@ -493,6 +494,11 @@ def build_configs():
     add("bad_read_returns", *with_phy(replace(base, bundles=interleaved_table), 8, 6), faults={"return"})
     returns_table = (Bundle(1, 0, 0, 0), Bundle(1, 0, 1, 10), Bundle(1, 1, 0, 21), Bundle(1, 1, 1, 30))
     add("read_returns_apart", *with_phy(replace(base, bundles=returns_table), 8, 6))
+
+    # rd_align1 3 acts as 2, so both tables are judged as above
+    align_3 = replace(configs[-1][1], rd_align1=3)
+    assert not table_faults(align_3), "read_returns_apart at rd_align1 3"
+    assert table_faults(replace(align_3, bundles=interleaved_table)) == {"return"}, "bad_read_returns at rd_align1 3"
     return configs
 
 

@@ -17,53 +17,52 @@ routing on met1 to met4.
 
 ## Status
 
-**The block is not yet signed off.** The sign-off command passes on release
-1.0, but the requirements sign a design off only when that run passes and
-our own scripts pass as well, and two of ours fail. Each keeps a row open in
-`signoff/pending`:
+**The block is not yet signed off.** Release 1.0 (0c3d5d5, run final_eco)
+passes the sign-off command, but four faults were found in its RTL and
+constraints after its sign-off (design review rows 34 to 37), so it must
+not be used:
+
+- Entries for a busy bank could wait past the fairness bound of A + ENTRIES
+  frames (1,897 cycles against 720 in the bench's busy-bank phase).
+- A ring reset during the reload after a ctl reset could change the ring
+  payload while the ctl side could still apply it.
+- `rd_align` 3, which acts as 2, made the load judge refuse a legal table.
+- The payload exception of the constraints covered 90 of the 272 payload
+  flops.
+
+Release 1.1 mends them, in the RTL and constraints of 26202fc.
+Its layout is run r12 (runs/r12.rst), built from synthesis with the flow of
+run r11, since the mend of the slot decision could not be made by an ECO on
+the routed database. Run r12 is under way, and its record gives each stage as it ends. Release 1.1 therefore has no
+sign-off figures yet, `make signoff` has not been run for it, and the views
+in `handoff/` are still release 1.0's.
+
+The requirements sign a design off only when the sign-off command passes
+and our own scripts pass as well. Two of ours fail on release 1.0, and each
+keeps a row open in `signoff/pending`:
 
 - `clock-route-report`: 487 of 857 clock nets above the leaf buffers keep
   met1 or met2 pieces longer than the pin stub on release 1.0. Seven
-  attempts missed it. The seventh spaced the clock cells, gave every
-  rule-net input a diode at the tree stage and judged the clock route
-  alone: its best route, and the ECO's own route at ce2777c, left 1 net
-  beyond a stub and no other exception, so the ECO fell back to release
-  1.0's route (runs/r11.rst). The job is done only when this report shows no
-  exception.
+  attempts missed it, and the stop rule applies. The seventh spaced the
+  clock cells, gave every rule-net input a diode at the tree stage and
+  judged the clock route alone: its best route, and the ECO's own route
+  of run r11 at ce2777c, left 1 net beyond a stub and no other exception,
+  so the ECO fell back to the whole route (runs/r11.rst). The job is done
+  only when this report shows no exception.
 - `outline-check`: 48.2% placed utilisation against 45 +- 2% on release
   1.0, on the outline fixed at RTL freeze. Without the global-route stage's
   half-limit slew repair, run r11 came to 47.35% after routing, before its
   ECO (runs/area_breakdown.rst), still over the 47.0% edge. A study on
   that database with sign-off's parasitics took 5,561 cells with 1 ns of
-  setup slack to a smaller drive, 17,418 um2 or 0.31 points, not yet in
-  the flow.
+  setup slack to a smaller drive, 17,418 um2 or 0.31 points, not in the
+  flow. Release 1.1's mends add about 6,000 um2 of synthesized cells, and
+  run r12 reads 48% after its global-route stage.
 
-Release 1.1 is not built yet. Run r11 has the flow of release 1.1 from
-placement (the tree's clock cell spacing and diodes, no slew repair at
-global routing, pinned thread counts, and an ECO that judges its clock
-route alone and repairs slew and hold on its routed wires until no miss
-is left). Its ECO has not yet given a database (runs/r11.rst). The first
-four attempts stopped on the session's end, on SRAM shorts from nets
-without guides, on a tie cell's padding (DPL-0033) and on guides that the
-antenna repair marked congested (DRT-0352); each cause was fixed. The
-fifth (411a050) and sixth (98b1b6e) ran the whole route, its antenna
-rounds and the slew rounds without a stop: the antenna changes worked in
-the stage (the one gate pin left over the rule was buffered in round 0,
-and no round's antenna repair met DRT-0352). But the slew rounds did not
-converge, and both runs were stopped by hand once the log showed that the
-last judgement would stop the stage. At 411a050, 41 of the nets over the
-target were named in their module's scope and never repaired (fixed in
-98b1b6e). At 98b1b6e every net was repaired, but the rounds went 549,
-125, 62, 46 and 38 nets, and functional setup fell from +0.535 ns to
-+0.092 ns, because a `buf_4` at a group of loads weakens a strong driver
-and a weak driver still drives the wire to its groups. 85eb352 and
-2d048bc use `buf_16` for those buffers, put one at the output of a weak
-driver first, and stop the stage on a setup miss in the rounds; they
-have not yet run through a round on the block. Run r11 therefore has no
-sign-off figures, and `make signoff` has not been run for release 1.1.
-The views in `handoff/` are still release 1.0's, so the sign-off
-command's rebuilt check fails on any other run until they are rebuilt
-from it and committed.
+Run r11, the flow of release 1.1 on release 1.0's RTL, never gave an ECO
+database: its slew rounds did not converge at 411a050 and 98b1b6e, and the
+changes of 85eb352 and 2d048bc (buffers of drive 16 at load groups and at
+weak drivers, a stop on a setup miss) had run only one round when it was
+set aside for run r12 (runs/r11.rst).
 
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures yet; its column gives what run r11's ECO at 98b1b6e

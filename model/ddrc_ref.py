@@ -429,6 +429,10 @@ def check_setting(cfg):
     assert mr0_cl == cfg.cl and mr2_cwl == cfg.cwl and not cfg.mr0 & 4
 
 
+def shortest_trefi(cfg):
+    return 4 * (cfg.trfc // 4 + 2 * cfg.tzqcs_cycles + 6)
+
+
 def build_configs():
     base = Config(reset_wait_cycles=10, cke_wait_cycles=12, enable=1)
     configs = []
@@ -472,8 +476,11 @@ def build_configs():
     late_table_40 = (Bundle(1, 0, 1, 0), Bundle(1, 1, 0, 11), Bundle(1, 1, 1, 20), Bundle(1, 0, 0, 31))
     add("late_table_40", *with_phy(replace(base, bundles=late_table_40, trefi_cycles=280), 6, 8))
 
-    # ZQCS after every second refresh of a rank, with a short tREFI and a longer window than the default
-    add("zqcs", *with_phy(replace(base, trefi_cycles=100, zqcs_refreshes=2, tzqcs_cycles=20), 6, 8))
+    # ZQCS after every second refresh of a rank, with a longer window than the default and the
+    # shortest tREFI that the supported range allows for it
+    zqcs = replace(base, zqcs_refreshes=2, tzqcs_cycles=20)
+    zqcs = replace(zqcs, trefi_cycles=shortest_trefi(zqcs))
+    add("zqcs", *with_phy(zqcs, 6, 8))
 
     # One broken table rule each, on the default table
     def default_with(index, bundle):

@@ -235,9 +235,32 @@ clock report, SDC and pin-order checks pass:
   rounds read from the saved route reached that limit while the count
   still fell (96 nets down to 2), so the ECO keeps its rounds in the
   session that routed.
-- The bench case bad_table depends on mixed random traffic filling whole
-  bundles, and fails from one seed that the gate-level simulation does not
-  use.
+- The fairness bound that the specification derives for the built RTL is
+  (A + ENTRIES + R) frames plus 3 cycles, R being the refreshes of the
+  entry's rank during the wait: 723 cycles without refresh at
+  `QUEUE_DEPTH` 2, 3 cycles over A + ENTRIES frames (section Fairness and
+  aging). The bench holds the busy-bank and saturating phases to 720
+  cycles and one frame more for each refresh in the wait, and measured
+  497 cycles at most (bench run `test=starve` on 973ccc7's RTL, which is
+  26202fc's).
+- The oldest-urgent order costs a little throughput on mixed random
+  traffic: over the ten round windows of `bad_table` and `table_refused`
+  at seeds 0 to 7, with release 1.0's traffic, release 1.1's RTL filled
+  0.904 full bundles and 5.46 lines a round against release 1.0's 0.930
+  and 5.52, with 14% more slots masked by an urgent entry's bank
+  reservation. With traffic that fills every bundle the two are equal
+  (1.634 and 1.631 full bundles a round), and the round target is met.
+  Those windows now run that traffic, because mixed traffic rarely filled
+  three bundles in a row, and no slot with a candidate was ever left
+  empty.
+- The run-time overlap check delays and skips heads but does not keep the
+  read returns of consecutive read bundles apart. A load whose table is
+  refused still applies its `rd_align` fields, so a kept table with two
+  read bundles of different ranks can run at a read-return distance that
+  the judge would have refused. The default table has no such pair.
+- `make fourstate` without `NETLIST` does not build: Icarus cannot
+  elaborate the slot-table judge's variable indexes in the ring. The
+  four-state run is made on the final netlist, where it passes.
 - The kit's SRAM models print every access, because the wrappers cannot set
   the model's VERBOSE parameter (the flow's netlist reader takes no
   parameters on macro instances).

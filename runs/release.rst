@@ -94,23 +94,28 @@ signoff-extract``), which the ECO stage calls.
 Release 1.1
 ===========
 
-Release 1.1 is not built. Its flow from placement is run r11's
-(runs/r11.rst), and its ECO has not yet given a routed database. The
-attempt at ce2777c stopped in its first slew round on a tie cell's
-padding (DPL-0033), and the attempt at 76109e7 when the antenna repair
-had marked its guides congested (DRT-0352). The attempts at 411a050 and
-98b1b6e ran through those points, and both were stopped by hand in their
-slew rounds, which were not converging (at 98b1b6e, 38 nets over the
-target in the fifth judgement, with setup down to +0.092 ns on the
-ECO's extraction). 85eb352 and 2d048bc change the rounds, without a run
-through a round on the block yet. No ``make signoff``, views or
-``signoff run --release`` ran for release 1.1, and ``handoff/`` still
-holds release 1.0's views.
+Release 1.1 is not built. It mends the four faults found in release 1.0
+after its sign-off (design review rows 34 to 37) in the RTL and
+constraints of 26202fc, and its layout is run r12 (runs/r12.rst), built
+from synthesis with the flow of run r11 in the main checkout by ``make
+finish FLOW_VARIANT=r12 JOBS=12`` and ``make eco FLOW_VARIANT=r12
+JOBS=12``. It is then to be signed off with ``make signoff
+FLOW_VARIANT=r12 JOBS=12``, its views copied into ``handoff/`` and
+committed, and ``signoff run signoff/ddrc.toml -D variant=r12_eco
+--release`` run on that commit. None of these has run yet, and
+``handoff/`` still holds release 1.0's views.
 
-A fresh clone at another path than the checkout that built run r11 began
-synthesis again, because the synthesis stage hashes the RTL file list with
-its absolute path (README, known weaknesses). Every other stage of run
-r11, from the kit to the finished routing stage, hashed equal at ce2777c
-and at 76109e7, 411a050, 98b1b6e and 2d048bc in the main checkout
-(``make eco`` kept each of them), so ``make signoff FLOW_VARIANT=r11
-JOBS=12`` there starts at the ECO.
+Before the layout, ``make signoff-function JOBS=4`` on eabd2e3 (lock,
+design, bench, coverage and mutants) passed 5 of 5: bench 16 of 16 at
+seed 1, lines 99.69% and branches 94.97%, mutants 28 of 30 and 18 of 20.
+
+Run r11 (runs/r11.rst) was the flow of release 1.1 on release 1.0's RTL.
+Its ECO never gave a routed database: the attempts at ce2777c and
+76109e7 stopped on a tie cell's padding (DPL-0033) and on guides that the
+antenna repair marked congested (DRT-0352), and those at 411a050 and
+98b1b6e were stopped by hand in slew rounds that did not converge. It was
+set aside when the RTL changed.
+
+The synthesis stage hashes the RTL file list with its absolute path
+(README, known weaknesses), so release 1.1 is built in the main checkout
+at /work/main, where every later stage is kept by its hash.

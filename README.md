@@ -65,21 +65,24 @@ weak drivers, a stop on a setup miss) had run only one round when it was
 set aside for run r12 (runs/r11.rst).
 
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
-no sign-off figures yet; its column gives what run r11's ECO at 98b1b6e
-measured on the platform's extraction of its whole route, before its
-first slew round, and (after the arrow) before the repair of its fifth
-round, the last that ran.
+no sign-off figures of its layout yet; its column gives the sign-off
+command's function-level checks on eabd2e3 (`make signoff-function`) and
+run r12's own reports at its latest finished stage, the global route with
+its repair (ideal clocks replaced by the built tree, global-route
+parasitics).
 
-| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (run r11's ECO, own extraction) |
+| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (eabd2e3; run r12, flow reports) |
 |---|---|---|---|
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.535 ns -> +0.092 ns |
-| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.026 ns -> +0.026 ns |
-| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,953 pins over the ECO's 0.60 ns target on 549 nets -> 211 pins on 38 nets |
-| antenna | no violation | 0 | 1 gate pin over the rule after the whole route's antenna rounds (824 against 400), buffered in round 0 -> 0 |
+| bench runs | all pass | 12 of 12 | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12 |
+| line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
+| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 28 of 30 / 18 of 20 |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.00 ns at ss after the global-route repair |
+| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.04 ns after the global-route repair |
+| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | not yet judged |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
-| placed utilisation | 45 +- 2% | 48.2% | 47.35% after the routing stage, before the ECO's repairs |
-| clock routing report | 0 exceptions | 487 of 857 nets | 643 of 857 nets on the ECO's whole route |
+| placed utilisation | 45 +- 2% | 48.2% | 48% after the global-route stage |
+| clock routing report | 0 exceptions | 487 of 857 nets | not yet judged |
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole
 sign-off run of run final_eco, recorded on 9c3d94c (`signoff run

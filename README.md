@@ -298,7 +298,7 @@ One command builds a release from a clean checkout, with build/ an empty
 folder or a link to one:
 
 ```
-make signoff FLOW_VARIANT=final JOBS=12
+make signoff FLOW_VARIANT=r12 JOBS=12
 ```
 
 It runs every flow stage at the thread count that flow/flow.mk pins for
@@ -307,9 +307,8 @@ at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
 FLOW_VARIANT only names the run's folders, so the command builds the flow
 of the checkout, and the flow has changed since release 1.0. Release 1.0 is
 rebuilt from a checkout of 0c3d5d5 with the commands of its release record
-(runs/release.rst), which have not been run end to end. Release 1.1's flow
-is run r11, built by `make signoff FLOW_VARIANT=r11 JOBS=12`, which has not
-yet run to its end (see Status).
+(runs/release.rst), which have not been run end to end. Release 1.1 is run r12,
+built by that command, which has not yet run to its end (see Status).
 
 | command | what it does |
 |---|---|
@@ -328,5 +327,17 @@ yet run to its end (see Status).
 | `make clock-route-probe PROBE_ODB=...` | a probe outside the flow: the clock nets above the leaf buffers routed alone under met1/met2 windows on a copy of a routed database (`PROBE_SIGNALS=1` also routes the other nets around them); results in the run's own folder |
 | `make final-image`, `make congestion-image` | the layout picture and the congestion map in runs/ |
 | `make fourstate`, `make scan-sim NETLIST=...` | four-state simulation after reset; scan shift through every chain |
+
+These scripts stay in the tree outside the build and CI. Each served a
+study or an ECO that release 1.1's layout does not need, and each was last
+run at the commit given, from its run record:
+
+| script | what it did | run at |
+|---|---|---|
+| `make rename-clock-nets` (flow/scripts/rename_clock_nets.tcl) | renamed the trunk nets of the first full pass on its routed database | 7c6a095 (runs/first_full_pass.rst) |
+| `make clock-route-probe` (flow/scripts/clock_route_probe.tcl) | the clock nets routed alone under windows on a copy of run final_eco's ECO state | 499de02 (runs/clock_route_probe.rst) |
+| `make clock-route-leftovers` (flow/scripts/clock_route_leftovers.tcl) | the leftovers of run s9's clock route and of probe p11 | 71d0447 (runs/clock_route_leftovers.rst) |
+| flow/scripts/area_breakdown.tcl | area by stage and repair of run final | f349ade (runs/area_breakdown.rst) |
+| flow/scripts/downsize_study.tcl | the downsizing study on run r11's routed database | 46cc6d1 (runs/area_breakdown.rst) |
 
 The block is one flat level, so no flat timing across a hierarchy is needed.

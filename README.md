@@ -329,10 +329,10 @@ built by that command, which has not yet run to its end (see Status).
 | `make fourstate`, `make scan-sim NETLIST=...` | four-state simulation after reset; scan shift through every chain |
 
 These scripts stay in the tree outside the build and CI. Each served a
-study or an ECO that release 1.1's layout does not need, and each was last
-run at the commit given, from its run record:
+study or an ECO that release 1.1's layout does not need. Each runs at the
+commit of its last change, given here with the record of its run:
 
-| script | what it did | run at |
+| script | what it did | commit, record |
 |---|---|---|
 | `make rename-clock-nets` (flow/scripts/rename_clock_nets.tcl) | renamed the trunk nets of the first full pass on its routed database | 7c6a095 (runs/first_full_pass.rst) |
 | `make clock-route-probe` (flow/scripts/clock_route_probe.tcl) | the clock nets routed alone under windows on a copy of run final_eco's ECO state | 499de02 (runs/clock_route_probe.rst) |

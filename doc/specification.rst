@@ -677,6 +677,9 @@ requester.
    * - busy bank, reads
      - 720 cycles
      - 236 cycles
+   * - one bank per kind, requesters 0 to 7 in random order
+     - 720 cycles, and oldest urgent line first
+     - 634 cycles
 
 Same-line hazards
 -----------------

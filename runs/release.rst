@@ -108,6 +108,10 @@ committed, and ``signoff run signoff/ddrc.toml -D variant=r12_eco
 Before the layout, ``make signoff-function JOBS=4`` on eabd2e3 (lock,
 design, bench, coverage and mutants) passed 5 of 5: bench 16 of 16 at
 seed 1, lines 99.69% and branches 94.97%, mutants 28 of 30 and 18 of 20.
+The survivor in the new critical-requester logic (one age comparison
+stuck at 1, for rank 1 writes) got a better test in ``test=starve``, a
+phase with one bank per kind and requesters 0 to 7 in random order, and
+the mutant check on that bench (ff0b422) caught 29 of 30 and 18 of 20.
 
 Run r11 (runs/r11.rst) was the flow of release 1.1 on release 1.0's RTL.
 Its ECO never gave a routed database: the attempts at ce2777c and

@@ -66,16 +66,17 @@ set aside for run r12 (runs/r11.rst).
 
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures of its layout yet; its column gives the sign-off
-command's function-level checks on eabd2e3 (`make signoff-function`) and
+command's function-level checks (`make signoff-function` on eabd2e3, and
+the mutant check again on ff0b422's bench) and
 run r12's own reports at its latest finished stage, the global route with
 its repair (ideal clocks replaced by the built tree, global-route
 parasitics).
 
-| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (eabd2e3; run r12, flow reports) |
+| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (eabd2e3 and ff0b422; run r12, flow reports) |
 |---|---|---|---|
 | bench runs | all pass | 12 of 12 | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12 |
 | line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
-| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 28 of 30 / 18 of 20 |
+| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
 | setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.00 ns at ss after the global-route repair |
 | hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.04 ns after the global-route repair |
 | data slew | 0.75 ns | 0 pins over, worst 0.639 ns | not yet judged |
@@ -167,17 +168,23 @@ clock report, SDC and pin-order checks pass:
   overlap check (the default table at `twtr` 7, for example), which then
   delays and skips heads and sets `overlap_error`. No bench run covers the
   head delay.
-- Three mutants of the sign-off command's mutant check survive (29 of 30
-  caught, 18 of 20 in control logic): an inverted bit of the run-time read
-  guard's step, which acts only when a table kept by a refused load runs at
-  new timing, as no bench run does; one bit of the working
-  copy (bundle 1's enable) without reset, which every accepted load sets to
-  its reset value of 1; and the phase-1 chip selects of the command
-  register without reset, whose next value in reset is all ones and whose
-  pins come from a retimer register that keeps its reset. This rests on
-  reasoning and on hand-made copies of each mutant that pass every bench
-  run, not on a proof. The bench run `reset_table` checks that the table
-  itself returns to its defaults after a ctl reset.
+- Three mutants of the sign-off command's mutant check survive on
+  release 1.1's RTL and bench (29 of 30 caught, 18 of 20 in control logic,
+  on ff0b422): an inverted bit of the run-time read guard's step
+  (ddrc_sequencer.sv line 632), which acts only when a table kept by a
+  refused load runs at new timing, as no bench run does; the working copy
+  without reset (ddrc_ring.sv line 472, which the check names
+  `u_retimer.cfg`), which the reload after every ctl reset writes before
+  the controller uses it; and the command register's chip selects without
+  reset (ddrc_sequencer.sv line 1020), whose next value in reset is all
+  ones and whose pins come from a retimer register that keeps its reset.
+  Release 1.0 left the same three. This rests on reasoning and, for
+  release 1.0, on hand-made copies of each mutant that passed every bench
+  run, not on a proof; the copies were not made again for release 1.1.
+  The bench run `reset_table` checks that the table itself returns to its
+  defaults after a ctl reset. A fourth survivor on release 1.1's first
+  bench, one age comparison of the critical-requester logic stuck at 1,
+  is now caught by a phase of `test=starve`.
 - Slew is repaired on estimates, before the antenna diodes and the
   detailed routes exist. A long net that the router sends round the SRAMs
   on met1 and met2 can miss the limit: 22 diodes on one scan net in run

@@ -174,8 +174,8 @@ clock report, SDC and pin-order checks pass:
   (ddrc_sequencer.sv line 632), which acts only when a table kept by a
   refused load runs at new timing, as no bench run does; the working copy
   without reset (ddrc_ring.sv line 472, which the check names
-  `u_retimer.cfg`), which the reload after every ctl reset writes before
-  the controller uses it; and the command register's chip selects without
+  `u_retimer.cfg`), which the reload after every ctl reset overwrites and
+  with which every bench run passes; and the command register's chip selects without
   reset (ddrc_sequencer.sv line 1020), whose next value in reset is all
   ones and whose pins come from a retimer register that keeps its reset.
   Release 1.0 left the same three. This rests on reasoning and, for

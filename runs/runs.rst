@@ -170,6 +170,21 @@ routing.
      - 68,236
      - 4,441 x 1,270
 
+   * - r12, release 1.1: the mended RTL through run r11's flow, from
+       synthesis
+     - 26202fc (RTL and constraints; detailed routing at 12 threads)
+     - routed, GDS; the ECO's repair session done (setup -0.100 ns on
+       sign-off's parasitics, +0.111 ns after the repair), its routes
+       still running
+     - +0.15 (routed, platform's extraction); +0.111 on sign-off's
+       parasitics after the ECO's repair, before its route
+     - 0 (routed)
+     - +0.037 on sign-off's parasitics after the ECO's repair
+     - 0
+     - 0 after the routing stage
+     -
+     - 4,441 x 1,270
+
 Records:
 
 * *First placement and the queue depth* (base, qd2 and qd4abc)
@@ -190,6 +205,7 @@ Records:
   s9 through sign-off, and the mend probes)
 * *Run r11* (the flow of release 1.1 from placement, the seventh attempt
   at the clock routing report)
+* *Run r12* (release 1.1's RTL through run r11's flow, from synthesis)
 * *Area by stage* (run final by stage and repair, and the trials on the
   flow)
 * *Leftovers of the clock route in one call* (run s9 and probe p11)

@@ -33,7 +33,11 @@ not be used:
 Release 1.1 mends them, in the RTL and constraints of 26202fc.
 Its layout is run r12 (runs/r12.rst), built from synthesis with the flow of
 run r11, since the mend of the slot decision could not be made by an ECO on
-the routed database. Run r12 is under way, and its record gives each stage as it ends. Release 1.1 therefore has no
+the routed database. Run r12 is routed (no violation, 3 antenna pins left for the ECO,
++0.15 ns of setup on the platform's extraction, 48%), and its ECO's repair
+session took sign-off's parasitics from 4,761 slew misses and -0.100 ns of
+setup to none and +0.111 ns before its routes, which were still running
+at this commit. Release 1.1 therefore has no
 sign-off figures yet, `make signoff` has not been run for it, and the views
 in `handoff/` are still release 1.0's.
 
@@ -68,21 +72,20 @@ Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures of its layout yet; its column gives the sign-off
 command's function-level checks (`make signoff-function` on eabd2e3, and
 the mutant check again on ff0b422's bench) and
-run r12's own reports at its latest finished stage, the global route with
-its repair (ideal clocks replaced by the built tree, global-route
-parasitics).
+run r12's routed database, from the flow's reports and the ECO's repair
+session on sign-off's parasitics.
 
 | figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (eabd2e3 and ff0b422; run r12, flow reports) |
 |---|---|---|---|
-| bench runs | all pass | 12 of 12 | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12 |
+| bench runs | all pass | pass | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12 |
 | line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
 | mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.00 ns at ss after the global-route repair |
-| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.04 ns after the global-route repair |
-| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | not yet judged |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.15 ns at ss routed (platform's extraction); on sign-off's parasitics -0.100 ns, +0.111 ns after the ECO's repair, before its route |
+| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | -0.006 ns on sign-off's parasitics, +0.037 ns after the ECO's repair |
+| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,761 misses on sign-off's parasitics of the routed database, 0 after the ECO's repair, before its route |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
-| placed utilisation | 45 +- 2% | 48.2% | 48% after the global-route stage |
+| placed utilisation | 45 +- 2% | 48.2% | 48% after the routing stage |
 | clock routing report | 0 exceptions | 487 of 857 nets | not yet judged |
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole

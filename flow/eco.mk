@@ -56,9 +56,14 @@ eco-parasitics: $(ECO_INPUT_BUILD)
 # A net whose driver is already the strongest of its family gets a buf_16
 # for each group of loads within 150 um (half-perimeter), and the slew
 # rounds run up to five times (eco.tcl).
-ECO_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02 \
+# A slew round whose new and resized cells find no place with the
+# unchanged cells locked frees the unchanged cells within 20 um of them,
+# then 40 and 80 (eco_slew.tcl).
+ECO_ROUTE_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02 \
   ECO_SLEW_TARGET=0.60 ECO_ANTENNA_BUFFER=sky130_fd_sc_hd__buf_8 ECO_LOAD_SPAN=150 ECO_LOAD_BUFFER=sky130_fd_sc_hd__buf_16 ECO_SLEW_ROUNDS=5
-ECO_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl clock_route.tcl clock_windows.py scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
+ECO_SETTINGS = $(ECO_ROUTE_SETTINGS) ECO_UNLOCK_SPAN=20
+ECO_ROUTE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl clock_route.tcl clock_windows.py scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
+ECO_SCRIPTS = $(ECO_ROUTE_SCRIPTS) $(FLOW_SCRIPTS)/eco_slew.tcl
 ECO_SESSION_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 
 # The ECO runs in sessions (eco.tcl). The repair session routes the clock
@@ -70,11 +75,27 @@ ECO_SESSION_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 # the slew rounds there. A database with nothing to repair leaves the
 # repair session with its 6_1_fill.odb and no clock route. The ECO changes
 # no constraint, so the input's final SDC serves the ECO run too.
+# The whole route's state (eco_routed.odb) is kept with the hash of every
+# input but eco_slew.tcl and ECO_UNLOCK_SPAN. When that hash is unchanged,
+# the finish session starts from it (ECO_RESUME=1) and only the slew
+# rounds and fill run again.
+ECO_ROUTE_HASH_ARGS = --config $(FLOW_CONFIG) ROUTING --text "$(ECO_ROUTE_SETTINGS)" \
+  $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_SPEF_FILES) $(ECO_ROUTE_SCRIPTS) $(PROJECT)/flow/sdc/ddrc_func.sdc
+
 eco-route: flow-kit eco-parasitics
 	$(eco_input_check)
 	$(call flow_stage,eco-route,--config $(FLOW_CONFIG) ROUTING --text "$(ECO_SETTINGS)" \
 	  $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_final.sdc $(ECO_SPEF_FILES) $(ECO_SCRIPTS) $(PROJECT)/flow/sdc/ddrc_func.sdc,\
-	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_LOGS) $(addprefix $(ECO_RESULTS)/,6_1_fill.odb eco_clock_routed.odb eco_signal_routed.odb eco_signal_route_left.txt) && \
+	  mkdir -p $(ECO_RESULTS) && route_hash=$$($(STAGE_HASH) --text "threads $(FLOW_THREADS)" $(ECO_ROUTE_HASH_ARGS)) && \
+	  if [ -s $(ECO_RESULTS)/eco_routed.odb ] && [ "$$(cat $(ECO_RESULTS)/eco_routed.sha256 2>/dev/null)" = "$$route_hash" ]; then \
+	    echo "eco: the whole route has the same inputs and the slew rounds start from eco_routed.odb" && \
+	    rm -f $(word 4,$(ECO_LOGS)) $(ECO_RESULTS)/6_1_fill.odb && \
+	    $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=1 ECO_RESUME=1 ECO_ROUTE_HASH=$$route_hash \
+	      ECO_INPUT_ODB=$(ECO_RESULTS)/eco_routed.odb ECO_SPEF_DIR= \
+	      $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_finish > /dev/null && \
+	    grep -q "FLW-0989" $(word 4,$(ECO_LOGS)); \
+	  else \
+	  rm -f $(ECO_LOGS) $(addprefix $(ECO_RESULTS)/,6_1_fill.odb eco_clock_routed.odb eco_signal_routed.odb eco_signal_route_left.txt eco_routed.odb eco_routed.sha256) && \
 	  $(ECO_SETTINGS) ECO_SESSION=repair ECO_INPUT_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	    $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_route > /dev/null && \
 	  grep -q "FLW-0989" $(ECO_LOG) && \
@@ -86,14 +107,16 @@ eco-route: flow-kit eco-parasitics
 	      $(ECO_SETTINGS) ECO_SESSION=signals ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
 	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_signals > /dev/null && \
 	      grep -q "FLW-0989" $(word 3,$(ECO_LOGS)) && test -s $(ECO_RESULTS)/eco_signal_routed.odb && \
-	      $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=0 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_signal_routed.odb ECO_SPEF_DIR= \
+	      $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=0 ECO_ROUTE_HASH=$$route_hash ECO_INPUT_ODB=$(ECO_RESULTS)/eco_signal_routed.odb ECO_SPEF_DIR= \
 	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_finish > /dev/null; \
 	    elif grep -q "FLW-0915" $(word 2,$(ECO_LOGS)); then \
-	      $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=1 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
+	      $(ECO_SETTINGS) ECO_SESSION=finish ECO_WHOLE_ROUTE=1 ECO_ROUTE_HASH=$$route_hash \
+	        ECO_INPUT_ODB=$(ECO_RESULTS)/eco_clock_routed.odb ECO_SPEF_DIR= \
 	        $(ECO_SESSION_RUN) RUN_LOG_NAME_STEM=eco_finish > /dev/null; \
 	    else \
 	      echo "eco: the clock check gave no verdict"; false; \
-	    fi && grep -q "FLW-0989" $(word 4,$(ECO_LOGS)); }; } && \
+	    fi && grep -q "FLW-0989" $(word 4,$(ECO_LOGS)); }; }; \
+	  fi && \
 	  test -s $(ECO_RESULTS)/6_1_fill.odb && \
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(ECO_INPUT)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \

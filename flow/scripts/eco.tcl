@@ -869,119 +869,10 @@ proc eco_buffer_antenna_pin {pin net prefix} {
 }
 
 # SLEW ON THE ROUTED WIRES
-# The routed result is judged on its own wires with the platform's
-# extraction rules, at ECO_SLEW_TARGET, as for an input without sign-off's
-# parasitics. The drivers of the nets with pins over it take their
-# family's strongest cell, or, where they have it already, the net gets a
-# buffers at its loads. The changed nets are routed again and judged
-# again, up to ECO_SLEW_ROUNDS rounds, and misses left after them stop the
-# stage, so that none reaches sign-off. Each repair can move a miss to the
-# net before it (a larger driver loads its input) or to the buffer's input:
-# in run r11's ECO at 411a050 the rounds found 4,794, 1,248 and 408 pins
-# (530, 186 and 102 nets), a fourth round was due to stop the stage, and
-# five rounds leave room for that chain. Clock nets are not repaired here, so a miss on
-# one stops the stage at once.
-# Hold is judged on the same wires in each round, since the repairs before
-# routing are judged on estimates for the nets that they change: in run
-# r11's ECO the reset pins of the return buffer's first slice met removal
-# at +0.020 ns after hold repair and read -0.256 ns after legalisation and
-# the incremental global route. A hold miss gets the resizer's hold repair
-# at ECO_REPAIR_HOLD_MARGIN, and its nets are routed again in the round.
-proc eco_slew_rounds {whole_route} {
-  eco_step judge
-  define_process_corner -ext_model_index 0 X
-  set clock_nets [dict create]
-  foreach port {ctl_clk ring_clk} {
-    dict for {net parent} [ddrc_clock_nets $port] {
-      dict set clock_nets [$net getName] 1
-    }
-  }
-  set slew_rounds $::env(ECO_SLEW_ROUNDS)
-  for {set round 0} {1} {incr round} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(REPORTS_DIR)/eco_routed.spef
-    foreach corner $::corners {
-      read_spef -corner $corner $::env(REPORTS_DIR)/eco_routed.spef
-    }
-    eco_report "Slew round $round, extracted"
-    set misses [eco_slew_violators]
-    set hold [sta::worst_slack_cmd min]
-    # The rounds' buffers lengthen some paths, and the rounds do not repair
-    # setup, so a setup miss on the routed wires stops the stage (at
-    # 98b1b6e, setup on the functional mode fell to +0.156 ns before the
-    # fourth round's route, from +0.535 ns on the whole route).
-    set setup [eco_setup_slack]
-    if {$setup < 0} {
-      utl::error FLW 918 [format "Functional setup is %.3f ns on the routed wires in slew round %d." [expr {$setup * 1e9}] $round]
-    }
-    set antenna [eco_antenna_pins $clock_nets]
-    if {[dict size $antenna]} {
-      utl::info FLW 923 "Slew round $round: [dict size $antenna] gate pins on signal nets over the antenna rule: [lrange [dict keys $antenna] 0 9]"
-    }
-    if {![llength $misses] && $hold >= 0 && ![dict size $antenna]} break
-    set_max_transition $::slew_judged [current_design]
-    report_check_types -max_slew -violators -digits 3
-    set_max_transition $::slew_limit [current_design]
-    set clocked {}
-    foreach name $misses {
-      if {[dict exists $clock_nets $name]} {
-        lappend clocked $name
-      }
-    }
-    if {[llength $clocked]} {
-      utl::error FLW 918 "[llength $clocked] clock nets have pins over $::slew_judged ns, which the ECO does not repair: [lrange $clocked 0 9]"
-    }
-    if {$round == $slew_rounds} {
-      utl::error FLW 918 [format "%d nets still have pins over %s ns, hold is at %.3f ns and %d gate pins are over the antenna rule, after %d rounds of repair: %s" \
-        [llength $misses] $::slew_judged [expr {$hold * 1e9}] [dict size $antenna] $slew_rounds \
-        [lrange [concat $misses [dict keys $antenna]] 0 9]]
-    }
-
-    eco_record_placement
-    set resized 0
-    set buffered 0
-    set split 0
-    set untouched {}
-    foreach name $misses {
-      if {[eco_upsize_driver $name $clock_nets]} {
-        incr resized
-      } else {
-        set added [eco_buffer_at_loads $name eco_judge_$round]
-        if {$added} {
-          incr split
-          incr buffered $added
-        } else {
-          lappend untouched $name
-        }
-      }
-    }
-    utl::info FLW 917 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads of $split nets, [llength $untouched] nets left as they are: [lrange $untouched 0 9]"
-    set antenna_buffers 0
-    dict for {pin net} $antenna {
-      incr antenna_buffers [eco_buffer_antenna_pin $pin $net eco_antenna_$round]
-    }
-    if {$antenna_buffers} {
-      utl::info FLW 923 "Slew round $round: $antenna_buffers buffers ($::env(ECO_ANTENNA_BUFFER)) at gate pins over the antenna rule."
-    }
-    if {[llength $misses] && !$resized && !$buffered} {
-      utl::error FLW 918 "None of the [llength $misses] nets over $::slew_judged ns can be resized or buffered: [lrange $misses 0 9]"
-    }
-    if {$hold < 0} {
-      est::set_parasitics_src placement
-      repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -skip_buffer_removal
-      utl::info FLW 991 [format "Slew round %d: hold was %.3f ns on the routed wires and is %.3f ns after the resizer's hold repair." \
-        $round [expr {$hold * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-    }
-    eco_global_route_changed "Slew round $round"
-    if {$whole_route} {
-      eco_route_whole $::route_args
-    } else {
-      eco_route_around_clock $::held_args 1
-    }
-    eco_antenna_check "Slew round $round"
-  }
-  utl::info FLW 917 "No pin over $::slew_judged ns and no hold miss after $round rounds of slew and hold repair."
-}
+# The slew rounds and their legalisation are in eco_slew.tcl, which the
+# hash of the routed state (eco_routed.odb) leaves out, so that a change
+# there starts again from that state (flow/eco.mk).
+source [file join $::eco_script_dir eco_slew.tcl]
 
 if {$session eq "repair"} {
 eco_report "Input"
@@ -1216,7 +1107,21 @@ if {!$whole_route} {
 } else {
   utl::info FLW 919 "The clock route failed its check, so every net is routed again from its guides."
 }
-if {$whole_route} {
+# The routed state is kept with the hash of every input but eco_slew.tcl
+# (ECO_ROUTE_HASH, flow/eco.mk), so that a failure further on can be read,
+# and the slew rounds started again, without routing again. With
+# ECO_RESUME=1 the session reads that state (ECO_INPUT_ODB) in place of
+# the clock route and goes on from the route's own checks.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
+if {$whole_route && (![info exists ::env(ECO_ROUTE_HASH)] || ![regexp {^[0-9a-f]{64}$} $::env(ECO_ROUTE_HASH)])} {
+  utl::error FLW 947 "ECO_ROUTE_HASH holds no hash for the routed state."
+}
+if {$resume} {
+  if {!$whole_route} {
+    utl::error FLW 947 "ECO_RESUME is set for a route that is not the whole route."
+  }
+  utl::info FLW 919 "The whole route of an earlier session with the same inputs is read back ($::env(ECO_INPUT_ODB))."
+} elseif {$whole_route} {
   eco_step detailed_route
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -1225,10 +1130,16 @@ if {$whole_route} {
   }
   eco_route_whole $route_args
   eco_clock_misses "Clock route"
-
-  # The routed state is kept, so that a failure further on can be read
-  # without routing again.
   write_db $::env(RESULTS_DIR)/eco_routed.odb
+  set channel [open $::env(RESULTS_DIR)/eco_routed.sha256 w]
+  puts $channel $::env(ECO_ROUTE_HASH)
+  close $channel
+}
+if {$whole_route} {
+  if {$resume} {
+    eco_step detailed_route
+    eco_clock_misses "Clock route"
+  }
   eco_antenna_check "After routing"
   eco_open_nets
   eco_slew_rounds 1

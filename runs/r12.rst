@@ -89,14 +89,82 @@ minutes:
   [INFO FLW-0983] Repairs, before routing: 0 slew misses over 0.75 ns and 0 capacitance violations, functional setup 0.111 ns, hold 0.037 ns.
   [INFO FLW-0973] Clock route eco, round 0: 0 nets unrouted, 6 nets with met1 or met2 beyond a pin stub.
 
-The clock check, the whole route and the slew rounds were still running
-when this record was written, so run r12 has no ECO database, no views
-and no sign-off figures yet. Next: let ``make eco`` end (the clock check,
-then the whole route and its antenna rounds, about an hour, then up to five
-slew rounds of 13 to 20 minutes), then ``make views FLOW_VARIANT=r12_eco``,
-copy the views into ``handoff/`` and commit, ``make signoff
-FLOW_VARIANT=r12 JOBS=12`` and its record, and ``signoff run --release``.
+ECO at b589c0d
+--------------
 
-Not run: the flow checks (clock report, clock routing report, outline,
-SDC and pin-order checks) on the routed database, which ``make signoff``
-runs on the ECO's result.
+The session that followed ran ``make eco FLOW_VARIANT=r12 JOBS=12`` again
+from its start at b589c0d (10:53 to 12:45 UTC). The repair session gave
+the figures above once more, and the clock check judged the clock route:
+
+::
+
+  [INFO FLW-0913] Clock route of 1008 nets: 37 markers; on a clock net with another clock net 0, with a signal net or its pin 0, with a supply 0, with an unnamed shape 0, within one clock net 37 (release 1.0: 36); 0 elsewhere. 6 nets unrouted or with met1 or met2 beyond a pin stub, 0 clock nets over the antenna ratio.
+  [INFO FLW-0915] The clock route fails its check, so the ECO falls back to the whole route of every net.
+
+The whole route of every net ended at 0 violations; its antenna rounds
+inserted 820, 50, 9 and 1 diodes, each route after them ended at 0
+violations, and the check after routing found no antenna violation. The
+route and its rounds took 92 minutes (5,506 s, 12 threads), and 774 of the
+1,008 clock nets above the leaves have met1 or met2 beyond a pin stub on
+it, as on every whole route. The routed state was kept
+(eco_routed.odb). Slew round 0 judged it on its own extraction:
+
+::
+
+  [INFO FLW-0983] Slew round 0, extracted: 5129 slew misses over 0.60 ns and 1 capacitance violations, functional setup 0.016 ns, hold 0.024 ns.
+  [INFO FLW-0917] Slew round 0: 597 nets over 0.60 ns, 523 drivers resized, 171 buffers at the loads of 74 nets, 0 nets left as they are:
+
+and stopped in the round's legalisation (DPL-0036): 8 of 694 new and
+resized cells found no place with every unchanged cell locked. Seven of
+them lie in the rows between the die's south edge and the second
+return-buffer SRAM (x 1,690 to 1,750 um, y 43 to 65 um), buffers of drive
+8 to 16 driven by the retimer's write-data registers; a probe of the
+routed state measured 73% of those rows' area taken there (63 to 68% on
+either side), with 250 antenna diodes in 150 um of row.
+
+30c7bd1 mends the cause and saves the route for the next attempt:
+
+* the legalisation of a slew round frees the unchanged cells within 20 um
+  of the cells that the placer names, then 40 and 80 um, and routes their
+  nets again in the round (``eco_legalise_widening``, FLW-0926);
+* the slew rounds move to eco_slew.tcl, and the whole route's state is
+  kept with the hash of every input but that file; ``make eco`` starts the
+  finish session from it (ECO_RESUME=1) when that hash is unchanged. For
+  this run the hash file was written by hand, with the command that
+  eco.mk uses, since the state had been made by b589c0d's eco.tcl, which
+  differs from 30c7bd1's only in the source line of eco_slew.tcl and in
+  the resume and hash code (``git diff b589c0d 30c7bd1 --
+  flow/scripts/eco.tcl``).
+
+Resumed ECO at 30c7bd1
+----------------------
+
+Slew round 0 read the same figures as above (5,129 misses, 597 nets), and
+the legalisation now passed:
+
+::
+
+  [WARNING FLW-0926] Slew round 0: 8 cells found no place with the unchanged cells locked; 366 unchanged cells within 20 um of them are left free (attempt 1).
+  [INFO FLW-0926] Slew round 0: legalised with 366 unchanged cells left free near the cells that found no place.
+  [INFO FLW-0988] Slew round 0: 171 cells added, 1505 nets changed.
+  [INFO FLW-0983] Slew round 0, before routing: 1270 slew misses over 0.60 ns and 0 capacitance violations, functional setup -0.023 ns, hold 0.024 ns.
+
+(the figures before routing are on the placement estimate for the changed
+nets). The round's detailed route then stopped eight times on DRT-1010,
+"Unsupported non-orthogonal wire", on 229 nets in all (96, 57, 35, 20,
+13, 4, 2 and 2 a call), and the stage ended with "detailed routing
+stopped eight times on pins without access points or on non-orthogonal
+wires". Read back from the database, the router takes a path that starts
+at a point with an extension as a diagonal piece: on the port net
+dfi_cas_n_p3 the database's path runs from (2454.33, 1.70) to (2454.33,
+2.38), and the router read (2454.33, 1.70) to (2453.87, 2.38), the first
+point of the next path. A probe of the routed state found such a point in
+the wires of 2,517 nets, all 229 named nets among them. This is the
+read-back failure that the signal session's comment in eco.tcl describes,
+and the reason why the slew rounds otherwise run in the session that
+routed.
+
+The next commit scans a resumed session's wires for such points and
+takes those nets' wires away in the first slew round, after the round has
+judged them, so that they are routed again from their guides
+(eco_slew.tcl, FLW-0927).

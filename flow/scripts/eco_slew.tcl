@@ -17,6 +17,32 @@
 # at +0.020 ns after hold repair and read -0.256 ns after legalisation and
 # the incremental global route. A hold miss gets the resizer's hold repair
 # at ECO_REPAIR_HOLD_MARGIN, and its nets are routed again in the round.
+# READ-BACK ROUTE
+# A session that resumes from the kept whole route (ECO_RESUME=1) reads
+# it from the database. Read back, the detailed router refuses a path that
+# starts at a point with an extension, reading it as a diagonal piece
+# (DRT-1010): in run r12's first resumed session it stopped eight times on
+# 229 nets, 96 to 2 a call, every one of them among the 2,517 nets whose
+# wires hold such a point. Those nets are routed again in the first slew
+# round, after the round has judged their wires.
+set eco_readback_nets {}
+if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"} {
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend eco_readback_nets [$net getName]
+        break
+      }
+    }
+  }
+  utl::info FLW 927 "[llength $eco_readback_nets] read-back nets have paths that start at an extended point; the first slew round routes them again."
+}
+
 # LEGALISATION OF A ROUND
 # With every unchanged cell locked, the new and resized cells of a round
 # need free gaps of their own width nearby. In run r12's ECO the first
@@ -182,6 +208,16 @@ proc eco_slew_rounds {whole_route} {
         $round [expr {$hold * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
     }
     eco_legalise_widening "Slew round $round"
+    if {[info exists ::eco_readback_nets] && [llength $::eco_readback_nets]} {
+      foreach name $::eco_readback_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::info FLW 927 "Slew round $round: [llength $::eco_readback_nets] read-back nets with extended path starts lose their wires."
+      set ::eco_readback_nets {}
+    }
     eco_global_route_changed "Slew round $round"
     if {$whole_route} {
       eco_route_whole $::route_args

@@ -102,8 +102,10 @@ finish FLOW_VARIANT=r12 JOBS=12`` and ``make eco FLOW_VARIANT=r12
 JOBS=12``. It is then to be signed off with ``make signoff
 FLOW_VARIANT=r12 JOBS=12``, its views copied into ``handoff/`` and
 committed, and ``signoff run signoff/ddrc.toml -D variant=r12_eco
---release`` run on that commit. None of these has run yet, and
-``handoff/`` still holds release 1.0's views.
+--release`` run on that commit. Run r12 is routed and its ECO has routed
+every net again, but the ECO's slew rounds have not run to their end
+(runs/r12.rst), so the views, ``make signoff`` and the release run have
+not run yet, and ``handoff/`` still holds release 1.0's views.
 
 Before the layout, ``make signoff-function JOBS=4`` on eabd2e3 (lock,
 design, bench, coverage and mutants) passed 5 of 5: bench 16 of 16 at

@@ -173,11 +173,12 @@ routing.
    * - r12, release 1.1: the mended RTL through run r11's flow, from
        synthesis
      - 26202fc (RTL and constraints; detailed routing at 12 threads)
-     - routed, GDS; the ECO's repair session done (setup -0.100 ns on
-       sign-off's parasitics, +0.111 ns after the repair), its routes
-       still running
+     - routed, GDS; the ECO's whole route 0 violations (92 min), its
+       first slew round stopped on DPL-0036 at b589c0d and, resumed,
+       on DRT-1010 at 30c7bd1; no ECO database yet
      - +0.15 (routed, platform's extraction); +0.111 on sign-off's
-       parasitics after the ECO's repair, before its route
+       parasitics after the ECO's repair; +0.016 on the ECO's whole
+       route (platform's extraction)
      - 0 (routed)
      - +0.037 on sign-off's parasitics after the ECO's repair
      - 0

@@ -36,10 +36,16 @@ run r11, since the mend of the slot decision could not be made by an ECO on
 the routed database. Run r12 is routed (no violation, 3 antenna pins left for the ECO,
 +0.15 ns of setup on the platform's extraction, 48%), and its ECO's repair
 session took sign-off's parasitics from 4,761 slew misses and -0.100 ns of
-setup to none and +0.111 ns before its routes, which were still running
-at this commit. Release 1.1 therefore has no
-sign-off figures yet, `make signoff` has not been run for it, and the views
-in `handoff/` are still release 1.0's.
+setup to none and +0.111 ns. The ECO's whole route of every net ended at
+0 violations (+0.016 ns of setup on its own extraction, 5,129 pins over
+0.60 ns on 597 nets), but its first slew round has not yet been routed:
+at b589c0d it stopped in legalisation (DPL-0036), and, resumed from the
+kept route at 30c7bd1, in the detailed router on wires read back from the
+database (DRT-1010); both causes are mended in the ECO scripts of this
+commit, which have not yet run to their end (runs/r12.rst). Release 1.1
+therefore has no ECO database and no sign-off figures yet, `make signoff`
+has not been run for it, and the views in `handoff/` are still release
+1.0's.
 
 The requirements sign a design off only when the sign-off command passes
 and our own scripts pass as well. Two of ours fail on release 1.0, and each
@@ -80,13 +86,13 @@ session on sign-off's parasitics.
 | bench runs | all pass | pass | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12 |
 | line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
 | mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.15 ns at ss routed (platform's extraction); on sign-off's parasitics -0.100 ns, +0.111 ns after the ECO's repair, before its route |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.15 ns at ss routed (platform's extraction); on sign-off's parasitics -0.100 ns, +0.111 ns after the ECO's repair, before its route; +0.016 ns on the ECO's whole route (platform's extraction) |
 | hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | -0.006 ns on sign-off's parasitics, +0.037 ns after the ECO's repair |
-| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,761 misses on sign-off's parasitics of the routed database, 0 after the ECO's repair, before its route |
+| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,761 misses on sign-off's parasitics of the routed database, 0 after the ECO's repair, before its route; 5,129 pins over 0.60 ns on the ECO's whole route (platform's extraction), its slew rounds not yet routed |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
 | placed utilisation | 45 +- 2% | 48.2% | 48% after the routing stage |
-| clock routing report | 0 exceptions | 487 of 857 nets | not yet judged |
+| clock routing report | 0 exceptions | 487 of 857 nets | not yet judged; the ECO's clock route left 6 nets beyond a stub, so it fell back to the whole route, where 774 of 1,008 clock nets have met1 or met2 beyond a stub (the ECO's own count) |
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole
 sign-off run of run final_eco, recorded on 9c3d94c (`signoff run

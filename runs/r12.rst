@@ -164,7 +164,27 @@ read-back failure that the signal session's comment in eco.tcl describes,
 and the reason why the slew rounds otherwise run in the session that
 routed.
 
-The next commit scans a resumed session's wires for such points and
-takes those nets' wires away in the first slew round, after the round has
-judged them, so that they are routed again from their guides
-(eco_slew.tcl, FLW-0927).
+efeb5bd scans a resumed session's wires for such points and takes those
+nets' wires away in the first slew round, after the round has judged
+them, so that they are routed again from their guides (eco_slew.tcl,
+FLW-0927).
+
+A second resumed attempt at efeb5bd started at 15:54 UTC. Slew round 0
+again legalised with 366 unchanged cells freed, and took the wires of the
+2,517 listed nets away (FLW-0927). Its global route of those nets and the
+round's 1,505 changed nets had not ended when this record was written at
+16:25: it had disabled the clock rule on three clock nets, which are
+among the listed nets, to reduce congestion (GRT-0273: ring_clk_centre_net_0
+and _1, u_ring/payload_clk_copy63). Whether the round's detailed route
+passes the point where the first resumed attempt stopped is not known;
+the session ended with the run.
+
+Next: ``make eco FLOW_VARIANT=r12 JOBS=12`` in /work/main. With the kept
+route and its hash file in build/ it resumes from eco_routed.odb; on an
+empty build folder it runs the repair session, the clock check and the
+whole route again (about 2 hours at 12 threads) and the slew rounds in
+the same session, where no wire is read back. If the resumed route again
+meets DRT-1010 or loses the clock rule on clock nets, the ECO is to run
+from its start. Then ``make views FLOW_VARIANT=r12_eco``, the views into
+``handoff/``, ``make signoff FLOW_VARIANT=r12 JOBS=12`` with its record,
+and ``signoff run --release``.

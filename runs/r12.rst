@@ -173,9 +173,9 @@ A second resumed attempt at efeb5bd started at 15:54 UTC. Slew round 0
 again legalised with 366 unchanged cells freed, and took the wires of the
 2,517 listed nets away (FLW-0927). Its global route of those nets and the
 round's 1,505 changed nets had not ended when this record was written at
-16:25: it had disabled the clock rule on three clock nets, which are
-among the listed nets, to reduce congestion (GRT-0273: ring_clk_centre_net_0
-and _1, u_ring/payload_clk_copy63). Whether the round's detailed route
+16:35, 40 minutes in: it had disabled the clock rule on six clock nets,
+which are among the listed nets, to reduce congestion (GRT-0273, among
+them ring_clk_centre_net_0 and _1 and u_ring/payload_clk_copy63). Whether the round's detailed route
 passes the point where the first resumed attempt stopped is not known;
 the session ended with the run.
 

@@ -4,7 +4,8 @@ module ddrc_intake
 #(
   parameter int  QUEUE_DEPTH = 4,
   parameter int  AGE_LIMIT = 2,                 // frame starts until an entry is urgent
-  parameter int  AGE_W = 5,
+  parameter int  AGE_SPAN = 80,                 // frames of the longest wait that the fairness bound allows
+  parameter int  AGE_W = 7,
   localparam int ENTRIES = REQUESTERS * QUEUE_DEPTH
 ) (
   input  logic                            clk,
@@ -45,12 +46,12 @@ module ddrc_intake
 );
 
   // Ages count on past AGE_LIMIT, for the sequencer's oldest-urgent-first order, and saturate
-  // at all ones. That value must stay above AGE_LIMIT + ENTRIES, the most frame starts an entry
-  // sees before its grant, so that a younger entry never catches up with a waiting one.
+  // at all ones. That value must stay above AGE_SPAN + 1, the most frame starts an entry sees
+  // before its grant, so that a younger entry never catches up with a waiting one.
   localparam logic [AGE_W-1:0] AGE_MAX = '1;
 
-  if (2 ** AGE_W - 1 <= AGE_LIMIT + ENTRIES) begin : g_age_width
-    $error("AGE_W %0d cannot count to AGE_LIMIT + ENTRIES + 1 = %0d", AGE_W, AGE_LIMIT + ENTRIES + 1);
+  if (2 ** AGE_W - 2 <= AGE_SPAN) begin : g_age_width
+    $error("AGE_W %0d cannot count to AGE_SPAN + 2 = %0d", AGE_W, AGE_SPAN + 2);
   end
 
   localparam int ORDER_W = $clog2(ENTRIES);

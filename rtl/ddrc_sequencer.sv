@@ -3,7 +3,7 @@ module ddrc_sequencer
   import ddrc_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 4,
-  parameter int AGE_W = 5
+  parameter int AGE_W = 7
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,

@@ -117,14 +117,14 @@ module ddrc
 
   localparam int ENTRIES = REQUESTERS * QUEUE_DEPTH;
   localparam int AGE_LIMIT = 2;                                 // frame starts until an entry is urgent
-  // The longest wait of the fairness bound, in frames: (AGE_LIMIT + ENTRIES + R + Z) frames and
-  // 3 cycles, where the refreshes R and the ZQCS Z of the entry's rank are each at most one per
-  // trefi_cycles of the wait and one more. With the longest frame (63 cycles) and the shortest
-  // trefi_cycles supported at the default timing (4 x (84/4 + 2 x 16 + 6) = 236 cycles) this is
-  // at most (AGE_LIMIT + ENTRIES + 3) x 236 / (236 - 2 x 63) frames.
+  // Longest wait of the fairness bound in frames: (AGE_LIMIT + ENTRIES + R + Z) frames and 3 cycles.
+  // A rank has at most one refresh per trefi_cycles of the wait and one more, and a ZQCS follows
+  // one of those refreshes or the one before. At the longest frame (63 cycles) and the shortest
+  // trefi_cycles supported at the default timing (4 x (84/4 + 2 x 16 + 6) = 236 cycles) the wait
+  // is at most (AGE_LIMIT + ENTRIES + 4) x 236 / (236 - 2 x 63) frames.
   localparam int FRAME_MAX = 63;
   localparam int TREFI_MIN = 236;
-  localparam int AGE_SPAN = ((AGE_LIMIT + ENTRIES + 3) * TREFI_MIN + TREFI_MIN - 2 * FRAME_MAX - 1)
+  localparam int AGE_SPAN = ((AGE_LIMIT + ENTRIES + 4) * TREFI_MIN + TREFI_MIN - 2 * FRAME_MAX - 1)
                             / (TREFI_MIN - 2 * FRAME_MAX);
   localparam int AGE_W = $clog2(AGE_SPAN + 3);                  // holds AGE_SPAN + 1 below all ones
 

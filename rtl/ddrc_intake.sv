@@ -4,7 +4,7 @@ module ddrc_intake
 #(
   parameter int  QUEUE_DEPTH = 4,
   parameter int  AGE_LIMIT = 2,                 // frame starts until an entry is urgent
-  parameter int  AGE_SPAN = 80,                 // frames of the longest wait that the fairness bound allows
+  parameter int  AGE_SPAN = 82,                 // frames of the longest wait that the fairness bound allows
   parameter int  AGE_W = 7,
   localparam int ENTRIES = REQUESTERS * QUEUE_DEPTH
 ) (

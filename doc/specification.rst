@@ -551,11 +551,20 @@ With A = 1 an entry queued just before a frame start would turn urgent almost
 at once, and the bank reservations would cut the throughput. Urgency depends
 on age only, not on readiness.
 
-The age counts on past A and saturates at all ones. ``AGE_W`` is the width
-that holds A + ENTRIES + 1, where ENTRIES is 8 x ``QUEUE_DEPTH`` (5 bits at
-depth 2, 6 bits at depth 6), so an entry never reaches the saturated value
-within the bound below. The intake refuses a narrower ``AGE_W`` at
-elaboration.
+The age counts on past A and saturates at all ones. ``AGE_W`` is sized so
+that no entry reaches the saturated value within the longest wait that the
+second bound below allows. We take at most one refresh owed when a wait
+starts, which the supported settings give, since a refresh and its ZQCS
+window take at most a quarter of ``trefi_cycles``. In a wait of W frames a
+rank then has at most W x ``frame_cycles`` / ``trefi_cycles`` + 1 refreshes,
+and each ZQCS follows one of them or the refresh before, so R + Z is at most
+2 x W x ``frame_cycles`` / ``trefi_cycles`` + 3. The wait is longest at the
+longest frame (63 cycles) and the shortest ``trefi_cycles`` supported at the
+default timing (236 cycles, section Refresh), where it is at most
+(A + ENTRIES + 4) x 236 / 110 frames. ``ddrc`` takes this as ``AGE_SPAN``
+(48 frames at depth 2, 116 at depth 6), and ``AGE_W`` holds AGE_SPAN + 1
+below all ones (6 bits at depth 2, 7 bits at depths 3 to 6). The intake
+refuses a narrower ``AGE_W`` at elaboration.
 
 There is one round-robin pointer for each combination of rank and direction
 (four pointers). A pointer moves on every grant of its own kind, so grants
@@ -614,14 +623,14 @@ frame start, one cycle too late for the slot 0 decided at that frame start,
 and in its last bundle its bank can be free only from slot 2. This gives a
 wait of at most
 
-   (A + ENTRIES + R) x ``frame_cycles`` + 3 cycles
+   (A + ENTRIES + R + Z) x ``frame_cycles`` + 3 cycles
 
-where R is the number of refreshes of the entry's rank during the wait. At
-the defaults a refresh costs one bundle of each kind of its rank: the head
-that claims it stays empty, and tRFC (21 cycles) blocks the ACTs of the
-rank's next bundle, which has the other direction. A ZQCS leaves every head
-empty from its REF to the end of its window, about 40 cycles at the defaults,
-and can cost one more frame.
+where R and Z are the refreshes and the ZQCS of the entry's rank during the
+wait. At the defaults a refresh costs one bundle of each kind of its rank:
+the head that claims it stays empty, and tRFC (21 cycles) blocks the ACTs of
+the rank's next bundle, which has the other direction. A ZQCS leaves every
+head empty from its REF to the end of its window, about 40 cycles at the
+defaults, and costs up to one more frame.
 
 .. list-table:: Second bound at the default frame
    :header-rows: 1
@@ -1086,7 +1095,8 @@ hold: ``cl``, ``cwl``, ``al``, ``twr``, ``trddata_en``, ``tphy_wrlat``,
 ``rd_align0``, ``rd_align1`` and ``mr0`` to ``mr3``. They change only while the
 working ``enable`` is 0 before the load. A load that would change one while
 enabled keeps the old mode fields, applies the other fields, and sets the
-sticky ``load_error`` bit. A load that repeats the current mode values while
+sticky ``load_error`` bit. For ``rd_align0`` and ``rd_align1``, 2 and 3 count as
+the same value. A load that repeats the current mode values while
 enabled is accepted without an error. A load whose slot table is refused
 (section Slot table), or whose ``zqcs_refreshes`` is 0, keeps the old table or
 the old ``zqcs_refreshes`` in the same way and also sets ``load_error``. A change of mode fields therefore takes

@@ -255,8 +255,8 @@ clock report, SDC and pin-order checks pass:
   still fell (96 nets down to 2), so the ECO keeps its rounds in the
   session that routed.
 - The fairness bound that the specification derives for the built RTL is
-  (A + ENTRIES + R) frames plus 3 cycles, R being the refreshes of the
-  entry's rank during the wait: 723 cycles without refresh at
+  (A + ENTRIES + R + Z) frames plus 3 cycles, R and Z being the refreshes
+  and the ZQCS of the entry's rank during the wait: 723 cycles without refresh at
   `QUEUE_DEPTH` 2, 3 cycles over A + ENTRIES frames (section Fairness and
   aging). The bench holds the busy-bank and saturating phases to 720
   cycles and one frame more for each refresh in the wait, and measured

@@ -13,12 +13,19 @@ source [file join [file dirname [info script]] clock_common.tcl]
 # margin for the antenna diodes and extraction that this stage cannot see,
 # and the ECO now repairs slew on sign-off's parasitics after routing,
 # judging its own routes until no pin is over.
+# The resizer's reroutes run with 5 congestion rounds and may leave
+# overflow, which the whole route after the antenna repair removes. With the
+# first route's 100 rounds, each reroute near the south return row went
+# through all of them and then dropped the clock rule from one more clock
+# net (GRT-0273), and run r13's repair made no step in 45 minutes.
 ddrc_pad_clock_cells
 estimate_parasitics -global_routing
+grt::set_congestion_iterations 5
+grt::set_allow_congestion 1
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 ddrc_clock_spacing_report "after the global-route repair"
 ddrc_pad_clock_cells 0
 

@@ -157,7 +157,7 @@ clock report, SDC and pin-order checks pass:
 | `make outline-check` | fail: 48.2% placed utilisation against 45 +- 2% (repair buffers and antenna diodes; row in `signoff/pending`); the fault case fails as it must | run final_eco at 7239d8a |
 | `make sdc-check`, `make pin-order-check` | pass; each fault case fails as it must | run final_eco at 7239d8a |
 | `make floorplan-check` | pass, in CI | CI |
-| `make bench-depth6`: the bench built at `QUEUE_DEPTH` 6, run `full_bank`, every queue entry a ready write of one bank with a refresh and a ZQCS of each rank every 236 cycles; no grant may pass an urgent ready line of its bank that has seen more frame starts, and every wait is held to (A + ENTRIES + R + Z) frames and 3 cycles, R and Z counted at the pins | pass: longest wait 2,756 cycles against a bound of 2,963 (12 REF and 12 ZQCS) on rank 1 bank 2 and on rank 0 bank 5 at the 40-cycle frame, and 4,595 against 5,673 (20 and 20) at `frame_cycles` 63. On the RTL of 60809d9 it fails: 5,116 cycles against 3,763 (22 and 22) and 165 grants ahead of an older urgent line on rank 1, 10,391 against 8,697 at `frame_cycles` 63. Outside CI, since the target took 12 minutes from an empty folder on 4 threads, nearly all of it the build (the run takes under 1 s) | `make bench-depth6 BUILD=<folder>` at 76dcaca (RTL of 8714804); `make bench-depth6 BUILD=<another folder> BENCH6_RTL_DIR=<rtl/ of 60809d9>` |
+| `make bench-depth6`: the bench built at `QUEUE_DEPTH` 6, run `full_bank`, every queue entry a ready write of one bank with a refresh and a ZQCS of each rank every 236 cycles; no grant may pass an urgent ready line of its bank that has seen more frame starts, and every wait is held to (A + ENTRIES + R + Z) frames and 3 cycles, R and Z counted at the pins | pass: longest wait 2,756 cycles against a bound of 2,963 (12 REF and 12 ZQCS) on rank 1 bank 2 and on rank 0 bank 5 at the 40-cycle frame, and 4,595 against 5,673 (20 and 20) at `frame_cycles` 63. On the RTL of 60809d9 it fails: 5,116 cycles against 3,763 (22 and 22) and 165 grants ahead of an older urgent line on rank 1, 10,391 against 8,697 and 106 such grants at `frame_cycles` 63. Built against a design of depth 2, it fails on the lines each requester holds (3 against 6). Outside CI, since the target took 12 minutes from an empty folder on 4 threads, nearly all of it the build (the run takes under 1 s) | `make bench-depth6 BUILD=<folder>` at 3fd54af (RTL of 8714804); the same with `BENCH6_RTL_DIR=<rtl/ of 60809d9>`, and with `BENCH6_TOP_RTL=rtl/ddrc.sv`, each in a folder of its own |
 | `make views-check` | pass: the LEF pin order and edges, timing from the views (setup and hold within 5 ps of sign-off), the Liberty model at the top (within 2 ps at the specified 20 fF and 20 ps at 80 fF; run final failed at 80 fF by up to 75 ps before the ECO's pin buffers) and the GDS cells; each fault case fails as it must | run final_eco at 7239d8a |
 | ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
 | ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |

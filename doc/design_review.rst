@@ -572,6 +572,23 @@ again from the result.
      - ``make sdc-check`` counts the payload flops from the gate by the
        timer and compares both ways. Its fault case with the old
        selection fails
+   * - 38
+     - The entry age held A + ENTRIES + 1 frame starts, but the fairness
+       bound adds a frame for each refresh and ZQCS in the wait. At
+       ``QUEUE_DEPTH`` 6 with ``trefi_cycles`` 236 and a ZQCS after every
+       refresh the ages saturated, the critical-requester comparison saw
+       them equal, and lower requesters were granted ahead of an older
+       urgent line (5,116 cycles against a bound of 2,883).
+     - serious
+     - ``AGE_W`` holds the longest wait that the bound allows at the
+       longest frame and the shortest supported ``trefi_cycles``
+       (section Fairness and aging): 6 bits at depth 2, 7 at depth 6.
+     - fixed in RTL
+     - ``make bench-depth6``, test ``full_bank`` at ``QUEUE_DEPTH`` 6 with
+       that traffic: no grant passes an older urgent ready line of its
+       bank, and every wait is held to the bound. On the RTL before the
+       mend it fails (5,116 cycles against 3,763, and 165 grants ahead of
+       an older urgent line)
 
 Sound on review
 ===============

@@ -690,6 +690,15 @@ requester.
      - 720 cycles, and oldest urgent line first
      - 634 cycles
 
+The run ``test=full_bank`` is built at ``QUEUE_DEPTH`` 6 (``make
+bench-depth6``). Every requester keeps its entries full of ready writes to
+one bank of one rank, with ``zqcs_refreshes`` 1, ``tzqcs_cycles`` 16 and
+``trefi_cycles`` 236. It fails when a grant passes an urgent ready line of
+the same bank that has seen more frame starts, or when a wait exceeds the
+second bound with R and Z counted at the pins. The longest wait was 2,756
+cycles against a bound of 2,963 at the default frame, and 4,595 against
+5,673 at ``frame_cycles`` 63.
+
 Same-line hazards
 -----------------
 

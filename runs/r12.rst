@@ -188,3 +188,12 @@ meets DRT-1010 or loses the clock rule on clock nets, the ECO is to run
 from its start. Then ``make views FLOW_VARIANT=r12_eco``, the views into
 ``handoff/``, ``make signoff FLOW_VARIANT=r12 JOBS=12`` with its record,
 and ``signoff run --release``.
+
+Set aside
+---------
+
+Run r12 was set aside before that ECO was run again: the entry age was
+widened (655cd3a, design review row 38), which changes the netlist at the
+built ``QUEUE_DEPTH``, so release 1.1 is laid out again from synthesis as
+run r13 (runs/r13.rst). The ECO scripts of 30c7bd1 and efeb5bd stay in
+the flow, which run r13's ECO uses.

@@ -94,20 +94,29 @@ signoff-extract``), which the ECO stage calls.
 Release 1.1
 ===========
 
-Release 1.1 is not built. It mends the four faults found in release 1.0
-after its sign-off (design review rows 34 to 37) in the RTL and
-constraints of 26202fc, and its layout is run r12 (runs/r12.rst), built
-from synthesis with the flow of run r11 in the main checkout by ``make
-finish FLOW_VARIANT=r12 JOBS=12`` and ``make eco FLOW_VARIANT=r12
-JOBS=12``. It is then to be signed off with ``make signoff
-FLOW_VARIANT=r12 JOBS=12``, its views copied into ``handoff/`` and
-committed, and ``signoff run signoff/ddrc.toml -D variant=r12_eco
---release`` run on that commit. Run r12 is routed and its ECO has routed
-every net again, but the ECO's slew rounds have not run to their end
-(runs/r12.rst), so the views, ``make signoff`` and the release run have
-not run yet, and ``handoff/`` still holds release 1.0's views.
+Release 1.1 is not built. It mends the five faults found in release 1.0
+after its sign-off (design review rows 34 to 38) in the RTL of 655cd3a and
+the constraints of 26202fc, and its layout is run r13 (runs/r13.rst),
+built from synthesis in the main checkout by ``make finish
+FLOW_VARIANT=r13 JOBS=12`` and ``make eco FLOW_VARIANT=r13 JOBS=12``. It
+is then to be signed off with ``make signoff FLOW_VARIANT=r13 JOBS=12``,
+its views copied into ``handoff/`` and committed, and ``signoff run
+signoff/ddrc.toml -D variant=r13_eco --release`` run on that commit. Run
+r13 had passed its clock tree stage and was in its global-route stage
+when this was written, so the views, ``make signoff`` and the release run
+have not run yet, and ``handoff/`` still holds release 1.0's views.
 
-Before the layout, ``make signoff-function JOBS=4`` on eabd2e3 (lock,
+Run r12 (runs/r12.rst) was the layout of 26202fc's RTL, before the entry
+age was widened. It was routed, and its ECO's whole route ended at 0
+violations, but its slew rounds never ran to their end; it was set aside
+when the RTL changed again.
+
+``make signoff-function JOBS=2`` on 2c78d22 (lock, design, bench,
+coverage and mutants) passed 5 of 5: bench 16 of 16 at seed 1, lines
+99.69% and branches 94.97%, mutants 28 of 30 (2 proved equivalent) and
+18 of 20. The survivors are listed in the README's known weaknesses.
+
+On the RTL of 26202fc, ``make signoff-function JOBS=4`` on eabd2e3 (lock,
 design, bench, coverage and mutants) passed 5 of 5: bench 16 of 16 at
 seed 1, lines 99.69% and branches 94.97%, mutants 28 of 30 and 18 of 20.
 The survivor in the new critical-requester logic (one age comparison

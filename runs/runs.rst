@@ -175,7 +175,7 @@ routing.
      - 26202fc (RTL and constraints; detailed routing at 12 threads)
      - routed, GDS; the ECO's whole route 0 violations (92 min), its
        first slew round stopped on DPL-0036 at b589c0d and, resumed,
-       on DRT-1010 at 30c7bd1; no ECO database yet
+       on DRT-1010 at 30c7bd1; no ECO database; set aside for r13
      - +0.15 (routed, platform's extraction); +0.111 on sign-off's
        parasitics after the ECO's repair; +0.016 on the ECO's whole
        route (platform's extraction)
@@ -183,6 +183,19 @@ routing.
      - +0.037 on sign-off's parasitics after the ECO's repair
      - 0
      - 0 after the routing stage
+     -
+     - 4,441 x 1,270
+
+   * - r13, release 1.1: the RTL with the wider entry age through run
+       r12's flow, from synthesis
+     - 655cd3a (RTL), acc298a (global-route repair)
+     - clock tree; global route running at the time of writing
+     - +0.03 (tree stage, flow estimate)
+     - 0
+     - +0.05 (tree stage)
+     - cleared in the first global route with the clock rule dropped
+       from 2 clock nets
+     -
      -
      - 4,441 x 1,270
 
@@ -206,7 +219,9 @@ Records:
   s9 through sign-off, and the mend probes)
 * *Run r11* (the flow of release 1.1 from placement, the seventh attempt
   at the clock routing report)
-* *Run r12* (release 1.1's RTL through run r11's flow, from synthesis)
+* *Run r12* (release 1.1's first RTL through run r11's flow, from
+  synthesis, set aside with its ECO unfinished)
+* *Run r13* (release 1.1's RTL with the wider entry age, from synthesis)
 * *Area by stage* (run final by stage and repair, and the trials on the
   flow)
 * *Leftovers of the clock route in one call* (run s9 and probe p11)

@@ -18,8 +18,8 @@ routing on met1 to met4.
 ## Status
 
 **The block is not yet signed off.** Release 1.0 (0c3d5d5, run final_eco)
-passes the sign-off command, but four faults were found in its RTL and
-constraints after its sign-off (design review rows 34 to 37), so it must
+passes the sign-off command, but five faults were found in its RTL and
+constraints after its sign-off (design review rows 34 to 38), so it must
 not be used:
 
 - Entries for a busy bank could wait past the fairness bound of A + ENTRIES
@@ -29,23 +29,30 @@ not be used:
 - `rd_align` 3, which acts as 2, made the load judge refuse a legal table.
 - The payload exception of the constraints covered 90 of the 272 payload
   flops.
+- The entry age was sized for A + ENTRIES frames without the refreshes
+  and ZQCS of the bound. At `QUEUE_DEPTH` 6 it saturated and lower
+  requesters were granted ahead of an older urgent line (5,116 cycles
+  against 3,763 in `make bench-depth6`). At the built depth 2 the bound
+  allowed waits past the 31 frames that the 5-bit age counts, at long
+  frames and short refresh intervals, though no bench run reached them
+  (25 frames at most).
 
-Release 1.1 mends them, in the RTL and constraints of 26202fc.
-Its layout is run r12 (runs/r12.rst), built from synthesis with the flow of
-run r11, since the mend of the slot decision could not be made by an ECO on
-the routed database. Run r12 is routed (no violation, 3 antenna pins left for the ECO,
-+0.15 ns of setup on the platform's extraction, 48%), and its ECO's repair
-session took sign-off's parasitics from 4,761 slew misses and -0.100 ns of
-setup to none and +0.111 ns. The ECO's whole route of every net ended at
-0 violations (+0.016 ns of setup on its own extraction, 5,129 pins over
-0.60 ns on 597 nets), but its first slew round has not yet been routed:
-at b589c0d it stopped in legalisation (DPL-0036), and, resumed from the
-kept route at 30c7bd1, in the detailed router on wires read back from the
-database (DRT-1010); both causes are mended in the ECO scripts of this
-commit, which have not yet run to their end (runs/r12.rst). Release 1.1
-therefore has no ECO database and no sign-off figures yet, `make signoff`
-has not been run for it, and the views in `handoff/` are still release
-1.0's.
+Release 1.1 mends them, in the RTL of 655cd3a and the constraints of
+26202fc. The function-level checks of the sign-off command pass on it
+(`make signoff-function JOBS=2` on 2c78d22: bench 16 of 16, lines 99.69%,
+branches 94.97%, mutants 28 of 30 and 18 of 20), `make bench` passes 12 of
+12 and `make bench-depth6` passes. Its layout is run r13 (runs/r13.rst),
+built from synthesis, since the age is one bit wider at the built depth.
+Run r13 has passed its clock tree stage (+0.03 ns setup, +0.05 ns hold at
+ss on the flow's estimate, 47%). Its global-route stage needed the clock
+rule dropped from clock nets to clear overflow in one column of gcells
+below the second return-buffer SRAM, and acc298a shortened the repair's
+reroutes that stalled there; at the time of this commit the stage's
+last whole route was still running, so run r13 has no detailed route,
+ECO, views or sign-off figures yet, `make signoff` has not been run for
+it, and the views in `handoff/` are still release 1.0's. Run r12, the
+layout of 26202fc's RTL, was set aside with its ECO unfinished
+(runs/r12.rst).
 
 The requirements sign a design off only when the sign-off command passes
 and our own scripts pass as well. Two of ours fail on release 1.0, and each
@@ -65,34 +72,33 @@ keeps a row open in `signoff/pending`:
   ECO (runs/area_breakdown.rst), still over the 47.0% edge. A study on
   that database with sign-off's parasitics took 5,561 cells with 1 ns of
   setup slack to a smaller drive, 17,418 um2 or 0.31 points, not in the
-  flow. Release 1.1's mends add about 6,000 um2 of synthesized cells, and
-  run r12 reads 48% after its global-route stage.
+  flow. Release 1.1's first four mends add about 6,000 um2 of synthesized
+  cells and the wider age 3,635 um2 more (run r13's synthesis, 2,429,645
+  um2 with the macros, against run r12's), and run r13 reads 47% after its
+  clock tree stage.
 
 Run r11, the flow of release 1.1 on release 1.0's RTL, never gave an ECO
-database: its slew rounds did not converge at 411a050 and 98b1b6e, and the
-changes of 85eb352 and 2d048bc (buffers of drive 16 at load groups and at
-weak drivers, a stop on a setup miss) had run only one round when it was
-set aside for run r12 (runs/r11.rst).
+database (runs/r11.rst), and run r12's ECO stopped in its first slew round
+twice, on causes that 30c7bd1 and efeb5bd mend in the ECO scripts, which
+have not yet run to their end (runs/r12.rst).
 
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures of its layout yet; its column gives the sign-off
-command's function-level checks (`make signoff-function` on eabd2e3, and
-the mutant check again on ff0b422's bench) and
-run r12's routed database, from the flow's reports and the ECO's repair
-session on sign-off's parasitics.
+command's function-level checks (`make signoff-function JOBS=2` on
+2c78d22) and run r13's flow reports up to its clock tree.
 
-| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (eabd2e3 and ff0b422; run r12, flow reports) |
+| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (2c78d22; run r13, flow reports) |
 |---|---|---|---|
-| bench runs | all pass | pass | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12 |
+| bench runs | all pass | pass | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12; `make bench-depth6` pass |
 | line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
-| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.15 ns at ss routed (platform's extraction); on sign-off's parasitics -0.100 ns, +0.111 ns after the ECO's repair, before its route; +0.016 ns on the ECO's whole route (platform's extraction) |
-| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | -0.006 ns on sign-off's parasitics, +0.037 ns after the ECO's repair |
-| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 4,761 misses on sign-off's parasitics of the routed database, 0 after the ECO's repair, before its route; 5,129 pins over 0.60 ns on the ECO's whole route (platform's extraction), its slew rounds not yet routed |
+| mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 28 of 30 (2 proved equivalent) / 18 of 20 |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.03 ns at ss after the clock tree (flow estimate, with the scan controls left free); not routed yet |
+| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.05 ns after the clock tree (flow estimate) |
+| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | not judged yet |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
-| placed utilisation | 45 +- 2% | 48.2% | 48% after the routing stage |
-| clock routing report | 0 exceptions | 487 of 857 nets | not yet judged; the ECO's clock route left 6 nets beyond a stub, so it fell back to the whole route, where 774 of 1,008 clock nets have met1 or met2 beyond a stub (the ECO's own count) |
+| placed utilisation | 45 +- 2% | 48.2% | 47% after the clock tree |
+| clock routing report | 0 exceptions | 487 of 857 nets | not judged yet |
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole
 sign-off run of run final_eco, recorded on 9c3d94c (`signoff run
@@ -178,23 +184,29 @@ clock report, SDC and pin-order checks pass:
   overlap check (the default table at `twtr` 7, for example), which then
   delays and skips heads and sets `overlap_error`. No bench run covers the
   head delay.
-- Three mutants of the sign-off command's mutant check survive on
-  release 1.1's RTL and bench (29 of 30 caught, 18 of 20 in control logic,
-  on ff0b422): an inverted bit of the run-time read guard's step
+- Four mutants of the sign-off command's mutant check survive on
+  release 1.1's RTL and bench (28 of 30 caught, 2 proved equivalent, and
+  18 of 20 in control logic, `make signoff-function JOBS=2` on 2c78d22):
+  the slot-table judge's bundle register without reset (ddrc_ring.sv line
+  297), which loads the working table in every ctl_clk cycle and is read
+  only when a load is applied, at the earliest some cycles after the
+  reset's release; an inverted bit of the run-time read guard's step
   (ddrc_sequencer.sv line 632), which acts only when a table kept by a
   refused load runs at new timing, as no bench run does; the working copy
   without reset (ddrc_ring.sv line 472, which the check names
   `u_retimer.cfg`), which the reload after every ctl reset overwrites and
-  with which every bench run passes; and the command register's chip selects without
-  reset (ddrc_sequencer.sv line 1020), whose next value in reset is all
-  ones and whose pins come from a retimer register that keeps its reset.
-  Release 1.0 left the same three. This rests on reasoning and, for
-  release 1.0, on hand-made copies of each mutant that passed every bench
-  run, not on a proof; the copies were not made again for release 1.1.
-  The bench run `reset_table` checks that the table itself returns to its
-  defaults after a ctl reset. A fourth survivor on release 1.1's first
-  bench, one age comparison of the critical-requester logic stuck at 1,
-  is now caught by a phase of `test=starve`.
+  with which every bench run passes; and the command register's chip
+  selects without reset (ddrc_sequencer.sv line 1020), whose next value in
+  reset is all ones and whose pins come from a retimer register that keeps
+  its reset. Release 1.0 left the last three. This rests on reasoning and,
+  for release 1.0, on hand-made copies of each mutant that passed every
+  bench run, not on a proof; no copies were made for release 1.1. The
+  mutants are drawn from the netlist, so the wider entry age changed the
+  draw, and the judge's register is new in it. The bench run
+  `reset_table` checks that the table itself returns to its defaults after
+  a ctl reset. A survivor on release 1.1's first bench, one age comparison
+  of the critical-requester logic stuck at 1, is caught by a phase of
+  `test=starve`.
 - Slew is repaired on estimates, before the antenna diodes and the
   detailed routes exist. A long net that the router sends round the SRAMs
   on met1 and met2 can miss the limit: 22 diodes on one scan net in run
@@ -315,7 +327,7 @@ One command builds a release from a clean checkout, with build/ an empty
 folder or a link to one:
 
 ```
-make signoff FLOW_VARIANT=r12 JOBS=12
+make signoff FLOW_VARIANT=r13 JOBS=12
 ```
 
 It runs every flow stage at the thread count that flow/flow.mk pins for
@@ -324,7 +336,7 @@ at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
 FLOW_VARIANT only names the run's folders, so the command builds the flow
 of the checkout, and the flow has changed since release 1.0. Release 1.0 is
 rebuilt from a checkout of 0c3d5d5 with the commands of its release record
-(runs/release.rst), which have not been run end to end. Release 1.1 is run r12,
+(runs/release.rst), which have not been run end to end. Release 1.1 is run r13,
 built by that command, which has not yet run to its end (see Status).
 
 | command | what it does |

@@ -1,0 +1,106 @@
+Run r13
+=======
+
+Run r13 is the layout of release 1.1. It takes the RTL of 655cd3a, which
+holds the four mends of design review rows 34 to 37 and the entry age of
+row 38, through run r12's flow with one change in the global-route stage
+(acc298a, below). The age is one bit wider at the built ``QUEUE_DEPTH`` 2
+(6 bits, 16 entries), so the netlist changes and the layout is built again
+from synthesis; run r12, whose ECO never gave a database, is set aside. It
+was started with ``make finish FLOW_VARIANT=r13 JOBS=12`` and ``make eco
+FLOW_VARIANT=r13 JOBS=12`` in the main checkout.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Stage
+     - Time
+     - Design area
+     - Setup at ss (ns)
+     - Note
+   * - synthesis
+     - 1.5 min
+     - 43%
+     -
+     - 2,429,645 um2 with the macros (run r12 2,426,010)
+   * - floorplan, taps, grid
+     - 1 min
+     - 45%
+     -
+     -
+   * - global placement
+     - 10.6 min
+     - 45%
+     - +0.65 (ideal clocks)
+     - ctl_clk period_min 11.85 ns
+   * - placement repair, detailed placement
+     - 11.2 min
+     - 47%
+     - +0.32 (ideal clocks)
+     -
+   * - clock tree
+     - 4.5 min
+     - 47%
+     - +0.03, hold +0.05
+     - 2,432 clock cells; 305 hold buffers
+   * - global route with repair
+     - 109 min
+     - 48%
+     - -0.20, hold +0.04
+     - no overflow; the clock rule dropped from 5 clock nets in the last
+       whole route (GRT-0273)
+
+The figures come from the flow's reports and logs of this run
+(``build/flow/logs/sky130hd/ddrc/r13``).
+
+Global route
+------------
+
+The first global route of this placement needed 68 extra congestion
+rounds and more, and dropped the clock rule from two clock nets
+(GRT-0273), before it cleared the overflow. The overflow sat in one
+column of gcells, x 2,015 to 2,022 um and y 7 to 69 um, in the rows
+between the die's south edge and the second return-buffer SRAM, just left
+of its right edge. Run r12's first route had no overflow there. A probe of
+the two tree databases counted 25 clock cells in those rows between x
+1,980 and 2,060 um against 9 in run r12 (a level buffer of ctl_clk's south
+tree at x 1,994 um with its six leaves and their diodes), with about the
+same cell area and about 100 nets crossing the column in both runs.
+
+The repair that follows reroutes the nets it changes, and those reroutes
+inherited the first route's 100 congestion rounds. Each reroute near the
+column went through all of them and then dropped the rule from one more
+clock net. The repair stood at its iteration 52 (-0.128 ns) for 45
+minutes, with 13 clock nets without the rule, and was stopped. acc298a
+gives the repair's reroutes 5 congestion rounds and lets them leave
+overflow; the whole route after the antenna repair still has 100 rounds
+and stops the stage on any overflow left.
+
+The stage ran again at acc298a from the tree's database (20:01 to 21:50
+UTC). The first route repeated itself, with its two dropped rules. The
+repair then ran 115 iterations in about 10 minutes, from 221 endpoints
+at -0.723 ns to 12 endpoints at -0.115 ns, the worst at a ring
+configuration clock gate's scan enable (``u_ring/u_chain_gate``, from
+the ``scan_en`` port, which the flow's constraints leave free), and 7
+hold endpoints to +0.052 ns. The antenna repair inserted 242, 77 and 35
+diodes. The last whole route, with 100 rounds, again cleared the
+overflow only by dropping the rule from clock nets, one after about 10
+minutes of rounds each: ``ring_clk_centre_net_1``,
+``ctl_clk_column_1_south_net_0``, ``ring_clk_group_1_south_3_out``,
+``u_ring/u_payload_gate/u_gate_copy64_delay228_out`` and
+``ring_clk_group_1_south_7_out``. On that route's estimate the stage
+ends at -0.20 ns of setup and +0.04 ns of hold, against run r12's -0.00
+and +0.04.
+
+The nets whose rule was dropped all serve the rows below the return
+SRAMs near x 1,100 to 2,300 um. A probe of the tree's database shows
+that the ring's configuration registers and their clock gate copies sit
+there in this run (69 ``u_ring`` cells between x 1,980 and 2,060 um
+against 44 in run r12), fed by ring_clk's centre nets from y 656 um down
+through the channels between the SRAMs. The detailed router keeps the
+rule on every clock net, since it is in the database; only the global
+route's guides for those five nets were made without it.

@@ -101,6 +101,7 @@ SRAMs near x 1,100 to 2,300 um. A probe of the tree's database shows
 that the ring's configuration registers and their clock gate copies sit
 there in this run (69 ``u_ring`` cells between x 1,980 and 2,060 um
 against 44 in run r12), fed by ring_clk's centre nets from y 656 um down
-through the channels between the SRAMs. The detailed router keeps the
-rule on every clock net, since it is in the database; only the global
-route's guides for those five nets were made without it.
+through the channels between the SRAMs. The stage's database still gives
+the rule to all 944 clock nets, those five included (a probe of
+5_1_grt.odb), so the detailed router keeps it; only the global route's
+guides for those five nets were made without it.

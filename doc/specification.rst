@@ -64,7 +64,7 @@ bank, and this is a deviation from it.
 ``QUEUE_DEPTH`` may be set from 2 to 6 and does not change the round
 throughput. Its effect on the size is given in section Size and outline.
 
-The layout of release 1.1 is built from the RTL of commit 26202fc. An RTL
+The layout of release 1.1 is built from the RTL of commit 655cd3a. An RTL
 change needs a reason from a report, a review or a failing test, and is
 listed in the design review's tables.
 

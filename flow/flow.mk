@@ -22,7 +22,9 @@ STAGE_HASH = python3 $(FLOW_SCRIPTS)/stage_hash.py
 # Placement and routing repeat exactly only at a fixed thread count, so each
 # stage runs at a count of its own, whatever the machine or JOBS. The count
 # is part of the stage's hash. The settings are private to their target, so
-# that a stage built for a later one keeps its own count.
+# that a stage built for a later one keeps its own count. The two detailed
+# routes, the longest stages, run alone at 14 threads of the machine's 15
+# cores (run r13's detailed route took 3 h 40 min at 12).
 FLOW_THREADS = 8
 THREADS_flow-kit = 1
 THREADS_synth = 8
@@ -31,9 +33,9 @@ THREADS_place-global = 8
 THREADS_place = 8
 THREADS_cts = 8
 THREADS_global-route = 8
-THREADS_route = 12
+THREADS_route = 14
 THREADS_finish = 8
-THREADS_eco-route = 12
+THREADS_eco-route = 14
 THREADS_eco = 8
 $(foreach stage,flow-kit synth floorplan place-global place cts global-route route finish eco-route eco,\
   $(eval $(stage): private FLOW_THREADS = $(THREADS_$(stage))))

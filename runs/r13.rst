@@ -105,3 +105,26 @@ through the channels between the SRAMs. The stage's database still gives
 the rule to all 944 clock nets, those five included (a probe of
 5_1_grt.odb), so the detailed router keeps it; only the global route's
 guides for those five nets were made without it.
+
+First build, lost with its machine
+----------------------------------
+
+The first build went on past the global route at acc298a. Its figures
+below were read from its logs before they were lost; those logs and
+databases are gone, so nothing here can be read again:
+
+- detailed route: 0 violations, 3 h 40 min (12 threads);
+- finish: worst setup slack -0.21 ns and total -18.98 ns at ss on the
+  platform's extraction (``6_finish.rpt``);
+- ECO repair session on sign-off's parasitics (882 s): 71 nets over
+  0.6375 ns lost their wires for the whole route, the hold rounds added 2
+  delay cells, and the session's closing line read 0 slew misses over
+  0.75 ns, 0 capacitance misses, functional setup +0.030 ns and hold
+  +0.049 ns before routing, with 307 cells added and 3,591 nets changed.
+
+The session ended while the ECO's clock check or whole route ran, and the
+machine was then replaced, so its build folder was empty at the next
+start. Run r13 is built again from synthesis at 64e708c, which runs both
+detailed routes at 14 threads; every stage up to the global route keeps
+its thread count, so those stages should repeat the results above, and the
+detailed route and all that follows are new results.

@@ -331,7 +331,7 @@ make signoff FLOW_VARIANT=r13 JOBS=12
 ```
 
 It runs every flow stage at the thread count that flow/flow.mk pins for
-it (8, and 12 for the ECO's route), since the routes repeat exactly only
+it (8, and 14 for the two detailed routes), since the routes repeat exactly only
 at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
 FLOW_VARIANT only names the run's folders, so the command builds the flow
 of the checkout, and the flow has changed since release 1.0. Release 1.0 is

@@ -128,3 +128,16 @@ start. Run r13 is built again from synthesis at 64e708c, which runs both
 detailed routes at 14 threads; every stage up to the global route keeps
 its thread count, so those stages should repeat the results above, and the
 detailed route and all that follows are new results.
+
+Rebuild
+-------
+
+The rebuild at 64e708c ran ``make eco FLOW_VARIANT=r13 JOBS=12`` in the
+main checkout from an empty build folder, starting at 03:33 UTC. Up to
+the global route it repeated the first build: synthesis 2,429,645 um2,
+clock tree +0.03 ns setup and +0.05 ns hold, and a global-route stage of
+99 minutes (the first build's 109) whose repair went from 221 endpoints
+to 12 at -0.115 ns, whose antenna repair inserted 242, 77 and 35 diodes,
+and whose last whole route dropped the rule from the same five clock
+nets, ending at -0.20 ns of setup and +0.04 ns of hold, 48%, with no
+overflow. The detailed route started at 05:37 UTC at 14 threads.

@@ -102,7 +102,8 @@ FLOW_VARIANT=r13 JOBS=12`` and ``make eco FLOW_VARIANT=r13 JOBS=12``. It
 is then to be signed off with ``make signoff FLOW_VARIANT=r13 JOBS=12``,
 its views copied into ``handoff/`` and committed, and ``signoff run
 signoff/ddrc.toml -D variant=r13_eco --release`` run on that commit. Run
-r13 had passed its clock tree stage and was in its global-route stage
+r13's first build was lost with its machine during its ECO; the rebuild at
+64e708c had passed its global-route stage and was in its detailed route
 when this was written, so the views, ``make signoff`` and the release run
 have not run yet, and ``handoff/`` still holds release 1.0's views.
 

@@ -188,13 +188,16 @@ routing.
 
    * - r13, release 1.1: the RTL with the wider entry age through run
        r12's flow, from synthesis
-     - 655cd3a (RTL), acc298a (global-route repair)
-     - clock tree; global route running at the time of writing
-     - +0.03 (tree stage, flow estimate)
+     - 655cd3a (RTL), acc298a (global-route repair), 64e708c (rebuild,
+       detailed routes at 14 threads)
+     - global route; the first build (routed, finished) was lost with its
+       machine during the ECO; the rebuild's detailed route running at
+       the time of writing
+     - -0.20 (global-route stage, flow estimate)
      - 0
-     - +0.05 (tree stage)
-     - cleared in the first global route with the clock rule dropped
-       from 2 clock nets
+     - +0.04 (global-route stage)
+     - 0, with the clock rule dropped from 5 clock nets in the last whole
+       route
      -
      -
      - 4,441 x 1,270

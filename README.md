@@ -43,14 +43,18 @@ Release 1.1 mends them, in the RTL of 655cd3a and the constraints of
 branches 94.97%, mutants 28 of 30 and 18 of 20), `make bench` passes 12 of
 12 and `make bench-depth6` passes. Its layout is run r13 (runs/r13.rst),
 built from synthesis, since the age is one bit wider at the built depth.
-Run r13 has passed its clock tree stage (+0.03 ns setup, +0.05 ns hold at
-ss on the flow's estimate, 47%). Its global-route stage needed the clock
-rule dropped from clock nets to clear overflow in one column of gcells
-below the second return-buffer SRAM, and acc298a shortened the repair's
-reroutes that stalled there; at the time of this commit the stage's
-last whole route was still running, so run r13 has no detailed route,
-ECO, views or sign-off figures yet, `make signoff` has not been run for
-it, and the views in `handoff/` are still release 1.0's. Run r12, the
+Run r13's first build was routed (0 violations) and finished (-0.21 ns
+of setup at ss on the platform's extraction), and its ECO's repair session
+ran, but that build folder was lost with its machine before the ECO
+ended. The rebuild from synthesis at 64e708c repeated every stage up to
+the global route: +0.03 ns setup and +0.05 ns hold after the clock tree,
+and -0.20 ns setup and +0.04 ns hold after the global-route stage on the
+flow's estimate, 48%, no overflow, with the clock rule dropped from five
+clock nets in one column of gcells below the second return-buffer SRAM.
+At the time of this commit the rebuild's detailed route is running, so
+run r13 has no ECO, views or sign-off figures yet, `make signoff` has not
+been run for it, and the views in `handoff/` are still release 1.0's.
+Run r12, the
 layout of 26202fc's RTL, was set aside with its ECO unfinished
 (runs/r12.rst).
 
@@ -74,8 +78,8 @@ keeps a row open in `signoff/pending`:
   setup slack to a smaller drive, 17,418 um2 or 0.31 points, not in the
   flow. Release 1.1's first four mends add about 6,000 um2 of synthesized
   cells and the wider age 3,635 um2 more (run r13's synthesis, 2,429,645
-  um2 with the macros, against run r12's), and run r13 reads 47% after its
-  clock tree stage.
+  um2 with the macros, against run r12's), and run r13 reads 48% after its
+  global-route stage.
 
 Run r11, the flow of release 1.1 on release 1.0's RTL, never gave an ECO
 database (runs/r11.rst), and run r12's ECO stopped in its first slew round
@@ -85,19 +89,19 @@ have not yet run to their end (runs/r12.rst).
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures of its layout yet; its column gives the sign-off
 command's function-level checks (`make signoff-function JOBS=2` on
-2c78d22) and run r13's flow reports up to its clock tree.
+2c78d22) and run r13's flow reports up to its global route.
 
 | figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (2c78d22; run r13, flow reports) |
 |---|---|---|---|
 | bench runs | all pass | pass | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12; `make bench-depth6` pass |
 | line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
 | mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 28 of 30 (2 proved equivalent) / 18 of 20 |
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | +0.03 ns at ss after the clock tree (flow estimate, with the scan controls left free); not routed yet |
-| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.05 ns after the clock tree (flow estimate) |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.20 ns at ss after the global-route stage (flow estimate, with the scan controls left free); before the ECO |
+| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.04 ns after the global-route stage (flow estimate) |
 | data slew | 0.75 ns | 0 pins over, worst 0.639 ns | not judged yet |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
-| placed utilisation | 45 +- 2% | 48.2% | 47% after the clock tree |
+| placed utilisation | 45 +- 2% | 48.2% | 48% after the global-route stage |
 | clock routing report | 0 exceptions | 487 of 857 nets | not judged yet |
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole

@@ -141,3 +141,9 @@ to 12 at -0.115 ns, whose antenna repair inserted 242, 77 and 35 diodes,
 and whose last whole route dropped the rule from the same five clock
 nets, ending at -0.20 ns of setup and +0.04 ns of hold, 48%, with no
 overflow. The detailed route started at 05:37 UTC at 14 threads.
+Its detailed route ended at 0 violations after 3 h 42 min (14 threads,
+5.35 cores busy on average, so no faster than the first build's 12), and
+the finish stage gave -0.21 ns worst setup and -18.98 ns total at ss on
+the platform's extraction, as the first build did. Sign-off's extraction
+of that database passed (3 of 3 items, 202 s), and the ECO's repair
+session had started when this record was written.

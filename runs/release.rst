@@ -103,7 +103,7 @@ is then to be signed off with ``make signoff FLOW_VARIANT=r13 JOBS=12``,
 its views copied into ``handoff/`` and committed, and ``signoff run
 signoff/ddrc.toml -D variant=r13_eco --release`` run on that commit. Run
 r13's first build was lost with its machine during its ECO; the rebuild at
-64e708c had passed its global-route stage and was in its detailed route
+64e708c was routed (0 violations) and finished, and its ECO was running
 when this was written, so the views, ``make signoff`` and the release run
 have not run yet, and ``handoff/`` still holds release 1.0's views.
 

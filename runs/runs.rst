@@ -191,8 +191,9 @@ routing.
      - 655cd3a (RTL), acc298a (global-route repair), 64e708c (rebuild,
        detailed routes at 14 threads)
      - global route; the first build (routed, finished) was lost with its
-       machine during the ECO; the rebuild's detailed route running at
-       the time of writing
+       machine during the ECO; the rebuild routed (0 violations) and
+       finished (-0.21 ns, platform extraction), its ECO running at the
+       time of writing
      - -0.20 (global-route stage, flow estimate)
      - 0
      - +0.04 (global-route stage)

@@ -51,8 +51,9 @@ the global route: +0.03 ns setup and +0.05 ns hold after the clock tree,
 and -0.20 ns setup and +0.04 ns hold after the global-route stage on the
 flow's estimate, 48%, no overflow, with the clock rule dropped from five
 clock nets in one column of gcells below the second return-buffer SRAM.
-At the time of this commit the rebuild's detailed route is running, so
-run r13 has no ECO, views or sign-off figures yet, `make signoff` has not
+The rebuild's detailed route ended at 0 violations and its finish
+stage again at -0.21 ns (platform extraction); at the time of this commit
+its ECO is running, so run r13 has no ECO, views or sign-off figures yet, `make signoff` has not
 been run for it, and the views in `handoff/` are still release 1.0's.
 Run r12, the
 layout of 26202fc's RTL, was set aside with its ECO unfinished

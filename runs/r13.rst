@@ -146,4 +146,75 @@ Its detailed route ended at 0 violations after 3 h 42 min (14 threads,
 the finish stage gave -0.21 ns worst setup and -18.98 ns total at ss on
 the platform's extraction, as the first build did. Sign-off's extraction
 of that database passed (3 of 3 items, 202 s), and the ECO's repair
-session had started when this record was written.
+session had started when the session that ran it ended; a stop ends every
+run.
+
+ECO of the rebuild
+------------------
+
+The next session found the build folder kept and ran ``make eco
+FLOW_VARIANT=r13 JOBS=12`` again at 8497e83 from 10:12 UTC; every flow
+stage and sign-off's extraction were kept by their hashes. The figures
+below come from its logs (``eco_route.log``, ``eco_clock_check.log``,
+``eco_finish.log``) and reports (``eco_congestion.rpt``,
+``eco_route_drc.rpt``) in ``build/flow/logs`` and ``build/flow/reports``
+under ``r13_eco``.
+
+- Repair session (722 s): on sign-off's parasitics the input had 4,710
+  slew misses over 0.75 ns, 17 capacitance misses, functional setup
+  -0.158 ns and hold -0.007 ns. repair_design resized 1,355 cells and
+  inserted 167 buffers; 52 load buffers and 82 port buffers followed; the
+  hold rounds added 2 delay cells at SRAM inputs and 4 hold buffers. Its
+  closing line before routing read 0 slew misses over 0.75 ns, 0
+  capacitance misses, setup +0.030 ns and hold +0.049 ns, 307 cells added
+  and 3,591 nets changed, as in the first build.
+- The global route of the changed nets ended with congestion (GRT-0115):
+  1,140 overflow markers, 1,042 of them on gcells of no capacity over the
+  second return-buffer SRAM (``u_return_buffer/g_slice[1].u_sram``), on
+  40 changed nets (from 1 to 61 such gcells a net, 25 of the nets with
+  15 or more). The SRAM stands at x 1,343 to 2,026 um and y 74 to
+  491 um (6_final.odb). Of eight nets read from the database (five of
+  the 40, three more from the shorts below), six have all their pins in
+  the 74 um of rows between the die's south edge and the SRAM (y 11 to
+  68 um, x 1,190 to 2,263 um), the rows of the column that the
+  global-route stage cleared only by dropping the clock rule from five
+  clock nets, and two join a pin there to pins above the SRAM (y 498 to
+  514 um). The call routes only nets without
+  wires and moves no routed net, so with those rows full it guided them
+  across the SRAM.
+- Clock check (18 s): 26 markers, all within one clock net, 0 clock nets
+  over the antenna ratio, and 6 nets with met1 or met2 beyond a pin stub
+  (``ctl_clk_column_3_south_net_0``, ``ctl_clk_group_0_band_56_out``,
+  ``ctl_clk_sram_1221_stage_out``, ``ring_clk_centre_net_0``,
+  ``ring_clk_band_1_level_2_out``, ``u_ring/payload_clk_copy54``), so
+  the ECO fell back to the whole route of every net from its guides
+  (FLW-0915).
+- Whole route (14 threads): 64 iterations in 1 h 39 min, from 69,154
+  violations to 280; the router's second call from its wires rose to
+  561 and ended at 665 after 30 iterations in 14 min, so the stage
+  stopped (FLW-0998) at 12:21 UTC. Of the 665 violations 657 are shorts
+  and 8 metal spacing, on met1 (387), met2 (241) and met3 (37); 638 are
+  shorts with the second return-buffer SRAM, on the nets that the global
+  route had guided across it, and 19 are with the supply nets.
+
+So the ECO gave no database. The cause is in the ECO's global route, not
+in the detailed router: the guides ran over an SRAM's obstructions. The
+ECO's repair session removes every wire after that global route in any
+case (FLW-0979), so the mend below loses nothing of the plan that the
+call kept.
+
+Mend: a whole global route where the changed nets overflow
+----------------------------------------------------------
+
+The ECO script (``eco_global_route_changed``) now reads the changed
+nets' congestion report after the call. In the repair session, where it
+holds any marker, every net loses its wires and guides and gets a whole
+global route with the global-route stage's 100 congestion rounds and no
+overflow allowed, so that the router can move the routed nets out of the
+rows below the SRAM; that route stops the stage if overflow remains
+(GRT-0116), before any detailed route (FLW-0929). The slew rounds keep
+the call as it was, with a warning on overflow. On run final_eco a whole
+new global route had sent four long nets around the SRAMs and over the
+slew limit; the slew rounds, which run after the whole route and judge
+every net on its extracted wires, are there for that since release 1.0.
+

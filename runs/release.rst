@@ -103,9 +103,12 @@ is then to be signed off with ``make signoff FLOW_VARIANT=r13 JOBS=12``,
 its views copied into ``handoff/`` and committed, and ``signoff run
 signoff/ddrc.toml -D variant=r13_eco --release`` run on that commit. Run
 r13's first build was lost with its machine during its ECO; the rebuild at
-64e708c was routed (0 violations) and finished, and its ECO was running
-when this was written, so the views, ``make signoff`` and the release run
-have not run yet, and ``handoff/`` still holds release 1.0's views.
+64e708c was routed (0 violations) and finished, and its ECO at 8497e83
+stopped on 665 detailed-route violations, 638 of them shorts with a
+return-buffer SRAM across which the global route of the changed nets had
+guided 40 nets (runs/r13.rst). The ECO now routes every net globally
+again in that case; so far the views, ``make signoff`` and the release
+run have not run, and ``handoff/`` still holds release 1.0's views.
 
 Run r12 (runs/r12.rst) was the layout of 26202fc's RTL, before the entry
 age was widened. It was routed, and its ECO's whole route ended at 0

@@ -192,8 +192,10 @@ routing.
        detailed routes at 14 threads)
      - global route; the first build (routed, finished) was lost with its
        machine during the ECO; the rebuild routed (0 violations) and
-       finished (-0.21 ns, platform extraction), its ECO running at the
-       time of writing
+       finished (-0.21 ns, platform extraction); its ECO at 8497e83
+       stopped on 665 detailed-route violations (changed nets guided
+       across a return-buffer SRAM); the ECO again with a whole global
+       route where the changed nets overflow
      - -0.20 (global-route stage, flow estimate)
      - 0
      - +0.04 (global-route stage)

@@ -484,7 +484,7 @@ proc eco_gcell_floor {value} {
   expr {($value / $pitch) * $pitch}
 }
 
-proc eco_global_route_changed {label} {
+proc eco_global_route_changed {label {whole_on_overflow 0}} {
   set block [ord::get_db_block]
   if {![info exists ::eco_global_route_set]} {
     source [file join $::eco_script_dir fastroute.tcl]
@@ -531,7 +531,46 @@ proc eco_global_route_changed {label} {
     }
     $net clearGuides
   }
+  file delete -force $::env(REPORTS_DIR)/eco_congestion.rpt
   global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+  # OVERFLOW OF THE CHANGED NETS
+  # The call above can move no routed net, so a changed net that finds no
+  # room beside the kept wires is guided through full gcells. In run r13's
+  # ECO it left 1,140 overflow markers, 1,042 of them on gcells of no
+  # capacity over the second return-buffer SRAM: 40 changed nets in the
+  # rows between the die's south edge and that SRAM were guided across it
+  # on met1 to met3, and the whole detailed route, which follows the
+  # guides, ended at 665 violations, 638 of them shorts with the SRAM
+  # (eco_route_drc.rpt). The repair session removes every wire after this
+  # call in any case (FLW-0979), so where the call leaves overflow every
+  # net loses its wires and guides and gets a whole global route with the
+  # flow's own global-route stage's 100 congestion rounds and no overflow
+  # allowed, which stops the stage if overflow remains (GRT-0116). The
+  # slew rounds route their own changed nets only and keep this call.
+  set overflow 0
+  if {[file exists $::env(REPORTS_DIR)/eco_congestion.rpt]} {
+    set channel [open $::env(REPORTS_DIR)/eco_congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  if {$overflow} {
+    if {!$whole_on_overflow} {
+      utl::warn FLW 929 "$label: the global route of the changed nets left $overflow overflow markers (eco_congestion.rpt)."
+    } else {
+      utl::warn FLW 929 "$label: the global route of the changed nets left $overflow overflow markers (eco_congestion.rpt), so every net is routed globally again."
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+      }
+      set whole_start [clock seconds]
+      global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_whole.rpt
+      utl::info FLW 929 [format "$label: the whole global route took %d s and left no overflow." [expr {[clock seconds] - $whole_start}]]
+    }
+  }
 
   # A new net whose pins all lie in one gcell can be left without a guide:
   # on a test copy of run final two new hold buffer nets had none, the
@@ -1033,7 +1072,7 @@ if {[eco_setup_slack] < 0} {
 
 # LEGALISATION AND GLOBAL ROUTE
 eco_step legalise
-eco_global_route_changed "Repairs"
+eco_global_route_changed "Repairs" 1
 
 set unrouted 0
 foreach net [$block getNets] {

@@ -52,9 +52,17 @@ and -0.20 ns setup and +0.04 ns hold after the global-route stage on the
 flow's estimate, 48%, no overflow, with the clock rule dropped from five
 clock nets in one column of gcells below the second return-buffer SRAM.
 The rebuild's detailed route ended at 0 violations and its finish
-stage again at -0.21 ns (platform extraction); at the time of this commit
-its ECO is running, so run r13 has no ECO, views or sign-off figures yet, `make signoff` has not
-been run for it, and the views in `handoff/` are still release 1.0's.
+stage again at -0.21 ns (platform extraction). Its ECO at 8497e83 gave
+no database: the repair session again ended at 0 slew misses, +0.030 ns
+setup and +0.049 ns hold before routing, but the global route of the
+changed nets, which moves no routed net, guided 40 of them across the
+second return-buffer SRAM (1,042 overflow markers on gcells of no
+capacity), and the whole detailed route stopped at 665 violations, 638
+of them shorts with that SRAM. The ECO now routes every net globally
+again where the changed nets overflow (runs/r13.rst, "Mend"); that
+mend had not run to its end at the time of this commit. So run r13 has
+no ECO, views or sign-off figures yet, `make signoff` has not been run
+for it, and the views in `handoff/` are still release 1.0's.
 Run r12, the
 layout of 26202fc's RTL, was set aside with its ECO unfinished
 (runs/r12.rst).
@@ -83,9 +91,10 @@ keeps a row open in `signoff/pending`:
   global-route stage.
 
 Run r11, the flow of release 1.1 on release 1.0's RTL, never gave an ECO
-database (runs/r11.rst), and run r12's ECO stopped in its first slew round
+database (runs/r11.rst), run r12's ECO stopped in its first slew round
 twice, on causes that 30c7bd1 and efeb5bd mend in the ECO scripts, which
-have not yet run to their end (runs/r12.rst).
+have not yet run to their end (runs/r12.rst), and run r13's stopped on
+its detailed route as above.
 
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures of its layout yet; its column gives the sign-off

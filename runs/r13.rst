@@ -218,3 +218,39 @@ new global route had sent four long nets around the SRAMs and over the
 slew limit; the slew rounds, which run after the whole route and judge
 every net on its extracted wires, are there for that since release 1.0.
 
+The mend's first run, ``make eco FLOW_VARIANT=r13 JOBS=12`` at 31e0925
+from 14:30 UTC, repeated the repair session exactly (the same closing
+line before routing and the same 1,140 markers, on which FLW-0929 fired).
+The whole global route then ran its 100 rounds for 33 minutes, dropped
+the clock rule from five clock nets (GRT-0273: ``ring_clk_centre_net_1``,
+``ctl_clk_column_1_south_net_1``, ``ctl_clk_group_1_south_100_out``,
+``u_ring/payload_clk_copy65``, ``ring_clk_group_1_south_3_out``) and
+still left 16 overflow markers (``eco_congestion_whole.rpt``): 15
+horizontal and 1 vertical, overflow 1 on each but one (2), usage one over
+capacities of 12 to 25 tracks, all in the rows between the die's south
+edge and the same SRAM (x 1,352 to 2,022 um, y 0 to 76 um). It stopped
+the stage with GRT-0116 at 15:15 UTC, before any detailed route, so the
+ECO again gave no database.
+
+So the placement of run r13, with the ECO's 307 cells, needs a little
+more horizontal room in those rows than met1 to met4 give there: every
+east-west route near the south edge between x 1,343 and 2,026 um passes
+through those 74 um, because the SRAM leaves no horizontal track over
+it (capacity 0 there in both congestion reports).
+The flow's own global-route stage cleared the same rows only by dropping
+the rule from five clock nets. Causes that can be mended, none of them
+tried yet:
+
+- in the ECO, fewer tracks held back for pin access on met1 in those rows
+  only (a region adjustment), since each marker lacks one or two tracks;
+- in the floorplan, the return-buffer SRAMs one or two gcells (6.9 or
+  13.8 um) higher, which keeps their top edge 0.8 um above a multiple of
+  6.9 um and adds one or two gcell rows of horizontal tracks under them,
+  at the cost of the centre band;
+- in placement, fewer cells in those rows (a partial blockage), which
+  frees pin-access room but not the tracks that through routes take.
+
+The first can be judged on this placement at the ECO's global route
+(about 45 minutes); the other two need the layout again from the
+floorplan and are judged at the flow's global-route stage.
+

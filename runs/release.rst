@@ -107,8 +107,10 @@ r13's first build was lost with its machine during its ECO; the rebuild at
 stopped on 665 detailed-route violations, 638 of them shorts with a
 return-buffer SRAM across which the global route of the changed nets had
 guided 40 nets (runs/r13.rst). The ECO now routes every net globally
-again in that case; so far the views, ``make signoff`` and the release
-run have not run, and ``handoff/`` still holds release 1.0's views.
+again in that case (31e0925), and on run r13 that route left 16 overflow
+markers in the rows below the same SRAM and stopped the stage. So far the
+views, ``make signoff`` and the release run have not run, and
+``handoff/`` still holds release 1.0's views.
 
 Run r12 (runs/r12.rst) was the layout of 26202fc's RTL, before the entry
 age was widened. It was routed, and its ECO's whole route ended at 0

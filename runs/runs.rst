@@ -194,8 +194,9 @@ routing.
        machine during the ECO; the rebuild routed (0 violations) and
        finished (-0.21 ns, platform extraction); its ECO at 8497e83
        stopped on 665 detailed-route violations (changed nets guided
-       across a return-buffer SRAM); the ECO again with a whole global
-       route where the changed nets overflow
+       across a return-buffer SRAM); at 31e0925 the ECO's whole global
+       route left 16 overflow markers in the rows below that SRAM and
+       stopped (GRT-0116); no ECO database
      - -0.20 (global-route stage, flow estimate)
      - 0
      - +0.04 (global-route stage)

@@ -59,8 +59,13 @@ changed nets, which moves no routed net, guided 40 of them across the
 second return-buffer SRAM (1,042 overflow markers on gcells of no
 capacity), and the whole detailed route stopped at 665 violations, 638
 of them shorts with that SRAM. The ECO now routes every net globally
-again where the changed nets overflow (runs/r13.rst, "Mend"); that
-mend had not run to its end at the time of this commit. So run r13 has
+again where the changed nets overflow (31e0925); on run r13 that whole
+global route still left 16 overflow markers after its 100 rounds, all in
+the 74 um of rows between the die's south edge and the same SRAM, and
+stopped the stage before any detailed route (GRT-0116). runs/r13.rst
+lists the mends that remain (more tracks on met1 in those rows, the
+return-buffer SRAMs one or two gcells higher, fewer cells there), none
+tried yet. So run r13 has
 no ECO, views or sign-off figures yet, `make signoff` has not been run
 for it, and the views in `handoff/` are still release 1.0's.
 Run r12, the

@@ -254,3 +254,14 @@ The first can be judged on this placement at the ECO's global route
 (about 45 minutes); the other two need the layout again from the
 floorplan and are judged at the flow's global-route stage.
 
+The first of these is in the ECO script at the commit that follows
+2a1f5d2: in the whole global route, met1 holds back 0.10 of its tracks in
+place of 0.25 below each return-buffer SRAM (y 0 to 74.16 um over each
+SRAM's width). Its run, ``make eco FLOW_VARIANT=r13 JOBS=12`` from 15:17
+UTC, repeated the repair session and the 1,140 markers again, applied
+the four region adjustments (FLW-0929) and started the whole global
+route at about 15:30 UTC; by 15:59 UTC it had dropped the clock rule from
+two clock nets (``ring_clk_centre_net_1``,
+``ctl_clk_column_1_south_net_0``) and had not ended. The session ended
+there, so its outcome is unknown and the adjustment is not yet judged.
+

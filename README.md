@@ -64,8 +64,9 @@ global route still left 16 overflow markers after its 100 rounds, all in
 the 74 um of rows between the die's south edge and the same SRAM, and
 stopped the stage before any detailed route (GRT-0116). runs/r13.rst
 lists the mends that remain (more tracks on met1 in those rows, the
-return-buffer SRAMs one or two gcells higher, fewer cells there), none
-tried yet. So run r13 has
+return-buffer SRAMs one or two gcells higher, fewer cells there); the
+first is in the ECO script but its run had not ended when this was
+written, so it is not judged. So run r13 has
 no ECO, views or sign-off figures yet, `make signoff` has not been run
 for it, and the views in `handoff/` are still release 1.0's.
 Run r12, the

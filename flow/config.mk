@@ -50,7 +50,14 @@ include $(DDRC_FLOW)/outline.mk
 export DDRC_WEST_END = 250
 export DDRC_EAST_END = 60
 export DDRC_CHANNEL_MIN = 150
-export DDRC_PIN_BAND = 58
+# The south band is two gcells (13.8 um) deeper than the north one. Run
+# r13's ECO global route, at 58, left 16 gcells one or two horizontal
+# tracks short in the rows under the second return-buffer SRAM, which has
+# no horizontal track over it, and its global-route stage cleared them only
+# by dropping the clock rule from five clock nets; two more gcell rows
+# there add about a fifth to the horizontal tracks of those rows.
+export DDRC_SOUTH_BAND = 71.8
+export DDRC_NORTH_BAND = 58
 export DDRC_MACRO_HALO_X = 10
 export DDRC_MACRO_HALO_Y = 5
 export DDRC_DFI_ORDER = $(DDRC_FLOW)/ddrc_dfi_order.csv

@@ -50,7 +50,8 @@ proc ddrc_floorplan_geometry {} {
   set grid 6.9
   set west_end $::env(DDRC_WEST_END)
   set east_end $::env(DDRC_EAST_END)
-  set pin_band $::env(DDRC_PIN_BAND)
+  set south_band $::env(DDRC_SOUTH_BAND)
+  set north_band $::env(DDRC_NORTH_BAND)
 
   set spare [expr {$core_x1 - $core_x0 - $west_end - $east_end - 4 * $return_width}]
   set gap [expr {$spare / 3.5}]
@@ -59,9 +60,9 @@ proc ddrc_floorplan_geometry {} {
     utl::error FLW 901 "Column gap [format %.1f $gap] um is under $::env(DDRC_CHANNEL_MIN) um, the core is too narrow."
   }
 
-  set return_top [expr {ceil(($core_y0 + $pin_band + $return_height - 0.8) / $grid) * $grid + 0.8}]
+  set return_top [expr {ceil(($core_y0 + $south_band + $return_height - 0.8) / $grid) * $grid + 0.8}]
   set return_y [expr {$return_top - $return_height}]
-  set write_top [expr {floor(($core_y1 - $pin_band - 0.8) / $grid) * $grid + 0.8}]
+  set write_top [expr {floor(($core_y1 - $north_band - 0.8) / $grid) * $grid + 0.8}]
   set write_y [expr {$write_top - $write_height}]
   if {$write_y - $return_top < 100.0} {
     utl::error FLW 902 "Centre band [format %.1f [expr {$write_y - $return_top}]] um is too low."

@@ -80,8 +80,10 @@ flow-kit:
 	  $(FLOW_KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef)
 
 # SYNTHESIS
+# The RTL's file names in their order count, not their paths, so that a
+# checkout at another path keeps the results (stage_hash.py).
 synth: flow-kit
-	$(call flow_stage,synth,--config $(FLOW_CONFIG) SYNTHESIS --text "$(FLOW_RTL)" \
+	$(call flow_stage,synth,--config $(FLOW_CONFIG) SYNTHESIS --text "$(notdir $(FLOW_RTL))" \
 	  $(FLOW_RTL) $(PROJECT)/flow/sdc/ddrc_func.sdc $(FLOW_RUN)/kit.sha256,\
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth,\
 	  $(FLOW_RESULTS)/1_synth.odb)

@@ -1316,7 +1316,7 @@ other.
      - Height (um)
      - Contents
    * - south pin band
-     - 58
+     - 71.8
      - DFI pins, read input and alignment registers under each return slice,
        DFI output registers
    * - return row
@@ -1324,7 +1324,7 @@ other.
      - return slices 0 to 3, orientation R0, din0 facing the DFI pins, dout1
        facing the centre
    * - centre band
-     - H - 930, 341 at H = 1,271
+     - H - 943.8, 327.2 at H = 1,271
      - SRAM output registers, return FIFO, intake queues, trackers and
        sequencer at mid-length, write-path retimer
    * - write row
@@ -1336,16 +1336,15 @@ other.
      - fabric pins, ``wd_`` input registers, ``rsp_`` output registers
 
 The centre band takes whatever height the outline leaves, so the bands always
-add up to the core height (58 + 416.5 + 341 + 397.5 + 58 = 1,271 um at the
-core of the first synthesis). The pin bands were 45 um in the plan. At that
-height the south band under return slice 1 carried the write data of phase 1
-from the channel mouth to its pins, and a trial global route (ten rounds,
-clock rule off) left 1,214 overflow, most of it there or on nets sent
-straight across the return SRAMs. At 58 um the new placement left 308 in the
-same trial (runs/first_full_pass.rst). The
-flow puts the top edge of each macro row on a 6.9 um grid (0.8 um above a
-multiple), which can take up to 13.8 um from the centre band, and stops if
-the band is under 100 um.
+add up to the core height (71.8 + 416.5 + 327.2 + 397.5 + 58 = 1,271 um at
+the core of the first synthesis). The south band carries the DFI pins'
+registers and every east-west route near the south edge within each return
+slice's width, since a return SRAM leaves no horizontal track over itself;
+it is two gcells (13.8 um) deeper than the north band for that traffic
+(run record Run r13, sections Global route and ECO of the rebuild). The flow puts the top
+edge of each macro row on a 6.9 um grid (0.8 um above a multiple), which
+can take up to 13.8 um from the centre band, and stops if the band is under
+100 um.
 
 Column N holds return slice N and write slice N one above the other. The west
 end (250 um) holds the clock entry, the ring, the scan ports and the reset synchronisers,

@@ -566,22 +566,6 @@ proc eco_global_route_changed {label {whole_on_overflow 0}} {
         }
         $net clearGuides
       }
-      # On run r13 this whole route alone still left 16 markers, each one
-      # or two tracks short, all in the rows between the die's south edge
-      # and a return-buffer SRAM, which leaves no horizontal track over
-      # itself, so that every east-west route there passes through those
-      # rows. Below each SRAM that stands within 100 um of the die's south
-      # edge, met1 holds back 0.10 of its tracks for pin access in place
-      # of 0.25, about three more tracks a gcell.
-      set die [$block getDieArea]
-      foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "BLOCK"} continue
-        set box [$inst getBBox]
-        if {[$box yMin] - [$die yMin] > [ord::microns_to_dbu 100] || [$box yMin] <= [$die yMin]} continue
-        set region [lmap value [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]] {ord::dbu_to_microns $value}]
-        set_global_routing_region_adjustment $region -layer met1 -adjustment 0.10
-        utl::info FLW 929 "$label: met1 adjustment 0.10 below [$inst getName] ($region)."
-      }
       set whole_start [clock seconds]
       global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_whole.rpt
       utl::info FLW 929 [format "$label: the whole global route took %d s and left no overflow." [expr {[clock seconds] - $whole_start}]]

@@ -590,6 +590,38 @@ again from the result.
        mend it fails (5,116 cycles against 3,763, and 165 grants ahead of
        an older urgent line)
 
+Review of release 1.1's layout
+==============================
+
+This case was found in the layout of release 1.1's RTL (run r13) before
+its sign-off. It changed the floorplan, and the layout was built again
+from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 8 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - 39
+     - With pin bands of 58 um, the rows between the die's south edge and
+       each return SRAM (74 um) carry every east-west route near the south
+       edge within the SRAM's width, since the SRAM leaves no horizontal
+       track over itself. Run r13's global-route stage cleared them only
+       by dropping the clock rule from five clock nets, and its ECO's
+       whole global route left 16 gcells there one or two tracks short
+       and stopped before any detailed route.
+     - serious
+     - The south pin band is 71.8 um, two gcells deeper than the north
+       one (section Floorplan of the specification).
+     - fixed in floorplan
+     - run r14's global-route stage: no overflow, every clock net keeps
+       its rule. Its detailed route and ECO are still to be judged
+
 Sound on review
 ===============
 

@@ -254,14 +254,27 @@ The first can be judged on this placement at the ECO's global route
 (about 45 minutes); the other two need the layout again from the
 floorplan and are judged at the flow's global-route stage.
 
-The first of these is in the ECO script at the commit that follows
-2a1f5d2: in the whole global route, met1 holds back 0.10 of its tracks in
-place of 0.25 below each return-buffer SRAM (y 0 to 74.16 um over each
-SRAM's width). Its run, ``make eco FLOW_VARIANT=r13 JOBS=12`` from 15:17
-UTC, repeated the repair session and the 1,140 markers again, applied
-the four region adjustments (FLW-0929) and started the whole global
-route at about 15:30 UTC; by 15:59 UTC it had dropped the clock rule from
-two clock nets (``ring_clk_centre_net_1``,
-``ctl_clk_column_1_south_net_0``) and had not ended. The session ended
-there, so its outcome is unknown and the adjustment is not yet judged.
+The first of these was in the ECO script at 2ab7876: in the whole global
+route, met1 held back 0.10 of its tracks in place of 0.25 below each
+return-buffer SRAM (y 0 to 74.16 um over each SRAM's width). Its first run
+was cut off by the end of a session. The second, ``make eco
+FLOW_VARIANT=r13 JOBS=12`` from 17:29 UTC, repeated the repair session
+and the 1,140 markers again, applied the four region adjustments
+(FLW-0929) and started the whole global route at about 17:47 UTC. By
+19:34 UTC it had dropped the clock rule from twelve clock nets, one every
+nine minutes or so (GRT-0273: ``ring_clk_centre_net_1``,
+``ctl_clk_column_1_south_net_0``, ``ctl_clk_column_1_south_net_1``,
+``ctl_clk_south_1_level_196_out``, ``u_ring/payload_clk_copy47``,
+``ring_clk_group_1_south_3_out``, ``ring_clk_centre_net_0``,
+``ring_clk_group_1_south_6_out``, ``u_ring/payload_clk_copy65``,
+``ctl_clk_group_1_south_98_out``, ``ring_clk_group_1_south_4_out``,
+``ctl_clk_group_1_south_100_out``) without ending, against five rules and
+33 minutes without the adjustment. It was stopped at 19:36 UTC as not
+converging, and 6d2abd8 takes the adjustment out of the ECO script again.
 
+Set aside
+---------
+
+Run r13 is set aside with its ECO unfinished. The second mend above, the
+return-buffer SRAMs two gcells higher, is run r14 (record *Run r14*), built
+from the same RTL with the south pin band at 71.8 um (68e1845).

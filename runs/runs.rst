@@ -196,12 +196,26 @@ routing.
        stopped on 665 detailed-route violations (changed nets guided
        across a return-buffer SRAM); at 31e0925 the ECO's whole global
        route left 16 overflow markers in the rows below that SRAM and
-       stopped (GRT-0116); no ECO database
+       stopped (GRT-0116); at 2ab7876 (met1 region adjustment there) it
+       dropped the clock rule from 12 clock nets in 108 minutes without
+       ending and was stopped; no ECO database; set aside for r14
      - -0.20 (global-route stage, flow estimate)
      - 0
      - +0.04 (global-route stage)
      - 0, with the clock rule dropped from 5 clock nets in the last whole
        route
+     -
+     -
+     - 4,441 x 1,270
+   * - r14, release 1.1: run r13 with the south pin band at 71.8 um, the
+       return-buffer SRAMs two gcells higher
+     - 655cd3a (RTL), 68e1845 (floorplan)
+     - global route; detailed route started at 19:56 UTC (c8920aa) and
+       not ended when this row was written
+     - -0.34 (global-route stage, flow estimate)
+     -
+     - +0.05 (global-route stage)
+     - 0, every clock net keeps its rule
      -
      -
      - 4,441 x 1,270
@@ -228,7 +242,9 @@ Records:
   at the clock routing report)
 * *Run r12* (release 1.1's first RTL through run r11's flow, from
   synthesis, set aside with its ECO unfinished)
-* *Run r13* (release 1.1's RTL with the wider entry age, from synthesis)
+* *Run r13* (release 1.1's RTL with the wider entry age, from synthesis,
+  set aside with its ECO unfinished)
+* *Run r14* (run r13 with the south pin band two gcells deeper)
 * *Area by stage* (run final by stage and repair, and the trials on the
   flow)
 * *Leftovers of the clock route in one call* (run s9 and probe p11)

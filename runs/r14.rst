@@ -1,0 +1,109 @@
+Run r14
+=======
+
+Run r14 is the layout of release 1.1. It takes the RTL of 655cd3a through
+run r13's flow with one change in the floorplan (68e1845): the south pin
+band is 71.8 um in place of 58 um, so the four return-buffer SRAMs stand
+two gcells (13.8 um) higher, with their bottom edges at y 87.96 um in place
+of 74.16 um, and the centre band is 13.8 um lower. The north band and the
+write-buffer SRAMs are unchanged.
+
+Why
+---
+
+Run r13's ECO gave no database (record *Run r13*, sections ECO of the
+rebuild and Mend). Its whole global route left 16 gcells one or two
+horizontal tracks short, all in the rows between the die's south edge and
+the second return-buffer SRAM, which leaves no horizontal track over
+itself, so that every east-west route near the south edge within its
+width passes through those rows; the flow's own global-route stage had
+cleared the same rows only by dropping the clock rule from five clock
+nets. A region adjustment of met1 in those rows did not end in 108
+minutes. Two more gcell rows under each return SRAM add about a fifth to
+the horizontal tracks there (from about 10.7 to 12.7 gcell rows).
+
+How it was run
+--------------
+
+The stages up to the global route ran with ``make global-route
+FLOW_VARIANT=r14 JOBS=12`` in a second checkout of 68e1845 that shared the
+build folder, from 18:56 to 19:41 UTC. The synthesis stage's hash then
+held the RTL files' paths, so the main checkout would have built the run
+again; c8920aa hashes their names instead, and the kept stages' hash files
+(synth to global-route) were written again with the flow's own hash
+command from the main checkout, which then kept every stage ("inputs
+unchanged"). ``make eco FLOW_VARIANT=r14 JOBS=12`` in the main checkout
+went on from the detailed route at 19:56 UTC.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Stage
+     - Time
+     - Design area
+     - Setup at ss (ns)
+     - Note
+   * - synthesis
+     - 1.5 min
+     - 43%
+     -
+     - 2,429,645 um2 with the macros, as run r13
+   * - floorplan, taps, grid
+     - 0.7 min
+     - 45%
+     -
+     - return SRAMs at y 87.96 um, write SRAMs at y 824.60 um
+   * - global placement
+     - 9.5 min
+     - 47%
+     - +1.13 (ideal clocks)
+     - ctl_clk period_min 11.37 ns (run r13 11.85)
+   * - placement repair, detailed placement
+     - 10.9 min
+     - 47%
+     - +0.64 (ideal clocks)
+     - run r13 +0.32
+   * - clock tree
+     - 5.3 min
+     - 47%
+     - +0.09, hold +0.05
+     - 2,531 clock cells, 1,000 clock nets under the rule; 377 hold
+       buffers (run r13 2,432, 944 and 305)
+   * - global route with repair
+     - 17.3 min
+     - 48%
+     - -0.34, hold +0.05
+     - no overflow; every clock net keeps its rule (run r13 99 min,
+       -0.20 ns, the rule dropped from five clock nets)
+
+The figures come from the flow's reports and logs of this run
+(``build/flow/logs/sky130hd/ddrc/r14`` and
+``build/flow/reports/sky130hd/ddrc/r14``).
+
+Global route
+------------
+
+The first global route needed 39 extra congestion rounds (4.5 minutes) and
+cleared its overflow without dropping the clock rule from any net; run
+r13's first route needed 68 and more and dropped it from two. The repair
+went from 178 endpoints at -0.830 ns to 16 at -0.079 ns in 294
+iterations, the worst again at a ring configuration clock gate's scan
+enable (``u_ring/u_chain_gate``, from the ``scan_en`` port, which the
+flow's constraints leave free), and 29 hold endpoints to +0.051 ns with 13
+hold buffers. The antenna repair inserted 2,604, 1,207, 508, 183 and 79
+diodes in its five rounds, and the whole route after it, with 100 rounds
+and no overflow allowed, ended without overflow and without dropping a
+rule. On that route's estimate the stage ends at -0.34 ns of setup and
++0.05 ns of hold, against run r13's -0.20 and +0.04; the paths behind the
+-0.34 ns were not read, and the ECO's repair session judges setup on
+sign-off's parasitics.
+
+Detailed route
+--------------
+
+The detailed route started at 19:56 UTC at 14 threads. Run r13's took
+3 h 42 min at that count.

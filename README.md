@@ -41,37 +41,19 @@ Release 1.1 mends them, in the RTL of 655cd3a and the constraints of
 26202fc. The function-level checks of the sign-off command pass on it
 (`make signoff-function JOBS=2` on 2c78d22: bench 16 of 16, lines 99.69%,
 branches 94.97%, mutants 28 of 30 and 18 of 20), `make bench` passes 12 of
-12 and `make bench-depth6` passes. Its layout is run r13 (runs/r13.rst),
-built from synthesis, since the age is one bit wider at the built depth.
-Run r13's first build was routed (0 violations) and finished (-0.21 ns
-of setup at ss on the platform's extraction), and its ECO's repair session
-ran, but that build folder was lost with its machine before the ECO
-ended. The rebuild from synthesis at 64e708c repeated every stage up to
-the global route: +0.03 ns setup and +0.05 ns hold after the clock tree,
-and -0.20 ns setup and +0.04 ns hold after the global-route stage on the
-flow's estimate, 48%, no overflow, with the clock rule dropped from five
-clock nets in one column of gcells below the second return-buffer SRAM.
-The rebuild's detailed route ended at 0 violations and its finish
-stage again at -0.21 ns (platform extraction). Its ECO at 8497e83 gave
-no database: the repair session again ended at 0 slew misses, +0.030 ns
-setup and +0.049 ns hold before routing, but the global route of the
-changed nets, which moves no routed net, guided 40 of them across the
-second return-buffer SRAM (1,042 overflow markers on gcells of no
-capacity), and the whole detailed route stopped at 665 violations, 638
-of them shorts with that SRAM. The ECO now routes every net globally
-again where the changed nets overflow (31e0925); on run r13 that whole
-global route still left 16 overflow markers after its 100 rounds, all in
-the 74 um of rows between the die's south edge and the same SRAM, and
-stopped the stage before any detailed route (GRT-0116). runs/r13.rst
-lists the mends that remain (more tracks on met1 in those rows, the
-return-buffer SRAMs one or two gcells higher, fewer cells there); the
-first is in the ECO script but its run had not ended when this was
-written, so it is not judged. So run r13 has
-no ECO, views or sign-off figures yet, `make signoff` has not been run
-for it, and the views in `handoff/` are still release 1.0's.
-Run r12, the
-layout of 26202fc's RTL, was set aside with its ECO unfinished
-(runs/r12.rst).
+12 and `make bench-depth6` passes.
+
+Its layout is run r14 (runs/r14.rst), built from synthesis with the south
+pin band at 71.8 um (68e1845), two gcells deeper than in run r13, whose
+ECO could not route the rows between the die's south edge and the
+return-buffer SRAMs (runs/r13.rst; design review row 39). Run r14's
+global-route stage ended with no overflow and every clock net under its
+rule, at -0.34 ns of setup and +0.05 ns of hold on the flow's estimate and
+48% design area. Its detailed route, finish, ECO, views and sign-off have
+not yet run to their end, so release 1.1 has no layout figures, `make
+signoff` has not been run for it, and the views in `handoff/` are still
+release 1.0's. Runs r12 and r13, earlier layouts of release 1.1's RTL,
+were set aside with their ECOs unfinished.
 
 The requirements sign a design off only when the sign-off command passes
 and our own scripts pass as well. Two of ours fail on release 1.0, and each
@@ -93,27 +75,21 @@ keeps a row open in `signoff/pending`:
   setup slack to a smaller drive, 17,418 um2 or 0.31 points, not in the
   flow. Release 1.1's first four mends add about 6,000 um2 of synthesized
   cells and the wider age 3,635 um2 more (run r13's synthesis, 2,429,645
-  um2 with the macros, against run r12's), and run r13 reads 48% after its
-  global-route stage.
-
-Run r11, the flow of release 1.1 on release 1.0's RTL, never gave an ECO
-database (runs/r11.rst), run r12's ECO stopped in its first slew round
-twice, on causes that 30c7bd1 and efeb5bd mend in the ECO scripts, which
-have not yet run to their end (runs/r12.rst), and run r13's stopped on
-its detailed route as above.
+  um2 with the macros, against run r12's), and runs r13 and r14 read 48% after their
+  global-route stages.
 
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures of its layout yet; its column gives the sign-off
 command's function-level checks (`make signoff-function JOBS=2` on
-2c78d22) and run r13's flow reports up to its global route.
+2c78d22) and run r14's flow reports up to its global route.
 
-| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (2c78d22; run r13, flow reports) |
+| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (2c78d22; run r14, flow reports) |
 |---|---|---|---|
 | bench runs | all pass | pass | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12; `make bench-depth6` pass |
 | line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
 | mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 28 of 30 (2 proved equivalent) / 18 of 20 |
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.20 ns at ss after the global-route stage (flow estimate, with the scan controls left free); before the ECO |
-| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.04 ns after the global-route stage (flow estimate) |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.34 ns at ss after the global-route stage (flow estimate, with the scan controls left free); before the ECO |
+| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.05 ns after the global-route stage (flow estimate) |
 | data slew | 0.75 ns | 0 pins over, worst 0.639 ns | not judged yet |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
@@ -188,7 +164,7 @@ clock report, SDC and pin-order checks pass:
 | ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
 | ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
-| `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of 411a050 with an empty HOME (15 minutes) |
+| `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of 2ab7876 with an empty HOME (20 minutes) |
 | ECO stop when slew rounds leave pins over the target (FLW-0918) | fires on a small test design with the target at 0.25 ns (19 nets over after 3 rounds), passes there at 0.60 ns (5, 3, then 0 pins over) | a scratch copy of the platform's gcd example, 4 threads |
 | ECO count of gate pins over the antenna rule and their buffers (FLW-0923, stop with FLW-0918) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; in the ECO at 411a050 and at 98b1b6e, slew round 0 named that pin and buffered it, and no later round named a pin; not yet seen to stop a stage | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads; run r11's ECO at 411a050 and 98b1b6e, 12 threads (runs/r11.rst) |
 | ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none; in the ECO at 411a050 and 98b1b6e every slew round's antenna repair routed back without DRT-0352, after a congested global route in round 0 | two scratch sessions on run r11's `eco_routed.odb`, 2 threads; run r11's ECO at 411a050 and 98b1b6e |

@@ -98,9 +98,15 @@ hold buffers. The antenna repair inserted 2,604, 1,207, 508, 183 and 79
 diodes in its five rounds, and the whole route after it, with 100 rounds
 and no overflow allowed, ended without overflow and without dropping a
 rule. On that route's estimate the stage ends at -0.34 ns of setup and
-+0.05 ns of hold, against run r13's -0.20 and +0.04; the paths behind the
--0.34 ns were not read, and the ECO's repair session judges setup on
-sign-off's parasitics.
++0.05 ns of hold, against run r13's -0.20 and +0.04. A probe of the
+stage's database (``5_1_grt.odb`` with its SDC, the global route's
+parasitic estimate, both corners loaded, one thread) read -0.28 ns worst
+and -0.68 ns total at ss: the worst two endpoints are the load judge's
+``u_ring/write_read_same_q[0]`` and ``[1]`` (-0.28 and -0.21 ns), at the
+end of about 30 levels of small NAND and NOR cells from
+``u_ring/judge_write_sum[0]``, then ``u_intake/req_ready[3]`` (-0.11 ns)
+and scan-enable pins at -0.03 ns and above. The ECO's repair session
+judges setup again on sign-off's parasitics.
 
 Detailed route
 --------------

@@ -620,7 +620,8 @@ from synthesis.
        one (section Floorplan of the specification).
      - fixed in floorplan
      - run r14's global-route stage: no overflow, every clock net keeps
-       its rule. Its detailed route and ECO are still to be judged
+       its rule; its ECO's whole global route: no overflow. Its ECO's
+       detailed route is still to be judged
 
 Sound on review
 ===============

@@ -108,8 +108,43 @@ end of about 30 levels of small NAND and NOR cells from
 and scan-enable pins at -0.03 ns and above. The ECO's repair session
 judges setup again on sign-off's parasitics.
 
-Detailed route
---------------
+Detailed route and finish
+-------------------------
 
-The detailed route started at 19:56 UTC at 14 threads. Run r13's took
-3 h 42 min at that count.
+The detailed route started at 19:56 UTC at 14 threads. Its first call
+reached 0 violations at its 23rd iteration in 88 minutes (run r13 needed
+64 iterations); with the antenna repair's rounds and their routes the
+stage took 3 h 08 min (run r13 3 h 42 min) and ended at 0 violations. The
+finish stage gave -0.22 ns worst and -0.47 ns total setup at ss on the
+platform's extraction (``6_finish.rpt``; run r13 -0.21 and -18.98).
+Sign-off's extraction of that database passed (3 of 3 items, 227 s).
+
+ECO
+---
+
+The ECO went on in the same ``make eco`` call. The figures come from
+``eco_route.log``, ``eco_clock_check.log`` and ``eco_finish.log`` under
+``build/flow/logs/sky130hd/ddrc/r14_eco``.
+
+- Repair session (1,286 s): on sign-off's parasitics the input had 5,750
+  slew misses over 0.75 ns, 12 capacitance misses, functional setup
+  -0.420 ns and hold +0.024 ns. After repair_design 358 slew misses and
+  -0.135 ns; after the slew buffers 0; after the setup repair +0.129 ns
+  and hold +0.024 ns before routing, with 339 cells added and 3,708 nets
+  changed.
+- The global route of the changed nets left 99 overflow markers
+  (FLW-0929; run r13 1,140), so every net was routed globally again: that
+  whole global route took 183 s and left no overflow (run r13: 16 markers
+  after 33 minutes, or no end in 108 minutes with the met1 adjustment).
+  On its estimate: 0 slew misses, setup +2.305 ns, hold -0.023 ns.
+- Clock route: 1,000 nets in one round, none unrouted, 12 with met1 or
+  met2 beyond a pin stub, so the clock check failed and the ECO fell back
+  to the whole route of every net (FLW-0915).
+- The whole detailed route at 14 threads was at its 19th iteration with
+  103 violations when the session ended at about 00:45 UTC; a stop ends
+  every run, so its outcome is unknown.
+
+The route, finish and sign-off extraction stages are kept by their hashes
+in the build folder; ``make eco FLOW_VARIANT=r14 JOBS=12`` runs the ECO
+again from its start when that folder is kept, and the whole chain from
+synthesis when it is not.

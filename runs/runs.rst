@@ -210,9 +210,12 @@ routing.
    * - r14, release 1.1: run r13 with the south pin band at 71.8 um, the
        return-buffer SRAMs two gcells higher
      - 655cd3a (RTL), 68e1845 (floorplan)
-     - global route; detailed route started at 19:56 UTC (c8920aa) and
-       not ended when this row was written
-     - -0.34 (global-route stage, flow estimate)
+     - ECO; routed (0 violations, 3 h 08 min at 14 threads) and finished
+       (-0.22 ns, platform extraction); the ECO's whole global route left
+       no overflow; its whole detailed route was at 103 violations when
+       the session ended; no ECO database yet
+     - -0.34 (global-route stage, flow estimate); -0.22 (finish, platform
+       extraction)
      -
      - +0.05 (global-route stage)
      - 0, every clock net keeps its rule

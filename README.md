@@ -49,8 +49,13 @@ ECO could not route the rows between the die's south edge and the
 return-buffer SRAMs (runs/r13.rst; design review row 39). Run r14's
 global-route stage ended with no overflow and every clock net under its
 rule, at -0.34 ns of setup and +0.05 ns of hold on the flow's estimate and
-48% design area. Its detailed route, finish, ECO, views and sign-off have
-not yet run to their end, so release 1.1 has no layout figures, `make
+48% design area. It was routed to 0 violations and finished at -0.22 ns
+of setup at ss on the platform's extraction; its ECO's repair session
+ended at +0.129 ns setup and +0.024 ns hold with 0 slew misses, and the
+ECO's whole global route left no overflow, but its whole detailed route
+had not ended when the session that ran it ended. So its ECO, views and
+sign-off have not yet run to their end, release 1.1 has no sign-off
+figures of its layout, `make
 signoff` has not been run for it, and the views in `handoff/` are still
 release 1.0's. Runs r12 and r13, earlier layouts of release 1.1's RTL,
 were set aside with their ECOs unfinished.

@@ -137,3 +137,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DDRC_FLOW)/scripts/global_route_repair.tcl
+
+# DETAILED ROUTING
+# The route stage's database serves sign-off's extraction and the ECO's
+# repairs only: the ECO removes every wire, routes every net again and runs
+# its own five antenna rounds on that route (eco.tcl). So the route stage
+# runs one antenna round after its first detailed route, which puts in
+# most of the diodes, and leaves what that round's route still breaks to
+# the ECO. Each further round costs a detailed-route call of every net:
+# run r14's route stage took 3 h 08 min, 88 min of it to the first call's
+# 0 violations and most of the rest in its later antenna rounds.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -145,7 +145,7 @@ global-route: cts
 	@grep -E "^Total " $(FLOW_WORK)/logs/sky130hd/ddrc/$(FLOW_VARIANT)/5_1_grt.log | tail -1
 
 route: global-route
-	$(call flow_stage,route,--text detailed $(FLOW_RUN)/global-route.sha256,\
+	$(call flow_stage,route,--config $(FLOW_CONFIG) "DETAILED ROUTING" --text detailed $(FLOW_RUN)/global-route.sha256,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
 	  $(FLOW_RESULTS)/5_route.odb)
 

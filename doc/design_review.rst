@@ -619,9 +619,9 @@ from synthesis.
      - The south pin band is 71.8 um, two gcells deeper than the north
        one (section Floorplan of the specification).
      - fixed in floorplan
-     - run r14's global-route stage: no overflow, every clock net keeps
-       its rule; its ECO's whole global route: no overflow. Its ECO's
-       detailed route is still to be judged
+     - the global-route stages of runs r14 and r15: no overflow, every
+       clock net keeps its rule; their ECOs' whole global routes: no
+       overflow. Run r15's ECO's detailed route: running, not yet judged
 
 Sound on review
 ===============

@@ -1,12 +1,12 @@
 Run r14
 =======
 
-Run r14 is the layout of release 1.1. It takes the RTL of 655cd3a through
-run r13's flow with one change in the floorplan (68e1845): the south pin
-band is 71.8 um in place of 58 um, so the four return-buffer SRAMs stand
-two gcells (13.8 um) higher, with their bottom edges at y 87.96 um in place
-of 74.16 um, and the centre band is 13.8 um lower. The north band and the
-write-buffer SRAMs are unchanged.
+Run r14 was a layout of release 1.1, set aside for run r15 (section Set
+aside). It took the RTL of 655cd3a through run r13's flow with one change
+in the floorplan (68e1845): the south pin band is 71.8 um in place of 58
+um, so the four return-buffer SRAMs stand two gcells (13.8 um) higher, with
+their bottom edges at y 87.96 um in place of 74.16 um, and the centre band
+is 13.8 um lower. The north band and the write-buffer SRAMs are unchanged.
 
 Why
 ---
@@ -148,3 +148,13 @@ The route, finish and sign-off extraction stages are kept by their hashes
 in the build folder; ``make eco FLOW_VARIANT=r14 JOBS=12`` runs the ECO
 again from its start when that folder is kept, and the whole chain from
 synthesis when it is not.
+
+Set aside
+---------
+
+The build folder that held run r14's stages was not on the machine of the
+next session, so the route, finish and sign-off extraction stages had to
+run again from synthesis. That run is r15 (record *Run r15*): the same RTL,
+floorplan and stages up to the global route, with one antenna round in the
+route stage in place of five (c1652e2). Run r14's ECO never gave a
+database, and run r14 is set aside.

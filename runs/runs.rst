@@ -213,13 +213,28 @@ routing.
      - ECO; routed (0 violations, 3 h 08 min at 14 threads) and finished
        (-0.22 ns, platform extraction); the ECO's whole global route left
        no overflow; its whole detailed route was at 103 violations when
-       the session ended; no ECO database yet
+       the session ended; its build folder was lost; set aside for r15
      - -0.34 (global-route stage, flow estimate); -0.22 (finish, platform
        extraction)
      -
      - +0.05 (global-route stage)
      - 0, every clock net keeps its rule
      -
+     -
+     - 4,441 x 1,270
+   * - r15, release 1.1: run r14 with one antenna round in the route
+       stage
+     - 655cd3a (RTL), 68e1845 (floorplan), c1652e2 (flow)
+     - ECO; routed (0 violations, 1 h 48 min at 14 threads) and finished
+       (-0.22 ns, platform extraction); the ECO's repairs to +0.201 ns
+       before routing, its whole global route without overflow; its whole detailed
+       route running, no ECO database yet
+     - -0.34 (global-route stage, flow estimate); -0.22 (finish, platform
+       extraction)
+     - -0.55 (finish)
+     - +0.05 (global-route stage)
+     - 0, every clock net keeps its rule
+     - 0 (route stage)
      -
      - 4,441 x 1,270
 
@@ -247,7 +262,10 @@ Records:
   synthesis, set aside with its ECO unfinished)
 * *Run r13* (release 1.1's RTL with the wider entry age, from synthesis,
   set aside with its ECO unfinished)
-* *Run r14* (run r13 with the south pin band two gcells deeper)
+* *Run r14* (run r13 with the south pin band two gcells deeper, set
+  aside when its build folder was lost)
+* *Run r15* (run r14 with one antenna round in the route stage, the
+  layout of release 1.1)
 * *Area by stage* (run final by stage and repair, and the trials on the
   flow)
 * *Leftovers of the clock route in one call* (run s9 and probe p11)

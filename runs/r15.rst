@@ -1,0 +1,115 @@
+Run r15
+=======
+
+Run r15 is the layout of release 1.1. It takes the RTL of 655cd3a and the
+floorplan of 68e1845 through run r14's flow with one change in the route
+stage (c1652e2): after its first detailed route the stage runs one
+antenna round in place of five (``MAX_REPAIR_ANTENNAS_ITER_DRT = 1``).
+The build folder that held run r14's stages was not on this machine, so
+the layout was built again from synthesis.
+
+Why
+---
+
+The route stage's database serves sign-off's extraction and the ECO's
+repairs only. The ECO removes every wire, routes every net again and runs
+its own five antenna rounds on that route (eco.tcl), so diodes that the
+route stage's later rounds add for wires that the ECO then removes buy
+little. Run r14's route stage took 3 h 08 min, 88 min of it to the first
+call's 0 violations and most of the rest in its later antenna rounds, each
+a detailed-route call of every net.
+
+How it was run
+--------------
+
+``make finish FLOW_VARIANT=r15 JOBS=12`` from 06:49 UTC, then ``make eco
+FLOW_VARIANT=r15 JOBS=12`` from 09:19 UTC, in the main checkout. The
+synthesis stage first ran under the name r14 and its folder was renamed to
+r15 before the floorplan stage ended; the synthesis result was kept by its
+hash and every later stage ran under r15. The stages up to the global
+route have the same inputs and thread counts as run r14's and gave the
+same figures.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Stage
+     - Time
+     - Design area
+     - Setup at ss (ns)
+     - Note
+   * - synthesis
+     - 1.0 min
+     - 43%
+     -
+     - 2,429,645 um2 with the macros, as run r14
+   * - global placement
+     - 8.6 min
+     - 47%
+     -
+     - as run r14
+   * - placement repair, detailed placement
+     - 9.8 min
+     - 47%
+     -
+     - as run r14
+   * - clock tree
+     - 4.9 min
+     - 47%
+     - +0.09, hold +0.05
+     - as run r14
+   * - global route with repair
+     - 13.4 min
+     - 48%
+     - -0.34, hold +0.05
+     - as run r14: 178 endpoints repaired to 16, diodes 2,604, 1,207,
+       508, 183 and 79, no overflow, every clock net keeps its rule
+   * - detailed route
+     - 1 h 48 min
+     - 48%
+     -
+     - first call 0 violations after iteration 27 (about 70 min); 532
+       antenna violations, 1,165 diodes, second call 0 violations; 94 nets
+       (108 pins) left over the antenna rule for the ECO
+   * - finish
+     - 4 min
+     - 48%
+     - -0.22, total -0.55
+     - platform extraction (``6_finish.rpt``; run r14 -0.22 and -0.47)
+   * - sign-off extraction
+     - 194 s
+     -
+     -
+     - ``signoff run --only parasitics``: 3 of 3 items passed
+
+The figures come from the flow's reports and logs of this run
+(``build/flow/logs/sky130hd/ddrc/r15`` and
+``build/flow/reports/sky130hd/ddrc/r15``).
+
+ECO
+---
+
+The figures come from ``eco_route.log``, ``eco_clock_check.log`` and
+``eco_finish.log`` under ``build/flow/logs/sky130hd/ddrc/r15_eco``.
+
+- Repair session (1,026 s): on sign-off's parasitics the input had 5,539
+  slew misses over 0.75 ns, 15 capacitance misses, functional setup
+  -0.429 ns and hold +0.023 ns. After repair_design 368 slew misses and
+  -0.116 ns; after the slew buffers 0; two hold cells at SRAM inputs;
+  after the setup repair +0.201 ns and hold +0.023 ns before routing,
+  with 345 cells added and 3,711 nets changed.
+- The global route of the changed nets left 87 overflow markers
+  (FLW-0929), so every net was routed globally again: 133 s, no overflow.
+  On its estimate: 0 slew misses, setup +2.305 ns, hold -0.023 ns.
+- Clock route: 1,000 nets in one round (275 s), none unrouted, 8 with
+  met1 or met2 beyond a pin stub; the clock check found 41 markers, all
+  within one clock net (release 1.0: 36), none between a clock net and
+  anything else, no clock net over the antenna ratio. The 8 nets and the
+  41 markers fail the check, so the ECO fell back to the whole route of
+  every net (FLW-0915).
+- Whole detailed route: at 14 threads from 09:43 UTC; not ended
+  when this record was written.

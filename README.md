@@ -43,22 +43,23 @@ Release 1.1 mends them, in the RTL of 655cd3a and the constraints of
 branches 94.97%, mutants 28 of 30 and 18 of 20), `make bench` passes 12 of
 12 and `make bench-depth6` passes.
 
-Its layout is run r14 (runs/r14.rst), built from synthesis with the south
-pin band at 71.8 um (68e1845), two gcells deeper than in run r13, whose
-ECO could not route the rows between the die's south edge and the
-return-buffer SRAMs (runs/r13.rst; design review row 39). Run r14's
+Its layout is run r15 (runs/r15.rst): the RTL of 655cd3a, the floorplan of
+68e1845, whose south pin band of 71.8 um cleared the rows under the return-
+buffer SRAMs that run r13's ECO could not route (runs/r13.rst; design
+review row 39), and the flow of c1652e2, whose route stage runs one antenna
+round in place of five since the ECO routes every net again. Run r15's
 global-route stage ended with no overflow and every clock net under its
 rule, at -0.34 ns of setup and +0.05 ns of hold on the flow's estimate and
-48% design area. It was routed to 0 violations and finished at -0.22 ns
-of setup at ss on the platform's extraction; its ECO's repair session
-ended at +0.129 ns setup and +0.024 ns hold with 0 slew misses, and the
-ECO's whole global route left no overflow, but its whole detailed route
-had not ended when the session that ran it ended. So its ECO, views and
-sign-off have not yet run to their end, release 1.1 has no sign-off
-figures of its layout, `make
-signoff` has not been run for it, and the views in `handoff/` are still
-release 1.0's. Runs r12 and r13, earlier layouts of release 1.1's RTL,
-were set aside with their ECOs unfinished.
+48% design area. It was routed to 0 violations in 1 h 48 min and finished
+at -0.22 ns of setup at ss on the platform's extraction. Its ECO's repairs
+on sign-off's parasitics ended at +0.201 ns setup and +0.023 ns hold with 0
+slew misses before routing, and its whole global route left no overflow.
+The ECO fell back to the whole detailed route of every net (8 clock nets
+beyond a pin stub), which had not ended when this status was written. So
+release 1.1 has no sign-off figures of its layout, `make signoff` has not
+been run for it, and the views in `handoff/` are still release 1.0's, with
+the partial payload exception in both SDCs. Runs r12, r13 and r14, earlier
+layouts of release 1.1's RTL, were set aside with their ECOs unfinished.
 
 The requirements sign a design off only when the sign-off command passes
 and our own scripts pass as well. Two of ours fail on release 1.0, and each
@@ -80,26 +81,26 @@ keeps a row open in `signoff/pending`:
   setup slack to a smaller drive, 17,418 um2 or 0.31 points, not in the
   flow. Release 1.1's first four mends add about 6,000 um2 of synthesized
   cells and the wider age 3,635 um2 more (run r13's synthesis, 2,429,645
-  um2 with the macros, against run r12's), and runs r13 and r14 read 48% after their
-  global-route stages.
+  um2 with the macros, against run r12's), and runs r13, r14 and r15 read
+  48% after their global-route stages.
 
 Release 1.0 and the state of release 1.1, side by side. Release 1.1 has
 no sign-off figures of its layout yet; its column gives the sign-off
 command's function-level checks (`make signoff-function JOBS=2` on
-2c78d22) and run r14's flow reports up to its global route.
+2c78d22) and run r15's flow reports up to its finish stage.
 
-| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (2c78d22; run r14, flow reports) |
+| figure | limit | release 1.0 (run final_eco, sign-off) | release 1.1 (2c78d22; run r15, flow reports) |
 |---|---|---|---|
 | bench runs | all pass | pass | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12; `make bench-depth6` pass |
 | line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
 | mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 28 of 30 (2 proved equivalent) / 18 of 20 |
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.34 ns at ss after the global-route stage (flow estimate, with the scan controls left free); before the ECO |
-| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.05 ns after the global-route stage (flow estimate) |
-| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | not judged yet |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.22 ns at ss after the finish stage (platform extraction); -0.429 ns on sign-off's parasitics of that database, before the ECO; +0.201 ns after the ECO's repairs, before its route |
+| hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.05 ns after the global-route stage (flow estimate); +0.023 ns on sign-off's parasitics after the ECO's repairs, before its route |
+| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 5,539 pins over on sign-off's parasitics of the finished route, before the ECO; 0 after the ECO's repairs, before its route; not judged on a final database |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
-| placed utilisation | 45 +- 2% | 48.2% | 48% after the global-route stage |
-| clock routing report | 0 exceptions | 487 of 857 nets | not judged yet |
+| placed utilisation | 45 +- 2% | 48.2% | 48% after the route stage (flow's design area) |
+| clock routing report | 0 exceptions | 487 of 857 nets | not judged on a final database; the ECO's clock route left 8 of 1,000 nets beyond a pin stub |
 
 **Release 1.0 is commit 0c3d5d5**, built by run final_eco. The whole
 sign-off run of run final_eco, recorded on 9c3d94c (`signoff run
@@ -169,7 +170,7 @@ clock report, SDC and pin-order checks pass:
 | ECO stop on nets without wires (FLW-0999) | fails on the ECO test copy with two open nets, passes on run final | ecotest3, run final |
 | ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
-| `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of 2ab7876 with an empty HOME (20 minutes) |
+| `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of c1652e2 with an empty HOME (18 minutes) |
 | ECO stop when slew rounds leave pins over the target (FLW-0918) | fires on a small test design with the target at 0.25 ns (19 nets over after 3 rounds), passes there at 0.60 ns (5, 3, then 0 pins over) | a scratch copy of the platform's gcd example, 4 threads |
 | ECO count of gate pins over the antenna rule and their buffers (FLW-0923, stop with FLW-0918) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; in the ECO at 411a050 and at 98b1b6e, slew round 0 named that pin and buffered it, and no later round named a pin; not yet seen to stop a stage | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads; run r11's ECO at 411a050 and 98b1b6e, 12 threads (runs/r11.rst) |
 | ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none; in the ECO at 411a050 and 98b1b6e every slew round's antenna repair routed back without DRT-0352, after a congested global route in round 0 | two scratch sessions on run r11's `eco_routed.odb`, 2 threads; run r11's ECO at 411a050 and 98b1b6e |

@@ -217,11 +217,14 @@ floorplan-check-fault: place-global
 # Pictures of the routed layout and of the global-route congestion. The
 # congestion map comes from a global route of the tree's database with the
 # clock rule off and ten rounds, which shows the logic's own demand.
+# FINAL_IMAGE names the picture, so that a run that is not the release's
+# can be drawn without replacing the README's.
+FINAL_IMAGE ?= $(PROJECT)/runs/layout.png
 final-image: finish
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_IMAGE=$(FLOW_RUN)/final_full.png \
 	  openroad -gui -no_splash $(FLOW_SCRIPTS)/layout_image.tcl < /dev/null
-	convert $(FLOW_RUN)/final_full.png -resize 1200x -colors 32 $(PROJECT)/runs/layout.png
-	@test -s $(PROJECT)/runs/layout.png
+	convert $(FLOW_RUN)/final_full.png -resize 1200x -colors 32 $(FINAL_IMAGE)
+	@test -s $(FINAL_IMAGE)
 
 congestion-image: cts
 	QT_QPA_PLATFORM=offscreen CONGESTION_IMAGE_ODB=$(FLOW_RESULTS)/4_cts.odb CONGESTION_IMAGE=$(FLOW_RUN)/congestion_full.png \

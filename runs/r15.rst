@@ -113,3 +113,11 @@ The figures come from ``eco_route.log``, ``eco_clock_check.log`` and
   every net (FLW-0915).
 - Whole detailed route: at 14 threads from 09:43 UTC; not ended
   when this record was written.
+
+Picture
+-------
+
+``runs/r15_route.png`` shows the finished database of the route stage
+(``6_final.odb``, before the ECO). It was drawn with the commands of ``make
+final-image FLOW_VARIANT=r15 FINAL_IMAGE=runs/r15_route.png`` (flow/flow.mk),
+run by hand because the ECO then held the run's lock.

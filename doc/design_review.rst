@@ -621,7 +621,7 @@ from synthesis.
      - fixed in floorplan
      - the global-route stages of runs r14 and r15: no overflow, every
        clock net keeps its rule; their ECOs' whole global routes: no
-       overflow. Run r15's ECO's detailed route: running, not yet judged
+       overflow. Run r15's ECO's detailed route: not yet ended in two builds
 
 Sound on review
 ===============

@@ -111,8 +111,61 @@ The figures come from ``eco_route.log``, ``eco_clock_check.log`` and
   anything else, no clock net over the antenna ratio. The 8 nets and the
   41 markers fail the check, so the ECO fell back to the whole route of
   every net (FLW-0915).
-- Whole detailed route: at 14 threads from 09:43 UTC; not ended
-  when this record was written.
+- Whole detailed route, first build: at 14 threads from 09:43 UTC, at
+  120 violations after its tenth iteration (10:36 UTC) when last read; it
+  ended with that session, and the build folder was not kept.
+
+Second build
+------------
+
+The build folder was gone at the next session, so run r15 was built again
+from an empty folder with ``make signoff FLOW_VARIANT=r15 JOBS=12`` from
+22:24 UTC, in the main checkout at 6150190 (the same RTL, floorplan, flow
+and ECO as the first build). Every figure that both builds logged is the
+same: synthesis 2,429,645 um2; the global-route stage -0.34 ns setup and
++0.05 ns hold, 48%; the route stage's 532 antenna violations, 1,165 diodes
+and 94 nets (108 pins) left over the rule; finish -0.22 ns worst and
+-0.55 ns total; the ECO's repairs to 345 cells, 3,711 nets, +0.201 ns
+setup and +0.023 ns hold before routing. The stages took longer on this
+machine, at the same thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First build
+     - Second build
+   * - synthesis
+     - 1.0 min
+     - 2.0 min
+   * - global placement
+     - 8.6 min
+     - 13.9 min
+   * - placement repair, detailed placement
+     - 9.8 min
+     - 14.8 min
+   * - clock tree
+     - 4.9 min
+     - 7.5 min
+   * - global route with repair
+     - 13.4 min
+     - 22.8 min
+   * - detailed route
+     - 1 h 48 min
+     - 3 h 27 min (23:26 to 02:54 UTC)
+   * - finish
+     - 4 min
+     - 6.9 min
+   * - sign-off extraction
+     - 194 s
+     - 383 s
+
+The ECO's repairs, its whole global route (238 s, no overflow) and its
+clock route (517 s: 41 markers, all within one clock net, and the same 8
+nets beyond a pin stub) gave the first build's figures, so it fell back to
+the whole detailed route of every net (FLW-0915) again, from about 03:40
+UTC at 14 threads, 5 h 16 min after synthesis began. That route had not
+ended when this record was written.
 
 Picture
 -------

@@ -96,21 +96,25 @@ Release 1.1
 
 Release 1.1 is not built. It mends the five faults found in release 1.0
 after its sign-off (design review rows 34 to 38) in the RTL of 655cd3a and
-the constraints of 26202fc, and its layout is run r13 (runs/r13.rst),
-built from synthesis in the main checkout by ``make finish
-FLOW_VARIANT=r13 JOBS=12`` and ``make eco FLOW_VARIANT=r13 JOBS=12``. It
-is then to be signed off with ``make signoff FLOW_VARIANT=r13 JOBS=12``,
-its views copied into ``handoff/`` and committed, and ``signoff run
-signoff/ddrc.toml -D variant=r13_eco --release`` run on that commit. Run
-r13's first build was lost with its machine during its ECO; the rebuild at
-64e708c was routed (0 violations) and finished, and its ECO at 8497e83
-stopped on 665 detailed-route violations, 638 of them shorts with a
-return-buffer SRAM across which the global route of the changed nets had
-guided 40 nets (runs/r13.rst). The ECO now routes every net globally
-again in that case (31e0925), and on run r13 that route left 16 overflow
-markers in the rows below the same SRAM and stopped the stage. So far the
-views, ``make signoff`` and the release run have not run, and
+the constraints of 26202fc, and its layout is run r15 (runs/r15.rst),
+built in the main checkout by ``make signoff FLOW_VARIANT=r15 JOBS=12``.
+Its views are then to be copied into ``handoff/`` and committed, and
+``signoff run signoff/ddrc.toml -D variant=r15_eco -j 12 --release`` run
+on that commit. Run r15 was built twice from synthesis with the same
+figures at every stage; both builds were routed (0 violations), finished
+at -0.22 ns and extracted by sign-off, and both ECOs repaired to +0.201 ns
+setup and +0.023 ns hold before routing and fell back to the whole
+detailed route of every net. The first build's whole detailed route
+ended with its session, and the second's, started at 03:40 UTC, had not
+ended when this was written. So far the views,
+``make signoff``'s later steps and the release run have not run, and
 ``handoff/`` still holds release 1.0's views.
+
+Run r13 (runs/r13.rst) was routed and finished, but its ECO stopped on
+shorts with a return-buffer SRAM and then on overflow in the rows below
+it, which the floorplan of 68e1845 mends; run r14 (runs/r14.rst), the
+same RTL on that floorplan, had its ECO's whole detailed route at 103
+violations when its session ended.
 
 Run r12 (runs/r12.rst) was the layout of 26202fc's RTL, before the entry
 age was widened. It was routed, and its ECO's whole route ended at 0
@@ -136,7 +140,3 @@ Its ECO never gave a routed database: the attempts at ce2777c and
 antenna repair marked congested (DRT-0352), and those at 411a050 and
 98b1b6e were stopped by hand in slew rounds that did not converge. It was
 set aside when the RTL changed.
-
-The synthesis stage hashes the RTL file list with its absolute path
-(README, known weaknesses), so release 1.1 is built in the main checkout
-at /work/main, where every later stage is kept by its hash.

@@ -225,10 +225,13 @@ routing.
    * - r15, release 1.1: run r14 with one antenna round in the route
        stage
      - 655cd3a (RTL), 68e1845 (floorplan), c1652e2 (flow)
-     - ECO; routed (0 violations, 1 h 48 min at 14 threads) and finished
-       (-0.22 ns, platform extraction); the ECO's repairs to +0.201 ns
-       before routing, its whole global route without overflow; its whole detailed
-       route running, no ECO database yet
+     - ECO; built twice from synthesis with the same figures; routed (0
+       violations; 1 h 48 min, and 3 h 27 min on the second build's
+       machine, at 14 threads) and finished (-0.22 ns, platform
+       extraction); the ECO's repairs to +0.201 ns before routing, its
+       whole global route without overflow; the first build's whole
+       detailed route ended with its session, the second's running; no
+       ECO database yet
      - -0.34 (global-route stage, flow estimate); -0.22 (finish, platform
        extraction)
      - -0.55 (finish)

@@ -55,11 +55,20 @@ at -0.22 ns of setup at ss on the platform's extraction. Its ECO's repairs
 on sign-off's parasitics ended at +0.201 ns setup and +0.023 ns hold with 0
 slew misses before routing, and its whole global route left no overflow.
 The ECO fell back to the whole detailed route of every net (8 clock nets
-beyond a pin stub), which had not ended when this status was written. So
-release 1.1 has no sign-off figures of its layout, `make signoff` has not
-been run for it, and the views in `handoff/` are still release 1.0's, with
-the partial payload exception in both SDCs. Runs r12, r13 and r14, earlier
-layouts of release 1.1's RTL, were set aside with their ECOs unfinished.
+beyond a pin stub). The first build's whole detailed route ended with its
+session, and the build folder was not kept. A second build from an empty
+folder (`make signoff FLOW_VARIANT=r15 JOBS=12` at 6150190) gave the same
+figures at every stage, but took about 1.7 times as long on its machine
+(route stage 3 h 27 min). Its ECO fell back to the whole detailed route
+again, from 03:40 UTC, 5 h 16 min after synthesis began, and that route
+had not ended when this status was written. So release 1.1 has no
+sign-off figures of its layout, and the views in `handoff/` are still
+release 1.0's, with the partial payload exception in both SDCs. Runs r12,
+r13 and r14, earlier layouts of release 1.1's RTL, were set aside with
+their ECOs unfinished. From an empty build folder the chain to a signed-off
+release 1.1 (about 5 h 15 min to the ECO's detailed route, then that route,
+the ECO's later rounds and the sign-off steps) takes more than eight
+hours on the second build's machine.
 
 The requirements sign a design off only when the sign-off command passes
 and our own scripts pass as well. Two of ours fail on release 1.0, and each
@@ -253,15 +262,6 @@ clock report, SDC and pin-order checks pass:
   clock route alone), and the route of every net with the rule back on
   does not mend it (runs/clock_route_held.rst). Both probes' code is in
   flow/scripts/clock_route.tcl; the ECO does not use it.
-- The synthesis stage's hash takes in the list of RTL files as text, with
-  the checkout's absolute path, so a checkout at another path runs
-  synthesis again even when every file is the same. A fresh clone at
-  another path began synthesis over run r11's kept results and was
-  stopped. Every other stage hashes file names and content only. Release
-  1.1 was therefore built in the checkout that built run r11, with its
-  working tree equal to the release commit. The fix, the files' names
-  without their folder, changes the hash and so reruns every stage, and
-  it waits for the next change that reruns synthesis.
 - A session that reads routed wires from a saved database meets wires
   that the detailed router refuses as non-orthogonal (DRT-1010), mostly
   on DFI port nets at the south edge. The ECO removes them net by net and
@@ -329,7 +329,7 @@ One command builds a release from a clean checkout, with build/ an empty
 folder or a link to one:
 
 ```
-make signoff FLOW_VARIANT=r13 JOBS=12
+make signoff FLOW_VARIANT=r15 JOBS=12
 ```
 
 It runs every flow stage at the thread count that flow/flow.mk pins for
@@ -338,7 +338,7 @@ at a fixed count, and JOBS sets only the sign-off command's parallel jobs.
 FLOW_VARIANT only names the run's folders, so the command builds the flow
 of the checkout, and the flow has changed since release 1.0. Release 1.0 is
 rebuilt from a checkout of 0c3d5d5 with the commands of its release record
-(runs/release.rst), which have not been run end to end. Release 1.1 is run r13,
+(runs/release.rst), which have not been run end to end. Release 1.1 is run r15,
 built by that command, which has not yet run to its end (see Status).
 
 | command | what it does |

@@ -621,7 +621,7 @@ from synthesis.
      - fixed in floorplan
      - the global-route stages of runs r14 and r15: no overflow, every
        clock net keeps its rule; their ECOs' whole global routes: no
-       overflow. Run r15's ECO's detailed route: not yet ended in two builds
+       overflow. Run r15's ECO's whole detailed route: 0 violations on the second build; its antenna rounds not yet ended
 
 Sound on review
 ===============

@@ -164,8 +164,14 @@ The ECO's repairs, its whole global route (238 s, no overflow) and its
 clock route (517 s: 41 markers, all within one clock net, and the same 8
 nets beyond a pin stub) gave the first build's figures, so it fell back to
 the whole detailed route of every net (FLW-0915) again, from about 03:40
-UTC at 14 threads, 5 h 16 min after synthesis began. That route had not
-ended when this record was written.
+UTC at 14 threads, 5 h 16 min after synthesis began. That route stood at
+120 violations after its tenth iteration, as in the first build, and
+reached 0 violations between 05:14 and 05:39 UTC, about two hours after
+it began (``eco_finish.log``). The first antenna round after it found 284
+antenna violations and inserted 654 diodes, and the detailed route after
+that round was running when this record was written; up to four more
+antenna rounds, the slew rounds, fill and GDS were still ahead, so there
+is no ECO database.
 
 Picture
 -------

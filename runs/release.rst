@@ -105,8 +105,9 @@ figures at every stage; both builds were routed (0 violations), finished
 at -0.22 ns and extracted by sign-off, and both ECOs repaired to +0.201 ns
 setup and +0.023 ns hold before routing and fell back to the whole
 detailed route of every net. The first build's whole detailed route
-ended with its session, and the second's, started at 03:40 UTC, had not
-ended when this was written. So far the views,
+ended with its session; the second's, from 03:40 UTC, reached 0
+violations in about two hours, and its first antenna round's route was
+running when this was written. So far the views,
 ``make signoff``'s later steps and the release run have not run, and
 ``handoff/`` still holds release 1.0's views.
 

@@ -230,8 +230,9 @@ routing.
        machine, at 14 threads) and finished (-0.22 ns, platform
        extraction); the ECO's repairs to +0.201 ns before routing, its
        whole global route without overflow; the first build's whole
-       detailed route ended with its session, the second's running; no
-       ECO database yet
+       detailed route ended with its session, the second's reached 0
+       violations and its antenna rounds were running; no ECO database
+       yet
      - -0.34 (global-route stage, flow estimate); -0.22 (finish, platform
        extraction)
      - -0.55 (finish)

@@ -60,10 +60,12 @@ session, and the build folder was not kept. A second build from an empty
 folder (`make signoff FLOW_VARIANT=r15 JOBS=12` at 6150190) gave the same
 figures at every stage, but took about 1.7 times as long on its machine
 (route stage 3 h 27 min). Its ECO fell back to the whole detailed route
-again, from 03:40 UTC, 5 h 16 min after synthesis began, and that route
-had not ended when this status was written. So release 1.1 has no
-sign-off figures of its layout, and the views in `handoff/` are still
-release 1.0's, with the partial payload exception in both SDCs. Runs r12,
+again, from 03:40 UTC, 5 h 16 min after synthesis began. That route
+reached 0 violations in about two hours; the first of up to five antenna
+rounds after it (284 violations, 654 diodes) was routing again when this
+status was written, with the slew rounds, fill and GDS still ahead. So
+release 1.1 has no ECO database and no sign-off figures of its layout,
+and the views in `handoff/` are still release 1.0's, with the partial payload exception in both SDCs. Runs r12,
 r13 and r14, earlier layouts of release 1.1's RTL, were set aside with
 their ECOs unfinished. From an empty build folder the chain to a signed-off
 release 1.1 (about 5 h 15 min to the ECO's detailed route, then that route,

@@ -59,9 +59,13 @@ eco-parasitics: $(ECO_INPUT_BUILD)
 # A slew round whose new and resized cells find no place with the
 # unchanged cells locked frees the unchanged cells within 20 um of them,
 # then 40 and 80 (eco_slew.tcl).
+# A slew round repairs functional setup on its routed wires to 0.21 ns,
+# the gap between the platform's extraction and sign-off's on run r15's
+# finished route (eco_slew.tcl). What the last round leaves is named
+# (FLW-0918), and sign-off judges it.
 ECO_ROUTE_SETTINGS = ECO_DOUT_BUFFER=sky130_fd_sc_hd__buf_4 ECO_HOLD_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_HOLD_MARGIN=0.05 ECO_REPAIR_HOLD_MARGIN=0.02 \
   ECO_SLEW_TARGET=0.60 ECO_ANTENNA_BUFFER=sky130_fd_sc_hd__buf_8 ECO_LOAD_SPAN=150 ECO_LOAD_BUFFER=sky130_fd_sc_hd__buf_16 ECO_SLEW_ROUNDS=5
-ECO_SETTINGS = $(ECO_ROUTE_SETTINGS) ECO_UNLOCK_SPAN=20
+ECO_SETTINGS = $(ECO_ROUTE_SETTINGS) ECO_UNLOCK_SPAN=20 ECO_SETUP_MARGIN=0.21
 ECO_ROUTE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl clock_common.tcl clock_route.tcl clock_windows.py scan_common.tcl fastroute.tcl global_route_setup.tcl tie_padding.tcl)
 ECO_SCRIPTS = $(ECO_ROUTE_SCRIPTS) $(FLOW_SCRIPTS)/eco_slew.tcl
 ECO_SESSION_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
@@ -76,7 +80,7 @@ ECO_SESSION_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl
 # repair session with its 6_1_fill.odb and no clock route. The ECO changes
 # no constraint, so the input's final SDC serves the ECO run too.
 # The whole route's state (eco_routed.odb) is kept with the hash of every
-# input but eco_slew.tcl and ECO_UNLOCK_SPAN. When that hash is unchanged,
+# input but eco_slew.tcl, ECO_UNLOCK_SPAN and ECO_SETUP_MARGIN. When that hash is unchanged,
 # the finish session starts from it (ECO_RESUME=1) and only the slew
 # rounds and fill run again.
 ECO_ROUTE_HASH_ARGS = --config $(FLOW_CONFIG) ROUTING --text "$(ECO_ROUTE_SETTINGS)" \

@@ -849,7 +849,7 @@ proc eco_open_nets {} {
 # (ECO_ANTENNA_BUFFER), whose input gate area (buf_8: 0.7425 um2) takes
 # the run at about a sixth of the ratio, and the buffer drives the pin over
 # a few microns. The slew rounds do this with their other repairs, and any
-# such pin left after the last round stops the stage with them. Pins on
+# such pin left after the last round is named with them (FLW-0918). Pins on
 # clock nets are left to the tree's diodes and reported (FLW-0916).
 proc eco_antenna_pins {clock_nets} {
   set report $::env(REPORTS_DIR)/eco_signal_antennas.log

@@ -2,21 +2,35 @@
 # The routed result is judged on its own wires with the platform's
 # extraction rules, at ECO_SLEW_TARGET, as for an input without sign-off's
 # parasitics. The drivers of the nets with pins over it take their
-# family's strongest cell, or, where they have it already, the net gets a
+# family's strongest cell, or, where they have it already, the net gets
 # buffers at its loads. The changed nets are routed again and judged
-# again, up to ECO_SLEW_ROUNDS rounds, and misses left after them stop the
-# stage, so that none reaches sign-off. Each repair can move a miss to the
+# again, up to ECO_SLEW_ROUNDS rounds. Each repair can move a miss to the
 # net before it (a larger driver loads its input) or to the buffer's input:
 # in run r11's ECO at 411a050 the rounds found 4,794, 1,248 and 408 pins
-# (530, 186 and 102 nets), a fourth round was due to stop the stage, and
-# five rounds leave room for that chain. Clock nets are not repaired here, so a miss on
-# one stops the stage at once.
+# (530, 186 and 102 nets), and five rounds leave room for that chain.
+# Clock nets are not repaired here; their pins over the target are named.
 # Hold is judged on the same wires in each round, since the repairs before
 # routing are judged on estimates for the nets that they change: in run
 # r11's ECO the reset pins of the return buffer's first slice met removal
 # at +0.020 ns after hold repair and read -0.256 ns after legalisation and
 # the incremental global route. A hold miss gets the resizer's hold repair
 # at ECO_REPAIR_HOLD_MARGIN, and its nets are routed again in the round.
+# Setup is judged on the same wires in the functional mode. Each round's
+# buffers lengthen some paths: at 98b1b6e, setup on the functional mode
+# fell from +0.535 ns on the whole route to -0.079 ns before the fifth
+# round's route. Where it is under ECO_SETUP_MARGIN, the resizer's setup
+# repair runs in the round to that margin. The margin is the gap between
+# the platform's extraction and sign-off's on one routed database: run
+# r15's finished route read -0.22 ns on the first and -0.429 ns on the
+# second. That repair sizes cells and swaps pins, and inserts no buffer:
+# on a routed design the resizer builds its buffer trees on the global
+# router's state, and on the gcd test copy its first buffer move stopped
+# the session with a segmentation fault there (grt getPinGridPositions).
+# What the rounds leave (pins over the target, hold or setup under their
+# margins, gate pins over the antenna rule) is named with its figures
+# (FLW-0918) and the stage writes its database, so that the sign-off
+# command judges slew, timing and antennas on its own parasitics and lists
+# any miss.
 # READ-BACK ROUTE
 # A session that resumes from the kept whole route (ECO_RESUME=1) reads
 # it from the database. Read back, the detailed router refuses a path that
@@ -24,7 +38,16 @@
 # (DRT-1010): in run r12's first resumed session it stopped eight times on
 # 229 nets, 96 to 2 a call, every one of them among the 2,517 nets whose
 # wires hold such a point. Those nets are routed again in the first slew
-# round, after the round has judged their wires.
+# round: they lose their wires after the round has judged them and before
+# its repairs. The resizer takes the parasitics of a design whose every
+# net is routed from the global router's incremental state, which a
+# resumed session has not built: on a routed copy of the platform's gcd
+# example, a resumed round whose repairs added no net stopped with a
+# segmentation fault in the global router when the setup repair resized
+# its first cell. On that copy the resumed round's detailed route then
+# stopped with seven nets broken (DRT-0206, "pin not visited"), so a
+# resumed session is not known to finish; the ECO from its start routes
+# and runs its rounds in one session.
 set eco_readback_nets {}
 if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"} {
   set decoder [odb::dbWireDecoder]
@@ -122,6 +145,12 @@ proc eco_legalise_widening {label} {
   }
 }
 
+proc eco_rounds_left {rounds misses clocked hold setup antenna} {
+  utl::warn FLW 918 [format "After %d rounds of repair: %d nets with %d pins over %s ns (%d of them clock nets), functional setup %.3f ns (margin %s ns), hold %.3f ns, %d gate pins over the antenna rule. The database is written, and sign-off judges these on its own parasitics: %s" \
+    $rounds [llength $misses] [eco_slew_misses] $::slew_judged [llength $clocked] [expr {$setup * 1e9}] $::env(ECO_SETUP_MARGIN) \
+    [expr {$hold * 1e9}] [dict size $antenna] [join [lrange [concat $misses [dict keys $antenna]] 0 9]]]
+}
+
 proc eco_slew_rounds {whole_route} {
   eco_step judge
   define_process_corner -ext_model_index 0 X
@@ -132,6 +161,7 @@ proc eco_slew_rounds {whole_route} {
     }
   }
   set slew_rounds $::env(ECO_SLEW_ROUNDS)
+  set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-9}]
   for {set round 0} {1} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(REPORTS_DIR)/eco_routed.spef
@@ -141,43 +171,53 @@ proc eco_slew_rounds {whole_route} {
     eco_report "Slew round $round, extracted"
     set misses [eco_slew_violators]
     set hold [sta::worst_slack_cmd min]
-    # The rounds' buffers lengthen some paths, and the rounds do not repair
-    # setup, so a setup miss on the routed wires stops the stage (at
-    # 98b1b6e, setup on the functional mode fell to +0.156 ns before the
-    # fourth round's route, from +0.535 ns on the whole route).
     set setup [eco_setup_slack]
-    if {$setup < 0} {
-      utl::error FLW 918 [format "Functional setup is %.3f ns on the routed wires in slew round %d." [expr {$setup * 1e9}] $round]
-    }
     set antenna [eco_antenna_pins $clock_nets]
     if {[dict size $antenna]} {
       utl::info FLW 923 "Slew round $round: [dict size $antenna] gate pins on signal nets over the antenna rule: [lrange [dict keys $antenna] 0 9]"
     }
-    if {![llength $misses] && $hold >= 0 && ![dict size $antenna]} break
+    if {![llength $misses] && $hold >= 0 && $setup >= $setup_margin && ![dict size $antenna]} {
+      utl::info FLW 917 [format "No pin over %s ns, hold %.3f ns and functional setup %.3f ns after %d rounds of repair." \
+        $::slew_judged [expr {$hold * 1e9}] [expr {$setup * 1e9}] $round]
+      return
+    }
     set_max_transition $::slew_judged [current_design]
     report_check_types -max_slew -violators -digits 3
     set_max_transition $::slew_limit [current_design]
     set clocked {}
+    set repairable {}
     foreach name $misses {
       if {[dict exists $clock_nets $name]} {
         lappend clocked $name
+      } else {
+        lappend repairable $name
       }
     }
     if {[llength $clocked]} {
-      utl::error FLW 918 "[llength $clocked] clock nets have pins over $::slew_judged ns, which the ECO does not repair: [lrange $clocked 0 9]"
+      utl::warn FLW 918 "Slew round $round: [llength $clocked] clock nets have pins over $::slew_judged ns, which the ECO does not repair: [lrange $clocked 0 9]"
     }
     if {$round == $slew_rounds} {
-      utl::error FLW 918 [format "%d nets still have pins over %s ns, hold is at %.3f ns and %d gate pins are over the antenna rule, after %d rounds of repair: %s" \
-        [llength $misses] $::slew_judged [expr {$hold * 1e9}] [dict size $antenna] $slew_rounds \
-        [lrange [concat $misses [dict keys $antenna]] 0 9]]
+      eco_rounds_left $round $misses $clocked $hold $setup $antenna
+      return
     }
 
+    set readback [expr {[info exists ::eco_readback_nets] ? [llength $::eco_readback_nets] : 0}]
+    if {$readback} {
+      foreach name $::eco_readback_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::info FLW 927 "Slew round $round: [llength $::eco_readback_nets] read-back nets with extended path starts lose their wires."
+      set ::eco_readback_nets {}
+    }
     eco_record_placement
     set resized 0
     set buffered 0
     set split 0
     set untouched {}
-    foreach name $misses {
+    foreach name $repairable {
       if {[eco_upsize_driver $name $clock_nets]} {
         incr resized
       } else {
@@ -190,7 +230,7 @@ proc eco_slew_rounds {whole_route} {
         }
       }
     }
-    utl::info FLW 917 "Slew round $round: [llength $misses] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads of $split nets, [llength $untouched] nets left as they are: [lrange $untouched 0 9]"
+    utl::info FLW 917 "Slew round $round: [llength $repairable] nets over $::slew_judged ns, $resized drivers resized, $buffered buffers at the loads of $split nets, [llength $untouched] nets left as they are: [lrange $untouched 0 9]"
     set antenna_buffers 0
     dict for {pin net} $antenna {
       incr antenna_buffers [eco_buffer_antenna_pin $pin $net eco_antenna_$round]
@@ -198,26 +238,25 @@ proc eco_slew_rounds {whole_route} {
     if {$antenna_buffers} {
       utl::info FLW 923 "Slew round $round: $antenna_buffers buffers ($::env(ECO_ANTENNA_BUFFER)) at gate pins over the antenna rule."
     }
-    if {[llength $misses] && !$resized && !$buffered} {
-      utl::error FLW 918 "None of the [llength $misses] nets over $::slew_judged ns can be resized or buffered: [lrange $misses 0 9]"
+    if {!$resized && !$buffered && !$antenna_buffers && $hold >= 0 && $setup >= $setup_margin && !$readback} {
+      utl::warn FLW 918 "Slew round $round: none of the [llength $repairable] nets over $::slew_judged ns can be resized or buffered, and nothing else is to be repaired."
+      eco_rounds_left $round $misses $clocked $hold $setup $antenna
+      return
     }
+    est::set_parasitics_src placement
     if {$hold < 0} {
-      est::set_parasitics_src placement
       repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -skip_buffer_removal
       utl::info FLW 991 [format "Slew round %d: hold was %.3f ns on the routed wires and is %.3f ns after the resizer's hold repair." \
         $round [expr {$hold * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
     }
-    eco_legalise_widening "Slew round $round"
-    if {[info exists ::eco_readback_nets] && [llength $::eco_readback_nets]} {
-      foreach name $::eco_readback_nets {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      utl::info FLW 927 "Slew round $round: [llength $::eco_readback_nets] read-back nets with extended path starts lose their wires."
-      set ::eco_readback_nets {}
+    if {$setup < $setup_margin} {
+      eco_functional 1
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_gate_cloning
+      eco_functional 0
+      utl::info FLW 918 [format "Slew round %d: functional setup was %.3f ns on the routed wires and is %.3f ns after the resizer's setup repair to a margin of %s ns." \
+        $round [expr {$setup * 1e9}] [expr {[eco_setup_slack] * 1e9}] $::env(ECO_SETUP_MARGIN)]
     }
+    eco_legalise_widening "Slew round $round"
     eco_global_route_changed "Slew round $round"
     if {$whole_route} {
       eco_route_whole $::route_args
@@ -226,6 +265,4 @@ proc eco_slew_rounds {whole_route} {
     }
     eco_antenna_check "Slew round $round"
   }
-  utl::info FLW 917 "No pin over $::slew_judged ns and no hold miss after $round rounds of slew and hold repair."
 }
-

@@ -182,8 +182,8 @@ clock report, SDC and pin-order checks pass:
 | ECO stop on nets without guides (FLW-0976) | fails on run final's database with the guides of one net removed, passes on it as it is and in run final_eco | run final, run final_eco |
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
 | `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of c1652e2 with an empty HOME (18 minutes) |
-| ECO stop when slew rounds leave pins over the target (FLW-0918) | fires on a small test design with the target at 0.25 ns (19 nets over after 3 rounds), passes there at 0.60 ns (5, 3, then 0 pins over) | a scratch copy of the platform's gcd example, 4 threads |
-| ECO count of gate pins over the antenna rule and their buffers (FLW-0923, stop with FLW-0918) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; in the ECO at 411a050 and at 98b1b6e, slew round 0 named that pin and buffered it, and no later round named a pin; not yet seen to stop a stage | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads; run r11's ECO at 411a050 and 98b1b6e, 12 threads (runs/r11.rst) |
+| ECO record of what the slew rounds leave (FLW-0918) | on a routed copy of the platform's gcd example at a 2.2 ns clock with the target at 0.35 ns and no round, it names 47 nets with 275 pins over and setup -5.946 ns and writes the database; from the whole route at a 5 ns clock, target 0.60 ns and three rounds, the rounds resized 7, 2 and 1 drivers, ran the setup repair to 0.21 ns in each (-3.234 ns to -2.358 ns in the first; the example misses its clock at ss), named the 1 net (11 pins) left with setup -2.215 ns, and wrote the database. The stop that this record replaced fired there at 0.25 ns (19 nets over after 3 rounds) | scratch copies of the platform's gcd example at 2.2 and 5 ns (54% placed utilisation), 4 threads |
+| ECO count of gate pins over the antenna rule and their buffers (FLW-0923, named with FLW-0918 when left) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; in the ECO at 411a050 and at 98b1b6e, slew round 0 named that pin and buffered it, and no later round named a pin | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads; run r11's ECO at 411a050 and 98b1b6e, 12 threads (runs/r11.rst) |
 | ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none; in the ECO at 411a050 and 98b1b6e every slew round's antenna repair routed back without DRT-0352, after a congested global route in round 0 | two scratch sessions on run r11's `eco_routed.odb`, 2 threads; run r11's ECO at 411a050 and 98b1b6e |
 | ECO stop on a slew miss that maps to no database net (FLW-0925) | fires on a net name that is not in the database, on a report line that names neither a pin nor a port, and twice on the buffer at a weak driver while that code was wrong (the new net looked up without its module path, then a buffer inserted without its list of loads, which left a diode behind); on run r11's whole route every net named by a round is in the database (530 and 510 nets) | scratch sessions on run r11's `eco_routed.odb` with the code of 98b1b6e and 85eb352, 2 threads |
 | `make clock-route-probe`: the clock nets routed alone under windows on a copy of a routed database | a probe, not a check; see runs/clock_route_probe.rst | run final_eco's ECO state |
@@ -228,13 +228,19 @@ clock report, SDC and pin-order checks pass:
   global route for every net it does not change, and run final_eco passes
   with 0.111 ns to spare. After routing, the ECO now extracts its own
   routes with the platform's rules and repairs every pin over 0.60 ns,
-  routing again, for up to five rounds, and stops the stage if any is
-  left; since the global-route stage no longer repairs slew at half the
-  limit, these rounds carry more of the repair (549 nets in run r11's
-  first round). No run of them has yet converged on this block: at
-  98b1b6e the fifth judgement still found 38 nets, and setup had fallen
-  from +0.535 to +0.092 ns. The rounds do not repair setup; at 2d048bc a setup miss
-  stops the stage.
+  and functional setup under 0.21 ns by cell sizing and pin swaps,
+  routing again, for up to five rounds; what they leave is named
+  (FLW-0918), the ECO writes its database, and the sign-off command
+  judges slew, timing and antennas on its own parasitics. Since the
+  global-route stage no longer repairs slew at half the limit, these
+  rounds carry more of the repair (549 nets in run r11's first round).
+  No run of them has yet converged on this block: at 98b1b6e the fifth
+  judgement still found 38 nets, and setup had fallen from +0.535 to
+  +0.092 ns, before the rounds repaired setup. A session that resumes
+  from the kept whole route is not known to finish: on a routed copy of
+  the platform's gcd example its first round's detailed route stopped
+  with seven nets broken (DRT-0206), so after a failure the ECO is run
+  again from its start.
 - The antenna repair places a diode near a gate, but the detailed router
   may join it through a higher layer, where it does not count: in run r11
   one mux input kept a met1 ratio of 824 against 400 with nine diodes on
@@ -353,7 +359,7 @@ built by that command, which has not yet run to its end (see Status).
 | `make place` | synthesis, floorplan and placement |
 | `make finish` | the clock tree, global and detailed routing and the GDS; each stage reruns only when its inputs' content changes (each input's file name and bytes, not its path, and the stage's thread count) |
 | `make signoff-extract` | the sign-off command's own extraction of a run's final database (`signoff run --only parasitics`), kept while the database is unchanged |
-| `make eco` | `make finish` and its extraction, then the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics; the clock nets above the leaves routed alone under windows and judged alone; the signal route around them (or, when the clock route fails its check, the whole route of release 1.0), antenna rounds, and rounds that repair slew and hold and route again until no pin is over 0.60 ns and no hold path misses on the ECO's extraction, or stop the stage, as a functional setup miss on that extraction also does; supplies and GDS, into the run `FLOW_VARIANT`_eco |
+| `make eco` | `make finish` and its extraction, then the ECO stage on the routed database: SRAM output buffers, buffers on slew misses and at far output pins, hold and setup repair on sign-off's parasitics; the clock nets above the leaves routed alone under windows and judged alone; the signal route around them (or, when the clock route fails its check, the whole route of release 1.0), antenna rounds, and up to five rounds that repair slew, hold and functional setup (to 0.21 ns) and route again until no pin is over 0.60 ns and no path misses on the ECO's extraction, then name what they leave (FLW-0918) for sign-off to judge; supplies and GDS, into the run `FLOW_VARIANT`_eco |
 | `make signoff` | every stage it needs from an empty build folder (`make eco`), then the hand-off views and their checks, the whole sign-off run with `--record` (which compares the views with `handoff/`), the four-state and scan simulations on the final netlist, the flow checks, and every fault case, with a closing count |
 | `make views`, `make views-check`, `make views-check-fault` | the hand-off views of a run, the checks on them, and each check on a bad input; the LEF, Liberty, SDC and pin-order views are committed in `handoff/` |
 | `make clock-route-leftovers CHECK_ODB=...` | a listing of every exception of the clock routing report, every marker that names a clock net above the leaves and every antenna violation on them, with the pins and windows near it |

@@ -593,9 +593,9 @@ again from the result.
 Review of release 1.1's layout
 ==============================
 
-This case was found in the layout of release 1.1's RTL (run r13) before
-its sign-off. It changed the floorplan, and the layout was built again
-from synthesis.
+These cases were found in the layout of release 1.1's RTL (runs r13 and
+r15) before its sign-off. The first changed the floorplan, and the layout
+was built again from synthesis; the second changed the ECO's slew rounds.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +621,24 @@ from synthesis.
      - fixed in floorplan
      - the global-route stages of runs r14 and r15: no overflow, every
        clock net keeps its rule; their ECOs' whole global routes: no
-       overflow. Run r15's ECO's whole detailed route: 0 violations on the second build; its antenna rounds not yet ended
+       overflow. Run r15's ECO's whole detailed route: 0 violations on the second and third builds; its antenna rounds not yet ended
+   * - 40
+     - The ECO's slew rounds stopped the stage when functional setup on
+       their own extraction fell below 0 or when pins were left over the
+       ECO's 0.60 ns target after five rounds, and no run of them had
+       converged on this block (run r11 at 98b1b6e: 38 nets left, setup
+       down to -0.079 ns). ``make signoff`` from a clean checkout then
+       ended in the ECO with no sign-off and no record.
+     - serious
+     - Each round repairs functional setup under 0.21 ns by sizing and
+       pin swaps; what the last round leaves is named (FLW-0918) and the
+       stage writes its database, so that the sign-off command judges
+       slew, timing and antennas on its own parasitics (flow/eco.mk,
+       eco_slew.tcl).
+     - fixed in flow
+     - scratch copies of the platform's gcd example (README, own
+       checks); run r15's third build (``make signoff``) had not reached
+       its slew rounds when this row was written
 
 Sound on review
 ===============

@@ -173,6 +173,40 @@ that round was running when this record was written; up to four more
 antenna rounds, the slew rounds, fill and GDS were still ahead, so there
 is no ECO database.
 
+Third build
+-----------
+
+The build folder was gone again at the next session. ``make signoff
+JOBS=12`` was run from an empty folder in the main checkout from 17:33 UTC,
+at 5902698, under the default ``FLOW_VARIANT`` (base, so the folders are
+named ``base`` and ``base_eco``); its ECO stage read the ECO scripts of
+5208b2b, which were committed at 19:15 UTC, before the stage began at
+20:31 UTC (the stage's hash covers them). Up to the ECO those commits
+change nothing, and every figure up to the ECO's first antenna round is
+the same as in both earlier builds: the route stage's 532 antenna
+violations and 1,165 diodes; sign-off's extraction PASS 3 of 3 (229 s);
+the repair session's 5,539 slew misses, 15 capacitance misses and -0.429
+ns on the input, then 345 cells, 3,711 nets, +0.201 ns setup and +0.023
+ns hold before routing, the whole global route without overflow (165 s);
+the clock route's 41 markers within one clock net and the same 8 nets
+beyond a pin stub, so the whole detailed route of every net (FLW-0915).
+Times on this machine: route stage 18:10 to 20:22 UTC (2 h 12 min), repair
+session 1,257 s, whole detailed route from 20:54 UTC to 0 violations
+before 22:09 UTC. Its first antenna round again found 284 violations and
+inserted 654 diodes; the route after that round began at 16,617 markers
+and reached 0 violations after about 20 iterations. The second antenna
+round found 36 violations and inserted 133 diodes, and its route was
+running at 23:05 UTC, with up to three more antenna rounds, the slew
+rounds, fill, GDS, the views and the sign-off steps ahead
+(``build/flow/logs/sky130hd/ddrc/base_eco/eco_finish.log``).
+
+What 5208b2b changes is in the slew rounds after those antenna rounds,
+which no earlier build of run r15 reached: functional setup under 0.21 ns
+on the routed wires is repaired in each round by sizing and pin swaps,
+and what the last round leaves is named (FLW-0918) while the stage writes
+its database for sign-off to judge. The rounds were tested on scratch
+copies of the platform's gcd example only (README, own checks).
+
 Picture
 -------
 

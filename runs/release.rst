@@ -100,16 +100,21 @@ the constraints of 26202fc, and its layout is run r15 (runs/r15.rst),
 built in the main checkout by ``make signoff FLOW_VARIANT=r15 JOBS=12``.
 Its views are then to be copied into ``handoff/`` and committed, and
 ``signoff run signoff/ddrc.toml -D variant=r15_eco -j 12 --release`` run
-on that commit. Run r15 was built twice from synthesis with the same
-figures at every stage; both builds were routed (0 violations), finished
-at -0.22 ns and extracted by sign-off, and both ECOs repaired to +0.201 ns
-setup and +0.023 ns hold before routing and fell back to the whole
-detailed route of every net. The first build's whole detailed route
-ended with its session; the second's, from 03:40 UTC, reached 0
-violations in about two hours, and its first antenna round's route was
-running when this was written. So far the views,
-``make signoff``'s later steps and the release run have not run, and
-``handoff/`` still holds release 1.0's views.
+on that commit. Run r15 was built three times from synthesis with the
+same figures at every stage that more than one build reached; each build
+was routed (0 violations), finished at -0.22 ns and extracted by
+sign-off, and each ECO repaired to +0.201 ns setup and +0.023 ns hold
+before routing and fell back to the whole detailed route of every net.
+The first build's whole detailed route ended with its session; the
+second's reached 0 violations and ended in its first antenna round. The
+third, ``make signoff JOBS=12`` from 17:33 UTC with the ECO scripts of
+5208b2b (slew rounds that repair setup and name what they leave, for
+sign-off to judge), reached 0 violations within 75 minutes, its first
+antenna round routed to 0 again, and its second antenna round's route was
+running when this was written. So far the
+ECO's later rounds, the views, ``make signoff``'s later steps and the
+release run have not run, and ``handoff/`` still holds release 1.0's
+views.
 
 Run r13 (runs/r13.rst) was routed and finished, but its ECO stopped on
 shorts with a return-buffer SRAM and then on overflow in the rows below

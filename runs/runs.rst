@@ -225,14 +225,15 @@ routing.
    * - r15, release 1.1: run r14 with one antenna round in the route
        stage
      - 655cd3a (RTL), 68e1845 (floorplan), c1652e2 (flow)
-     - ECO; built twice from synthesis with the same figures; routed (0
-       violations; 1 h 48 min, and 3 h 27 min on the second build's
-       machine, at 14 threads) and finished (-0.22 ns, platform
-       extraction); the ECO's repairs to +0.201 ns before routing, its
-       whole global route without overflow; the first build's whole
-       detailed route ended with its session, the second's reached 0
-       violations and its antenna rounds were running; no ECO database
-       yet
+     - ECO; built three times from synthesis with the same figures;
+       routed (0 violations; 1 h 48 min, 3 h 27 min and 2 h 12 min
+       on the three builds' machines, at 14 threads) and finished (-0.22
+       ns, platform extraction); the ECO's repairs to +0.201 ns before
+       routing, its whole global route without overflow; the first
+       build's whole detailed route ended with its session, the second's
+       and the third's (``make signoff``, ECO of 5208b2b) reached 0
+       violations, and the third's antenna rounds were running; no ECO
+       database yet
      - -0.34 (global-route stage, flow estimate); -0.22 (finish, platform
        extraction)
      - -0.55 (finish)

@@ -55,22 +55,26 @@ at -0.22 ns of setup at ss on the platform's extraction. Its ECO's repairs
 on sign-off's parasitics ended at +0.201 ns setup and +0.023 ns hold with 0
 slew misses before routing, and its whole global route left no overflow.
 The ECO fell back to the whole detailed route of every net (8 clock nets
-beyond a pin stub). The first build's whole detailed route ended with its
-session, and the build folder was not kept. A second build from an empty
-folder (`make signoff FLOW_VARIANT=r15 JOBS=12` at 6150190) gave the same
-figures at every stage, but took about 1.7 times as long on its machine
-(route stage 3 h 27 min). Its ECO fell back to the whole detailed route
-again, from 03:40 UTC, 5 h 16 min after synthesis began. That route
-reached 0 violations in about two hours; the first of up to five antenna
-rounds after it (284 violations, 654 diodes) was routing again when this
-status was written, with the slew rounds, fill and GDS still ahead. So
-release 1.1 has no ECO database and no sign-off figures of its layout,
-and the views in `handoff/` are still release 1.0's, with the partial payload exception in both SDCs. Runs r12,
-r13 and r14, earlier layouts of release 1.1's RTL, were set aside with
-their ECOs unfinished. From an empty build folder the chain to a signed-off
-release 1.1 (about 5 h 15 min to the ECO's detailed route, then that route,
-the ECO's later rounds and the sign-off steps) takes more than eight
-hours on the second build's machine.
+beyond a pin stub). The build folder was not kept between sessions, so
+run r15 has been built three times from an empty folder, with the same
+figures at every stage that more than one build reached; the third build,
+`make signoff JOBS=12` from 17:33 UTC (FLOW_VARIANT base, the ECO scripts
+of 5208b2b), routed the ECO's whole detailed route to 0 violations
+within 75 minutes of its start, and its first antenna round (284
+violations, 654 diodes) to 0 again; its second (36 violations, 133
+diodes) was routing when this status was written, with up to three more
+antenna rounds, the slew rounds, fill and GDS still ahead, then the
+views and the sign-off steps. The ECO's slew rounds repair setup as well
+and name what they leave for sign-off to judge (see Known weaknesses);
+those rounds have run on test copies of the platform's gcd example only.
+So release 1.1 has no ECO database and no sign-off figures of its layout,
+and the views in `handoff/` are still release 1.0's, with the partial
+payload exception in both SDCs. Runs r12, r13 and r14, earlier layouts of
+release 1.1's RTL, were set aside with their ECOs unfinished. From an
+empty build folder the chain to a signed-off release 1.1 (about 3 h 20
+min to the ECO's whole detailed route on the third build's machine, 5 h
+16 min on the second's, then that route, the ECO's antenna and slew
+rounds and the sign-off steps) takes more than eight hours.
 
 The requirements sign a design off only when the sign-off command passes
 and our own scripts pass as well. Two of ours fail on release 1.0, and each

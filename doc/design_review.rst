@@ -637,8 +637,8 @@ was built again from synthesis; the second changed the ECO's slew rounds.
        eco_slew.tcl).
      - fixed in flow
      - scratch copies of the platform's gcd example (README, own
-       checks); run r15's third build (``make signoff``) had not reached
-       its slew rounds when this row was written
+       checks); run r15's third build (``make signoff``) had not judged
+       its first slew round when this row was written
 
 Sound on review
 ===============

@@ -195,10 +195,22 @@ session 1,257 s, whole detailed route from 20:54 UTC to 0 violations
 before 22:09 UTC. Its first antenna round again found 284 violations and
 inserted 654 diodes; the route after that round began at 16,617 markers
 and reached 0 violations after about 20 iterations. The second antenna
-round found 36 violations and inserted 133 diodes, and its route was
-running at 23:05 UTC, with up to three more antenna rounds, the slew
-rounds, fill, GDS, the views and the sign-off steps ahead
-(``build/flow/logs/sky130hd/ddrc/base_eco/eco_finish.log``).
+round found 36 violations and inserted 133 diodes, the third 7 and 12,
+and the fourth none; each route after them ended at 0 violations. The
+whole route and its antenna rounds took 9,915 s, and 836 of the 1,000
+clock nets above the leaves have met1 or met2 beyond a pin stub on it, as
+on every whole route. The routed state was kept (``eco_routed.odb``,
+23:38 UTC; ``build/flow/logs/sky130hd/ddrc/base_eco/eco_finish.log``).
+
+Slew round 0 then stopped before its first judgement: "can't read
+::env(ECO_SETUP_MARGIN)". The make that ran the stage had read flow/eco.mk
+at 17:33 UTC, before 5208b2b added that setting, so the session ran the
+new eco_slew.tcl without it. eco_slew.tcl now checks the rounds' settings
+when the session starts (FLW-0947; on the gcd test copy it fires without
+ECO_SETUP_MARGIN and passes with it). ``make signoff JOBS=12`` was started
+again at 00:11 UTC; the route's hash was unchanged, so the finish session
+resumed from ``eco_routed.odb`` (ECO_RESUME=1), the path that is not known
+to finish (README, known weaknesses).
 
 What 5208b2b changes is in the slew rounds after those antenna rounds,
 which no earlier build of run r15 reached: functional setup under 0.21 ns

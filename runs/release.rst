@@ -109,9 +109,11 @@ The first build's whole detailed route ended with its session; the
 second's reached 0 violations and ended in its first antenna round. The
 third, ``make signoff JOBS=12`` from 17:33 UTC with the ECO scripts of
 5208b2b (slew rounds that repair setup and name what they leave, for
-sign-off to judge), reached 0 violations within 75 minutes, its first
-antenna round routed to 0 again, and its second antenna round's route was
-running when this was written. So far the
+sign-off to judge), reached 0 violations within 75 minutes and four
+antenna rounds to 0; its first slew round stopped on a setting that the
+make running the stage had read before 5208b2b added it, and the ECO was
+resumed from the kept whole route, which was running when this was
+written. So far the
 ECO's later rounds, the views, ``make signoff``'s later steps and the
 release run have not run, and ``handoff/`` still holds release 1.0's
 views.

@@ -232,8 +232,9 @@ routing.
        routing, its whole global route without overflow; the first
        build's whole detailed route ended with its session, the second's
        and the third's (``make signoff``, ECO of 5208b2b) reached 0
-       violations, and the third's antenna rounds were running; no ECO
-       database yet
+       violations; the third's four antenna rounds ended at 0, its first
+       slew round stopped on a setting missing from the make that ran it,
+       and the ECO was resumed from the kept route; no ECO database yet
      - -0.34 (global-route stage, flow estimate); -0.22 (finish, platform
        extraction)
      - -0.55 (finish)

@@ -31,6 +31,16 @@
 # (FLW-0918) and the stage writes its database, so that the sign-off
 # command judges slew, timing and antennas on its own parasitics and lists
 # any miss.
+# SETTINGS
+# The rounds' settings are read when the session starts, so that a missing
+# one stops it at once rather than after its route (flow/eco.mk passes
+# them).
+foreach setting {ECO_SLEW_TARGET ECO_SLEW_ROUNDS ECO_SETUP_MARGIN ECO_UNLOCK_SPAN ECO_REPAIR_HOLD_MARGIN
+    ECO_ANTENNA_BUFFER ECO_LOAD_SPAN ECO_LOAD_BUFFER} {
+  if {![info exists ::env($setting)] || ![string length $::env($setting)]} {
+    utl::error FLW 947 "$setting is not set; the slew rounds need it (flow/eco.mk)."
+  }
+}
 # READ-BACK ROUTE
 # A session that resumes from the kept whole route (ECO_RESUME=1) reads
 # it from the database. Read back, the detailed router refuses a path that

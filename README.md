@@ -60,11 +60,14 @@ run r15 has been built three times from an empty folder, with the same
 figures at every stage that more than one build reached; the third build,
 `make signoff JOBS=12` from 17:33 UTC (FLOW_VARIANT base, the ECO scripts
 of 5208b2b), routed the ECO's whole detailed route to 0 violations
-within 75 minutes of its start, and its first antenna round (284
-violations, 654 diodes) to 0 again; its second (36 violations, 133
-diodes) was routing when this status was written, with up to three more
-antenna rounds, the slew rounds, fill and GDS still ahead, then the
-views and the sign-off steps. The ECO's slew rounds repair setup as well
+within 75 minutes of its start, and its four antenna rounds (654, 133,
+12 and 0 diodes) each to 0 again, in 9,915 s. Its first slew round then
+stopped at once on a setting that the make running the stage had read
+before 5208b2b added it (runs/r15.rst); the session now checks the
+rounds' settings when it starts. `make signoff JOBS=12` was started again
+and resumed the ECO from the kept whole route, a path not known to
+finish (see Known weaknesses); its slew rounds, fill and GDS, the views
+and the sign-off steps were still ahead when this status was written. The ECO's slew rounds repair setup as well
 and name what they leave for sign-off to judge (see Known weaknesses);
 those rounds have run on test copies of the platform's gcd example only.
 So release 1.1 has no ECO database and no sign-off figures of its layout,

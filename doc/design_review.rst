@@ -637,8 +637,10 @@ was built again from synthesis; the second changed the ECO's slew rounds.
        eco_slew.tcl).
      - fixed in flow
      - scratch copies of the platform's gcd example (README, own
-       checks); run r15's third build (``make signoff``) had not judged
-       its first slew round when this row was written
+       checks); run r15's third build (``make signoff``): its whole route
+       read -0.137 ns in slew round 0, which stopped the stage before
+       the mend, and the round repaired it to +0.256 ns before its route;
+       the later rounds had not run when this row was written
 
 Sound on review
 ===============

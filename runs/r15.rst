@@ -210,7 +210,24 @@ when the session starts (FLW-0947; on the gcd test copy it fires without
 ECO_SETUP_MARGIN and passes with it). ``make signoff JOBS=12`` was started
 again at 00:11 UTC; the route's hash was unchanged, so the finish session
 resumed from ``eco_routed.odb`` (ECO_RESUME=1), the path that is not known
-to finish (README, known weaknesses).
+to finish (README, known weaknesses). Its first slew round judged the
+whole route on the platform's extraction and repaired it:
+
+::
+
+  [INFO FLW-0983] Slew round 0, extracted: 5935 slew misses over 0.60 ns and 0 capacitance violations, functional setup -0.137 ns, hold 0.011 ns.
+  [INFO FLW-0927] Slew round 0: 2515 read-back nets with extended path starts lose their wires.
+  [INFO FLW-0917] Slew round 0: 689 nets over 0.60 ns, 596 drivers resized, 257 buffers at the loads of 93 nets, 0 nets left as they are:
+  [INFO FLW-0918] Slew round 0: functional setup was -0.137 ns on the routed wires and is 0.256 ns after the resizer's setup repair to a margin of 0.21 ns.
+  [INFO FLW-0988] Slew round 0: 257 cells added, 1764 nets changed.
+  [INFO FLW-0983] Slew round 0, before routing: 1523 slew misses over 0.60 ns and 0 capacitance violations, functional setup 0.256 ns, hold 0.011 ns.
+
+(the figures before routing are on the placement estimate for the
+changed nets). The setup of -0.137 ns on the whole route is the stop that
+the rounds made before 5208b2b (FLW-0918 on any functional setup miss in
+a round); the routes of every build are the same, so a clean checkout of
+5902698 stopped there. The round's global and detailed routes were
+running at 00:20 UTC.
 
 What 5208b2b changes is in the slew rounds after those antenna rounds,
 which no earlier build of run r15 reached: functional setup under 0.21 ns

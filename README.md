@@ -66,8 +66,11 @@ stopped at once on a setting that the make running the stage had read
 before 5208b2b added it (runs/r15.rst); the session now checks the
 rounds' settings when it starts. `make signoff JOBS=12` was started again
 and resumed the ECO from the kept whole route, a path not known to
-finish (see Known weaknesses); its slew rounds, fill and GDS, the views
-and the sign-off steps were still ahead when this status was written. The ECO's slew rounds repair setup as well
+finish (see Known weaknesses). Its first slew round read functional setup
+at -0.137 ns and 5,935 pins over 0.60 ns on the whole route (the
+platform's extraction), and repaired setup to +0.256 ns and 689 nets
+before its route; the rest of the rounds, fill and GDS, the views and the
+sign-off steps were still ahead when this status was written. The ECO's slew rounds repair setup as well
 and name what they leave for sign-off to judge (see Known weaknesses);
 those rounds have run on test copies of the platform's gcd example only.
 So release 1.1 has no ECO database and no sign-off figures of its layout,

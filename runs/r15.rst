@@ -226,8 +226,14 @@ whole route on the platform's extraction and repaired it:
 changed nets). The setup of -0.137 ns on the whole route is the stop that
 the rounds made before 5208b2b (FLW-0918 on any functional setup miss in
 a round); the routes of every build are the same, so a clean checkout of
-5902698 stopped there. The round's global and detailed routes were
-running at 00:20 UTC.
+5902698 stopped there. The round's global route of its 1,764 changed
+nets and the 2,515 read-back nets, which every kept wire around them
+constrains, had disabled the clock rule on 9 clock nets to reduce
+congestion (GRT-0273, ring_clk_centre_net_2 among them) and had not
+ended 32 minutes in, at 00:52 UTC, as in run r12's resumed attempt. The
+session ends with it; this resumed ECO is not expected to serve the
+release, and the next build runs the ECO from its start, so that the
+slew rounds run in the session that routed.
 
 What 5208b2b changes is in the slew rounds after those antenna rounds,
 which no earlier build of run r15 reached: functional setup under 0.21 ns

@@ -69,8 +69,11 @@ and resumed the ECO from the kept whole route, a path not known to
 finish (see Known weaknesses). Its first slew round read functional setup
 at -0.137 ns and 5,935 pins over 0.60 ns on the whole route (the
 platform's extraction), and repaired setup to +0.256 ns and 689 nets
-before its route; the rest of the rounds, fill and GDS, the views and the
-sign-off steps were still ahead when this status was written. The ECO's slew rounds repair setup as well
+before its route. Its global route of the changed nets and of the 2,515
+nets that the resumed session reroutes then disabled the clock rule on 9
+clock nets (GRT-0273) and had not ended after 32 minutes when this status
+was written, so the next build is to run the ECO from its start; the rest
+of the rounds, fill and GDS, the views and the sign-off steps are ahead. The ECO's slew rounds repair setup as well
 and name what they leave for sign-off to judge (see Known weaknesses);
 those rounds have run on test copies of the platform's gcd example only.
 So release 1.1 has no ECO database and no sign-off figures of its layout,
@@ -249,8 +252,11 @@ clock report, SDC and pin-order checks pass:
   +0.092 ns, before the rounds repaired setup. A session that resumes
   from the kept whole route is not known to finish: on a routed copy of
   the platform's gcd example its first round's detailed route stopped
-  with seven nets broken (DRT-0206), so after a failure the ECO is run
-  again from its start.
+  with seven nets broken (DRT-0206), and on run r15's third build the
+  global route of its first round, which reroutes 2,515 read-back nets
+  around the kept wires, disabled the clock rule on 9 clock nets
+  (GRT-0273), as on run r12; so after a failure the ECO is run again from
+  its start.
 - The antenna repair places a diode near a gate, but the detailed router
   may join it through a higher layer, where it does not count: in run r11
   one mux input kept a met1 ratio of 824 against 400 with nine diodes on

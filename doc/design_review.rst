@@ -595,7 +595,8 @@ Review of release 1.1's layout
 
 These cases were found in the layout of release 1.1's RTL (runs r13 and
 r15) before its sign-off. The first changed the floorplan, and the layout
-was built again from synthesis; the second changed the ECO's slew rounds.
+was built again from synthesis; the second changed the ECO's slew rounds;
+the third is open.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +622,9 @@ was built again from synthesis; the second changed the ECO's slew rounds.
      - fixed in floorplan
      - the global-route stages of runs r14 and r15: no overflow, every
        clock net keeps its rule; their ECOs' whole global routes: no
-       overflow. Run r15's ECO's whole detailed route: 0 violations on the second and third builds; its antenna rounds not yet ended
+       overflow. Run r15's ECO's whole detailed route: 0 violations on the
+       second, third and fourth builds, and its antenna rounds each routed
+       to 0 on the third and fourth
    * - 40
      - The ECO's slew rounds stopped the stage when functional setup on
        their own extraction fell below 0 or when pins were left over the
@@ -640,7 +643,22 @@ was built again from synthesis; the second changed the ECO's slew rounds.
        checks); run r15's third build (``make signoff``): its whole route
        read -0.137 ns in slew round 0, which stopped the stage before
        the mend, and the round repaired it to +0.256 ns before its route;
-       the later rounds had not run when this row was written
+       on the fourth build, the ECO from its start, round 0 ran to its
+       end and round 1 stopped on case 41
+   * - 41
+     - The ECO's second slew round stops the stage with EST-0104
+       ("inconsistent parasitics state") at its first resizer edit, after
+       the first round's global route had estimated parasitics and the
+       round had read its own extraction into the timer. ``make signoff``
+       then ends in the ECO with no database (run r15's fourth build:
+       round 1 judged 2,432 pins over 0.60 ns and setup -0.436 ns).
+     - serious
+     - None yet. On a scratch copy of the gcd example the stop follows
+       any parasitic estimate made before an extraction is read, and no
+       order of the estimator's commands that was tried avoided it
+       (runs/r15.rst, section Fourth build).
+     - open
+     - run r15's fourth build; the gcd probes of runs/r15.rst
 
 Sound on review
 ===============

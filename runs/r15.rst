@@ -242,6 +242,72 @@ and what the last round leaves is named (FLW-0918) while the stage writes
 its database for sign-off to judge. The rounds were tested on scratch
 copies of the platform's gcd example only (README, own checks).
 
+Fourth build
+------------
+
+The build folder of the third build was on this machine at the next
+session (``build`` linked to it again). ``make signoff JOBS=12`` was run
+from 01:27 UTC at b9f2def with the ECO's kept route state removed
+(``eco_routed.odb`` and its hash), so that every stage up to the ECO was
+kept by its hash and the ECO ran from its start in one pass, not resumed.
+The repair session (1,192 s), the clock route (261 s; 8 nets beyond a pin
+stub) and the clock check (41 markers, all within one clock net; FLW-0915)
+gave the figures of every earlier build. The whole detailed route and its
+antenna rounds (654, 133, 12 and 0 diodes, each routed to 0) took 7,918 s
+at 14 threads; the routed state was kept at 04:00 UTC, and 836 of 1,000
+clock nets above the leaves have met1 or met2 beyond a pin stub on it.
+
+Slew round 0 ran in that session, on the ECO's own extraction
+(``build/flow/logs/sky130hd/ddrc/base_eco/eco_finish.log``):
+
+::
+
+  [INFO FLW-0983] Slew round 0, extracted: 5935 slew misses over 0.60 ns and 0 capacitance violations, functional setup -0.137 ns, hold 0.011 ns.
+  [INFO FLW-0917] Slew round 0: 689 nets over 0.60 ns, 596 drivers resized, 257 buffers at the loads of 93 nets, 0 nets left as they are:
+  [INFO FLW-0918] Slew round 0: functional setup was -0.137 ns on the routed wires and is 0.256 ns after the resizer's setup repair to a margin of 0.21 ns.
+  [INFO FLW-0988] Slew round 0: 257 cells added, 1764 nets changed.
+  [WARNING FLW-0929] Slew round 0: the global route of the changed nets left 74 overflow markers (eco_congestion.rpt).
+  [INFO FLW-0983] Slew round 0, after global routing: 38 slew misses over 0.60 ns and 0 capacitance violations, functional setup 2.471 ns, hold -0.023 ns.
+  [INFO FLW-0983] Slew round 1, extracted: 2432 slew misses over 0.60 ns and 1 capacitance violations, functional setup -0.436 ns, hold 0.018 ns.
+  [WARNING RSZ-0069] -net argument is ignored if there is only one load pin.
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: eco.tcl, 1187 EST-0104
+
+The legalisation of round 0 passed at once; its detailed route reached 0
+violations, and two antenna rounds (257 and 6 diodes) each routed to 0.
+The figures after global routing are the parasitics estimated from the
+global route (the EST-0026 warnings of that step), which the session had
+not used before. Round 1 judged the routed round on the platform's
+extraction: 2,432 pins over the ECO's 0.60 ns target, against 5,935 on
+the whole route, and functional setup -0.436 ns, against -0.137 ns before
+round 0 and +0.256 ns on the estimate after its repairs. Its first buffer
+at a single load (``insert_buffer``) then stopped the session with
+EST-0104 from the parasitics estimator at 04:41 UTC, and ``make
+signoff`` ended with exit 2 in ``eco-route`` (``make[1]: *** [Makefile:839:
+run] Error 1``). No database after round 0 was written; the kept state is
+the whole route before round 0.
+
+On a scratch copy of the platform's gcd example (5 ns clock, three
+rounds at a 0.45 ns target, 4 threads), the ECO's scripts of b9f2def ran
+their three rounds to the end (5 nets left and named, rc 0); that session
+never estimates parasitics (its figures after global routing equal those
+before). The same scripts with ``estimate_parasitics -global_routing``
+added after each round's global route, as the block's session did by
+itself during that route (the EST-0026 warnings there), stopped with
+EST-0104 at the first repair of round 2. With ``estimate_parasitics
+-placement`` before the extraction is read, round 0 stopped at its first
+repair; so it did when the estimator's source was then set to global or
+detailed routing after the extraction was read, when the parasitics were
+estimated again from placement just before the repairs, and when the
+extraction was read once for all corners in place of once a corner.
+Setting the source to placement before each round's repairs and after
+its global route did not prevent the stop in round 2, and setting it to
+detailed routing after the extraction was read, without an earlier
+estimate, made round 0 end with exit 136. So in these probes, once a
+session has estimated parasitics, a later extraction read into the timer
+leaves the resizer's edits stopping on EST-0104, and no order of those
+commands that was tried avoided it. The stop is not mended.
+
 Picture
 -------
 

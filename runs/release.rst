@@ -97,26 +97,21 @@ Release 1.1
 Release 1.1 is not built. It mends the five faults found in release 1.0
 after its sign-off (design review rows 34 to 38) in the RTL of 655cd3a and
 the constraints of 26202fc, and its layout is run r15 (runs/r15.rst),
-built in the main checkout by ``make signoff FLOW_VARIANT=r15 JOBS=12``.
-Its views are then to be copied into ``handoff/`` and committed, and
-``signoff run signoff/ddrc.toml -D variant=r15_eco -j 12 --release`` run
-on that commit. Run r15 was built three times from synthesis with the
+built in the main checkout by ``make signoff JOBS=12`` under the default
+``FLOW_VARIANT`` (base). Its views are then to be copied into ``handoff/``
+and committed, and ``signoff run signoff/ddrc.toml -D variant=base_eco -j
+12 --release`` run on that commit. Run r15 was built four times with the
 same figures at every stage that more than one build reached; each build
 was routed (0 violations), finished at -0.22 ns and extracted by
 sign-off, and each ECO repaired to +0.201 ns setup and +0.023 ns hold
-before routing and fell back to the whole detailed route of every net.
-The first build's whole detailed route ended with its session; the
-second's reached 0 violations and ended in its first antenna round. The
-third, ``make signoff JOBS=12`` from 17:33 UTC with the ECO scripts of
-5208b2b (slew rounds that repair setup and name what they leave, for
-sign-off to judge), reached 0 violations within 75 minutes and four
-antenna rounds to 0; its first slew round stopped on a setting that the
-make running the stage had read before 5208b2b added it, and the ECO was
-resumed from the kept whole route, which was running when this was
-written. So far the
-ECO's later rounds, the views, ``make signoff``'s later steps and the
-release run have not run, and ``handoff/`` still holds release 1.0's
-views.
+before routing and fell back to the whole detailed route of every net,
+which reached 0 violations with its antenna rounds. On the fourth build,
+whose ECO ran from its start in one session, the first slew round ran to
+its end and the second stopped the stage with EST-0104 from the
+parasitics estimator (design review row 41), so ``make signoff`` exits 2
+in ``eco-route``. The ECO's later rounds, the views, ``make signoff``'s
+later steps and the release run have not run, and ``handoff/`` still holds
+release 1.0's views.
 
 Run r13 (runs/r13.rst) was routed and finished, but its ECO stopped on
 shorts with a return-buffer SRAM and then on overflow in the rows below

@@ -225,16 +225,17 @@ routing.
    * - r15, release 1.1: run r14 with one antenna round in the route
        stage
      - 655cd3a (RTL), 68e1845 (floorplan), c1652e2 (flow)
-     - ECO; built three times from synthesis with the same figures;
-       routed (0 violations; 1 h 48 min, 3 h 27 min and 2 h 12 min
-       on the three builds' machines, at 14 threads) and finished (-0.22
-       ns, platform extraction); the ECO's repairs to +0.201 ns before
-       routing, its whole global route without overflow; the first
-       build's whole detailed route ended with its session, the second's
-       and the third's (``make signoff``, ECO of 5208b2b) reached 0
-       violations; the third's four antenna rounds ended at 0, its first
-       slew round stopped on a setting missing from the make that ran it,
-       and the ECO was resumed from the kept route; no ECO database yet
+     - ECO; built four times with the same figures (the fourth on the
+       third's kept stages up to the ECO); routed (0 violations; 1 h 48
+       min, 3 h 27 min and 2 h 12 min on the first three builds'
+       machines, at 14 threads) and finished (-0.22 ns, platform
+       extraction); the ECO's repairs to +0.201 ns before routing, its
+       whole global route without overflow; the whole detailed route of
+       the second, third and fourth builds reached 0 violations and the
+       antenna rounds of the third and fourth ended at 0; the fourth
+       (``make signoff`` at b9f2def, ECO from its start) ran slew round 0
+       to its end and stopped in slew round 1 on EST-0104 (design review
+       row 41); no ECO database
      - -0.34 (global-route stage, flow estimate); -0.22 (finish, platform
        extraction)
      - -0.55 (finish)

@@ -50,40 +50,40 @@ review row 39), and the flow of c1652e2, whose route stage runs one antenna
 round in place of five since the ECO routes every net again. Run r15's
 global-route stage ended with no overflow and every clock net under its
 rule, at -0.34 ns of setup and +0.05 ns of hold on the flow's estimate and
-48% design area. It was routed to 0 violations in 1 h 48 min and finished
-at -0.22 ns of setup at ss on the platform's extraction. Its ECO's repairs
-on sign-off's parasitics ended at +0.201 ns setup and +0.023 ns hold with 0
-slew misses before routing, and its whole global route left no overflow.
-The ECO fell back to the whole detailed route of every net (8 clock nets
-beyond a pin stub). The build folder was not kept between sessions, so
-run r15 has been built three times from an empty folder, with the same
-figures at every stage that more than one build reached; the third build,
-`make signoff JOBS=12` from 17:33 UTC (FLOW_VARIANT base, the ECO scripts
-of 5208b2b), routed the ECO's whole detailed route to 0 violations
-within 75 minutes of its start, and its four antenna rounds (654, 133,
-12 and 0 diodes) each to 0 again, in 9,915 s. Its first slew round then
-stopped at once on a setting that the make running the stage had read
-before 5208b2b added it (runs/r15.rst); the session now checks the
-rounds' settings when it starts. `make signoff JOBS=12` was started again
-and resumed the ECO from the kept whole route, a path not known to
-finish (see Known weaknesses). Its first slew round read functional setup
-at -0.137 ns and 5,935 pins over 0.60 ns on the whole route (the
-platform's extraction), and repaired setup to +0.256 ns and 689 nets
-before its route. Its global route of the changed nets and of the 2,515
-nets that the resumed session reroutes then disabled the clock rule on 9
-clock nets (GRT-0273) and had not ended after 32 minutes when this status
-was written, so the next build is to run the ECO from its start; the rest
-of the rounds, fill and GDS, the views and the sign-off steps are ahead. The ECO's slew rounds repair setup as well
-and name what they leave for sign-off to judge (see Known weaknesses);
-those rounds have run on test copies of the platform's gcd example only.
+48% design area. It was routed to 0 violations and finished at -0.22 ns of
+setup at ss on the platform's extraction. Its ECO's repairs on sign-off's
+parasitics ended at +0.201 ns setup and +0.023 ns hold with 0 slew misses
+before routing, and its whole global route left no overflow. The ECO then
+falls back to the whole detailed route of every net (8 clock nets beyond a
+pin stub), which reaches 0 violations, and its antenna rounds (654, 133, 12
+and 0 diodes) each route to 0 again. Run r15 has been built four times
+with the same figures at every stage that more than one build reached.
+
+**`make signoff` stops in the ECO.** On the fourth build (`make signoff
+JOBS=12` at b9f2def, the ECO from its start in one session, FLOW_VARIANT
+base), the ECO's first slew round judged the whole route on the platform's
+extraction at 5,935 pins over its 0.60 ns target and functional setup
+-0.137 ns, resized 596 drivers, put 257 buffers at the loads of 93 nets,
+repaired setup to +0.256 ns on the estimate, and routed to 0 violations
+with two antenna rounds. The second slew round judged 2,432 pins over 0.60
+ns and functional setup -0.436 ns, and its first buffer stopped the
+session with EST-0104 ("inconsistent parasitics state") from the
+parasitics estimator; `make signoff` then exits 2 in `eco-route`
+(`make[1]: *** [Makefile:839: run] Error 1`), with no ECO database, no
+sign-off run and no record. The stop is not mended (see Known
+weaknesses). The ECO's setup repair in the slew rounds (5208b2b) passed
+the first round, where the code before it stopped on the -0.137 ns.
+
 So release 1.1 has no ECO database and no sign-off figures of its layout,
 and the views in `handoff/` are still release 1.0's, with the partial
-payload exception in both SDCs. Runs r12, r13 and r14, earlier layouts of
-release 1.1's RTL, were set aside with their ECOs unfinished. From an
-empty build folder the chain to a signed-off release 1.1 (about 3 h 20
-min to the ECO's whole detailed route on the third build's machine, 5 h
-16 min on the second's, then that route, the ECO's antenna and slew
-rounds and the sign-off steps) takes more than eight hours.
+payload exception in both SDCs. The last layout that was finished and
+signed off is release 1.0's (0c3d5d5, run final_eco), which carries the
+five faults above and must not be used. Runs r12, r13 and r14, earlier
+layouts of release 1.1's RTL, were set aside with their ECOs unfinished.
+From an empty build folder the chain to the ECO's slew rounds takes about
+six hours: 3 h 20 min to the ECO's whole detailed route on the third
+build's machine, then 2 h 12 min for that route and its antenna rounds and
+40 minutes for the first slew round on the fourth build's.
 
 The requirements sign a design off only when the sign-off command passes
 and our own scripts pass as well. Two of ours fail on release 1.0, and each
@@ -118,9 +118,9 @@ command's function-level checks (`make signoff-function JOBS=2` on
 | bench runs | all pass | pass | 16 of 16 items (sign-off, seed 1); `make bench` 12 of 12; `make bench-depth6` pass |
 | line / branch coverage | 90% / 90% | 99.68% / 94.28% | 99.69% / 94.97% |
 | mutants, all / control | 85% / 70% | 29 of 30 / 18 of 20 | 28 of 30 (2 proved equivalent) / 18 of 20 |
-| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.22 ns at ss after the finish stage (platform extraction); -0.429 ns on sign-off's parasitics of that database, before the ECO; +0.201 ns after the ECO's repairs, before its route |
+| setup, functional | 0 ns | +0.495 ns at ss (shift +3.971 ns) | -0.22 ns at ss after the finish stage (platform extraction); -0.429 ns on sign-off's parasitics of that database, before the ECO; +0.201 ns after the ECO's repairs, before its route; -0.436 ns on the platform's extraction after the ECO's first slew round |
 | hold | 0 ns | +0.035 ns at ff (+0.089 tt, +0.233 ss) | +0.05 ns after the global-route stage (flow estimate); +0.023 ns on sign-off's parasitics after the ECO's repairs, before its route |
-| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 5,539 pins over on sign-off's parasitics of the finished route, before the ECO; 0 after the ECO's repairs, before its route; not judged on a final database |
+| data slew | 0.75 ns | 0 pins over, worst 0.639 ns | 5,539 pins over on sign-off's parasitics of the finished route, before the ECO; 0 after the ECO's repairs, before its route; 2,432 pins over the ECO's 0.60 ns target on the platform's extraction after its first slew round; not judged on a final database |
 | static IR drop | 3% | 0.72% (12.95 mV) | not run |
 | power, workload | recorded | 148.8 mW | not run |
 | placed utilisation | 45 +- 2% | 48.2% | 48% after the route stage (flow's design area) |
@@ -249,7 +249,10 @@ clock report, SDC and pin-order checks pass:
   rounds carry more of the repair (549 nets in run r11's first round).
   No run of them has yet converged on this block: at 98b1b6e the fifth
   judgement still found 38 nets, and setup had fallen from +0.535 to
-  +0.092 ns, before the rounds repaired setup. A session that resumes
+  +0.092 ns, before the rounds repaired setup. On run r15's fourth build
+  the first round's repairs and route took the pins over 0.60 ns from
+  5,935 to 2,432 but functional setup on the extraction from -0.137 to
+  -0.436 ns, and the second round stopped the stage (next item). A session that resumes
   from the kept whole route is not known to finish: on a routed copy of
   the platform's gcd example its first round's detailed route stopped
   with seven nets broken (DRT-0206), and on run r15's third build the
@@ -257,6 +260,22 @@ clock report, SDC and pin-order checks pass:
   around the kept wires, disabled the clock rule on 9 clock nets
   (GRT-0273), as on run r12; so after a failure the ECO is run again from
   its start.
+- The ECO's second slew round stops the stage with EST-0104
+  ("inconsistent parasitics state") at its first resizer edit, so `make
+  signoff` ends in the ECO (run r15's fourth build, runs/r15.rst). The
+  session had estimated parasitics from the first round's global route,
+  and the round then read its own extraction into the timer. On a scratch
+  copy of the platform's gcd example the stop came whenever a session
+  had estimated parasitics before it read an extraction, and no order of
+  the estimator's commands that was tried avoided it; the gcd session
+  without such an estimate ran its rounds to the end. The stop is not
+  mended.
+- On that gcd copy at a 0.30 ns target, the legalisation of the second
+  slew round stopped the stage with DPL-0036 after its third attempt,
+  where 13 new or resized cells found no place with every unchanged cell
+  near them free (301 freed within 20 um; the spans of 40 and 80 um freed
+  no more on that small core). The block's first round legalised at once;
+  its later rounds have not been reached.
 - The antenna repair places a diode near a gate, but the detailed router
   may join it through a higher layer, where it does not count: in run r11
   one mux input kept a met1 ratio of 824 against 400 with nine diodes on
@@ -353,7 +372,7 @@ One command builds a release from a clean checkout, with build/ an empty
 folder or a link to one:
 
 ```
-make signoff FLOW_VARIANT=r15 JOBS=12
+make signoff JOBS=12
 ```
 
 It runs every flow stage at the thread count that flow/flow.mk pins for
@@ -363,7 +382,8 @@ FLOW_VARIANT only names the run's folders, so the command builds the flow
 of the checkout, and the flow has changed since release 1.0. Release 1.0 is
 rebuilt from a checkout of 0c3d5d5 with the commands of its release record
 (runs/release.rst), which have not been run end to end. Release 1.1 is run r15,
-built by that command, which has not yet run to its end (see Status).
+built by that command under the default FLOW_VARIANT (base, so the folders
+are `base` and `base_eco`), which has not yet run to its end (see Status).
 
 | command | what it does |
 |---|---|

@@ -164,6 +164,15 @@ proc eco_rounds_left {rounds misses clocked hold setup antenna} {
 proc eco_slew_rounds {whole_route} {
   eco_step judge
   define_process_corner -ext_model_index 0 X
+  # The global router's critical-net mode (on by default) estimates
+  # parasitics from the global route when the route meets congestion.
+  # Once that estimate is made, the resizer stops on EST-0104
+  # ("inconsistent parasitics state") at its first edit after an
+  # extraction is read into the timer, as each round does. The rounds'
+  # global routes of their changed nets therefore order nets without
+  # timing (a probe on run r15's whole route: the next round's edits
+  # stopped without this setting and passed with it; runs/r15.rst).
+  grt::set_critical_nets_percentage 0
   set clock_nets [dict create]
   foreach port {ctl_clk ring_clk} {
     dict for {net parent} [ddrc_clock_nets $port] {

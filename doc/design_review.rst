@@ -595,8 +595,7 @@ Review of release 1.1's layout
 
 These cases were found in the layout of release 1.1's RTL (runs r13 and
 r15) before its sign-off. The first changed the floorplan, and the layout
-was built again from synthesis; the second changed the ECO's slew rounds;
-the third is open.
+was built again from synthesis; the second and third changed the ECO's slew rounds.
 
 .. list-table::
    :header-rows: 1
@@ -646,19 +645,21 @@ the third is open.
        on the fourth build, the ECO from its start, round 0 ran to its
        end and round 1 stopped on case 41
    * - 41
-     - The ECO's second slew round stops the stage with EST-0104
+     - The ECO's second slew round stopped the stage with EST-0104
        ("inconsistent parasitics state") at its first resizer edit, after
        the first round's global route had estimated parasitics and the
        round had read its own extraction into the timer. ``make signoff``
-       then ends in the ECO with no database (run r15's fourth build:
+       then ended in the ECO with no database (run r15's fourth build:
        round 1 judged 2,432 pins over 0.60 ns and setup -0.436 ns).
      - serious
-     - None yet. On a scratch copy of the gcd example the stop follows
-       any parasitic estimate made before an extraction is read, and no
-       order of the estimator's commands that was tried avoided it
-       (runs/r15.rst, section Fourth build).
-     - open
-     - run r15's fourth build; the gcd probes of runs/r15.rst
+     - The global router's critical-net mode, which made that estimate
+       when the round's global route met congestion, is off for the
+       rounds' global routes (eco_slew.tcl).
+     - fixed in flow
+     - a probe on run r15's fourth build's whole route: the next edits
+       stop on EST-0104 without the setting and pass with it
+       (runs/r15.rst, section Fourth build); no round after the first
+       has yet run on the block with it
 
 Sound on review
 ===============

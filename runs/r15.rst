@@ -289,24 +289,42 @@ the whole route before round 0.
 
 On a scratch copy of the platform's gcd example (5 ns clock, three
 rounds at a 0.45 ns target, 4 threads), the ECO's scripts of b9f2def ran
-their three rounds to the end (5 nets left and named, rc 0); that session
-never estimates parasitics (its figures after global routing equal those
-before). The same scripts with ``estimate_parasitics -global_routing``
-added after each round's global route, as the block's session did by
-itself during that route (the EST-0026 warnings there), stopped with
-EST-0104 at the first repair of round 2. With ``estimate_parasitics
--placement`` before the extraction is read, round 0 stopped at its first
-repair; so it did when the estimator's source was then set to global or
-detailed routing after the extraction was read, when the parasitics were
-estimated again from placement just before the repairs, and when the
-extraction was read once for all corners in place of once a corner.
-Setting the source to placement before each round's repairs and after
-its global route did not prevent the stop in round 2, and setting it to
-detailed routing after the extraction was read, without an earlier
-estimate, made round 0 end with exit 136. So in these probes, once a
-session has estimated parasitics, a later extraction read into the timer
-leaves the resizer's edits stopping on EST-0104, and no order of those
-commands that was tried avoided it. The stop is not mended.
+their three rounds to the end (5 nets left and named, rc 0); the rounds'
+global routes there meet no congestion and estimate nothing (the figures
+after global routing equal those before). With ``estimate_parasitics
+-global_routing`` added after each round's global route, round 2 stopped
+with EST-0104 at its first repair; with ``estimate_parasitics
+-placement`` before the extraction is read, round 0 did. Setting the
+estimator's source to placement, global or detailed routing at several
+points, estimating again from placement before the repairs, or reading
+the extraction once for all corners did not avoid the stop (detailed
+routing as the source made round 0 end with exit 136).
+
+A probe on this build's kept whole route (``eco_routed.odb``, three
+scratch sessions of the ECO's scripts at 4 threads, 05:40 to 05:48 UTC)
+repeated a round's steps without its detailed route: extraction (5,935
+pins over 0.60 ns and -0.137 ns, as in slew round 0), 300 nets edited by
+resizing or buffers (150 cells added, 767 nets changed), legalisation,
+the ECO's global route of the changed nets (14 overflow markers),
+extraction again (2,470 pins over 0.60 ns), then 50 more nets edited.
+With the estimator's source left unset, and with it set to placement, the
+global route estimated parasitics (the figures moved from 4,456 and 4,412
+pins over 0.60 ns before it to 168 after it, and setup from -0.026 to
++1.738 ns) and the second edits stopped on EST-0104. With the global
+router's critical-net mode off (``grt::set_critical_nets_percentage 0``)
+before that route, the figures after it equal those before (4,412 pins,
+-0.026 ns), and the second edits passed (rc 0). The slew rounds now set
+it so (edb44d8).
+
+Fourth build, resumed
+---------------------
+
+``make signoff JOBS=12`` was started again at 05:49 UTC at edb44d8. The
+route's hash, which leaves eco_slew.tcl out, was unchanged, so the ECO
+resumed from the kept whole route of 04:00 UTC (ECO_RESUME=1), the path
+that is not known to finish (README, known weaknesses). The ECO from its
+start would have reached its second slew round only near the end of the
+session (3 h 10 min to the end of round 0 on this build).
 
 Picture
 -------

@@ -68,10 +68,13 @@ repaired setup to +0.256 ns on the estimate, and routed to 0 violations
 with two antenna rounds. The second slew round judged 2,432 pins over 0.60
 ns and functional setup -0.436 ns, and its first buffer stopped the
 session with EST-0104 ("inconsistent parasitics state") from the
-parasitics estimator; `make signoff` then exits 2 in `eco-route`
+parasitics estimator; `make signoff` then exited 2 in `eco-route`
 (`make[1]: *** [Makefile:839: run] Error 1`), with no ECO database, no
-sign-off run and no record. The stop is not mended (see Known
-weaknesses). The ECO's setup repair in the slew rounds (5208b2b) passed
+sign-off run and no record. The global router's critical-net mode, which
+had estimated parasitics in the first round's global route, is now off
+in the rounds (edb44d8; see Known weaknesses), and `make signoff` at
+edb44d8 resumed the ECO from the kept whole route; its result is in
+runs/r15.rst. The ECO's setup repair in the slew rounds (5208b2b) passed
 the first round, where the code before it stopped on the -0.137 ns.
 
 So release 1.1 has no ECO database and no sign-off figures of its layout,
@@ -196,6 +199,7 @@ clock report, SDC and pin-order checks pass:
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
 | `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of c1652e2 with an empty HOME (18 minutes) |
 | ECO record of what the slew rounds leave (FLW-0918) | on a routed copy of the platform's gcd example at a 2.2 ns clock with the target at 0.35 ns and no round, it names 47 nets with 275 pins over and setup -5.946 ns and writes the database; from the whole route at a 5 ns clock, target 0.60 ns and three rounds, the rounds resized 7, 2 and 1 drivers, ran the setup repair to 0.21 ns in each (-3.234 ns to -2.358 ns in the first; the example misses its clock at ss), named the 1 net (11 pins) left with setup -2.215 ns, and wrote the database. The stop that this record replaced fired there at 0.25 ns (19 nets over after 3 rounds) | scratch copies of the platform's gcd example at 2.2 and 5 ns (54% placed utilisation), 4 threads |
+| ECO slew rounds without the global router's critical-net mode (EST-0104) | on run r15's fourth build's whole route, a scratch session that extracts, edits 300 nets, runs the ECO's global route of the changed nets (14 overflow markers), extracts again and edits 50 nets: with the mode on (source unset or placement) the route estimates parasitics and the second edits stop on EST-0104; with `grt::set_critical_nets_percentage 0` the second edits pass | three scratch sessions of the ECO's scripts on run r15's `eco_routed.odb`, 4 threads |
 | ECO count of gate pins over the antenna rule and their buffers (FLW-0923, named with FLW-0918 when left) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; in the ECO at 411a050 and at 98b1b6e, slew round 0 named that pin and buffered it, and no later round named a pin | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads; run r11's ECO at 411a050 and 98b1b6e, 12 threads (runs/r11.rst) |
 | ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none; in the ECO at 411a050 and 98b1b6e every slew round's antenna repair routed back without DRT-0352, after a congested global route in round 0 | two scratch sessions on run r11's `eco_routed.odb`, 2 threads; run r11's ECO at 411a050 and 98b1b6e |
 | ECO stop on a slew miss that maps to no database net (FLW-0925) | fires on a net name that is not in the database, on a report line that names neither a pin nor a port, and twice on the buffer at a weak driver while that code was wrong (the new net looked up without its module path, then a buffer inserted without its list of loads, which left a diode behind); on run r11's whole route every net named by a round is in the database (530 and 510 nets) | scratch sessions on run r11's `eco_routed.odb` with the code of 98b1b6e and 85eb352, 2 threads |
@@ -260,16 +264,15 @@ clock report, SDC and pin-order checks pass:
   around the kept wires, disabled the clock rule on 9 clock nets
   (GRT-0273), as on run r12; so after a failure the ECO is run again from
   its start.
-- The ECO's second slew round stops the stage with EST-0104
-  ("inconsistent parasitics state") at its first resizer edit, so `make
-  signoff` ends in the ECO (run r15's fourth build, runs/r15.rst). The
-  session had estimated parasitics from the first round's global route,
-  and the round then read its own extraction into the timer. On a scratch
-  copy of the platform's gcd example the stop came whenever a session
-  had estimated parasitics before it read an extraction, and no order of
-  the estimator's commands that was tried avoided it; the gcd session
-  without such an estimate ran its rounds to the end. The stop is not
-  mended.
+- The ECO's slew rounds run the global router with its critical-net mode
+  off. In that mode a round's global route that met congestion estimated
+  parasitics from the global route, and the next round's first resizer
+  edit after reading its extraction stopped the stage with EST-0104
+  ("inconsistent parasitics state"; run r15's fourth build, slew round
+  1). A probe on that build's whole route stopped on EST-0104 without the
+  setting and passed with it, but no round after the first has yet run on
+  the block with it. The rounds' global routes order the changed nets
+  without timing.
 - On that gcd copy at a 0.30 ns target, the legalisation of the second
   slew round stopped the stage with DPL-0036 after its third attempt,
   where 13 new or resized cells found no place with every unchanged cell

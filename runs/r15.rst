@@ -326,6 +326,16 @@ that is not known to finish (README, known weaknesses). The ECO from its
 start would have reached its second slew round only near the end of the
 session (3 h 10 min to the end of round 0 on this build).
 
+Slew round 0 of the resumed session gave the figures of the session that
+routed (5,935 pins over 0.60 ns and -0.137 ns judged; 596 drivers
+resized, 257 buffers, setup +0.256 ns on the estimate; 257 cells added,
+1,764 nets changed) and took the wires off the 2,515 read-back nets. Its
+global route of those nets and the changed ones disabled the clock rule
+on 15 clock nets (GRT-0273) and had not ended at 07:16 UTC, 85 minutes
+after it began, on one thread, with no progress line in its log; the
+global route of the same round in the session that routed, 1,764 nets
+without the read-back ones, ended within the round's 40 minutes.
+
 Picture
 -------
 

@@ -331,10 +331,11 @@ routed (5,935 pins over 0.60 ns and -0.137 ns judged; 596 drivers
 resized, 257 buffers, setup +0.256 ns on the estimate; 257 cells added,
 1,764 nets changed) and took the wires off the 2,515 read-back nets. Its
 global route of those nets and the changed ones disabled the clock rule
-on 15 clock nets (GRT-0273) and had not ended at 07:16 UTC, 85 minutes
+on 15 clock nets (GRT-0273) and had not ended at 07:39 UTC, 108 minutes
 after it began, on one thread, with no progress line in its log; the
 global route of the same round in the session that routed, 1,764 nets
-without the read-back ones, ended within the round's 40 minutes.
+without the read-back ones, ended within the round's 40 minutes. The
+build was stopped then, as not converging; no later round ran.
 
 Picture
 -------

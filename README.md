@@ -72,9 +72,11 @@ parasitics estimator; `make signoff` then exited 2 in `eco-route`
 (`make[1]: *** [Makefile:839: run] Error 1`), with no ECO database, no
 sign-off run and no record. The global router's critical-net mode, which
 had estimated parasitics in the first round's global route, is now off
-in the rounds (edb44d8; see Known weaknesses), and `make signoff` at
-edb44d8 resumed the ECO from the kept whole route; its result is in
-runs/r15.rst. The ECO's setup repair in the slew rounds (5208b2b) passed
+in the rounds (edb44d8; see Known weaknesses), but no round after the
+first has yet run with it: `make signoff` at edb44d8 resumed the ECO
+from the kept whole route, and the first round's global route, which in a
+resumed session reroutes 2,515 read-back nets as well, had not ended
+after 108 minutes and was stopped (runs/r15.rst). The ECO's setup repair in the slew rounds (5208b2b) passed
 the first round, where the code before it stopped on the -0.137 ns.
 
 So release 1.1 has no ECO database and no sign-off figures of its layout,

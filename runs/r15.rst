@@ -337,6 +337,22 @@ global route of the same round in the session that routed, 1,764 nets
 without the read-back ones, ended within the round's 40 minutes. The
 build was stopped then, as not converging; no later round ran.
 
+A scratch session then tried the resumed path with one change to the
+slew rounds (not in the flow): the read-back nets kept their wires
+through the round's repairs and global route and lost them just before
+its detailed route, keeping their guides (2,482 of the 2,515 had
+guides). Started at 07:40 UTC at 14 threads on the same kept route, its
+round 0 repeated the repairs (setup +0.256 ns on the estimate, 257 cells
+added, 1,764 nets changed) with no fault in the resizer; its global route
+of the changed nets took under ten minutes, left 58 overflow markers and
+estimated nothing (the figures after it equal those before). Its detailed
+route, which starts from the read-back wires of every other net, began
+at 749,863 violations, stood at 7,012 after its fourth iteration, and
+then stopped with DRT-0206 (checkConnectivity) naming 9,297 broken nets,
+at 08:17 UTC, as the resumed path did on the gcd copy. So a session that
+reads the whole route back does not finish its first round, and the ECO
+is to run from its start, in one session.
+
 Picture
 -------
 

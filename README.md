@@ -264,8 +264,11 @@ clock report, SDC and pin-order checks pass:
   with seven nets broken (DRT-0206), and on run r15's third build the
   global route of its first round, which reroutes 2,515 read-back nets
   around the kept wires, disabled the clock rule on 9 clock nets
-  (GRT-0273), as on run r12; so after a failure the ECO is run again from
-  its start.
+  (GRT-0273), as on run r12, and had not ended after 108 minutes at
+  edb44d8. A scratch session that kept the read-back wires until the
+  round's detailed route (global route under ten minutes) stopped in that
+  route with DRT-0206 on 9,297 broken nets (runs/r15.rst). So after a
+  failure the ECO is run again from its start.
 - The ECO's slew rounds run the global router with its critical-net mode
   off. In that mode a round's global route that met congestion estimated
   parasitics from the global route, and the next round's first resizer

@@ -76,8 +76,9 @@ in the rounds (edb44d8; see Known weaknesses), but no round after the
 first has yet run with it: `make signoff` at edb44d8 resumed the ECO
 from the kept whole route, and the first round's global route, which in a
 resumed session reroutes 2,515 read-back nets as well, had not ended
-after 108 minutes and was stopped (runs/r15.rst). The ECO's setup repair in the slew rounds (5208b2b) passed
-the first round, where the code before it stopped on the -0.137 ns.
+after 108 minutes and was stopped (runs/r15.rst). The ECO's setup repair
+in the slew rounds (5208b2b) passed the first round, where the code before
+it stopped on the -0.137 ns.
 
 So release 1.1 has no ECO database and no sign-off figures of its layout,
 and the views in `handoff/` are still release 1.0's, with the partial

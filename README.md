@@ -202,7 +202,7 @@ clock report, SDC and pin-order checks pass:
 | `make clock-windows-test`: the blockages, pieces, rounds, halos and cell groups of the clock route's windows on random inputs | pass; the fault case (a bad result handed in on purpose for each) fails as it must; a test of a build script, so outside CI since the windows are judged by the clock route's own check | run by hand on the window code of 0afd6e2 (5 of 5 pass, the fault case fails 5 of 5) |
 | `bash .ci/run` (CI) | 5 passed, 0 failed | a fresh clone of 61acbc5 with an empty HOME (15 minutes, beside the ECO's single-threaded global route) |
 | ECO record of what the slew rounds leave (FLW-0918) | on a routed copy of the platform's gcd example at a 2.2 ns clock with the target at 0.35 ns and no round, it names 47 nets with 275 pins over and setup -5.946 ns and writes the database; from the whole route at a 5 ns clock, target 0.60 ns and three rounds, the rounds resized 7, 2 and 1 drivers, ran the setup repair to 0.21 ns in each (-3.234 ns to -2.358 ns in the first; the example misses its clock at ss), named the 1 net (11 pins) left with setup -2.215 ns, and wrote the database. The stop that this record replaced fired there at 0.25 ns (19 nets over after 3 rounds) | scratch copies of the platform's gcd example at 2.2 and 5 ns (54% placed utilisation), 4 threads |
-| ECO slew rounds without the global router's critical-net mode (EST-0104) | on run r15's fourth build's whole route, a scratch session that extracts, edits 300 nets, runs the ECO's global route of the changed nets (14 overflow markers), extracts again and edits 50 nets: with the mode on (source unset or placement) the route estimates parasitics and the second edits stop on EST-0104; with `grt::set_critical_nets_percentage 0` the second edits pass | three scratch sessions of the ECO's scripts on run r15's `eco_routed.odb`, 4 threads |
+| ECO slew rounds without the global router's critical-net mode (EST-0104) | on run r15's fourth build's whole route, a scratch session that extracts, edits 300 nets, runs the ECO's global route of the changed nets (14 overflow markers), extracts again and edits 50 nets: with the mode on (source unset or placement) the route estimates parasitics and the second edits stop on EST-0104; with `grt::set_critical_nets_percentage 0` the second edits pass. On the gcd copy, whose rounds meet no congestion, three rounds at a 0.45 ns target give the same figures with the setting as without it (rc 0) | three scratch sessions of the ECO's scripts on run r15's `eco_routed.odb`, 4 threads; the gcd copy at 5 ns with the scripts of 8c51ae7 and b9f2def, 4 threads |
 | ECO count of gate pins over the antenna rule and their buffers (FLW-0923, named with FLW-0918 when left) | names the one pin over the rule on run r11's saved whole route (`u_write_buffer/_21554_/A1`), and the buf_8 goes in at that pin driving it alone; in the ECO at 411a050 and at 98b1b6e, slew round 0 named that pin and buffered it, and no later round named a pin | scratch sessions on run r11's `eco_routed.odb` at 5dce103's code, 2 and 12 threads; run r11's ECO at 411a050 and 98b1b6e, 12 threads (runs/r11.rst) |
 | ECO antenna repair with `-allow_congestion` | after a congested global route, the repair without the option left 91 guides marked congested (the cause of DRT-0352), with it none; in the ECO at 411a050 and 98b1b6e every slew round's antenna repair routed back without DRT-0352, after a congested global route in round 0 | two scratch sessions on run r11's `eco_routed.odb`, 2 threads; run r11's ECO at 411a050 and 98b1b6e |
 | ECO stop on a slew miss that maps to no database net (FLW-0925) | fires on a net name that is not in the database, on a report line that names neither a pin nor a port, and twice on the buffer at a weak driver while that code was wrong (the new net looked up without its module path, then a buffer inserted without its list of loads, which left a diode behind); on run r11's whole route every net named by a round is in the database (530 and 510 nets) | scratch sessions on run r11's `eco_routed.odb` with the code of 98b1b6e and 85eb352, 2 threads |
